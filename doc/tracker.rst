@@ -1,0 +1,451 @@
+Connectivity tracker design note
+================================
+
+The connectivity tracker links the runs of each row to the runs of the row
+above and reports every component of a frame once, when it closes. Copper is
+8-connected and bare 4-connected, as the specification states in section
+Connectivity rules. The tracker takes the run stream from the run extractor,
+processes one row at a time against the previous row's run list, and sends
+one closure per component, of both colours, to the defect classifier.
+
+We keep the memories busy in parallel and handle one op per cycle:
+
+* the run lists RL0 and RL1, one read and one written in each row,
+* the parent table PT, with finds on port A and writes on port B,
+* the statistics memory ST, behind its own request queue.
+
+.. list-table:: Modules
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``connectivity_tracker``
+     - row and frame control, the four SRAM wrappers
+   * - ``tracker_sequencer``
+     - overlap sweep, cut into ops
+   * - ``tracker_op_buffer``
+     - two-entry op buffer with a registered ready
+   * - ``tracker_resolver``
+     - union-find on PT, run list writes, label recycling
+   * - ``tracker_forward``
+     - newest value of a PT word, used by the finds and the label scan
+   * - ``tracker_statistics``
+     - ST requests and closure records
+
+Rows and run lists
+------------------
+
+The runs of row ``m`` are written to one run list while the runs of row
+``m - 1`` are read from the other, so each single-port run list takes one
+kind of access per row. Entry ``j`` of a row sits at address ``j``. Runs tile
+the row with alternating colours, so an entry needs no start column and no
+colour. The start is the previous end plus one, and the colour alternates
+from a per-list register written with the row's first run.
+
+.. list-table:: Run list entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:51
+     - last column of the run
+   * - 50:42
+     - label, a root when the entry was written
+   * - 41:26
+     - pending area, saturating at 65535
+   * - 25:13
+     - pending xmin
+   * - 12:0
+     - pending xmax
+
+The pending fields carry the part of the component's area and extent that
+has not yet reached ST. A run starts with its own length and columns and
+takes in the pending fields of the previous-row runs that it is the first to
+connect. While a component continues as a single run, its statistics
+therefore travel in the run list and ST is not touched at all.
+
+The sweep
+---------
+
+The sequencer keeps a window of up to six previous-row entries, fetched one
+per cycle, and holds one current run. Because both rows tile the columns,
+the entries that a current run ``c`` must examine are consecutive, and every
+examined entry of ``c``'s colour connects to it. For each examined entry
+``e`` the sequencer needs only two comparisons of last columns:
+
+* ``e`` stays for the next run when it ends after ``c``, or when it ends
+  with ``c`` and is copper while ``c`` is bare (the diagonal case),
+* ``c`` is complete after ``e`` when ``e`` ends after ``c``, or ends with
+  ``c`` and ``c`` is bare.
+
+Entries that do not stay retire. An entry that is the first to be connected
+is *taken*, and its pending fields move into ``c``. An entry that retires
+without having been taken is an *end*. After the row's last run, every entry
+left retires, and in the closing pass of a frame every entry retires as an
+end.
+
+Each cycle the sequencer examines one or two entries and issues one op into
+the op buffer. An op holds at most one find, which is needed for two events
+only: the first connection of an entry and the retirement of an untaken
+entry. Every previous-row run therefore costs exactly one find. A connection
+to an entry already taken needs no find, because that entry's root is always
+the root of the last run of that colour (the runs between them lie over the
+same entry). A run that ends its examination without any connection starts
+a new component.
+
+.. list-table:: Op contents
+   :header-rows: 1
+
+   * - field
+     - meaning
+   * - find, connect
+     - find the label of one entry, which ``c`` connects or which ends
+   * - touched connect
+     - ``c``'s first connection is an entry already taken
+   * - run first, run last
+     - first and last op of ``c``; the last one writes the run list
+   * - run new
+     - ``c`` connects nothing and starts a component
+
+Union-find on PT
+----------------
+
+.. list-table:: Parent table word
+   :header-rows: 1
+
+   * - kind
+     - bits 15:14
+     - other fields
+   * - root
+     - ``1x``
+     - [13:10] terminals, [8:0] open-run count
+   * - linked
+     - ``01``
+     - [12] frame generation, [11:10] row epoch, [8:0] parent
+   * - free
+     - ``00``
+     -
+
+The open-run count of a root is the number of its previous-row runs not yet
+taken or retired, plus the number of its current-row runs. The component
+closes when an end brings the count to zero.
+
+.. list-table:: Open-run count and terminals by event
+   :header-rows: 1
+
+   * - event
+     - count
+     - terminals
+   * - first connection of a run to an untaken entry
+     - unchanged
+     -
+   * - first connection to an entry already taken (split)
+     - plus one
+     -
+   * - later connection to an entry of the same root
+     - minus one
+     -
+   * - later connection to another root (merge)
+     - sum of both, minus one
+     - sum of both
+   * - end
+     - minus one
+     - plus one
+   * - new run
+     - one
+     - one
+
+Terminals saturate at 15. The op buffer gives the resolver ops from a
+register, with a ready signal from a flop, so the sweep's comparisons and
+the find loop never share a cycle. The resolver then has two stages. Stage 1
+issues the op's find on port A, and in stage 2 the word comes out of the
+wrapper's capture flop. The union-find loop closes in that cycle: the
+registered word, a 9-bit compare and the address select feed port A again
+when the word is linked. A find step therefore takes two cycles, and stage 2
+holds its op while it chases. The op behind it re-reads its own word in the
+cycles when stage 2 waits, so it arrives in stage 2 with a fresh word. An
+op that arrives without one reads again before it resolves.
+
+Each colour has an active root register, which holds the root of the last
+run of that colour with its count and terminals. PT keeps an old copy of that
+word until the active root is replaced and written back. The writes that an
+op decides wait one cycle in registers and then join an eight-entry write
+queue, which issues one write per cycle on port B. Every read of PT is
+forwarded, newest first, from:
+
+1. the two active roots,
+2. the writes decided in the last cycle,
+3. the write queue,
+4. the writes issued in the last two cycles,
+5. the memory word.
+
+Port B writes whenever the queue holds a write. A read on port A of the word
+that port B writes in that cycle waits instead, so the two ports never meet
+on one address and the wrapper's collision check never fires.
+
+At a merge, the root with more open runs becomes the parent, and on a tie
+the root found first stays. The loser is written as linked, with the row
+epoch and frame generation. A find that took two or more steps writes the
+root into its first label when the write queue has room. A four-entry alias
+table remembers, for the rest of the row, the root that a chased label led
+to, and later finds of that label start there. Runs of one component often
+carry the same stale label, so in rows of random boundaries this removes
+most chase steps. A stale alias is harmless, because the old root still
+leads to the current one through PT.
+
+Statistics on ST
+----------------
+
+.. list-table:: Statistics word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 53:42
+     - ymin, the component's first row in the frame
+   * - 41:26
+     - area, saturating at 65535
+   * - 25:13
+     - xmin
+   * - 12:0
+     - xmax
+
+ST is single-port, so the resolver sends it requests only on four events,
+into an eight-entry ring. The statistics unit keeps one active word in
+registers and processes the ring in order, with reads returning two cycles
+later.
+
+.. list-table:: Statistics requests
+   :header-rows: 1
+
+   * - request
+     - event
+     - ST accesses
+   * - new
+     - a run starts a component
+     - 1 write (ymin, empty extent)
+   * - merge
+     - a root is linked under another
+     - 1 read of the loser; 1 write-back and 1 read when the active word
+       changes to the winner
+   * - flush
+     - an end whose component stays open
+     - none when the root is active, else 1 read and 1 write
+   * - close
+     - an end that brings the count to zero
+     - none when the root is active, else 1 read
+
+A flush of a word that is not active is a read, an add and a write of the
+same address two cycles later. That write cycle belongs to the flush, and
+no other access to its address may be issued before it, so ST needs no
+forwarding register. The closure record takes ymax from the row before the
+one being processed, or the frame's last row in the closing pass. Border is
+set when xmin is 0, xmax is 8191, ymin is 0, or the component is closed by
+the closing pass.
+
+Labels
+------
+
+There are 512 labels. A linked label is still referenced by the run list
+entries written before its merge, which are read during the next row, so it
+becomes free two rows after its merge, or at once after its frame ends. A
+root whose component closes has no reference left, so it goes back to the
+free list one cycle after its closure. A scanner finds the other free labels.
+It reads PT words in turn on whichever port is idle, forwards them like a
+find, and puts every free or reclaimable label into the eight-entry free
+list. A word is reclaimable when it is linked and either its generation
+differs from the current frame's or its epoch is two or three rows old. The
+scanner skips labels already in the list and the two active roots. After
+reset the resolver writes every PT word free, which takes 512 cycles, and
+the tracker holds ``run_ready`` low until then.
+
+Because an end is detected when the sweep passes the component's last
+previous-row run, a component closes within the row after its last row, and
+its label is reused in that same row. With the colours of a row inverted
+below it, every bare component of the upper row closes while the bare runs
+below take new labels, so about 140 plus 140 labels are live, and each
+closed label serves the next new run.
+
+Per-line access counts
+----------------------
+
+The table gives, for the slowest row of each directed case in the unit
+bench, the accesses of each memory during that row. Every memory port has
+560 cycles per line. The closing pass is the extra row that ends a frame.
+
+.. list-table:: Accesses in the slowest rows
+   :header-rows: 1
+
+   * - case
+     - runs above / row
+     - cycles
+     - ops
+     - RL reads / writes
+     - PT finds / writes
+     - ST reads / writes
+   * - vertical stripes, one component each
+     - 280 / 280
+     - 290
+     - 281
+     - 280 / 280
+     - 280 / 2
+     - 0 / 0
+   * - colours inverted below
+     - 280 / 280
+     - 433
+     - 420
+     - 280 / 280
+     - 280 / 420
+     - 280 / 140
+   * - brick, runs shifted by one
+     - 280 / 280
+     - 290
+     - 281
+     - 280 / 280
+     - 280 / 0
+     - 0 / 0
+   * - 70 inverted-U traces joined
+     - 280 / 140
+     - 428
+     - 281
+     - 280 / 140
+     - 418 / 138
+     - 139 / 0
+   * - nested traces ending in one row
+     - 279 / 1
+     - 490
+     - 279
+     - 279 / 1
+     - 414 / 208
+     - 210 / 70
+   * - stripes merged in groups of 2 to 5
+     - 280 / 159
+     - 443
+     - 360
+     - 280 / 159
+     - 280 / 278
+     - 240 / 79
+   * - random boundaries
+     - 280 / 280
+     - 435
+     - 397
+     - 280 / 280
+     - 294 / 171
+     - 99 / 97
+   * - splits, then one run over many
+     - 280 / 280
+     - 569
+     - 558
+     - 280 / 280
+     - 280 / 280
+     - 139 / 139
+   * - closing pass after 280 runs
+     - 280 / 0
+     - 291 to 430
+     - 280
+     - 280 / 0
+     - 280 / 280
+     - 280 / 139
+
+A row takes about one cycle per op, two more per chase step, and ten cycles
+of row change. The ops of a row are one per previous-row run, plus one for
+each run that starts a component and one for each pure split. No two
+neighbouring runs can both start components, since a copper run and the
+bare run beside it cannot both miss the row above, and each pure split
+follows a new run, so a row has at most 280 + 139 + 139 = 558 ops.
+
+The split-then-wide row reaches that bound. Its rows alternate between 279
+one-pixel runs over a single wide run and one wide run over 279 one-pixel
+runs, so the runs of a row and the finds of the row above cannot overlap in
+time. It takes 569 cycles, 9 more than a line, so a long stretch of such
+rows builds a backlog of about 9 cycles a line. The 2,250 cycles of backlog
+margin in the specification, section Throughput, cover about 250 such rows.
+Every other case, and every row of 280 random runs that we have run, stays
+below 500 cycles. Bringing the bound under 560 needs a second op per cycle
+for the ops without a find (new runs and splits).
+
+Find depth
+----------
+
+A label in the run list was a root when it was written, so a find walks
+only the merges made since then, in the rest of that row and in the current
+row. Union by open runs keeps the growing component as the parent. The
+traces case (each trace joined to the next, labels in any order) gives
+depth one, and a comb whose teeth each join a new island, which builds a
+chain of 46 when the first-found root is kept, gives no chase at all. Path
+compression and the alias table then bound the repeated cost of a deep
+label to about one walk. We have no closed-form bound on a single find. The
+largest count that we measured is 69 chase steps in a row, in the traces
+and nested cases, and it costs about 140 cycles of those rows' margin.
+
+Back-pressure, lag and frame ends
+---------------------------------
+
+The tracker takes a run only when its sequencer is ready, so a slow row
+holds the run stream and the rows wait in the row buffer. A row is finished
+when the sweep, the op buffer and the resolver are empty and no closure is
+still queued, and ``run_count`` then pulses with the row's run count. After
+a row marked as the frame's last, the tracker runs the closing pass over
+that row's run list. Every entry retires as an end, so every open component
+closes with the last row as ymax and border set. ``frame_done`` and
+``ev_frame_done`` pulse when the last closure has left. A pass takes one
+cycle per run of the last row, plus two per flush, so back-to-back frames
+add up to about 430 cycles of backlog at each frame change. A row that
+starts a frame while the previous frame is still open runs the closing pass
+first.
+
+If no label were free, a new run would wait for the scanner. In every case
+above the wait stayed below 80 cycles in a row, and no row ran out of
+labels. We have not proved a bound on the live labels for every legal image.
+
+Size and timing
+---------------
+
+Synthesis with yosys to the slow-corner SG13G2 library, with the SRAMs as
+black boxes, gives the figures below. They are estimates, before scan
+insertion, placement and sizing.
+
+.. list-table:: Cell estimate
+   :header-rows: 1
+
+   * - part
+     - cells
+   * - whole tracker, flattened
+     - 14,263 (2,703 flops, 0.25 mm2)
+   * - ``tracker_statistics``
+     - about 5,400
+   * - ``tracker_resolver`` with two ``tracker_forward``
+     - about 6,200
+   * - ``tracker_sequencer``
+     - about 2,550
+   * - ``tracker_op_buffer`` and row control
+     - about 830
+
+OpenSTA on that netlist, with high-fanout nets buffered but no placement,
+gives a worst register-to-register arrival of 7.0 ns against 8.25 ns
+available. The worst path runs from stage 2's address through the
+forwarding and the merge arithmetic into the decided-write registers. The
+find loop into PT's address and enable pins has at least 3.2 ns of slack.
+
+Verification
+------------
+
+The unit testbench ``tests/unit/tracker_tb.sv`` drives the full-size RTL
+with runs from ``tests/unit/tracker_ref.py``, whose images are narrow but
+whose last run of every row reaches column 8191. The script computes every
+component of each frame directly from the rules, and the bench checks every
+closure (fields, frame, and that it leaves before the row after the
+component's last row is finished), the frame parity of ``frame_done`` and
+each row's ``run_count``. It also checks that each timed 280-run row of the
+directed cases takes at most 560 cycles. The kit SRAM models run with the
+wrapper's collision assertion armed.
+
+The directed cases are the ones in the table above, plus a comb of islands
+and a one-row frame. Sixty random frames of 1 to 30 rows, with random gaps
+in the run stream, follow them, and every seventh of them ends without its
+last-row mark, so that the next frame's first row closes it. One run takes
+about one second.
+
+With seeds 1 to 14, every closure matches and is on time, every row count
+matches, and every timed row passes except the 23 split-then-wide rows,
+which take 568 or 569 cycles each as described above.
