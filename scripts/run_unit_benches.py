@@ -1,0 +1,127 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+KIT_SRAM = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
+SRAM_MODELS = [os.path.join(KIT_SRAM, name) for name in (
+    "RM_IHPSG13_2P_512x32_c2_bm_bist.v",
+    "RM_IHPSG13_2P_512x16_c2_bm_bist.v",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
+    "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+    "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+)]
+TRACKER_FILES = [
+    "rtl/tracker_forward.v", "rtl/tracker_op_buffer.v", "rtl/tracker_sequencer.v",
+    "rtl/tracker_resolver.v", "rtl/tracker_statistics.v", "rtl/connectivity_tracker.v",
+    "rtl/sram_1p_512x64.v", "rtl/sram_2p_512x16.v",
+]
+
+# BENCHES
+# Each has its sources, an optional vector generator and the pattern of its
+# failure lines that a row of signoff/pending may list as a known miss.
+BENCHES = {
+    "register_file": {
+        "top": "register_file_tb",
+        "sources": ["tests/unit/register_file_tb.sv", "rtl/register_file.v", "rtl/reset_synchronizer.v"],
+    },
+    "classifier": {
+        "top": "classifier_tb",
+        "sources": ["tests/unit/classifier_tb.sv", "rtl/defect_classifier.v", "rtl/clock_gate.v",
+                    "tb/models/sg13g2_slgcp_1.v", "rtl/reset_synchronizer.v"],
+    },
+    "tracker": {
+        "top": "tracker_tb",
+        "sources": ["tests/unit/tracker_tb.sv"] + TRACKER_FILES + SRAM_MODELS,
+        "vectors": ["python3", "tests/unit/tracker_ref.py", "{vectors}", "1"],
+        "listed": {"tracker_row_budget": r"^FAIL row \d+: \d+ cycles for \d+ runs"},
+    },
+    "image_path": {
+        "script": "tests/unit/run_image_path.sh",
+        "arguments": ["24"],
+    },
+}
+
+
+def pending_keys():
+    keys = set()
+    if os.path.exists("signoff/pending"):
+        for line in open("signoff/pending"):
+            words = line.split()
+            if words and not line.startswith("#"):
+                keys.add(words[0])
+    return keys
+
+
+def run_script(name, bench, build):
+    folder = os.path.join(build, name)
+    result = subprocess.run(["bash", bench["script"], folder] + bench.get("arguments", []),
+                            capture_output=True, text=True, timeout=1200)
+    for line in result.stdout.splitlines():
+        if "FAIL" in line:
+            print("    " + line)
+    tally = [line for line in result.stdout.splitlines() if re.search(r"\d+ passed, \d+ failed", line)]
+    ok = result.returncode == 0
+    print(f"{'pass' if ok else 'FAIL'} {name}: {tally[-1] if tally else 'no tally'}", flush=True)
+    return ok
+
+
+def run_bench(name, bench, build, listed_keys):
+    if "script" in bench:
+        return run_script(name, bench, build)
+    folder = os.path.join(build, name)
+    os.makedirs(folder, exist_ok=True)
+    plusargs = []
+    if "vectors" in bench:
+        vectors = os.path.join(folder, "vectors")
+        os.makedirs(vectors, exist_ok=True)
+        command = [word.format(vectors=vectors) for word in bench["vectors"]]
+        subprocess.run(command, check=True, capture_output=True)
+        plusargs.append(f"+vectors={vectors}")
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "-DFUNCTIONAL",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", bench["top"],
+               "--Mdir", os.path.join(folder, "obj"), "-o", "bench"] + bench["sources"]
+    built = subprocess.run(command, capture_output=True, text=True)
+    if built.returncode != 0:
+        print(built.stderr[-3000:])
+        print(f"FAIL {name}: build")
+        return False
+    result = subprocess.run([os.path.join(folder, "obj", "bench")] + plusargs,
+                            capture_output=True, text=True, timeout=600)
+    failures = [line for line in result.stdout.splitlines() if "FAIL" in line or "%Error" in line]
+    misses = {}
+    for key, pattern in bench.get("listed", {}).items():
+        if key in listed_keys:
+            misses[key] = [line for line in failures if re.search(pattern, line)]
+            failures = [line for line in failures if not re.search(pattern, line)]
+    tally = [line for line in result.stdout.splitlines() if re.search(r"\d+ passed, \d+ failed", line)]
+    for line in failures[:20]:
+        print("    " + line)
+    for key, lines in misses.items():
+        if lines:
+            print(f"    listed miss {key}: {len(lines)} lines, first: {lines[0]}")
+    ok = not failures and result.returncode == 0
+    if result.returncode != 0 and not failures:
+        print(f"    exit code {result.returncode}")
+        print(result.stdout[-1500:])
+    print(f"{'pass' if ok else 'FAIL'} {name}: {tally[-1] if tally else 'no tally'}", flush=True)
+    return ok
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build/unit")
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+    listed_keys = pending_keys()
+    names = args.names or list(BENCHES)
+    results = [run_bench(name, BENCHES[name], args.build, listed_keys) for name in names]
+    failed = results.count(False)
+    print(f"{len(results) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
