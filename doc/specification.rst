@@ -1,0 +1,717 @@
+Rule-check engine specification
+===============================
+
+The rule-check engine is the part of an automated optical inspection
+processor that checks a bare printed circuit board against its design rules
+without CAD data. It takes the binarized image of one line-scan camera, 16
+pixels a cycle, flags width and spacing faults pixel by pixel, and reports
+islands, pinholes and spurs as 64-bit defect records. We build it as one flat
+block on IHP SG13G2, closed at 8.50 ns (117.6 MHz), with about 31,000
+standard cells and ten kit SRAMs.
+
+Two pipelines share a row buffer. The probe pipeline keeps the twelve
+previous rows of 8,192 pixels, forms a window of 13 rows around each centre
+row and tests a ring of points around every pixel. The connectivity pipeline
+reads each row back from the row buffer during the next line, cuts it into
+copper and bare runs, links the runs into components with a union-find label
+table, and classifies each component when it closes. An AXI4-Lite register
+file holds the radii, thresholds and enables, and reads the core's counters
+and status.
+
+The ports, the stream protocols and the registers are given in the
+*Rule-check engine interface*, and the design of the connectivity tracker in
+the *Connectivity tracker design note*. This note gives the rules behind
+them, the design of the rest of the block, and its floorplan, clocking and
+timing plan.
+
+We keep one level. At about 31,000 cells and ten macros the flat block
+places in minutes, and a partition would add boundary budgets, abstract
+views and a split of the IR-drop budget for no gain. The whole static IR-drop
+budget therefore belongs to this level.
+
+Units
+-----
+
+The plan column gives the counts that the floorplan was sized with. The
+estimates come from yosys with the slow-corner library and the SRAMs as
+black boxes, before scan insertion and timing repair.
+
+==========================  ======  ================  ==============================================
+unit                        plan    estimate (yosys,  function
+                                    before scan)
+==========================  ======  ================  ==============================================
+``pixel_input``             600     226               registers the beat, applies the line and frame
+                                                      rules
+``line_sequencer``                  1,664             row tags, output slots and the drain
+``row_buffer``              1,500   2,785             RB0 to RB5, slot rotation, reads, read-data
+                                                      registers
+``probe_window``            1,500   660               13 rows by 28 columns (16 plus 6 on each side)
+``probe_array``             7,500   1,586             16 probes of ``RING_POINTS`` points, radius by
+                                                      centre
+``flag_output``             400     101               centre-row pixels with their flags
+``run_extractor``           1,500   3,151             reads the previous row back, cuts it into runs
+``connectivity_tracker``    10,500  14,263            overlap, union-find, statistics, closure,
+                                                      labels
+``defect_classifier``       3,500   3,379             island, pinhole and spur tests, defect FIFO
+``register_file``           2,500   1,997             AXI4-Lite slave, settings, counters, interrupt
+wrappers                    500                       clock gate, reset synchronizers, SRAM wrappers
+==========================  ======  ================  ==============================================
+
+The plan counted the output schedule in ``pixel_input``. The estimates add
+up to 29,812 cells without the wrappers, against 30,000 planned. The probe
+array is the only unit that depends on ``RING_POINTS``, and the same
+synthesis gives it 1,084 cells at 16 points and 1,907 at 32.
+
+Probe rule
+----------
+
+Every pixel of a centre row is tested against a ring of ``N`` points, where
+``N`` is the parameter ``RING_POINTS`` (24 by default, even, 16 to 32). For a
+centre pixel at column ``x`` of row ``y`` with value ``v`` (1 for copper, 0
+for bare), the radius ``r`` is the width radius when ``v`` is 1 and the
+spacing radius when ``v`` is 0. Both radii lie between 3 and 6 and come from
+the settings of the centre row's frame.
+
+Ring point ``k`` (0 to ``N - 1``) lies at ``(x + dx_k(r), y + dy_k(r))``,
+with positive ``dy`` toward later rows and positive ``dx`` toward higher
+columns. Points ``k`` and ``k + N/2`` form an opposite pair. Let ``p(k)`` be
+the pixel at point ``k``. A point outside the image reads as bare, which
+covers a column below 0 or above 8191 and a row that does not exist, lies
+outside the centre row's frame or belongs to another frame. The flags are::
+
+   width   = v     and  OR over k < N/2 of ( not p(k)  and  not p(k + N/2) )
+   spacing = not v and  OR over k < N/2 of (     p(k)  and      p(k + N/2) )
+
+Ring offsets
+~~~~~~~~~~~~
+
+The offsets are computed in integers, so that the reference model and the
+RTL agree bit for bit. The RTL evaluates the routine as a constant function
+at elaboration. All intermediate values are signed 64-bit integers, and
+``div`` is integer division of non-negative values.
+
+#. Reduce the angle to quarter turns, with ``m = (4k) mod (4N)``, quadrant
+   ``q = m div N`` and remainder ``e = m mod N``.
+#. Scale the angle within the quadrant to radians in Q30, with
+   ``x = (6746518852 * e) div (4N)``, where 6746518852 is
+   ``round(2 pi 2^30)``.
+#. Let ``x2 = (x * x) >> 30``. Sum the Taylor series in Q30. Cosine starts
+   at ``2^30`` and takes terms up to ``x^14``, sine starts at ``x`` and takes
+   terms up to ``x^15``. Each term is
+   ``t_n = ((t_(n-2) * x2) >> 30) div ((n - 1) n)``, and the terms are added
+   with alternating signs, the first one subtracted.
+#. Rotate by the quadrant. With ``(c0, s0)`` the sums, quadrant 0 gives
+   ``(c0, s0)``, quadrant 1 ``(-s0, c0)``, quadrant 2 ``(-c0, -s0)`` and
+   quadrant 3 ``(s0, -c0)``.
+#. Shift arithmetically right by 10 to Q20, giving ``C`` and ``S``.
+#. ``dx = (r C + 2^19) >> 20`` and ``dy = (r S + 2^19) >> 20``, with
+   arithmetic shifts (rounding half up).
+
+For the default 24 points the routine gives these offsets ``(dx, dy)``.
+
+====  ========  ========  ========  ========
+k     r = 3     r = 4     r = 5     r = 6
+====  ========  ========  ========  ========
+0     3, 0      4, 0      5, 0      6, 0
+1     3, 1      4, 1      5, 1      6, 2
+2     3, 2      3, 2      4, 3      5, 3
+3     2, 2      3, 3      4, 4      4, 4
+4     2, 3      2, 3      3, 4      3, 5
+5     1, 3      1, 4      1, 5      2, 6
+6     0, 3      0, 4      0, 5      0, 6
+7     -1, 3     -1, 4     -1, 5     -2, 6
+8     -1, 3     -2, 3     -2, 4     -3, 5
+9     -2, 2     -3, 3     -4, 4     -4, 4
+10    -3, 2     -3, 2     -4, 3     -5, 3
+11    -3, 1     -4, 1     -5, 1     -6, 2
+12    -3, 0     -4, 0     -5, 0     -6, 0
+13    -3, -1    -4, -1    -5, -1    -6, -2
+14    -3, -1    -3, -2    -4, -2    -5, -3
+15    -2, -2    -3, -3    -4, -4    -4, -4
+16    -1, -3    -2, -3    -2, -4    -3, -5
+17    -1, -3    -1, -4    -1, -5    -2, -6
+18    0, -3     0, -4     0, -5     0, -6
+19    1, -3     1, -4     1, -5     2, -6
+20    2, -3     2, -3     3, -4     3, -5
+21    2, -2     3, -3     4, -4     4, -4
+22    3, -1     3, -2     4, -2     5, -3
+23    3, -1     4, -1     5, -1     6, -2
+====  ========  ========  ========  ========
+
+Note that opposite points are not exact mirrors where ``r C`` or ``r S`` is
+exactly half a pixel, because rounding half up moves both toward higher
+values. At radius 3, point 2 lies at (3, 2) and point 14 at (-3, -1), since
+3 sin(30 degrees) is 1.5. Every offset stays within 6 in both directions, so
+a window of 13 rows and 6 columns on each side of a beat holds every ring
+point at every radius.
+
+Pixel pipeline
+--------------
+
+The window is always built for radius 6, so the radius changes no stage and
+no latency. An output line is a slot that starts at cycle ``S`` (see Output
+slots and the drain). Its centre row and the eleven other stored rows come
+from the row buffer, and the newest window row, when it is the line being
+received, comes from the input. Beat ``b`` of the slot passes these stages.
+
+=====================  ===================  ======================================
+stage                  cycle                work
+=====================  ===================  ======================================
+pins                   ``S + b``            input beat ``b`` of the line that
+                                            owns the slot
+input register         ``S + b + 1``        beat registered, gaps filled with
+                                            bare, row buffer reads requested
+SRAM read              ``S + b + 2``,       macro read, capture flop, hold
+                       ``S + b + 3``        register
+row alignment          ``S + b + 4``        13 rows of beat ``b`` presented, the
+                                            input row delayed three cycles to
+                                            match
+look-ahead             ``S + b + 5``        beat ``b`` held while beat ``b + 1``
+                                            brings the 6 columns east of it
+window                 ``S + b + 6``        13 by 28 window registered
+probe                  ``S + b + 7``        width and spacing flags of 16 pixels
+                                            registered
+output register        ``S + b + 8``        ``pix_out_*`` driven
+=====================  ===================  ======================================
+
+The pipeline delay is therefore D = 8 cycles, the whole of the 8 cycles
+that the latency limit allows (see Output slots and the drain), so the probe
+path has no spare stage. The row buffer's reads start with the slot, from
+``S + 1``, so their three cycles lie in the pixel path, and the input row is
+delayed to meet them.
+
+The window and probe stages advance on every beat of a line and on one more,
+a bare pad beat inserted in the cycle after beat 511. The last beat of a
+line therefore needs no following input, and its east neighbours read as
+bare. The west neighbours of beat 0 are cleared at the start of each line.
+
+Lines and frames
+----------------
+
+A line is 512 beats of 16 pixels, and bit ``i`` of beat ``b`` is column
+``16b + i``. The lines of a sequence start exactly 560 cycles apart, the
+camera's line period, which leaves 48 idle cycles between lines. The
+``pixel_input`` unit decides for every line mark whether the line is
+accepted, and it keeps the beat positions by cycle, not by a count of valid
+beats.
+
+* Beat ``b`` of an accepted line is the cycle ``L0 + b``, where ``L0`` is the
+  cycle of its line mark (``pix_in_line`` with ``pix_in_valid``).
+* Each cycle from ``L0 + 1`` to ``L0 + 511`` without ``pix_in_valid`` gives a
+  bare beat and sets LINE_GAP. A short line thus reads as bare after its
+  last beat.
+* ``pix_in_valid`` without a line mark outside the cycles ``L0`` to
+  ``L0 + 511`` of an accepted line is ignored and sets LINE_LONG, provided a
+  line has been accepted since the last core reset. A long line is the usual
+  cause.
+* A line mark less than 560 cycles after the previous accepted mark is
+  ignored with its beats and sets LINE_EARLY.
+* When no mark is accepted at ``L0 + 560``, the sequence of lines ends there,
+  the frame ends and the drain starts. A later line must start a new frame,
+  and a line mark without ``pix_in_frame`` is ignored with its beats and sets
+  LINE_ORPHAN. After a core reset, lines are ignored in the same way until a
+  line with a frame mark arrives.
+* A line mark with ``pix_in_frame`` starts a new frame, and its row is row 0
+  of that frame. Rows are numbered 0, 1, 2 within a frame, in 12 bits,
+  saturating at 4095. A frame mark at ``L0 + 560`` also ends the previous
+  frame, and the two frames share one sequence.
+
+An ignored mark (early or orphan) takes with it the valid beats of the next
+511 cycles. Those beats set no LINE_LONG, and those that fall in an accepted
+line's cycles ``L0 + 1`` to ``L0 + 511`` stay that line's beats. A mark inside
+the ignored stretch is judged by the same rules.
+
+Every accepted line gets a row index ``n`` that counts all accepted lines of
+all frames and wraps. The row buffer and the tracker use ``n``, and the frame
+row number is used for the records and the frame edge.
+
+The period is exact because of the drain. A new frame that starts after a
+sequence has ended is received while the drain's made lines still read the
+rows before it (see Output slots and the drain). With every period at 560
+cycles, line ``j`` of the new frame arrives at least one cycle after made
+line ``j + 1`` starts, and made line ``j + 1`` is the last one that reads the
+row which line ``j`` overwrites. The new line therefore writes each word at
+least two cycles after the made line has read it. A shorter period would let
+the new lines overtake the drain and overwrite rows that made lines still
+have to read.
+
+Output slots and the drain
+--------------------------
+
+Each stored row is output exactly once as a centre row ``c``, with window
+rows ``c - 6`` to ``c + 6``. An output line is one slot of 512 beats, and
+beat ``b`` of the centre row leaves in cycle ``S + b + 8``, where ``S`` is the
+cycle at which the slot starts. ``pix_out_valid`` is high in exactly those
+512 cycles.
+
+* When the input lines ``c + 1`` to ``c + 6`` all continue the sequence of row
+  ``c``, row ``c`` is output in the slot of input line ``c + 6``, so ``S`` is
+  that line's mark.
+* Otherwise the sequence ends with some row ``L`` whose mark is at ``T_L``,
+  and the block makes its own lines. The drain's made line ``k`` starts at
+  ``T_L + 560 k``, for ``k`` from 1 to 6, and outputs row ``L - 6 + k``. A
+  made line whose centre row is not a row of the ending sequence outputs
+  nothing.
+
+Flags must leave six line periods plus at most 8 cycles after their pixel
+enters. Since every period is 560 cycles, every pixel leaves exactly
+6 x 560 + 8 = 3,368 cycles after it enters, beats 0 and 511 and the last six
+rows of a frame included.
+
+A new frame may start while a drain runs. Its lines are written into the row
+buffer as they arrive and are only stored, and the window follows the
+drain's made lines until the drain ends. The new frame's first
+row leaves from ``T_L + 561 + 3,368`` on, while the drain's last beat leaves
+at ``T_L + 3,360 + 519``, so the outputs never overlap. A new sequence that
+ends while an earlier drain still runs starts its own drain, and its rows
+keep the same latency of 3,368 cycles.
+
+A core reset discards every pending row and stops a drain. Those rows are
+never output.
+
+Settings by frame
+-----------------
+
+Settings written over AXI4-Lite land in the ``axi_clk`` register file at
+once. The core keeps two copies of them, one for each frame parity. At every
+frame mark it loads the register file's values into the copy of the new
+frame's parity. The probes use the copy of the centre row's frame, and the
+classifier the copy of the component's frame. A setting loaded at a frame
+mark therefore applies to the new frame's own rows and components only, and
+the previous frame's last rows and closures keep their own frame's settings.
+
+Two copies suffice while the frame after any frame has at least six rows.
+A frame's last rows are output within six line periods of its end, and its
+components close within four when the tracker has no backlog. Behind a frame
+of fewer than six rows, the settings of the next frame can reach the last
+rows of the frame before it, and a tracker backlog of more than two line
+periods can do the same to that frame's closures. Camera frames are far
+longer, so we accept this, and the *Design review* keeps it as an open
+limitation.
+
+Connectivity rules
+------------------
+
+Copper components are 8-connected and bare components 4-connected, within
+one frame. The tracker sees each row as runs, the maximal stretches of one
+colour, which tile the row with alternating colours.
+
+* Copper runs ``[a, b]`` in row ``y`` and ``[c, d]`` in row ``y + 1`` connect
+  when ``c <= b + 1`` and ``d >= a - 1``.
+* Bare runs connect when ``c <= b`` and ``d >= a``.
+* A row with more than 280 runs is cut. Run 280 (counting from 1) is extended
+  to column 8191 with its own colour, and RUN_OVERFLOW is set. Connectivity
+  sees the cut row, while the probe path sees the real pixels.
+* A row ``m`` whose runs the tracker has not read in full when line ``m + 6``
+  starts to overwrite it is cut at its last read run in the same way, and
+  TRACK_LAG is set. This needs a tracker backlog of about four line periods
+  (see Throughput).
+
+Each component carries these statistics.
+
+=============  ======  ====================================================
+statistic      bits    rule
+=============  ======  ====================================================
+area           16      pixels, saturating at 65535
+xmin, xmax     13      lowest and highest column
+ymin, ymax     12      lowest and highest row of the frame
+border         1       touches column 0, column 8191, row 0 or the frame's
+                       last row
+terminals      4       starts plus ends, saturating at 15
+=============  ======  ====================================================
+
+A start is a run with no connected run of its colour in the previous row of
+the frame, so every run of row 0 is a start. An end is a run with no connected
+run of its colour in the next row of the frame, so every run of the frame's
+last row is an end. A straight trace has two terminals, and each branch adds
+about one more.
+
+A component closes when no later row of its frame can continue it, which is
+after the row following its last row has been processed, or at the end of its
+frame. At closure the classifier tests it once with the settings of its
+frame.
+
+* An island is a copper component off the border with an area of at most
+  ISLAND_AREA, while ``island_en`` is set.
+* A copper component that is not an island is a spur when it has at least
+  SPUR_TERMINALS terminals, while ``spur_en`` is set. A spur may touch the
+  border.
+* A pinhole is a bare component off the border with an area of at most
+  PINHOLE_AREA, while ``pinhole_en`` is set.
+
+A component gives at most one record, queued no later than the end of
+processing of the row after its last row, or of its frame's end. The order of
+records within a frame is free, and every record of a frame leaves before any
+record of a later frame. A frame ends at its sequence end or at the next
+frame's mark. Its records are queued or dropped, FRAME_DONE is set and the
+counters are final no later than four line periods (2,240 cycles) after
+that, provided the tracker has no backlog. The longest we measured in the
+bench runs is 1,585 cycles. The *Rule-check engine interface*, section
+Defect records, gives the record's fields and the FIFO's rules.
+
+Memories
+--------
+
+=========  =================================  ===============  ======================
+instance   kit macro                          size (um)        use
+=========  =================================  ===============  ======================
+RB0..RB5   RM_IHPSG13_2P_512x32_c2_bm_bist    685.49 x 219.77  row buffer, two rows
+                                                               each
+RL0, RL1   RM_IHPSG13_1P_512x64_c2_bm_bist    784.48 x 191.34  run lists, alternate
+                                                               rows
+PT         RM_IHPSG13_2P_512x16_c2_bm_bist    402.61 x 219.77  union-find parents,
+                                                               512 labels
+ST         RM_IHPSG13_1P_512x64_c2_bm_bist    784.48 x 191.34  component statistics
+=========  =================================  ===============  ======================
+
+The macros cover 1.443 mm2. Each sits behind a wrapper (``sram_2p_512x32``,
+``sram_2p_512x16``, ``sram_1p_512x64``) that ties ``*_DLY`` high and the BIST
+pins off. A request (enable, write, address, data) presented in cycle ``k``
+is taken at the edge that ends cycle ``k``, and its read data is valid from
+cycle ``k + 2`` until the next read replaces it. The macro's clock-to-output
+delay is 6.45 to 6.86 ns at the slow corner, so its data goes straight into
+the wrapper's capture flop with no logic in front of it.
+
+The two-port macros have no collision handling, and the kit's model returns
+the old word on a collision, which would hide the fault in simulation. Each
+two-port wrapper therefore asserts that no port writes an address that the
+other port accesses in the same cycle.
+
+Row buffer
+~~~~~~~~~~
+
+Row ``n`` is kept in macro RB(``n mod 6``), slot ``(n div 6) mod 2``, so the
+twelve buffered rows fill the twelve slots and row ``n`` replaces row
+``n - 12``. Word ``w`` of a row holds beats ``2w`` (bits 15:0) and ``2w + 1``
+(bits 31:16), at address ``256 slot + w``. A row is 256 words.
+
+During line ``n`` the ports are used as follows, with ``L0`` the line's mark
+and ``S`` the start of the output slot in progress.
+
+====  ======================  ==================================================
+port  macro                   access
+====  ======================  ==================================================
+A     every RB                request ``t`` (0 to 511) in cycle ``S + 1 + t``
+                              reads word ``t div 2`` of slot ``t mod 2``, up to
+                              512 reads
+B     RB(``n mod 6``)         word ``w`` of row ``n`` written over row ``n - 12``
+                              in cycle ``L0 + 2w + 3``, after beat ``2w + 1`` is
+                              registered, 256 writes
+B     the other five          the run extractor reads one earlier row at the
+                              tracker's pace, up to 256 reads for a row
+====  ======================  ==================================================
+
+Port A reads one word per row every two beats, which matches the 32 pixels
+that two beats bring, and it is busy in 512 of the 560 cycles of a line. In
+a continuing sequence ``S`` is ``L0``, so port A reads the old word at an
+address one or two cycles before port B writes the new row there. During a
+drain ``S`` is at least one cycle before ``L0``, which adds that cycle. The
+two ports never meet on one address.
+
+The run extractor reads row ``m`` through port B of RB(``m mod 6``) once it
+knows whether ``m`` is its frame's last row, at the next accepted mark or the
+sequence end. It must finish before line ``m + 6`` starts writing that port
+again.
+
+Connectivity tracker
+~~~~~~~~~~~~~~~~~~~~
+
+The tracker owns RL0, RL1, PT and ST. The *Connectivity tracker design note*
+gives its design, and the points that the budgets rely on are these.
+
+* The runs of row ``m`` are written to one run list while the runs of row
+  ``m - 1`` are read from the other. An entry holds the run's last column,
+  its label and the area and extent of its component that have not yet
+  reached ST. A component that continues as one run per row therefore never
+  touches ST.
+* A sweep compares each run with the previous row's entries and issues one
+  operation a cycle. Every previous-row run costs exactly one find.
+* PT holds one word per label (a root with its count of open runs and its
+  terminals, a linked label with its parent, or free). Port A serves the
+  finds and port B a queue of writes. Every read is forwarded from the
+  pending writes, and a read of the word that port B writes in that cycle
+  waits.
+* A find step takes two cycles. At a merge the root with more open runs
+  becomes the parent, and a find of two or more steps writes the root back
+  into its first label.
+* ST is accessed only for a new component, a merge, the end of a run whose
+  component stays open, and a closure. An update holds its address from the
+  read to the write two cycles later, so ST needs no forwarding.
+* A component closes when an end brings its count of open runs to zero,
+  within the row after its last row. Its label is free one cycle later, and
+  a linked label two rows after its merge.
+
+Every memory port has 560 cycles per line. The design note measures the
+slowest row of each directed case of its unit bench, listed below. Each run
+list takes at most 280 accesses in any of them.
+
+==========================  ===========  ==========  =================  ===========
+case                        runs above,  cycles      PT finds, writes   ST accesses
+                            row
+==========================  ===========  ==========  =================  ===========
+vertical stripes            280, 280     290         280, 2             0
+colours inverted below      280, 280     433         280, 420           420
+brick, shifted by one       280, 280     290         280, 0             0
+70 inverted-U traces        280, 140     428         418, 138           139
+nested traces ending        279, 1       490         414, 208           280
+stripes merged in groups    280, 159     443         280, 278           319
+random boundaries           280, 280     435         294, 171           196
+splits, then one wide run   280, 280     569         280, 280           278
+closing pass                280, 0       291 to 430  280, 280           419
+==========================  ===========  ==========  =================  ===========
+
+No memory port limits the rate. A row takes about one cycle per operation,
+two more per find step and about ten cycles of row change. It has one
+operation per previous-row run, plus one for each run that starts a
+component and one for each pure split, so at most 280 + 139 + 139 = 558.
+Rows of splits followed by one wide run reach that bound and take 568 to 569
+cycles against 560. They are a known miss of the tracker, listed in
+``signoff/pending`` as ``tracker_row_budget``, and section Throughput gives
+their effect. Every other row measured stays below 500 cycles.
+
+Neither the depth of a find nor the number of live labels has a proved
+bound. The most we measured is 69 extra find steps in one row, which cost
+about 140 cycles of that row's margin, and a wait of 71 cycles for a free
+label. No row ran out of labels. In the inverted-rows case about 280 labels
+are live at once, of the 512.
+
+Throughput
+----------
+
+Every line is 512 beats of 16 pixels, one beat a cycle, in a period of 560
+cycles. The block therefore takes 16 pixels a cycle during a line and 8,192
+pixels per line period, which is 1.72 Gpixel/s at the camera's 210 kHz line
+rate. The probe pipeline has no stall, so its rate is fixed.
+
+The tracker must take 280 runs in a 560-cycle line, one every two cycles.
+Runs wait in the row buffer, not in flops, since the extractor reads them
+back at the tracker's pace. Row ``m`` can be read from 560 cycles after its
+mark, and line ``m + 6`` starts overwriting it 3,360 cycles after that mark.
+A backlog of about 2,240 cycles, four line periods, is therefore absorbed
+before a row is cut and TRACK_LAG is set.
+
+Each frame change adds up to about 430 cycles for the closing pass. A row
+of splits followed by one wide run adds 8 to 9 cycles, so a long stretch of
+such rows builds a backlog of about 9 cycles a line, and TRACK_LAG follows
+after about 250 of them. This pattern misses the rate of one run every two
+cycles. Every other row we measured takes less than 500 cycles and works the
+backlog off.
+
+The workload run of the testbench measures these rates and prints
+``FIGURE pixels_per_cycle`` and ``FIGURE runs_per_line``, with
+``FIGURE flag_latency_extra_cycles`` for D. The current RTL gives 16, 280
+and 8.
+
+Clocks and resets
+-----------------
+
+===========  ==============  ===========  ============  =========================
+clock        port            functional   scan shift    domain
+===========  ==============  ===========  ============  =========================
+``clk``      ``clk``         8.50 ns      40 ns         pixel path, row buffer,
+                                                        probes, runs, tracker,
+                                                        classifier
+``axi_clk``  ``s_axi_aclk``  17.0 ns      40 ns         AXI4-Lite register file,
+                                                        interrupt
+===========  ==============  ===========  ============  =========================
+
+The chip divides ``axi_clk`` from the core clock, and both clocks arrive at
+the block's ports with aligned rising edges. Every AXI4-Lite port is timed
+against ``axi_clk`` itself. Paths between the two domains are synchronous and
+timed in full, with no exception.
+
+An ``axi_clk`` flop samples only every second ``clk`` edge, so no ``clk``
+pulse may cross to the AXI side. Counters, sticky status bits and interrupt
+causes live in the ``clk`` domain, and the register file reads them as
+levels, each 32-bit value sampled at one edge. A write to CLEAR raises a
+level for exactly one ``axi_clk`` cycle, and the core acts once on its rising
+edge. Settings reach the core only through the frame-mark load described in
+Settings by frame.
+
+Each domain has its own active-low reset port, ``rst_n`` and
+``s_axi_aresetn``. A ``reset_synchronizer`` of two stages in each domain
+asserts at once and releases on the domain's clock. With ``test_mode`` high
+the synchronizers are bypassed, and every flop takes its reset from the
+port.
+
+Flops whose outputs cross to the other domain take their own domain's
+synchronized reset as a synchronous input, so their outputs change only on
+their own clock's edge, reset assertion included. These are the settings and
+the CLEAR levels on the AXI side, and the status bits, counters and MAX_RUNS
+on the core side. A reset of one domain thus never reaches the other
+domain's flops by an untimed path. One hazard remains. The synchronized reset
+still asserts asynchronously, so at assertion such a flop can see its reset
+input change close to its clock edge and go metastable at that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset alone
+     - effect
+   * - ``rst_n``
+     - Every ``clk`` flop resets. Pending rows are discarded and never
+       output, and a running drain stops. The pixel input ignores lines until
+       a line with a frame mark, ``pix_out_valid`` and ``defect_valid`` stay
+       low, and queued records are lost. Counters and STATUS read 0. The
+       register file keeps its values, and the next frame mark loads them.
+   * - ``s_axi_aresetn``
+     - Every ``axi_clk`` flop resets. The registers return to their reset
+       values, the bus is idle and ``irq`` is low. The core keeps its loaded
+       settings, counters and status, and no clear is sent. A frame mark
+       during the reset loads the reset values.
+
+No port accepts a transfer while the logic behind it is in reset. A core
+reset port released in ``clk`` cycle ``t`` leaves the core in reset through
+cycle ``t + 1``, and from cycle ``t + 2`` the pixel input accepts a line mark.
+An AXI reset port released in an even ``clk`` cycle ``t``, the first half of
+an ``axi_clk`` cycle, leaves the AXI domain in reset until cycle ``t + 4``,
+and requests are taken from then on. The *Rule-check engine interface*,
+section AXI4-Lite, gives the ready signals around a reset.
+
+Floorplan
+---------
+
+The die is a rectangle of about 1.6:1 with its long side west to east, at a
+starting utilization of 52% (cells and macros over the core). We expect about
+0.65 mm2 of cells after scan insertion, so the core area is::
+
+   (0.65 + 1.443) / 0.52 = 4.02 mm2,  about 2,530 um by 1,580 um
+
+The outline is fixed at RTL freeze from the measured cell area. The macros
+block Metal1 to Metal4, so the floorplan follows the data flow.
+
+* The north strip along the north core edge holds RB0, RB1 and RB2 from the
+  west, with their pins facing south (R0).
+* The south strip along the south core edge holds RB3, RB4 and RB5 from the
+  west, with their pins facing north (MX).
+* The middle band between the strips holds the pixel input at the west edge,
+  the window, probe array and run extractor centred between the strips, and
+  the flag output toward the east edge.
+* The tracker macros lie in the east half of the middle band, stacked as two
+  facing pairs. RL0 (R0) lies over RL1 (MX) around the run-list channel, and
+  ST (R0), back to back with RL1, lies over PT (MX) around the channel of the
+  statistics and parent table.
+* The register file lies in the south-east corner, behind the AXI4-Lite
+  pins.
+
+Every macro's pin edge faces logic, with a channel of at least 40 um in
+front of it, and no macro is rotated by 90 degrees. The main sizes follow.
+
+======================================  ==========================================
+item                                    size
+======================================  ==========================================
+strip length                            3 x 685.49 = 2,056 um of the 2,530 um core
+middle band                             1,580 - 2 x 219.77 = 1,140 um high
+band after the two strip channels       1,140 - 2 x 40 = 1,060 um
+tracker stack                           3 x 191.34 + 219.77 = 794 um, 874 um with
+                                        its two 40 um channels
+tracker stack width                     784.48 um (RL and ST), 402.61 um (PT)
+free height outside the stack           about 186 um, north or south of it
+south edge east of RB5                  about 470 um for 135 pins
+======================================  ==========================================
+
+Nothing crosses a strip north to south on the lower layers, and only Metal5
+crosses a macro. The 186 um left north or south of the stack carry the flag
+pipeline and the defect records to the east edge. Signals route on Metal1 to
+Metal5, and the pins are placed by edge.
+
+======  ==================================================  ======
+edge    ports                                               pins
+======  ==================================================  ======
+west    ``pix_in_*``                                        19
+east    ``pix_out_*``, ``defect_*``                         117
+south   ``s_axi_*``, ``irq``, ``clk``, ``rst_n``,           135
+        ``test_mode``, ``scan_en``, ``scan_in``,
+        ``scan_out``, east of RB5
+======  ==================================================  ======
+
+Power grid
+----------
+
+The grid uses Metal1 rails along the cell rows, horizontal Metal5 straps and
+vertical TopMetal1 straps. TopMetal2 belongs to the chip. The block's VDD and
+VSS pins are its TopMetal1 straps. Over each SRAM, Metal5 straps cross the
+macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and connect to them,
+which forms the macro grids.
+
+Static IR drop is at most 3% of the supply on each rail, 36 mV at 1.20 V.
+The block is one level, so the whole budget is spent here, measured from the
+TopMetal1 straps with the activity of the workload run.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop. There are eight chains. Chains 0 to 6 hold the
+``clk`` flops and chain 7 holds the ``axi_clk`` flops, so no chain crosses a
+domain and no lockup latch is needed. The chains are stitched by location
+after global placement. The SRAMs are not in the chains, but their capture
+flops are.
+
+Register groups with a common enable (row buffer hold registers, look-ahead
+and window, probe outputs, run extractor buffers, defect FIFO) are clocked
+through ``clock_gate``, an ``sg13g2_slgcp_1`` whose test enable (SCE) is
+``scan_en``. Every gate is open during shift.
+
+=======  =============  ===========  ==========================================
+mode     ``test_mode``  ``scan_en``  clocks
+=======  =============  ===========  ==========================================
+func     0              0            ``clk`` 8.50 ns, ``axi_clk`` 17.0 ns
+shift    1              1            both at 40 ns, in phase
+=======  =============  ===========  ==========================================
+
+Timing plan
+-----------
+
+The budgets are a setup uncertainty of 250 ps and a hold uncertainty of
+50 ps, with 5% OCV on cells and nets, at the slow corner (1.08 V, 125 C) and
+with hold also at the fast corner. Placed timing is held within 5% of the
+period (0.43 ns) before routing.
+
+The SRAMs set the clock plan. At the slow corner, with 0.1 to 0.2 ns of clock
+slew, their inputs need a hold of 1.03 to 1.07 ns on DIN and BM and 0.89 to
+0.99 ns on ADDR (0.38 ns on DIN at the fast corner). Setup is negative on
+ADDR and DIN but up to +0.97 ns on MEN and WEN. Hold repair with delay cells
+would add some 550 cells at the pins, and the kit update bans delay cells.
+The clock tree therefore drives the SRAM clock pins ahead of the register
+leaves, by about 0.9 ns at the slow corner and 0.4 ns at the fast one.
+
+=======================  ==================================================
+path (slow corner)       budget with a 0.9 ns advance
+=======================  ==================================================
+register to DIN (hold)   launch path needs ``1.07 + 0.05 - 0.9 = 0.22`` ns,
+                         met by a flop's clock-to-output alone
+register to MEN, WEN     ``8.50 - 0.9 - 0.97 - 0.25 = 6.38`` ns
+SRAM to capture flop     data at ``6.86 - 0.9 = 5.96`` ns, about 2.1 ns of
+                         slack, 0.9 ns more than without the advance
+=======================  ==================================================
+
+At the fast corner the 0.4 ns advance covers the 0.38 ns hold with the same
+reasoning. The advance is measured at every corner by the project's
+clock-arrival script, which compares the SRAM clock pins with the register
+leaves. The ``axi_clk`` tree is balanced to ``clk`` at the crossing registers.
+
+No multicycle path is planned. The reset ports are asynchronous on
+assertion and are timed by the recovery and removal checks of the
+synchronizer flops. Each reset port has a maximum delay of one period of its
+own clock to those flops, so that an assertion reaches the synchronizer
+within one cycle, and no hold check, since its assertion is asynchronous.
+These are the only exceptions in the constraints, each with its reason.
+
+Kit update
+----------
+
+After the frozen design closes, the foundry's update is applied as an ECO.
+A build step copies the installed kit's views and changes the copy. It marks
+the delay gates (``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
+``sg13g2_dlygate4sd3_1``) and the drive-1 buffer and inverter
+(``sg13g2_buf_1``, ``sg13g2_inv_1``) as banned, and raises the capacitance per
+unit length of Metal1 to Metal5 by 12%.
+
+The ECO script works on the frozen database, with macros, pins and outline
+unchanged. Every drive-1 buffer and inverter becomes its drive-2 size. A
+delay gate gives 0.5 to 0.7 ns at the slow corner and takes a chain of about
+four drive-2 buffers to replace, so the clock plan above keeps hold repair
+small, and the frozen design's run records count delay gates and drive-1
+cells. The script then repairs timing at the new capacitance and routes the
+changes. The ECO has its own sign-off configuration with the same limits.
