@@ -340,6 +340,77 @@ def random_runs_row(rng, runs=280):
     return row
 
 
+def compressed_label_cells(merge_rows, pixels=40, bar_legs=4, comb_legs=7):
+    """Labels compressed by a two-step find, then needed again in the next row.
+
+    In each cell a long inverted U (A) holds two combs, B with bar_legs legs
+    and C with comb_legs legs. In the cell's merge row a run joins A's left
+    leg to B and another joins B to C, so A is linked to B and B to C, and
+    the find of A's right leg takes two steps. A run written under A's left
+    leg before the links still carries A, and the next row reads it. The
+    cells merge in successive rows, so that one of them does so while the
+    free-label scan passes A's label. Left of the cells, a copper field gets
+    a row of bare pixels (new labels) and then a bare run that joins them,
+    which keeps the scan moving.
+    """
+    rows = max(merge_rows) + 3
+    image = blank(rows)
+    cell = 2 * (2 + bar_legs + comb_legs) + 6
+    first_cell = 8 + 2 * pixels + 24
+    for index, merge_row in enumerate(merge_rows):
+        left = first_cell + index * cell + 1
+        bar = [left + 5 + 2 * leg for leg in range(bar_legs)]
+        comb = [bar[-1] + 2 + 2 * leg for leg in range(comb_legs)]
+        right = comb[-1] + 2
+        image[1, left:right + 1] = 1
+        image[2:merge_row + 1, left:left + 3] = 1
+        image[2:merge_row + 2, right] = 1
+        image[merge_row - 3, bar[0]:bar[-1] + 1] = 1
+        image[merge_row - 3, comb[0]:comb[-1] + 1] = 1
+        for x in bar + comb:
+            image[merge_row - 3:merge_row + 1, x] = 1
+        image[merge_row, left:left + 3] = 0
+        image[merge_row, left] = 1
+        image[merge_row, left + 2:bar[0] + 1] = 1
+        image[merge_row, bar[-1]:comb[0] + 1] = 1
+        image[merge_row + 1, left] = 1
+        image[merge_row + 1, left + 2:comb[-1] + 1] = 1
+    field_end = 8 + 2 * pixels + 4
+    for y in range(2, rows - 1):
+        image[y, 8:field_end] = 1
+        if y % 2 == 0:
+            image[y, 10:10 + 2 * pixels:2] = 0
+        else:
+            image[y, 10:10 + 2 * pixels + 1] = 0
+    assert max(run_count(row) for row in image) <= 280
+    return image
+
+
+def closing_pass_frame():
+    """Three rows of one-pixel stripes, and a closing pass that ends 279 runs.
+
+    Left of the stripes a run of the last row is written under A before a
+    second run links A to B, which has three runs in the row above. The
+    closing pass then starts with a find that takes one step, and nearly
+    every other find of the pass ends a component and writes the parent
+    table.
+    """
+    first = np.zeros(WIDTH, dtype=np.uint8)
+    first[16:286:2] = 1
+    second = first.copy()
+    last = first.copy()
+    first[2:5] = 1
+    first[10:15] = 1
+    second[2:5] = 1
+    second[[10, 12, 14]] = 1
+    last[2] = 1
+    last[4:11] = 1
+    last[[12, 14]] = 1
+    rows = [first, second, last]
+    assert max(run_count(row) for row in rows) <= 280
+    return rows
+
+
 def to_rows(image):
     return [image[y].copy() for y in range(image.shape[0])]
 
@@ -437,6 +508,13 @@ def runs():
     b.check()
     b.gap_to_next_frame()
     b.end("run_burst_sequence", "twelve successive rows of 280 runs in beats 0 to 17")
+
+    b.begin()
+    for _ in range(8):
+        b.frame(closing_pass_frame())
+    b.check()
+    b.gap_to_next_frame()
+    b.end("closing_passes", "eight back-to-back frames of three stripe rows, each closing pass ending 279 runs")
     return b
 
 
@@ -730,6 +808,22 @@ def resets(sync_stages):
     b.read(registers.ID)
     b.read(registers.FRAME_COUNT)
     b.end("axi_reset_first_read", "a read in the first AXI cycle after an AXI reset ends")
+
+    # The core reset restarts the free-label scan, so the label numbers and
+    # the scan position below do not depend on the cases before.
+    b.begin()
+    b.cycle += 400
+    assert_cycle = b.cycle | 1
+    release = assert_cycle + 24
+    b.resets += [(assert_cycle, "rst_n", 0), (release, "rst_n", 1)]
+    b.cycle = release + sync_stages + 800
+    image = blank(3)
+    rect(image, 1, 1, 100, 119)
+    b.frame(to_rows(image))
+    b.frame(to_rows(compressed_label_cells(range(20, 41))))
+    b.check()
+    b.gap_to_next_frame()
+    b.end("label_reuse", "after a core reset, labels compressed by two-step finds while the free-label scan passes them")
     return b
 
 
@@ -758,6 +852,19 @@ def backpressure():
     b.check()
     b.gap_to_next_frame()
     b.end("after_full", "the next frame with defect_ready high loses nothing")
+
+    b.begin()
+    image = blank(10)
+    for i in range(56):
+        rect(image, 3 + i % 4, 4 + i % 4, 100 + 140 * i, 101 + 140 * i)
+    b.ready.append((b.cycle - 100, 0))
+    b.frame(to_rows(image))
+    b.cycle = b.last_mark + LINE_PERIOD + 4 * LINE_PERIOD + 300
+    b.ready.append((b.cycle, 1))
+    b.cycle += 200
+    b.check()
+    b.gap_to_next_frame()
+    b.end("fifo_full_count", "56 islands with defect_ready low: 40 dropped, so DROPPED_COUNT passes 32")
     return b
 
 
