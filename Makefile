@@ -1,0 +1,33 @@
+SHELL := /bin/bash
+BUILD ?= build
+SIGNOFF_CONFIG := signoff/rule_check_engine.toml
+
+.PHONY: all check bench model-test unit-test signoff-function signoff-early
+
+all: place
+
+# TEAM TOOLS AND FLOW STAGES
+include tools/tools.mk
+include flow/flow.mk
+include tools/equiv.mk
+
+# SIMULATION
+bench:
+	python3 scripts/run_bench.py --build $(BUILD)/bench-local
+
+model-test:
+	python3 tests/test_model.py
+
+unit-test:
+	python3 scripts/run_unit_benches.py --build $(BUILD)/unit
+
+# SIGN-OFF
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-function
+
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/placed.def --out $(BUILD)/signoff-early
+
+# CONTINUOUS INTEGRATION
+check:
+	bash scripts/check.sh

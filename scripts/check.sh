@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failed_steps=()
+log_dir=build/check
+mkdir -p "$log_dir"
+
+run_step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "=== $name"
+  if "$@" >"$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name: pass ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+    echo "--- $name: FAIL ($((SECONDS - started)) s), last lines of $log_dir/$name.log:"
+    tail -n 25 "$log_dir/$name.log"
+  fi
+}
+
+# TOOLS
+run_step tools bash tools/check_tools.sh
+
+# MODEL AND UNIT BENCHES
+run_step model python3 tests/test_model.py
+run_step unit python3 scripts/run_unit_benches.py --build build/unit
+
+# FUNCTION: LOCK, DESIGN, BENCH, MUTANTS
+run_step signoff_function signoff run signoff/rule_check_engine.toml --only lock,design,bench,mutants --out build/signoff-function
+
+# FLOW THROUGH PLACEMENT, EQUIVALENCE, EARLY SIGN-OFF, FLOORPLAN TARGETS
+run_step place make place FLOW_THREADS=8
+run_step equivalence make equiv
+run_step signoff_early make signoff-early
+run_step floorplan make check_floorplan
+
+echo
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps: ${failed_steps[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
