@@ -1,0 +1,21 @@
+# EQUIVALENCE
+# Include after flow/flow.mk, whose stage folders the targets read. The work
+# folder is the build link's real target, because eqcheck refuses a path
+# through a symbolic link.
+EQUIV_WORK ?= $(realpath $(ROOT)/build)/equiv-work
+EQUIV_WALL ?= 300
+EQUIV_STAGES = $(SYNTH_DIR)/stages
+
+.PHONY: equiv equiv-placed equiv-synth
+
+equiv: equiv-placed equiv-synth
+
+# Placed and scan-stitched netlist against the RTL
+equiv-placed: $(PLACE_DIR)/placed.odb
+	bash $(ROOT)/tools/equiv.sh --design $(ROOT)/design.json --db $< --stages $(EQUIV_STAGES) \
+	  --work $(EQUIV_WORK)/placed --threads $(FLOW_THREADS) --wall $(EQUIV_WALL)
+
+# Synthesized netlist against the RTL
+equiv-synth: $(NETLIST)
+	bash $(ROOT)/tools/equiv.sh --design $(ROOT)/design.json --netlist $< --stages $(EQUIV_STAGES) \
+	  --work $(EQUIV_WORK)/synth --threads $(FLOW_THREADS) --wall $(EQUIV_WALL)
