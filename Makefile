@@ -2,7 +2,7 @@ SHELL := /bin/bash
 BUILD ?= build
 SIGNOFF_CONFIG := signoff/rule_check_engine.toml
 
-.PHONY: all check bench model-test unit-test signoff-function signoff-early
+.PHONY: all check bench model-test unit-test scan-shift signoff-function signoff-early
 
 all: place
 
@@ -10,6 +10,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include tools/equiv.mk
+include tools/dft.mk
 
 # SIMULATION
 bench:
@@ -20,6 +21,9 @@ model-test:
 
 unit-test:
 	python3 scripts/run_unit_benches.py --build $(BUILD)/unit
+
+scan-shift: $(PLACE_DIR)/placed.v
+	python3 scripts/scan_shift.py $< --build $(BUILD)/scan-shift --log $(PLACE_DIR)/place.log
 
 # SIGN-OFF
 signoff-function:

@@ -39,6 +39,8 @@ run_step place make place FLOW_THREADS=8
 run_step equivalence make equiv
 run_step signoff_early make signoff-early
 run_step floorplan make check_floorplan
+run_step scan_shift make scan-shift
+run_step reset_x make reset-x
 
 echo
 if [ "$failed" -ne 0 ]; then
