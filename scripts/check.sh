@@ -31,8 +31,8 @@ run_step tools bash tools/check_tools.sh
 run_step model python3 tests/test_model.py
 run_step unit python3 scripts/run_unit_benches.py --build build/unit
 
-# FUNCTION: LOCK, DESIGN, BENCH, MUTANTS
-run_step signoff_function signoff run signoff/rule_check_engine.toml --only lock,design,bench,mutants --out build/signoff-function
+# FUNCTION: LOCK, DESIGN, BENCH, COVERAGE, MUTANTS
+run_step signoff_function signoff run signoff/rule_check_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # FLOW THROUGH PLACEMENT, EQUIVALENCE, EARLY SIGN-OFF, FLOORPLAN TARGETS
 run_step place make place FLOW_THREADS=8
