@@ -27,7 +27,7 @@ scan-shift: $(PLACE_DIR)/placed.v
 
 # SIGN-OFF
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/placed.def --out $(BUILD)/signoff-early
