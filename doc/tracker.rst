@@ -361,8 +361,28 @@ time. It takes 569 cycles, 9 more than a line, so a long stretch of such
 rows builds a backlog of about 9 cycles a line. The 2,250 cycles of backlog
 margin in the specification, section Throughput, cover about 250 such rows.
 Every other case, and every row of 280 random runs that we have run, stays
-below 500 cycles. Bringing the bound under 560 needs a second op per cycle
-for the ops without a find (new runs and splits).
+below 500 cycles.
+
+The op slot is not what binds these rows. Traces show that the run list
+gives one entry a cycle, the stream gives one run a cycle and ST takes one
+access a cycle, and each of these alone sets a floor near 560:
+
+- with the wide run first, the last entries above are read only after about
+  cycle 280, and each of the 279 short runs that follow needs its own
+  run-list write, so the row takes at least 560 cycles even with no head
+  latency;
+- with the wide run last, 279 runs stream in while the sweep holds only
+  about five of the entries that the wide run needs;
+- a third 280-run row of the pattern right, right, left, whose wide run
+  meets 279 entries with distinct roots, needs 139 merges and 139 closures
+  after about cycle 281, which is 278 ST reads on a single port, and takes
+  570 cycles.
+
+Folding repeated labels into one op and a deeper sweep window brought the
+second case to 541 cycles in an experiment, but not the first or the third.
+Reaching 560 for every legal row needs more memory bandwidth (a third run
+list, run lists split by entry, two runs a cycle from the extractor, or an
+ST prefetch), which changes the memory plan. We keep the miss listed.
 
 Find depth
 ----------
