@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/equiv.mk
 include tools/dft.mk
+include flow/backend.mk
 
 # SIMULATION
 bench:

@@ -1,0 +1,36 @@
+# CLOCK TREE
+set CTS_BUFFERS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set CTS_CLUSTER_SIZE 8            ;# the Liberty fanout limit binds the tree too
+set CTS_BUF_DISTANCE 200          ;# um between buffers of a trunk
+# ns, SRAM clock pins ahead of the register leaves. The fast corner's figure
+# keeps the hold margin at the SRAM inputs without repair.
+set SRAM_CLOCK_ADVANCE {slow 0.95 fast 0.42}
+set CLOCK_TRIM_BUFFER sg13g2_buf_4
+set CLOCK_TRIM_LIMIT 24           ;# most buffers in one trim chain
+
+# SCAN ENABLE TREE
+set SCAN_TREE_FANOUT 8            ;# the Liberty fanout limit
+set SCAN_TREE_BUFFERS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}  ;# by level from the loads
+set SCAN_TREE_DONT_USE {sg13g2_buf_1 sg13g2_inv_1}
+
+# TIMING REPAIR
+set SETUP_SLACK_MARGIN 0.0
+set HOLD_SLACK_MARGIN 0.1         ;# ns, for the SRAM input hold
+
+# GLOBAL ROUTING
+# Larger cuts left overflow at the probe array, the densest logic.
+set ROUTING_LAYER_ADJUSTMENTS {Metal1 0.3 Metal2 0.15 Metal3 0.15 Metal4 0.1 Metal5 0.1}
+
+# ANTENNAS AND FILL
+set ANTENNA_DIODE sg13g2_antennanp
+set ANTENNA_MARGIN 10             ;# percent below the antenna ratio limits
+set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ROUTER OPTIONS
+# OpenROAD's tree builder needs a trunk distance on this kit. The router of
+# tools/ takes options of its own from its file, in place of these.
+set cts_options [list -distance_between_buffers $CTS_BUF_DISTANCE]
+set repair_options {}
+if {[info exists ::env(PNR_OPTIONS)] && $::env(PNR_OPTIONS) ne ""} {
+  source $::env(PNR_OPTIONS)
+}

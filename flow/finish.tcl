@@ -1,0 +1,31 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/backend_settings.tcl
+source $flow_dir/timing_setup.tcl
+source $flow_dir/clock_report.tcl
+
+read_db $::env(ROUTED_DB)
+set ::clock_tree_built 1
+read_constraints
+set results $::env(RESULTS)
+set design $::env(DESIGN)
+
+# FILL
+# Plain fill cells only: the kit's decap cells break rule M1.b.
+filler_placement $FILL_CELLS
+global_connect
+check_placement
+
+# RESULTS
+write_db $results/$design.odb
+write_def $results/$design.def
+write_verilog -remove_cells $FILL_CELLS $results/$design.v
+
+# EXTRACTED TIMING
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/$design.spef
+read_spef $results/$design.spef
+report_stage_slacks final
+report_clock_arrivals final
+report_cell_figures final

@@ -1,0 +1,59 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/backend_settings.tcl
+source $flow_dir/timing_setup.tcl
+source $flow_dir/clock_report.tcl
+
+read_db $::env(CTS_DB)
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $DONT_USE_CELLS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set results $::env(RESULTS)
+
+# GLOBAL ROUTING
+foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# The router leaves an older report in place when it finds no congestion.
+file delete -force $results/congestion.rpt
+global_route -verbose -congestion_report_file $results/congestion.rpt
+estimate_parasitics -global_routing
+report_stage_slacks global
+
+# TIMING REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN {*}$repair_options
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN {*}$repair_options
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage_slacks repaired
+
+# ANTENNAS
+repair_antennas $ANTENNA_DIODE -ratio_margin $ANTENNA_MARGIN
+check_placement
+check_antennas -report_file $results/antenna_global.rpt
+estimate_parasitics -global_routing
+report_clock_arrivals global
+report_cell_figures global
+
+# DETAILED ROUTING
+detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+  -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+check_antennas -report_file $results/antenna.rpt
+
+# RESULTS
+write_db $results/route.odb
+write_def $results/route.def
+
+# EXTRACTED TIMING
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/route.spef
+read_spef $results/route.spef
+report_stage_slacks route
+report_clock_arrivals route
+report_cell_figures route
+report_check_types -max_slew -max_capacitance -max_fanout -violators
