@@ -7,3 +7,8 @@ $(PLACE_DIR)/placed.v: $(PLACE_DIR)/placed.odb
 .PHONY: reset-x
 reset-x: $(PLACE_DIR)/placed.v
 	bash $(ROOT)/tools/reset_x.sh $< $(realpath $(ROOT)/build)/reset-x
+
+# FOUR-STATE RESET CHECK OF THE FINAL NETLIST
+.PHONY: reset-x-final
+reset-x-final: $(FINAL_DIR)/$(DESIGN).odb
+	bash $(ROOT)/tools/reset_x.sh $(FINAL_DIR)/$(DESIGN).v $(realpath $(ROOT)/build)/reset-x-final
