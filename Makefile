@@ -2,7 +2,7 @@ SHELL := /bin/bash
 BUILD ?= build
 SIGNOFF_CONFIG := signoff/rule_check_engine.toml
 
-.PHONY: all check bench model-test unit-test scan-shift signoff-function signoff-early
+.PHONY: all check bench model-test unit-test scan-shift signoff signoff-function signoff-early
 
 all: place
 
@@ -29,6 +29,9 @@ scan-shift: $(PLACE_DIR)/placed.v
 # SIGN-OFF
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
+
+signoff: gds
+	bash scripts/signoff.sh
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/placed.def --out $(BUILD)/signoff-early

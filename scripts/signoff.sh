@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${FLOW_THREADS:-8}
+passed=0
+failed=0
+failed_steps=()
+log_dir=build/signoff-own
+mkdir -p "$log_dir"
+
+run_step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@" >"$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name: pass"
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+    echo "--- $name: FAIL, last lines of $log_dir/$name.log:"
+  fi
+  tail -n 12 "$log_dir/$name.log"
+}
+
+# SIGN-OFF COMMAND
+run_step signoff signoff run signoff/rule_check_engine.toml -j "$threads"
+
+# OWN CHECKS OF THE FINAL LAYOUT
+run_step floorplan make check_floorplan
+run_step clock_report make clock_report
+run_step scan_shift python3 scripts/scan_shift.py build/flow/final/rule_check_engine.v \
+  --build build/scan-shift-final --log build/flow/place/place.log
+run_step reset_x make reset-x-final
+
+echo
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps: ${failed_steps[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
