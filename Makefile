@@ -12,6 +12,7 @@ include flow/flow.mk
 include tools/equiv.mk
 include tools/dft.mk
 include flow/backend.mk
+include flow/handoff.mk
 
 # SIMULATION
 bench:
