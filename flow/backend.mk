@@ -88,3 +88,13 @@ CLOCK_REPORT_DB ?= $(FINAL_DIR)/$(DESIGN).odb
 
 clock_report:
 	$(BACKEND_ENV) CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) $(PNR_RUN) $(ROOT)/flow/clock_report.tcl
+
+# CONGESTION PICTURE
+CONGESTION_PICTURE ?= $(ROOT)/doc/images/congestion.png
+
+.PHONY: congestion_picture
+congestion_picture: $(CTS_DIR)/cts.odb
+	@mkdir -p $(dir $(CONGESTION_PICTURE))
+	cd $(CTS_DIR) && DEF=$(CTS_DIR)/cts.def PICTURE=$(CONGESTION_PICTURE) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(ROOT)/flow/congestion_picture.tcl > $(CTS_DIR)/congestion_picture.log 2>&1 \
+	  || { tail -20 $(CTS_DIR)/congestion_picture.log; exit 1; }
