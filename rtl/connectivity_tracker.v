@@ -49,8 +49,10 @@ module connectivity_tracker (
   reg        parity;
   reg        read_bank;
   reg        write_bank;
-  reg [8:0]  bank_count [0:1];
-  reg        bank_first_copper [0:1];
+  reg [8:0]  bank0_count;
+  reg [8:0]  bank1_count;
+  reg        bank0_first_copper;
+  reg        bank1_first_copper;
 
   reg        row_start;
   reg        row_has_current;
@@ -113,6 +115,8 @@ module connectivity_tracker (
   wire row_finished = !settle && !sequencer_busy && !op_valid && pipeline_empty && !closures_pending;
   wire first_of_frame = run_frame_first || !frame_open;
   wire [11:0] next_row = first_of_frame ? 12'd0 : ((row_number == 12'd4095) ? row_number : row_number + 12'd1);
+  wire [8:0]  bank_count = write_bank ? bank1_count : bank0_count;
+  wire        bank_first_copper = write_bank ? bank1_first_copper : bank0_first_copper;
 
   assign ev_frame_done = frame_done;
 
@@ -129,10 +133,10 @@ module connectivity_tracker (
       parity <= 1'b0;
       read_bank <= 1'b1;
       write_bank <= 1'b0;
-      bank_count[0] <= 9'd0;
-      bank_count[1] <= 9'd0;
-      bank_first_copper[0] <= 1'b0;
-      bank_first_copper[1] <= 1'b0;
+      bank0_count <= 9'd0;
+      bank1_count <= 9'd0;
+      bank0_first_copper <= 1'b0;
+      bank1_first_copper <= 1'b0;
       row_start <= 1'b0;
       row_has_current <= 1'b0;
       prev_count <= 9'd0;
@@ -161,8 +165,8 @@ module connectivity_tracker (
             row_has_current <= 1'b0;
             closing <= 1'b1;
             read_bank <= write_bank;
-            prev_count <= bank_count[write_bank];
-            prev_first_copper <= bank_first_copper[write_bank];
+            prev_count <= bank_count;
+            prev_first_copper <= bank_first_copper;
             epoch <= epoch + 2'd1;
           end else if (run_valid) begin
             state <= STATE_ROW;
@@ -176,15 +180,20 @@ module connectivity_tracker (
             frame_open <= 1'b1;
             read_bank <= write_bank;
             write_bank <= !write_bank;
-            prev_count <= first_of_frame ? 9'd0 : bank_count[write_bank];
-            prev_first_copper <= bank_first_copper[write_bank];
+            prev_count <= first_of_frame ? 9'd0 : bank_count;
+            prev_first_copper <= bank_first_copper;
             epoch <= epoch + 2'd1;
           end
         end
         STATE_ROW: begin
           if (row_finished) begin
-            bank_count[write_bank] <= current_count;
-            bank_first_copper[write_bank] <= current_first_copper;
+            if (write_bank) begin
+              bank1_count <= current_count;
+              bank1_first_copper <= current_first_copper;
+            end else begin
+              bank0_count <= current_count;
+              bank0_first_copper <= current_first_copper;
+            end
             run_count <= current_count;
             run_count_valid <= 1'b1;
             if (frame_last_row) begin

@@ -105,11 +105,11 @@ module tracker_resolver (
   // ACTIVE ROOTS, ONE PER COLOUR
   // The active root's word is kept here and PT holds an old copy until the
   // root is replaced, so every read of that label is answered from here.
-  reg       active_valid [0:1];
+  reg [1:0] active_valid;
   reg [8:0] active_label [0:1];
   reg [8:0] active_count [0:1];
   reg [3:0] active_terms [0:1];
-  reg       active_dirty [0:1];
+  reg [1:0] active_dirty;
 
   // WRITE QUEUE AND RECENT WRITES
   reg [8:0]  queue_address [0:QUEUE-1];
@@ -145,7 +145,7 @@ module tracker_resolver (
   // Runs of one component often carry the same stale label, so a found
   // root is remembered for the rest of the row and later finds start there.
   localparam ALIASES = 4;
-  reg       alias_valid [0:ALIASES-1];
+  reg [ALIASES-1:0] alias_valid;
   reg [8:0] alias_label [0:ALIASES-1];
   reg [8:0] alias_root  [0:ALIASES-1];
   reg [1:0] alias_next;

@@ -46,10 +46,10 @@ module tracker_sequencer (
 
   // WINDOW OF PREVIOUS-ROW RUNS
   reg [12:0] entry_end     [0:DEPTH-1];
-  reg        entry_copper  [0:DEPTH-1];
+  reg [DEPTH-1:0] entry_copper;
   reg [8:0]  entry_label   [0:DEPTH-1];
   reg [41:0] entry_delta   [0:DEPTH-1];
-  reg        entry_touched [0:DEPTH-1];
+  reg [DEPTH-1:0] entry_touched;
   reg [2:0]  count;
 
   // FETCH
