@@ -41,6 +41,9 @@ set core_height [expr {sqrt($core_area / $CORE_ASPECT_RATIO)}]
 set core_width [expr {$core_area / $core_height}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
+puts [format "Floorplan: the cells and macros ask for a core of %.2f x %.2f um" $core_width $core_height]
+set core_width $CORE_WIDTH
+set core_height $CORE_HEIGHT
 set margin_x [expr {ceil($CORE_MARGIN / $site_width) * $site_width}]
 set margin_y [expr {ceil($CORE_MARGIN / $row_height) * $row_height}]
 puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \

@@ -2,6 +2,11 @@
 set CORE_UTILIZATION 52           ;# percent: cells, scan flops included, and macros over the core
 set CORE_ASPECT_RATIO 1.6         ;# core width over height, long side west to east
 set CORE_MARGIN 10                ;# um between die and core on every side
+
+# The outline is frozen with the RTL: 670,795 um2 of cells after scan swap and
+# 1,442,690 um2 of macros at 52% and 1.6:1 gave these sizes.
+set CORE_WIDTH 2550.24            ;# um
+set CORE_HEIGHT 1595.16           ;# um
 set PLACE_SITE CoreSite
 set MACRO_HALO 10                 ;# um keep-out round every macro
 set MACRO_CHANNEL 40              ;# um, least channel in front of a macro's pin edge
