@@ -95,7 +95,7 @@ def write_case(folder, stimulus, result, cases):
     write_lines(os.path.join(folder, "cases.txt"), lines)
 
 
-def compare_case(folder, points=24, sync_stages=2):
+def compare_case(folder, points=20, sync_stages=2):
     """Run the model on a folder's stimulus and compare every expected file."""
     stimulus = load_stimulus(folder)
     result = simulate(stimulus, points, sync_stages)

@@ -22,7 +22,7 @@ def ring_pairs(image, radius, points):
         yield shifted(*table[k]), shifted(*table[k + points // 2])
 
 
-def frame_flags(image, width_radius, spacing_radius, points=24):
+def frame_flags(image, width_radius, spacing_radius, points=20):
     """Width and spacing flags of every pixel of a frame (rows x 8192)."""
     copper = image.astype(bool)
 

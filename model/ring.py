@@ -37,7 +37,7 @@ def cos_sin_q20(k, points):
     return rotated[0] >> 10, rotated[1] >> 10
 
 
-def offsets(radius, points=24):
+def offsets(radius, points=20):
     """List of (dx, dy) for ring points k = 0 .. points-1."""
     table = []
     for k in range(points):
@@ -50,7 +50,7 @@ def offsets(radius, points=24):
 
 def main():
     parser = argparse.ArgumentParser(description="print the probe ring offsets")
-    parser.add_argument("--points", type=int, default=24)
+    parser.add_argument("--points", type=int, default=20)
     args = parser.parse_args()
     if args.points % 2 or not 16 <= args.points <= 32:
         parser.error("points must be even, 16 to 32")

@@ -126,7 +126,7 @@ def ready_levels(ready, start, stop):
     return levels
 
 
-def simulate(stimulus, points=24, sync_stages=2):
+def simulate(stimulus, points=20, sync_stages=2):
     core_resets = reset_windows(stimulus.resets, "rst_n", sync_stages)
     axi_resets = reset_windows(stimulus.resets, "s_axi_aresetn", sync_stages)
     reception = receive(stimulus.words, core_resets)
@@ -353,7 +353,7 @@ def check_discarded(frame, rows):
 def main():
     parser = argparse.ArgumentParser(description="run the model on a case folder and compare with its files")
     parser.add_argument("case")
-    parser.add_argument("--points", type=int, default=24)
+    parser.add_argument("--points", type=int, default=20)
     parser.add_argument("--sync-stages", type=int, default=2)
     args = parser.parse_args()
 

@@ -1,6 +1,6 @@
 // Sixteen ring probes for width and spacing flags.
 module probe_array #(
-  parameter RING_POINTS = 24
+  parameter RING_POINTS = 20
 ) (
   input  wire         clk,
   input  wire         rst_n,

@@ -1,6 +1,6 @@
 // Rule-check engine: width, spacing and connectivity checks of a binarized line-scan image.
 module rule_check_engine #(
-  parameter RING_POINTS = 24
+  parameter RING_POINTS = 20
 ) (
   input  wire        clk,
   input  wire        rst_n,

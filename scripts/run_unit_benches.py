@@ -40,7 +40,7 @@ BENCHES = {
     },
     "image_path": {
         "script": "tests/unit/run_image_path.sh",
-        "arguments": ["24"],
+        "arguments": ["20"],
     },
 }
 

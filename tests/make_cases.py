@@ -879,7 +879,7 @@ def write_folder(name, builder, points, sync_stages):
 
 def main():
     parser = argparse.ArgumentParser(description="write the test case folders")
-    parser.add_argument("--points", type=int, default=24)
+    parser.add_argument("--points", type=int, default=20)
     parser.add_argument("--sync-stages", type=int, default=2)
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()

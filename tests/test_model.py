@@ -77,10 +77,11 @@ def test_flags_against_loop():
         for x in range(70):
             value = image[y, x]
             table = offsets(4 if value else 5)
+            half = len(table) // 2
             hit = False
-            for k in range(12):
+            for k in range(half):
                 first = pixel(y + table[k][1], x + table[k][0])
-                second = pixel(y + table[k + 12][1], x + table[k + 12][0])
+                second = pixel(y + table[k + half][1], x + table[k + half][0])
                 if value and not first and not second:
                     hit = True
                 if not value and first and second:

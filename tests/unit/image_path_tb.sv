@@ -2,7 +2,7 @@
 
 module image_path_tb;
 
-  parameter RING_POINTS = 24;
+  parameter RING_POINTS = 20;
   parameter DELAY = 8;
   parameter string VECTORS = "build/image/vectors";
 

@@ -315,7 +315,7 @@ def main():
     parser = argparse.ArgumentParser(description="write the image-path unit vectors")
     parser.add_argument("--out")
     parser.add_argument("--check-ring", metavar="LOG", help="compare the ring table in a bench log")
-    parser.add_argument("--points", type=int, default=24)
+    parser.add_argument("--points", type=int, default=20)
     parser.add_argument("--case", choices=sorted(CASES), default="main")
     args = parser.parse_args()
     if args.check_ring:
