@@ -10,7 +10,7 @@ rules that decide which lines are accepted, which pixels are flagged and
 which components give records are in the *Rule-check engine
 specification*, and this note cites them by section.
 
-The top module has one parameter, ``RING_POINTS`` (24 by default, even, 16 to
+The top module has one parameter, ``RING_POINTS`` (20 by default, even, 16 to
 32), the number of ring points of a probe.
 
 Ports

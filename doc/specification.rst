@@ -46,7 +46,7 @@ unit                        plan    estimate (yosys,  function
 ``row_buffer``              1,500   2,785             RB0 to RB5, slot rotation, reads, read-data
                                                       registers
 ``probe_window``            1,500   660               13 rows by 28 columns (16 plus 6 on each side)
-``probe_array``             7,500   1,586             16 probes of ``RING_POINTS`` points, radius by
+``probe_array``             7,500   1,586 at 24       16 probes of ``RING_POINTS`` points, radius by
                                                       centre
 ``flag_output``             400     101               centre-row pixels with their flags
 ``run_extractor``           1,500   3,151             reads the previous row back, cuts it into runs
@@ -66,7 +66,8 @@ Probe rule
 ----------
 
 Every pixel of a centre row is tested against a ring of ``N`` points, where
-``N`` is the parameter ``RING_POINTS`` (24 by default, even, 16 to 32). For a
+``N`` is the parameter ``RING_POINTS`` (20 by default, even, 16 to 32; the
+plan's 24 gave 31,422 cells and 20 gives 31,024, nearest the planned 31,000). For a
 centre pixel at column ``x`` of row ``y`` with value ``v`` (1 for copper, 0
 for bare), the radius ``r`` is the width radius when ``v`` is 1 and the
 spacing radius when ``v`` is 0. Both radii lie between 3 and 6 and come from
@@ -107,41 +108,39 @@ at elaboration. All intermediate values are signed 64-bit integers, and
 #. ``dx = (r C + 2^19) >> 20`` and ``dy = (r S + 2^19) >> 20``, with
    arithmetic shifts (rounding half up).
 
-For the default 24 points the routine gives these offsets ``(dx, dy)``.
+For the default 20 points the routine gives these offsets ``(dx, dy)``
+(``python3 -m model.ring --points 20`` prints them).
 
 ====  ========  ========  ========  ========
 k     r = 3     r = 4     r = 5     r = 6
 ====  ========  ========  ========  ========
 0     3, 0      4, 0      5, 0      6, 0
-1     3, 1      4, 1      5, 1      6, 2
-2     3, 2      3, 2      4, 3      5, 3
-3     2, 2      3, 3      4, 4      4, 4
-4     2, 3      2, 3      3, 4      3, 5
-5     1, 3      1, 4      1, 5      2, 6
-6     0, 3      0, 4      0, 5      0, 6
-7     -1, 3     -1, 4     -1, 5     -2, 6
-8     -1, 3     -2, 3     -2, 4     -3, 5
-9     -2, 2     -3, 3     -4, 4     -4, 4
-10    -3, 2     -3, 2     -4, 3     -5, 3
-11    -3, 1     -4, 1     -5, 1     -6, 2
-12    -3, 0     -4, 0     -5, 0     -6, 0
-13    -3, -1    -4, -1    -5, -1    -6, -2
-14    -3, -1    -3, -2    -4, -2    -5, -3
-15    -2, -2    -3, -3    -4, -4    -4, -4
-16    -1, -3    -2, -3    -2, -4    -3, -5
-17    -1, -3    -1, -4    -1, -5    -2, -6
-18    0, -3     0, -4     0, -5     0, -6
-19    1, -3     1, -4     1, -5     2, -6
-20    2, -3     2, -3     3, -4     3, -5
-21    2, -2     3, -3     4, -4     4, -4
-22    3, -1     3, -2     4, -2     5, -3
-23    3, -1     4, -1     5, -1     6, -2
+1     3, 1      4, 1      5, 2      6, 2
+2     2, 2      3, 2      4, 3      5, 4
+3     2, 2      2, 3      3, 4      4, 5
+4     1, 3      1, 4      2, 5      2, 6
+5     0, 3      0, 4      0, 5      0, 6
+6     -1, 3     -1, 4     -2, 5     -2, 6
+7     -2, 2     -2, 3     -3, 4     -4, 5
+8     -2, 2     -3, 2     -4, 3     -5, 4
+9     -3, 1     -4, 1     -5, 2     -6, 2
+10    -3, 0     -4, 0     -5, 0     -6, 0
+11    -3, -1    -4, -1    -5, -2    -6, -2
+12    -2, -2    -3, -2    -4, -3    -5, -4
+13    -2, -2    -2, -3    -3, -4    -4, -5
+14    -1, -3    -1, -4    -2, -5    -2, -6
+15    0, -3     0, -4     0, -5     0, -6
+16    1, -3     1, -4     2, -5     2, -6
+17    2, -2     2, -3     3, -4     4, -5
+18    2, -2     3, -2     4, -3     5, -4
+19    3, -1     4, -1     5, -2     6, -2
 ====  ========  ========  ========  ========
 
 Note that opposite points are not exact mirrors where ``r C`` or ``r S`` is
 exactly half a pixel, because rounding half up moves both toward higher
-values. At radius 3, point 2 lies at (3, 2) and point 14 at (-3, -1), since
-3 sin(30 degrees) is 1.5. Every offset stays within 6 in both directions, so
+values. At 20 points no offset falls on a half pixel, so the pairs above are
+exact mirrors. At 24 points and radius 3, point 2 lies at (3, 2) and point
+14 at (-3, -1), since 3 sin(30 degrees) is 1.5. Every offset stays within 6 in both directions, so
 a window of 13 rows and 6 columns on each side of a beat holds every ring
 point at every radius.
 
