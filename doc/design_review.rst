@@ -82,9 +82,12 @@ assertion of each two-port SRAM wrapper is armed in every simulation.
      - medium
      - The SRAM clock pins are driven about 0.9 ns ahead of the register
        leaves at the slow corner (0.4 ns at the fast one).
-     - clock-arrival script, sign-off hold slack, delay-gate count in the
-       run records
-     - planned, the clock tree is not built yet
+     - clock report (``flow/clock_report.tcl``, ``make clock_report``):
+       advance 0.91 to 0.97 ns slow and 0.37 to 0.40 ns fast, worst SRAM
+       input hold +0.35 ns slow and +0.13 ns fast, no delay cell on an SRAM
+       pin; sign-off hold slack; run record ``route-1``
+     - fixed; 25 delay cells remain elsewhere (input ports and a scan
+       path), counted for the kit update
    * - R7
      - ``s_axi_aresetn`` falls in mid-frame, and settings flops clear at a
        moment unrelated to ``clk``, so about a third of the assertions land
