@@ -44,14 +44,14 @@ endef
 
 # CLOCK TREES AND TIMING REPAIR
 $(CTS_DIR)/cts.inputs: $(PLACE_DIR)/placed.odb flow_force
-	$(call flow_hash,$@,$(PLACE_DIR)/placed.def $(FLOW_SDC) $(ROOT)/flow/cts.tcl $(ROOT)/flow/scan_enable_tree.tcl $(BACKEND_SCRIPTS),$(DESIGN) $(shell $(PNR_VERSION)))
+	$(call flow_hash,$@,$(PLACE_DIR)/placed.def $(FLOW_SDC) $(ROOT)/flow/cts.tcl $(ROOT)/flow/scan_enable_tree.tcl $(ROOT)/flow/port_buffers.tcl $(BACKEND_SCRIPTS),$(DESIGN) $(shell $(PNR_VERSION)))
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/cts.inputs
 	$(call run_stage,$(CTS_DIR),PLACED_DB=$(PLACE_DIR)/placed.odb,$(ROOT)/flow/cts.tcl,cts)
 
 # GLOBAL ROUTING, ANTENNAS AND DETAILED ROUTING
 $(ROUTE_DIR)/route.inputs: $(CTS_DIR)/cts.odb flow_force
-	$(call flow_hash,$@,$(CTS_DIR)/cts.def $(FLOW_SDC) $(ROOT)/flow/route.tcl $(BACKEND_SCRIPTS),$(DESIGN) $(shell $(PNR_VERSION)))
+	$(call flow_hash,$@,$(CTS_DIR)/cts.def $(FLOW_SDC) $(ROOT)/flow/route.tcl $(ROOT)/flow/port_buffers.tcl $(BACKEND_SCRIPTS),$(DESIGN) $(shell $(PNR_VERSION)))
 
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/route.inputs
 	$(call run_stage,$(ROUTE_DIR),CTS_DB=$(CTS_DIR)/cts.odb,$(ROOT)/flow/route.tcl,route)

@@ -3,6 +3,7 @@ source $flow_dir/settings.tcl
 source $flow_dir/backend_settings.tcl
 source $flow_dir/timing_setup.tcl
 source $flow_dir/clock_report.tcl
+source $flow_dir/port_buffers.tcl
 
 read_db $::env(PLACED_DB)
 read_constraints
@@ -146,6 +147,7 @@ estimate_parasitics -placement
 report_stage_slacks tree
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN {*}$repair_options
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN {*}$repair_options
+buffer_bare_ports $PORT_BUFFER
 detailed_placement
 check_placement
 

@@ -3,6 +3,7 @@ source $flow_dir/settings.tcl
 source $flow_dir/backend_settings.tcl
 source $flow_dir/timing_setup.tcl
 source $flow_dir/clock_report.tcl
+source $flow_dir/port_buffers.tcl
 
 read_db $::env(CTS_DB)
 set ::clock_tree_built 1
@@ -26,6 +27,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN {*}$repair_options
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN {*}$repair_options
+buffer_bare_ports $PORT_BUFFER
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
