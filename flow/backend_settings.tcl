@@ -2,6 +2,7 @@
 set CTS_BUFFERS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set CTS_CLUSTER_SIZE 8            ;# the Liberty fanout limit binds the tree too
 set PORT_BUFFER sg13g2_buf_4      ;# a port's own buffer where repair left a load on the port
+set SRAM_METAL1_KEEP_OUT 0.5      ;# um of Metal1 blockage outside every SRAM edge
 set CTS_BUF_DISTANCE 200          ;# um between buffers of a trunk
 # ns, SRAM clock pins ahead of the register leaves. The fast corner's figure
 # keeps the hold margin at the SRAM inputs without repair.

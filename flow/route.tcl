@@ -12,6 +12,28 @@ set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set results $::env(RESULTS)
 
+# METAL1 KEEP-OUT ALONG THE SRAM EDGES
+# The kit's deck wants 0.22 um between Metal1 and a wide line over a parallel
+# run of 1 um, which the router's own rules do not hold, and the SRAM edges
+# are wide Metal1. A thin Metal1 blockage round each macro keeps wires off.
+set block [ord::get_db_block]
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set keep_out [expr {round($SRAM_METAL1_KEEP_OUT * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] - $keep_out}]
+  set y1 [expr {[$box yMin] - $keep_out}]
+  set x2 [expr {[$box xMax] + $keep_out}]
+  set y2 [expr {[$box yMax] + $keep_out}]
+  odb::dbObstruction_create $block $metal1 $x1 $y1 $x2 [$box yMin]
+  odb::dbObstruction_create $block $metal1 $x1 [$box yMax] $x2 $y2
+  odb::dbObstruction_create $block $metal1 $x1 $y1 [$box xMin] $y2
+  odb::dbObstruction_create $block $metal1 [$box xMax] $y1 $x2 $y2
+}
+
 # GLOBAL ROUTING
 foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
   set_global_routing_layer_adjustment $layer $adjustment
