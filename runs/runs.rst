@@ -14,6 +14,7 @@ place-1    2026-12-20  eca43ee   placement    +0.880    0         -0.428 (i)  0 
 route-1    2026-12-20  d2b302a   GDS          +1.370    0         +0.088      0         0 (r)  743,920
 release-1  2026-12-20  99ec8c7   sign-off     +0.711    0         +0.100      0         4      744,786
 release-2  2026-12-20  a662be2   sign-off     +0.982    0         +0.100      0         0      744,779
+release-3  2026-12-20  64e7110   sign-off     +0.982    0         +0.100      0         0      744,779
 =========  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
 
 (i) ideal clocks. (s) after scan swap, before placement repair. (r) the
@@ -26,3 +27,4 @@ Records
 - route-1 (``route-1.rst``): clock trees with the SRAM clock advance, routing and GDS.
 - release-1 (``release-1.rst``): the whole sign-off run on the frozen RTL.
 - release-2 (``release-2.rst``): the Metal1 keep-out along the SRAM edges clears DRC.
+- release-3 (``release-3.rst``): SIGNOFF PASS from the sign-off command.
