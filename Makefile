@@ -10,8 +10,8 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include tools/equiv.mk
-include tools/dft.mk
 include flow/backend.mk
+include tools/dft.mk
 include flow/handoff.mk
 
 # SIMULATION

@@ -15,6 +15,12 @@ the layout changed, and the figures equal those of ``release-2``.
 The design is still not signed off as a whole. The tracker's row budget, a
 target that the command does not measure, misses in the tracker unit bench
 (568 to 570 cycles against 560 on some legal rows) and stays listed in
-``signoff/pending``. The project's own checks of the final layout (floorplan,
-clock report, scan shift, four-state reset) were run by ``make signoff`` in
-its parts and pass.
+``signoff/pending``. The project's own checks of the final layout were run one by one, as
+``make signoff`` runs them, and pass:
+
+::
+
+   core 2550.2 x 1595.2 um, aspect 1.60, utilization 51.9%, 10 macros, 7067 scan flops on 8 chains
+   floorplan check: PASS
+   SCAN SHIFT PASS: 8 chains, 2046 shift cycles at 40.0 ns
+   RESET X PASS: 10 control outputs known from clk cycle 8 to 5766
