@@ -2,81 +2,100 @@ HANDOFF_DIR ?= $(ROOT)/build/handoff
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-FINAL_DB = $(FINAL_DIR)/$(DESIGN).odb
-FINAL_NETLIST = $(FINAL_DIR)/$(DESIGN).v
-FINAL_SPEF = $(FINAL_DIR)/$(DESIGN).spef
+# ECO set inputs, by default the ECO stage's results under build/eco
+ECO_DB ?= $(ROOT)/build/eco/final/$(DESIGN).odb
+ECO_DEF ?= $(ROOT)/build/eco/final/$(DESIGN).def
+ECO_NETLIST ?= $(ROOT)/build/eco/final/$(DESIGN).v
+ECO_GDS ?= $(ROOT)/build/eco/final/$(DESIGN).gds
+ECO_RCX_RULES ?= $(ROOT)/build/eco/kit/rcx_patterns.rules
 
-HANDOFF_SDCS = $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(DESIGN)_%.sdc)
-HANDOFF_LIBS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib)
-HANDOFF_LIB_INPUTS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/lib_%.inputs)
-TIMING_MODEL_SDC = $(HANDOFF_DIR)/timing_model.sdc
+# CAPACITANCE BY CORNER
+# The extraction rules hold one RC model. Sign-off times the slow corner with
+# its capacitance 12% higher and the fast corner 12% lower, resistance as
+# extracted, so each corner's SPEF is the one extraction with that factor in
+# its C_UNIT.
+HANDOFF_CAP_slow_1p08V_125C = 1.12
+HANDOFF_CAP_typ_1p20V_25C = 1
+HANDOFF_CAP_fast_1p32V_m40C = 0.88
 
-.PHONY: handoff handoff-gds handoff-netlist handoff-spef handoff-sdc handoff-lef handoff-lib
+.PHONY: handoff handoff-frozen handoff-eco
 
-handoff: handoff-gds handoff-netlist handoff-spef handoff-sdc handoff-lef handoff-lib
-handoff-gds: $(HANDOFF_DIR)/$(DESIGN).gds
-handoff-netlist: $(HANDOFF_DIR)/$(DESIGN).v
-handoff-spef: $(HANDOFF_DIR)/$(DESIGN).spef
-handoff-sdc: $(HANDOFF_SDCS)
-handoff-lef: $(HANDOFF_DIR)/$(DESIGN).lef
-handoff-lib: $(HANDOFF_LIBS)
+handoff: handoff-frozen handoff-eco
 
 # A failed run removes its view, which would otherwise look newer than its inputs.
 define run_handoff
-	cd $(HANDOFF_DIR) && start=$$(date +%s) && $(1) $(PNR_RUN) $(2) > $(HANDOFF_DIR)/$(3).log 2>&1 \
-	  || { tail -20 $(HANDOFF_DIR)/$(3).log; rm -f $@; exit 1; }; \
-	echo "Runtime $(3): $$(($$(date +%s) - start)) s" | tee -a $(HANDOFF_DIR)/$(3).log
+	cd $(1) && start=$$(date +%s) && $(2) $(PNR_RUN) $(3) > $(1)/$(4).log 2>&1 \
+	  || { tail -20 $(1)/$(4).log; rm -f $@; exit 1; }; \
+	echo "Runtime $(4): $$(($$(date +%s) - start)) s" | tee -a $(1)/$(4).log
 endef
 
+# VIEWS OF ONE ROUTED DATABASE
+# Arguments: set name, database, its DEF, netlist, GDS, extraction rules.
+define handoff_views
+handoff-$(1): $(HANDOFF_DIR)/$(1)/$(DESIGN).gds $(HANDOFF_DIR)/$(1)/$(DESIGN).v $(HANDOFF_DIR)/$(1)/$(DESIGN).lef \
+  $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(1)/$(DESIGN)_%.spef) \
+  $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(1)/$(DESIGN)_%.lib) \
+  $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(1)/$(DESIGN)_%.sdc)
+
 # GDS AND NETLIST
-$(HANDOFF_DIR)/gds.inputs: $(FINAL_GDS) flow_force
-	$(call flow_hash,$@,$(FINAL_GDS),$(DESIGN))
+$(HANDOFF_DIR)/$(1)/gds.inputs: $(5) flow_force
+	$$(call flow_hash,$$@,$(5),$(DESIGN))
 
-$(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_DIR)/gds.inputs
-	cp $(FINAL_GDS) $@
+$(HANDOFF_DIR)/$(1)/$(DESIGN).gds: $(HANDOFF_DIR)/$(1)/gds.inputs
+	cp $(5) $$@
 
-$(HANDOFF_DIR)/netlist.inputs: $(FINAL_DB) flow_force
-	$(call flow_hash,$@,$(FINAL_NETLIST),$(DESIGN))
+$(HANDOFF_DIR)/$(1)/netlist.inputs: $(2) flow_force
+	$$(call flow_hash,$$@,$(4),$(DESIGN))
 
-$(HANDOFF_DIR)/$(DESIGN).v: $(HANDOFF_DIR)/netlist.inputs
-	cp $(FINAL_NETLIST) $@
+$(HANDOFF_DIR)/$(1)/$(DESIGN).v: $(HANDOFF_DIR)/$(1)/netlist.inputs
+	cp $(4) $$@
 
-# PARASITICS
-# The flow's extraction rules hold one nominal RC model, so the one SPEF of
-# the final stage serves every corner.
-$(HANDOFF_DIR)/spef.inputs: $(FINAL_DB) flow_force
-	$(call flow_hash,$@,$(FINAL_SPEF),$(DESIGN))
+# PARASITICS BY CORNER
+$(HANDOFF_DIR)/$(1)/spef.inputs: $(2) $(6) flow_force
+	$$(call flow_hash,$$@,$(3) $(6) $(ROOT)/flow/handoff_spef.tcl,$(DESIGN) $$(shell $$(PNR_VERSION)))
 
-$(HANDOFF_DIR)/$(DESIGN).spef: $(HANDOFF_DIR)/spef.inputs
-	cp $(FINAL_SPEF) $@
+$(HANDOFF_DIR)/$(1)/extraction.spef: $(HANDOFF_DIR)/$(1)/spef.inputs
+	$$(call run_handoff,$(HANDOFF_DIR)/$(1),DB=$(2) RCX_RULES=$(6) SPEF=$$@,$(ROOT)/flow/handoff_spef.tcl,spef)
+
+$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(1)/$(DESIGN)_%.spef): $(HANDOFF_DIR)/$(1)/$(DESIGN)_%.spef: $(HANDOFF_DIR)/$(1)/extraction.spef
+	sed '1,20s/^\*C_UNIT 1 PF$$$$/*C_UNIT $$(HANDOFF_CAP_$$*) PF/' $$< > $$@
+	@grep -qx '\*C_UNIT $$(HANDOFF_CAP_$$*) PF' $$@ || { echo "$$@: no C_UNIT of 1 PF to scale"; rm -f $$@; exit 1; }
 
 # CONSTRAINTS BY MODE
 # Sign-off reads the committed file with SIGNOFF_MODE set to the mode's name.
-$(HANDOFF_DIR)/sdc.inputs: flow_force
-	$(call flow_hash,$@,$(FLOW_SDC),$(HANDOFF_MODES))
+$(HANDOFF_DIR)/$(1)/sdc.inputs: flow_force
+	$$(call flow_hash,$$@,$(FLOW_SDC),$(HANDOFF_MODES))
 
-$(HANDOFF_SDCS): $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/sdc.inputs
-	{ echo 'set ::SIGNOFF_MODE $*'; cat $(FLOW_SDC); } > $@
+$(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(1)/$(DESIGN)_%.sdc): $(HANDOFF_DIR)/$(1)/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/$(1)/sdc.inputs
+	{ echo 'set ::SIGNOFF_MODE $$*'; cat $(FLOW_SDC); } > $$@
 
 # The timing model would add the input driver's delay to every arc, clock
 # ports included, so its constraints leave set_driving_cell out.
-$(TIMING_MODEL_SDC): $(HANDOFF_DIR)/$(DESIGN)_func.sdc
-	grep -v '^ *set_driving_cell ' $< > $@
+$(HANDOFF_DIR)/$(1)/timing_model.sdc: $(HANDOFF_DIR)/$(1)/$(DESIGN)_func.sdc
+	grep -v '^ *set_driving_cell ' $$< > $$@
 
 # ABSTRACT
-$(HANDOFF_DIR)/lef.inputs: $(FINAL_DB) flow_force
-	$(call flow_hash,$@,$(FINAL_DEF) $(ROOT)/flow/handoff_lef.tcl,$(DESIGN) $(shell $(PNR_VERSION)))
+$(HANDOFF_DIR)/$(1)/lef.inputs: $(2) flow_force
+	$$(call flow_hash,$$@,$(3) $(ROOT)/flow/handoff_lef.tcl,$(DESIGN) $$(shell $$(PNR_VERSION)))
 
-$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_DIR)/lef.inputs
-	$(call run_handoff,FINAL_DB=$(FINAL_DB) LEF=$@,$(ROOT)/flow/handoff_lef.tcl,lef)
-	@grep -h "^Abstract" $(HANDOFF_DIR)/lef.log
+$(HANDOFF_DIR)/$(1)/$(DESIGN).lef: $(HANDOFF_DIR)/$(1)/lef.inputs
+	$$(call run_handoff,$(HANDOFF_DIR)/$(1),DB=$(2) LEF=$$@,$(ROOT)/flow/handoff_lef.tcl,lef)
+	@grep -h "^Abstract" $(HANDOFF_DIR)/$(1)/lef.log
 
 # TIMING MODELS
-# One session for each corner: with several corners loaded, every model
-# takes the slow corner's clock-to-output delays.
-$(HANDOFF_LIB_INPUTS): $(HANDOFF_DIR)/lib_%.inputs: $(FINAL_DB) $(TIMING_MODEL_SDC) flow_force
-	$(call flow_hash,$@,$(FINAL_DEF) $(FINAL_SPEF) $(TIMING_MODEL_SDC) $(ROOT)/flow/handoff_lib.tcl,$(DESIGN) $* $(shell $(PNR_VERSION)))
+# One session for each corner, with that corner's SPEF: with several corners
+# loaded, every model takes the slow corner's clock-to-output delays.
+$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(1)/lib_%.inputs): $(HANDOFF_DIR)/$(1)/lib_%.inputs: \
+  $(2) $(HANDOFF_DIR)/$(1)/timing_model.sdc $(HANDOFF_DIR)/$(1)/$(DESIGN)_%.spef flow_force
+	$$(call flow_hash,$$@,$(3) $(HANDOFF_DIR)/$(1)/$(DESIGN)_$$*.spef $(HANDOFF_DIR)/$(1)/timing_model.sdc $(ROOT)/flow/handoff_lib.tcl,$(DESIGN) $$* $$(shell $$(PNR_VERSION)))
 
-$(HANDOFF_LIBS): $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/lib_%.inputs
-	$(call run_handoff,FINAL_DB=$(FINAL_DB) SDC=$(TIMING_MODEL_SDC) SPEF=$(FINAL_SPEF) CORNER=$* LIBERTY=$@,$(ROOT)/flow/handoff_lib.tcl,lib_$*)
-	@grep -h "^Timing model" $(HANDOFF_DIR)/lib_$*.log
+$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(1)/$(DESIGN)_%.lib): $(HANDOFF_DIR)/$(1)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(1)/lib_%.inputs
+	$$(call run_handoff,$(HANDOFF_DIR)/$(1),DB=$(2) SDC=$(HANDOFF_DIR)/$(1)/timing_model.sdc SPEF=$(HANDOFF_DIR)/$(1)/$(DESIGN)_$$*.spef CORNER=$$* LIBERTY=$$@,$(ROOT)/flow/handoff_lib.tcl,lib_$$*)
+	@grep -h "^Timing model" $(HANDOFF_DIR)/$(1)/lib_$$*.log
+endef
+
+# VIEW SETS
+# The frozen design from the final stage with the kit's rules, and the ECO
+# with its scaled rules.
+$(eval $(call handoff_views,frozen,$(FINAL_DIR)/$(DESIGN).odb,$(FINAL_DEF),$(FINAL_DIR)/$(DESIGN).v,$(FINAL_GDS),$(PLATFORM_DIR)/rcx_patterns.rules))
+$(eval $(call handoff_views,eco,$(ECO_DB),$(ECO_DEF),$(ECO_NETLIST),$(ECO_GDS),$(ECO_RCX_RULES)))

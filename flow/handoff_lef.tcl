@@ -1,4 +1,4 @@
-read_db $::env(FINAL_DB)
+read_db $::env(DB)
 
 # Each layer in use is blocked whole over the block, so the top routes
 # across it only on layers that the block leaves free.
