@@ -2,19 +2,30 @@ Integration notes
 =================
 
 The rule-check engine is handed over as one flat hard block for IHP SG13G2,
-with about 31,000 standard cells and ten kit SRAMs inside. Its core is about
-2,530 um by 1,580 um, with the long side west to east, and the LEF gives the
-exact outline and pin positions. The ports and registers are specified in the
-*Rule-check engine interface*, and the design in the *Rule-check engine
-specification*.
+with ten kit SRAMs and 40,054 standard cells after the clock trees and timing
+repair (run ``release-3``). Its die is 2,570.40 um by 1,617.84 um, with the
+long side west to east, and the LEF gives the pin positions. The ports and
+registers are specified in the *Rule-check engine interface*, and the design
+in the *Rule-check engine specification*.
+
+The chip drives both clocks, with ``s_axi_aclk`` divided from ``clk``, both
+resets and the scan ports. It connects VDD and VSS on the block's TopMetal1
+pins, and the block leaves TopMetal2 to the chip. Section Power below gives
+the supply connection, the TopMetal2 use and the share of the IR-drop limit
+between block and chip.
 
 Clocks
 ------
 
-The chip supplies both clocks. ``clk`` runs at 8.50 ns (117.6 MHz).
-``s_axi_aclk`` is ``clk`` divided by two in the chip's clock generator, and it
-must arrive at the block's port with its rising edges aligned to those of
-``clk``. The block times every AXI4-Lite port against ``s_axi_aclk`` at its
+``clk`` runs at 8.50 ns (117.6 MHz). ``s_axi_aclk`` is ``clk`` divided by two
+in the chip's clock generator, and the block must get this divided clock
+itself at its port, not ``clk`` with an enable. Each rising edge of
+``s_axi_aclk`` must arrive at the block's port together with a rising edge of
+``clk``. The ``clk`` cycle that starts at that edge is the even cycle of the
+specification, section Clocks and resets, which times the AXI reset release
+from it.
+
+The block times every AXI4-Lite port and ``irq`` against ``s_axi_aclk`` at its
 own boundary, and it times the paths between the two clocks as synchronous,
 with a setup uncertainty of 250 ps and a hold uncertainty of 50 ps. The
 block's sign-off assumes no skew between the two clock ports, so any skew that
@@ -31,9 +42,9 @@ two-stage synchronizer on their own clock, so the chip may release them at any
 time. Either may be asserted alone, and the specification, section Clocks and
 resets, states what each does. While a domain is in reset its ports accept no
 transfer. A core reset released in ``clk`` cycle ``t`` lets the pixel input
-accept a line mark from cycle ``t + 2``. An AXI reset released in the first
-``clk`` cycle ``t`` of an ``s_axi_aclk`` cycle lets requests be presented
-from cycle ``t + 4``, and the ready outputs rise at ``t + 6``.
+accept a line mark from cycle ``t + 2``. An AXI reset released in an even
+``clk`` cycle ``t`` lets requests be presented from cycle ``t + 4``, and the
+ready outputs rise at ``t + 6``.
 
 With ``test_mode`` high the synchronizers are bypassed and the reset ports
 reach the flops directly, so both must be held high during shift.
@@ -98,17 +109,18 @@ far. The east neighbour's ``defect_ready`` is budgeted like the east outputs.
 Pin edges
 ---------
 
-======  ==================================================================
-edge    ports
-======  ==================================================================
-west    ``pix_in_*``
-east    ``pix_out_*``, ``defect_*``
-south   ``s_axi_*``, ``irq``, ``clk``, ``rst_n``, ``test_mode``,
+======  ==================================================================  ====  ======
+edge    ports                                                               pins  layer
+======  ==================================================================  ====  ======
+west    ``pix_in_*``                                                        19    Metal3
+east    ``pix_out_*``, ``defect_*``                                         117   Metal3
+south   ``s_axi_*``, ``irq``, ``clk``, ``rst_n``, ``test_mode``,            135   Metal2
         ``scan_en``, ``scan_in``, ``scan_out``, east of the SRAM strip
-======  ==================================================================
+======  ==================================================================  ====  ======
 
 The north edge has no pins. Signal pins and all signal routing inside the
-block use Metal1 to Metal5.
+block use Metal1 to Metal5, and the LEF blocks Metal1 to TopMetal1 over the
+whole block, so the chip routes nothing across it below TopMetal2.
 
 Power
 -----
@@ -133,34 +145,78 @@ signal            use
 ================  ===============================================================
 
 Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``s_axi_aclk`` flops, so
-no chain crosses a clock domain. The chains are stitched by location, and
-their lengths and order come with the netlist. The block is signed off in
-functional and shift modes. The SRAMs are not in the chains, and their BIST
-pins are tied off inside the block.
+no chain crosses a clock domain. The chains are stitched by location. In the
+placement of run ``release-3`` chains 0 to 5 hold 991 flops each, chain 6
+holds 988 and chain 7 holds 133, and the netlist gives their order. The SRAMs
+are not in the chains, and their BIST pins are tied off inside the block.
+
+=======  =============  ===========  ====================================
+mode     ``test_mode``  ``scan_en``  clocks
+=======  =============  ===========  ====================================
+func     0              0            ``clk`` 8.50 ns, ``axi_clk`` 17.0 ns
+shift    1              1            both at 40 ns, in phase
+=======  =============  ===========  ====================================
+
+The block is constrained and signed off in these two modes only. Capture
+(``test_mode`` 1 with ``scan_en`` 0) has no constraints of its own.
 
 Hand-off views
 --------------
 
-Every view is built by the project's Makefile from the routed database of the
-kit-update ECO.
+``make handoff`` builds two view sets, each from one routed database.
+``make handoff-frozen`` builds the frozen design's set in
+``build/handoff/frozen`` from the final stage of the flow.
+``make handoff-eco`` builds the kit-update ECO's set in ``build/handoff/eco``
+from the ECO's database, netlist, DEF, GDS and scaled extraction rules, which
+the make variables ``ECO_DB``, ``ECO_NETLIST``, ``ECO_DEF``, ``ECO_GDS`` and
+``ECO_RCX_RULES`` name (by default the ECO stage's results under
+``build/eco``). Both sets hold the same files.
 
-=========  ==================  ===============================================
-view       target              contents
-=========  ==================  ===============================================
-GDS        ``make gds``        layout with the SRAM and cell layouts merged
-LEF        ``make lef``        abstract with outline, pins and blockages
-Liberty    ``make lib``        timing model at the slow and fast corners
-netlist    ``make netlist``    Verilog netlist with scan chains
-SPEF       ``make spef``       extracted parasitics at the updated capacitance
-SDC        ``make sdc``        constraints of the functional and shift modes
-=========  ==================  ===============================================
+====================================  ================================================
+file                                  contents
+====================================  ================================================
+``rule_check_engine.gds``             layout, with the cell and SRAM layouts merged
+``rule_check_engine.lef``             abstract: outline, pins, Metal1 to TopMetal1
+                                      blocked over the whole block
+``rule_check_engine.v``               Verilog netlist with the scan chains, without
+                                      fill cells and supply ports
+``rule_check_engine_CORNER.spef``     parasitics at each corner
+``rule_check_engine_CORNER.lib``      timing model of the ``func`` mode at each corner
+``rule_check_engine_MODE.sdc``        constraints of the ``func`` and ``shift`` modes
+====================================  ================================================
 
-Kit update
-----------
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``. The kit's extraction rules hold one RC model, so each set
+is extracted once. Sign-off times the slow corner at maximum RC and the fast
+corner at minimum RC, with the capacitance 12% above and below nominal and the
+resistance unchanged (the parasitics of run ``release-3``). Each corner's SPEF
+is therefore the one extraction with a ``C_UNIT`` of 1.12 pF (slow), 1 pF
+(typical) or 0.88 pF (fast). In the ECO set this factor comes on top of the
+kit update's 12%. Each
+Liberty file is written in a session of its own corner that reads that
+corner's SPEF, from the ``func`` constraints without the input driving cell,
+which the model would otherwise add to every arc. The SRAMs have no -40 C
+view, so their -55 C view stands in at the fast corner. The shift mode has no
+timing model.
 
-The design was closed on the frozen kit and then updated by ECO for the
-foundry's release, which bans the delay gates and the drive-1 buffers and
-inverters and raises capacitance per unit length by 12% on Metal1 to Metal5.
-The ECO kept macros, pins and outline as they were, so the LEF's outline and
-pins match the frozen design, while the GDS, netlist, SPEF and Liberty differ. The chip
-must apply the same update to its own logic and use the updated views.
+Each SDC file is the block's constraints file with its mode set in the first
+line. It sources the sign-off command's port-budget helper
+(``/opt/signoff/sdc.tcl``), so a tool that reads it needs that file.
+
+Which set to use
+----------------
+
+The foundry's kit update bans the delay gates and the drive-1 buffers and
+inverters and raises the capacitance per unit length by 12% on Metal1 to
+Metal5. A chip built with the updated kit uses the ECO set, whose SPEF comes
+from the ECO's scaled extraction rules, so its Liberty carries the higher
+capacitance too. The frozen set is for a chip built with the old kit only.
+The ECO may not move a macro or a pin or change the outline, so a chip
+floorplan made with one LEF holds for the other, while the GDS, netlist, SPEF
+and Liberty differ.
+
+At commit c7d47fa the frozen set was built in full by
+``make handoff-frozen`` (19 s) from the database that run ``release-3``
+signed off. The ECO set's rules were run only on that same frozen database
+in place of the ECO's, with extraction rules scaled by the kit update's
+script, since the ECO database was not built yet.
