@@ -51,7 +51,9 @@ $(HANDOFF_DIR)/$(1)/$(DESIGN).v: $(HANDOFF_DIR)/$(1)/netlist.inputs
 	cp $(4) $$@
 
 # PARASITICS BY CORNER
-$(HANDOFF_DIR)/$(1)/spef.inputs: $(2) $(6) flow_force
+# Rules hashed, not a prerequisite: the ECO stage writes them with its
+# database and gives them no target.
+$(HANDOFF_DIR)/$(1)/spef.inputs: $(2) flow_force
 	$$(call flow_hash,$$@,$(3) $(6) $(ROOT)/flow/handoff_spef.tcl,$(DESIGN) $$(shell $$(PNR_VERSION)))
 
 $(HANDOFF_DIR)/$(1)/extraction.spef: $(HANDOFF_DIR)/$(1)/spef.inputs
