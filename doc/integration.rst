@@ -200,7 +200,7 @@ view, so their -55 C view stands in at the fast corner. The shift mode has no
 timing model.
 
 Each SDC file is the block's constraints file with its mode set in the first
-line. It sources the sign-off command's port-budget helper
+line. It sources the sign-off command's port-budget procedures
 (``/opt/signoff/sdc.tcl``), so a tool that reads it needs that file.
 
 Which set to use
@@ -215,8 +215,8 @@ The ECO may not move a macro or a pin or change the outline, so a chip
 floorplan made with one LEF holds for the other, while the GDS, netlist, SPEF
 and Liberty differ.
 
-At commit c7d47fa the frozen set was built in full by
-``make handoff-frozen`` (19 s) from the database that run ``release-3``
+At commit ca7f109 the frozen set was built in full by
+``make handoff-frozen`` (14 s) from the database that run ``release-3``
 signed off. The ECO set's rules were run only on that same frozen database
 in place of the ECO's, with extraction rules scaled by the kit update's
 script, since the ECO database was not built yet.
