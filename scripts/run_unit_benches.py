@@ -38,6 +38,22 @@ BENCHES = {
         "vectors": ["python3", "tests/unit/tracker_ref.py", "{vectors}", "1"],
         "listed": {"tracker_row_budget": r"^FAIL row \d+: \d+ cycles for \d+ runs"},
     },
+    # a frame whose free labels run out, so the tracker stalls for good
+    "tracker_labels": {
+        "top": "tracker_tb",
+        "sources": ["tests/unit/tracker_tb.sv"] + TRACKER_FILES + SRAM_MODELS,
+        "vectors": ["python3", "tests/unit/tracker_ref.py", "{vectors}", "1", "--set", "labels"],
+        "listed": {"tracker_row_budget": r"^FAIL row \d+: \d+ cycles for \d+ runs",
+                   "tracker_label_starvation": r"^FAIL row \d+: stalled for \d+ cycles"},
+    },
+    # stretches of 1,000 worst rows, run with --long
+    "tracker_long": {
+        "top": "tracker_tb",
+        "sources": ["tests/unit/tracker_tb.sv"] + TRACKER_FILES + SRAM_MODELS,
+        "vectors": ["python3", "tests/unit/tracker_ref.py", "{vectors}", "1", "--set", "long"],
+        "listed": {"tracker_row_budget": r"^FAIL row \d+: \d+ cycles for \d+ runs"},
+        "long": True,
+    },
     "image_path": {
         "script": "tests/unit/run_image_path.sh",
         "arguments": ["20"],
@@ -90,6 +106,8 @@ def run_bench(name, bench, build, listed_keys):
         return False
     result = subprocess.run([os.path.join(folder, "obj", "bench")] + plusargs,
                             capture_output=True, text=True, timeout=600)
+    with open(os.path.join(folder, "bench.log"), "w") as handle:
+        handle.write(result.stdout)
     failures = [line for line in result.stdout.splitlines() if "FAIL" in line or "%Error" in line]
     misses = {}
     for key, pattern in bench.get("listed", {}).items():
@@ -113,10 +131,11 @@ def run_bench(name, bench, build, listed_keys):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build/unit")
+    parser.add_argument("--long", action="store_true", help="also run the benches marked long")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
     listed_keys = pending_keys()
-    names = args.names or list(BENCHES)
+    names = args.names or [name for name in BENCHES if args.long or not BENCHES[name].get("long")]
     results = [run_bench(name, BENCHES[name], args.build, listed_keys) for name in names]
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")

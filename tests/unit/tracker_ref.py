@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 
+import argparse
+import os
 import random
-import sys
 
 WIDTH = 8192
 RUN_LIMIT = 280
@@ -197,11 +198,136 @@ def distances(rows):
     return image
 
 
+# SPLIT-THEN-WIDE ROWS
+# LEFT has 279 one-pixel runs and then a wide bare run, RIGHT a wide copper
+# run and then 280 short runs. A RIGHT row below a LEFT row takes the wide run
+# first, a LEFT row below a RIGHT row takes it last.
+LEFT = [column % 2 == 0 for column in range(279)] + [False]
+RIGHT = [True] * 279 + [(column - 279) % 2 == 1 for column in range(279, 559)]
+
+
 def zigzag(rows):
-    """Runs that split one wide run above, then one wide run over many."""
-    left = [column % 2 == 0 for column in range(279)] + [False]
-    right = [True] * 279 + [(column - 279) % 2 == 1 for column in range(279, 559)]
-    return [left if y % 2 == 0 else right for y in range(rows)]
+    image = [LEFT if y % 2 == 0 else RIGHT for y in range(rows)]
+    cases = ["split-wide, wide last" if y % 2 == 0 else "split-wide, wide first" for y in range(rows)]
+    return ["split-then-wide rows"] + cases[1:], image
+
+
+def right_right_left(rows):
+    """The third row of RIGHT, RIGHT, LEFT meets 279 entries with distinct roots."""
+    image = [LEFT if y % 3 == 2 else RIGHT for y in range(rows)]
+    cases = ["right-right-left" if y % 3 == 2 else "right-right-left, other rows" for y in range(rows)]
+    return ["right, right, left rows"] + cases[1:], image
+
+
+def merges_beside_new(periods, period_rows=4, singles=135):
+    """One half of a row merges the bare runs of earlier rows while the other
+    half starts a bare component in every other pixel, which loads ST with a
+    read for every merge and a write for every new component in one row.
+
+    The halves swap roles every ``period_rows`` rows (3 or 4). With four,
+    the merges fall in rows four apart, so their linked labels carry the same
+    two-bit row epoch in every row that allocates labels and are never seen as
+    reclaimable, and from the fourth period on the free labels run out.
+    """
+    width = 2 * singles + 1
+    teeth = [column % 2 == 0 for column in range(width)]
+    bare = [False] * width
+    copper = [True] * width
+    gap = [False] * 3
+    image = [copper + gap + bare]
+    for period in range(periods):
+        new, merge = (0, 1) if period % 2 == 0 else (1, 0)
+        for step in range(period_rows):
+            halves = [None, None]
+            halves[new] = teeth
+            halves[merge] = bare if step < period_rows - 1 else copper
+            image.append(halves[0] + gap + halves[1])
+    cases = ["merges beside new components" if y % period_rows == 1 and y > 1
+             else "merges beside new components, other rows" for y in range(len(image))]
+    return ["merges beside new components rows"] + cases[1:], image
+
+
+def chain(levels=45):
+    """A deep find chain, built by union by open runs.
+
+    A U-shaped component X has one leg at each end of the row above. In the
+    current row one wide copper run takes X's left leg and then, group by
+    group, three teeth of each of ``levels`` components. Each group holds
+    three open runs against the wide run's two (itself and X's right leg), so
+    the active root loses at every group, and the last run, under X's right
+    leg, finds X at the bottom of a chain ``levels`` links deep.
+    """
+    base = 3
+    width = base + 6 * levels + 2
+    right = width - 1
+    bar = [True] * width
+    legs = [column in (0, right) for column in range(width)]
+    blocks = legs[:]
+    teeth = legs[:]
+    for level in range(levels):
+        start = base + 6 * level
+        for column in range(start, start + 5):
+            blocks[column] = True
+        for column in (start, start + 2, start + 4):
+            teeth[column] = True
+    last_tooth = base + 6 * (levels - 1) + 4
+    current = [column <= last_tooth or column == right for column in range(width)]
+    image = [bar, legs, blocks, teeth, current, [False] * width]
+    cases = ["find chain"] * len(image)
+    return cases, image
+
+
+def alias_table():
+    """Stale labels found again after other chased finds.
+
+    In the current row a comb A loses its root at its first tooth, and each
+    of ``inner`` U-shaped components nested in it loses its root at its left
+    leg. The finds at A's second tooth and at each U's right leg then chase
+    and enter the alias table, and A's third tooth is found after ``inner``
+    such entries: from the table with three, past it with four.
+    """
+    teeth = []
+    current = []
+    column = 2
+
+    def place(count):
+        nonlocal column
+        columns = list(range(column, column + 2 * count, 2))
+        column += 2 * count
+        return columns
+
+    for inner in (3, 4):
+        first = place(1)
+        bigger = place(4)
+        second = place(1)
+        current.append((first[0], bigger[-1]))
+        current.append((second[0], second[0]))
+        teeth.append((0, first + second))
+        teeth.append((2, bigger))
+        for _ in range(inner):
+            left = place(1)
+            middle = place(3)
+            right = place(1)
+            teeth.append((2, left + right))
+            teeth.append((4, middle))
+            current.append((left[0], middle[-1]))
+            current.append((right[0], right[0]))
+        third = place(1)
+        teeth[-2 * inner - 2] = (0, first + second + third)
+        current.append((third[0], third[0]))
+        column += 2
+    width = column + 1
+    image = [[False] * width for _ in range(8)]
+    for top, columns in teeth:
+        for x in range(columns[0], columns[-1] + 1):
+            image[top][x] = True
+        for y in range(top + 1, 6):
+            for x in columns:
+                image[y][x] = True
+    for left, right in current:
+        for x in range(left, right + 1):
+            image[6][x] = True
+    return ["alias table"] * len(image), image
 
 
 def dense_random(rows, generator):
@@ -239,53 +365,90 @@ def blobs(rows, width, density, generator):
     return image
 
 
-def main():
-    folder = sys.argv[1]
-    seed = int(sys.argv[2]) if len(sys.argv) > 2 else 1
-    generator = random.Random(seed)
+# CYCLES OF THE SLOWEST ROW
+# The design note's table of accesses in the slowest rows, section Per-line
+# access counts. A case slower than its figure fails.
+CASE_LIMITS = {
+    "vertical stripes": 290,
+    "colours inverted below": 433,
+    "brick, shifted by one": 290,
+    "70 inverted-U traces joined": 428,
+    "nested traces ending in one row": 490,
+    "stripes merged in groups of 2 to 5": 443,
+    "split-wide, wide first": 569,
+    "split-wide, wide last": 569,
+}
+
+
+# VECTOR SETS
+# Each frame is (case of each row, image, idle cycles between runs, timed).
+def named(image, name):
+    return [name] * len(image), image
+
+
+def frames_of(set_name, generator):
     frames = []
-    frames.append(("stripes", stripes(24), 0))
-    frames.append(("inverted", inverted(24), 0))
-    frames.append(("brick", brick(24), 0))
-    frames.append(("traces", traces(24), 0))
-    frames.append(("comb", comb(24), 0))
-    frames.append(("ladder", ladder(24), 0))
-    frames.append(("nested", nested(144), 0))
-    frames.append(("distances", distances(24), 0))
-    frames.append(("zigzag", zigzag(24), 0))
-    frames.append(("single", [[True, False, True]], 0))
-    frames.append(("dense", dense_random(16, generator), 0))
-    for _ in range(60):
-        rows = generator.choice([1, 2, 3, 5, 8, 13, 20, 30])
-        width = generator.randint(2, 120)
-        density = generator.choice([0.2, 0.5, 0.8])
-        gap = generator.choice([0, 0, 3])
-        frames.append(("random", blobs(rows, width, density, generator), gap))
 
-    if len(sys.argv) > 3:
-        chosen = sys.argv[3].split(",")
-        frames = [frame for frame in frames if frame[0] in chosen]
+    def add(cases, image, gap=0, timed=True):
+        frames.append((cases, image, gap, timed))
 
+    if set_name == "default":
+        add(*named(stripes(24), "vertical stripes"))
+        add(*named(inverted(24), "colours inverted below"))
+        add(*named(brick(24), "brick, shifted by one"))
+        add(*named(traces(24), "70 inverted-U traces joined"))
+        add(*named(comb(24), "comb of islands"))
+        add(*named(ladder(24), "ladder"))
+        add(*named(nested(144), "nested traces ending in one row"))
+        add(*named(distances(24), "stripes merged in groups of 2 to 5"))
+        add(*zigzag(24))
+        add(*right_right_left(24))
+        add(*merges_beside_new(3))
+        add(*chain())
+        add(*alias_table())
+        add(*named([[True, False, True]], "one-row frame"))
+        add(*named(dense_random(1001, generator), "random 280-run rows"))
+        for _ in range(60):
+            rows = generator.choice([1, 2, 3, 5, 8, 13, 20, 30])
+            width = generator.randint(2, 120)
+            density = generator.choice([0.2, 0.5, 0.8])
+            gap = generator.choice([0, 0, 3])
+            add(*named(blobs(rows, width, density, generator), "random frames"), gap=gap, timed=False)
+    elif set_name == "long":
+        add(*zigzag(1001))
+        add(*right_right_left(1002))
+        add(*merges_beside_new(334, period_rows=3))
+    elif set_name == "labels":
+        add(*merges_beside_new(6))
+    return frames
+
+
+def write_vectors(folder, frames, generator, stretch=False):
+    case_names = []
     run_lines = []
     expected_lines = []
     row_lines = []
     global_row = 0
-    for frame_index, (name, image, gap) in enumerate(frames):
+    for frame_index, (cases, image, gap, timed) in enumerate(frames):
         rows = [runs_of(pixels) for pixels in image]
         # every seventh random frame ends without its last-row mark, and the
         # next frame's first row closes it
-        marked = not (name == "random" and frame_index % 7 == 0 and frame_index < len(frames) - 1)
+        marked = not (cases[0] == "random frames" and frame_index % 7 == 0 and frame_index < len(frames) - 1)
         parity = frame_index % 2
-        stress = 1 if name in ("stripes", "inverted", "brick", "traces", "comb", "dense", "ladder", "nested", "distances", "zigzag") else 0
         for y, runs in enumerate(rows):
+            if cases[y] not in case_names:
+                case_names.append(cases[y])
+            last = marked and y == len(rows) - 1
             for j, (start, end, copper) in enumerate(runs):
                 idle = generator.randint(0, gap) if gap else 0
                 word = (end | (start << 13) | (int(copper) << 26) | (int(j == 0) << 27)
                         | (int(j == len(runs) - 1) << 28) | (int(y == 0) << 29)
-                        | (int(marked and y == len(rows) - 1) << 30) | (parity << 31) | (idle << 32))
+                        | (int(last) << 30) | (parity << 31) | (idle << 32))
                 run_lines.append("%010x" % word)
             previous = len(rows[y - 1]) if y else 0
-            row_lines.append("%08x" % (len(runs) | (previous << 9) | (stress << 18) | (int(y == 0) << 19)))
+            row_lines.append("%08x" % (len(runs) | (previous << 9) | (int(timed) << 18) | (int(y == 0) << 19)
+                                      | (case_names.index(cases[y]) << 20) | (int(stretch) << 27)
+                                      | (int(last) << 28)))
         for record in components(rows):
             deadline = global_row + record["ymax"] + 1
             word = (record["xmax"] | (record["xmin"] << 13) | (record["area"] << 26)
@@ -298,13 +461,23 @@ def main():
     run_lines.append("f" * 10)
     expected_lines.append("f" * 32)
     row_lines.append("f" * 8)
-    with open(folder + "/runs.hex", "w") as handle:
-        handle.write("\n".join(run_lines) + "\n")
-    with open(folder + "/expected.hex", "w") as handle:
-        handle.write("\n".join(expected_lines) + "\n")
-    with open(folder + "/rows.hex", "w") as handle:
-        handle.write("\n".join(row_lines) + "\n")
-    print("frames %d rows %d runs %d components %d" % (len(frames), global_row, len(run_lines), len(expected_lines)))
+    case_lines = ["%d %s" % (CASE_LIMITS.get(name, 0), name) for name in case_names]
+    for name, lines in (("runs.hex", run_lines), ("expected.hex", expected_lines), ("rows.hex", row_lines),
+                        ("cases.txt", case_lines)):
+        with open(os.path.join(folder, name), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+    return "frames %d rows %d runs %d components %d" % (len(frames), global_row, len(run_lines), len(expected_lines))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder")
+    parser.add_argument("seed", nargs="?", type=int, default=1)
+    parser.add_argument("--set", default="default", choices=["default", "long", "labels"])
+    args = parser.parse_args()
+    generator = random.Random(args.seed)
+    frames = frames_of(args.set, generator)
+    print(write_vectors(args.folder, frames, generator, stretch=args.set == "long"))
 
 
 if __name__ == "__main__":

@@ -2,10 +2,28 @@
 
 module tracker_tb;
 
-  localparam MAX_RUNS = 200000;
-  localparam MAX_RECORDS = 40000;
+  localparam MAX_RUNS = 1000000;
+  localparam MAX_RECORDS = 300000;
   localparam MAX_ROWS = 8000;
+  localparam MAX_CASES = 128;
   localparam ROW_BUDGET = 560;
+  localparam BACKLOG_MARGIN = 2250;   // the specification, section Throughput
+  localparam STALL_LIMIT = 20000;
+  localparam ALIASES = 4;             // the design note, section Union-find on PT
+  localparam LABELS = 512;
+
+  // BOUNDS OF THE DESIGN NOTE, SECTIONS FIND DEPTH AND LABELS
+  // Either can be lowered on the command line to see its check fire.
+`ifndef FIND_DEPTH_BOUND
+  `define FIND_DEPTH_BOUND 278
+`endif
+`ifndef LIVE_LABEL_BOUND
+  `define LIVE_LABEL_BOUND 490
+`endif
+
+  integer i;
+  integer j;
+  integer k;
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
@@ -13,14 +31,22 @@ module tracker_tb;
   always #4.25 clk = !clk;
 
   // VECTORS
+  // rows.hex: [8:0] runs, [17:9] runs of the row above, [18] timed, [19] first
+  // row of its frame, [26:20] case, [27] part of a long stretch, [28] marked as
+  // its frame's last row
   reg [39:0]  runs [0:MAX_RUNS-1];
   reg [127:0] expected [0:MAX_RECORDS-1];
   reg [31:0]  rows [0:MAX_ROWS-1];
+  string      case_name [0:MAX_CASES-1];
+  integer     case_limit [0:MAX_CASES-1];   // slowest row of the design note's table, 0 for none
   integer run_total;
   integer record_total;
   integer row_total;
   integer frame_total;
+  integer case_total;
   string folder;
+  string line;
+  integer handle;
 
   initial begin
     if (!$value$plusargs("vectors=%s", folder)) begin
@@ -47,6 +73,20 @@ module tracker_tb;
     while (rows[row_total] !== 32'hffffffff) begin
       row_total = row_total + 1;
     end
+    case_total = 0;
+    handle = $fopen({folder, "/cases.txt"}, "r");
+    if (handle == 0) begin
+      $display("FAIL: no %s/cases.txt", folder);
+      $finish;
+    end
+    while ($fgets(line, handle) && (case_total < MAX_CASES)) begin
+      void'($sscanf(line, "%d", case_limit[case_total]));
+      for (i = 0; (i < line.len()) && (line[i] != " "); i = i + 1) begin
+      end
+      case_name[case_total] = line.substr(i + 1, line.len() - 2);
+      case_total = case_total + 1;
+    end
+    $fclose(handle);
   end
 
   // DRIVER
@@ -116,59 +156,406 @@ module tracker_tb;
     .run_count_valid   (run_count_valid)
   );
 
+  // PROBES
+  // Chase steps, label waits, alias lookups and the label traffic are not
+  // visible at the tracker's ports, so they are read here by hierarchical
+  // reference into the resolver and the tracker's internal buses. A change of
+  // these names in the RTL needs the same change here and nowhere else.
+  wire        probe_op = u_dut.op_valid && u_dut.op_ready;
+  wire        probe_find_issue = probe_op && u_dut.op_find;
+  wire [8:0]  probe_op_label = u_dut.op_label;
+  wire [8:0]  probe_find_address = u_dut.parent_a_address;
+  wire        probe_label_wait = u_dut.op_valid && !u_dut.op_ready && u_dut.op_run_new && !u_dut.u_resolver.label_room;
+  wire        probe_find_enter = u_dut.u_resolver.stage1_advance;
+  wire        probe_chase_step = u_dut.u_resolver.chase_go;
+  wire        probe_find_done = u_dut.u_resolver.resolve && u_dut.u_resolver.stage2_find;
+  wire [8:0]  probe_find_start = u_dut.u_resolver.stage2_label;
+  wire [3:0]  probe_free_labels = u_dut.u_resolver.free_count;
+  wire [1:0]  probe_epoch = u_dut.epoch;
+  wire        probe_request0 = u_dut.request0_valid;
+  wire        probe_request1 = u_dut.request1_valid;
+  wire [80:0] probe_request0_data = u_dut.request0;
+  wire [80:0] probe_request1_data = u_dut.request1;
+
   // MONITOR
   reg [127:0] actual [0:MAX_RECORDS-1];
   integer actual_total = 0;
   integer rows_done = 0;
   integer frames_done = 0;
   integer cycle = 0;
-  integer last_row_cycle = 0;
   integer failures = 0;
   integer passes = 0;
-  integer worst_interval = 0;
-  integer worst_row = 0;
-  integer worst_runs = 0;
-  integer interval;
   reg [31:0] row_word;
+  reg [31:0] last_word;
+  integer row_case;
+  integer interval;
+  integer start;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (comp_valid) begin
-      actual[actual_total] <= {24'd0, frames_done[9:0], rows_done[19:0], 1'b0, comp_parity, comp_border,
-                               comp_copper, comp_terminals, comp_ymin, comp_ymax, comp_area, comp_xmin, comp_xmax};
-      actual_total <= actual_total + 1;
+  end
+
+  // ROW FIGURES
+  // A row's cycles run from its first run offered, or from the completion of
+  // the row or closing pass before it when that is later, to its run_count
+  // pulse. Chase steps, label waits and ops between two completions belong to
+  // the later one.
+  integer offer_cycle [0:MAX_ROWS-1];
+  integer offered_rows = 0;
+  integer offered_index = -1;
+  integer last_done_cycle = 0;
+  integer last_progress_cycle = 0;
+  integer row_ops = 0;
+  integer row_chase = 0;
+  integer row_wait = 0;
+  integer row_deepest = 0;
+  integer row_live = 0;
+  integer find_steps = 0;
+  integer depth;
+
+  integer case_rows          [0:MAX_CASES-1];
+  integer case_worst_cycles  [0:MAX_CASES-1];
+  integer case_worst_row     [0:MAX_CASES-1];
+  integer case_worst_runs    [0:MAX_CASES-1];
+  integer case_worst_ops     [0:MAX_CASES-1];
+  integer case_worst_chase   [0:MAX_CASES-1];
+  integer case_worst_wait    [0:MAX_CASES-1];
+  integer case_most_chase    [0:MAX_CASES-1];
+  integer case_most_wait     [0:MAX_CASES-1];
+  integer case_deepest       [0:MAX_CASES-1];
+  integer case_most_live     [0:MAX_CASES-1];
+  integer case_over          [0:MAX_CASES-1];
+  integer case_closing       [0:MAX_CASES-1];
+
+  // LONG STRETCHES
+  // The backlog against the line period is carried from row to row and never
+  // drops below zero.
+  localparam MAX_STRETCHES = 8;
+  integer stretch_total = 0;
+  integer stretch_case    [0:MAX_STRETCHES-1];
+  integer stretch_rows    [0:MAX_STRETCHES-1];
+  integer stretch_worst   [0:MAX_STRETCHES-1];
+  integer stretch_cycles  [0:MAX_STRETCHES-1];
+  integer stretch_backlog [0:MAX_STRETCHES-1];
+  integer stretch_peak    [0:MAX_STRETCHES-1];
+  integer stretch_margin  [0:MAX_STRETCHES-1];
+
+  initial begin
+    for (i = 0; i < MAX_CASES; i = i + 1) begin
+      case_rows[i] = 0;
+      case_worst_cycles[i] = 0;
+      case_worst_row[i] = 0;
+      case_worst_runs[i] = 0;
+      case_worst_ops[i] = 0;
+      case_worst_chase[i] = 0;
+      case_worst_wait[i] = 0;
+      case_most_chase[i] = 0;
+      case_most_wait[i] = 0;
+      case_deepest[i] = 0;
+      case_most_live[i] = 0;
+      case_over[i] = 0;
+      case_closing[i] = -1;
     end
-    if (frame_done) begin
-      frames_done <= frames_done + 1;
-      if (frame_done_parity !== frames_done[0]) begin
-        $display("FAIL frame %0d: frame_done_parity %0d", frames_done, frame_done_parity);
-        failures = failures + 1;
+  end
+
+  // LABELS
+  // A label is live while it is a root, and for the row of its merge and the
+  // row after, when it is linked. The shadow follows the tracker's requests to
+  // ST: new (a root), merge (the loser is linked) and close (free).
+  localparam [1:0] KIND_NEW   = 2'd0;
+  localparam [1:0] KIND_MERGE = 2'd1;
+  localparam [1:0] KIND_CLOSE = 2'd3;
+
+  reg     label_root         [0:LABELS-1];
+  integer label_linked_row   [0:LABELS-1];
+  integer label_linked_frame [0:LABELS-1];
+  integer row_epochs = 0;
+  reg [1:0] last_epoch = 2'd0;
+  reg     epoch_changed;
+  integer live_roots = 0;
+  integer links_now = 0;
+  integer links_before = 0;
+  integer live = 0;
+  integer label;
+  integer deepest = 0;
+  integer most_live = 0;
+  integer bound_reports = 0;
+
+  initial begin
+    for (i = 0; i < LABELS; i = i + 1) begin
+      label_root[i] = 1'b0;
+      label_linked_row[i] = -10;
+      label_linked_frame[i] = -1;
+    end
+  end
+
+  // ALIAS TABLE MODEL
+  // The design note keeps, for the rest of a row, the root found by each of
+  // the last four finds that chased, keyed by the label that the find started
+  // from, and a later find of that label starts at the root. Every find is
+  // checked to start from an alias exactly when the model holds its label.
+  reg       alias_valid [0:ALIASES-1];
+  reg [8:0] alias_label [0:ALIASES-1];
+  integer   alias_next = 0;
+  reg       hit_expected;
+  reg       hit_actual;
+  integer   alias_hits = 0;
+
+  initial begin
+    for (i = 0; i < ALIASES; i = i + 1) begin
+      alias_valid[i] = 1'b0;
+      alias_label[i] = 9'd0;
+    end
+  end
+
+  task automatic fail(input string text);
+    failures = failures + 1;
+    if (bound_reports < 40) begin
+      $display("FAIL %s", text);
+    end
+    bound_reports = bound_reports + 1;
+  endtask
+
+  always @(posedge clk) begin
+    // first run of a row offered
+    if (run_valid && word[27] && (run_index != offered_index) && (offered_rows < MAX_ROWS)) begin
+      offer_cycle[offered_rows] = cycle;
+      offered_rows = offered_rows + 1;
+      offered_index = run_index;
+    end
+    if (run_valid && run_ready) begin
+      last_progress_cycle = cycle;
+    end
+
+    // row epochs, which age the linked labels
+    epoch_changed = (probe_epoch !== last_epoch);
+    if (epoch_changed) begin
+      row_epochs = row_epochs + 1;
+      links_before = links_now;
+      links_now = 0;
+      last_epoch = probe_epoch;
+    end
+
+    // label traffic
+    if (probe_request1 && (probe_request1_data[80:79] == KIND_CLOSE)) begin
+      label = probe_request1_data[78:70];
+      if (!label_root[label]) begin
+        fail($sformatf("row %0d: closure of label %0d, which is not a root", rows_done, label));
+      end else begin
+        live_roots = live_roots - 1;
+      end
+      label_root[label] = 1'b0;
+    end
+    if (probe_request0 && (probe_request0_data[80:79] == KIND_NEW)) begin
+      label = probe_request0_data[78:70];
+      if (label_root[label] || ((label_linked_frame[label] == frames_done) && (label_linked_row[label] >= row_epochs - 1))) begin
+        fail($sformatf("row %0d: label %0d allocated while live", rows_done, label));
+      end
+      if (!label_root[label]) begin
+        live_roots = live_roots + 1;
+      end
+      label_root[label] = 1'b1;
+    end
+    if (probe_request0 && (probe_request0_data[80:79] == KIND_MERGE)) begin
+      label = probe_request0_data[69:61];
+      if (!label_root[label]) begin
+        fail($sformatf("row %0d: merge loser %0d is not a root", rows_done, label));
+      end else begin
+        live_roots = live_roots - 1;
+      end
+      label_root[label] = 1'b0;
+      label_linked_row[label] = row_epochs;
+      label_linked_frame[label] = frames_done;
+      links_now = links_now + 1;
+    end
+    live = live_roots + links_now + links_before;
+    if ((live > `LIVE_LABEL_BOUND) && (row_live <= `LIVE_LABEL_BOUND)) begin
+      fail($sformatf("row %0d: %0d live labels, above the bound of %0d", rows_done, live, `LIVE_LABEL_BOUND));
+    end
+    if (live > row_live) begin
+      row_live = live;
+    end
+
+    // alias lookups, against the table before this cycle's insert
+    if (probe_find_issue) begin
+      hit_expected = 1'b0;
+      for (k = 0; k < ALIASES; k = k + 1) begin
+        if (alias_valid[k] && (alias_label[k] == probe_op_label)) begin
+          hit_expected = 1'b1;
+        end
+      end
+      hit_actual = (probe_find_address != probe_op_label);
+      if (hit_actual) begin
+        alias_hits = alias_hits + 1;
+      end
+      if (hit_expected !== hit_actual) begin
+        fail($sformatf("row %0d: find of label %0d started at %0d, but the alias table %0s it", rows_done,
+                       probe_op_label, probe_find_address, hit_expected ? "holds" : "does not hold"));
       end
     end
+
+    // find depth
+    if (probe_find_done) begin
+      depth = find_steps;
+      if (depth > row_deepest) begin
+        row_deepest = depth;
+      end
+      if (depth > `FIND_DEPTH_BOUND) begin
+        fail($sformatf("row %0d: find from label %0d took %0d steps, above the bound of %0d", rows_done,
+                       probe_find_start, depth, `FIND_DEPTH_BOUND));
+      end
+    end
+    if (epoch_changed) begin
+      for (k = 0; k < ALIASES; k = k + 1) begin
+        alias_valid[k] = 1'b0;
+      end
+    end else if (probe_find_done && (find_steps > 0)) begin
+      alias_valid[alias_next] = 1'b1;
+      alias_label[alias_next] = probe_find_start;
+      alias_next = (alias_next + 1) % ALIASES;
+    end
+    if (probe_find_enter) begin
+      find_steps = 0;
+    end else if (probe_chase_step) begin
+      find_steps = find_steps + 1;
+    end
+
+    if (probe_op) begin
+      row_ops = row_ops + 1;
+    end
+    if (probe_chase_step) begin
+      row_chase = row_chase + 1;
+    end
+    if (probe_label_wait) begin
+      row_wait = row_wait + 1;
+    end
+
+    // closures
+    if (comp_valid) begin
+      actual[actual_total] = {24'd0, frames_done[9:0], rows_done[19:0], 1'b0, comp_parity, comp_border,
+                              comp_copper, comp_terminals, comp_ymin, comp_ymax, comp_area, comp_xmin, comp_xmax};
+      actual_total = actual_total + 1;
+      last_progress_cycle = cycle;
+    end
+
+    // row completion
     if (run_count_valid) begin
       row_word = rows[rows_done];
-      interval = cycle - last_row_cycle;
-      last_row_cycle <= cycle;
-      if (run_count !== row_word[8:0]) begin
-        $display("FAIL row %0d: run_count %0d, expected %0d", rows_done, run_count, row_word[8:0]);
-        failures = failures + 1;
+      row_case = row_word[26:20];
+      start = offer_cycle[rows_done];
+      if (last_done_cycle > start) begin
+        start = last_done_cycle;
       end
-      // stress rows that follow a row of the same frame are timed
+      interval = cycle - start;
+      if (run_count !== row_word[8:0]) begin
+        fail($sformatf("row %0d: run_count %0d, expected %0d", rows_done, run_count, row_word[8:0]));
+      end
+      if (row_word[19]) begin
+        if (row_word[27] && (stretch_total < MAX_STRETCHES)) begin
+          stretch_case[stretch_total] = row_case;
+          stretch_rows[stretch_total] = 0;
+          stretch_worst[stretch_total] = 0;
+          stretch_cycles[stretch_total] = 0;
+          stretch_backlog[stretch_total] = 0;
+          stretch_peak[stretch_total] = 0;
+          stretch_margin[stretch_total] = -1;
+          stretch_total = stretch_total + 1;
+        end
+      end
+      if (row_live > case_most_live[row_case]) begin
+        case_most_live[row_case] = row_live;
+      end
+      if (row_deepest > case_deepest[row_case]) begin
+        case_deepest[row_case] = row_deepest;
+      end
+      if (row_deepest > deepest) begin
+        deepest = row_deepest;
+      end
+      if (row_live > most_live) begin
+        most_live = row_live;
+      end
+      // rows that follow a row of the same frame, with no gaps in the stream
       if (row_word[18] && !row_word[19]) begin
-        if (interval > worst_interval) begin
-          worst_interval = interval;
-          worst_row = rows_done;
-          worst_runs = row_word[8:0];
+        case_rows[row_case] = case_rows[row_case] + 1;
+        if (interval > case_worst_cycles[row_case]) begin
+          case_worst_cycles[row_case] = interval;
+          case_worst_row[row_case] = rows_done;
+          case_worst_runs[row_case] = row_word[8:0];
+          case_worst_ops[row_case] = row_ops;
+          case_worst_chase[row_case] = row_chase;
+          case_worst_wait[row_case] = row_wait;
+        end
+        if (row_chase > case_most_chase[row_case]) begin
+          case_most_chase[row_case] = row_chase;
+        end
+        if (row_wait > case_most_wait[row_case]) begin
+          case_most_wait[row_case] = row_wait;
         end
         if ((row_word[8:0] <= 9'd280) && (interval > ROW_BUDGET)) begin
-          $display("FAIL row %0d: %0d cycles for %0d runs after %0d runs", rows_done, interval,
-                   row_word[8:0], row_word[17:9]);
+          case_over[row_case] = case_over[row_case] + 1;
           failures = failures + 1;
+          $display("FAIL row %0d: %0d cycles for %0d runs after %0d runs, %0d chase steps, %0d label-wait cycles (%0s)",
+                   rows_done, interval, row_word[8:0], row_word[17:9], row_chase, row_wait, case_name[row_case]);
         end else begin
           passes = passes + 1;
         end
+        if (row_word[27] && (stretch_total > 0)) begin
+          k = stretch_total - 1;
+          stretch_rows[k] = stretch_rows[k] + 1;
+          stretch_cycles[k] = stretch_cycles[k] + interval;
+          if (interval > stretch_worst[k]) begin
+            stretch_worst[k] = interval;
+          end
+          stretch_backlog[k] = stretch_backlog[k] + interval - ROW_BUDGET;
+          if (stretch_backlog[k] < 0) begin
+            stretch_backlog[k] = 0;
+          end
+          if (stretch_backlog[k] > stretch_peak[k]) begin
+            stretch_peak[k] = stretch_backlog[k];
+          end
+          if ((stretch_backlog[k] > BACKLOG_MARGIN) && (stretch_margin[k] < 0)) begin
+            stretch_margin[k] = stretch_rows[k] - 1;
+          end
+        end
       end
-      rows_done <= rows_done + 1;
+      row_ops = 0;
+      row_chase = 0;
+      row_wait = 0;
+      row_deepest = 0;
+      row_live = live;
+      last_done_cycle = cycle;
+      last_progress_cycle = cycle;
+      rows_done = rows_done + 1;
+    end
+
+    // closing pass completion
+    if (frame_done) begin
+      last_word = rows[rows_done - 1];
+      start = last_done_cycle;
+      if (!last_word[28] && (offered_rows > rows_done) && (offer_cycle[rows_done] > start)) begin
+        start = offer_cycle[rows_done];
+      end
+      interval = cycle - start;
+      row_case = last_word[26:20];
+      if (interval > case_closing[row_case]) begin
+        case_closing[row_case] = interval;
+      end
+      if (frame_done_parity !== frames_done[0]) begin
+        fail($sformatf("frame %0d: frame_done_parity %0d", frames_done, frame_done_parity));
+      end
+      if (live_roots != 0) begin
+        fail($sformatf("frame %0d: %0d roots still open at its end", frames_done, live_roots));
+      end
+      frames_done = frames_done + 1;
+      links_now = 0;
+      links_before = 0;
+      row_ops = 0;
+      row_chase = 0;
+      row_wait = 0;
+      row_deepest = 0;
+      row_live = live_roots;
+      last_done_cycle = cycle;
+      last_progress_cycle = cycle;
     end
   end
 
@@ -305,7 +692,7 @@ module tracker_tb;
     if (run_count_valid || frame_done) begin
       if (trace) begin
         $display("profile row %0d cycles %0d runs %0d ops %0d idle %0d queue %0d request %0d label %0d pipe %0d chases %0d",
-                 rows_done, cycle - last_row_cycle, run_count_valid ? run_count : 9'd0, ops, idle_cycles, stall_queue, stall_request,
+                 rows_done, cycle - last_done_cycle, run_count_valid ? run_count : 9'd0, ops, idle_cycles, stall_queue, stall_request,
                  stall_label, stall_pipe, chases);
         $display("access row %0d pass %0d rlr %0d rlw %0d ptfind %0d ptscan %0d ptw %0d str %0d stw %0d conn %0d retire %0d new %0d touched %0d merge %0d close %0d flush %0d",
                  rows_done, frame_done, list_reads, list_writes, find_reads, scan_reads, parent_writes, statistics_reads,
@@ -336,12 +723,17 @@ module tracker_tb;
   end
 
   // CHECK
-  reg matched [0:MAX_RECORDS-1];
-  integer i;
-  integer j;
-  integer found;
+  // Closures are matched by frame and fields. After a stall only the frames
+  // finished before it are compared.
+  integer received [bit [82:0]][$];
+  bit [82:0] key;
   reg [127:0] want;
   reg [127:0] have;
+  reg stalled = 1'b0;
+  integer worst_case;
+  integer mean_tenths;
+  integer excess_tenths;
+  integer lasts;
 
   initial begin
     repeat (5) @(posedge clk);
@@ -349,60 +741,103 @@ module tracker_tb;
     repeat (2) @(posedge clk);
     started = 1'b1;
     gap_left = runs[0][39:32];
-    while ((frames_done < frame_total) && (cycle < 600 * row_total + 20000)) begin
+    last_progress_cycle = cycle;
+    while ((frames_done < frame_total) && !stalled) begin
       @(posedge clk);
+      if (cycle - last_progress_cycle > STALL_LIMIT) begin
+        stalled = 1'b1;
+        failures = failures + 1;
+        $display("FAIL row %0d: stalled for %0d cycles, %0d free labels listed, %0s", rows_done, STALL_LIMIT,
+                 probe_free_labels, probe_label_wait ? "a new component waits for a free label" : "no label wait");
+      end
     end
     repeat (20) @(posedge clk);
-    if ((rows_done != row_total) || (frames_done != frame_total)) begin
+    if (!stalled && ((rows_done != row_total) || (frames_done != frame_total))) begin
+      failures = failures + 1;
       $display("FAIL: %0d of %0d rows and %0d of %0d frames done at cycle %0d", rows_done, row_total,
                frames_done, frame_total, cycle);
-      failures = failures + 1;
     end
-    for (i = 0; i < actual_total; i = i + 1) begin
-      matched[i] = 1'b0;
+
+    for (j = 0; j < actual_total; j = j + 1) begin
+      have = actual[j];
+      key = {have[103:94], have[72:0]};
+      received[key].push_back(j);
     end
     for (i = 0; i < record_total; i = i + 1) begin
       want = expected[i];
-      found = -1;
-      for (j = 0; j < actual_total; j = j + 1) begin
-        have = actual[j];
-        if (!matched[j] && (found < 0) && (have[103:94] == want[103:94]) && (have[72:0] == want[72:0])) begin
-          found = j;
-        end
+      if (want[103:94] >= frames_done) begin
+        continue;
       end
-      if (found < 0) begin
-        failures = failures + 1;
-        if (failures < 20) begin
-          $display("FAIL missing frame %0d copper %0d border %0d area %0d x %0d..%0d y %0d..%0d terminals %0d",
-                   want[103:94], want[70], want[71], want[41:26], want[25:13], want[12:0], want[65:54],
-                   want[53:42], want[69:66]);
-        end
+      key = {want[103:94], want[72:0]};
+      if (!received.exists(key) || (received[key].size() == 0)) begin
+        fail($sformatf("missing frame %0d copper %0d border %0d area %0d x %0d..%0d y %0d..%0d terminals %0d",
+                       want[103:94], want[70], want[71], want[41:26], want[25:13], want[12:0], want[65:54],
+                       want[53:42], want[69:66]));
       end else begin
-        matched[found] = 1'b1;
-        have = actual[found];
+        j = received[key].pop_front();
+        have = actual[j];
         if (have[93:74] > want[93:74]) begin
-          failures = failures + 1;
-          $display("FAIL late closure frame %0d y %0d..%0d: after %0d rows, deadline %0d",
-                   want[103:94], want[65:54], want[53:42], have[93:74], want[93:74]);
+          fail($sformatf("late closure frame %0d y %0d..%0d: after %0d rows, deadline %0d",
+                         want[103:94], want[65:54], want[53:42], have[93:74], want[93:74]));
         end else begin
           passes = passes + 1;
         end
       end
     end
-    for (j = 0; j < actual_total; j = j + 1) begin
-      if (!matched[j]) begin
-        failures = failures + 1;
+    foreach (received[key]) begin
+      while (received[key].size() > 0) begin
+        j = received[key].pop_front();
         have = actual[j];
-        if (failures < 40) begin
-          $display("FAIL extra frame %0d copper %0d border %0d area %0d x %0d..%0d y %0d..%0d terminals %0d",
-                   have[103:94], have[70], have[71], have[41:26], have[25:13], have[12:0], have[65:54],
-                   have[53:42], have[69:66]);
+        if (have[103:94] >= frames_done) begin
+          continue;
         end
+        fail($sformatf("extra frame %0d copper %0d border %0d area %0d x %0d..%0d y %0d..%0d terminals %0d",
+                       have[103:94], have[70], have[71], have[41:26], have[25:13], have[12:0], have[65:54],
+                       have[53:42], have[69:66]));
       end
+    end
+
+    // FIGURES
+    for (i = 0; i < case_total; i = i + 1) begin
+      if ((case_limit[i] > 0) && (case_worst_cycles[i] > case_limit[i])) begin
+        fail($sformatf("case %0s: row %0d takes %0d cycles, above the %0d of the design note", case_name[i],
+                       case_worst_row[i], case_worst_cycles[i], case_limit[i]));
+      end else if (case_limit[i] > 0) begin
+        passes = passes + 1;
+      end
+      if (case_rows[i] > 0) begin
+        $display("CASE %0s: %0d timed rows, worst row %0d takes %0d cycles for %0d runs, with %0d ops, %0d chase steps and %0d label-wait cycles; at most %0d chase steps and %0d wait cycles in a row, deepest find %0d, %0d live labels, %0d rows over %0d",
+                 case_name[i], case_rows[i], case_worst_row[i], case_worst_cycles[i], case_worst_runs[i],
+                 case_worst_ops[i], case_worst_chase[i], case_worst_wait[i], case_most_chase[i], case_most_wait[i], case_deepest[i],
+                 case_most_live[i], case_over[i], ROW_BUDGET);
+      end
+      if (case_closing[i] >= 0) begin
+        $display("CLOSING %0s: slowest closing pass %0d cycles", case_name[i], case_closing[i]);
+      end
+    end
+    for (i = 0; i < stretch_total; i = i + 1) begin
+      if (stretch_rows[i] == 0) begin
+        continue;
+      end
+      mean_tenths = (10 * stretch_cycles[i] + stretch_rows[i] / 2) / stretch_rows[i];
+      excess_tenths = mean_tenths - 10 * ROW_BUDGET;
+      if (stretch_margin[i] >= 0) begin
+        lasts = stretch_margin[i];
+      end else if (excess_tenths > 0) begin
+        lasts = (10 * BACKLOG_MARGIN) / excess_tenths;
+      end else begin
+        lasts = -1;
+      end
+      $display("STRETCH %0s: %0d rows in %0d cycles, %0d.%0d a row, worst %0d; backlog %0d cycles after the last row, peak %0d; the %0d-cycle margin %0s",
+               case_name[stretch_case[i]], stretch_rows[i], stretch_cycles[i], mean_tenths / 10, mean_tenths % 10,
+               stretch_worst[i], stretch_backlog[i], stretch_peak[i], BACKLOG_MARGIN,
+               (lasts < 0) ? "is never used up" :
+               $sformatf("lasts %0d consecutive rows (%0s)", lasts, (stretch_margin[i] >= 0) ? "measured" : "at the mean rate"));
     end
     $display("tracker_tb: %0d runs, %0d rows, %0d closures expected, %0d received, %0d cycles",
              run_total, row_total, record_total, actual_total, cycle);
-    $display("tracker_tb: slowest timed row %0d took %0d cycles for %0d runs", worst_row, worst_interval, worst_runs);
+    $display("tracker_tb: deepest find %0d steps (bound %0d), most live labels %0d (bound %0d), %0d finds started from an alias",
+             deepest, `FIND_DEPTH_BOUND, most_live, `LIVE_LABEL_BOUND, alias_hits);
     $display("%0d passed, %0d failed", passes, failures);
     $finish;
   end
