@@ -259,12 +259,53 @@ scanner skips labels already in the list and the two active roots. After
 reset the resolver writes every PT word free, which takes 512 cycles, and
 the tracker holds ``run_ready`` low until then.
 
-Because an end is detected when the sweep passes the component's last
-previous-row run, a component closes within the row after its last row, and
-its label is reused in that same row. With the colours of a row inverted
-below it, every bare component of the upper row closes while the bare runs
-below take new labels, so about 140 plus 140 labels are live, and each
-closed label serves the next new run.
+A label is live while it is a root, and while it is linked during the row
+of its merge and the row after. We bound the live labels during row ``m``
+of a frame, for rows of at most 280 runs. Let ``C`` be the components of
+row ``m - 1``, ``M`` the merges made in row ``m - 1``, and ``N`` the runs
+of a row that start components.
+
+- The roots are the components of row ``m - 1`` that are still open, less
+  the merges made so far in row ``m``, plus the components started so far
+  in row ``m``. The live linked labels are ``M`` plus the merges so far. The
+  live labels are therefore at most ``C + M + N(m)``.
+- Each entry of row ``m - 2`` that a run of row ``m - 1`` connects costs one
+  find, and that find starts a component of row ``m - 1``, makes a merge, or
+  neither. With ``T`` such connected entries, ``C + M <= T + N(m - 1)``.
+- When one run connects ``t`` entries of its own colour, the ``t - 1``
+  entries of the other colour between them lie wholly under the run, and
+  nothing connects them. With ``K`` connecting runs in row ``m - 1``, the
+  unconnected entries number at least ``T - K``, so
+  ``T <= (R(m - 2) + K) / 2``, where ``R`` is the run count of a row.
+- A copper run and the bare run beside it cannot both miss the row above, so
+  ``N <= 140`` in every row but a frame's first, and
+  ``K = R(m - 1) - N(m - 1)``.
+
+Together, ``T + N(m - 1) <= (R(m - 2) + R(m - 1) + N(m - 1)) / 2 <= 350``,
+and at most ``350 + 140 = 490`` labels are live. In a frame's first row at
+most 280 are live, and in its second at most ``280 + 140 = 420``. The unit
+bench counts the live labels from the tracker's requests to ST and fails a
+row above 490. The most it measures is 419, in the split-then-wide and
+right-right-left rows (run ``tracker-bench``).
+
+The bound does not keep labels available, because reclaiming is lazy and
+judged by a two-bit epoch. The scanner runs only while the free list has
+room, so a linked label is collected only if a scan passes it in one of the
+two rows in which its epoch reads two or three rows old. Four rows after its
+merge the epoch reads zero again. The unit bench's ``labels`` set holds a
+frame of 25 rows of at most 273 runs in which every fourth row starts 135
+bare components in one half of the row and merges the 135 started four rows
+before into one in the other half. The rows between allocate at most one
+label each, so the linked labels are hardly ever scanned while they read as
+old. At row 13 (counting from 0), the fourth such row, the free list is
+empty with 273 labels live, and a run that starts a component waits for
+good. This is a known miss of the tracker, under the key
+``tracker_label_starvation``. Freeing the losers of a row by count two rows
+after their merge, rather than finding them by age, would remove it.
+
+The wait for a free label in the rows that do not run out is at most 76
+cycles in a row (the alias case), 71 in the ladder and 45 in 1,000 random
+280-run rows.
 
 Per-line access counts
 ----------------------
@@ -389,14 +430,30 @@ Find depth
 
 A label in the run list was a root when it was written, so a find walks
 only the merges made since then, in the rest of that row and in the current
-row. Union by open runs keeps the growing component as the parent. The
-traces case (each trace joined to the next, labels in any order) gives
-depth one, and a comb whose teeth each join a new island, which builds a
-chain of 46 when the first-found root is kept, gives no chase at all. Path
-compression and the alias table then bound the repeated cost of a deep
-label to about one walk. We have no closed-form bound on a single find. The
-largest count that we measured is 69 chase steps in a row, in the traces
-and nested cases, and it costs about 140 cycles of those rows' margin.
+row. A merge links two roots of one colour, and each is decided by the find
+of a previous-row entry of that colour. The first such find of every
+component of the new row links nothing, and a row of 280 runs has at most
+140 entries of one colour, so a row makes at most 139 merges of each colour.
+A find therefore takes at most ``2 x 139 = 278`` steps. Path compression and
+the alias table only shorten a walk, and compression is skipped when the
+write queue has little room, so the bound holds without them. The unit bench
+fails a find of more than 278 steps.
+
+Union by open runs does not halve the depth at each level as union by size
+would, because the count of the active root falls again as its own entries
+are taken. In the bench's find chain a
+wide run first takes a U-shaped component's left leg, with two open runs
+(the wide run and the right leg), and then the teeth of 45 components of
+three teeth each. Each component outnumbers the active root and wins, and
+its last two teeth bring the count back to two. The run under the right leg
+then finds the first label at the bottom of a 45-step chain. The row takes
+453 cycles for 273 ops, 90 of them for the chase (run ``tracker-bench``).
+The deepest single find of a legal row thus lies between 45 and 278 steps.
+At two cycles a step, a find of 278 steps alone would take 556 cycles.
+
+The chase steps of a whole row are not bounded by this argument. The most
+measured are 69 in a row of the joined traces, 68 in the nested traces, 45
+in the find chain and 12 in 1,000 random 280-run rows.
 
 Back-pressure, lag and frame ends
 ---------------------------------
