@@ -43,8 +43,7 @@ module connectivity_tracker (
   reg        frame_open;
   reg        frame_last_row;
   reg [11:0] row_number;
-  reg [1:0]  epoch;
-  reg        generation;
+  reg [4:0]  epoch;
   reg        closing;
   reg        parity;
   reg        read_bank;
@@ -63,6 +62,7 @@ module connectivity_tracker (
   wire [8:0]  current_count;
   wire        current_first_copper;
   wire        init_done;
+  wire        epoch_ready;
   wire        pipeline_empty;
   wire        statistics_idle;
   wire        closures_pending;
@@ -127,8 +127,7 @@ module connectivity_tracker (
       frame_open <= 1'b0;
       frame_last_row <= 1'b0;
       row_number <= 12'd0;
-      epoch <= 2'd0;
-      generation <= 1'b0;
+      epoch <= 5'd0;
       closing <= 1'b0;
       parity <= 1'b0;
       read_bank <= 1'b1;
@@ -157,7 +156,9 @@ module connectivity_tracker (
           end
         end
         STATE_IDLE: begin
-          if (run_valid && frame_open && run_frame_first) begin
+          // Each branch here advances the row epoch, which waits while the
+          // label sweep lags too far behind it.
+          if (run_valid && epoch_ready && frame_open && run_frame_first) begin
             // a frame left open is closed first
             state <= STATE_CLOSE;
             row_start <= 1'b1;
@@ -167,8 +168,8 @@ module connectivity_tracker (
             read_bank <= write_bank;
             prev_count <= bank_count;
             prev_first_copper <= bank_first_copper;
-            epoch <= epoch + 2'd1;
-          end else if (run_valid) begin
+            epoch <= epoch + 5'd1;
+          end else if (run_valid && epoch_ready) begin
             state <= STATE_ROW;
             row_start <= 1'b1;
             settle <= 1'b1;
@@ -182,11 +183,11 @@ module connectivity_tracker (
             write_bank <= !write_bank;
             prev_count <= first_of_frame ? 9'd0 : bank_count;
             prev_first_copper <= bank_first_copper;
-            epoch <= epoch + 2'd1;
+            epoch <= epoch + 5'd1;
           end
         end
         STATE_ROW: begin
-          if (row_finished) begin
+          if (row_finished && (epoch_ready || !frame_last_row)) begin
             if (write_bank) begin
               bank1_count <= current_count;
               bank1_first_copper <= current_first_copper;
@@ -205,7 +206,7 @@ module connectivity_tracker (
               read_bank <= write_bank;
               prev_count <= current_count;
               prev_first_copper <= current_first_copper;
-              epoch <= epoch + 2'd1;
+              epoch <= epoch + 5'd1;
             end else begin
               state <= STATE_IDLE;
             end
@@ -218,7 +219,6 @@ module connectivity_tracker (
             frame_done_parity <= parity;
             frame_open <= 1'b0;
             closing <= 1'b0;
-            generation <= !generation;
           end
         end
       endcase
@@ -308,7 +308,7 @@ module connectivity_tracker (
     .rst_n               (rst_n),
     .row_number          (row_number),
     .epoch               (epoch),
-    .generation          (generation),
+    .epoch_ready         (epoch_ready),
     .closing             (closing),
     .parity              (parity),
     .init_done           (init_done),

@@ -4,8 +4,8 @@ module tracker_resolver (
   input  wire        rst_n,
 
   input  wire [11:0] row_number,
-  input  wire [1:0]  epoch,
-  input  wire        generation,
+  input  wire [4:0]  epoch,
+  output wire        epoch_ready,
   input  wire        closing,
   input  wire        parity,
   output reg         init_done,
@@ -60,7 +60,7 @@ module tracker_resolver (
 
   // PT WORDS
   // root:   [15] 1, [13:10] terminals, [8:0] open-run count
-  // linked: [15:14] 01, [12] generation, [11:10] epoch, [8:0] parent
+  // linked: [15:14] 01, [13:9] epoch of the merge, [8:0] parent
   // free:   [15:14] 00
   function [15:0] root_word;
     input [8:0] count;
@@ -71,11 +71,10 @@ module tracker_resolver (
   endfunction
 
   function [15:0] linked_word;
-    input       word_generation;
-    input [1:0] word_epoch;
+    input [4:0] word_epoch;
     input [8:0] parent;
     begin
-      linked_word = {2'b01, 1'b0, word_generation, word_epoch, 1'b0, parent};
+      linked_word = {2'b01, word_epoch, parent};
     end
   endfunction
 
@@ -270,7 +269,8 @@ module tracker_resolver (
   wire [1:0] stage2_writes = stage2_valid ? ({1'b0, stage2_find} + {1'b0, stage2_run_new}) : 2'd0;
   wire [1:0] op_writes = {1'b0, op_find} + {1'b0, op_run_new};
   wire [3:0] reserved = {2'b00, stage1_writes} + {2'b00, stage2_writes} + {2'b00, op_writes};
-  wire queue_room = ({1'b0, queue_count} + {3'd0, pending_count} + {1'b0, reserved}) <= QUEUE;
+  wire [4:0] queue_claimed = {1'b0, queue_count} + {3'd0, pending_count} + {1'b0, reserved};
+  wire queue_room = queue_claimed <= QUEUE;
   wire request_room = reserved <= request_space;
   wire [2:0] labels_needed = {2'b00, stage1_valid && stage1_run_new} + {2'b00, stage2_valid && stage2_run_new} + {2'b00, op_run_new};
   wire label_room = !op_run_new || ({1'b0, labels_needed} <= free_count);
@@ -310,8 +310,11 @@ module tracker_resolver (
   reg        scan_stage2_port;
   reg [8:0]  scan_stage2_address;
 
+  // The scanner stops while the free list is full, so that it waits near
+  // the next free labels, unless the sweep below lags 16 rows or more.
   wire [2:0] scans_inflight = {2'b00, scan_stage1_valid} + {2'b00, scan_stage2_valid};
-  wire scan_want = init_done && ((free_count + {1'b0, scans_inflight}) < LABELS);
+  wire scan_urgent;
+  wire scan_want = init_done && (((free_count + {1'b0, scans_inflight}) < LABELS) || scan_urgent);
 
   always @(*) begin
     scan_issue_a = 1'b0;
@@ -347,9 +350,11 @@ module tracker_resolver (
     .recent2_data    (recent2_data),
     .word            (scan_word)
   );
-  wire [1:0]  scan_age = epoch - scan_word[11:10];
-  wire scan_reclaim = (scan_word[15:14] == 2'b00) ||
-                      ((scan_word[15:14] == 2'b01) && ((scan_word[12] != generation) || scan_age[1]));
+  // A linked word is two or more rows old when its epoch is neither this
+  // row's nor the last one's. Two compares are shorter than a subtraction.
+  wire [4:0] last_epoch = epoch - 5'd1;
+  wire scan_old = (scan_word[15:14] == 2'b01) && (scan_word[13:9] != epoch) && (scan_word[13:9] != last_epoch);
+  wire scan_reclaim = (scan_word[15:14] == 2'b00) || scan_old;
   reg  scan_listed;
 
   always @(*) begin
@@ -362,6 +367,31 @@ module tracker_resolver (
   end
 
   wire free_push = scan_stage2_valid && scan_reclaim && !scan_listed;
+
+  // SWEEP
+  // A reclaimable linked word that finds the free list full is written free
+  // through the queue, in the slot of path compression. Without queue room
+  // the visit misses and the scanner goes back to that label, so the visits
+  // that complete run through the labels in order and none is passed over.
+  wire compress_slot = stage2_valid && stage2_find && stage2_deep;
+  wire scan_write_room = (queue_claimed < QUEUE) && !compress_slot;
+  wire scan_clear;
+  wire scan_miss;
+
+  // A completed visit of address 128 q sets the sweep epoch to the epoch
+  // at which quarter q was entered one lap before. No linked word left to
+  // reclaim is then more than one row older than the sweep epoch, so the
+  // row epoch may advance only while it stays within 30 of it, and every
+  // such word's epoch is read without wrapping.
+  reg  [4:0] quarter_epoch [0:3];
+  reg  [4:0] sweep_epoch;
+  wire visit_done = scan_stage2_valid && !scan_miss;
+  wire quarter_entry = visit_done && (scan_stage2_address[6:0] == 7'd0);
+  wire [4:0] sweep_lag = epoch - sweep_epoch;
+
+  assign epoch_ready = (sweep_lag != 5'd30);
+  assign scan_urgent = sweep_lag[4];
+
   wire free_pop = resolve && stage2_run_new;
 
   // RESOLVE
@@ -456,7 +486,7 @@ module tracker_resolver (
         // union by open runs: the run's root joins the larger one
         write_run_valid = 1'b1;
         write_run_address = next_active_label[lane];
-        write_run_data = linked_word(generation, epoch, stage2_address);
+        write_run_data = linked_word(epoch, stage2_address);
         request_run_valid = 1'b1;
         request_run = {KIND_MERGE, stage2_address, next_active_label[lane], 16'd0, 13'd8191, 13'd0, 19'd0};
         next_active_label[lane] = stage2_address;
@@ -468,7 +498,7 @@ module tracker_resolver (
         // on a tie the root found first stays
         write_run_valid = 1'b1;
         write_run_address = stage2_address;
-        write_run_data = linked_word(generation, epoch, next_active_label[lane]);
+        write_run_data = linked_word(epoch, next_active_label[lane]);
         next_active_count[lane] = next_active_count[lane] + found_count - 9'd1;
         next_active_terms[lane] = terminal_sum(next_active_terms[lane], found_terms);
         next_active_dirty[lane] = 1'b1;
@@ -543,7 +573,8 @@ module tracker_resolver (
   // DECIDED WRITES
   // The writes of a resolved op wait one cycle in these registers before
   // they join the queue, which keeps the queue update off the find path.
-  // Path compression is dropped when the queue has little room.
+  // Path compression is dropped when the queue has little room. Its slot
+  // carries the scanner's free writes when stage 2 holds no deep find.
   wire compress_room = ({1'b0, queue_count} + {3'd0, pending_count} + 5'd6) < QUEUE;
 
   always @(posedge clk or negedge rst_n) begin
@@ -558,9 +589,9 @@ module tracker_resolver (
       pending_valid_bus[1] <= resolve && write_retire_valid;
       pending_address_bus[17:9] <= write_retire_address;
       pending_data_bus[31:16] <= write_retire_data;
-      pending_valid_bus[2] <= resolve && write_compress_valid && compress_room;
-      pending_address_bus[26:18] <= stage2_label;
-      pending_data_bus[47:32] <= linked_word(stage2_start_word[12], stage2_start_word[11:10], stage2_address);
+      pending_valid_bus[2] <= (resolve && write_compress_valid && compress_room) || scan_clear;
+      pending_address_bus[26:18] <= compress_slot ? stage2_label : scan_stage2_address;
+      pending_data_bus[47:32] <= compress_slot ? linked_word(stage2_start_word[13:9], stage2_address) : 16'd0;
     end
   end
 
@@ -759,11 +790,11 @@ module tracker_resolver (
       end
       alias_next <= 2'd0;
       alias_epoch <= 2'd0;
-    end else if (alias_epoch != epoch) begin
+    end else if (alias_epoch != epoch[1:0]) begin
       for (i = 0; i < ALIASES; i = i + 1) begin
         alias_valid[i] <= 1'b0;
       end
-      alias_epoch <= epoch;
+      alias_epoch <= epoch[1:0];
     end else begin
       for (i = 0; i < ALIASES; i = i + 1) begin
         if (alias_link && (alias_root[i] == pending_address_bus[8:0])) begin
@@ -789,6 +820,9 @@ module tracker_resolver (
   wire released_push = released_valid && (free_base < LABELS);
   wire [3:0] free_after = free_base + {3'b000, released_push};
   wire scan_push = free_push && !(released_valid && (released_label == scan_stage2_address)) && (free_after < LABELS);
+
+  assign scan_clear = free_push && scan_old && !scan_push && scan_write_room;
+  assign scan_miss = free_push && scan_old && !scan_push && !scan_write_room;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -833,6 +867,10 @@ module tracker_resolver (
       init_done <= 1'b0;
       init_address <= 9'd0;
       scan_pointer <= 9'd0;
+      for (i = 0; i < 4; i = i + 1) begin
+        quarter_epoch[i] <= 5'd0;
+      end
+      sweep_epoch <= 5'd0;
       scan_stage1_valid <= 1'b0;
       scan_stage1_port <= 1'b0;
       scan_stage1_address <= 9'd0;
@@ -846,13 +884,19 @@ module tracker_resolver (
           init_done <= 1'b1;
         end
       end
-      if (scan_issue_a || scan_issue_b) begin
+      if (scan_miss) begin
+        scan_pointer <= scan_stage2_address;
+      end else if (scan_issue_a || scan_issue_b) begin
         scan_pointer <= scan_pointer + 9'd1;
       end
-      scan_stage1_valid <= scan_issue_a || scan_issue_b;
+      if (quarter_entry) begin
+        sweep_epoch <= quarter_epoch[scan_stage2_address[8:7]];
+        quarter_epoch[scan_stage2_address[8:7]] <= epoch;
+      end
+      scan_stage1_valid <= (scan_issue_a || scan_issue_b) && !scan_miss;
       scan_stage1_port <= scan_issue_b;
       scan_stage1_address <= scan_pointer;
-      scan_stage2_valid <= scan_stage1_valid;
+      scan_stage2_valid <= scan_stage1_valid && !scan_miss;
       scan_stage2_port <= scan_stage1_port;
       scan_stage2_address <= scan_stage1_address;
     end
