@@ -121,7 +121,7 @@ Union-find on PT
      - [13:10] terminals, [8:0] open-run count
    * - linked
      - ``01``
-     - [12] frame generation, [11:10] row epoch, [8:0] parent
+     - [13:9] row epoch of the merge, [8:0] parent
    * - free
      - ``00``
      -
@@ -185,7 +185,7 @@ on one address and the wrapper's collision check never fires.
 
 At a merge, the root with more open runs becomes the parent, and on a tie
 the root found first stays. The loser is written as linked, with the row
-epoch and frame generation. A find that took two or more steps writes the
+epoch of the merge. A find that took two or more steps writes the
 root into its first label when the write queue has room. A four-entry alias
 table remembers, for the rest of the row, the root that a chased label led
 to, and later finds of that label start there. Runs of one component often
@@ -248,16 +248,61 @@ Labels
 
 There are 512 labels. A linked label is still referenced by the run list
 entries written before its merge, which are read during the next row, so it
-becomes free two rows after its merge, or at once after its frame ends. A
-root whose component closes has no reference left, so it goes back to the
-free list one cycle after its closure. A scanner finds the other free labels.
-It reads PT words in turn on whichever port is idle, forwards them like a
-find, and puts every free or reclaimable label into the eight-entry free
-list. A word is reclaimable when it is linked and either its generation
-differs from the current frame's or its epoch is two or three rows old. The
+becomes free two rows after its merge. The parent of a linked label was a
+root when the link was written, so it is linked in the same row or later,
+and a chain of links never leads from a live label to a free one. A root
+whose component closes has no reference left, so it goes back to the free
+list one cycle after its closure. A scanner finds the other free labels. It
+reads PT words in turn on whichever port is idle, forwards them like a find,
+and puts every free or reclaimable label into the eight-entry free list. The
 scanner skips labels already in the list and the two active roots. After
 reset the resolver writes every PT word free, which takes 512 cycles, and
 the tracker holds ``run_ready`` low until then.
+
+The row epoch is a five-bit count of row changes, one for each row and one
+for each closing pass. A linked word carries the epoch of its merge, and it
+is reclaimable when that epoch is neither the current one nor the one
+before, that is, when the merge is two or more row changes old. The age is
+read modulo 32, so it is exact only while no linked word that is still to
+be reclaimed is 32 or more row changes old. The sweep below keeps it so.
+
+- The visits that the scanner completes run through the labels in address
+  order, and none is passed over. A reclaimable linked word that finds the
+  free list full is written free through the write queue, in the slot of
+  path compression. When the queue has no room for it, the visit misses and
+  the scanner goes back to that label.
+- The scanner reads only while the free list has room, as long as the sweep
+  epoch (below) is less than 16 row changes behind. Further behind, it reads
+  in every idle port cycle.
+- A completed visit of label 0, 128, 256 or 384, the first of a quarter,
+  sets the sweep epoch ``S`` to the epoch at which the same visit was
+  completed one lap, 512 visits, before.
+- The row control advances the epoch ``E`` only while ``E - S`` is at most
+  29, so ``E - S`` never exceeds 30.
+
+The 512 visits of the last lap were all made at ``S`` or later and covered
+every label. A word that was linked when it was visited at epoch ``V`` and
+is still linked was not reclaimable then, so its merge epoch is at least
+``V - 1``, and a word linked after its visit has a merge epoch of at least
+``V``. Every linked word still to be reclaimed is therefore merged at
+``S - 1`` or later, at most 31 row changes before ``E``, and its age is
+read exactly. A label in the free list may read young, but it is skipped
+and rewritten as a root when it is taken.
+
+A row change waits while ``E - S`` is 30. The last quarter entry lies at
+most 127 visits back, and the sweep epoch is the epoch of the visit 512
+before it, so ``S`` is at least ``E - 29`` as soon as 640 visits have been
+completed since epoch ``E - 29`` began. A row change therefore waits only
+when the 30 row changes before it gave the scanner fewer than 640 visits,
+and then only until they reach 640. Summed over any 30 consecutive row
+changes, the waits come to at most 640 visits. During a wait the pipeline
+is empty and the scanner reads on port A in every cycle, except for a
+collision or a miss with each of the at most 11 writes left in the queue
+and the decided-write registers (3 cycles each at most) and 2 cycles of
+read latency, so a single wait lasts at most 675 cycles. In the unit bench
+only the random frames, whose rows of a few runs follow each other with no
+gap, make row changes wait, 44 times for at most 84 cycles (run
+``tracker-labels``).
 
 A label is live while it is a root, and while it is linked during the row
 of its merge and the row after. We bound the live labels during row ``m``
@@ -286,26 +331,31 @@ and at most ``350 + 140 = 490`` labels are live. In a frame's first row at
 most 280 are live, and in its second at most ``280 + 140 = 420``. The unit
 bench counts the live labels from the tracker's requests to ST and fails a
 row above 490. The most it measures is 419, in the split-then-wide and
-right-right-left rows (run ``tracker-bench``).
+right-right-left rows (run ``tracker-bench``). The sweep changes only when a
+dead label comes back, so the bound stands.
 
-The bound does not keep labels available, because reclaiming is lazy and
-judged by a two-bit epoch. The scanner runs only while the free list has
-room, so a linked label is collected only if a scan passes it in one of the
-two rows in which its epoch reads two or three rows old. Four rows after its
-merge the epoch reads zero again. The unit bench's ``labels`` set holds a
-frame of 25 rows of at most 273 runs in which every fourth row starts 135
-bare components in one half of the row and merges the 135 started four rows
-before into one in the other half. The rows between allocate at most one
-label each, so the linked labels are hardly ever scanned while they read as
-old. At row 13 (counting from 0), the fourth such row, the free list is
-empty with 273 labels live, and a run that starts a component waits for
-good. This is a known miss of the tracker, under the key
-``tracker_label_starvation``. Freeing the losers of a row by count two rows
-after their merge, rather than finding them by age, would remove it.
+A run that starts a component waits while the free list holds fewer labels
+than the new runs in flight need, at most three. Since reclaiming is now
+exact, every label that is not live is free or reclaimable, and at least
+``512 - 490 = 22`` of them exist at any time, at least 20 outside the list
+during a wait. While a run waits the list has room, so no visit misses and
+the first of them that the scanner reaches is put into the list, within 512
+visits. The waiting op holds back every later op, so the scanner misses a
+read only in a cycle in which port B issues a queued write, and at most 17
+such writes remain: eight queued, three decided and six from the two ops
+in flight. With three cycles from a read to the list, a wait lasts at most
+``512 + 17 + 3 = 532`` cycles. A row has at most one wait for each run
+that starts a component, at most 140, or 280 in a frame's first row. This
+bound is far above what we measure. The most label-wait cycles in one row
+are 54 in the joined traces, 16 in the ladder and none in the other cases
+and in 1,000 random 280-run rows (run ``tracker-labels``).
 
-The wait for a free label in the rows that do not run out is at most 76
-cycles in a row (the alias case), 71 in the ladder and 45 in 1,000 random
-280-run rows.
+Before the change to five-bit epochs and the sweep, a two-bit epoch judged
+the age, and the scanner stopped whenever the free list was full. A label
+linked four rows before read as new again, and the ``labels`` set of the
+unit bench, which merges 135 components every fourth row, stalled the
+tracker for good at row 13 with 273 labels live (run ``tracker-bench``).
+It now passes with no label wait (run ``tracker-labels``).
 
 Per-line access counts
 ----------------------
@@ -471,9 +521,9 @@ add up to about 430 cycles of backlog at each frame change. A row that
 starts a frame while the previous frame is still open runs the closing pass
 first.
 
-If no label were free, a new run would wait for the scanner. In every case
-above the wait stayed below 80 cycles in a row, and no row ran out of
-labels. We have not proved a bound on the live labels for every legal image.
+A new run that finds no free label waits for the scanner, and a row change
+waits while the label sweep lags 30 row changes behind, as section Labels
+bounds.
 
 Size and timing
 ---------------
