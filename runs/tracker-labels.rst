@@ -113,12 +113,15 @@ and at most 84 at once, with the 30 row changes before each wait taking
 the long stretches waited, and the sweep lagged at most 16 and 15 row
 changes there.
 
-The top-level bench and the unit tests pass:
+The top-level bench and the unit tests pass, and so do the sign-off
+command's design and bench checks:
 
 ::
 
    make bench        # 7 passed, 0 failed; runs_per_line 280, flag_latency_extra_cycles 8
    make unit-test    # 5 passed, 0 failed (tracker and tracker_labels with listed row-budget lines only)
+   signoff run signoff/rule_check_engine.toml --only design,bench --out build/signoff-labels
+   # design 14 of 14, bench 11 of 11, SIGNOFF PARTIAL
 
 Check of the ages
 -----------------
@@ -140,6 +143,11 @@ commit 36fd402, long stretches             45,139        0       0
 36fd402 with 3 of 4 free writes refused    72,873        0       26,001
 commit 3d70cdf (two-bit ages), ``labels``  16,121        10,800  n/a
 =========================================  ============  ======  ===========
+
+The default set with the vector seeds 2 to 6 gives no age error either, and
+only the 40 listed row-budget lines for each seed. Its row changes wait 13
+to 25 times for the sweep, at most 102 cycles at once, always after the
+last timed row (1,388), in the random frames.
 
 The check fires on the frozen RTL (``AGE FAIL label 1 reads age 0, true age
 8``) and on a build whose row control never waits for the sweep (``AGE FAIL
@@ -178,9 +186,11 @@ list, went from -1.022 to -1.211 ns.
 What was not run
 ----------------
 
-- Placement, routing, timing after placement and the sign-off command were
-  not run on the changed RTL, nor equivalence, coverage, mutants, the scan
-  shift or the four-state simulation.
+- Placement, routing, timing after placement and the rest of the sign-off
+  command were not run on the changed RTL, nor equivalence, coverage, the
+  scan shift or the four-state simulation. The mutants check was started
+  and stopped, since it runs about fifteen processes at once, so whether
+  the new sweep logic adds survivors is not known.
 - The age check is not in the committed bench. The committed unit bench
   passes without the row-change wait as well, so it does not guard the
   sweep.
