@@ -22,8 +22,8 @@ rows old. The scanner ran only while the free list had room, and in this
 frame the rows between the merge rows take at most one label each, so the
 list stayed full and the losers were not visited in those two rows. Four
 rows after its merge a loser read as new again, and the next time the list
-emptied, at row 13, every one of the 273 labels that were not live read as
-too young. Inside a row the epoch does not advance, so the wait never ended.
+emptied, at row 13, all 239 labels that were not live read as too young,
+with 273 live. Inside a row the epoch does not advance, so the wait never ended.
 
 Change
 ------
@@ -47,7 +47,7 @@ argument in full (commit 5839611).
 - The scanner still stops while the free list is full, so that it waits near
   the next free labels, but not once the sweep lags 16 row changes or more.
 
-A first version scanned in every idle port cycle. It took the right-right-left
+A first version, not committed, scanned in every idle port cycle. It took the right-right-left
 row from 570 to 1,064 cycles, with 494 label-wait cycles, because the scanner
 ran past the free labels while the list was full and needed nearly a lap to
 come back to them. The threshold of 16 removed that.
