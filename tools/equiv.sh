@@ -99,13 +99,12 @@ EDA_NO_STAMP=1 gatesyn ref --top "$top" "${lib_args[@]}" "${remove[@]}" \
   || { tail -20 ref.log; exit 1; }
 cp -r "$stages" in/stages
 
-# An x of the reference (a read past the end of an array, an undriven net,
-# full_case or parallel_case) can be any value in the netlist, so the job
-# lets it be any value there too.
+# An x of the reference is never let match: the netlist has to agree for every
+# value it could hold, so a read past the end of an array fails the proof
+# instead of passing unseen. The findings that can hold an x are listed here.
 golden_x=free
-if grep -qE '^(x|undriven|full_case|parallel_case) ' in/ref.findings; then
-  golden_x=dont_care
-fi
+grep -hE '^(x|undriven|full_case|parallel_case) |can pass the end' in/ref.findings \
+  | sed 's/^/equiv: reference finding: /' || true
 
 # JOB
 # With both clocks listed, the clock-domain and glitch rule is off. The
