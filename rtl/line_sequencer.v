@@ -33,9 +33,19 @@ module line_sequencer (
 
   wire [3:0] line_frame_id = in_frame_start ? frame_id + 4'd1 : frame_id;
 
+  // Slot arithmetic stays within the twelve slots for every slot number
+  function [3:0] slot_add;
+    input [3:0] slot;
+    input [3:0] distance;
+    begin
+      slot_add = ({1'b0, slot} + {1'b0, distance}) % 5'd12;
+    end
+  endfunction
+
   // Row n - 6 when a line starts, row L - 5 when a sequence ends
-  wire [3:0] old_slot = (next_slot < 4'd6) ? next_slot + 4'd6 : next_slot - 4'd6;
-  wire       old_ready = row_exists[old_slot] & row_pending[old_slot] & ~row_scheduled[old_slot];
+  wire [3:0]  old_slot = slot_add(next_slot, 4'd6);
+  wire [11:0] old_select = 12'd1 << old_slot;
+  wire        old_ready = |(row_exists & row_pending & ~row_scheduled & old_select);
 
   wire input_start = in_line_start & old_ready;
   wire made_now = seq_end & old_ready;
@@ -53,12 +63,21 @@ module line_sequencer (
   end
 
   // CENTRE ROW
-  wire [3:0] centre_slot = due_start ? due_slot : old_slot;
-  wire       centre_lap = row_lap[centre_slot];
-  wire [3:0] centre_frame = row_frame[centre_slot];
+  wire [3:0]  centre_slot = due_start ? due_slot : old_slot;
+  wire [11:0] centre_select = 12'd1 << centre_slot;
+  wire        centre_lap = |(row_lap & centre_select);
+
+  reg [3:0] centre_frame;
+  integer c;
+  always @(*) begin
+    centre_frame = 4'd0;
+    for (c = 0; c < 12; c = c + 1) begin
+      centre_frame = centre_frame | (row_frame[c] & {4{centre_select[c]}});
+    end
+  end
 
   assign out_start = input_start | made_now | due_start;
-  assign out_base = (centre_slot < 4'd6) ? centre_slot + 4'd6 : centre_slot - 4'd6;
+  assign out_base = slot_add(centre_slot, 4'd6);
   assign out_live = input_start & ~due_start & (line_frame_id == centre_frame);
 
   // WINDOW SLOT MASK
@@ -137,8 +156,8 @@ module line_sequencer (
       if (out_start) begin
         row_pending[centre_slot] <= 1'b0;
         row_scheduled[centre_slot] <= 1'b0;
-        out_frame_first <= row_first[centre_slot];
-        out_parity <= row_parity[centre_slot];
+        out_frame_first <= |(row_first & centre_select);
+        out_parity <= |(row_parity & centre_select);
       end
 
       if (in_line_start) begin
@@ -150,11 +169,9 @@ module line_sequencer (
         row_scheduled[next_slot] <= 1'b0;
         row_frame[next_slot] <= line_frame_id;
         frame_id <= line_frame_id;
+        next_slot <= slot_add(next_slot, 4'd1);
         if (next_slot == 4'd11) begin
-          next_slot <= 4'd0;
           next_lap <= ~next_lap;
-        end else begin
-          next_slot <= next_slot + 4'd1;
         end
       end
     end

@@ -89,6 +89,9 @@ module row_buffer (
         base_slot <= out_base;
         live_row <= out_live;
       end
+
+      assert (!rst_n || (base_slot < 4'd12))
+        else $error("row_buffer: window base slot %0d", base_slot);
     end
   end
 
@@ -304,7 +307,8 @@ module row_buffer (
 
   // WINDOW ROWS
   // Slots outside the centre row's frame read as bare, so do beats outside the line.
-  wire        beat_live = window_valid & ~window_pad;
+  // Slots run from 0 to 11, and a base slot past them selects no row.
+  wire        beat_live = window_valid & ~window_pad & (base_slot < 4'd12);
   wire [383:0] slot_rows;
 
   genvar p;
@@ -315,7 +319,9 @@ module row_buffer (
     end
   endgenerate
 
-  assign window_data[191:0] = slot_rows[16 * base_slot +: 192];
+  wire [383:0] slot_rows_from_base = slot_rows >> {base_slot, 4'd0};
+
+  assign window_data[191:0] = slot_rows_from_base[191:0];
   assign window_data[207:192] = live_delay_3 & {16{beat_live & live_row}};
 
   // RUN READ DATA

@@ -156,7 +156,16 @@ module run_extractor (
 
   wire [11:0] line_slot_clear = {11'd0, in_line_start} << next_slot;
 
-  wire start_row = ~busy & ~flushing & ~in_line_start & tag_queued[extract_slot];
+  // Tags of the next row to extract. A slot number past 11 selects no slot.
+  wire [11:0] extract_select = 12'd1 << extract_slot;
+  wire        extract_queued = |(tag_queued & extract_select);
+  wire        extract_first = |(tag_first & extract_select);
+  wire        extract_last = |(tag_last & extract_select);
+  wire        extract_parity = |(tag_parity & extract_select);
+  wire        extract_cut = |(tag_cut & extract_select);
+  wire        extract_lag = |(tag_lag & extract_select);
+
+  wire start_row = ~busy & ~flushing & ~in_line_start & extract_queued;
 
   // CHANGE SEARCH
   wire [31:0] search = (word ^ {32{colour}}) & (32'hffffffff << bit_position);
@@ -281,12 +290,12 @@ module run_extractor (
       if (start_row) begin
         busy <= 1'b1;
         row_slot <= extract_slot;
-        row_frame_first <= tag_first[extract_slot];
-        row_frame_last <= tag_last[extract_slot];
-        row_parity <= tag_parity[extract_slot];
-        row_cut <= tag_cut[extract_slot];
-        row_lag <= tag_lag[extract_slot];
-        reading <= ~tag_lag[extract_slot];
+        row_frame_first <= extract_first;
+        row_frame_last <= extract_last;
+        row_parity <= extract_parity;
+        row_cut <= extract_cut;
+        row_lag <= extract_lag;
+        reading <= ~extract_lag;
         tag_queued[extract_slot] <= 1'b0;
         extract_slot <= (extract_slot == 4'd11) ? 4'd0 : extract_slot + 4'd1;
         emitted <= 9'd0;
