@@ -174,11 +174,13 @@ module tracker_sequencer (
       next_delta[i]   = entry_delta[i];
       next_touched[i] = marked[i];
       if (source < count) begin
-        next_end[i]     = entry_end[source];
-        next_copper[i]  = entry_copper[source];
-        next_label[i]   = entry_label[source];
-        next_delta[i]   = entry_delta[source];
-        next_touched[i] = marked[source];
+        if (source < DEPTH) begin
+          next_end[i]     = entry_end[source];
+          next_copper[i]  = entry_copper[source];
+          next_label[i]   = entry_label[source];
+          next_delta[i]   = entry_delta[source];
+          next_touched[i] = marked[source];
+        end
       end else if (push && (source == count)) begin
         next_end[i]     = list_read_data[63:51];
         next_copper[i]  = fetch_copper;
