@@ -595,9 +595,11 @@ module tracker_resolver (
         next_queue_address[i] = queue_address[i];
         next_queue_data[i] = queue_data[i];
       end
-      if ((i >= base) && (i < base + new_count)) begin
-        next_queue_address[i] = new_address[i - base];
-        next_queue_data[i] = new_data[i - base];
+    end
+    for (i = 0; i < 3; i = i + 1) begin
+      if ((i < new_count) && (base + i < QUEUE)) begin
+        next_queue_address[base + i] = new_address[i];
+        next_queue_data[base + i] = new_data[i];
       end
     end
     next_queue_count = base + new_count;
