@@ -137,12 +137,13 @@ assertion of each two-port SRAM wrapper is armed in every simulation.
      - A new radius written during frame A is loaded at frame B's mark, and
        A's last six rows, output during B's first lines, use B's radius.
      - medium
-     - The core keeps one settings copy per frame parity. Behind a frame of
-       fewer than six rows, or a tracker backlog of more than two line
-       periods, the next frame's settings can still reach the frame before.
-       We accept this as a known limitation.
-     - ``+test=frames`` (``config_change``), ``+test=radii``
-     - fixed for frames of six rows or more, open below
+     - Every row-buffer slot keeps the radii of its row's frame, and the
+       classifier keeps eight settings copies, one per frame in flight, freed
+       when the tracker has closed the frame. A mark that finds every copy in
+       use keeps the settings of the frame before and sets SETTINGS_HELD.
+     - ``+test=frames`` (``config_change``), ``+test=radii``, case folder
+       ``short_frames`` (frames of one to six rows), register-file unit bench
+     - fixed; ``short_frames`` is not yet a run of the testbench
    * - S5
      - A row of 280 runs above its own colours inverted. With labels freed
        only at the end of a row, it needs up to 560 labels, against 512.

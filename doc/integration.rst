@@ -48,6 +48,10 @@ frame mark. Every pixel's flags leave exactly 3,368 cycles (six line periods
 plus 8) after the pixel enters, so the block downstream can align them by
 count. A frame's defect records are queued, and FRAME_DONE is set, no later
 than 2,240 cycles after the frame ends while the tracker has no backlog.
+Frames of any height keep their own settings. A run of one-row frames full
+of runs lets the tracker fall behind, and rows are then cut with TRACK_LAG
+set and the records near the cut dropped (specification, section
+Throughput).
 
 Port budgets
 ------------

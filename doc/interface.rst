@@ -140,7 +140,9 @@ included. A record that finds the FIFO full is dropped, which sets
 DEFECT_DROPPED and counts in DROPPED_COUNT, and the records already queued
 are kept. ISLAND_COUNT, PINHOLE_COUNT and SPUR_COUNT count every defect
 found, whether it was queued or dropped. Records leave in the order they were
-queued. The specification, section Connectivity rules, states which
+queued. A row cut because the tracker fell behind makes the classifier drop
+the closures of its frame near the cut, as the specification states in
+section Throughput. Those give no record and count nowhere. The specification, section Connectivity rules, states which
 components give records and by when.
 
 AXI4-Lite
@@ -162,7 +164,7 @@ edges of ``s_axi_aclk``.
   one taken an edge later returns the new one.
 * ``s_axi_wstrb`` selects the bytes written, in the RW registers and in
   CLEAR. A CLEAR bit acts only when the strobe of its byte is set
-  (``s_axi_wstrb[0]`` for bits 7:0, ``s_axi_wstrb[1]`` for bit 8,
+  (``s_axi_wstrb[0]`` for bits 7:0, ``s_axi_wstrb[1]`` for bits 9:8,
   ``s_axi_wstrb[3]`` for bit 31).
 * A CLEAR acts once, at the ``clk`` edge in the middle of the first
   ``s_axi_aclk`` cycle in which its ``s_axi_bvalid`` is high. An event in the
@@ -187,10 +189,10 @@ address  name            access  reset       fields
 0x00C    ISLAND_AREA     RW      16          [11:0] largest island area
 0x010    PINHOLE_AREA    RW      16          [11:0] largest pinhole area
 0x014    SPUR_TERMINALS  RW      3           [3:0] fewest terminals of a spur
-0x018    IRQ_ENABLE      RW      0           [8:0] one enable per STATUS bit
-0x01C    STATUS          RO      0           [8:0] sticky event bits, below
-0x020    CLEAR           WO                  [8:0] clear the STATUS bits written as 1, [31] clear every counter, reads 0
-0x024    IRQ_STATUS      RO      0           [8:0] the STATUS bits whose enable is set
+0x018    IRQ_ENABLE      RW      0           [9:0] one enable per STATUS bit
+0x01C    STATUS          RO      0           [9:0] sticky event bits, below
+0x020    CLEAR           WO                  [9:0] clear the STATUS bits written as 1, [31] clear every counter, reads 0
+0x024    IRQ_STATUS      RO      0           [9:0] the STATUS bits whose enable is set
 0x030    FRAME_COUNT     RO      0           frames started
 0x034    ISLAND_COUNT    RO      0           islands found
 0x038    PINHOLE_COUNT   RO      0           pinholes found
@@ -229,7 +231,11 @@ STATUS bit    name                set when
 7             LINE_ORPHAN         a line without a frame mark comes after a
                                   sequence end or a core reset
 8             TRACK_LAG           a row is cut because the tracker fell
-                                  behind
+                                  behind, and records of its frame near the
+                                  cut are dropped
+9             SETTINGS_HELD       a frame mark finds every settings copy in
+                                  use, and the new frame keeps the settings
+                                  of the frame before it
 ============  ==================  ============================================
 
 Status bits, counters and interrupt causes live in the ``clk`` domain and are
@@ -261,6 +267,14 @@ Where requests meet
        edge that ends cycle ``L0 + 1``. A write whose ``s_axi_bvalid`` rises
        at or before the edge that ends cycle ``L0`` applies to the new frame,
        and a later one to the frame after it.
+   * - A frame mark while all eight settings copies are in use
+     - Every settings copy is in use. The frame keeps the settings of the
+       frame before it, loads no register, and SETTINGS_HELD is set
+       (specification, section Settings by frame).
+   * - A row cut for tracker lag while its frame's records are queued
+     - Records of that frame queued before the tracker takes the cut row's
+       last run stay. From then on, closures of the frame whose ymax is one
+       row above the cut or lower are dropped until the frame is done.
    * - ``defect_ready`` held low with the FIFO full
      - The 16 queued records hold, and each new record is dropped and
        counted. When ``defect_ready`` rises, the held records leave in order.

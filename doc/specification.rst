@@ -272,21 +272,41 @@ Settings by frame
 -----------------
 
 Settings written over AXI4-Lite land in the ``axi_clk`` register file at
-once. The core keeps two copies of them, one for each frame parity. At every
-frame mark it loads the register file's values into the copy of the new
-frame's parity. The probes use the copy of the centre row's frame, and the
-classifier the copy of the component's frame. A setting loaded at a frame
-mark therefore applies to the new frame's own rows and components only, and
-the previous frame's last rows and closures keep their own frame's settings.
+once. At every frame mark the core loads them for the new frame, and that
+frame's rows and components use them, whatever the frame's height and
+however far the tracker lags. A setting loaded at a frame mark therefore
+applies to the new frame only, and the last rows and closures of earlier
+frames keep their own frames' settings.
 
-Two copies suffice while the frame after any frame has at least six rows.
-A frame's last rows are output within six line periods of its end, and its
-components close within four when the tracker has no backlog. Behind a frame
-of fewer than six rows, the settings of the next frame can reach the last
-rows of the frame before it, and a tracker backlog of more than two line
-periods can do the same to that frame's closures. Camera frames are far
-longer, so we accept this, and the *Design review* keeps it as an open
-limitation.
+The probe path keeps the radii with the rows. Each of the twelve row-buffer
+slots holds the radii of its row's frame, written with the row, and an
+output line takes the radii of its centre row when its slot starts. A row
+leaves before its slot is written again, so every row is probed with the
+radii of its own frame.
+
+The classifier keeps eight copies of the other settings (the enables,
+ISLAND_AREA, PINHOLE_AREA and SPUR_TERMINALS), which the frames take in
+turn. A frame is in flight from its mark until the tracker has closed its
+last component (``frame_done``). A frame mark loads the next copy, and the
+copy is free again when its frame is done. The tracker closes the frames in
+order, so the classifier always uses the oldest copy in use. Without a
+tracker backlog a frame is done within four line periods of its end, so at
+most six frames are in flight, one-row frames included, and two copies are
+left for about two line periods of backlog.
+
+A frame mark that finds all eight copies in use loads nothing. The new
+frame keeps the settings of the frame before it, for its rows and its
+components, and SETTINGS_HELD is set. Both frames then use that copy, which
+is freed when the later of them is done. This needs a tracker backlog behind
+frames of very few rows, such as a run of one-row frames of 280 runs, whose
+closing passes alone take longer than the line period (see Throughput). A
+copy counts up to 63 frames. At most 48 frames can be in flight, since a
+frame that is not done has a row waiting in the row buffer (at most 12), a
+run in the extractor's FIFO, token register or the tracker's input (at most
+35), or is being closed.
+
+A core reset frees every copy. The register file keeps its values, and the
+next frame mark loads them.
 
 Connectivity rules
 ------------------
@@ -301,10 +321,11 @@ colour, which tile the row with alternating colours.
 * A row with more than 280 runs is cut. Run 280 (counting from 1) is extended
   to column 8191 with its own colour, and RUN_OVERFLOW is set. Connectivity
   sees the cut row, while the probe path sees the real pixels.
-* A row ``m`` whose runs the tracker has not read in full when line ``m + 6``
-  starts to overwrite it is cut at its last read run in the same way, and
-  TRACK_LAG is set. This needs a tracker backlog of about four line periods
-  (see Throughput).
+* A row ``m`` that the run extractor has not read in full when line
+  ``m + 6`` starts writing its SRAM is cut at its last read run in the same
+  way, and TRACK_LAG is set. This needs a tracker backlog of about four line
+  periods, and the records of the row's frame near the cut are dropped (see
+  Throughput, section When the backlog runs out).
 
 Each component carries these statistics.
 
@@ -485,9 +506,9 @@ rate. The probe pipeline has no stall, so its rate is fixed.
 The tracker must take 280 runs in a 560-cycle line, one every two cycles.
 Runs wait in the row buffer, not in flops, since the extractor reads them
 back at the tracker's pace. Row ``m`` can be read from 560 cycles after its
-mark, and line ``m + 6`` starts overwriting it 3,360 cycles after that mark.
-A backlog of about 2,240 cycles, four line periods, is therefore absorbed
-before a row is cut and TRACK_LAG is set.
+mark, and line ``m + 6`` starts writing its SRAM 3,360 cycles after that
+mark. A backlog of about 2,240 cycles, four line periods, is therefore
+absorbed before a row is cut and TRACK_LAG is set.
 
 Each frame change adds up to about 430 cycles for the closing pass. A row
 of splits followed by one wide run adds 8 to 9 cycles, so a long stretch of
@@ -495,6 +516,49 @@ such rows builds a backlog of about 9 cycles a line, and TRACK_LAG follows
 after about 250 of them. This pattern misses the rate of one run every two
 cycles. Every other row we measured takes less than 500 cycles and works the
 backlog off.
+
+When the backlog runs out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the mark of line ``m + 6`` the run extractor may no longer read the
+SRAM of row ``m``, since the line writes it. A row ``m`` that the extractor
+has not finished reading by then is cut, and TRACK_LAG is set.
+
+* A row that the extractor has not started becomes one bare run from column
+  0 to 8191. In a row that it is reading, the run in progress is extended to
+  column 8191 with its own colour, and the runs already sent stay.
+* OVERFLOW_COUNT counts the cut, and MAX_RUNS counts the runs that the
+  tracker processes, the extended run included. The probe path reads the
+  row through its own port and is not affected.
+* The tracker links the cut row like any other row. Let ``r`` be the cut
+  row's number in its frame. A component that ends in row ``r - 2`` or above
+  is decided by rows that were read in full, so its record is exact. A
+  component that reaches row ``r - 1`` or below may have lost pixels or links
+  in the part that was cut.
+* From the cycle in which the tracker takes the cut row's last run until the
+  frame is done, the classifier drops every closure of that frame whose
+  ymax is ``r - 1`` or more. A dropped closure gives no record, counts in
+  none of ISLAND_COUNT, PINHOLE_COUNT, SPUR_COUNT and DROPPED_COUNT, and
+  sets neither DEFECT nor DEFECT_DROPPED. A component that ends in row
+  ``r - 1`` and closed before that cycle was ended against runs that were
+  read in full, so its record is exact and stays. A later cut in the same
+  frame lies below ``r`` and drops nothing more.
+* Every record that leaves is therefore exact. What is lost is the cut part
+  of row ``r`` and the records of the frame's components that reach row
+  ``r - 1`` or below.
+* The frame ends as usual. The tracker's closing pass closes every
+  component of the frame, the dropping ends with the frame's ``frame_done``,
+  and FRAME_DONE is set. The next frame starts with no component of the cut
+  frame open and loses records only to a cut in its own rows.
+
+TRACK_LAG is set at the line mark that cuts, before the cut frame is done,
+and STATUS does not tell which frame was cut.
+
+A cut row costs the tracker one operation per run of the row above it, and
+a row after it little more, so cuts let the backlog fall. The extractor must
+still read every row before line ``m + 12`` writes the row's slot, which
+would need a backlog of more than ten line periods. The run extractor
+asserts that a line never finds its slot still waiting to be read.
 
 The workload run of the testbench measures these rates and prints
 ``FIGURE pixels_per_cycle`` and ``FIGURE runs_per_line``, with
