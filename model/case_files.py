@@ -44,7 +44,11 @@ def load_stimulus(folder):
     path = os.path.join(folder, "defect_ready.txt")
     if os.path.exists(path):
         ready = [(int(cycle), int(level)) for cycle, level in data_lines(path)]
-    return Stimulus(words, accesses, resets, ready)
+    lag = []
+    path = os.path.join(folder, "lag.txt")
+    if os.path.exists(path):
+        lag = [(int(first), int(last)) for first, last in data_lines(path)]
+    return Stimulus(words, accesses, resets, ready, lag)
 
 
 def expected_files(stimulus, result):
@@ -88,6 +92,8 @@ def write_case(folder, stimulus, result, cases):
     if stimulus.ready:
         write_lines(os.path.join(folder, "defect_ready.txt"),
                     [f"{cycle} {level}" for cycle, level in stimulus.ready])
+    if stimulus.lag:
+        write_lines(os.path.join(folder, "lag.txt"), [f"{first} {last}" for first, last in stimulus.lag])
     lines = []
     for first, last, name, text in cases:
         lines.append(f"// {name}: {text}")

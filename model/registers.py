@@ -28,7 +28,7 @@ WRITABLE = {
     ISLAND_AREA: (0xFFF, 16),
     PINHOLE_AREA: (0xFFF, 16),
     SPUR_TERMINALS: (0xF, 3),
-    IRQ_ENABLE: (0x1FF, 0),
+    IRQ_ENABLE: (0x3FF, 0),
 }
 
 STATUS_BITS = {
@@ -41,7 +41,10 @@ STATUS_BITS = {
     "LINE_LONG": 6,
     "LINE_ORPHAN": 7,
     "TRACK_LAG": 8,
+    "SETTINGS_HELD": 9,
 }
+
+STATUS_MASK = 0x3FF
 
 COUNTERS = (FRAME_COUNT, ISLAND_COUNT, PINHOLE_COUNT, SPUR_COUNT, DROPPED_COUNT, OVERFLOW_COUNT)
 MASK32 = 0xFFFFFFFF
@@ -106,7 +109,11 @@ class AxiRegisters:
 
 
 class CoreStatus:
-    """Sticky status bits and event counters of the core clock domain."""
+    """Sticky status bits and event counters of the core clock domain.
+
+    Values that depend on the tracker's timing (cuts for lag, held settings)
+    are kept as unknown until a clear makes them known again.
+    """
 
     def __init__(self):
         self.reset()
@@ -115,9 +122,14 @@ class CoreStatus:
         self.status = 0
         self.counters = {address: 0 for address in COUNTERS}
         self.max_runs = 0
+        self.unknown_status = 0
+        self.unknown = set()
 
     def set(self, name):
         self.status |= 1 << STATUS_BITS[name]
+
+    def set_unknown(self, name):
+        self.unknown_status |= 1 << STATUS_BITS[name]
 
     def count(self, address, amount=1):
         self.counters[address] = (self.counters[address] + amount) & MASK32
@@ -129,11 +141,26 @@ class CoreStatus:
             self.set("RUN_OVERFLOW")
             self.count(OVERFLOW_COUNT)
 
+    def lag_possible(self):
+        """Rows may have been cut for lag: TRACK_LAG, OVERFLOW_COUNT and MAX_RUNS are unknown."""
+        self.set_unknown("TRACK_LAG")
+        self.unknown |= {OVERFLOW_COUNT, MAX_RUNS}
+
     def clear(self, data):
-        self.status &= ~data & 0x1FF
+        self.status &= ~data & STATUS_MASK
+        self.unknown_status &= ~data & STATUS_MASK
         if data >> 31 & 1:
             self.counters = {address: 0 for address in COUNTERS}
             self.max_runs = 0
+            self.unknown = set()
+
+    def unknown_bits(self, address):
+        """Bits of a read value that the model cannot predict."""
+        if address in (STATUS, IRQ_STATUS):
+            return self.unknown_status
+        if address in self.unknown:
+            return MASK32
+        return 0
 
 
 def read(address, axi, core):

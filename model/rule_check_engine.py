@@ -13,6 +13,8 @@ MAX_DELAY = 8
 DEFAULT_DELAY = 5
 ROW_PIPELINE = 6
 PROCESSING_TAIL = 4 * LINE_PERIOD
+LAG_TAIL = 16 * LINE_PERIOD
+SETTINGS_COPIES = 8
 FIFO_DEPTH = 16
 EVENT_MARGIN = 40
 WRITE_MARGIN = 200
@@ -55,6 +57,7 @@ class Stimulus:
     accesses: list = field(default_factory=list)
     resets: list = field(default_factory=list)
     ready: list = field(default_factory=list)
+    lag: list = field(default_factory=list)
 
 
 @dataclass
@@ -78,6 +81,7 @@ class Result:
     drops: dict
     reads: list
     final: list
+    lagging: set = field(default_factory=set)
 
 
 def reset_windows(resets, signal, sync_stages):
@@ -130,16 +134,51 @@ def simulate(stimulus, points=20, sync_stages=2):
     core_resets = reset_windows(stimulus.resets, "rst_n", sync_stages)
     axi_resets = reset_windows(stimulus.resets, "s_axi_aresetn", sync_stages)
     reception = receive(stimulus.words, core_resets)
+    lagging = lagging_frames(stimulus, reception)
 
-    configs = frame_configs(stimulus, reception, axi_resets)
+    configs, unsure = frame_configs(stimulus, reception, axi_resets, core_resets, lagging)
     outputs, ignore = pixel_outputs(reception, configs, core_resets, points)
-    analyses, records = frame_records(reception, configs)
-    reads, drops, final = register_reads(stimulus, reception, analyses, records, core_resets, axi_resets)
-    return Result(reception, outputs, ignore, configs, analyses, records, drops, reads, final)
+    analyses, records = frame_records(reception, configs, lagging)
+    reads, drops, final = register_reads(stimulus, reception, analyses, records, core_resets, axi_resets,
+                                         lagging, unsure)
+    return Result(reception, outputs, ignore, configs, analyses, records, drops, reads, final, lagging)
 
 
-def frame_configs(stimulus, reception, axi_resets):
-    """The configuration that each frame loads at its mark."""
+def processing_end(frame, lagging):
+    """Latest cycle at which a frame's closures, records and counters can still change."""
+    return frame.end + (LAG_TAIL if frame.number in lagging else PROCESSING_TAIL)
+
+
+def lagging_frames(stimulus, reception):
+    """Frames whose mark falls in a window that the stimulus declares open to tracker lag.
+
+    The model does not time the tracker. A case that makes it fall behind
+    declares the cycles in which that may happen, and a frame after such a
+    window must start once the backlog has drained.
+    """
+    lagging = set()
+    for frame in reception.frames:
+        if any(first <= frame.start <= last for first, last in stimulus.lag):
+            lagging.add(frame.number)
+    for frame in reception.frames:
+        if frame.number in lagging:
+            continue
+        for other in reception.frames:
+            if other.number in lagging and other.end is not None and other.end <= frame.start < other.end + LAG_TAIL:
+                raise NotPredictable(f"frame {frame.number} starts while the backlog of frame {other.number} may last")
+    return lagging
+
+
+def frame_configs(stimulus, reception, axi_resets, core_resets, lagging):
+    """The settings that each frame uses, and the marks at which a hold cannot be told.
+
+    A frame mark loads the registers into one of eight copies, one for each
+    frame in flight. A frame is in flight from its mark until its last
+    component is classified, which the model places after its end and no
+    later than its processing end. When all eight copies may be in use the
+    frame may keep the settings of the frame before it, and the model
+    accepts that only where both settings are equal.
+    """
     for cycle, _ in reception.frame_starts:
         for access in stimulus.accesses:
             if access.write and access.address in registers.WRITABLE and 0 <= cycle - access.cycle < WRITE_MARGIN:
@@ -158,15 +197,33 @@ def frame_configs(stimulus, reception, axi_resets):
         timeline.append((cycle, 2, "frame", number))
 
     axi = AxiRegisters()
-    configs = {}
+    loaded = {}
     for _, _, kind, item in sorted(timeline, key=lambda event: event[:2]):
         if kind == "write":
             axi.write(item.address, item.data, item.strobes)
         elif kind == "axi_reset":
             axi.reset()
         else:
-            configs[item] = axi.config()
-    return configs
+            loaded[item] = axi.config()
+
+    frames = reception.frames
+    configs = {}
+    unsure = []
+    for frame in frames:
+        mark = frame.start
+        in_flight = 0
+        for other in frames[:frame.number]:
+            if any(other.start < start <= mark for start, _ in core_resets):
+                continue
+            if other.end is None or processing_end(other, lagging) > mark:
+                in_flight += 1
+        configs[frame.number] = loaded[frame.number]
+        if in_flight >= SETTINGS_COPIES:
+            if loaded[frame.number] != configs[frame.number - 1]:
+                raise NotPredictable(f"frame {frame.number} may find every settings copy in use")
+            configs[frame.number] = configs[frame.number - 1]
+            unsure.append(mark)
+    return configs, unsure
 
 
 def pixel_outputs(reception, configs, core_resets, points):
@@ -201,8 +258,14 @@ def pixel_outputs(reception, configs, core_resets, points):
     return outputs, ignore
 
 
-def frame_records(reception, configs):
-    """Component analysis and defect records of every completed frame."""
+def frame_records(reception, configs, lagging):
+    """Component analysis and defect records of every completed frame.
+
+    A row cut for lag drops every record of its frame whose component
+    reaches the row above the cut or below it, and the model does not know
+    which row is cut. A frame open to lag must therefore hold no record at
+    all, and then gives none whether it is cut or not.
+    """
     analyses = {}
     records = {}
     for frame in reception.frames:
@@ -217,21 +280,42 @@ def frame_records(reception, configs):
             kind = classify(component, configs[frame.number])
             if kind is not None:
                 found.append((kind, record(kind, component)))
+        if found and frame.number in lagging:
+            raise NotPredictable(f"frame {frame.number} is open to lag and holds records")
         records[frame.number] = found
     return analyses, records
 
 
-def register_reads(stimulus, reception, analyses, records, core_resets, axi_resets):
+def lag_drops(records, cut_row):
+    """Records that remain when the first row cut for lag in a frame is cut_row.
+
+    Those of components that end two rows or more above the cut are exact
+    and kept. Those that reach cut_row + 1 or below are dropped. Those that
+    end in the row above the cut are returned apart: each leaves only if
+    its component closed before the tracker took the cut row's last run.
+    """
+    kept = []
+    either = []
+    for kind, value in records:
+        ymax = value >> 38 & 0xFFF
+        if ymax + 2 <= cut_row:
+            kept.append((kind, value))
+        elif ymax + 1 == cut_row:
+            either.append((kind, value))
+    return kept, either
+
+
+def register_reads(stimulus, reception, analyses, records, core_resets, axi_resets, lagging, unsure):
     """Values of the reads in the AXI script, drops per frame and the final register values."""
     frames = reception.frames
     for start, _ in core_resets:
         for frame in frames:
-            if not frame.discarded and frame.end < start <= frame.end + PROCESSING_TAIL:
+            if not frame.discarded and frame.end < start <= processing_end(frame, lagging):
                 raise NotPredictable(f"core reset at {start} while frame {frame.number} is closed")
 
     busy = []
     for frame in frames:
-        stop = frame.end if frame.discarded else frame.end + PROCESSING_TAIL
+        stop = frame.end if frame.discarded else processing_end(frame, lagging)
         busy.append((frame.start, stop))
     input_events = [cycle for cycle, _ in reception.frame_starts] + [cycle for cycle, _ in reception.errors]
 
@@ -246,9 +330,11 @@ def register_reads(stimulus, reception, analyses, records, core_resets, axi_rese
         events.append((cycle, 2, "error", name))
     for cycle, number in reception.frame_starts:
         events.append((cycle, 2, "frame_start", number))
+    for cycle in unsure:
+        events.append((cycle, 2, "settings_unsure", None))
     for frame in frames:
         if not frame.discarded:
-            events.append((frame.end + PROCESSING_TAIL, 3, "frame_done", frame.number))
+            events.append((processing_end(frame, lagging), 3, "frame_done", frame.number))
     events.append((len(stimulus.words), 9, "final", None))
 
     axi = AxiRegisters()
@@ -270,6 +356,10 @@ def register_reads(stimulus, reception, analyses, records, core_resets, axi_rese
             core.set(item)
         elif kind == "frame_start":
             core.count(registers.FRAME_COUNT)
+            if item in lagging:
+                core.lag_possible()
+        elif kind == "settings_unsure":
+            core.set_unknown("SETTINGS_HELD")
         elif kind == "frame_done":
             frame = frames[item]
             analysis = analyses[item]
@@ -308,9 +398,14 @@ def register_reads(stimulus, reception, analyses, records, core_resets, axi_rese
             elif item.write:
                 axi.write(item.address, item.data, item.strobes)
             else:
+                if core.unknown_bits(item.address) & item.mask:
+                    raise NotPredictable(f"read of {item.address:#x} at cycle {cycle} depends on tracker timing")
                 reads.append((item, registers.read(item.address, axi, core)))
         else:
             check_quiet(cycle, busy, input_events, None)
+            for address in registers.READ_ADDRESSES:
+                if core.unknown_bits(address):
+                    raise NotPredictable(f"final value of {address:#x} depends on tracker timing")
             final = [registers.read(address, axi, core) for address in registers.READ_ADDRESSES]
     return reads, drops, final
 

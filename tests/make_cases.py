@@ -19,7 +19,7 @@ CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 DRAIN = 7 * LINE_PERIOD
 TAIL = 4600
 ACCESS_SPACING = 40
-ALL_BITS_AND_COUNTERS = 0x800001FF
+ALL_BITS_AND_COUNTERS = 0x800003FF
 
 CHECKED = (
     registers.STATUS,
@@ -44,6 +44,7 @@ class Builder:
         self.accesses = []
         self.resets = []
         self.ready = []
+        self.lag = []
         self.cases = []
         self.case_start = 0
 
@@ -108,7 +109,7 @@ class Builder:
         length = max(self.last_mark + TAIL, self.cycle + 200)
         for access in self.accesses:
             length = max(length, access.cycle + 400)
-        return Stimulus(self.words[:length].copy(), self.accesses, self.resets, self.ready)
+        return Stimulus(self.words[:length].copy(), self.accesses, self.resets, self.ready, self.lag)
 
 
 # DRAWING
@@ -868,6 +869,161 @@ def backpressure():
     return b
 
 
+def short_frame_image(rows, rng):
+    """Bars, gaps, islands, pinholes and spurs that a frame of one to six rows can hold."""
+    image = blank(rows)
+    for x0 in range(16, WIDTH - 256, 512):
+        kind = int(rng.integers(0, 6))
+        if kind == 0:
+            x = x0
+            for _ in range(8):
+                width = int(rng.integers(1, 9))
+                rect(image, 0, rows - 1, x, x + width - 1)
+                x += width + int(rng.integers(2, 10))
+        elif kind == 1:
+            for island in range(5):
+                size = int(rng.integers(1, 6))
+                y = int(rng.integers(1, rows - 1)) if rows > 2 else 0
+                x = x0 + 10 + 45 * island
+                rect(image, y, min(y + size // 3, rows - 1), x, x + size - 1)
+        elif kind == 2:
+            rect(image, 0, rows - 1, x0 + 8, x0 + 200)
+            for hole in range(4):
+                size = int(rng.integers(1, 5))
+                y = int(rng.integers(1, rows - 1)) if rows > 2 else 0
+                rect(image, y, y, x0 + 20 + 45 * hole, x0 + 19 + 45 * hole + size, 0)
+        elif kind == 3:
+            y = int(rng.integers(0, rows))
+            rect(image, y, y, x0, x0 + 200)
+            for stub in range(3):
+                rect(image, 0, rows - 1, x0 + 30 + 70 * stub, x0 + 31 + 70 * stub)
+        elif kind == 4:
+            x = x0 + 10
+            for gap in range(1, 9):
+                rect(image, 0, rows - 1, x, x + 6)
+                x += 7 + gap
+        else:
+            for y in range(rows):
+                width = int(rng.integers(2, 40))
+                start = x0 + int(rng.integers(0, 180))
+                rect(image, y, y, start, start + width)
+    assert max(run_count(row) for row in image) <= 200
+    return image
+
+
+def short_frames():
+    b = Builder()
+    rng = np.random.default_rng(8)
+    b.cycle = 200
+    b.configure([(registers.IRQ_ENABLE, 0x3FF)])
+    b.cycle += 300
+
+    def new_settings():
+        width = int(rng.integers(3, 7))
+        spacing = int(rng.integers(3, 7))
+        return [
+            (registers.RADIUS, spacing << 8 | width),
+            (registers.ISLAND_AREA, int(rng.integers(1, 12))),
+            (registers.PINHOLE_AREA, int(rng.integers(1, 8))),
+            (registers.SPUR_TERMINALS, int(rng.integers(1, 6))),
+            (registers.CONTROL, int(rng.integers(1, 8))),
+        ]
+
+    b.begin()
+    heights = [1, 2, 3, 4, 5, 6, 1, 1, 1, 1, 1, 1, 1, 2, 1, 2, 3, 1, 6, 2, 2, 4, 1, 5, 3, 3, 1, 4, 2, 6, 1]
+    b.configure(new_settings())
+    b.cycle += 300
+    for height in heights:
+        mark = b.cycle
+        image = short_frame_image(height, rng)
+        b.line(image[0], frame=True)
+        b.cycle = mark + 200
+        b.configure(new_settings())
+        b.cycle = mark + LINE_PERIOD
+        for y in range(1, height):
+            b.line(image[y])
+    b.check()
+    b.gap_to_next_frame()
+    b.end("one_to_six_rows", f"{len(heights)} back-to-back frames of one to six rows, "
+          "with new radii, thresholds and enables written between every two frame marks")
+
+    b.begin()
+    b.configure([(registers.RADIUS, 0x0306), (registers.ISLAND_AREA, 40), (registers.CONTROL, 0x7)])
+    b.cycle += 300
+    b.frame(to_rows(short_frame_image(6, rng)))
+    b.configure([(registers.RADIUS, 0x0603)])
+    b.cycle += 300
+    for _ in range(6):
+        b.frame([short_frame_image(1, rng)[0]])
+    b.check()
+    b.gap_to_next_frame()
+    b.end("behind_one_row_frames", "a six-row frame followed by six one-row frames with other radii, "
+          "so that every row of the six-row frame leaves after later frame marks")
+    return b
+
+
+def dense_row():
+    """280 one-pixel runs from column 0 on."""
+    row = alternating(0, 279)
+    assert run_count(row) == 280
+    return row
+
+
+def lag_trap_frame(rows=6, first=400, step=600, dense=276):
+    """Dense rows over a copper staircase that reaches column 8191.
+
+    Row y ends in a run from first + step y to the right edge. From row 1
+    on, the row starts with a two-pixel blob under the start of that run in
+    the row above, then 276 one-pixel runs. Every blob is joined to the
+    border through the row above it, so the exact image holds no island.
+    When tracker lag cuts row y of 0 to 3 in its one-pixel runs, on a bare
+    run, the blob of row y + 1 is left alone as an island.
+    """
+    image = blank(rows)
+    for y in range(rows):
+        edge = first + step * y
+        left = edge - step + 8 if y else 8
+        image[y, edge:] = 1
+        if y:
+            image[y, edge - step:edge - step + 2] = 1
+        image[y] |= np.roll(alternating(0, dense), left)
+        assert left + dense < edge - 2
+        assert 278 <= run_count(image[y]) <= 280, run_count(image[y])
+    return image
+
+
+def track_lag():
+    b = Builder()
+    rng = np.random.default_rng(9)
+    b.cycle = 200
+    b.configure([(registers.CONTROL, 0x3), (registers.IRQ_ENABLE, 0x100)])
+    b.cycle += 300
+
+    b.begin()
+    first_mark = b.cycle
+    for _ in range(20):
+        b.frame([dense_row()])
+    for _ in range(16):
+        b.frame(to_rows(lag_trap_frame()))
+        for _ in range(6):
+            b.frame([dense_row()])
+    b.lag.append((first_mark, b.last_mark))
+    b.cycle = b.last_mark + 24 * LINE_PERIOD
+    b.write(registers.CLEAR, ALL_BITS_AND_COUNTERS)
+    b.cycle += 300
+    b.end("lag_traps", "one-row frames of 280 runs, whose closing passes outrun the line period, "
+          "around six-row frames whose rows cut for lag would leave islands")
+
+    b.begin()
+    b.configure([(registers.CONTROL, 0x7)])
+    b.cycle += 300
+    b.frame(to_rows(pcb_strip(10, rng)))
+    b.check()
+    b.gap_to_next_frame()
+    b.end("after_lag", "a frame after the backlog has drained gives every record")
+    return b
+
+
 def write_folder(name, builder, points, sync_stages):
     stimulus = builder.stimulus()
     result = simulate(stimulus, points, sync_stages)
@@ -892,6 +1048,8 @@ def main():
         "frames": frames,
         "resets": lambda: resets(args.sync_stages),
         "backpressure": backpressure,
+        "short_frames": short_frames,
+        "track_lag": track_lag,
     }
     for name in args.names or builders:
         write_folder(name, builders[name](), args.points, args.sync_stages)

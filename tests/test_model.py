@@ -12,7 +12,7 @@ from model.pixels import FRAME, LINE, VALID, WIDTH  # noqa: E402
 from model.probes import frame_flags, pack_beats  # noqa: E402
 from model.registers import Config  # noqa: E402
 from model.ring import offsets  # noqa: E402
-from model.rule_check_engine import Access, Stimulus, port_trace, simulate  # noqa: E402
+from model.rule_check_engine import Access, NotPredictable, Stimulus, lag_drops, port_trace, simulate  # noqa: E402
 
 PERIOD = 560
 
@@ -268,6 +268,89 @@ def test_registers():
     assert result.configs[0].width_radius == 3
 
 
+def one_row_frames(count, first_mark=1000, tail=6000):
+    """Words for back-to-back frames of one row each, a bare pixel between two copper pixels 6 apart."""
+    row = np.zeros(WIDTH, dtype=np.uint8)
+    row[100] = 1
+    row[106] = 1
+    length = first_mark + PERIOD * count + tail
+    words = np.zeros(length, dtype=np.uint32)
+    marks = []
+    for frame in range(count):
+        mark = first_mark + PERIOD * frame
+        words[mark:mark + 512] = pack_beats(row).astype(np.uint32) | VALID
+        words[mark] |= LINE | FRAME
+        marks.append(mark)
+    return words, marks
+
+
+def test_settings_of_one_row_frames():
+    # Each one-row frame uses the radii written before its own mark. Pixel
+    # 103 sees copper at 100 and 106 with a spacing radius of 3 only.
+    words, marks = one_row_frames(8)
+    accesses = [Access(marks[0] - 400, True, registers.RADIUS, 0x0303)]
+    for frame in range(1, 8):
+        spacing = 3 if frame % 2 == 0 else 6
+        accesses.append(Access(marks[frame] - 300, True, registers.RADIUS, spacing << 8 | 3))
+    result = simulate(Stimulus(words, accesses))
+    assert [result.configs[frame].spacing_radius for frame in range(8)] == [3, 6, 3, 6, 3, 6, 3, 6]
+    for line in result.outputs:
+        frame = result.reception.lines[line.line].frame
+        spacing = int(line.words[6]) >> 32 & 0xFFFF
+        assert bool(spacing >> 7 & 1) == (frame % 2 == 0), (frame, hex(spacing))
+
+
+def test_settings_copies():
+    # Frames open to lag may stay in flight for 16 line periods, more than
+    # the eight settings copies cover: equal settings are accepted with
+    # SETTINGS_HELD unknown, a change of settings is refused.
+    words, marks = one_row_frames(12, tail=22 * PERIOD)
+    lag = [(marks[0], marks[-1])]
+    clear = marks[-1] + 20 * PERIOD
+    accesses = [Access(clear, True, registers.CLEAR, 0x800003FF)]
+    result = simulate(Stimulus(words, accesses, lag=lag))
+    assert result.final[registers.STATUS // 4] == 0
+    assert result.lagging == set(range(12))
+
+    early = [Access(marks[-1] + 18 * PERIOD, False, registers.STATUS, mask=1 << 9)]
+    try:
+        simulate(Stimulus(words, early + accesses, lag=lag))
+        raise AssertionError("SETTINGS_HELD read while unknown")
+    except NotPredictable:
+        pass
+
+    changed = accesses + [Access(marks[9] - 300, True, registers.ISLAND_AREA, 5)]
+    try:
+        simulate(Stimulus(words, changed, lag=lag))
+        raise AssertionError("a change of settings where every copy may be in use")
+    except NotPredictable:
+        pass
+
+
+def test_lag_drops():
+    rows = blank_rows(10)
+    rows[1][10:12] = 1
+    rows[4][20:22] = 1
+    rows[5][30:32] = 1
+    rows[6][40:42] = 1
+    rows[6][50:52] = 1
+    rows[7][50:52] = 1
+    analysis = analyse_frame(rows)
+    found = [(1, record(1, c)) for c in analysis.components if classify(c, Config()) == 1]
+    assert len(found) == 5
+    kept, either = lag_drops(found, 6)
+    assert sorted(value >> 38 & 0xFFF for _, value in kept) == [1, 4]
+    assert [value >> 38 & 0xFFF for _, value in either] == [5]
+
+    # A frame open to lag may hold no record, since its cut row is not known
+    words, _ = stimulus_of(rows)
+    try:
+        simulate(Stimulus(words, lag=[(0, 200)]))
+        raise AssertionError("records in a frame open to lag")
+    except NotPredictable:
+        pass
+
+
 TESTS = [
     test_ring_table,
     test_flags_against_loop,
@@ -282,6 +365,9 @@ TESTS = [
     test_drain,
     test_input_rules,
     test_registers,
+    test_settings_of_one_row_frames,
+    test_settings_copies,
+    test_lag_drops,
 ]
 
 
