@@ -4,9 +4,8 @@ module defect_classifier (
   input  wire        rst_n,
   input  wire        scan_en,
 
-  // Configuration copies by frame parity
-  input  wire [46:0] cfg0,
-  input  wire [46:0] cfg1,
+  // Settings of the oldest frame in flight, whose components are closing
+  input  wire [30:0] settings,
 
   // Closures
   input  wire        comp_valid,
@@ -18,7 +17,6 @@ module defect_classifier (
   input  wire [11:0] comp_ymin,
   input  wire [11:0] comp_ymax,
   input  wire [3:0]  comp_terminals,
-  input  wire        comp_parity,
   input  wire        frame_done,
 
   // Defect records
@@ -42,14 +40,12 @@ module defect_classifier (
 
   // CLASSIFICATION
 
-  wire [46:0] configuration = comp_parity ? cfg1 : cfg0;
-
-  wire [11:0] island_area    = configuration[17:6];
-  wire [11:0] pinhole_area   = configuration[29:18];
-  wire [3:0]  spur_terminals = configuration[33:30];
-  wire        island_enable  = configuration[34];
-  wire        pinhole_enable = configuration[35];
-  wire        spur_enable    = configuration[36];
+  wire [11:0] island_area    = settings[11:0];
+  wire [11:0] pinhole_area   = settings[23:12];
+  wire [3:0]  spur_terminals = settings[27:24];
+  wire        island_enable  = settings[28];
+  wire        pinhole_enable = settings[29];
+  wire        spur_enable    = settings[30];
 
   wire island = comp_copper & ~comp_border & (comp_area <= {4'd0, island_area}) & island_enable;
   wire spur = comp_copper & ~island & (comp_terminals >= spur_terminals) & spur_enable;

@@ -4,7 +4,7 @@ module line_sequencer (
   input  wire        rst_n,
   input  wire        in_line_start,
   input  wire        in_frame_start,
-  input  wire        frame_parity,
+  input  wire [5:0]  line_radii,       // radii of the frame of the line starting
   input  wire        seq_end,
   output reg  [3:0]  next_slot,        // row buffer slot of the next accepted line
   output wire        out_start,        // first cycle of an output line
@@ -12,7 +12,7 @@ module line_sequencer (
   output wire [11:0] out_slot_mask,    // slots that hold a window row of the centre row's frame
   output wire        out_live,         // window row 12 is the line being received
   output reg         out_frame_first,  // centre row is row 0 of its frame
-  output reg         out_parity        // frame parity of the centre row
+  output reg  [5:0]  out_radii         // radii of the centre row's frame
 );
 
   localparam [11:0] LINE_PERIOD = 12'd560;
@@ -21,7 +21,7 @@ module line_sequencer (
   reg [11:0] row_exists;
   reg [11:0] row_lap;       // bit 0 of (row div 12)
   reg [11:0] row_first;
-  reg [11:0] row_parity;
+  reg [5:0]  row_radii [0:11];
   reg [11:0] row_pending;   // not yet output
   reg [11:0] row_scheduled; // output by a made line
   reg [3:0]  row_frame [0:11];
@@ -37,8 +37,10 @@ module line_sequencer (
   function [3:0] slot_add;
     input [3:0] slot;
     input [3:0] distance;
+    reg   [4:0] sum;
     begin
-      slot_add = ({1'b0, slot} + {1'b0, distance}) % 5'd12;
+      sum = ({1'b0, slot} + {1'b0, distance}) % 5'd12;
+      slot_add = sum[3:0];
     end
   endfunction
 
@@ -68,11 +70,14 @@ module line_sequencer (
   wire        centre_lap = |(row_lap & centre_select);
 
   reg [3:0] centre_frame;
+  reg [5:0] centre_radii;
   integer c;
   always @(*) begin
     centre_frame = 4'd0;
+    centre_radii = 6'd0;
     for (c = 0; c < 12; c = c + 1) begin
       centre_frame = centre_frame | (row_frame[c] & {4{centre_select[c]}});
+      centre_radii = centre_radii | (row_radii[c] & {6{centre_select[c]}});
     end
   end
 
@@ -123,7 +128,6 @@ module line_sequencer (
       row_exists <= 12'd0;
       row_lap <= 12'd0;
       row_first <= 12'd0;
-      row_parity <= 12'd0;
       row_pending <= 12'd0;
       row_scheduled <= 12'd0;
       due_hit <= 12'd0;
@@ -131,9 +135,10 @@ module line_sequencer (
       next_lap <= 1'b0;
       frame_id <= 4'd0;
       out_frame_first <= 1'b0;
-      out_parity <= 1'b0;
+      out_radii <= 6'd0;
       for (t = 0; t < 12; t = t + 1) begin
         row_frame[t] <= 4'd0;
+        row_radii[t] <= 6'd0;
         row_due[t] <= 12'd0;
       end
     end else begin
@@ -157,14 +162,14 @@ module line_sequencer (
         row_pending[centre_slot] <= 1'b0;
         row_scheduled[centre_slot] <= 1'b0;
         out_frame_first <= |(row_first & centre_select);
-        out_parity <= |(row_parity & centre_select);
+        out_radii <= centre_radii;
       end
 
       if (in_line_start) begin
         row_exists[next_slot] <= 1'b1;
         row_lap[next_slot] <= next_lap;
         row_first[next_slot] <= in_frame_start;
-        row_parity[next_slot] <= frame_parity;
+        row_radii[next_slot] <= line_radii;
         row_pending[next_slot] <= 1'b1;
         row_scheduled[next_slot] <= 1'b0;
         row_frame[next_slot] <= line_frame_id;

@@ -9,9 +9,7 @@ module probe_array #(
   input  wire         window_ready,
   input  wire         window_start,
   input  wire         radius_load,   // loads the radii of the next output line
-  input  wire         centre_parity,
-  input  wire [5:0]   cfg0_radii,    // [2:0] width radius, [5:3] spacing radius
-  input  wire [5:0]   cfg1_radii,
+  input  wire [5:0]   centre_radii,  // [2:0] width radius, [5:3] spacing radius
   output reg  [15:0]  probe_centre,
   output reg  [15:0]  probe_width,
   output reg  [15:0]  probe_spacing,
@@ -109,15 +107,14 @@ module probe_array #(
 
   reg  [3:0] width_select;
   reg  [3:0] spacing_select;
-  wire [5:0] radii = centre_parity ? cfg1_radii : cfg0_radii;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       width_select <= 4'b0001;
       spacing_select <= 4'b0001;
     end else if (radius_load) begin
-      width_select <= radius_select(radii[2:0]);
-      spacing_select <= radius_select(radii[5:3]);
+      width_select <= radius_select(centre_radii[2:0]);
+      spacing_select <= radius_select(centre_radii[5:3]);
     end
   end
 

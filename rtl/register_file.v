@@ -1,4 +1,4 @@
-// AXI4-Lite registers, core counters and status, and the core's configuration copies.
+// AXI4-Lite registers, core counters and status, and the core's settings for each frame in flight.
 module register_file (
   // AXI4-Lite slave
   input  wire        s_axi_aclk,
@@ -25,8 +25,8 @@ module register_file (
   // Core side
   input  wire        clk,
   input  wire        rst_n,
-  input  wire        frame_parity,
   input  wire        ev_frame_start,
+  input  wire        frame_done,       // the tracker has closed the oldest frame in flight
   input  wire        ev_frame_done,
   input  wire        ev_island,
   input  wire        ev_pinhole,
@@ -40,8 +40,8 @@ module register_file (
   input  wire        err_line_orphan,
   input  wire [8:0]  run_count,
   input  wire        run_count_valid,
-  output wire [46:0] cfg0,
-  output wire [46:0] cfg1
+  output wire [5:0]  line_radii,       // [2:0] width, [5:3] spacing radius of the line starting
+  output wire [30:0] closure_settings  // classifier settings of the oldest frame in flight
 );
 
   // Word addresses
@@ -186,34 +186,34 @@ module register_file (
   // Each clear is a level for exactly one s_axi_aclk cycle. It takes the AXI reset
   // synchronously, so a reset of the AXI domain can neither start nor cut one short.
 
-  reg [8:0] clear_status_level;
+  reg [9:0] clear_status_level;
   reg       clear_counters_level;
 
   wire clear_write = write_word == WORD_CLEAR;
 
   always @(posedge s_axi_aclk) begin
     if (!axi_rst_n) begin
-      clear_status_level   <= 9'd0;
+      clear_status_level   <= 10'd0;
       clear_counters_level <= 1'b0;
     end else begin
       clear_status_level[7:0] <= {8{clear_write & byte_write[0]}} & write_data[7:0];
-      clear_status_level[8]   <= clear_write & byte_write[1] & write_data[8];
+      clear_status_level[9:8] <= {2{clear_write & byte_write[1]}} & write_data[9:8];
       clear_counters_level    <= clear_write & byte_write[3] & write_data[31];
     end
   end
 
   // Interrupt enables stay inside the AXI domain
-  reg [8:0] irq_enable;
+  reg [9:0] irq_enable;
 
   always @(posedge s_axi_aclk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
-      irq_enable <= 9'd0;
+      irq_enable <= 10'd0;
     end else begin
       if (write_word == WORD_IRQ_ENABLE && byte_write[0]) begin
         irq_enable[7:0] <= write_data[7:0];
       end
       if (write_word == WORD_IRQ_ENABLE && byte_write[1]) begin
-        irq_enable[8] <= write_data[8];
+        irq_enable[9:8] <= write_data[9:8];
       end
     end
   end
@@ -233,18 +233,20 @@ module register_file (
     end
   end
 
-  wire [8:0] clear_status   = clear_status_level & {9{~clear_previous}};
+  wire [9:0] clear_status   = clear_status_level & {10{~clear_previous}};
   wire       clear_counters = clear_counters_level & ~clear_previous;
 
   // STICKY STATUS
   // Status, counters and MAX_RUNS are read from the AXI domain, so they take the core
   // reset synchronously and change only on a clk edge.
 
-  reg [8:0] status;
+  reg [9:0] status;
 
   wire defect_found = ev_island | ev_pinhole | ev_spur;
+  wire settings_held;
 
-  wire [8:0] status_set = {
+  wire [9:0] status_set = {
+    settings_held,
     ev_track_lag,
     err_line_orphan,
     err_line_long,
@@ -258,7 +260,7 @@ module register_file (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      status <= 9'd0;
+      status <= 10'd0;
     end else begin
       status <= (status & ~clear_status) | status_set;
     end
@@ -309,38 +311,89 @@ module register_file (
     end
   end
 
-  // CORE CONFIGURATION COPIES
-  // Loaded only at a frame mark, into the copy of the new frame's parity.
+  // CORE SETTINGS
+  // A frame mark loads the settings for the new frame. The radii go with the
+  // frame's rows to the line sequencer. The classifier settings take the next
+  // of eight copies, which frames use in turn and free when the tracker has
+  // closed them.
 
-  wire [36:0] configuration = {
-    control,
-    spur_terminals,
-    pinhole_area,
-    island_area,
-    spacing_radius,
-    width_radius
-  };
+  localparam [5:0] RADII_RESET = {3'd3, 3'd3};
+  localparam       COPIES = 8;
 
-  localparam [36:0] CONFIGURATION_RESET = {3'b111, 4'd3, 12'd16, 12'd16, 3'd3, 3'd3};
+  wire [5:0]  radii = {spacing_radius, width_radius};
+  wire [30:0] classifier_settings = {control, spur_terminals, pinhole_area, island_area};
 
-  reg [36:0] configuration_even;
-  reg [36:0] configuration_odd;
+  reg [5:0]  frame_radii;               // radii of the newest frame
+  reg [30:0] copy_settings [0:COPIES-1];
+  reg [5:0]  copy_frames [0:COPIES-1];  // frames in flight that use the copy
+  reg [2:0]  oldest_copy;
+  reg [2:0]  newest_copy;
+  reg [3:0]  copies_used;
+
+  // Every copy in use: the new frame keeps the settings of the frame before it
+  assign settings_held = ev_frame_start & (copies_used == COPIES);
+
+  wire       settings_load = ev_frame_start & ~settings_held;
+  wire [2:0] load_copy = (copies_used == 4'd0) ? oldest_copy : newest_copy + 3'd1;
+  wire       oldest_done = frame_done & (copies_used != 4'd0);
+  wire       oldest_free = oldest_done & (copy_frames[oldest_copy] == 6'd1);
+
+  assign line_radii = settings_load ? radii : frame_radii;
+  assign closure_settings = copy_settings[oldest_copy];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      configuration_even <= CONFIGURATION_RESET;
-      configuration_odd  <= CONFIGURATION_RESET;
-    end else if (ev_frame_start) begin
-      if (frame_parity) begin
-        configuration_odd <= configuration;
-      end else begin
-        configuration_even <= configuration;
+      frame_radii <= RADII_RESET;
+      oldest_copy <= 3'd0;
+      newest_copy <= 3'd0;
+      copies_used <= 4'd0;
+    end else begin
+      if (settings_load) begin
+        frame_radii <= radii;
+        newest_copy <= load_copy;
       end
+      if (oldest_free) begin
+        oldest_copy <= oldest_copy + 3'd1;
+      end
+      copies_used <= copies_used + {3'd0, settings_load} - {3'd0, oldest_free};
     end
   end
 
-  assign cfg0 = {10'd0, configuration_even};
-  assign cfg1 = {10'd0, configuration_odd};
+  genvar copy;
+  generate
+    for (copy = 0; copy < COPIES; copy = copy + 1) begin : g_copy
+      localparam [2:0] INDEX = copy;
+
+      wire loaded = settings_load & (load_copy == INDEX);
+      wire shared = settings_held & (newest_copy == INDEX);
+      wire closed = oldest_done & (oldest_copy == INDEX);
+
+      always @(posedge clk) begin
+        if (loaded) begin
+          copy_settings[copy] <= classifier_settings;
+        end
+      end
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          copy_frames[copy] <= 6'd0;
+        end else if (loaded) begin
+          copy_frames[copy] <= 6'd1;
+        end else if (shared) begin
+          copy_frames[copy] <= copy_frames[copy] + 6'd1;
+        end else if (closed) begin
+          copy_frames[copy] <= copy_frames[copy] - 6'd1;
+        end
+      end
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    assert (!rst_n || !(settings_held && copy_frames[newest_copy] == 6'd63))
+      else $error("register_file: a settings copy shared by 64 frames");
+    assert (!rst_n || !(frame_done && copies_used == 4'd0))
+      else $error("register_file: frame done with no frame in flight");
+  end
 
   // AXI READ CHANNEL
 
@@ -359,9 +412,9 @@ module register_file (
       WORD_ISLAND_AREA:    read_value = {20'd0, island_area};
       WORD_PINHOLE_AREA:   read_value = {20'd0, pinhole_area};
       WORD_SPUR_TERMINALS: read_value = {28'd0, spur_terminals};
-      WORD_IRQ_ENABLE:     read_value = {23'd0, irq_enable};
-      WORD_STATUS:         read_value = {23'd0, status};
-      WORD_IRQ_STATUS:     read_value = {23'd0, status & irq_enable};
+      WORD_IRQ_ENABLE:     read_value = {22'd0, irq_enable};
+      WORD_STATUS:         read_value = {22'd0, status};
+      WORD_IRQ_STATUS:     read_value = {22'd0, status & irq_enable};
       WORD_FRAME_COUNT:    read_value = counter_values[31:0];
       WORD_ISLAND_COUNT:   read_value = counter_values[63:32];
       WORD_PINHOLE_COUNT:  read_value = counter_values[95:64];

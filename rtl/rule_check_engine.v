@@ -113,14 +113,15 @@ module rule_check_engine #(
   wire [11:0] out_slot_mask;
   wire        out_live;
   wire        out_frame_first;
-  wire        out_parity;
+  wire [5:0]  out_radii;
+  wire [5:0]  line_radii;
 
   line_sequencer u_line_sequencer (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .in_line_start   (in_line_start),
     .in_frame_start  (in_frame_start),
-    .frame_parity    (frame_parity),
+    .line_radii      (line_radii),
     .seq_end         (seq_end),
     .next_slot       (next_slot),
     .out_start       (out_start),
@@ -128,7 +129,7 @@ module rule_check_engine #(
     .out_slot_mask   (out_slot_mask),
     .out_live        (out_live),
     .out_frame_first (out_frame_first),
-    .out_parity      (out_parity)
+    .out_radii       (out_radii)
   );
 
   // ROW BUFFER
@@ -172,8 +173,6 @@ module rule_check_engine #(
   wire [15:0]  probe_spacing;
   wire         probe_valid;
   wire         probe_first;
-  wire [46:0]  cfg0;
-  wire [46:0]  cfg1;
 
   probe_window u_probe_window (
     .clk          (clk),
@@ -198,9 +197,7 @@ module rule_check_engine #(
     .window_ready  (window_ready),
     .window_start  (window_start),
     .radius_load   (window_first),
-    .centre_parity (out_parity),
-    .cfg0_radii    (cfg0[5:0]),
-    .cfg1_radii    (cfg1[5:0]),
+    .centre_radii  (out_radii),
     .probe_centre  (probe_centre),
     .probe_width   (probe_width),
     .probe_spacing (probe_spacing),
@@ -283,7 +280,6 @@ module rule_check_engine #(
   wire [11:0] comp_ymin;
   wire [11:0] comp_ymax;
   wire [3:0]  comp_terminals;
-  wire        comp_parity;
   wire        frame_done;
 
   connectivity_tracker u_connectivity_tracker (
@@ -309,12 +305,13 @@ module rule_check_engine #(
     .comp_ymin         (comp_ymin),
     .comp_ymax         (comp_ymax),
     .comp_terminals    (comp_terminals),
-    .comp_parity       (comp_parity),
+    .comp_parity       (),
     .frame_done        (frame_done)
   );
 
   // DEFECT RECORDS
-  wire ev_frame_done;
+  wire [30:0] closure_settings;
+  wire        ev_frame_done;
   wire ev_island;
   wire ev_pinhole;
   wire ev_spur;
@@ -324,8 +321,7 @@ module rule_check_engine #(
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
-    .cfg0              (cfg0),
-    .cfg1              (cfg1),
+    .settings          (closure_settings),
     .comp_valid        (comp_valid),
     .comp_copper       (comp_copper),
     .comp_border       (comp_border),
@@ -335,7 +331,6 @@ module rule_check_engine #(
     .comp_ymin         (comp_ymin),
     .comp_ymax         (comp_ymax),
     .comp_terminals    (comp_terminals),
-    .comp_parity       (comp_parity),
     .frame_done        (frame_done),
     .defect_data       (defect_data),
     .defect_valid      (defect_valid),
@@ -371,8 +366,8 @@ module rule_check_engine #(
     .irq               (irq),
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .frame_parity      (frame_parity),
     .ev_frame_start    (ev_frame_start),
+    .frame_done        (frame_done),
     .ev_frame_done     (ev_frame_done),
     .ev_island         (ev_island),
     .ev_pinhole        (ev_pinhole),
@@ -386,8 +381,8 @@ module rule_check_engine #(
     .err_line_orphan   (err_line_orphan),
     .run_count         (run_count),
     .run_count_valid   (run_count_valid),
-    .cfg0              (cfg0),
-    .cfg1              (cfg1)
+    .line_radii        (line_radii),
+    .closure_settings  (closure_settings)
   );
 
 endmodule

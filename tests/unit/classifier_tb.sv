@@ -22,6 +22,8 @@ module classifier_tb;
   );
 
   // DUT
+  // The register file gives the settings of the oldest frame in flight. The bench
+  // keeps two such words and selects one per closure with comp_parity.
 
   logic [46:0] cfg0 = '0;
   logic [46:0] cfg1 = '0;
@@ -49,8 +51,7 @@ module classifier_tb;
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (1'b0),
-    .cfg0              (cfg0),
-    .cfg1              (cfg1),
+    .settings          (comp_parity ? cfg1[36:6] : cfg0[36:6]),
     .comp_valid        (comp_valid),
     .comp_copper       (comp_copper),
     .comp_border       (comp_border),
@@ -60,7 +61,6 @@ module classifier_tb;
     .comp_ymin         (comp_ymin),
     .comp_ymax         (comp_ymax),
     .comp_terminals    (comp_terminals),
-    .comp_parity       (comp_parity),
     .frame_done        (frame_done),
     .defect_data       (defect_data),
     .defect_valid      (defect_valid),

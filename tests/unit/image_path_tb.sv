@@ -59,7 +59,7 @@ module image_path_tb;
   wire [11:0]  out_slot_mask;
   wire         out_live;
   wire         out_frame_first;
-  wire         out_parity;
+  wire [5:0]   out_radii;
   wire [207:0] window_data;
   wire         window_valid;
   wire         window_first;
@@ -123,7 +123,7 @@ module image_path_tb;
     .rst_n           (rst_n),
     .in_line_start   (in_line_start),
     .in_frame_start  (in_frame_start),
-    .frame_parity    (frame_parity),
+    .line_radii      (frame_parity ? {3'd4, 3'd6} : {3'd5, 3'd3}),
     .seq_end         (seq_end),
     .next_slot       (next_slot),
     .out_start       (out_start),
@@ -131,7 +131,7 @@ module image_path_tb;
     .out_slot_mask   (out_slot_mask),
     .out_live        (out_live),
     .out_frame_first (out_frame_first),
-    .out_parity      (out_parity)
+    .out_radii       (out_radii)
   );
 
   row_buffer u_row_buffer (
@@ -179,9 +179,7 @@ module image_path_tb;
     .window_ready  (window_ready),
     .window_start  (window_start),
     .radius_load   (window_first),
-    .centre_parity (out_parity),
-    .cfg0_radii    ({3'd5, 3'd3}),
-    .cfg1_radii    ({3'd4, 3'd6}),
+    .centre_radii  (out_radii),
     .probe_centre  (probe_centre),
     .probe_width   (probe_width),
     .probe_spacing (probe_spacing),

@@ -61,12 +61,12 @@ module register_file_tb;
   logic        rready = 1'b0;
   wire         irq;
 
-  logic        frame_parity = 1'b0;
+  logic        tracker_done = 1'b0;
   logic [11:0] events = '0;
   logic [8:0]  run_count = '0;
   logic        run_count_valid = 1'b0;
-  wire  [46:0] cfg0;
-  wire  [46:0] cfg1;
+  wire  [5:0]  line_radii;
+  wire  [30:0] closure_settings;
 
   // Event bit order
   localparam EV_FRAME_START = 0;
@@ -105,8 +105,8 @@ module register_file_tb;
     .irq               (irq),
     .clk               (clk),
     .rst_n             (rst_n),
-    .frame_parity      (frame_parity),
     .ev_frame_start    (events[EV_FRAME_START]),
+    .frame_done        (tracker_done),
     .ev_frame_done     (events[EV_FRAME_DONE]),
     .ev_island         (events[EV_ISLAND]),
     .ev_pinhole        (events[EV_PINHOLE]),
@@ -120,8 +120,8 @@ module register_file_tb;
     .err_line_orphan   (events[EV_LINE_ORPHAN]),
     .run_count         (run_count),
     .run_count_valid   (run_count_valid),
-    .cfg0              (cfg0),
-    .cfg1              (cfg1)
+    .line_radii        (line_radii),
+    .closure_settings  (closure_settings)
   );
 
   // REGISTER ADDRESSES
@@ -178,7 +178,7 @@ module register_file_tb;
   logic [11:0] image_island_area;
   logic [11:0] image_pinhole_area;
   logic [3:0]  image_spur_terminals;
-  logic [8:0]  image_irq_enable;
+  logic [9:0]  image_irq_enable;
 
   task automatic reset_images();
     image_control = 3'b111;
@@ -187,7 +187,7 @@ module register_file_tb;
     image_island_area = 12'd16;
     image_pinhole_area = 12'd16;
     image_spur_terminals = 4'd3;
-    image_irq_enable = 9'd0;
+    image_irq_enable = 10'd0;
   endtask
 
   function automatic logic [2:0] clamp(input logic [2:0] value);
@@ -222,44 +222,53 @@ module register_file_tb;
       end
       ADDRESS_IRQ_ENABLE: begin
         if (strobe[0]) image_irq_enable[7:0] = data[7:0];
-        if (strobe[1]) image_irq_enable[8] = data[8];
+        if (strobe[1]) image_irq_enable[9:8] = data[9:8];
       end
       default: begin
       end
     endcase
   endtask
 
-  function automatic logic [46:0] image_configuration();
-    return {10'd0, image_control, image_spur_terminals, image_pinhole_area, image_island_area,
-            image_spacing_radius, image_width_radius};
+  function automatic logic [5:0] image_radii();
+    return {image_spacing_radius, image_width_radius};
   endfunction
 
-  localparam logic [46:0] CONFIGURATION_RESET = {10'd0, 3'b111, 4'd3, 12'd16, 12'd16, 3'd3, 3'd3};
+  function automatic logic [30:0] image_settings();
+    return {image_control, image_spur_terminals, image_pinhole_area, image_island_area};
+  endfunction
+
+  localparam logic [5:0] RADII_RESET = {3'd3, 3'd3};
 
   // Core-side model, stepped on every clk edge like the core flops
   logic [31:0] model_counter [0:5];
-  logic [8:0]  model_status;
+  logic [9:0]  model_status;
   logic [8:0]  model_max_runs;
-  logic [46:0] model_cfg0;
-  logic [46:0] model_cfg1;
-  logic [9:0]  pending_clear = '0;   // {counters, status[8:0]} of the CLEAR write in flight
+  logic [10:0] pending_clear = '0;   // {counters, status[9:0]} of the CLEAR write in flight
   logic        bvalid_sample = 1'b0;
 
-  // Events whose effect the model ignores because a write is in flight
-  int model_frame_starts_unchecked = 0;
+  // Settings copies: a queue of frames in flight, oldest first, each with the settings it uses
+  logic [5:0]  model_frame_radii;
+  logic [30:0] model_frame_settings [$];
+  int          model_copies_used;
+  int          model_copy_frames [$];   // frames per copy, oldest copy first
+  int          model_holds = 0;
 
   always @(posedge clk) begin
-    logic [9:0] clear_now;
-    logic [5:0] count_event;
-    logic [8:0] status_set;
+    logic [10:0] clear_now;
+    logic [5:0]  count_event;
+    logic [9:0]  status_set;
+    logic        held;
 
     // The clear acts in the middle of the first axi cycle with bvalid high
-    clear_now = (bvalid && !bvalid_sample) ? pending_clear : 10'd0;
+    clear_now = (bvalid && !bvalid_sample) ? pending_clear : 11'd0;
     bvalid_sample <= bvalid;
+
+    // A frame mark with all eight copies in use keeps the settings of the frame before it
+    held = events[EV_FRAME_START] && (model_copies_used == 8);
 
     count_event = {events[EV_ROW_CUT] | events[EV_TRACK_LAG], events[EV_DROPPED], events[EV_SPUR],
                    events[EV_PINHOLE], events[EV_ISLAND], events[EV_FRAME_START]};
-    status_set = {events[EV_TRACK_LAG], events[EV_LINE_ORPHAN], events[EV_LINE_LONG], events[EV_LINE_GAP],
+    status_set = {held, events[EV_TRACK_LAG], events[EV_LINE_ORPHAN], events[EV_LINE_LONG], events[EV_LINE_GAP],
                   events[EV_LINE_EARLY], events[EV_DROPPED], events[EV_ROW_CUT],
                   events[EV_ISLAND] | events[EV_PINHOLE] | events[EV_SPUR], events[EV_FRAME_DONE]};
 
@@ -269,29 +278,45 @@ module register_file_tb;
       end
       model_status <= 0;
       model_max_runs <= 0;
-      model_cfg0 <= CONFIGURATION_RESET;
-      model_cfg1 <= CONFIGURATION_RESET;
+      model_frame_radii <= RADII_RESET;
+      model_frame_settings.delete();
+      model_copy_frames.delete();
+      model_copies_used <= 0;
     end else begin
       for (int index = 0; index < 6; index++) begin
-        if (clear_now[9]) begin
+        if (clear_now[10]) begin
           model_counter[index] <= {31'd0, count_event[index]};
         end else begin
           model_counter[index] <= model_counter[index] + count_event[index];
         end
       end
-      model_status <= (model_status & ~clear_now[8:0]) | status_set;
-      if (clear_now[9]) begin
+      model_status <= (model_status & ~clear_now[9:0]) | status_set;
+      if (clear_now[10]) begin
         model_max_runs <= run_count_valid ? run_count : 9'd0;
       end else if (run_count_valid && run_count > model_max_runs) begin
         model_max_runs <= run_count;
       end
-      if (events[EV_FRAME_START]) begin
-        if (frame_parity) begin
-          model_cfg1 <= image_configuration();
-        end else begin
-          model_cfg0 <= image_configuration();
+
+      // The frame done pops the oldest frame, and its copy when no other frame shares it
+      if (tracker_done && model_frame_settings.size() > 0) begin
+        void'(model_frame_settings.pop_front());
+        model_copy_frames[0]--;
+        if (model_copy_frames[0] == 0) begin
+          void'(model_copy_frames.pop_front());
         end
       end
+      if (events[EV_FRAME_START]) begin
+        if (held) begin
+          model_frame_settings.push_back(model_frame_settings[model_frame_settings.size() - 1]);
+          model_copy_frames[model_copy_frames.size() - 1]++;
+          model_holds++;
+        end else begin
+          model_frame_radii <= image_radii();
+          model_frame_settings.push_back(image_settings());
+          model_copy_frames.push_back(1);
+        end
+      end
+      model_copies_used <= model_copy_frames.size();
     end
   end
 
@@ -321,7 +346,7 @@ module register_file_tb;
     bit response_taken;
     int cycle = 0;
     if (address == ADDRESS_CLEAR) begin
-      pending_clear = {strobe[3] & data[31], strobe[1] & data[8], strobe[0] ? data[7:0] : 8'd0};
+      pending_clear = {strobe[3] & data[31], strobe[1] ? data[9:8] : 2'd0, strobe[0] ? data[7:0] : 8'd0};
     end else begin
       pending_clear = '0;
     end
@@ -425,9 +450,17 @@ module register_file_tb;
     read_check(ADDRESS_DROPPED_COUNT, model_counter[4], what);
     read_check(ADDRESS_OVERFLOW_COUNT, model_counter[5], what);
     read_check(ADDRESS_MAX_RUNS, model_max_runs, what);
-    check({what, " cfg0"}, cfg0, model_cfg0);
-    check({what, " cfg1"}, cfg1, model_cfg1);
+    check_settings(what);
     check({what, " irq"}, irq, |(model_status & image_irq_enable));
+  endtask
+
+  // Core settings outputs, away from a frame mark
+  task automatic check_settings(input string what);
+    check({what, " line radii"}, line_radii, model_frame_radii);
+    check({what, " copies in use"}, dut.copies_used, model_copies_used);
+    if (model_frame_settings.size() > 0) begin
+      check({what, " closure settings"}, closure_settings, model_frame_settings[0]);
+    end
   endtask
 
   // CORE EVENT DRIVER
@@ -458,13 +491,24 @@ module register_file_tb;
         mask[EV_FRAME_START] = 1'b0;
       end
       events = mask;
-      frame_parity = $urandom_range(1);
+      tracker_done = (model_copies_used > 0) && ($urandom_range(99) < density);
       run_count_valid = ($urandom_range(99) < density);
       run_count = $urandom_range(511);
       clk_cycles(1);
     end
     events = '0;
+    tracker_done = 1'b0;
     run_count_valid = 1'b0;
+  endtask
+
+  // Frame done pulses until no frame is in flight
+  task automatic drain_frames();
+    while (model_frame_settings.size() > 0) begin
+      tracker_done = 1'b1;
+      clk_cycles(1);
+      tracker_done = 1'b0;
+      clk_cycles(1);
+    end
   endtask
 
   // TESTS
@@ -584,28 +628,63 @@ module register_file_tb;
     join
     check("read one cycle after the last write handshake", second_value, 32'h999);
 
-    // CONFIGURATION COPIES AT THE FRAME MARK
-    axi_write(ADDRESS_CONTROL, 32'h5, 4'hF, 0, 0);
-    axi_write(ADDRESS_RADIUS, 32'h0405, 4'hF, 0, 0);
-    axi_write(ADDRESS_ISLAND_AREA, 32'h0ABC, 4'hF, 0, 0);
-    axi_write(ADDRESS_PINHOLE_AREA, 32'h0DEF, 4'hF, 0, 0);
-    axi_write(ADDRESS_SPUR_TERMINALS, 32'hC, 4'hF, 0, 0);
+    // SETTINGS COPIES AT THE FRAME MARK
+    // Eight frames in flight take eight copies, the ninth keeps the settings of the
+    // eighth, and the shared copy is freed by the later of its two frames.
+    check("no copy in use before a frame mark", dut.copies_used, 0);
+    check("reset radii before a frame mark", line_radii, RADII_RESET);
+    for (int frame = 0; frame < 9; frame++) begin
+      axi_write(ADDRESS_CONTROL, 32'(frame % 8), 4'hF, 0, 0);
+      axi_write(ADDRESS_RADIUS, {21'd0, 3'(3 + frame % 4), 5'd0, 3'(6 - frame % 4)}, 4'hF, 0, 0);
+      axi_write(ADDRESS_ISLAND_AREA, 32'(12'h100 + frame), 4'hF, 0, 0);
+      axi_write(ADDRESS_PINHOLE_AREA, 32'(12'h200 + frame), 4'hF, 0, 0);
+      axi_write(ADDRESS_SPUR_TERMINALS, 32'(frame), 4'hF, 0, 0);
+      clk_cycles(1);
+      events = 1 << EV_FRAME_START;
+      #0.5;
+      if (frame < 8) begin
+        check("radii to the line sequencer at the frame mark", line_radii, image_radii());
+      end else begin
+        check("radii kept at a held frame mark", line_radii, {3'(3 + 7 % 4), 3'(6 - 7 % 4)});
+      end
+      clk_cycles(1);
+      events = '0;
+      check_all_registers($sformatf("frame %0d in flight", frame));
+      check("oldest settings packing", closure_settings, {3'd0, 4'd0, 12'h200, 12'h100});
+    end
+    check("copies in use with nine frames", dut.copies_used, 8);
+    check("settings held", model_status[9], 1);
+    check("one hold", model_holds, 1);
+    for (int frame = 0; frame < 9; frame++) begin
+      check($sformatf("closure settings of frame %0d", frame), closure_settings[23:0],
+            {12'h200 + 12'(frame < 8 ? frame : 7), 12'h100 + 12'(frame < 8 ? frame : 7)});
+      tracker_done = 1'b1;
+      clk_cycles(1);
+      tracker_done = 1'b0;
+      check_settings($sformatf("after frame done %0d", frame));
+    end
+    check("no copy in use after nine frames done", dut.copies_used, 0);
+
+    // With all eight copies in use, a frame mark and a frame done in one clk cycle: the
+    // mark is held, and the done frees the oldest copy.
+    for (int frame = 0; frame < 8; frame++) begin
+      pulse(1 << EV_FRAME_START);
+    end
+    axi_write(ADDRESS_ISLAND_AREA, 32'h0555, 4'hF, 0, 0);
+    events = 1 << EV_FRAME_START;
+    tracker_done = 1'b1;
     clk_cycles(1);
-    check("cfg0 before a frame mark", cfg0, CONFIGURATION_RESET);
-    check("cfg1 before a frame mark", cfg1, CONFIGURATION_RESET);
-    frame_parity = 1'b1;
-    pulse(1 << EV_FRAME_START);
-    check("cfg1 packing", cfg1, {10'd0, 3'b101, 4'hC, 12'hDEF, 12'hABC, 3'd4, 3'd5});
-    check("cfg0 kept", cfg0, CONFIGURATION_RESET);
-    axi_write(ADDRESS_ISLAND_AREA, 32'h0123, 4'hF, 0, 0);
-    check("cfg1 holds between frame marks", cfg1, {10'd0, 3'b101, 4'hC, 12'hDEF, 12'hABC, 3'd4, 3'd5});
-    frame_parity = 1'b0;
-    pulse(1 << EV_FRAME_START);
-    check("cfg0 packing", cfg0, {10'd0, 3'b101, 4'hC, 12'hDEF, 12'h123, 3'd4, 3'd5});
-    check("cfg1 kept", cfg1, {10'd0, 3'b101, 4'hC, 12'hDEF, 12'hABC, 3'd4, 3'd5});
+    events = '0;
+    tracker_done = 1'b0;
+    check("copies in use after a held mark and a done together", dut.copies_used, 7);
+    check_all_registers("held mark and done together");
+    drain_frames();
+    axi_write(ADDRESS_CLEAR, 32'h0000_0200, 4'b0010, 0, 0);
+    check_all_registers("settings held cleared");
 
     // A frame mark on the edge that writes the register takes the old value, one clk
     // cycle later the new one.
+    axi_write(ADDRESS_SPUR_TERMINALS, 32'hC, 4'hF, 0, 0);
     align_axi();
     awvalid = 1'b1;
     awaddr = ADDRESS_SPUR_TERMINALS;
@@ -618,18 +697,20 @@ module register_file_tb;
     awvalid = 1'b0;
     wvalid = 1'b0;
     #8.5;
-    frame_parity = 1'b1;
     events = 1 << EV_FRAME_START;
     #8.5;
     check("bvalid at the frame mark", bvalid, 1);
     apply_write_to_images(ADDRESS_SPUR_TERMINALS, 32'h7, 4'hF);
-    frame_parity = 1'b0;
     #8.5;
     events = '0;
-    check("frame mark on the writing edge", cfg1[33:30], 4'hC);
-    check("frame mark one clk cycle later", cfg0[33:30], 4'h7);
+    check("frame mark on the writing edge", closure_settings[27:24], 4'hC);
+    tracker_done = 1'b1;
+    clk_cycles(1);
+    tracker_done = 1'b0;
+    check("frame mark one clk cycle later", closure_settings[27:24], 4'h7);
     align_axi();
     bready = 1'b0;
+    drain_frames();
     check_all_registers("after frame mark test");
 
     // EVENTS ON CONSECUTIVE CLK CYCLES
@@ -649,32 +730,32 @@ module register_file_tb;
     check_all_registers("random events, sparse");
 
     // CLEAR
-    axi_write(ADDRESS_CLEAR, 32'h8000_01FF, 4'hF, 0, 0);
+    axi_write(ADDRESS_CLEAR, 32'h8000_03FF, 4'hF, 0, 0);
     clk_cycles(2);
     check_all_registers("clear all");
     random_events(50, 50, 1);
     clk_cycles(2);
     axi_write(ADDRESS_CLEAR, 32'h0000_0055, 4'hF, 0, 0);
     check_all_registers("clear some status bits");
-    axi_write(ADDRESS_CLEAR, 32'h8000_01FF, 4'b0110, 0, 0);
+    axi_write(ADDRESS_CLEAR, 32'h8000_03FF, 4'b0110, 0, 0);
     check_all_registers("clear bit 8 only by strobe");
     random_events(50, 50, 0);
     clk_cycles(2);
-    axi_write(ADDRESS_CLEAR, 32'h8000_01FF, 4'b0001, 0, 0);
+    axi_write(ADDRESS_CLEAR, 32'h8000_03FF, 4'b0001, 0, 0);
     check_all_registers("clear bits 7:0 only by strobe");
     check("status bit 8 kept by strobe", model_status[8], 1);
     random_events(50, 50, 0);
     clk_cycles(2);
-    axi_write(ADDRESS_CLEAR, 32'h8000_01FF, 4'b1000, 0, 0);
+    axi_write(ADDRESS_CLEAR, 32'h8000_03FF, 4'b1000, 0, 0);
     check_all_registers("clear counters only by strobe");
-    check("status kept when clearing counters", model_status, 9'h1FF);
+    check("status kept when clearing counters", model_status[8:0], 9'h1FF);
 
     // Clear with events in the same clk cycle, and one cycle before and after
     random_events(50, 50, 0);
     clk_cycles(2);
     align_axi();
     fork
-      axi_write(ADDRESS_CLEAR, 32'h8000_01FF, 4'hF, 0, 0);
+      axi_write(ADDRESS_CLEAR, 32'h8000_03FF, 4'hF, 0, 0);
       begin
         // Handshake at the first edge, write edge one axi cycle later, clear one clk cycle after that
         clk_cycles(3);
@@ -697,10 +778,10 @@ module register_file_tb;
     check("island count after clear with events", model_counter[1], 2);
     check("frame count after clear with events", model_counter[0], 0);
     check("max runs after clear with events", model_max_runs, 5);
-    check("status after clear with events", model_status, 9'h1FF);
+    check("status after clear with events", model_status[8:0], 9'h1FF);
 
     // INTERRUPT
-    axi_write(ADDRESS_CLEAR, 32'h8000_01FF, 4'hF, 0, 0);
+    axi_write(ADDRESS_CLEAR, 32'h8000_03FF, 4'hF, 0, 0);
     axi_write(ADDRESS_IRQ_ENABLE, 32'h0000_0104, 4'hF, 0, 0);
     check_all_registers("irq enabled, no cause");
     pulse(1 << EV_LINE_GAP);
@@ -720,7 +801,6 @@ module register_file_tb;
     // AXI RESET ALONE IN MID-TRAFFIC
     axi_write(ADDRESS_CONTROL, 32'h3, 4'hF, 0, 0);
     axi_write(ADDRESS_ISLAND_AREA, 32'h0321, 4'hF, 0, 0);
-    frame_parity = 1'b0;
     pulse(1 << EV_FRAME_START);
     random_events(100, 40, 0);
     clk_cycles(2);
@@ -738,7 +818,7 @@ module register_file_tb;
         #3.3;
         axi_reset_port_n = 1'b0;
         wvalid = 1'b1;
-        wdata = 32'h8000_01FF;
+        wdata = 32'h8000_03FF;
         wstrb = 4'hF;
         bready = 1'b1;
         arvalid = 1'b1;
@@ -768,7 +848,7 @@ module register_file_tb;
         awvalid = 1'b1;
         awaddr = ADDRESS_CLEAR;
         wvalid = 1'b1;
-        wdata = 32'h8000_01FF;
+        wdata = 32'h8000_03FF;
         wstrb = 4'hF;
         bready = 1'b1;
         next_axi_cycle();
@@ -803,8 +883,7 @@ module register_file_tb;
     check_all_registers("after first-cycle access");
 
     // CORE RESET ALONE IN MID-TRAFFIC
-    axi_write(ADDRESS_IRQ_ENABLE, 32'h1FF, 4'hF, 0, 0);
-    frame_parity = 1'b1;
+    axi_write(ADDRESS_IRQ_ENABLE, 32'h3FF, 4'hF, 0, 0);
     pulse(1 << EV_FRAME_START);
     random_events(100, 40, 0);
     clk_cycles(2);
@@ -823,13 +902,12 @@ module register_file_tb;
     check("irq in core reset", irq, 0);
     axi_write(ADDRESS_RADIUS, 32'h0505, 4'hF, 0, 0);
     read_check(ADDRESS_RADIUS, 32'h0505, "AXI write in core reset");
-    axi_write(ADDRESS_CLEAR, 32'h8000_01FF, 4'hF, 0, 0);
+    axi_write(ADDRESS_CLEAR, 32'h8000_03FF, 4'hF, 0, 0);
     core_reset_port_n = 1'b1;
 
     // Events and an access in the first clk cycle after the core reset ends
     @(posedge rst_n);
     #1;
-    frame_parity = 1'b0;
     events = 12'hFFF;
     run_count_valid = 1'b1;
     run_count = 9'd280;
@@ -840,7 +918,8 @@ module register_file_tb;
     events = '0;
     run_count_valid = 1'b0;
     clk_cycles(2);
-    check("cfg0 loads in the first cycle after core reset", cfg0[5:0], 6'o55);
+    check("radii load in the first cycle after core reset", line_radii, 6'o55);
+    check("one copy in use after core reset", dut.copies_used, 1);
     check_all_registers("first cycles after core reset");
     check("frame count after core reset", model_counter[0], 1);
     check("island count after core reset", model_counter[1], 2);
