@@ -7,6 +7,12 @@ module defect_classifier (
   // Settings of the oldest frame in flight, whose components are closing
   input  wire [30:0] settings,
 
+  // Runs as the tracker takes them
+  input  wire        run_taken,
+  input  wire        run_row_first,
+  input  wire        run_frame_first,
+  input  wire        run_lag,          // last run of a row cut for tracker lag
+
   // Closures
   input  wire        comp_valid,
   input  wire        comp_copper,
@@ -37,6 +43,39 @@ module defect_classifier (
   localparam [1:0] TYPE_SPUR    = 2'd3;
 
   localparam STORED_ENTRIES = 15;
+
+  // LAG DROPS
+  // Rows are numbered as the tracker takes them. Once the tracker has taken
+  // the last run of a row cut for lag, the closures of that frame that reach
+  // the row above the cut or below it are dropped until the frame is done.
+  reg  [11:0] tracker_row;
+  reg         lag_cut;
+  reg  [11:0] lag_row;
+
+  wire [11:0] next_row = run_frame_first ? 12'd0 : ((tracker_row == 12'd4095) ? tracker_row : tracker_row + 12'd1);
+  wire [11:0] taken_row = run_row_first ? next_row : tracker_row;
+  wire        lag_taken = run_taken & run_lag;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tracker_row <= 12'd0;
+      lag_cut <= 1'b0;
+      lag_row <= 12'd0;
+    end else begin
+      if (run_taken && run_row_first) begin
+        tracker_row <= next_row;
+      end
+      if (frame_done) begin
+        lag_cut <= 1'b0;
+      end
+      if (lag_taken && (!lag_cut || frame_done)) begin
+        lag_cut <= 1'b1;
+        lag_row <= taken_row;
+      end
+    end
+  end
+
+  wire lag_drop = lag_cut & ({1'b0, comp_ymax} + 13'd1 >= {1'b0, lag_row});
 
   // CLASSIFICATION
 
@@ -78,7 +117,7 @@ module defect_classifier (
     if (!rst_n) begin
       found_valid <= 1'b0;
     end else begin
-      found_valid <= comp_valid & (island | spur | pinhole);
+      found_valid <= comp_valid & ~lag_drop & (island | spur | pinhole);
     end
   end
 

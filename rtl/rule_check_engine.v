@@ -234,6 +234,7 @@ module rule_check_engine #(
   wire        run_frame_last;
   wire        run_parity;
   wire        run_cut;
+  wire        run_lag;
   wire        ev_row_cut;
   wire        ev_track_lag;
   wire [8:0]  run_count;
@@ -265,6 +266,7 @@ module rule_check_engine #(
     .run_frame_last  (run_frame_last),
     .run_parity      (run_parity),
     .run_cut         (run_cut),
+    .run_lag         (run_lag),
     .ev_row_cut      (ev_row_cut),
     .ev_track_lag    (ev_track_lag),
     .run_count       (run_count),
@@ -322,6 +324,10 @@ module rule_check_engine #(
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .settings          (closure_settings),
+    .run_taken         (run_valid & run_ready),
+    .run_row_first     (run_row_first),
+    .run_frame_first   (run_frame_first),
+    .run_lag           (run_lag),
     .comp_valid        (comp_valid),
     .comp_copper       (comp_copper),
     .comp_border       (comp_border),

@@ -25,6 +25,7 @@ module run_extractor (
   output reg         run_frame_last,
   output reg         run_parity,
   output reg         run_cut,
+  output reg         run_lag,          // last run of a row cut for tracker lag
   output reg         ev_row_cut,
   output reg         ev_track_lag,
   output reg  [8:0]  run_count,
@@ -132,6 +133,7 @@ module run_extractor (
   reg        token_frame_last;
   reg        token_parity;
   reg        token_cut;
+  reg        token_lag;
 
   reg [5:0]  fifo_count;
   wire       fifo_full = fifo_count[5];
@@ -286,6 +288,10 @@ module run_extractor (
       tag_lag <= (tag_lag | lag_queued) & ~line_slot_clear;
       ev_track_lag <= lag_busy | (|lag_queued);
 
+      // A row is read before its slot is written again, twelve lines later
+      assert (!rst_n || ((tag_queued & line_slot_clear) == 12'd0))
+        else $error("run_extractor: slot %0d written while its row waits", next_slot);
+
       // Row start
       if (start_row) begin
         busy <= 1'b1;
@@ -394,6 +400,7 @@ module run_extractor (
       token_frame_last <= row_frame_last;
       token_parity <= row_parity;
       token_cut <= row_cut | (emit_final & row_lag);
+      token_lag <= emit_final & row_lag;
     end
   end
 
@@ -402,14 +409,15 @@ module run_extractor (
   reg  [4:0]   fifo_write;
   reg  [4:0]   fifo_read;
   wire [12:0]  push_end = token_final ? LAST_COLUMN : token_position - 13'd1;
-  wire [17:0]  push_entry = {token_cut, token_parity, token_frame_last, token_frame_first, token_copper, push_end};
-  wire [575:0] fifo_entries;
-  wire [17:0]  pop_entry = fifo_entries[18 * fifo_read +: 18];
+  wire [18:0]  push_entry = {token_lag, token_cut, token_parity, token_frame_last, token_frame_first, token_copper,
+                             push_end};
+  wire [607:0] fifo_entries;
+  wire [18:0]  pop_entry = fifo_entries[19 * fifo_read +: 19];
   wire         pop = (fifo_count != 6'd0) & (~run_valid | run_ready);
 
   generate
     for (g = 0; g < 32; g = g + 1) begin : g_fifo
-      reg  [17:0] entry;
+      reg  [18:0] entry;
       wire        entry_clk;
 
       clock_gate u_entry_gate (
@@ -423,7 +431,7 @@ module run_extractor (
         entry <= push_entry;
       end
 
-      assign fifo_entries[18 * g +: 18] = entry;
+      assign fifo_entries[19 * g +: 19] = entry;
     end
   endgenerate
 
@@ -447,6 +455,7 @@ module run_extractor (
       run_frame_last <= 1'b0;
       run_parity <= 1'b0;
       run_cut <= 1'b0;
+      run_lag <= 1'b0;
     end else begin
       if (push) begin
         fifo_write <= fifo_write + 5'd1;
@@ -467,6 +476,7 @@ module run_extractor (
         run_frame_last <= pop_entry[15];
         run_parity <= pop_entry[16];
         run_cut <= pop_entry[17];
+        run_lag <= pop_entry[18];
         after_last <= pop_entry[12:0] == LAST_COLUMN;
         last_end <= pop_entry[12:0];
       end else if (run_ready) begin

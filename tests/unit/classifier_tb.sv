@@ -27,6 +27,10 @@ module classifier_tb;
 
   logic [46:0] cfg0 = '0;
   logic [46:0] cfg1 = '0;
+  logic        run_taken = 1'b0;
+  logic        run_row_first = 1'b0;
+  logic        run_frame_first = 1'b0;
+  logic        run_lag = 1'b0;
   logic        comp_valid = 1'b0;
   logic        comp_copper = 1'b0;
   logic        comp_border = 1'b0;
@@ -52,6 +56,10 @@ module classifier_tb;
     .rst_n             (rst_n),
     .scan_en           (1'b0),
     .settings          (comp_parity ? cfg1[36:6] : cfg0[36:6]),
+    .run_taken         (run_taken),
+    .run_row_first     (run_row_first),
+    .run_frame_first   (run_frame_first),
+    .run_lag           (run_lag),
     .comp_valid        (comp_valid),
     .comp_copper       (comp_copper),
     .comp_border       (comp_border),
@@ -128,7 +136,13 @@ module classifier_tb;
   int          event_count [1:3];
   int          dropped_event_count = 0;
   int          frame_done_count = 0;
+  int          lag_drop_count = 0;
   bit          check_stable = 0;
+
+  // Tracker rows and lag cuts, as the tracker takes the runs
+  logic [11:0] model_row = '0;
+  logic        model_lag_cut = 1'b0;
+  logic [11:0] model_lag_row = '0;
   logic [63:0] held_data;
 
   initial begin
@@ -153,6 +167,9 @@ module classifier_tb;
         dropped_count--;
       end
       queue.delete();
+      model_row = '0;
+      model_lag_cut = 1'b0;
+      model_lag_row = '0;
       stage_valid = 1'b0;
       drop_pending = 1'b0;
       frame_done_pending = 2'b00;
@@ -199,8 +216,12 @@ module classifier_tb;
         end
       end
 
-      // Classification
+      // Classification, with the closures near a lag cut dropped
       kind = classify(comp_copper, comp_border, comp_area, comp_terminals, comp_parity ? cfg1 : cfg0);
+      if (comp_valid && kind != 0 && model_lag_cut && {1'b0, comp_ymax} + 13'd1 >= {1'b0, model_lag_row}) begin
+        kind = 0;
+        lag_drop_count++;
+      end
       stage_valid = comp_valid && kind != 0;
       stage_record = {kind, comp_ymin, comp_ymax, comp_xmin, comp_xmax,
                       comp_area > 4095 ? 12'd4095 : comp_area[11:0]};
@@ -208,6 +229,18 @@ module classifier_tb;
         found_count[kind]++;
       end
       frame_done_pending = {frame_done_pending[0], frame_done};
+
+      // Rows and lag cuts taken at this edge
+      if (run_taken && run_row_first) begin
+        model_row = run_frame_first ? 12'd0 : (model_row == 12'd4095 ? model_row : model_row + 12'd1);
+      end
+      if (frame_done) begin
+        model_lag_cut = 1'b0;
+      end
+      if (run_taken && run_lag && !model_lag_cut) begin
+        model_lag_cut = 1'b1;
+        model_lag_row = model_row;
+      end
     end
   end
 
@@ -256,6 +289,33 @@ module classifier_tb;
   task automatic drain();
     defect_ready = 1'b1;
     cycles(40);
+  endtask
+
+  // A run taken by the tracker
+  task automatic take_run(input logic row_first, input logic frame_first, input logic lag);
+    run_taken = 1'b1;
+    run_row_first = row_first;
+    run_frame_first = frame_first;
+    run_lag = lag;
+    cycles(1);
+    run_taken = 1'b0;
+    run_row_first = 1'b0;
+    run_frame_first = 1'b0;
+    run_lag = 1'b0;
+  endtask
+
+  // A closure with the given last row, an island under cfg0
+  task automatic island_ending(input logic [11:0] ymax);
+    comp_valid = 1'b1;
+    comp_copper = 1'b1;
+    comp_border = 1'b0;
+    comp_area = 16'd2;
+    comp_terminals = 4'd2;
+    comp_parity = 1'b0;
+    comp_ymin = 12'd0;
+    comp_ymax = ymax;
+    cycles(1);
+    comp_valid = 1'b0;
   endtask
 
   int expected_kind;
@@ -371,6 +431,60 @@ module classifier_tb;
     cycles(3);
     check("frame done count", frame_done_count, 1);
 
+    // LAG CUTS
+    // Row 6 of a frame is cut: closures that reach row 5 or below are dropped until the
+    // frame is done, those that end in row 4 or above stay.
+    defect_ready = 1'b1;
+    take_run(1, 1, 0);
+    for (int row = 1; row <= 6; row++) begin
+      take_run(1, 0, 0);
+      take_run(0, 0, 0);
+    end
+    island_ending(12'd5);
+    take_run(0, 0, 1);
+    island_ending(12'd3);
+    island_ending(12'd4);
+    island_ending(12'd5);
+    island_ending(12'd6);
+    island_ending(12'd4095);
+    take_run(1, 0, 0);
+    take_run(1, 0, 1);
+    island_ending(12'd4);
+    island_ending(12'd7);
+    drain();
+    check("records kept around a cut at row 6", found_count[1], 9);
+    check("closures dropped after a cut at row 6", lag_drop_count, 4);
+    frame_done = 1'b1;
+    cycles(1);
+    frame_done = 1'b0;
+    island_ending(12'd5);
+    drain();
+    check("next frame starts clean", found_count[1], 10);
+
+    // A one-run row 0 cut for lag drops every closure of its frame, and a cut taken in
+    // the cycle of the frame done belongs to the next frame
+    take_run(1, 1, 1);
+    island_ending(12'd0);
+    frame_done = 1'b1;
+    run_taken = 1'b1;
+    run_row_first = 1'b1;
+    run_frame_first = 1'b1;
+    run_lag = 1'b1;
+    cycles(1);
+    frame_done = 1'b0;
+    run_taken = 1'b0;
+    run_row_first = 1'b0;
+    run_frame_first = 1'b0;
+    run_lag = 1'b0;
+    island_ending(12'd0);
+    frame_done = 1'b1;
+    cycles(1);
+    frame_done = 1'b0;
+    island_ending(12'd0);
+    drain();
+    check("records of cut one-row frames", found_count[1], 11);
+    check("closures dropped by cut one-row frames", lag_drop_count, 6);
+
     // RANDOM TRAFFIC
     // Closures on every cycle or sparse, with ready random, held high or held low.
     for (int phase = 0; phase < 6; phase++) begin
@@ -384,6 +498,10 @@ module classifier_tb;
           default: defect_ready = ($urandom_range(99) < 5);
         endcase
         frame_done = ($urandom_range(99) < 3);
+        run_taken = $urandom_range(1);
+        run_row_first = ($urandom_range(99) < 20);
+        run_frame_first = ($urandom_range(99) < 2);
+        run_lag = ($urandom_range(99) < 2);
         if ($urandom_range(99) < (phase == 5 ? 20 : 70)) begin
           random_closure(60);
         end else begin
@@ -391,9 +509,11 @@ module classifier_tb;
         end
       end
       frame_done = 1'b0;
+      run_taken = 1'b0;
     end
     drain();
     check("queue empty after random traffic", queue.size(), 0);
+    check("closures dropped in random traffic", lag_drop_count > 6, 1);
 
     // RESET IN MID-TRAFFIC
     defect_ready = 1'b0;
