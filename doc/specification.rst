@@ -712,7 +712,8 @@ after global placement. The SRAMs are not in the chains, but their capture
 flops are.
 
 Register groups with a common enable (row buffer hold registers, look-ahead
-and window, probe outputs, run extractor buffers, defect FIFO) are clocked
+and window, probe outputs, run extractor buffers, defect FIFO, settings
+copies) are clocked
 through ``clock_gate``, an ``sg13g2_slgcp_1`` whose test enable (SCE) is
 ``scan_en``. Every gate is open during shift.
 

@@ -25,6 +25,7 @@ module register_file (
   // Core side
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        ev_frame_start,
   input  wire        frame_done,       // the tracker has closed the oldest frame in flight
   input  wire        ev_frame_done,
@@ -315,7 +316,8 @@ module register_file (
   // A frame mark loads the settings for the new frame. The radii go with the
   // frame's rows to the line sequencer. The classifier settings take the next
   // of eight copies, which frames use in turn and free when the tracker has
-  // closed them.
+  // closed them. Frames are numbered modulo 64, more than can be in flight, and
+  // each copy keeps the number of the last frame that uses it.
 
   localparam [5:0] RADII_RESET = {3'd3, 3'd3};
   localparam       COPIES = 8;
@@ -324,8 +326,10 @@ module register_file (
   wire [30:0] classifier_settings = {control, spur_terminals, pinhole_area, island_area};
 
   reg [5:0]  frame_radii;               // radii of the newest frame
+  reg [5:0]  frames_started;            // number of the next frame
+  reg [5:0]  frames_done;               // number of the oldest frame in flight
   reg [30:0] copy_settings [0:COPIES-1];
-  reg [5:0]  copy_frames [0:COPIES-1];  // frames in flight that use the copy
+  reg [5:0]  copy_last [0:COPIES-1];    // last frame that uses the copy
   reg [2:0]  oldest_copy;
   reg [2:0]  newest_copy;
   reg [3:0]  copies_used;
@@ -336,7 +340,7 @@ module register_file (
   wire       settings_load = ev_frame_start & ~settings_held;
   wire [2:0] load_copy = (copies_used == 4'd0) ? oldest_copy : newest_copy + 3'd1;
   wire       oldest_done = frame_done & (copies_used != 4'd0);
-  wire       oldest_free = oldest_done & (copy_frames[oldest_copy] == 6'd1);
+  wire       oldest_free = oldest_done & (copy_last[oldest_copy] == frames_done);
 
   assign line_radii = settings_load ? radii : frame_radii;
   assign closure_settings = copy_settings[oldest_copy];
@@ -344,13 +348,21 @@ module register_file (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_radii <= RADII_RESET;
+      frames_started <= 6'd0;
+      frames_done <= 6'd0;
       oldest_copy <= 3'd0;
       newest_copy <= 3'd0;
       copies_used <= 4'd0;
     end else begin
+      if (ev_frame_start) begin
+        frames_started <= frames_started + 6'd1;
+      end
       if (settings_load) begin
         frame_radii <= radii;
         newest_copy <= load_copy;
+      end
+      if (oldest_done) begin
+        frames_done <= frames_done + 6'd1;
       end
       if (oldest_free) begin
         oldest_copy <= oldest_copy + 3'd1;
@@ -366,31 +378,32 @@ module register_file (
 
       wire loaded = settings_load & (load_copy == INDEX);
       wire shared = settings_held & (newest_copy == INDEX);
-      wire closed = oldest_done & (oldest_copy == INDEX);
+      wire copy_clk;
 
-      always @(posedge clk) begin
-        if (loaded) begin
-          copy_settings[copy] <= classifier_settings;
-        end
+      clock_gate u_copy_gate (
+        .clk         (clk),
+        .enable      (loaded),
+        .test_enable (scan_en),
+        .gated_clk   (copy_clk)
+      );
+
+      always @(posedge copy_clk) begin
+        copy_settings[copy] <= classifier_settings;
       end
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          copy_frames[copy] <= 6'd0;
-        end else if (loaded) begin
-          copy_frames[copy] <= 6'd1;
-        end else if (shared) begin
-          copy_frames[copy] <= copy_frames[copy] + 6'd1;
-        end else if (closed) begin
-          copy_frames[copy] <= copy_frames[copy] - 6'd1;
+          copy_last[copy] <= 6'd0;
+        end else if (loaded || shared) begin
+          copy_last[copy] <= frames_started;
         end
       end
     end
   endgenerate
 
   always @(posedge clk) begin
-    assert (!rst_n || !(settings_held && copy_frames[newest_copy] == 6'd63))
-      else $error("register_file: a settings copy shared by 64 frames");
+    assert (!rst_n || !(ev_frame_start && frames_started - frames_done == 6'd63))
+      else $error("register_file: 64 frames in flight");
     assert (!rst_n || !(frame_done && copies_used == 4'd0))
       else $error("register_file: frame done with no frame in flight");
   end

@@ -372,6 +372,7 @@ module rule_check_engine #(
     .irq               (irq),
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .ev_frame_start    (ev_frame_start),
     .frame_done        (frame_done),
     .ev_frame_done     (ev_frame_done),

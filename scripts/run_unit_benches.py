@@ -25,7 +25,8 @@ TRACKER_FILES = [
 BENCHES = {
     "register_file": {
         "top": "register_file_tb",
-        "sources": ["tests/unit/register_file_tb.sv", "rtl/register_file.v", "rtl/reset_synchronizer.v"],
+        "sources": ["tests/unit/register_file_tb.sv", "rtl/register_file.v", "rtl/reset_synchronizer.v",
+                    "rtl/clock_gate.v", "tb/models/sg13g2_slgcp_1.v"],
     },
     "classifier": {
         "top": "classifier_tb",

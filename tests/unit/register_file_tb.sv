@@ -105,6 +105,7 @@ module register_file_tb;
     .irq               (irq),
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .ev_frame_start    (events[EV_FRAME_START]),
     .frame_done        (tracker_done),
     .ev_frame_done     (events[EV_FRAME_DONE]),
