@@ -137,5 +137,21 @@ started=$SECONDS
 status=0
 eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
 grep -hE "Found difference for|suspect:|Verdict:" eqcheck.out || tail -20 eqcheck.out
-echo "equiv: $top, exit $status after $((SECONDS - started)) s, golden_x $golden_x, in $work"
+
+# SUMMARY
+# One line in plain words for the run records, which name no tool: the result,
+# the compare points and whether an x of the reference could match.
+python3 - "$work/report.json" "$top" "$status" "$((SECONDS - started))" "$work" <<'PY' || echo "equiv: $top, exit $status, no report"
+import json, sys
+path, top, status, seconds, work = sys.argv[1:]
+report = json.load(open(path))
+result = {"0": "equal", "1": "different", "2": "no answer"}.get(status, "not run")
+comparison = report.get("comparison", {})
+compared = comparison.get("compare_points_compared", 0)
+comparable = comparison.get("compare_points_comparable", 0)
+x_matched = any("golden_x" in text for text in report.get("assumes", []))
+x_words = "an x of the RTL may match any value" if x_matched else "no x of the RTL may match"
+print(f"equiv: {top}, {result} (exit {status}) after {seconds} s, {compared} of {comparable} compare points, "
+      f"{x_words}, in {work}")
+PY
 exit "$status"
