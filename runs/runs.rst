@@ -15,6 +15,7 @@ route-1    2026-12-20  d2b302a   GDS          +1.370    0         +0.088      0 
 release-1  2026-12-20  99ec8c7   sign-off     +0.711    0         +0.100      0         4      744,786
 release-2  2026-12-20  a662be2   sign-off     +0.982    0         +0.100      0         0      744,779
 release-3  2026-12-20  64e7110   sign-off     +0.982    0         +0.100      0         0      744,779
+bounds-1   2026-12-20  a01a9cf   placement    +0.686    0         -0.336 (i)  0         n/a    694,860 (s)
 =========  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
 
 (i) ideal clocks. (s) after scan swap, before placement repair. (r) the
@@ -28,3 +29,5 @@ Records
 - release-1 (``release-1.rst``): the whole sign-off run on the frozen RTL.
 - release-2 (``release-2.rst``): the Metal1 keep-out along the SRAM edges clears DRC.
 - release-3 (``release-3.rst``): SIGNOFF PASS from the sign-off command.
+- bounds-1 (``equivalence-bounds.rst``): no read past the end of an array, and the
+  equivalence proof with no x of the RTL allowed to match.
