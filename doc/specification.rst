@@ -713,9 +713,8 @@ flops are.
 
 Register groups with a common enable (row buffer hold registers, look-ahead
 and window, probe outputs, run extractor buffers, defect FIFO, settings
-copies) are clocked
-through ``clock_gate``, an ``sg13g2_slgcp_1`` whose test enable (SCE) is
-``scan_en``. Every gate is open during shift.
+copies) are clocked through ``clock_gate``, an ``sg13g2_slgcp_1`` whose test
+enable (SCE) is ``scan_en``. Every gate is open during shift.
 
 =======  =============  ===========  ==========================================
 mode     ``test_mode``  ``scan_en``  clocks
