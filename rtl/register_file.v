@@ -377,7 +377,7 @@ module register_file (
       localparam [2:0] INDEX = copy;
 
       wire loaded = settings_load & (load_copy == INDEX);
-      wire shared = settings_held & (newest_copy == INDEX);
+      wire extended = settings_held & (newest_copy == INDEX);
       wire copy_clk;
 
       clock_gate u_copy_gate (
@@ -394,7 +394,7 @@ module register_file (
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           copy_last[copy] <= 6'd0;
-        end else if (loaded || shared) begin
+        end else if (loaded || extended) begin
           copy_last[copy] <= frames_started;
         end
       end

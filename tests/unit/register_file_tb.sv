@@ -298,7 +298,7 @@ module register_file_tb;
         model_max_runs <= run_count;
       end
 
-      // The frame done pops the oldest frame, and its copy when no other frame shares it
+      // The frame done pops the oldest frame, and its copy when no later frame uses it
       if (tracker_done && model_frame_settings.size() > 0) begin
         void'(model_frame_settings.pop_front());
         model_copy_frames[0]--;
@@ -631,7 +631,7 @@ module register_file_tb;
 
     // SETTINGS COPIES AT THE FRAME MARK
     // Eight frames in flight take eight copies, the ninth keeps the settings of the
-    // eighth, and the shared copy is freed by the later of its two frames.
+    // eighth, and that copy is freed by the later of its two frames.
     check("no copy in use before a frame mark", dut.copies_used, 0);
     check("reset radii before a frame mark", line_radii, RADII_RESET);
     for (int frame = 0; frame < 9; frame++) begin
