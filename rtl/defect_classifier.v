@@ -4,9 +4,14 @@ module defect_classifier (
   input  wire        rst_n,
   input  wire        scan_en,
 
-  // Configuration copies by frame parity
-  input  wire [46:0] cfg0,
-  input  wire [46:0] cfg1,
+  // Settings of the oldest frame in flight, whose components are closing
+  input  wire [30:0] settings,
+
+  // Runs as the tracker takes them
+  input  wire        run_taken,
+  input  wire        run_row_first,
+  input  wire        run_frame_first,
+  input  wire        run_lag,          // last run of a row cut for tracker lag
 
   // Closures
   input  wire        comp_valid,
@@ -18,7 +23,6 @@ module defect_classifier (
   input  wire [11:0] comp_ymin,
   input  wire [11:0] comp_ymax,
   input  wire [3:0]  comp_terminals,
-  input  wire        comp_parity,
   input  wire        frame_done,
 
   // Defect records
@@ -40,16 +44,47 @@ module defect_classifier (
 
   localparam STORED_ENTRIES = 15;
 
+  // LAG DROPS
+  // Rows are numbered as the tracker takes them. Once the tracker has taken
+  // the last run of a row cut for lag, the closures of that frame that reach
+  // the row above the cut or below it are dropped until the frame is done.
+  reg  [11:0] tracker_row;
+  reg         lag_cut;
+  reg  [11:0] lag_row;
+
+  wire [11:0] next_row = run_frame_first ? 12'd0 : ((tracker_row == 12'd4095) ? tracker_row : tracker_row + 12'd1);
+  wire [11:0] taken_row = run_row_first ? next_row : tracker_row;
+  wire        lag_taken = run_taken & run_lag;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tracker_row <= 12'd0;
+      lag_cut <= 1'b0;
+      lag_row <= 12'd0;
+    end else begin
+      if (run_taken && run_row_first) begin
+        tracker_row <= next_row;
+      end
+      if (frame_done) begin
+        lag_cut <= 1'b0;
+      end
+      if (lag_taken && (!lag_cut || frame_done)) begin
+        lag_cut <= 1'b1;
+        lag_row <= taken_row;
+      end
+    end
+  end
+
+  wire lag_drop = lag_cut & ({1'b0, comp_ymax} + 13'd1 >= {1'b0, lag_row});
+
   // CLASSIFICATION
 
-  wire [46:0] configuration = comp_parity ? cfg1 : cfg0;
-
-  wire [11:0] island_area    = configuration[17:6];
-  wire [11:0] pinhole_area   = configuration[29:18];
-  wire [3:0]  spur_terminals = configuration[33:30];
-  wire        island_enable  = configuration[34];
-  wire        pinhole_enable = configuration[35];
-  wire        spur_enable    = configuration[36];
+  wire [11:0] island_area    = settings[11:0];
+  wire [11:0] pinhole_area   = settings[23:12];
+  wire [3:0]  spur_terminals = settings[27:24];
+  wire        island_enable  = settings[28];
+  wire        pinhole_enable = settings[29];
+  wire        spur_enable    = settings[30];
 
   wire island = comp_copper & ~comp_border & (comp_area <= {4'd0, island_area}) & island_enable;
   wire spur = comp_copper & ~island & (comp_terminals >= spur_terminals) & spur_enable;
@@ -82,7 +117,7 @@ module defect_classifier (
     if (!rst_n) begin
       found_valid <= 1'b0;
     end else begin
-      found_valid <= comp_valid & (island | spur | pinhole);
+      found_valid <= comp_valid & ~lag_drop & (island | spur | pinhole);
     end
   end
 

@@ -99,13 +99,12 @@ EDA_NO_STAMP=1 gatesyn ref --top "$top" "${lib_args[@]}" "${remove[@]}" \
   || { tail -20 ref.log; exit 1; }
 cp -r "$stages" in/stages
 
-# An x of the reference (a read past the end of an array, an undriven net,
-# full_case or parallel_case) can be any value in the netlist, so the job
-# lets it be any value there too.
+# An x of the reference is never let match: the netlist has to agree for every
+# value it could hold, so a read past the end of an array fails the proof
+# instead of passing unseen. The findings that can hold an x are listed here.
 golden_x=free
-if grep -qE '^(x|undriven|full_case|parallel_case) ' in/ref.findings; then
-  golden_x=dont_care
-fi
+grep -hE '^(x|undriven|full_case|parallel_case) |can pass the end' in/ref.findings \
+  | sed 's/^/equiv: reference finding: /' || true
 
 # JOB
 # With both clocks listed, the clock-domain and glitch rule is off. The
@@ -138,5 +137,21 @@ started=$SECONDS
 status=0
 eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
 grep -hE "Found difference for|suspect:|Verdict:" eqcheck.out || tail -20 eqcheck.out
-echo "equiv: $top, exit $status after $((SECONDS - started)) s, golden_x $golden_x, in $work"
+
+# SUMMARY
+# One line in plain words for the run records, which name no tool: the result,
+# the compare points and whether an x of the reference could match.
+python3 - "$work/report.json" "$top" "$status" "$((SECONDS - started))" "$work" <<'PY' || echo "equiv: $top, exit $status, no report"
+import json, sys
+path, top, status, seconds, work = sys.argv[1:]
+report = json.load(open(path))
+result = {"0": "equal", "1": "different", "2": "no answer"}.get(status, "not run")
+comparison = report.get("comparison", {})
+compared = comparison.get("compare_points_compared", 0)
+comparable = comparison.get("compare_points_comparable", 0)
+x_matched = any("golden_x" in text for text in report.get("assumes", []))
+x_words = "an x of the RTL may match any value" if x_matched else "no x of the RTL may match"
+print(f"equiv: {top}, {result} (exit {status}) after {seconds} s, {compared} of {comparable} compare points, "
+      f"{x_words}, in {work}")
+PY
 exit "$status"
