@@ -363,9 +363,10 @@ margin in the specification, section Throughput, cover about 250 such rows.
 Every other case, and every row of 280 random runs that we have run, stays
 below 500 cycles.
 
-The op slot is not what binds these rows. Traces show that the run list
-gives one entry a cycle, the stream gives one run a cycle and ST takes one
-access a cycle, and each of these alone sets a floor near 560:
+The op slot is not alone in binding these rows. Traces show that the run
+list gives one entry a cycle, the stream gives one run a cycle and ST takes
+one access a cycle, and each of these sets a floor near 560 together with
+the op slot (section Rate changes gives the phases):
 
 - with the wide run first, the last entries above are read only after about
   cycle 280, and each of the 279 short runs that follow needs its own
@@ -382,7 +383,212 @@ Folding repeated labels into one op and a deeper sweep window brought the
 second case to 541 cycles in an experiment, but not the first or the third.
 Reaching 560 for every legal row needs more memory bandwidth (a third run
 list, run lists split by entry, two runs a cycle from the extractor, or an
-ST prefetch), which changes the memory plan. We keep the miss listed.
+ST prefetch). We keep the miss listed until the changes of section Rate
+changes are built.
+
+Rate changes
+------------
+
+The rows above 560 cycles are not limited by one memory. Cycle traces of
+the unit bench at commit 68b3b06 show that each of them runs in two phases
+of about 280 cycles, one after the other. In each phase the op slot issues
+an op in every cycle, and one other resource is also busy in every cycle.
+The two phases use disjoint resources, so the row costs their sum plus the
+row change. The traces used the split-then-wide rows of the bench and rows
+of the pattern right, right, left built from the same two rows.
+
+.. list-table:: Phases of the slow rows, commit 68b3b06
+   :header-rows: 1
+
+   * - case
+     - cycles
+     - first phase
+     - second phase
+   * - wide run last (left row under right row)
+     - 569
+     - 279 short runs under one entry, one run a cycle: stream, RL write
+       and op slot busy in every cycle
+     - 280 entries under the wide run: RL read, PT port A and op slot busy
+       in every cycle, ST and PT port B half busy
+   * - wide run first (right row under left row)
+     - 568
+     - 280 entries under the wide run: RL read, PT port A and op slot busy
+     - 279 short runs under one entry: stream, RL write and op slot busy
+   * - right, right, left (left row under two right rows)
+     - 569 to 570
+     - as for the wide run last
+     - as for the wide run last, and ST busy in every cycle with 279 reads
+       (139 merges of stripes into the wide bare run, 140 closures of the
+       copper stripes)
+
+In every one of these rows the stall counters of the bench (write queue,
+ST requests, labels, pipeline) and the chase count stay at zero. The
+remaining 10 or 11 cycles are the row change: 2 for the resolver to drain
+after the last op, 4 until the row is finished, 2 until the next run is
+taken and 4 until the window holds the first entry.
+
+It follows that a faster op slot alone gains nothing, and that hiding the
+row change alone gives 557 to 559 cycles, with no room for a chase step or
+a label wait. A row reaches 560 with margin only when one of its two phases
+runs at two items a cycle in all of its busy resources. ST has one port and
+carries 279 reads in the second phase of the third case, so that phase
+cannot be halved. We therefore halve the phase of short runs first.
+
+Packed run-list words
+~~~~~~~~~~~~~~~~~~~~~
+
+Both attempts below need two run-list entries in one access, and the run
+lists must stay one per row, on alternating rows. We use the idle bits of
+the run-list word for this. A run that needs no find either starts a
+component or connects only entries already taken, so it takes in no
+pending fields, and its pending area and extent are its own length and
+columns. Its entry is fully given by its last column and its label, and two
+such consecutive runs share one word.
+
+.. list-table:: Packed run-list word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:51
+     - last column of the first run
+   * - 50:42
+     - label of the first run
+   * - 41:29
+     - last column of the second run
+   * - 28:26
+     - zero
+   * - 25:13
+     - 8191, which marks the word as packed
+   * - 12:0
+     - label of the second run, zero-extended
+
+A plain entry always holds pending xmin no greater than pending xmax, so a
+word whose xmin field is 8191 and whose xmax field is below 8191 is packed.
+The run lists are read and written in order only, so a word's address is
+its index in the row, not the index of its entry. A row has at most 280
+words, and a row of 280 runs whose runs need no find has about 140. The
+reader gives the sequencer one or two entries a read, and fills in the
+pending fields of a packed entry from its columns.
+
+First attempt: two runs a cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The extractor's change search finds the first and the second colour change
+of its 32-bit word in one cycle, and emits two runs when both ends lie in
+that word. Its run FIFO takes and gives up to two runs a cycle, and the
+stream carries a second run end with its own valid. The sequencer holds two
+current runs.
+
+An op may complete a second run, the run after its own, when neither run
+needs a find. Such a run starts a component or connects only entries
+already taken. An op still holds at most one find, so stage 2, the
+union-find loop and PT port A are unchanged. The two runs of an op have
+opposite colours, so each active root gets at most one change from the
+second run: plus one open run for a touched connection, or a new root for
+a new run. Two neighbouring runs cannot both be new, so an op allocates at
+most one label.
+
+.. list-table:: Added op fields
+   :header-rows: 1
+
+   * - field
+     - meaning
+   * - second run
+     - the op also completes the next run
+   * - second new
+     - that run starts a component
+   * - second touched
+     - that run's first connection is an entry already taken
+
+The resolver writes both runs as one packed word, and can decide two PT
+writes in one op (a new root and a first-run write). Both
+enter the eight-entry write queue through their own decided-write
+registers, and port B still issues one write a cycle. When the queue is
+full the op buffer holds, as today. In a phase of short runs port B is busy
+in about every cycle, so the label scanner reads on port A, which that
+phase leaves idle. Every ST request of a new component still takes one ST
+write, now up to one a cycle.
+
+Every previous-row entry still costs one op with a find. Runs without a
+find are completed two to an op, so a block of ``k`` such runs between
+runs with finds costs ``(k + 1) / 2`` ops, and the blocks of a row cost at
+most ``(280 + 1) / 2`` ops together. A row therefore has at most 280 + 141
+= 421 ops. With the row
+change this leaves about 129 cycles of the line for chase steps, label
+waits and ST back-pressure.
+
+.. list-table:: Expected accesses in the slow rows, first attempt (estimates)
+   :header-rows: 1
+
+   * - case
+     - ops
+     - cycles
+     - RL word reads / writes
+     - PT finds / writes
+     - ST reads / writes
+   * - wide run last
+     - 420
+     - about 431
+     - 141 / 141
+     - 280 / 280
+     - 139 / 139
+   * - wide run first
+     - 420
+     - about 431
+     - 141 / 141
+     - 280 / 280
+     - 139 / 139
+   * - right, right, left
+     - 420
+     - about 433
+     - 280 / 141
+     - 280 / 417
+     - 279 / 139
+
+We estimate about 2,500 more cells: the extractor's second search and FIFO
+port (about 500), the sequencer's second run (about 700), the op fields
+(about 80 flops), the resolver's second write paths (about 600) and the
+packing and unpacking of run-list words (about 400). The
+union-find loop keeps its registered word, 9-bit compare and address
+select. The new logic sits on the resolver's decided-write path, which is
+the worst path today at 7.0 ns of 8.25 ns, so the second run's PT write
+gets its own register rather than a wider mux into the existing one.
+
+Second attempt: two entries a cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This attempt halves the phase of entries instead, and keeps one run a
+cycle. The resolver packs two runs into one word by holding the first for a
+cycle, so the window fills with two entries a read where the row above was
+packed, and the sequencer examines two entries a cycle. An op holds one find and may fold in one more
+entry of the same colour whose stored label equals that of the last entry
+of that colour examined in the row. Both labels lead to the same root, so
+the folded entry needs no find. It counts as a later connection to that
+root (open runs minus one), or as an end of it when it retires untaken
+(open runs minus one, terminals plus one).
+
+In both split-then-wide cases every other entry of the entry phase carries
+the label of the run it was split from, so the entry phase takes 140 ops
+and each row about 430 cycles. In the third case the 280 entries are
+stripes with distinct labels. It keeps 280 finds and 279 ST reads after
+the wide run, and stays at about 570 cycles, or about 565 with a second
+find port, because ST binds. We estimate about 1,300 more cells, and the
+sequencer's comparison path gets deeper, since the decisions for two
+entries are chained in one cycle.
+
+Order and tests
+~~~~~~~~~~~~~~~
+
+We build the first attempt first, because it is the only one whose
+estimate brings all three cases below 560 and it leaves the union-find loop
+as it is. Overlapping the row change (taking the next row's first run and
+filling its window while the resolver drains) saves up to 11 cycles in
+either attempt and is added last. The unit bench gets the right, right,
+left pattern as a directed case, a stretch of 1,000 consecutive rows of each
+slow pattern and random 280-run rows, and its timed-row check counts chase
+steps and label waits. We have no bound yet on the ST accesses of a row.
+The largest measured is 418, in the third case.
 
 Find depth
 ----------
