@@ -28,3 +28,4 @@ Records
 - release-1 (``release-1.rst``): the whole sign-off run on the frozen RTL.
 - release-2 (``release-2.rst``): the Metal1 keep-out along the SRAM edges clears DRC.
 - release-3 (``release-3.rst``): SIGNOFF PASS from the sign-off command.
+- tracker-rate-0 (``tracker-rate-0.rst``): row times through the run extractor, the baseline of the rate attempts.

@@ -38,6 +38,14 @@ BENCHES = {
         "vectors": ["python3", "tests/unit/tracker_ref.py", "{vectors}", "1"],
         "listed": {"tracker_row_budget": r"^FAIL row \d+: \d+ cycles for \d+ runs"},
     },
+    "stream": {
+        "top": "stream_tb",
+        "sources": ["tests/unit/stream_tb.sv", "rtl/pixel_input.v", "rtl/line_sequencer.v", "rtl/row_buffer.v",
+                    "rtl/run_extractor.v", "rtl/sram_2p_512x32.v", "rtl/clock_gate.v",
+                    "tb/models/sg13g2_slgcp_1.v"] + TRACKER_FILES + SRAM_MODELS,
+        "plusargs": ["+rows=40"],
+        "listed": {"tracker_row_budget": r"^FAIL (row \d+: \d+ cycles for \d+ runs|track lag in case)"},
+    },
     "image_path": {
         "script": "tests/unit/run_image_path.sh",
         "arguments": ["20"],
@@ -73,7 +81,7 @@ def run_bench(name, bench, build, listed_keys):
         return run_script(name, bench, build)
     folder = os.path.join(build, name)
     os.makedirs(folder, exist_ok=True)
-    plusargs = []
+    plusargs = list(bench.get("plusargs", []))
     if "vectors" in bench:
         vectors = os.path.join(folder, "vectors")
         os.makedirs(vectors, exist_ok=True)

@@ -1,0 +1,404 @@
+`timescale 1ns / 1ps
+
+module stream_tb;
+
+  localparam ROW_BUDGET = 560;
+  localparam LINE_PERIOD = 560;
+  localparam WIDTH = 8192;
+  localparam CASE_TOTAL = 7;
+
+  reg clk = 1'b0;
+  reg rst_n = 1'b0;
+  reg scan_en = 1'b0;
+
+  always #4.25 clk = ~clk;
+
+  reg [15:0] pix_in_data = 16'd0;
+  reg        pix_in_valid = 1'b0;
+  reg        pix_in_line = 1'b0;
+  reg        pix_in_frame = 1'b0;
+
+  // UNITS
+  wire [15:0]  in_data;
+  wire         in_valid;
+  wire [8:0]   in_beat;
+  wire         in_line_start;
+  wire         in_frame_start;
+  wire         seq_end;
+  wire         frame_parity;
+  wire [3:0]   next_slot;
+  wire         out_start;
+  wire [3:0]   out_base;
+  wire [11:0]  out_slot_mask;
+  wire         out_live;
+  wire         run_read_enable;
+  wire [3:0]   run_read_slot;
+  wire [7:0]   run_read_word;
+  wire [31:0]  run_read_data;
+  wire         run_valid;
+  wire         run_ready;
+  wire [12:0]  run_start;
+  wire [12:0]  run_end;
+  wire         run_copper;
+  wire         run_row_first;
+  wire         run_row_last;
+  wire         run_frame_first;
+  wire         run_frame_last;
+  wire         run_parity;
+  wire         run_cut;
+  wire         ev_row_cut;
+  wire         ev_track_lag;
+  wire [8:0]   extract_count;
+  wire         extract_count_valid;
+  wire         comp_valid;
+  wire         frame_done;
+  wire [8:0]   run_count;
+  wire         run_count_valid;
+
+  pixel_input u_pixel_input (
+    .clk (clk), .rst_n (rst_n),
+    .pix_in_data (pix_in_data), .pix_in_valid (pix_in_valid),
+    .pix_in_line (pix_in_line), .pix_in_frame (pix_in_frame),
+    .in_data (in_data), .in_valid (in_valid), .in_beat (in_beat),
+    .in_line_start (in_line_start), .in_frame_start (in_frame_start),
+    .seq_end (seq_end), .frame_parity (frame_parity),
+    .err_line_early (), .err_line_gap (), .err_line_long (), .err_line_orphan (),
+    .ev_frame_start ()
+  );
+
+  line_sequencer u_line_sequencer (
+    .clk (clk), .rst_n (rst_n),
+    .in_line_start (in_line_start), .in_frame_start (in_frame_start),
+    .frame_parity (frame_parity), .seq_end (seq_end),
+    .next_slot (next_slot), .out_start (out_start), .out_base (out_base),
+    .out_slot_mask (out_slot_mask), .out_live (out_live),
+    .out_frame_first (), .out_parity ()
+  );
+
+  row_buffer u_row_buffer (
+    .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
+    .in_data (in_data), .in_valid (in_valid), .in_beat (in_beat),
+    .next_slot (next_slot), .out_start (out_start), .out_base (out_base),
+    .out_slot_mask (out_slot_mask), .out_live (out_live),
+    .window_data (), .window_valid (), .window_first (), .window_pad (),
+    .run_read_enable (run_read_enable), .run_read_slot (run_read_slot),
+    .run_read_word (run_read_word), .run_read_data (run_read_data)
+  );
+
+  run_extractor u_extractor (
+    .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
+    .in_data (in_data), .in_valid (in_valid), .in_beat (in_beat),
+    .in_line_start (in_line_start), .in_frame_start (in_frame_start),
+    .frame_parity (frame_parity), .seq_end (seq_end),
+    .run_read_enable (run_read_enable), .run_read_slot (run_read_slot),
+    .run_read_word (run_read_word), .run_read_data (run_read_data),
+    .run_valid (run_valid), .run_ready (run_ready),
+    .run_start (run_start), .run_end (run_end), .run_copper (run_copper),
+    .run_row_first (run_row_first), .run_row_last (run_row_last),
+    .run_frame_first (run_frame_first), .run_frame_last (run_frame_last),
+    .run_parity (run_parity), .run_cut (run_cut),
+    .ev_row_cut (ev_row_cut), .ev_track_lag (ev_track_lag),
+    .run_count (extract_count), .run_count_valid (extract_count_valid)
+  );
+
+  connectivity_tracker u_tracker (
+    .clk (clk), .rst_n (rst_n),
+    .run_valid (run_valid), .run_ready (run_ready),
+    .run_start (run_start), .run_end (run_end), .run_copper (run_copper),
+    .run_row_last (run_row_last), .run_row_first (run_row_first),
+    .run_frame_first (run_frame_first), .run_frame_last (run_frame_last),
+    .run_parity (run_parity), .run_cut (run_cut),
+    .comp_valid (comp_valid), .comp_copper (), .comp_border (), .comp_area (),
+    .comp_xmin (), .comp_xmax (), .comp_ymin (), .comp_ymax (), .comp_terminals (),
+    .comp_parity (), .frame_done (frame_done), .frame_done_parity (),
+    .ev_frame_done (), .run_count (run_count), .run_count_valid (run_count_valid)
+  );
+
+  // ROW PATTERNS
+  // Left: one-pixel runs 0-278, bare 279-8191. Right: copper 0-7912, one-pixel
+  // runs 7913-8191. Narrow right: copper 0-278, one-pixel runs 279-556, bare 557-8191.
+  typedef bit [WIDTH - 1:0] row_t;
+
+  function automatic row_t left_row();
+    row_t row = '0;
+    for (int x = 0; x < 279; x += 2) row[x] = 1'b1;
+    return row;
+  endfunction
+
+  function automatic row_t right_row();
+    row_t row = '0;
+    for (int x = 0; x <= 7912; x++) row[x] = 1'b1;
+    for (int x = 7914; x < WIDTH; x += 2) row[x] = 1'b1;
+    return row;
+  endfunction
+
+  function automatic row_t narrow_right_row();
+    row_t row = '0;
+    for (int x = 0; x <= 278; x++) row[x] = 1'b1;
+    for (int x = 280; x <= 556; x += 2) row[x] = 1'b1;
+    return row;
+  endfunction
+
+  // 231 runs of 32 pixels, then 16 words of runs of 11, 11 and 10, then bare 7904-8191
+  function automatic row_t packed_row();
+    row_t row = '0;
+    int x = 0;
+    int run = 0;
+    for (int k = 0; k < 231; k++) begin
+      for (int i = 0; i < 32; i++) row[x + i] = (run % 2 == 0);
+      x += 32;
+      run++;
+    end
+    for (int k = 0; k < 48; k++) begin
+      int length = (k % 3 == 2) ? 10 : 11;
+      for (int i = 0; i < length; i++) row[x + i] = (run % 2 == 0);
+      x += length;
+      run++;
+    end
+    return row;
+  endfunction
+
+  // Bare at 4k, copper 4k+1 to 4k+3, copper to the end
+  function automatic row_t islands_row();
+    row_t row = '1;
+    for (int k = 0; k < 140; k++) row[4 * k] = 1'b0;
+    return row;
+  endfunction
+
+  // Copper 4k-1 to 4k+1, bare 4k+2, 279 runs
+  function automatic row_t bridges_row();
+    row_t row = '1;
+    for (int k = 0; k < 139; k++) row[4 * k + 2] = 1'b0;
+    return row;
+  endfunction
+
+  function automatic row_t random_row(input int span);
+    row_t row = '0;
+    bit [WIDTH - 1:0] cut = '0;
+    int placed = 0;
+    bit colour = $urandom_range(0, 1);
+    while (placed < 279) begin
+      int x = $urandom_range(1, span - 1);
+      if (!cut[x]) begin
+        cut[x] = 1'b1;
+        placed++;
+      end
+    end
+    for (int x = 0; x < WIDTH; x++) begin
+      if (x < span && cut[x]) colour = ~colour;
+      row[x] = colour;
+    end
+    return row;
+  endfunction
+
+  string case_names [CASE_TOTAL] = '{"zigzag", "zigzag_narrow", "rrl", "finding2", "finding3",
+                                     "random", "random_narrow"};
+
+  // Kind of row y of a case, and its pixels
+  function automatic string kind_of(input int case_index, input int y);
+    if (y == 0) return "first";
+    case (case_index)
+      0, 1: return (y % 2 == 1) ? "wide_first" : "wide_last";
+      2: return (y % 3 == 2) ? "rrl" : ((y % 3 == 0) ? "wide_first" : "same");
+      3: return (y % 2 == 1) ? "packed" : "packed_above";
+      4: return (y % 3 == 2) ? "bridges" : ((y % 3 == 1) ? "islands" : "bare");
+      5: return "random";
+      default: return "random_narrow";
+    endcase
+  endfunction
+
+  function automatic row_t row_of(input int case_index, input int y);
+    case (case_index)
+      0: return (y % 2 == 0) ? left_row() : right_row();
+      1: return (y % 2 == 0) ? left_row() : narrow_right_row();
+      2: return (y % 3 == 2) ? left_row() : right_row();
+      3: return (y % 2 == 0) ? right_row() : packed_row();
+      4: return (y % 3 == 0) ? row_t'(0) : ((y % 3 == 1) ? islands_row() : bridges_row());
+      5: return random_row(WIDTH);
+      default: return random_row(700);
+    endcase
+  endfunction
+
+  // ROW TIMING
+  // A row's time runs from the later of the previous row's finish and the
+  // extractor's start of the row to the tracker's finish of the row.
+  integer cycle = 0;
+  integer extract_start [0:8191];
+  integer extract_rows = 0;
+  integer mark_cycle [0:8191];
+  integer mark_rows = 0;
+  integer finish_rows = 0;
+  integer previous_finish = 0;
+  integer row_cycles [0:8191];
+  integer row_finish [0:8191];
+  integer row_backlog [0:8191];
+  integer track_lags = 0;
+  integer row_cuts = 0;
+  integer first_lag_row = -1;
+  integer starved = 0;
+  integer held = 0;
+  integer row_starved [0:8191];
+  integer row_held [0:8191];
+  bit     verbose;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (u_extractor.start_row) begin
+      extract_start[extract_rows] = cycle;
+      extract_rows = extract_rows + 1;
+    end
+    if (in_line_start) begin
+      mark_cycle[mark_rows] = cycle;
+      mark_rows = mark_rows + 1;
+    end
+    if (u_tracker.state == 2'd2) begin
+      if (run_ready && !run_valid) starved = starved + 1;
+      if (run_valid && !run_ready) held = held + 1;
+    end
+    if (ev_track_lag) begin
+      track_lags = track_lags + 1;
+      if (first_lag_row < 0) first_lag_row = finish_rows;
+    end
+    if (ev_row_cut) row_cuts = row_cuts + 1;
+    if (run_count_valid) begin
+      row_cycles[finish_rows] = cycle - ((extract_start[finish_rows] > previous_finish) ? extract_start[finish_rows]
+                                                                                    : previous_finish);
+      row_backlog[finish_rows] = cycle - mark_cycle[finish_rows] - LINE_PERIOD;
+      row_finish[finish_rows] = cycle;
+      row_starved[finish_rows] = starved;
+      row_held[finish_rows] = held;
+      starved = 0;
+      held = 0;
+      previous_finish = cycle;
+      finish_rows = finish_rows + 1;
+    end
+  end
+
+  // STIMULUS
+  task automatic send_line(input row_t row, input bit first);
+    for (int beat = 0; beat < 512; beat++) begin
+      pix_in_valid <= 1'b1;
+      pix_in_line <= (beat == 0);
+      pix_in_frame <= (beat == 0) && first;
+      pix_in_data <= row[16 * beat +: 16];
+      @(posedge clk);
+    end
+    pix_in_valid <= 1'b0;
+    pix_in_line <= 1'b0;
+    pix_in_frame <= 1'b0;
+    repeat (LINE_PERIOD - 512) @(posedge clk);
+  endtask
+
+  integer failures = 0;
+  integer checks = 0;
+
+  task automatic run_case(input int case_index, input int rows);
+    int base = finish_rows;
+    int worst = 0;
+    int worst_row = -1;
+    int worst_backlog = 0;
+    int lag_before = track_lags;
+    int survived;
+    int pace_from;
+    int cut_before = row_cuts;
+    string kinds [$];
+    int kind_worst [string];
+    int kind_sum [string];
+    int kind_rows [string];
+    int kind_starved [string];
+    int kind_held [string];
+
+    first_lag_row = -1;
+    for (int y = 0; y < rows; y++) begin
+      send_line(row_of(case_index, y), y == 0);
+    end
+    wait (frame_done);
+    repeat (1200) @(posedge clk);
+
+    survived = (first_lag_row < 0) ? rows : first_lag_row - base;
+    for (int y = 0; y < survived; y++) begin
+      string kind = kind_of(case_index, y);
+      int value = row_cycles[base + y];
+      if (!kind_rows.exists(kind)) begin
+        kinds.push_back(kind);
+        kind_worst[kind] = 0;
+        kind_sum[kind] = 0;
+        kind_rows[kind] = 0;
+        kind_starved[kind] = 0;
+        kind_held[kind] = 0;
+      end
+      if (value > kind_worst[kind]) begin
+        kind_worst[kind] = value;
+        kind_starved[kind] = row_starved[base + y];
+        kind_held[kind] = row_held[base + y];
+      end
+      kind_sum[kind] += value;
+      kind_rows[kind] += 1;
+      if (row_backlog[base + y] > worst_backlog) worst_backlog = row_backlog[base + y];
+      if (verbose) begin
+        $display("ROW %s %s %0d cycles %0d backlog %0d starved %0d held %0d", case_names[case_index], kind, y,
+                 value, row_backlog[base + y], row_starved[base + y], row_held[base + y]);
+      end
+      if (y > 0) begin
+        checks++;
+        if (value > ROW_BUDGET) begin
+          failures++;
+          if (value > worst) begin
+            worst = value;
+            worst_row = y;
+          end
+        end
+      end
+    end
+
+    foreach (kinds[i]) begin
+      string kind = kinds[i];
+      $display("WORST case=%s kind=%s rows=%0d max=%0d mean=%0d starved=%0d held=%0d", case_names[case_index], kind,
+               kind_rows[kind], kind_worst[kind], kind_sum[kind] / kind_rows[kind], kind_starved[kind], kind_held[kind]);
+    end
+    // Sustained pace over the rows before the first lag, from row 6 on
+    pace_from = (survived > 12) ? 6 : 1;
+    $display("BACKLOG case=%s rows=%0d survived=%0d pace=%0.1f max=%0d track_lag=%0d row_cut=%0d", case_names[case_index],
+             rows, survived, real'(row_finish[base + survived - 1] - row_finish[base + pace_from]) / (survived - 1 - pace_from),
+             worst_backlog, track_lags - lag_before, row_cuts - cut_before);
+    if (worst_row >= 0) begin
+      $display("FAIL row %0d: %0d cycles for 280 runs in case %s", worst_row, worst, case_names[case_index]);
+    end
+    checks++;
+    if (track_lags != lag_before) begin
+      failures++;
+      $display("FAIL track lag in case %s after %0d rows", case_names[case_index], first_lag_row - base);
+    end
+  endtask
+
+  // CASES
+  initial begin
+    int rows;
+    string chosen;
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("rows=%d", rows)) rows = 24;
+    if (!$value$plusargs("case=%s", chosen)) chosen = "all";
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
+    wait (u_tracker.state == 2'd1);
+    repeat (8) @(posedge clk);
+
+    for (int c = 0; c < CASE_TOTAL; c++) begin
+      if (chosen == "all" || chosen == case_names[c]) begin
+        run_case(c, rows);
+      end
+    end
+    $display("%0d passed, %0d failed", checks - failures, failures);
+    $finish;
+  end
+
+  initial begin
+    int limit;
+    if (!$value$plusargs("limit=%d", limit)) limit = 20000000;
+    repeat (limit) @(posedge clk);
+    $display("FAIL timeout after %0d cycles: %0d marks, %0d extractor rows, %0d tracker rows", limit, mark_rows,
+             extract_rows, finish_rows);
+    $finish;
+  end
+
+endmodule
