@@ -5,7 +5,7 @@ module stream_tb;
   localparam ROW_BUDGET = 560;
   localparam LINE_PERIOD = 560;
   localparam WIDTH = 8192;
-  localparam CASE_TOTAL = 7;
+  localparam CASE_TOTAL = 8;
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
@@ -158,6 +158,20 @@ module stream_tb;
     return row;
   endfunction
 
+  // Changes in word 0 of every 512-pixel group, 279 runs in 0-7903, then 7904-8191
+  function automatic row_t sparse_row();
+    row_t row = '0;
+    bit colour = 1'b1;
+    for (int x = 0; x < WIDTH; x++) begin
+      int group = x / 512;
+      int offset = x % 512;
+      int changes = (group < 2) ? 20 : 17;
+      if (x == 7904 || (offset >= 1 && offset <= changes)) colour = ~colour;
+      row[x] = colour;
+    end
+    return row;
+  endfunction
+
   // Bare at 4k, copper 4k+1 to 4k+3, copper to the end
   function automatic row_t islands_row();
     row_t row = '1;
@@ -192,7 +206,7 @@ module stream_tb;
   endfunction
 
   string case_names [CASE_TOTAL] = '{"zigzag", "zigzag_narrow", "rrl", "finding2", "finding3",
-                                     "random", "random_narrow"};
+                                     "random", "random_narrow", "sparse"};
 
   // Kind of row y of a case, and its pixels
   function automatic string kind_of(input int case_index, input int y);
@@ -203,7 +217,8 @@ module stream_tb;
       3: return (y % 2 == 1) ? "packed" : "packed_above";
       4: return (y % 3 == 2) ? "bridges" : ((y % 3 == 1) ? "islands" : "bare");
       5: return "random";
-      default: return "random_narrow";
+      6: return "random_narrow";
+      default: return (y % 2 == 1) ? "sparse" : "sparse_above";
     endcase
   endfunction
 
@@ -215,7 +230,8 @@ module stream_tb;
       3: return (y % 2 == 0) ? right_row() : packed_row();
       4: return (y % 3 == 0) ? row_t'(0) : ((y % 3 == 1) ? islands_row() : bridges_row());
       5: return random_row(WIDTH);
-      default: return random_row(700);
+      6: return random_row(700);
+      default: return (y % 2 == 0) ? right_row() : sparse_row();
     endcase
   endfunction
 
@@ -274,8 +290,39 @@ module stream_tb;
     end
   end
 
+  // RUN CHECK
+  // Every run that the tracker takes must match the pixels of its row.
+  row_t   sent [0:15];
+  integer sent_rows = 0;
+  integer stream_row = 0;
+  integer run_errors = 0;
+
+  always @(posedge clk) begin
+    if (run_valid && run_ready) begin
+      bit bad;
+      row_t row;
+      int last;
+      bad = 1'b0;
+      row = sent[stream_row % 16];
+      last = (run_row_last && run_cut) ? run_start : run_end;
+      for (int x = run_start; x <= last; x++) begin
+        if (row[x] != run_copper) bad = 1'b1;
+      end
+      if (!run_row_last && row[run_end + 1] == run_copper) bad = 1'b1;
+      if (bad) begin
+        run_errors = run_errors + 1;
+        if (run_errors < 10) begin
+          $display("FAIL run %0d-%0d copper %0d does not match row %0d", run_start, run_end, run_copper, stream_row);
+        end
+      end
+      if (run_row_last) stream_row = stream_row + 1;
+    end
+  end
+
   // STIMULUS
   task automatic send_line(input row_t row, input bit first);
+    sent[sent_rows % 16] = row;
+    sent_rows = sent_rows + 1;
     for (int beat = 0; beat < 512; beat++) begin
       pix_in_valid <= 1'b1;
       pix_in_line <= (beat == 0);
@@ -387,6 +434,11 @@ module stream_tb;
       if (chosen == "all" || chosen == case_names[c]) begin
         run_case(c, rows);
       end
+    end
+    checks++;
+    if (run_errors != 0) begin
+      failures++;
+      $display("FAIL %0d runs do not match their rows", run_errors);
     end
     $display("%0d passed, %0d failed", checks - failures, failures);
     $finish;
