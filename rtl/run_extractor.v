@@ -102,6 +102,43 @@ module run_extractor (
   reg [11:0] tag_lag;
   reg [3:0]  extract_slot;
 
+  // GROUP CHANGE FLAGS
+  // One flag per group of sixteen words of each slot, set when the group holds
+  // a colour change, so the extractor reads only those groups.
+  localparam GROUPS = 16;
+
+  reg  [GROUPS - 1:0] line_groups;
+  wire [3:0]          write_slot = in_line_start ? next_slot : line_slot;
+  wire [GROUPS - 1:0] beat_group = {{(GROUPS - 1){1'b0}}, |change} << in_beat[8:5];
+  wire [GROUPS - 1:0] line_groups_next = beat_group | ((in_beat != 9'd0) ? line_groups : {GROUPS{1'b0}});
+  wire [GROUPS * 12 - 1:0] slot_groups;
+
+  always @(posedge clk) begin
+    if (in_valid) begin
+      line_groups <= line_groups_next;
+    end
+  end
+
+  generate
+    for (g = 0; g < 12; g = g + 1) begin : g_groups
+      reg  [GROUPS - 1:0] flags;
+      wire                flags_clk;
+
+      clock_gate u_flags_gate (
+        .clk         (clk),
+        .enable      (in_valid & (in_beat == 9'd511) & (write_slot == g)),
+        .test_enable (scan_en),
+        .gated_clk   (flags_clk)
+      );
+
+      always @(posedge flags_clk) begin
+        flags <= line_groups_next;
+      end
+
+      assign slot_groups[GROUPS * g +: GROUPS] = flags;
+    end
+  endgenerate
+
   // EXTRACTION STATE
   reg        busy;
   reg        flushing;
@@ -116,6 +153,9 @@ module run_extractor (
   reg [7:0]  read_word;
   reg [2:0]  credits;
   reg [1:0]  read_pipe;
+  reg [7:0]  read_index_1;
+  reg [7:0]  read_index_2;
+  reg [GROUPS - 1:0] groups_left;
 
   reg        word_valid;
   reg [31:0] word;
@@ -172,12 +212,30 @@ module run_extractor (
     end
   end
 
+  // A word is spent with its last change, so it costs one cycle per change
+  wire more = |(~(search | (search - 32'd1)));
+
+  wire words_done;
   wire emit_ok = ~token_valid | ~fifo_full;
   wire final_cut = busy & (row_lag | (row_cut & (emitted == MAX_RUNS - 9'd1)));
-  wire final_end = busy & word_valid & ~found & (word_index == 8'd255);
+  wire final_end = busy & ~row_lag & words_done & (~word_valid | ~found);
   wire emit_final = (final_cut | final_end) & emit_ok;
   wire emit_run = busy & word_valid & found & ~final_cut & emit_ok;
-  wire pop_word = busy & word_valid & ~found & (word_index != 8'd255) & ~final_cut;
+  wire spend = emit_run & ~more;
+  wire pop_word = busy & word_valid & ~found & ~final_end & ~final_cut;
+
+  // NEXT GROUP
+  wire [GROUPS - 1:0] row_groups = slot_groups[GROUPS * extract_slot +: GROUPS];
+  reg  [3:0]          next_group;
+  integer n;
+  always @(*) begin
+    next_group = 4'd0;
+    for (n = GROUPS - 1; n >= 0; n = n - 1) begin
+      if (groups_left[n]) begin
+        next_group = n[3:0];
+      end
+    end
+  end
 
   // PREFETCH BUFFER
   reg  [1:0]  prefetch_write;
@@ -185,9 +243,13 @@ module run_extractor (
   reg  [2:0]  prefetch_count;
   wire [127:0] prefetch_words;
   wire        arrive = read_pipe[1] & ~flushing;
-  wire        load_word = busy & ~final_cut & (~word_valid | pop_word) & (prefetch_count != 3'd0);
+  wire [31:0] prefetch_indices;
+  wire        load_word = busy & ~final_cut & (~word_valid | pop_word | spend) & (prefetch_count != 3'd0);
   wire [31:0] prefetch_head = prefetch_words[32 * prefetch_read +: 32];
+  wire [7:0]  prefetch_index_head = prefetch_indices[8 * prefetch_read +: 8];
   wire        issue = busy & reading & ~row_lag & (credits != 3'd0);
+
+  assign words_done = ~reading & (read_pipe == 2'd0) & (prefetch_count == 3'd0);
 
   assign run_read_enable = issue;
   assign run_read_slot = row_slot;
@@ -196,6 +258,7 @@ module run_extractor (
   generate
     for (g = 0; g < 4; g = g + 1) begin : g_prefetch
       reg  [31:0] entry;
+      reg  [7:0]  entry_index;
       wire        entry_clk;
 
       clock_gate u_entry_gate (
@@ -207,9 +270,11 @@ module run_extractor (
 
       always @(posedge entry_clk) begin
         entry <= run_read_data;
+        entry_index <= read_index_2;
       end
 
       assign prefetch_words[32 * g +: 32] = entry;
+      assign prefetch_indices[8 * g +: 8] = entry_index;
     end
   endgenerate
 
@@ -239,6 +304,9 @@ module run_extractor (
       read_word <= 8'd0;
       credits <= 3'd4;
       read_pipe <= 2'd0;
+      read_index_1 <= 8'd0;
+      read_index_2 <= 8'd0;
+      groups_left <= {GROUPS{1'b0}};
       word_valid <= 1'b0;
       word_index <= 8'd0;
       load_index <= 8'd0;
@@ -291,6 +359,7 @@ module run_extractor (
         extract_slot <= (extract_slot == 4'd11) ? 4'd0 : extract_slot + 4'd1;
         emitted <= 9'd0;
         read_word <= 8'd0;
+        groups_left <= row_groups & ~{{(GROUPS - 1){1'b0}}, 1'b1};
         load_index <= 8'd0;
         colour <= 1'b0;
       end
@@ -300,12 +369,18 @@ module run_extractor (
         reading <= 1'b0;
       end
 
-      // Word reads
+      // Word reads, group 0 always and then the flagged groups
       read_pipe <= {read_pipe[0], issue};
+      read_index_1 <= read_word;
+      read_index_2 <= read_index_1;
       if (issue) begin
-        read_word <= read_word + 8'd1;
-        if (read_word == 8'd255) begin
+        if (read_word[3:0] != 4'd15) begin
+          read_word <= read_word + 8'd1;
+        end else if (groups_left == {GROUPS{1'b0}}) begin
           reading <= 1'b0;
+        end else begin
+          read_word <= {next_group, 4'd0};
+          groups_left[next_group] <= 1'b0;
         end
       end
 
@@ -319,22 +394,22 @@ module run_extractor (
       credits <= credits - {2'd0, issue} + {2'd0, load_word};
 
       // Word search
+      if (emit_run) begin
+        colour <= ~colour;
+        bit_position <= first_change;
+        emitted <= emitted + 9'd1;
+      end
+
       if (load_word) begin
         word_valid <= 1'b1;
-        word_index <= load_index;
+        word_index <= prefetch_index_head;
         load_index <= load_index + 8'd1;
         bit_position <= 5'd0;
         if (load_index == 8'd0) begin
           colour <= prefetch_head[0];
         end
-      end else if (pop_word) begin
+      end else if (pop_word || spend) begin
         word_valid <= 1'b0;
-      end
-
-      if (emit_run) begin
-        colour <= ~colour;
-        bit_position <= first_change;
-        emitted <= emitted + 9'd1;
       end
 
       // Row end

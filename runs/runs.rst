@@ -29,3 +29,4 @@ Records
 - release-2 (``release-2.rst``): the Metal1 keep-out along the SRAM edges clears DRC.
 - release-3 (``release-3.rst``): SIGNOFF PASS from the sign-off command.
 - tracker-rate-0 (``tracker-rate-0.rst``): row times through the run extractor, the baseline of the rate attempts.
+- tracker-rate-2 (``tracker-rate-2.rst``): the extractor skips 512-pixel groups without a colour change.
