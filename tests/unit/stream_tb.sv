@@ -319,6 +319,19 @@ module stream_tb;
     end
   end
 
+  // CYCLE TRACE
+  integer trace_row = -1;
+  initial if (!$value$plusargs("trace=%d", trace_row)) trace_row = -1;
+
+  always @(posedge clk) begin
+    if (trace_row >= 0 && (finish_rows == trace_row || finish_rows == trace_row + 1)) begin
+      $display("%0d row %0d state %0d busy %0d run %0d%0d op %0d%0d empty %0d stats %0d closures %0d list %0d",
+               cycle, finish_rows, u_tracker.state, u_tracker.sequencer_busy, run_valid, run_ready, u_tracker.op_valid,
+               u_tracker.op_ready, u_tracker.pipeline_empty, u_tracker.statistics_idle, u_tracker.closures_pending,
+               u_tracker.list_read_enable);
+    end
+  end
+
   // STIMULUS
   task automatic send_line(input row_t row, input bit first);
     sent[sent_rows % 16] = row;
