@@ -270,7 +270,7 @@ Per-line access counts
 ----------------------
 
 The table gives, for the slowest row of each directed case in the unit
-bench, the accesses of each memory during that row. Every memory port has
+bench at commit 68b3b06, the accesses of each memory during that row. Every memory port has
 560 cycles per line. The closing pass is the extra row that ends a frame.
 
 .. list-table:: Accesses in the slowest rows
@@ -348,7 +348,7 @@ bench, the accesses of each memory during that row. Every memory port has
      - 280 / 139
 
 A row takes about one cycle per op, two more per chase step, and ten cycles
-of row change. The ops of a row are one per previous-row run, plus one for
+of row change, eight from commit 0f421cf on. The ops of a row are one per previous-row run, plus one for
 each run that starts a component and one for each pure split. No two
 neighbouring runs can both start components, since a copper run and the
 bare run beside it cannot both miss the row above, and each pure split
@@ -357,238 +357,213 @@ follows a new run, so a row has at most 280 + 139 + 139 = 558 ops.
 The split-then-wide row reaches that bound. Its rows alternate between 279
 one-pixel runs over a single wide run and one wide run over 279 one-pixel
 runs, so the runs of a row and the finds of the row above cannot overlap in
-time. It takes 569 cycles, 9 more than a line, so a long stretch of such
-rows builds a backlog of about 9 cycles a line. The 2,250 cycles of backlog
-margin in the specification, section Throughput, cover about 250 such rows.
-Every other case, and every row of 280 random runs that we have run, stays
-below 500 cycles.
-
-The op slot is not alone in binding these rows. Traces show that the run
-list gives one entry a cycle, the stream gives one run a cycle and ST takes
-one access a cycle, and each of these sets a floor near 560 together with
-the op slot (section Rate changes gives the phases):
-
-- with the wide run first, the last entries above are read only after about
-  cycle 280, and each of the 279 short runs that follow needs its own
-  run-list write, so the row takes at least 560 cycles even with no head
-  latency;
-- with the wide run last, 279 runs stream in while the sweep holds only
-  about five of the entries that the wide run needs;
-- a third 280-run row of the pattern right, right, left, whose wide run
-  meets 279 entries with distinct roots, needs 139 merges and 139 closures
-  after about cycle 281, which is 278 ST reads on a single port, and takes
-  570 cycles.
-
-Folding repeated labels into one op and a deeper sweep window brought the
-second case to 541 cycles in an experiment, but not the first or the third.
-Reaching 560 for every legal row needs more memory bandwidth (a third run
-list, run lists split by entry, two runs a cycle from the extractor, or an
-ST prefetch). We keep the miss listed until the changes of section Rate
-changes are built.
+time. Fed straight into the tracker it takes 569 cycles at commit 68b3b06.
+The table above counts the tracker alone. Through the run extractor the same
+rows took 798 to 829 cycles before the changes of section Rate changes
+(run ``tracker-rate-0``).
 
 Rate changes
 ------------
 
-The rows above 560 cycles are not limited by one memory. Cycle traces of
-the unit bench at commit 68b3b06 show that each of them runs in two phases
-of about 280 cycles, one after the other. In each phase the op slot issues
-an op in every cycle, and one other resource is also busy in every cycle.
-The two phases use disjoint resources, so the row costs their sum plus the
-row change. The traces used the split-then-wide rows of the bench and rows
-of the pattern right, right, left built from the same two rows.
+Rows through the extractor
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Phases of the slow rows, commit 68b3b06
+The stream testbench ``tests/unit/stream_tb.sv`` drives whole lines, one
+every 560 cycles, through the pixel input, the line sequencer, the row
+buffer, the run extractor and the tracker, and checks every run that the
+tracker takes against its row. A row is timed from the later of the previous
+row's finish and the extractor's start of the row to the tracker's
+``run_count`` pulse. The bench also gives the pace, the mean interval between
+row finishes before the first TRACK_LAG, and the number of rows until then.
+Its ``WORST`` and ``BACKLOG`` lines hold these figures as ``key=value``
+pairs.
+
+At the frozen RTL the extractor read all 256 words of a row and spent one
+cycle more on each word than it had run ends, so a 280-run row cost it about
+540 cycles. Wherever a wide run ended late, the tracker waited for the
+extractor to cross the run's empty words before its phase of entries under
+that run could start. The split-then-wide rows took 798 to 829 cycles, the
+packed row of the review's second finding 829, and rows of 280 random runs
+over 700 columns 635, and a stretch of the worst pattern reached TRACK_LAG
+after 11 to 32 rows (run ``tracker-rate-0``).
+
+Attempts
+~~~~~~~~
+
+.. list-table:: Rate attempts
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - kept
+     - run
+   * - 1
+     - fold an entry whose label repeats the last of its colour into the op,
+       with a deeper sweep window (tracker unit bench only)
+     - no
+     - experiment at commit 68b3b06
+   * - 2
+     - the extractor skips 512-pixel groups without a colour change and
+       spends one cycle per run end
+     - yes
+     - ``tracker-rate-2``, commit 61c5ef6
+   * - 3
+     - the next tracker row starts in the cycle its predecessor finishes and
+       reads its first entry at once
+     - yes
+     - ``tracker-rate-3``, commit 0f421cf
+
+Attempt 1 brought the wide-run-last row to 541 cycles in the unit bench but
+not the other two cases, because the entry phase of the wide-run-first row
+is bound by one run-list read a cycle.
+
+Attempt 2 keeps one flag per group of 16 row-buffer words in each of the
+twelve slots, set from the incoming line's change logic and written through
+one clock-gated register per slot. The extractor reads group 0, for the
+row's first colour, and then only the flagged groups. A word is given up in
+the cycle of its last run end, and the row's last run ends when no read is
+left. The extractor alone grows from 3,190 to 3,833 cells in a yosys
+estimate, and synthesis of the whole design gives 31,775 cells against
+31,024 at the frozen RTL, with the estimated clock still met (run
+``tracker-rate-2``). A flag per eight words gave the same row times for
+2,308 more cells.
+
+Attempt 3 removes the idle state between rows of a frame and reads the
+first previous-row entry in the row-start cycle, which is safe because every
+write of the finished row has left the pipeline by then. Synthesis of the
+whole design with attempts 2 and 3 gives 31,877 cells, 853 more than at the
+frozen RTL (run ``tracker-rate-3``). Attempt 3 saves 2 of the
+10 cycles in which the op slot was idle at a row change. The rest are the
+resolver's two stages, the finished-row decision and the run list's read
+latency, which cannot be overlapped without the next row's ops reaching the
+resolver while it still uses the previous row's number, epoch and banks.
+
+.. list-table:: Worst backlogged row through the extractor, 1,000 rows a case
    :header-rows: 1
 
    * - case
-     - cycles
-     - first phase
-     - second phase
-   * - wide run last (left row under right row)
+     - frozen RTL
+     - attempt 2
+     - attempts 2 and 3
+     - rows before TRACK_LAG, frozen / 2 and 3
+   * - left row under right row (wide run last)
+     - 798
      - 569
-     - 279 short runs under one entry, one run a cycle: stream, RL write
-       and op slot busy in every cycle
-     - 280 entries under the wide run: RL read, PT port A and op slot busy
-       in every cycle, ST and PT port B half busy
-   * - wide run first (right row under left row)
+     - 567
+     - 19 / 371
+   * - right row under left row (wide run first)
      - 568
-     - 280 entries under the wide run: RL read, PT port A and op slot busy
-     - 279 short runs under one entry: stream, RL write and op slot busy
-   * - right, right, left (left row under two right rows)
-     - 569 to 570
-     - as for the wide run last
-     - as for the wide run last, and ST busy in every cycle with 279 reads
-       (139 merges of stripes into the wide bare run, 140 closures of the
-       copper stripes)
+     - 568
+     - 566
+     - (same stretch)
+   * - packed row under right row (review finding 2)
+     - 829
+     - 582
+     - 582
+     - 20 / 372
+   * - left row under two right rows
+     - 829
+     - 580
+     - 580
+     - 32 / none
+   * - bridges under islands (review finding 3)
+     - 744
+     - 579
+     - 578
+     - 20 / none
+   * - one cluster of run ends per 512-pixel group, wide run last
+     - 829
+     - 812
+     - 812
+     - 20 / 22
+   * - 280 random runs over 8,192 columns
+     - 576
+     - 494
+     - 500
+     - none / none
+   * - 280 random runs over 700 columns
+     - 635
+     - 462
+     - 461
+     - 50 / none
 
-In every one of these rows the stall counters of the bench (write queue,
-ST requests, labels, pipeline) and the chase count stay at zero. The
-remaining 10 or 11 cycles are the row change: 2 for the resolver to drain
-after the last op, 4 until the row is finished, 2 until the next run is
-taken and 4 until the window holds the first entry.
+The right row here is copper from column 0 to 7912 and 279 one-pixel runs
+after it, and the left row 279 one-pixel runs from column 0 with a bare
+run to 8191. In the tracker unit bench the split-then-wide rows go from 568
+and 569 to 566 and 567 cycles.
 
-It follows that a faster op slot alone gains nothing, and that hiding the
-row change alone gives 557 to 559 cycles, with no room for a chase step or
-a label wait. A row reaches 560 with margin only when one of its two phases
-runs at two items a cycle in all of its busy resources. ST has one port and
-carries 279 reads in the second phase of the third case, so that phase
-cannot be halved. We therefore halve the phase of short runs first.
+No legal row class is brought to 560. What binds now:
 
-Packed run-list words
-~~~~~~~~~~~~~~~~~~~~~
+- The split-then-wide rows and the packed row need 280 + 279 ops, one a
+  cycle, plus 8 cycles of row change. The pace of the zigzag stretch is
+  566.5 cycles a row, and the 2,250-cycle margin carries about 371 rows.
+- In the rows after two right rows and in the finding-3 rows, ST binds,
+  with 279 accesses after the wide run.
+- The shortest failing pattern is a right row under a row with one
+  cluster of 17 to 20 run ends in the first word of each 512-pixel group
+  and a wide run from column 7904. Every group is flagged, so the extractor
+  reads 240 empty words and reaches the wide run after about 520 cycles,
+  and the 279 finds under it follow. It takes 812 cycles, and a stretch of
+  such pairs reaches TRACK_LAG after 22 rows. Only a flag per word (3,072
+  flops) would remove those reads, and the row would still need 558 ops.
 
-Both attempts below need two run-list entries in one access, and the run
-lists must stay one per row, on alternating rows. We use the idle bits of
-the run-list word for this. A run that needs no find either starts a
-component or connects only entries already taken, so it takes in no
-pending fields, and its pending area and extent are its own length and
-columns. Its entry is fully given by its last column and its label, and two
-such consecutive runs share one word.
+Reaching 560 on every row needs both halves of a split-then-wide row to run
+at two items a cycle in the op slot and its memory, as in the two plans
+below, and the extractor to keep pace with them. Neither plan is built.
 
-.. list-table:: Packed run-list word
-   :header-rows: 1
-
-   * - bits
-     - field
-   * - 63:51
-     - last column of the first run
-   * - 50:42
-     - label of the first run
-   * - 41:29
-     - last column of the second run
-   * - 28:26
-     - zero
-   * - 25:13
-     - 8191, which marks the word as packed
-   * - 12:0
-     - label of the second run, zero-extended
-
-A plain entry always holds pending xmin no greater than pending xmax, so a
-word whose xmin field is 8191 and whose xmax field is below 8191 is packed.
-The run lists are read and written in order only, so a word's address is
-its index in the row, not the index of its entry. A row has at most 280
-words, and a row of 280 runs whose runs need no find has about 140. The
-reader gives the sequencer one or two entries a read, and fills in the
-pending fields of a packed entry from its columns.
-
-First attempt: two runs a cycle
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The extractor's change search finds the first and the second colour change
-of its 32-bit word in one cycle, and emits two runs when both ends lie in
-that word. Its run FIFO takes and gives up to two runs a cycle, and the
-stream carries a second run end with its own valid. The sequencer holds two
-current runs.
-
-An op may complete a second run, the run after its own, when neither run
-needs a find. Such a run starts a component or connects only entries
-already taken. An op still holds at most one find, so stage 2, the
-union-find loop and PT port A are unchanged. The two runs of an op have
-opposite colours, so each active root gets at most one change from the
-second run: plus one open run for a touched connection, or a new root for
-a new run. Two neighbouring runs cannot both be new, so an op allocates at
-most one label.
-
-.. list-table:: Added op fields
-   :header-rows: 1
-
-   * - field
-     - meaning
-   * - second run
-     - the op also completes the next run
-   * - second new
-     - that run starts a component
-   * - second touched
-     - that run's first connection is an entry already taken
-
-The resolver writes both runs as one packed word, and can decide two PT
-writes in one op (a new root and a first-run write). Both
-enter the eight-entry write queue through their own decided-write
-registers, and port B still issues one write a cycle. When the queue is
-full the op buffer holds, as today. In a phase of short runs port B is busy
-in about every cycle, so the label scanner reads on port A, which that
-phase leaves idle. Every ST request of a new component still takes one ST
-write, now up to one a cycle.
-
-Every previous-row entry still costs one op with a find. Runs without a
-find are completed two to an op, so a block of ``k`` such runs between
-runs with finds costs ``(k + 1) / 2`` ops, and the blocks of a row cost at
-most ``(280 + 1) / 2`` ops together. A row therefore has at most 280 + 141
-= 421 ops. With the row
-change this leaves about 129 cycles of the line for chase steps, label
-waits and ST back-pressure.
-
-.. list-table:: Expected accesses in the slow rows, first attempt (estimates)
-   :header-rows: 1
-
-   * - case
-     - ops
-     - cycles
-     - RL word reads / writes
-     - PT finds / writes
-     - ST reads / writes
-   * - wide run last
-     - 420
-     - about 431
-     - 141 / 141
-     - 280 / 280
-     - 139 / 139
-   * - wide run first
-     - 420
-     - about 431
-     - 141 / 141
-     - 280 / 280
-     - 139 / 139
-   * - right, right, left
-     - 420
-     - about 433
-     - 280 / 141
-     - 280 / 417
-     - 279 / 139
-
-We estimate about 2,500 more cells: the extractor's second search and FIFO
-port (about 500), the sequencer's second run (about 700), the op fields
-(about 80 flops), the resolver's second write paths (about 600) and the
-packing and unpacking of run-list words (about 400). The
-union-find loop keeps its registered word, 9-bit compare and address
-select. The new logic sits on the resolver's decided-write path, which is
-the worst path today at 7.0 ns of 8.25 ns, so the second run's PT write
-gets its own register rather than a wider mux into the existing one.
-
-Second attempt: two entries a cycle
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-This attempt halves the phase of entries instead, and keeps one run a
-cycle. The resolver packs two runs into one word by holding the first for a
-cycle, so the window fills with two entries a read where the row above was
-packed, and the sequencer examines two entries a cycle. An op holds one find and may fold in one more
-entry of the same colour whose stored label equals that of the last entry
-of that colour examined in the row. Both labels lead to the same root, so
-the folded entry needs no find. It counts as a later connection to that
-root (open runs minus one), or as an end of it when it retires untaken
-(open runs minus one, terminals plus one).
-
-In both split-then-wide cases every other entry of the entry phase carries
-the label of the run it was split from, so the entry phase takes 140 ops
-and each row about 430 cycles. In the third case the 280 entries are
-stripes with distinct labels. It keeps 280 finds and 279 ST reads after
-the wide run, and stays at about 570 cycles, or about 565 with a second
-find port, because ST binds. We estimate about 1,300 more cells, and the
-sequencer's comparison path gets deeper, since the decisions for two
-entries are chained in one cycle.
-
-Order and tests
+Plans not built
 ~~~~~~~~~~~~~~~
 
-We build the first attempt first, because it is the only one whose
-estimate brings all three cases below 560 and it leaves the union-find loop
-as it is. Overlapping the row change (taking the next row's first run and
-filling its window while the resolver drains) saves up to 11 cycles in
-either attempt and is added last. The unit bench gets the right, right,
-left pattern as a directed case, a stretch of 1,000 consecutive rows of each
-slow pattern and random 280-run rows, and its timed-row check counts chase
-steps and label waits. We have no bound yet on the ST accesses of a row.
-The largest measured is 418, in the third case.
+Two runs an op. The extractor finds the first and second colour change of
+its word in one cycle and emits two run ends, and an op may complete a
+second run when neither run needs a find. Two such runs share one packed
+run-list word (last column and label of each, with pending xmin 8191 as the
+mark), so the run list still takes one write a cycle. Every previous-row
+entry still costs one op, so a row has at most 280 + 141 ops. We estimate
+about 2,500 more cells.
+
+Two entries a cycle. The resolver packs pairs of runs into one run-list
+word, and the sequencer examines two entries a cycle. An op holds one find
+and folds one more entry whose label repeats that of the last entry of its
+colour. This halves the entry phase of the split-then-wide rows but not the
+rows after two right rows, whose entries all have distinct labels, and ST
+still binds there. We estimate about 1,300 more cells.
+
+Review of the plan
+~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Findings of the review of the rate plan
+   :header-rows: 1
+
+   * - finding
+     - answer
+   * - 1, the rate model leaves out the extractor
+     - confirmed by the stream bench (798 to 829 cycles). Attempt 2 brings
+       the split-then-wide rows to 567 to 569 through the extractor. The
+       rows with a run-end cluster in every group stay at 812, listed above
+   * - 2, the entry phase waits for the extractor to reach the entries
+     - confirmed (829 cycles). One cycle per run end gets the extractor to
+       column 7904 of that row after about 280 cycles, and the row takes
+       582. The two-entry sweep is not built
+   * - 3, one ST port cannot carry the finding-3 row
+     - confirmed (744, then 578 cycles, ST busy after the wide run). The
+       held statistics word per colour is not built, and we have no per-row
+       ST bound
+   * - 4, label supply when the run phase is halved
+     - applies to the plan of two runs an op, which is not built. A free
+       map is not built
+   * - 5, two neighbouring new runs in a frame's first row
+     - applies to the same plan. It must never pair two new runs
+   * - 6, the overlapped row change reads a word still being written
+     - attempt 3 reads the first entry only after every write of the
+       finished row has left the pipeline, so the read never meets a write
+   * - 7, window slots for packed words
+     - applies to the plans with packed words, not built
+   * - 8, the second decided PT write
+     - applies to the plan of two runs an op, not built
+   * - 9, arithmetic of the plan
+     - the row change is measured as 10 idle cycles of the op slot (8 after
+       attempt 3). The op bound of the unbuilt plan is 280 + 141 = 421
 
 Find depth
 ----------
@@ -672,6 +647,14 @@ in the run stream, follow them, and every seventh of them ends without its
 last-row mark, so that the next frame's first row closes it. One run takes
 about one second.
 
-With seeds 1 to 14, every closure matches and is on time, every row count
-matches, and every timed row passes except the 23 split-then-wide rows,
-which take 568 or 569 cycles each as described above.
+With seeds 1 to 7 at commit 0f421cf, every closure matches and is on time,
+every row count matches, and every timed row passes except the 23
+split-then-wide rows, which take 566 or 567 cycles each.
+
+The stream testbench ``tests/unit/stream_tb.sv`` (section Rate changes)
+times rows through the extractor. It runs 40 rows of each of its eight
+patterns in the unit benches, and ``+rows=1000`` gives the stretches of
+section Rate changes. It checks every run against its row, and fails on a
+row over 560 cycles and on TRACK_LAG. The run check was seen to fail on an
+extractor that skips every group but the first. The bench does not check
+closures, which the unit and top-level benches do.

@@ -30,7 +30,12 @@ next row's ops reach the resolver while the last row's ops still use its
 row number, epoch and banks, and we did not build that. Cell estimate: the
 sequencer alone synthesizes to 2,733 cells against 2,770 before, with 151
 um2 more area, and the row control gains the shared next-row assignments,
-some tens of cells. The whole design was not synthesized with this change.
+some tens of cells. Synthesis of the whole design (``make synth``, 4
+threads, at commit 9ccb8a5) gives 31,877 cells and 7,326 registers, against
+31,775 with attempt 2 alone and 31,024 at the frozen RTL (the main build),
+and its estimate still meets the 8.50 ns clock, with 0.05 ns to spare against
+0.005 ns at the frozen RTL. The latest path is still the resolver's stage-2
+address into its pending data.
 
 Figures
 -------
