@@ -1,5 +1,5 @@
 tracker-rate-3: the next row starts in the cycle its predecessor finishes
-========================================================================
+=========================================================================
 
 What binds
 ----------
