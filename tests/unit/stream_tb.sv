@@ -5,7 +5,7 @@ module stream_tb;
   localparam ROW_BUDGET = 560;
   localparam LINE_PERIOD = 560;
   localparam WIDTH = 8192;
-  localparam CASE_TOTAL = 8;
+  localparam CASE_TOTAL = 9;
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
@@ -172,6 +172,18 @@ module stream_tb;
     return row;
   endfunction
 
+  // Colour changes only in the last beat, at a group's first pixel or at a group edge
+  function automatic row_t edge_row(input int y);
+    row_t row = '0;
+    case (y % 4)
+      0: row[8190] = 1'b1;
+      1: row[7 * 512] = 1'b1;
+      2: for (int x = 512; x < WIDTH; x++) row[x] = 1'b1;
+      default: for (int x = 8176; x < WIDTH; x++) row[x] = 1'b1;
+    endcase
+    return row;
+  endfunction
+
   // Bare at 4k, copper 4k+1 to 4k+3, copper to the end
   function automatic row_t islands_row();
     row_t row = '1;
@@ -206,7 +218,7 @@ module stream_tb;
   endfunction
 
   string case_names [CASE_TOTAL] = '{"zigzag", "zigzag_narrow", "rrl", "finding2", "finding3",
-                                     "random", "random_narrow", "sparse"};
+                                     "random", "random_narrow", "sparse", "edges"};
 
   // Kind of row y of a case, and its pixels
   function automatic string kind_of(input int case_index, input int y);
@@ -218,7 +230,8 @@ module stream_tb;
       4: return (y % 3 == 2) ? "bridges" : ((y % 3 == 1) ? "islands" : "bare");
       5: return "random";
       6: return "random_narrow";
-      default: return (y % 2 == 1) ? "sparse" : "sparse_above";
+      7: return (y % 2 == 1) ? "sparse" : "sparse_above";
+      default: return "edges";
     endcase
   endfunction
 
@@ -231,7 +244,8 @@ module stream_tb;
       4: return (y % 3 == 0) ? row_t'(0) : ((y % 3 == 1) ? islands_row() : bridges_row());
       5: return random_row(WIDTH);
       6: return random_row(700);
-      default: return (y % 2 == 0) ? right_row() : sparse_row();
+      7: return (y % 2 == 0) ? right_row() : sparse_row();
+      default: return edge_row(y);
     endcase
   endfunction
 
