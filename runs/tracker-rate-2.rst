@@ -99,6 +99,15 @@ The tracker unit bench does not include the extractor and gives the same
 bench's run check was seen to fail on a deliberately broken copy of the
 extractor that skips every group but the first.
 
+The function part of the sign-off (``make signoff-function`` at commit
+e416e1f, with attempt 3) passes bench (11 of 11), coverage and mutants, and
+fails lock only because the locked limits with the outline goal were not
+copied into this branch. One of the five surviving mutants is new and sits
+in this change: the flags written at beat 510 instead of 511, which loses a
+colour change that only the last 16 pixels of a row hold. The top-level
+bench does not reach it. The stream bench's ``edges`` case, added for it,
+kills it (checked on a mutated copy of the extractor).
+
 What failed
 -----------
 
