@@ -652,7 +652,7 @@ every row count matches, and every timed row passes except the 23
 split-then-wide rows, which take 566 or 567 cycles each.
 
 The stream testbench ``tests/unit/stream_tb.sv`` (section Rate changes)
-times rows through the extractor. It runs 40 rows of each of its eight
+times rows through the extractor. It runs 40 rows of each of its nine
 patterns in the unit benches, and ``+rows=1000`` gives the stretches of
 section Rate changes. It checks every run against its row, and fails on a
 row over 560 cycles and on TRACK_LAG. The run check was seen to fail on an
