@@ -98,6 +98,13 @@ In the unit bench every closure and row count still matches for seeds 1 to
 7, and the 23 timed split-then-wide rows fail at 566 or 567 cycles. The
 top-level bench (``make bench``) passes 7 of 7.
 
+The stream bench also counts chase steps and label waits per row (the
+``chases`` and ``label_waits`` fields of its ``WORST`` lines). In the slow
+rows of the table both stay at zero. The finding-3 islands row (140 new
+copper islands under an all-bare row) waits 215 cycles for free labels and
+still takes only 511 cycles. Random rows show up to 15 chase steps and 24
+cycles of label waits in a row.
+
 What failed
 -----------
 

@@ -267,6 +267,10 @@ module stream_tb;
   integer first_lag_row = -1;
   integer starved = 0;
   integer held = 0;
+  integer chases = 0;
+  integer label_waits = 0;
+  integer row_chases [0:8191];
+  integer row_label_waits [0:8191];
   integer row_starved [0:8191];
   integer row_held [0:8191];
   bit     verbose;
@@ -284,6 +288,9 @@ module stream_tb;
     if (u_tracker.state == 2'd2) begin
       if (run_ready && !run_valid) starved = starved + 1;
       if (run_valid && !run_ready) held = held + 1;
+      if (u_tracker.u_resolver.chase) chases = chases + 1;
+      if (u_tracker.op_valid && !u_tracker.op_ready && u_tracker.u_resolver.queue_room
+          && u_tracker.u_resolver.request_room && !u_tracker.u_resolver.label_room) label_waits = label_waits + 1;
     end
     if (ev_track_lag) begin
       track_lags = track_lags + 1;
@@ -296,6 +303,10 @@ module stream_tb;
       row_backlog[finish_rows] = cycle - mark_cycle[finish_rows] - LINE_PERIOD;
       row_finish[finish_rows] = cycle;
       row_starved[finish_rows] = starved;
+      row_chases[finish_rows] = chases;
+      row_label_waits[finish_rows] = label_waits;
+      chases = 0;
+      label_waits = 0;
       row_held[finish_rows] = held;
       starved = 0;
       held = 0;
@@ -381,6 +392,8 @@ module stream_tb;
     int kind_rows [string];
     int kind_starved [string];
     int kind_held [string];
+    int kind_chases [string];
+    int kind_labels [string];
 
     first_lag_row = -1;
     for (int y = 0; y < rows; y++) begin
@@ -400,7 +413,11 @@ module stream_tb;
         kind_rows[kind] = 0;
         kind_starved[kind] = 0;
         kind_held[kind] = 0;
+        kind_chases[kind] = 0;
+        kind_labels[kind] = 0;
       end
+      if (row_chases[base + y] > kind_chases[kind]) kind_chases[kind] = row_chases[base + y];
+      if (row_label_waits[base + y] > kind_labels[kind]) kind_labels[kind] = row_label_waits[base + y];
       if (value > kind_worst[kind]) begin
         kind_worst[kind] = value;
         kind_starved[kind] = row_starved[base + y];
@@ -427,8 +444,9 @@ module stream_tb;
 
     foreach (kinds[i]) begin
       string kind = kinds[i];
-      $display("WORST case=%s kind=%s rows=%0d max=%0d mean=%0d starved=%0d held=%0d", case_names[case_index], kind,
-               kind_rows[kind], kind_worst[kind], kind_sum[kind] / kind_rows[kind], kind_starved[kind], kind_held[kind]);
+      $display("WORST case=%s kind=%s rows=%0d max=%0d mean=%0d starved=%0d held=%0d chases=%0d label_waits=%0d",
+               case_names[case_index], kind, kind_rows[kind], kind_worst[kind], kind_sum[kind] / kind_rows[kind],
+               kind_starved[kind], kind_held[kind], kind_chases[kind], kind_labels[kind]);
     end
     // Sustained pace over the rows before the first lag, from row 6 on
     pace_from = (survived > 12) ? 6 : 1;
