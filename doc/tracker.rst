@@ -596,8 +596,10 @@ starts a frame while the previous frame is still open runs the closing pass
 first.
 
 If no label were free, a new run would wait for the scanner. In every case
-above the wait stayed below 80 cycles in a row, and no row ran out of
-labels. We have not proved a bound on the live labels for every legal image.
+of the unit bench the wait stayed below 80 cycles in a row, and no row ran
+out of labels. In the stream bench a row of 140 new copper islands under an
+all-bare row waits 215 cycles for labels and takes 511 cycles (run
+``tracker-rate-3``). We have not proved a bound on the live labels for every legal image.
 
 Size and timing
 ---------------
