@@ -99,8 +99,8 @@ The tracker unit bench does not include the extractor and gives the same
 bench's run check was seen to fail on a deliberately broken copy of the
 extractor that skips every group but the first.
 
-The function part of the sign-off (``make signoff-function`` at commit
-e416e1f, with attempt 3) passes bench (11 of 11), coverage and mutants, and
+The function part of the sign-off (``make signoff-function`` on the RTL of
+commit 0f421cf, with attempt 3) passes bench (11 of 11), coverage and mutants, and
 fails lock only because the locked limits with the outline goal were not
 copied into this branch. One of the five surviving mutants is new and sits
 in this change: the flags written at beat 510 instead of 511, which loses a
