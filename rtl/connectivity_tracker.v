@@ -206,20 +206,6 @@ module connectivity_tracker (
               prev_count <= current_count;
               prev_first_copper <= current_first_copper;
               epoch <= epoch + 2'd1;
-            end else if (run_valid && frame_open && !run_frame_first) begin
-              // next row of the frame starts without an idle cycle
-              row_start <= 1'b1;
-              settle <= 1'b1;
-              row_has_current <= 1'b1;
-              closing <= 1'b0;
-              row_number <= next_row;
-              parity <= run_parity;
-              frame_last_row <= run_frame_last;
-              read_bank <= write_bank;
-              write_bank <= !write_bank;
-              prev_count <= current_count;
-              prev_first_copper <= current_first_copper;
-              epoch <= epoch + 2'd1;
             end else begin
               state <= STATE_IDLE;
             end

@@ -73,9 +73,8 @@ module tracker_sequencer (
   wire no_more_entries = fetch_done && !read_stage1 && !read_stage2;
   wire [3:0] occupancy = count + read_stage1 + read_stage2;
 
-  // The first entry is read in the row-start cycle
-  assign list_read_enable = row_start ? (prev_count != 9'd0) : busy && !fetch_done && (occupancy < DEPTH);
-  assign list_read_address = row_start ? 9'd0 : fetch_index;
+  assign list_read_enable = busy && !fetch_done && (occupancy < DEPTH);
+  assign list_read_address = fetch_index;
 
   wire entry0_valid = (count >= 3'd1);
   wire entry1_valid = (count >= 3'd2);
@@ -227,7 +226,7 @@ module tracker_sequencer (
       read_stage1 <= list_read_enable;
       read_stage2 <= read_stage1;
       if (row_start) begin
-        fetch_index  <= {8'd0, prev_count != 9'd0};
+        fetch_index  <= 9'd0;
         fetch_limit  <= prev_count;
         fetch_copper <= prev_first_copper;
       end else begin
