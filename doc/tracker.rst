@@ -361,7 +361,7 @@ Per-line access counts
 ----------------------
 
 The table gives, for the slowest row of each directed case in the unit
-bench, the accesses of each memory during that row. Every memory port has
+bench at commit 68b3b06, the accesses of each memory during that row. Every memory port has
 560 cycles per line. The closing pass is the extra row that ends a frame.
 
 .. list-table:: Accesses in the slowest rows
@@ -439,7 +439,7 @@ bench, the accesses of each memory during that row. Every memory port has
      - 280 / 139
 
 A row takes about one cycle per op, two more per chase step, and ten cycles
-of row change. The ops of a row are one per previous-row run, plus one for
+of row change, eight from commit 0f421cf on. The ops of a row are one per previous-row run, plus one for
 each run that starts a component and one for each pure split. No two
 neighbouring runs can both start components, since a copper run and the
 bare run beside it cannot both miss the row above, and each pure split
@@ -448,32 +448,213 @@ follows a new run, so a row has at most 280 + 139 + 139 = 558 ops.
 The split-then-wide row reaches that bound. Its rows alternate between 279
 one-pixel runs over a single wide run and one wide run over 279 one-pixel
 runs, so the runs of a row and the finds of the row above cannot overlap in
-time. It takes 569 cycles, 9 more than a line, so a long stretch of such
-rows builds a backlog of about 9 cycles a line. The 2,250 cycles of backlog
-margin in the specification, section Throughput, cover about 250 such rows.
-Every other case, and every row of 280 random runs that we have run, stays
-below 500 cycles.
+time. Fed straight into the tracker it takes 569 cycles at commit 68b3b06.
+The table above counts the tracker alone. Through the run extractor the same
+rows took 798 to 829 cycles before the changes of section Rate changes
+(run ``tracker-rate-0``).
 
-The op slot is not what binds these rows. Traces show that the run list
-gives one entry a cycle, the stream gives one run a cycle and ST takes one
-access a cycle, and each of these alone sets a floor near 560:
+Rate changes
+------------
 
-- with the wide run first, the last entries above are read only after about
-  cycle 280, and each of the 279 short runs that follow needs its own
-  run-list write, so the row takes at least 560 cycles even with no head
-  latency;
-- with the wide run last, 279 runs stream in while the sweep holds only
-  about five of the entries that the wide run needs;
-- a third 280-run row of the pattern right, right, left, whose wide run
-  meets 279 entries with distinct roots, needs 139 merges and 139 closures
-  after about cycle 281, which is 278 ST reads on a single port, and takes
-  570 cycles.
+Rows through the extractor
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Folding repeated labels into one op and a deeper sweep window brought the
-second case to 541 cycles in an experiment, but not the first or the third.
-Reaching 560 for every legal row needs more memory bandwidth (a third run
-list, run lists split by entry, two runs a cycle from the extractor, or an
-ST prefetch), which changes the memory plan. We keep the miss listed.
+The stream testbench ``tests/unit/stream_tb.sv`` drives whole lines, one
+every 560 cycles, through the pixel input, the line sequencer, the row
+buffer, the run extractor and the tracker, and checks every run that the
+tracker takes against its row. A row is timed from the later of the previous
+row's finish and the extractor's start of the row to the tracker's
+``run_count`` pulse. The bench also gives the pace, the mean interval between
+row finishes before the first TRACK_LAG, and the number of rows until then.
+Its ``WORST`` and ``BACKLOG`` lines hold these figures as ``key=value``
+pairs.
+
+At the frozen RTL the extractor read all 256 words of a row and spent one
+cycle more on each word than it had run ends, so a 280-run row cost it about
+540 cycles. Wherever a wide run ended late, the tracker waited for the
+extractor to cross the run's empty words before its phase of entries under
+that run could start. The split-then-wide rows took 798 to 829 cycles, the
+packed row of the review's second finding 829, and rows of 280 random runs
+over 700 columns 635, and a stretch of the worst pattern reached TRACK_LAG
+after 11 to 32 rows (run ``tracker-rate-0``).
+
+Attempts
+~~~~~~~~
+
+.. list-table:: Rate attempts
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - kept
+     - run
+   * - 1
+     - fold an entry whose label repeats the last of its colour into the op,
+       with a deeper sweep window (tracker unit bench only)
+     - no
+     - experiment at commit 68b3b06
+   * - 2
+     - the extractor skips 512-pixel groups without a colour change and
+       spends one cycle per run end
+     - yes
+     - ``tracker-rate-2``, commit 61c5ef6
+   * - 3
+     - the next tracker row starts in the cycle its predecessor finishes and
+       reads its first entry at once
+     - yes
+     - ``tracker-rate-3``, commit 0f421cf
+
+Attempt 1 brought the wide-run-last row to 541 cycles in the unit bench but
+not the other two cases, because the entry phase of the wide-run-first row
+is bound by one run-list read a cycle.
+
+Attempt 2 keeps one flag per group of 16 row-buffer words in each of the
+twelve slots, set from the incoming line's change logic and written through
+one clock-gated register per slot. The extractor reads group 0, for the
+row's first colour, and then only the flagged groups. A word is given up in
+the cycle of its last run end, and the row's last run ends when no read is
+left. The extractor alone grows from 3,190 to 3,833 cells in a yosys
+estimate, and synthesis of the whole design gives 31,775 cells against
+31,024 at the frozen RTL, with the estimated clock still met (run
+``tracker-rate-2``). A flag per eight words gave the same row times for
+2,308 more cells.
+
+Attempt 3 removes the idle state between rows of a frame and reads the
+first previous-row entry in the row-start cycle, which is safe because every
+write of the finished row has left the pipeline by then. Synthesis of the
+whole design with attempts 2 and 3 gives 31,877 cells, 853 more than at the
+frozen RTL (run ``tracker-rate-3``). Attempt 3 saves 2 of the
+10 cycles in which the op slot was idle at a row change. The rest are the
+resolver's two stages, the finished-row decision and the run list's read
+latency, which cannot be overlapped without the next row's ops reaching the
+resolver while it still uses the previous row's number, epoch and banks.
+
+.. list-table:: Worst backlogged row through the extractor, 1,000 rows a case
+   :header-rows: 1
+
+   * - case
+     - frozen RTL
+     - attempt 2
+     - attempts 2 and 3
+     - rows before TRACK_LAG, frozen / 2 and 3
+   * - left row under right row (wide run last)
+     - 798
+     - 569
+     - 567
+     - 19 / 371
+   * - right row under left row (wide run first)
+     - 568
+     - 568
+     - 566
+     - (same stretch)
+   * - packed row under right row (review finding 2)
+     - 829
+     - 582
+     - 582
+     - 20 / 372
+   * - left row under two right rows
+     - 829
+     - 580
+     - 580
+     - 32 / none
+   * - bridges under islands (review finding 3)
+     - 744
+     - 579
+     - 578
+     - 20 / none
+   * - one cluster of run ends per 512-pixel group, wide run last
+     - 829
+     - 812
+     - 812
+     - 20 / 22
+   * - 280 random runs over 8,192 columns
+     - 576
+     - 494
+     - 500
+     - none / none
+   * - 280 random runs over 700 columns
+     - 635
+     - 462
+     - 461
+     - 50 / none
+
+The right row here is copper from column 0 to 7912 and 279 one-pixel runs
+after it, and the left row 279 one-pixel runs from column 0 with a bare
+run to 8191. In the tracker unit bench the split-then-wide rows go from 568
+and 569 to 566 and 567 cycles.
+
+No legal row class is brought to 560. What binds now:
+
+- The split-then-wide rows and the packed row need 280 + 279 ops, one a
+  cycle, plus 8 cycles of row change. The pace of the zigzag stretch is
+  566.5 cycles a row, and the 2,250-cycle margin carries about 371 rows.
+- In the rows after two right rows and in the finding-3 rows, ST binds,
+  with 279 accesses after the wide run.
+- The shortest failing pattern is a right row under a row with one
+  cluster of 17 to 20 run ends in the first word of each 512-pixel group
+  and a wide run from column 7904. Every group is flagged, so the extractor
+  reads 240 empty words and reaches the wide run after about 520 cycles,
+  and the 279 finds under it follow. It takes 812 cycles, and a stretch of
+  such pairs reaches TRACK_LAG after 22 rows. Only a flag per word (3,072
+  flops) would remove those reads, and the row would still need 558 ops.
+
+Reaching 560 on every row needs both halves of a split-then-wide row to run
+at two items a cycle in the op slot and its memory, as in the two plans
+below, and the extractor to keep pace with them. Neither plan is built.
+
+Plans not built
+~~~~~~~~~~~~~~~
+
+Two runs an op. The extractor finds the first and second colour change of
+its word in one cycle and emits two run ends, and an op may complete a
+second run when neither run needs a find. Two such runs share one packed
+run-list word (last column and label of each, with pending xmin 8191 as the
+mark), so the run list still takes one write a cycle. Every previous-row
+entry still costs one op, so a row has at most 280 + 141 ops. We estimate
+about 2,500 more cells.
+
+Two entries a cycle. The resolver packs pairs of runs into one run-list
+word, and the sequencer examines two entries a cycle. An op holds one find
+and folds one more entry whose label repeats that of the last entry of its
+colour. This halves the entry phase of the split-then-wide rows but not the
+rows after two right rows, whose entries all have distinct labels, and ST
+still binds there. We estimate about 1,300 more cells.
+
+Review of the plan
+~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Findings of the review of the rate plan
+   :header-rows: 1
+
+   * - finding
+     - answer
+   * - 1, the rate model leaves out the extractor
+     - confirmed by the stream bench (798 to 829 cycles). Attempt 2 brings
+       the split-then-wide rows to 567 to 569 through the extractor. The
+       rows with a run-end cluster in every group stay at 812, listed above
+   * - 2, the entry phase waits for the extractor to reach the entries
+     - confirmed (829 cycles). One cycle per run end gets the extractor to
+       column 7904 of that row after about 280 cycles, and the row takes
+       582. The two-entry sweep is not built
+   * - 3, one ST port cannot carry the finding-3 row
+     - confirmed (744, then 578 cycles, ST busy after the wide run). The
+       held statistics word per colour is not built, and we have no per-row
+       ST bound
+   * - 4, label supply when the run phase is halved
+     - applies to the plan of two runs an op, which is not built. A free
+       map is not built
+   * - 5, two neighbouring new runs in a frame's first row
+     - applies to the same plan. It must never pair two new runs
+   * - 6, the overlapped row change reads a word still being written
+     - attempt 3 reads the first entry only after every write of the
+       finished row has left the pipeline, so the read never meets a write
+   * - 7, window slots for packed words
+     - applies to the plans with packed words, not built
+   * - 8, the second decided PT write
+     - applies to the plan of two runs an op, not built
+   * - 9, arithmetic of the plan
+     - the row change is measured as 10 idle cycles of the op slot (8 after
+       attempt 3). The op bound of the unbuilt plan is 280 + 141 = 421
 
 Find depth
 ----------
@@ -523,7 +704,9 @@ first.
 
 A new run that finds no free label waits for the scanner, and a row change
 waits while the label sweep lags 30 row changes behind, as section Labels
-bounds.
+bounds. In the stream bench a row of 140 new copper islands under an
+all-bare row waits 215 cycles for labels and takes 511 cycles (run
+``tracker-rate-3``).
 
 Size and timing
 ---------------
@@ -573,6 +756,14 @@ in the run stream, follow them, and every seventh of them ends without its
 last-row mark, so that the next frame's first row closes it. One run takes
 about one second.
 
-With seeds 1 to 14, every closure matches and is on time, every row count
-matches, and every timed row passes except the 23 split-then-wide rows,
-which take 568 or 569 cycles each as described above.
+With seeds 1 to 7 at commit 0f421cf, every closure matches and is on time,
+every row count matches, and every timed row passes except the 23
+split-then-wide rows, which take 566 or 567 cycles each.
+
+The stream testbench ``tests/unit/stream_tb.sv`` (section Rate changes)
+times rows through the extractor. It runs 40 rows of each of its nine
+patterns in the unit benches, and ``+rows=1000`` gives the stretches of
+section Rate changes. It checks every run against its row, and fails on a
+row over 560 cycles and on TRACK_LAG. The run check was seen to fail on an
+extractor that skips every group but the first. The bench does not check
+closures, which the unit and top-level benches do.

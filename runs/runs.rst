@@ -31,3 +31,6 @@ Records
 - release-3 (``release-3.rst``): SIGNOFF PASS from the sign-off command.
 - bounds-1 (``equivalence-bounds.rst``): no read past the end of an array, and the
   equivalence proof with no x of the RTL allowed to match.
+- tracker-rate-0 (``tracker-rate-0.rst``): row times through the run extractor, the baseline of the rate attempts.
+- tracker-rate-2 (``tracker-rate-2.rst``): the extractor skips 512-pixel groups without a colour change.
+- tracker-rate-3 (``tracker-rate-3.rst``): the next row starts without an idle cycle and reads its first entry at once.
