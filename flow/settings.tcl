@@ -33,6 +33,8 @@ set PDN_RAIL_WIDTH 0.44           ;# um, Metal1 rails
 set PDN_TM1_WIDTH 2.2             ;# um, TopMetal1 straps, the block's supply pins
 set PDN_TM1_PITCH 30.24           ;# um, one VDD and one VSS strap a pitch
 set PDN_TM1_SPACING 5.0           ;# um between the VDD and VSS strap of a pair
+set PDN_M5_WIDTH 1.0              ;# um, Metal5 straps over the rows
+set PDN_M5_PITCH 68.04            ;# um, one VDD and one VSS strap, 9 rows apart
 set PDN_SRAM_M5_WIDTH 2.0         ;# um, Metal5 straps over each SRAM
 set PDN_SRAM_M5_PITCH 15.12
 
