@@ -113,12 +113,37 @@ block use Metal1 to Metal5.
 Power
 -----
 
-The block's VDD and VSS pins are its vertical TopMetal1 straps. The chip
-connects its own TopMetal2 grid to them, and the block uses no TopMetal2, so
-the chip may route over the block on TopMetal2. The static IR-drop limit of 3%
-per rail is spent wholly inside the block, measured from its TopMetal1 straps.
-The chip's drop down to those straps adds to it and must be covered by the
-chip's own budget.
+The block's VDD and VSS pins are its 168 vertical TopMetal1 straps, 84 of
+each net, 2.2 um wide and running the whole core height (y = 11.12 to
+1606.72 um). The VSS straps are centred at x = 25.20 + 30.24 k um and the
+VDD straps at x = 32.40 + 30.24 k um, for k = 0 to 83. The LEF blocks
+TopMetal1 over the whole block outside these pins. The block uses no
+TopMetal2 and no TopVia2, so it needs no TopMetal2 keep-out, and the chip
+may route its own signals over the block on TopMetal2.
+
+The block draws 49.0 mA on each rail (58.8 mW at 1.20 V in the workload
+run of ``release-3``). Its static IR drop, 0.31 mV on VDD and 0.28 mV on VSS
+of its 36 mV (3%) limit in run ``grid-1``, is measured with every pin held
+at the supply along its whole length. The chip must therefore feed every
+pin as follows.
+
+* VDD and VSS straps of the chip's TopMetal2 grid cross the whole block west
+  to east, at least one strap of each net every 200 um of block height
+  (eight of each net or more).
+* Each of these straps lands on every pin of its net that it crosses, with a
+  TopVia2 array that fills the crossing. Every one of the 84 VDD and 84 VSS
+  pins must be fed, and a pin with no via counts as not fed.
+* With eight straps of each net, a strap carries at most 6.1 mA into the
+  block and a crossing at most 0.2 mA, against the kit's 10 mA a TopVia2
+  cut.
+
+Fed this way, a pin adds under 0.1 mV between its feed points. The block's
+Metal5 straps tie the pins of each net together across the cell rows, so a
+pin left unfed by mistake costs about 0.3 mV more near it (a hand estimate,
+not a run), and the measured figure no longer holds then. The 3% limit is
+spent inside the block, measured from its TopMetal1 pins. The chip's own
+drop down to those pins adds to it and must be covered by the chip's
+budget.
 
 Scan
 ----

@@ -630,13 +630,72 @@ Power grid
 
 The grid uses Metal1 rails along the cell rows, horizontal Metal5 straps and
 vertical TopMetal1 straps. TopMetal2 belongs to the chip. The block's VDD and
-VSS pins are its TopMetal1 straps. Over each SRAM, Metal5 straps cross the
-macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and connect to them,
-which forms the macro grids.
+VSS pins are its TopMetal1 straps, 84 of each net, 2.2 um wide, a VDD and a
+VSS strap every 30.24 um. Over each SRAM, Metal5 straps 2.0 um wide, a VDD
+and a VSS strap every 15.12 um, cross the macro's Metal4 ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins and connect to them, which forms the macro
+grids.
+
+Each rail joins every TopMetal1 strap of its net that it crosses through a
+via stack (Via1 to Via4 with five cuts each, TopVia1 with two). Over the
+rows, every ninth rail also carries a 1.0 um Metal5 strap of its own net, so
+VDD and VSS straps alternate, 34.02 um apart. The stacks of that rail pass
+through its strap and join it to the rail and to TopMetal1. No strap lies
+over a rail of the other net, since it would cut that rail's stacks.
 
 Static IR drop is at most 3% of the supply on each rail, 36 mV at 1.20 V.
 The block is one level, so the whole budget is spent here, measured from the
 TopMetal1 straps with the activity of the workload run.
+
+Grid sizing
+~~~~~~~~~~~
+
+The sign-off's power check on the layout of ``release-3`` gives 58.8 mW at
+1.20 V with the workload's activity, so each rail carries 49.0 mA (run
+``grid-1``). The SRAMs take 23.8 mW (19.8 mA) through their own grids. The
+cells take 35.1 mW (29.2 mA) over 2.48 mm2 of rows, 11.8 mA/mm2 on average.
+Split into the 84 columns of one VDD and one VSS pin, the cells draw 0.35 mA
+a column on average and up to 1.18 mA in the busiest column. The sheet
+resistances and DC current limits below are those of the kit's technology
+LEF, which gives 20 ohm for each Via1 to Via4 cut and 4 ohm for each TopVia1
+cut.
+
+===============  =============================  ============  ========  ==========
+part             size                           resistance    DC limit  largest
+                                                                        current
+===============  =============================  ============  ========  ==========
+Metal1 rail      0.44 um                        0.135 ohm/sq  0.44 mA   38 uA
+via stack        Via1 to Via4 5 cuts, TopVia1   18 ohm        2.0 mA    20 uA
+                 2 cuts
+Metal5 strap     1.0 um, 68.04 um pitch         0.103 ohm/sq  2.0 mA    22 uA
+TopMetal1 strap  2.2 um, 30.24 um pitch         0.021 ohm/sq  33 mA     1.18 mA
+                                                                        (column)
+===============  =============================  ============  ========  ==========
+
+The largest currents of the rails, stacks and straps are those of the
+sign-off's IR run on ``grid-1``. The rails and their stacks set the drop. On
+average a rail carries 1.35 uA between two stacks 30.24 um apart, which
+loses about 2 uV along the rail and 24 uV in the stack. The worst points lie
+under large clock buffers, at 0.31 mV on VDD and 0.28 mV on VSS in
+``grid-1``, under 1% of the limit. A TopMetal1 strap carries at most its
+column's current plus its share of an SRAM's, far below its 33 mA, and it
+adds under 0.1 mV when the chip feeds it at points up to 200 um apart, as
+the integration notes ask.
+
+The rows need no Metal5 for the drop itself. The Metal5 straps tie the
+TopMetal1 straps of each net together across the rows, so that the rows of
+a column whose pin is not fed still reach the pins 30.24 um away. A strap
+that carries the busiest column alone at the 2 mA/um limit of Metal5 must be
+0.59 um wide. We make it 1.0 um, which also covers the 0.62 um Metal5 pad of
+the stacks that it joins. With a strap every 68.04 um such an unfed column
+loses at most about 0.3 mV more, by hand estimate.
+
+The pitch is set by Metal5 routing, since Metal5 is the only layer that
+crosses the SRAM strips west to east, and the strips' own grids already take
+26% of Metal5 over the macros. A 1.0 um strap with 0.24 um spacing on each
+side blocks four 0.42 um tracks, so a VDD and a VSS strap every 68.04 um
+take 8 of 162 tracks (4.9%) over the rows. Half the pitch is nine rows, an
+odd number, so that VDD and VSS straps each fall on a rail of their own net.
 
 Scan and clock gating
 ---------------------
