@@ -15,10 +15,12 @@ route-1    2026-12-20  d2b302a   GDS          +1.370    0         +0.088      0 
 release-1  2026-12-20  99ec8c7   sign-off     +0.711    0         +0.100      0         4      744,786
 release-2  2026-12-20  a662be2   sign-off     +0.982    0         +0.100      0         0      744,779
 release-3  2026-12-20  64e7110   sign-off     +0.982    0         +0.100      0         0      744,779
+grid-1     2026-12-20  6c66750   GDS (t)      +0.578    0         +0.096      0         0      748,514
 =========  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
 
 (i) ideal clocks. (s) after scan swap, before placement repair. (r) the
-router's own checker; the kit's deck was first run in ``release-1``.
+router's own checker; the kit's deck was first run in ``release-1``. (t) the
+sign-off command's timing, routing and DRC checks alone.
 
 Records
 -------
@@ -28,3 +30,4 @@ Records
 - release-1 (``release-1.rst``): the whole sign-off run on the frozen RTL.
 - release-2 (``release-2.rst``): the Metal1 keep-out along the SRAM edges clears DRC.
 - release-3 (``release-3.rst``): SIGNOFF PASS from the sign-off command.
+- grid-1 (``grid-1.rst``): Metal5 straps over the cell rows, each on a rail of its own net.
