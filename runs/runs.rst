@@ -16,10 +16,12 @@ release-1  2026-12-20  99ec8c7   sign-off     +0.711    0         +0.100      0 
 release-2  2026-12-20  a662be2   sign-off     +0.982    0         +0.100      0         0      744,779
 release-3  2026-12-20  64e7110   sign-off     +0.982    0         +0.100      0         0      744,779
 bounds-1   2026-12-20  a01a9cf   placement    +0.686    0         -0.336 (i)  0         n/a    694,860 (s)
+grid-1     2026-12-20  6c66750   GDS (t)      +0.578    0         +0.096      0         0      748,514
 =========  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
 
 (i) ideal clocks. (s) after scan swap, before placement repair. (r) the
-router's own checker; the kit's deck was first run in ``release-1``.
+router's own checker; the kit's deck was first run in ``release-1``. (t) the
+sign-off command's timing, routing and DRC checks alone.
 
 Records
 -------
@@ -34,3 +36,4 @@ Records
 - tracker-rate-0 (``tracker-rate-0.rst``): row times through the run extractor, the baseline of the rate attempts.
 - tracker-rate-2 (``tracker-rate-2.rst``): the extractor skips 512-pixel groups without a colour change.
 - tracker-rate-3 (``tracker-rate-3.rst``): the next row starts without an idle cycle and reads its first entry at once.
+- grid-1 (``grid-1.rst``): Metal5 straps over the cell rows, each on a rail of its own net.
