@@ -69,10 +69,10 @@ module stream_tb;
   line_sequencer u_line_sequencer (
     .clk (clk), .rst_n (rst_n),
     .in_line_start (in_line_start), .in_frame_start (in_frame_start),
-    .frame_parity (frame_parity), .seq_end (seq_end),
+    .line_radii (6'd0), .seq_end (seq_end),
     .next_slot (next_slot), .out_start (out_start), .out_base (out_base),
     .out_slot_mask (out_slot_mask), .out_live (out_live),
-    .out_frame_first (), .out_parity ()
+    .out_frame_first (), .out_radii ()
   );
 
   row_buffer u_row_buffer (
@@ -96,7 +96,7 @@ module stream_tb;
     .run_start (run_start), .run_end (run_end), .run_copper (run_copper),
     .run_row_first (run_row_first), .run_row_last (run_row_last),
     .run_frame_first (run_frame_first), .run_frame_last (run_frame_last),
-    .run_parity (run_parity), .run_cut (run_cut),
+    .run_parity (run_parity), .run_cut (run_cut), .run_lag (),
     .ev_row_cut (ev_row_cut), .ev_track_lag (ev_track_lag),
     .run_count (extract_count), .run_count_valid (extract_count_valid)
   );
