@@ -13,6 +13,7 @@ include tools/equiv.mk
 include flow/backend.mk
 include tools/dft.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 # SIMULATION
 bench:
