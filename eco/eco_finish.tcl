@@ -1,0 +1,26 @@
+source [file join [file dirname [info script]] eco_setup.tcl]
+
+read_db $::env(ROUTED_DB)
+set ::clock_tree_built 1
+read_eco_constraints
+set results $::env(RESULTS)
+set design $::env(DESIGN)
+
+# FILL
+filler_placement $FILL_CELLS
+global_connect
+check_placement
+
+# RESULTS
+write_db $results/$design.odb
+write_def $results/$design.def
+write_verilog -remove_cells $FILL_CELLS $results/$design.v
+
+# EXTRACTED TIMING AT THE NEW CAPACITANCE
+define_process_corner -ext_model_index 0 X
+extract_scaled $results/$design.spef
+report_stage_slacks final
+report_limit_misses final
+report_banned_cells final
+report_clock_arrivals final
+report_cell_figures final
