@@ -6,6 +6,10 @@ from pathlib import Path
 CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
 SCALED_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 CAPACITANCE_SCALE = 1.12
+# The sign-off command times the kit's rules as nominal, with their
+# capacitance times these at the slow and fast corners, but takes a project's
+# own rules as given. The update's rules are therefore written for each.
+RC_CORNERS = {"nom": 1.0, "max": 1.12, "min": 0.88}
 # A delay gate is a buffer at least this many times slower, unloaded, than
 # the fastest buffer of the kit.
 DELAY_GATE_RATIO = 2.0
@@ -219,9 +223,10 @@ def routing_layers(tech_lef):
 
 
 # A capacitance table line is: distance, coupling and fringe capacitance per
-# um, resistance per um. Only the two capacitances of wires on the scaled
-# layers change. RESOVER tables hold two distances and a resistance.
-def scale_rules(source, target, layers):
+# um, resistance per um. The two capacitances of a wire on a scaled layer
+# take the update and the corner's factor, those on other layers the corner's
+# alone. RESOVER tables hold two distances and a resistance.
+def scale_rules(source, target, layers, corner):
     if not source.is_file():
         raise KitError(f"no extraction rules {source}")
     lines = source.read_text().splitlines()
@@ -230,8 +235,8 @@ def scale_rules(source, target, layers):
         raise KitError(f"{source}: LayerCount {count}, but the technology LEF has {len(layers)} routing layers")
     levels = {str(level): name for level, name in enumerate(layers, 1)}
     scaled = {name: 0 for name in SCALED_LAYERS}
-    totals = {"before": 0.0, "after": 0.0, "kept": 0.0}
     layer = None
+    factor = None
     resistance_table = False
     in_table = False
     output = []
@@ -239,9 +244,10 @@ def scale_rules(source, target, layers):
         words = line.split()
         if words[:1] == ["Metal"] and len(words) >= 3:
             layer = levels.get(words[1])
-            resistance_table = words[2] == "RESOVER"
             if layer is None:
                 raise KitError(f"{source}: metal level {words[1]} has no routing layer")
+            factor = RC_CORNERS[corner] * (CAPACITANCE_SCALE if layer in SCALED_LAYERS else 1.0)
+            resistance_table = words[2] == "RESOVER"
         elif words[:1] == ["DIST"]:
             in_table = True
         elif words[:2] == ["END", "DIST"]:
@@ -249,22 +255,18 @@ def scale_rules(source, target, layers):
         elif in_table and not resistance_table:
             if len(words) != 4:
                 raise KitError(f"{source}: table line '{line}' under {layer}")
-            coupling, fringe = float(words[1]), float(words[2])
+            coupling = float(words[1]) * factor
+            fringe = float(words[2]) * factor
             if layer in SCALED_LAYERS:
-                totals["before"] += coupling + fringe
-                coupling *= CAPACITANCE_SCALE
-                fringe *= CAPACITANCE_SCALE
-                totals["after"] += coupling + fringe
                 scaled[layer] += 1
+            if factor != 1.0:
                 line = f"{words[0]} {coupling:.6g} {fringe:.6g} {words[3]}"
-            else:
-                totals["kept"] += coupling + fringe
         output.append(line)
     empty = [name for name, lines_scaled in scaled.items() if lines_scaled == 0]
     if empty:
         raise KitError(f"{source}: no capacitance table for {' '.join(empty)}")
     target.write_text("\n".join(output) + "\n")
-    return scaled, totals
+    return scaled
 
 
 # OUTPUTS
@@ -306,7 +308,9 @@ def main():
         set_rc = (args.out / "setRC.tcl").resolve()
         rules = (args.out / "rcx_patterns.rules").resolve()
         scaled_rc = scale_set_rc(args.platform / "setRC.tcl", set_rc)
-        scaled, totals = scale_rules(flow_rules, rules, layers)
+        for corner in RC_CORNERS:
+            suffix = "" if corner == "nom" else f"_{corner}"
+            scaled = scale_rules(flow_rules, args.out / f"rcx_patterns{suffix}.rules", layers, corner)
     except KitError as error:
         sys.exit(f"kit_update: FAIL: {error}")
 
@@ -321,8 +325,8 @@ def main():
         state = f"banned, becomes {replacements[name]}" if name in banned else "allowed"
         print(f"kit_update: {name}: {cell['kind']}, drive {cell['drive']}, unloaded {cell['delay']:.3f} ns, {state}")
     print(f"kit_update: setRC: capacitance x{CAPACITANCE_SCALE} on {scaled_rc} layers and the wire averages")
-    print("kit_update: rules: " + ", ".join(f"{layer} {count} lines" for layer, count in scaled.items())
-          + f", capacitance x{totals['after'] / totals['before']:.4f}; other layers kept")
+    print("kit_update: rules: capacitance x1.12 in " + ", ".join(f"{count} lines of {layer}" for layer, count in scaled.items())
+          + "; copies for the corners: " + ", ".join(f"{corner} x{scale}" for corner, scale in RC_CORNERS.items()))
     print(f"kit_update: PASS: {len(banned)} banned cells, written to {args.out}")
 
 
