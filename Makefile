@@ -32,7 +32,7 @@ scan-shift: $(PLACE_DIR)/placed.v
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
-signoff: gds
+signoff: gds eco
 	bash scripts/signoff.sh
 
 signoff-early: place

@@ -34,6 +34,16 @@ run_step scan_shift python3 scripts/scan_shift.py build/flow/final/rule_check_en
   --build build/scan-shift-final --log build/flow/place/place.log
 run_step reset_x make reset-x-final
 
+# KIT-UPDATE ECO: SIGN-OFF COMMAND AND OWN CHECKS
+eco=build/eco/final/rule_check_engine
+run_step eco_signoff signoff run signoff/rule_check_engine_eco.toml -j "$threads"
+run_step eco_banned_cells make banned_cells
+run_step eco_floorplan make eco_check_floorplan
+run_step eco_clock_report make clock_report CLOCK_REPORT_DB=$eco.odb
+run_step eco_scan_shift python3 scripts/scan_shift.py $eco.v \
+  --build build/scan-shift-eco --log build/flow/place/place.log
+run_step eco_reset_x bash tools/reset_x.sh $eco.v "$(realpath build)/reset-x-eco"
+
 echo
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failed_steps[*]}"
