@@ -15,6 +15,7 @@ route-1    2026-12-20  d2b302a   GDS          +1.370    0         +0.088      0 
 release-1  2026-12-20  99ec8c7   sign-off     +0.711    0         +0.100      0         4      744,786
 release-2  2026-12-20  a662be2   sign-off     +0.982    0         +0.100      0         0      744,779
 release-3  2026-12-20  64e7110   sign-off     +0.982    0         +0.100      0         0      744,779
+eco-1      2026-12-20  e40ce06   ECO, GDS     +0.877    0         +0.112      0         0      769,131
 =========  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
 
 (i) ideal clocks. (s) after scan swap, before placement repair. (r) the
@@ -28,3 +29,5 @@ Records
 - release-1 (``release-1.rst``): the whole sign-off run on the frozen RTL.
 - release-2 (``release-2.rst``): the Metal1 keep-out along the SRAM edges clears DRC.
 - release-3 (``release-3.rst``): SIGNOFF PASS from the sign-off command.
+- eco-1 (``eco-1.rst``): the kit-update ECO on the layout of ``release-3``,
+  and the update's impact before it.
