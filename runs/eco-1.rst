@@ -85,7 +85,8 @@ under the 0.1 ns margin was padded, not only the two that missed. Incremental
 global routing of 15,958 nets first left an overflow of 59, which its own
 rerouting cleared (no congestion report was written). Detailed routing started from 7,744 violations and ended
 with none, and one round of antenna repair (21 jumpers on global routes, 73
-more in detailed routing) left no antenna violation. DRT-1231 was not seen.
+more in detailed routing) left no antenna violation. No untouched net failed
+detailed routing for want of pin access.
 
 Upsizing filled the SRAM pin channels (40 um in front of each pin edge)
 by at most 2.2 points of cell area: 45.9% to 48.1% in front of ST, and 0.5 to
