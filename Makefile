@@ -13,6 +13,7 @@ include tools/equiv.mk
 include flow/backend.mk
 include tools/dft.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 # SIMULATION
 bench:
@@ -31,7 +32,7 @@ scan-shift: $(PLACE_DIR)/placed.v
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
-signoff: gds
+signoff: gds eco
 	bash scripts/signoff.sh
 
 signoff-early: place

@@ -17,6 +17,7 @@ release-2  2026-12-20  a662be2   sign-off     +0.982    0         +0.100      0 
 release-3  2026-12-20  64e7110   sign-off     +0.982    0         +0.100      0         0      744,779
 bounds-1   2026-12-20  a01a9cf   placement    +0.686    0         -0.336 (i)  0         n/a    694,860 (s)
 grid-1     2026-12-20  6c66750   GDS (t)      +0.578    0         +0.096      0         0      748,514
+eco-1      2026-12-20  e40ce06   ECO, GDS     +0.877    0         +0.112      0         0      769,131
 =========  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
 
 (i) ideal clocks. (s) after scan swap, before placement repair. (r) the
@@ -37,3 +38,5 @@ Records
 - tracker-rate-2 (``tracker-rate-2.rst``): the extractor skips 512-pixel groups without a colour change.
 - tracker-rate-3 (``tracker-rate-3.rst``): the next row starts without an idle cycle and reads its first entry at once.
 - grid-1 (``grid-1.rst``): Metal5 straps over the cell rows, each on a rail of its own net.
+- eco-1 (``eco-1.rst``): the kit-update ECO on the layout of ``release-3``,
+  and the update's impact before it.
