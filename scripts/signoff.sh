@@ -3,6 +3,10 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${FLOW_THREADS:-8}
+record=()
+if [ -n "${SIGNOFF_RECORD:-}" ]; then
+  record=(--record)
+fi
 passed=0
 failed=0
 failed_steps=()
@@ -25,7 +29,7 @@ run_step() {
 }
 
 # SIGN-OFF COMMAND
-run_step signoff signoff run signoff/rule_check_engine.toml -j "$threads"
+run_step signoff signoff run signoff/rule_check_engine.toml -j "$threads" "${record[@]}"
 
 # OWN CHECKS OF THE FINAL LAYOUT
 run_step floorplan make check_floorplan
@@ -36,7 +40,7 @@ run_step reset_x make reset-x-final
 
 # KIT-UPDATE ECO: SIGN-OFF COMMAND AND OWN CHECKS
 eco=build/eco/final/rule_check_engine
-run_step eco_signoff signoff run signoff/rule_check_engine_eco.toml -j "$threads"
+run_step eco_signoff signoff run signoff/rule_check_engine_eco.toml -j "$threads" "${record[@]}"
 run_step eco_banned_cells make banned_cells
 run_step eco_floorplan make eco_check_floorplan
 run_step eco_clock_report make clock_report CLOCK_REPORT_DB=$eco.odb
