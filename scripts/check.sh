@@ -27,6 +27,9 @@ run_step() {
 # TOOLS
 run_step tools bash tools/check_tools.sh
 
+# KIT UPDATE: BANNED CELLS AND SCALED RC FROM THE INSTALLED KIT
+run_step eco_kit make eco_kit
+
 # MODEL AND UNIT BENCHES
 run_step model python3 tests/test_model.py
 run_step unit python3 scripts/run_unit_benches.py --build build/unit
