@@ -231,8 +231,9 @@ STATUS bit    name                set when
 7             LINE_ORPHAN         a line without a frame mark comes after a
                                   sequence end or a core reset
 8             TRACK_LAG           a row is cut because the tracker fell
-                                  behind, and records of its frame near the
-                                  cut are dropped
+                                  behind, and records of its frame that
+                                  reach from the row below the cut to the
+                                  row above it are dropped
 9             SETTINGS_HELD       a frame mark finds every settings copy in
                                   use, and the new frame keeps the settings
                                   of the frame before it
@@ -273,8 +274,10 @@ Where requests meet
        (specification, section Settings by frame).
    * - A row cut for tracker lag while its frame's records are queued
      - Records of that frame queued before the tracker takes the cut row's
-       last run stay. From then on, closures of the frame whose ymax is one
-       row above the cut or lower are dropped until the frame is done.
+       last run stay. From then on, until the frame is done, closures of the
+       frame with ``ymax + 1 >= r`` and ``ymin <= r + 1``, where ``r`` is the
+       cut row, are dropped (specification, section When the backlog runs
+       out).
    * - ``defect_ready`` held low with the FIFO full
      - The 16 queued records hold, and each new record is dropped and
        counted. When ``defect_ready`` rises, the held records leave in order.

@@ -531,21 +531,25 @@ has not finished reading by then is cut, and TRACK_LAG is set.
   tracker processes, the extended run included. The probe path reads the
   row through its own port and is not affected.
 * The tracker links the cut row like any other row. Let ``r`` be the cut
-  row's number in its frame. A component that ends in row ``r - 2`` or above
-  is decided by rows that were read in full, so its record is exact. A
-  component that reaches row ``r - 1`` or below may have lost pixels or links
+  row's number in its frame. A component that ends in row ``r - 2`` or
+  above, or starts in row ``r + 2`` or below, is decided by rows that were
+  read in full, so its record is exact. A component that reaches from row
+  ``r + 1`` or above to row ``r - 1`` or below may have lost pixels or links
   in the part that was cut.
 * From the cycle in which the tracker takes the cut row's last run until the
-  frame is done, the classifier drops every closure of that frame whose
-  ymax is ``r - 1`` or more. A dropped closure gives no record, counts in
-  none of ISLAND_COUNT, PINHOLE_COUNT, SPUR_COUNT and DROPPED_COUNT, and
-  sets neither DEFECT nor DEFECT_DROPPED. A component that ends in row
-  ``r - 1`` and closed before that cycle was ended against runs that were
-  read in full, so its record is exact and stays. A later cut in the same
-  frame lies below ``r`` and drops nothing more.
+  frame is done, the classifier drops every closure of that frame with
+  ``ymax + 1 >= r`` and ``ymin <= r + 1``. Both compares are made without
+  wrap, so a cut in row 0 drops the closures that start in row 0 or 1,
+  whatever their ymax. With several cuts in a frame, ``r`` is the first cut
+  row in the first compare and the last cut row taken so far in the second.
+  A dropped closure gives no record, counts in none of ISLAND_COUNT,
+  PINHOLE_COUNT, SPUR_COUNT and DROPPED_COUNT, and sets neither DEFECT nor
+  DEFECT_DROPPED. A component that ends in row ``r - 1`` and closed before
+  that cycle was ended against runs that were read in full, so its record
+  is exact and stays.
 * Every record that leaves is therefore exact. What is lost is the cut part
-  of row ``r`` and the records of the frame's components that reach row
-  ``r - 1`` or below.
+  of row ``r`` and the records of the frame's components that reach from
+  row ``r + 1`` or above to row ``r - 1`` or below.
 * The frame ends as usual. The tracker's closing pass closes every
   component of the frame, the dropping ends with the frame's ``frame_done``,
   and FRAME_DONE is set. The next frame starts with no component of the cut

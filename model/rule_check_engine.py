@@ -262,9 +262,9 @@ def frame_records(reception, configs, lagging):
     """Component analysis and defect records of every completed frame.
 
     A row cut for lag drops every record of its frame whose component
-    reaches the row above the cut or below it, and the model does not know
-    which row is cut. A frame open to lag must therefore hold no record at
-    all, and then gives none whether it is cut or not.
+    reaches from the row below the cut to the row above it, and the model
+    does not know which row is cut. A frame open to lag must therefore hold
+    no record at all, and then gives none whether it is cut or not.
     """
     analyses = {}
     records = {}
@@ -286,19 +286,23 @@ def frame_records(reception, configs, lagging):
     return analyses, records
 
 
-def lag_drops(records, cut_row):
-    """Records that remain when the first row cut for lag in a frame is cut_row.
+def lag_drops(records, cut_row, last_cut_row=None):
+    """Records that remain when the rows cut for lag in a frame run from cut_row to last_cut_row.
 
-    Those of components that end two rows or more above the cut are exact
-    and kept. Those that reach cut_row + 1 or below are dropped. Those that
-    end in the row above the cut are returned apart: each leaves only if
-    its component closed before the tracker took the cut row's last run.
+    Those of components that end two rows or more above the first cut, or
+    start two rows or more below the last cut, are exact and kept. The others
+    that reach cut_row + 1 or below are dropped. Those that end in the row
+    above the first cut are returned apart: each leaves only if its component
+    closed before the tracker took the cut row's last run.
     """
+    if last_cut_row is None:
+        last_cut_row = cut_row
     kept = []
     either = []
     for kind, value in records:
+        ymin = value >> 50 & 0xFFF
         ymax = value >> 38 & 0xFFF
-        if ymax + 2 <= cut_row:
+        if ymax + 2 <= cut_row or ymin >= last_cut_row + 2:
             kept.append((kind, value))
         elif ymax + 1 == cut_row:
             either.append((kind, value))

@@ -46,11 +46,14 @@ module defect_classifier (
 
   // LAG DROPS
   // Rows are numbered as the tracker takes them. Once the tracker has taken
-  // the last run of a row cut for lag, the closures of that frame that reach
-  // the row above the cut or below it are dropped until the frame is done.
+  // the last run of a row cut for lag, the closures of that frame that start
+  // no lower than the row below the last cut and end no higher than the row
+  // above the first cut are dropped until the frame is done. The compares
+  // carry a 13th bit, so a cut in row 0 or 4095 does not wrap.
   reg  [11:0] tracker_row;
   reg         lag_cut;
-  reg  [11:0] lag_row;
+  reg  [11:0] lag_first_row;    // first cut row of the frame
+  reg  [11:0] lag_last_row;     // last cut row of the frame
 
   wire [11:0] next_row = run_frame_first ? 12'd0 : ((tracker_row == 12'd4095) ? tracker_row : tracker_row + 12'd1);
   wire [11:0] taken_row = run_row_first ? next_row : tracker_row;
@@ -60,7 +63,8 @@ module defect_classifier (
     if (!rst_n) begin
       tracker_row <= 12'd0;
       lag_cut <= 1'b0;
-      lag_row <= 12'd0;
+      lag_first_row <= 12'd0;
+      lag_last_row <= 12'd0;
     end else begin
       if (run_taken && run_row_first) begin
         tracker_row <= next_row;
@@ -68,14 +72,18 @@ module defect_classifier (
       if (frame_done) begin
         lag_cut <= 1'b0;
       end
-      if (lag_taken && (!lag_cut || frame_done)) begin
+      if (lag_taken) begin
         lag_cut <= 1'b1;
-        lag_row <= taken_row;
+        lag_last_row <= taken_row;
+        if (!lag_cut || frame_done) begin
+          lag_first_row <= taken_row;
+        end
       end
     end
   end
 
-  wire lag_drop = lag_cut & ({1'b0, comp_ymax} + 13'd1 >= {1'b0, lag_row});
+  wire lag_drop = lag_cut & ({1'b0, comp_ymax} + 13'd1 >= {1'b0, lag_first_row})
+                          & ({1'b0, comp_ymin} <= {1'b0, lag_last_row} + 13'd1);
 
   // CLASSIFICATION
 

@@ -342,6 +342,16 @@ def test_lag_drops():
     assert sorted(value >> 38 & 0xFFF for _, value in kept) == [1, 4]
     assert [value >> 38 & 0xFFF for _, value in either] == [5]
 
+    # A component that starts two rows below the last cut is exact, however far it reaches
+    kept, either = lag_drops(found, 4)
+    assert sorted(value >> 38 & 0xFFF for _, value in kept) == [1, 6, 7]
+    assert [value >> 38 & 0xFFF for _, value in either] == []
+    kept, either = lag_drops(found, 2, 3)
+    assert sorted(value >> 38 & 0xFFF for _, value in kept) == [5, 6, 7]
+    assert [value >> 38 & 0xFFF for _, value in either] == [1]
+    kept, either = lag_drops(found, 0)
+    assert sorted(value >> 38 & 0xFFF for _, value in kept) == [4, 5, 6, 7]
+
     # A frame open to lag may hold no record, since its cut row is not known
     words, _ = stimulus_of(rows)
     try:

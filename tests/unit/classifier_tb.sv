@@ -142,7 +142,8 @@ module classifier_tb;
   // Tracker rows and lag cuts, as the tracker takes the runs
   logic [11:0] model_row = '0;
   logic        model_lag_cut = 1'b0;
-  logic [11:0] model_lag_row = '0;
+  logic [11:0] model_lag_first = '0;  // first row cut for lag in the frame
+  logic [11:0] model_lag_last = '0;   // last row cut for lag in the frame
   logic [63:0] held_data;
 
   initial begin
@@ -169,7 +170,8 @@ module classifier_tb;
       queue.delete();
       model_row = '0;
       model_lag_cut = 1'b0;
-      model_lag_row = '0;
+      model_lag_first = '0;
+      model_lag_last = '0;
       stage_valid = 1'b0;
       drop_pending = 1'b0;
       frame_done_pending = 2'b00;
@@ -218,7 +220,8 @@ module classifier_tb;
 
       // Classification, with the closures near a lag cut dropped
       kind = classify(comp_copper, comp_border, comp_area, comp_terminals, comp_parity ? cfg1 : cfg0);
-      if (comp_valid && kind != 0 && model_lag_cut && {1'b0, comp_ymax} + 13'd1 >= {1'b0, model_lag_row}) begin
+      if (comp_valid && kind != 0 && model_lag_cut && {1'b0, comp_ymax} + 13'd1 >= {1'b0, model_lag_first} &&
+          {1'b0, comp_ymin} <= {1'b0, model_lag_last} + 13'd1) begin
         kind = 0;
         lag_drop_count++;
       end
@@ -237,9 +240,12 @@ module classifier_tb;
       if (frame_done) begin
         model_lag_cut = 1'b0;
       end
-      if (run_taken && run_lag && !model_lag_cut) begin
+      if (run_taken && run_lag) begin
+        if (!model_lag_cut) begin
+          model_lag_first = model_row;
+        end
         model_lag_cut = 1'b1;
-        model_lag_row = model_row;
+        model_lag_last = model_row;
       end
     end
   end
@@ -305,6 +311,19 @@ module classifier_tb;
   endtask
 
   // A closure with the given last row, an island under cfg0
+  task automatic island_rows(input logic [11:0] ymin, input logic [11:0] ymax);
+    comp_valid = 1'b1;
+    comp_copper = 1'b1;
+    comp_border = 1'b0;
+    comp_area = 16'd2;
+    comp_terminals = 4'd2;
+    comp_parity = 1'b0;
+    comp_ymin = ymin;
+    comp_ymax = ymax;
+    cycles(1);
+    comp_valid = 1'b0;
+  endtask
+
   task automatic island_ending(input logic [11:0] ymax);
     comp_valid = 1'b1;
     comp_copper = 1'b1;
@@ -461,6 +480,34 @@ module classifier_tb;
     drain();
     check("next frame starts clean", found_count[1], 10);
 
+    // Cuts at rows 4 and 9 of one frame: a closure is dropped only when it starts no
+    // lower than the row below the last cut and ends no higher than the row above the
+    // first cut, so a component that starts two rows below the cuts stays.
+    take_run(1, 1, 0);
+    for (int row = 1; row <= 4; row++) begin
+      take_run(1, 0, 0);
+    end
+    take_run(0, 0, 1);
+    island_rows(12'd6, 12'd900);
+    island_rows(12'd5, 12'd900);
+    island_rows(12'd0, 12'd2);
+    island_rows(12'd0, 12'd3);
+    for (int row = 5; row <= 9; row++) begin
+      take_run(1, 0, 0);
+    end
+    take_run(0, 0, 1);
+    island_rows(12'd6, 12'd900);
+    island_rows(12'd10, 12'd12);
+    island_rows(12'd11, 12'd4095);
+    island_rows(12'd0, 12'd2);
+    drain();
+    check("records kept around cuts at rows 4 and 9", found_count[1], 14);
+    check("closures dropped by cuts at rows 4 and 9", lag_drop_count, 8);
+    frame_done = 1'b1;
+    cycles(1);
+    frame_done = 1'b0;
+    cycles(3);
+
     // A one-run row 0 cut for lag drops every closure of its frame, and a cut taken in
     // the cycle of the frame done belongs to the next frame
     take_run(1, 1, 1);
@@ -482,8 +529,8 @@ module classifier_tb;
     frame_done = 1'b0;
     island_ending(12'd0);
     drain();
-    check("records of cut one-row frames", found_count[1], 11);
-    check("closures dropped by cut one-row frames", lag_drop_count, 6);
+    check("records of cut one-row frames", found_count[1], 15);
+    check("closures dropped by cut one-row frames", lag_drop_count, 10);
 
     // RANDOM TRAFFIC
     // Closures on every cycle or sparse, with ready random, held high or held low.
