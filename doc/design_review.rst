@@ -140,7 +140,9 @@ assertion of each two-port SRAM wrapper is armed in every simulation.
      - Every row-buffer slot keeps the radii of its row's frame, and the
        classifier keeps eight settings copies, one per frame in flight, freed
        when the tracker has closed the frame. A mark that finds every copy in
-       use keeps the settings of the frame before and sets SETTINGS_HELD.
+       use keeps the classifier settings of the frame before, loads its own
+       radii and sets SETTINGS_HELD; the bound on frames in flight leaves
+       this unreachable, and the register file asserts it.
      - ``+test=frames`` (``config_change``), ``+test=radii``, case folder
        ``short_frames`` (frames of one to six rows), register-file unit bench
      - fixed; ``short_frames`` is not yet a run of the testbench

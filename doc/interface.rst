@@ -235,8 +235,11 @@ STATUS bit    name                set when
                                   reach from the row below the cut to the
                                   row above it are dropped
 9             SETTINGS_HELD       a frame mark finds every settings copy in
-                                  use, and the new frame keeps the settings
-                                  of the frame before it
+                                  use, and the new frame keeps the
+                                  classifier settings of the frame before
+                                  it (unreachable within the
+                                  specification's bound on frames in
+                                  flight)
 ============  ==================  ============================================
 
 Status bits, counters and interrupt causes live in the ``clk`` domain and are
@@ -269,9 +272,14 @@ Where requests meet
        at or before the edge that ends cycle ``L0`` applies to the new frame,
        and a later one to the frame after it.
    * - A frame mark while all eight settings copies are in use
-     - Every settings copy is in use. The frame keeps the settings of the
-       frame before it, loads no register, and SETTINGS_HELD is set
-       (specification, section Settings by frame).
+     - The frame keeps the classifier settings (enables and thresholds) of
+       the frame before it and loads its own radii, and SETTINGS_HELD is
+       set. The specification's bound on frames in flight leaves this
+       unreachable (specification, section Settings by frame).
+   * - A frame done and a frame mark whose load falls at the same edge,
+       with all eight settings copies in use
+     - The copy freed by the frame done is not yet free for the mark, which
+       is held as above.
    * - A row cut for tracker lag while its frame's records are queued
      - Records of that frame queued before the tracker takes the cut row's
        last run stay. From then on, until the frame is done, closures of the

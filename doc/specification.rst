@@ -294,13 +294,38 @@ tracker backlog a frame is done within four line periods of its end, so at
 most six frames are in flight, one-row frames included, and two copies are
 left for about two line periods of backlog.
 
-A frame mark that finds all eight copies in use loads nothing. The new
-frame keeps the settings of the frame before it, for its rows and its
-components, and SETTINGS_HELD is set. Both frames then use that copy, which
-is freed when the later of them is done. This needs a tracker backlog behind
-frames of very few rows, such as a run of one-row frames of 280 runs, whose
-closing passes alone take longer than the line period (see Throughput). A
-copy counts up to 63 frames. At most 48 frames can be in flight, since a
+A copy changes hands only after the frame's last closure has been
+classified. The tracker sends a frame's last closure at least one cycle
+before ``frame_done``, and it takes runs only while it works on a row, which
+it starts from idle after ``frame_done``, so no closure of frame ``F + 1``
+reaches the classifier before the ``frame_done`` of frame ``F``. The
+classifier classifies a closure in the cycle in which it arrives, with the
+copy and the lag drop window of that cycle. The copy is freed, and the drop
+window ends, at the edge that ends the ``frame_done`` cycle. A copy freed at
+that edge is not yet free for a frame mark that loads at the same edge: the
+mark still finds the copy in use.
+
+Frames in flight are bounded under backlog too. A frame's last row ``m`` is
+read in full or cut by the mark of line ``m + 6``, 3,360 cycles after its
+own mark ``M`` (section When the backlog runs out). At most 35 of its runs
+then wait in the extractor's FIFO, token register and the tracker's input,
+and the closing pass takes at most about 430 cycles, so with the tracker's
+measured row times and label waits (*Connectivity tracker*, sections Labels
+and Rate changes) the frame is done by about ``M + 4,100``. Frame marks come
+at least 560 cycles apart, so the eighth mark after row ``m`` comes at
+``M + 4,480`` at the earliest, when the frame is done. At most eight frames
+are therefore in flight, and no frame mark finds every copy in use. The
+bound rests on the measured tracker figures, not on a proof, since find
+depth and label waits have no proved bound.
+
+A frame mark that finds all eight copies in use, outside that bound, loads
+no copy. The new frame keeps the classifier settings of the frame before it
+and SETTINGS_HELD is set. Its radii load as at every mark, since each
+row-buffer slot keeps its own. Both frames then use the one copy, which is
+freed when the later of them is done. No bench run can reach this path, and
+the register file asserts that it is not taken; only the register file's
+unit bench, which drives the frame marks and frame ends directly, takes it.
+A copy counts up to 63 frames. At most 48 frames can be in flight, since a
 frame that is not done has a row waiting in the row buffer (at most 12), a
 run in the extractor's FIFO, token register or the tracker's input (at most
 35), or is being closed.
@@ -626,7 +651,13 @@ input change close to its clock edge and go metastable at that edge.
      - Every ``axi_clk`` flop resets. The registers return to their reset
        values, the bus is idle and ``irq`` is low. The core keeps its loaded
        settings, counters and status, and no clear is sent. A frame mark
-       during the reset loads the reset values.
+       that loads after the second ``s_axi_aclk`` edge that follows the
+       assertion loads the reset values. One that loads at or before that
+       edge may load, for each setting bit, the old or the reset value,
+       since the settings take the reset at an ``s_axi_aclk`` edge and may
+       go metastable at the first. That window lasts at most four ``clk``
+       cycles. The core clamps the loaded radii to 3 to 6, so such a mix
+       still gives radii between 3 and 6.
 
 No port accepts a transfer while the logic behind it is in reset. A core
 reset port released in ``clk`` cycle ``t`` leaves the core in reset through

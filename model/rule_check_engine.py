@@ -1,5 +1,5 @@
 import argparse
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import numpy as np
 
@@ -176,8 +176,9 @@ def frame_configs(stimulus, reception, axi_resets, core_resets, lagging):
     frame in flight. A frame is in flight from its mark until its last
     component is classified, which the model places after its end and no
     later than its processing end. When all eight copies may be in use the
-    frame may keep the settings of the frame before it, and the model
-    accepts that only where both settings are equal.
+    frame may keep the classifier settings of the frame before it, and the
+    model accepts that only where both are equal. The radii load at every
+    mark.
     """
     for cycle, _ in reception.frame_starts:
         for access in stimulus.accesses:
@@ -219,9 +220,13 @@ def frame_configs(stimulus, reception, axi_resets, core_resets, lagging):
                 in_flight += 1
         configs[frame.number] = loaded[frame.number]
         if in_flight >= SETTINGS_COPIES:
-            if loaded[frame.number] != configs[frame.number - 1]:
+            # the radii load at every mark, the classifier settings may be held
+            radii = {"width_radius": loaded[frame.number].width_radius,
+                     "spacing_radius": loaded[frame.number].spacing_radius}
+            held = replace(configs[frame.number - 1], **radii)
+            if loaded[frame.number] != held:
                 raise NotPredictable(f"frame {frame.number} may find every settings copy in use")
-            configs[frame.number] = configs[frame.number - 1]
+            configs[frame.number] = held
             unsure.append(mark)
     return configs, unsure
 

@@ -1,5 +1,7 @@
 // AXI4-Lite registers, core counters and status, and the core's settings for each frame in flight.
-module register_file (
+module register_file #(
+  parameter HOLD_ALLOWED = 0            // 1 in the unit bench, which drives a ninth frame in flight
+) (
   // AXI4-Lite slave
   input  wire        s_axi_aclk,
   input  wire        axi_rst_n,
@@ -314,15 +316,17 @@ module register_file (
 
   // CORE SETTINGS
   // A frame mark loads the settings for the new frame. The radii go with the
-  // frame's rows to the line sequencer. The classifier settings take the next
-  // of eight copies, which frames use in turn and free when the tracker has
-  // closed them. Frames are numbered modulo 64, more than can be in flight, and
-  // each copy keeps the number of the last frame that uses it.
+  // frame's rows to the line sequencer at every mark, clamped to 3..6 again
+  // since an AXI reset near the mark can leave a mix of old and reset bits.
+  // The classifier settings take the next of eight copies, which frames use in
+  // turn and free when the tracker has closed them. Frames are numbered modulo
+  // 64, more than can be in flight, and each copy keeps the number of the last
+  // frame that uses it.
 
   localparam [5:0] RADII_RESET = {3'd3, 3'd3};
   localparam       COPIES = 8;
 
-  wire [5:0]  radii = {spacing_radius, width_radius};
+  wire [5:0]  radii = {clamp_radius(spacing_radius), clamp_radius(width_radius)};
   wire [30:0] classifier_settings = {control, spur_terminals, pinhole_area, island_area};
 
   reg [5:0]  frame_radii;               // radii of the newest frame
@@ -334,7 +338,8 @@ module register_file (
   reg [2:0]  newest_copy;
   reg [3:0]  copies_used;
 
-  // Every copy in use: the new frame keeps the settings of the frame before it
+  // Every copy in use: the new frame keeps the classifier settings of the frame
+  // before it. Unreachable within the specification's bound on frames in flight.
   assign settings_held = ev_frame_start & (copies_used == COPIES);
 
   wire       settings_load = ev_frame_start & ~settings_held;
@@ -342,7 +347,7 @@ module register_file (
   wire       oldest_done = frame_done & (copies_used != 4'd0);
   wire       oldest_free = oldest_done & (copy_last[oldest_copy] == frames_done);
 
-  assign line_radii = settings_load ? radii : frame_radii;
+  assign line_radii = ev_frame_start ? radii : frame_radii;
   assign closure_settings = copy_settings[oldest_copy];
 
   always @(posedge clk or negedge rst_n) begin
@@ -357,8 +362,10 @@ module register_file (
       if (ev_frame_start) begin
         frames_started <= frames_started + 6'd1;
       end
-      if (settings_load) begin
+      if (ev_frame_start) begin
         frame_radii <= radii;
+      end
+      if (settings_load) begin
         newest_copy <= load_copy;
       end
       if (oldest_done) begin
@@ -406,6 +413,8 @@ module register_file (
       else $error("register_file: 64 frames in flight");
     assert (!rst_n || !(frame_done && copies_used == 4'd0))
       else $error("register_file: frame done with no frame in flight");
+    assert (!rst_n || HOLD_ALLOWED || !settings_held)
+      else $error("register_file: frame mark with every settings copy in use");
   end
 
   // AXI READ CHANNEL

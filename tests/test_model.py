@@ -326,6 +326,12 @@ def test_settings_copies():
     except NotPredictable:
         pass
 
+    # The radii are never held: a frame that may find every copy in use takes its own
+    radii = accesses + [Access(marks[9] - 300, True, registers.RADIUS, 0x0605)]
+    result = simulate(Stimulus(words, radii, lag=lag))
+    assert [(result.configs[frame].width_radius, result.configs[frame].spacing_radius)
+            for frame in (8, 9, 10)] == [(3, 3), (5, 6), (5, 6)]
+
 
 def test_lag_drops():
     rows = blank_rows(10)

@@ -82,7 +82,9 @@ module register_file_tb;
   localparam EV_LINE_LONG = 10;
   localparam EV_LINE_ORPHAN = 11;
 
-  register_file dut (
+  register_file #(
+    .HOLD_ALLOWED (1)
+  ) dut (
     .s_axi_aclk        (aclk),
     .axi_rst_n         (axi_rst_n),
     .s_axi_awaddr      (awaddr),
@@ -307,12 +309,13 @@ module register_file_tb;
         end
       end
       if (events[EV_FRAME_START]) begin
+        // The radii load at every mark, held or not
+        model_frame_radii <= image_radii();
         if (held) begin
           model_frame_settings.push_back(model_frame_settings[model_frame_settings.size() - 1]);
           model_copy_frames[model_copy_frames.size() - 1]++;
           model_holds++;
         end else begin
-          model_frame_radii <= image_radii();
           model_frame_settings.push_back(image_settings());
           model_copy_frames.push_back(1);
         end
@@ -630,8 +633,9 @@ module register_file_tb;
     check("read one cycle after the last write handshake", second_value, 32'h999);
 
     // SETTINGS COPIES AT THE FRAME MARK
-    // Eight frames in flight take eight copies, the ninth keeps the settings of the
-    // eighth, and that copy is freed by the later of its two frames.
+    // Eight frames in flight take eight copies, the ninth keeps the classifier settings
+    // of the eighth but loads its own radii, and that copy is freed by the later of its
+    // two frames.
     check("no copy in use before a frame mark", dut.copies_used, 0);
     check("reset radii before a frame mark", line_radii, RADII_RESET);
     for (int frame = 0; frame < 9; frame++) begin
@@ -646,7 +650,7 @@ module register_file_tb;
       if (frame < 8) begin
         check("radii to the line sequencer at the frame mark", line_radii, image_radii());
       end else begin
-        check("radii kept at a held frame mark", line_radii, {3'(3 + 7 % 4), 3'(6 - 7 % 4)});
+        check("radii loaded at a held frame mark", line_radii, {3'(3 + 8 % 4), 3'(6 - 8 % 4)});
       end
       clk_cycles(1);
       events = '0;
@@ -682,6 +686,27 @@ module register_file_tb;
     drain_frames();
     axi_write(ADDRESS_CLEAR, 32'h0000_0200, 4'b0010, 0, 0);
     check_all_registers("settings held cleared");
+
+    // Radius registers outside 3 to 6, as an AXI reset near a frame mark can leave them
+    // for a cycle, load clamped: 7 as 6 and 2 as 3.
+    force dut.width_radius = 3'd7;
+    force dut.spacing_radius = 3'd2;
+    events = 1 << EV_FRAME_START;
+    #0.5;
+    check("out-of-range radii clamped at the frame mark", line_radii, {3'd3, 3'd6});
+    clk_cycles(1);
+    events = '0;
+    check("out-of-range radii clamped after the frame mark", line_radii, {3'd3, 3'd6});
+    force dut.width_radius = 3'd0;
+    force dut.spacing_radius = 3'd7;
+    pulse(1 << EV_FRAME_START);
+    check("radii 0 and 7 clamped", line_radii, {3'd6, 3'd3});
+    release dut.width_radius;
+    release dut.spacing_radius;
+    model_frame_radii = line_radii;
+    axi_write(ADDRESS_RADIUS, {21'd0, image_spacing_radius, 5'd0, image_width_radius}, 4'hF, 0, 0);
+    drain_frames();
+    check_all_registers("after the clamped radii");
 
     // A frame mark on the edge that writes the register takes the old value, one clk
     // cycle later the new one.
