@@ -61,8 +61,9 @@ count. A frame's defect records are queued, and FRAME_DONE is set, no later
 than 2,240 cycles after the frame ends while the tracker has no backlog.
 Frames of any height keep their own settings. A run of one-row frames full
 of runs lets the tracker fall behind, and rows are then cut with TRACK_LAG
-set and the records near the cut dropped (specification, section
-Throughput).
+set and the records of components that reach from the row below the cut to
+the row above it dropped (specification, section Throughput). FRAME_DONE
+then comes by about 4,100 cycles after the mark of the frame's last row.
 
 Port budgets
 ------------

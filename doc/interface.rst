@@ -203,11 +203,18 @@ address  name            access  reset       fields
 =======  ==============  ======  ==========  ==================================================
 
 Bits outside the fields read 0 and are not stored. A RADIUS field written
-below 3 is stored as 3, and one above 6 as 6. The counters are 32 bits wide
+below 3 is stored as 3, and one above 6 as 6, and the core clamps the radii
+to 3 to 6 again when a frame mark loads them. The counters are 32 bits wide
 and wrap. OVERFLOW_COUNT adds one in each ``clk`` cycle in which a row is cut
-at 280 runs or for tracker lag. A row cut for both reasons gives both
-events, which count twice unless they fall in one cycle. MAX_RUNS counts the runs that the
-tracker processed, so a row cut at 280 runs counts 280.
+at 280 runs or for tracker lag. The run count that decides the 280-run cut
+is taken from the pixels as the line is written, and RUN_OVERFLOW is set
+when the reading of such a row ends, at run 280 or at a lag cut before it.
+A row whose run 280 has been extended is read in full, so no lag cut can
+hit it after that. A row of more than 280 runs that is cut for lag before
+run 280 gives both events, TRACK_LAG at the line mark that cuts and
+RUN_OVERFLOW when its reading ends, which count twice unless they fall in
+one cycle. MAX_RUNS counts the runs that the tracker processed, so a row cut
+at 280 runs counts 280 and a row cut for lag counts the runs up to the cut.
 
 The settings (CONTROL, RADIUS, ISLAND_AREA, PINHOLE_AREA, SPUR_TERMINALS)
 read back at once but take effect at the next frame mark, for that frame's

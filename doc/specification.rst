@@ -306,12 +306,13 @@ that edge is not yet free for a frame mark that loads at the same edge: the
 mark still finds the copy in use.
 
 Frames in flight are bounded under backlog too. A frame's last row ``m`` is
-read in full or cut by the mark of line ``m + 6``, 3,360 cycles after its
-own mark ``M`` (section When the backlog runs out). At most 35 of its runs
-then wait in the extractor's FIFO, token register and the tracker's input,
-and the closing pass takes at most about 430 cycles, so with the tracker's
-measured row times and label waits (*Connectivity tracker*, sections Labels
-and Rate changes) the frame is done by about ``M + 4,100``. Frame marks come
+read in full or cut by the mark of line ``m + 6``, 3,360 cycles after the
+row's own mark ``M`` (section When the backlog runs out). At most 35 of its
+runs then wait in the extractor's FIFO, token register and the tracker's
+input, and the closing pass takes at most about 430 cycles, so with the
+tracker's measured row times and label waits (*Connectivity tracker design
+note*, sections Labels and Rate changes) the frame is done by about
+``M + 4,100``. Frame marks come
 at least 560 cycles apart, so the eighth mark after row ``m`` comes at
 ``M + 4,480`` at the earliest, when the frame is done. At most eight frames
 are therefore in flight, and no frame mark finds every copy in use. The
@@ -349,8 +350,9 @@ colour, which tile the row with alternating colours.
 * A row ``m`` that the run extractor has not read in full when line
   ``m + 6`` starts writing its SRAM is cut at its last read run in the same
   way, and TRACK_LAG is set. This needs a tracker backlog of about four line
-  periods, and the records of the row's frame near the cut are dropped (see
-  Throughput, section When the backlog runs out).
+  periods, and the records of the row's frame that reach from the row below
+  the cut to the row above it are dropped (see Throughput, section When the
+  backlog runs out).
 
 Each component carries these statistics.
 
@@ -391,7 +393,8 @@ record of a later frame. A frame ends at its sequence end or at the next
 frame's mark. Its records are queued or dropped, FRAME_DONE is set and the
 counters are final no later than four line periods (2,240 cycles) after
 that, provided the tracker has no backlog. The longest we measured in the
-bench runs is 1,585 cycles. The *Rule-check engine interface*, section
+bench runs is 1,585 cycles. Under backlog the bound is about 4,100 cycles
+after the mark of the frame's last row (section Settings by frame). The *Rule-check engine interface*, section
 Defect records, gives the record's fields and the FIFO's rules.
 
 Memories
@@ -577,8 +580,12 @@ has not finished reading by then is cut, and TRACK_LAG is set.
   row ``r + 1`` or above to row ``r - 1`` or below.
 * The frame ends as usual. The tracker's closing pass closes every
   component of the frame, the dropping ends with the frame's ``frame_done``,
-  and FRAME_DONE is set. The next frame starts with no component of the cut
-  frame open and loses records only to a cut in its own rows.
+  and FRAME_DONE is set. The tracker takes no run of the next frame before
+  the cut frame's ``frame_done`` (section Settings by frame), so the drop
+  window is open for one frame at a time, and the next frame starts with no
+  component of the cut frame open and loses records only to a cut in its
+  own rows. Under backlog the frame is done by about 4,100 cycles after the
+  mark of its last row, by the bound of section Settings by frame.
 
 TRACK_LAG is set at the line mark that cuts, before the cut frame is done,
 and STATUS does not tell which frame was cut.

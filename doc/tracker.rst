@@ -702,6 +702,16 @@ add up to about 430 cycles of backlog at each frame change. A row that
 starts a frame while the previous frame is still open runs the closing pass
 first.
 
+Frames never overlap in the tracker. It takes runs only while it works on a
+row, which it starts from idle, and it returns to idle after a frame's
+closing pass only with ``frame_done``. No run of frame ``F + 1`` is
+therefore taken, and no closure of it sent, before the ``frame_done`` of
+frame ``F``. The pass ends only when no closure is pending, and
+``comp_valid`` is registered from the close, so a frame's last closure
+leaves at least one cycle before its ``frame_done``. The classifier relies
+on both: it frees the frame's settings copy and ends a lag drop window at
+``frame_done``, after the frame's last closure has been classified.
+
 A new run that finds no free label waits for the scanner, and a row change
 waits while the label sweep lags 30 row changes behind, as section Labels
 bounds. In the stream bench a row of 140 new copper islands under an

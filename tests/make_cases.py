@@ -1011,7 +1011,7 @@ def track_lag():
     b.cycle = b.last_mark + 24 * LINE_PERIOD
     b.write(registers.CLEAR, ALL_BITS_AND_COUNTERS)
     b.cycle += 300
-    b.end("lag_traps", "one-row frames of 280 runs, whose closing passes outrun the line period, "
+    b.end("lag_traps", "one-row frames of 280 runs, whose sweeps and closing passes outrun the line period, "
           "around six-row frames whose rows cut for lag would leave islands")
 
     b.begin()
