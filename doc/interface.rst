@@ -203,11 +203,18 @@ address  name            access  reset       fields
 =======  ==============  ======  ==========  ==================================================
 
 Bits outside the fields read 0 and are not stored. A RADIUS field written
-below 3 is stored as 3, and one above 6 as 6. The counters are 32 bits wide
+below 3 is stored as 3, and one above 6 as 6, and the core clamps the radii
+to 3 to 6 again when a frame mark loads them. The counters are 32 bits wide
 and wrap. OVERFLOW_COUNT adds one in each ``clk`` cycle in which a row is cut
-at 280 runs or for tracker lag. A row cut for both reasons gives both
-events, which count twice unless they fall in one cycle. MAX_RUNS counts the runs that the
-tracker processed, so a row cut at 280 runs counts 280.
+at 280 runs or for tracker lag. The run count that decides the 280-run cut
+is taken from the pixels as the line is written, and RUN_OVERFLOW is set
+when the reading of such a row ends, at run 280 or at a lag cut before it.
+A row whose run 280 has been extended is read in full, so no lag cut can
+hit it after that. A row of more than 280 runs that is cut for lag before
+run 280 gives both events, TRACK_LAG at the line mark that cuts and
+RUN_OVERFLOW when its reading ends, which count twice unless they fall in
+one cycle. MAX_RUNS counts the runs that the tracker processed, so a row cut
+at 280 runs counts 280 and a row cut for lag counts the runs up to the cut.
 
 The settings (CONTROL, RADIUS, ISLAND_AREA, PINHOLE_AREA, SPUR_TERMINALS)
 read back at once but take effect at the next frame mark, for that frame's
@@ -231,11 +238,15 @@ STATUS bit    name                set when
 7             LINE_ORPHAN         a line without a frame mark comes after a
                                   sequence end or a core reset
 8             TRACK_LAG           a row is cut because the tracker fell
-                                  behind, and records of its frame near the
-                                  cut are dropped
+                                  behind, and records of its frame that
+                                  reach from the row below the cut to the
+                                  row above it are dropped
 9             SETTINGS_HELD       a frame mark finds every settings copy in
-                                  use, and the new frame keeps the settings
-                                  of the frame before it
+                                  use, and the new frame keeps the
+                                  classifier settings of the frame before
+                                  it (unreachable within the
+                                  specification's bound on frames in
+                                  flight)
 ============  ==================  ============================================
 
 Status bits, counters and interrupt causes live in the ``clk`` domain and are
@@ -268,13 +279,20 @@ Where requests meet
        at or before the edge that ends cycle ``L0`` applies to the new frame,
        and a later one to the frame after it.
    * - A frame mark while all eight settings copies are in use
-     - Every settings copy is in use. The frame keeps the settings of the
-       frame before it, loads no register, and SETTINGS_HELD is set
-       (specification, section Settings by frame).
+     - The frame keeps the classifier settings (enables and thresholds) of
+       the frame before it and loads its own radii, and SETTINGS_HELD is
+       set. The specification's bound on frames in flight leaves this
+       unreachable (specification, section Settings by frame).
+   * - A frame done and a frame mark whose load falls at the same edge,
+       with all eight settings copies in use
+     - The copy freed by the frame done is not yet free for the mark, which
+       is held as above.
    * - A row cut for tracker lag while its frame's records are queued
      - Records of that frame queued before the tracker takes the cut row's
-       last run stay. From then on, closures of the frame whose ymax is one
-       row above the cut or lower are dropped until the frame is done.
+       last run stay. From then on, until the frame is done, closures of the
+       frame with ``ymax + 1 >= r`` and ``ymin <= r + 1``, where ``r`` is the
+       cut row, are dropped (specification, section When the backlog runs
+       out).
    * - ``defect_ready`` held low with the FIFO full
      - The 16 queued records hold, and each new record is dropped and
        counted. When ``defect_ready`` rises, the held records leave in order.

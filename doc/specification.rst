@@ -294,13 +294,39 @@ tracker backlog a frame is done within four line periods of its end, so at
 most six frames are in flight, one-row frames included, and two copies are
 left for about two line periods of backlog.
 
-A frame mark that finds all eight copies in use loads nothing. The new
-frame keeps the settings of the frame before it, for its rows and its
-components, and SETTINGS_HELD is set. Both frames then use that copy, which
-is freed when the later of them is done. This needs a tracker backlog behind
-frames of very few rows, such as a run of one-row frames of 280 runs, whose
-closing passes alone take longer than the line period (see Throughput). A
-copy counts up to 63 frames. At most 48 frames can be in flight, since a
+A copy changes hands only after the frame's last closure has been
+classified. The tracker sends a frame's last closure at least one cycle
+before ``frame_done``, and it takes runs only while it works on a row, which
+it starts from idle after ``frame_done``, so no closure of frame ``F + 1``
+reaches the classifier before the ``frame_done`` of frame ``F``. The
+classifier classifies a closure in the cycle in which it arrives, with the
+copy and the lag drop window of that cycle. The copy is freed, and the drop
+window ends, at the edge that ends the ``frame_done`` cycle. A copy freed at
+that edge is not yet free for a frame mark that loads at the same edge: the
+mark still finds the copy in use.
+
+Frames in flight are bounded under backlog too. A frame's last row ``m`` is
+read in full or cut by the mark of line ``m + 6``, 3,360 cycles after the
+row's own mark ``M`` (section When the backlog runs out). At most 35 of its
+runs then wait in the extractor's FIFO, token register and the tracker's
+input, and the closing pass takes at most about 430 cycles, so with the
+tracker's measured row times and label waits (*Connectivity tracker design
+note*, sections Labels and Rate changes) the frame is done by about
+``M + 4,100``. Frame marks come
+at least 560 cycles apart, so the eighth mark after row ``m`` comes at
+``M + 4,480`` at the earliest, when the frame is done. At most eight frames
+are therefore in flight, and no frame mark finds every copy in use. The
+bound rests on the measured tracker figures, not on a proof, since find
+depth and label waits have no proved bound.
+
+A frame mark that finds all eight copies in use, outside that bound, loads
+no copy. The new frame keeps the classifier settings of the frame before it
+and SETTINGS_HELD is set. Its radii load as at every mark, since each
+row-buffer slot keeps its own. Both frames then use the one copy, which is
+freed when the later of them is done. No bench run can reach this path, and
+the register file asserts that it is not taken; only the register file's
+unit bench, which drives the frame marks and frame ends directly, takes it.
+A copy counts up to 63 frames. At most 48 frames can be in flight, since a
 frame that is not done has a row waiting in the row buffer (at most 12), a
 run in the extractor's FIFO, token register or the tracker's input (at most
 35), or is being closed.
@@ -324,8 +350,9 @@ colour, which tile the row with alternating colours.
 * A row ``m`` that the run extractor has not read in full when line
   ``m + 6`` starts writing its SRAM is cut at its last read run in the same
   way, and TRACK_LAG is set. This needs a tracker backlog of about four line
-  periods, and the records of the row's frame near the cut are dropped (see
-  Throughput, section When the backlog runs out).
+  periods, and the records of the row's frame that reach from the row below
+  the cut to the row above it are dropped (see Throughput, section When the
+  backlog runs out).
 
 Each component carries these statistics.
 
@@ -366,7 +393,8 @@ record of a later frame. A frame ends at its sequence end or at the next
 frame's mark. Its records are queued or dropped, FRAME_DONE is set and the
 counters are final no later than four line periods (2,240 cycles) after
 that, provided the tracker has no backlog. The longest we measured in the
-bench runs is 1,585 cycles. The *Rule-check engine interface*, section
+bench runs is 1,585 cycles. Under backlog the bound is about 4,100 cycles
+after the mark of the frame's last row (section Settings by frame). The *Rule-check engine interface*, section
 Defect records, gives the record's fields and the FIFO's rules.
 
 Memories
@@ -531,25 +559,33 @@ has not finished reading by then is cut, and TRACK_LAG is set.
   tracker processes, the extended run included. The probe path reads the
   row through its own port and is not affected.
 * The tracker links the cut row like any other row. Let ``r`` be the cut
-  row's number in its frame. A component that ends in row ``r - 2`` or above
-  is decided by rows that were read in full, so its record is exact. A
-  component that reaches row ``r - 1`` or below may have lost pixels or links
+  row's number in its frame. A component that ends in row ``r - 2`` or
+  above, or starts in row ``r + 2`` or below, is decided by rows that were
+  read in full, so its record is exact. A component that reaches from row
+  ``r + 1`` or above to row ``r - 1`` or below may have lost pixels or links
   in the part that was cut.
 * From the cycle in which the tracker takes the cut row's last run until the
-  frame is done, the classifier drops every closure of that frame whose
-  ymax is ``r - 1`` or more. A dropped closure gives no record, counts in
-  none of ISLAND_COUNT, PINHOLE_COUNT, SPUR_COUNT and DROPPED_COUNT, and
-  sets neither DEFECT nor DEFECT_DROPPED. A component that ends in row
-  ``r - 1`` and closed before that cycle was ended against runs that were
-  read in full, so its record is exact and stays. A later cut in the same
-  frame lies below ``r`` and drops nothing more.
+  frame is done, the classifier drops every closure of that frame with
+  ``ymax + 1 >= r`` and ``ymin <= r + 1``. Both compares are made without
+  wrap, so a cut in row 0 drops the closures that start in row 0 or 1,
+  whatever their ymax. With several cuts in a frame, ``r`` is the first cut
+  row in the first compare and the last cut row taken so far in the second.
+  A dropped closure gives no record, counts in none of ISLAND_COUNT,
+  PINHOLE_COUNT, SPUR_COUNT and DROPPED_COUNT, and sets neither DEFECT nor
+  DEFECT_DROPPED. A component that ends in row ``r - 1`` and closed before
+  that cycle was ended against runs that were read in full, so its record
+  is exact and stays.
 * Every record that leaves is therefore exact. What is lost is the cut part
-  of row ``r`` and the records of the frame's components that reach row
-  ``r - 1`` or below.
+  of row ``r`` and the records of the frame's components that reach from
+  row ``r + 1`` or above to row ``r - 1`` or below.
 * The frame ends as usual. The tracker's closing pass closes every
   component of the frame, the dropping ends with the frame's ``frame_done``,
-  and FRAME_DONE is set. The next frame starts with no component of the cut
-  frame open and loses records only to a cut in its own rows.
+  and FRAME_DONE is set. The tracker takes no run of the next frame before
+  the cut frame's ``frame_done`` (section Settings by frame), so the drop
+  window is open for one frame at a time, and the next frame starts with no
+  component of the cut frame open and loses records only to a cut in its
+  own rows. Under backlog the frame is done by about 4,100 cycles after the
+  mark of its last row, by the bound of section Settings by frame.
 
 TRACK_LAG is set at the line mark that cuts, before the cut frame is done,
 and STATUS does not tell which frame was cut.
@@ -622,7 +658,13 @@ input change close to its clock edge and go metastable at that edge.
      - Every ``axi_clk`` flop resets. The registers return to their reset
        values, the bus is idle and ``irq`` is low. The core keeps its loaded
        settings, counters and status, and no clear is sent. A frame mark
-       during the reset loads the reset values.
+       that loads after the second ``s_axi_aclk`` edge that follows the
+       assertion loads the reset values. One that loads at or before that
+       edge may load, for each setting bit, the old or the reset value,
+       since the settings take the reset at an ``s_axi_aclk`` edge and may
+       go metastable at the first. That window lasts at most four ``clk``
+       cycles. The core clamps the loaded radii to 3 to 6, so such a mix
+       still gives radii between 3 and 6.
 
 No port accepts a transfer while the logic behind it is in reset. A core
 reset port released in ``clk`` cycle ``t`` leaves the core in reset through

@@ -1,5 +1,5 @@
 import argparse
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import numpy as np
 
@@ -176,8 +176,9 @@ def frame_configs(stimulus, reception, axi_resets, core_resets, lagging):
     frame in flight. A frame is in flight from its mark until its last
     component is classified, which the model places after its end and no
     later than its processing end. When all eight copies may be in use the
-    frame may keep the settings of the frame before it, and the model
-    accepts that only where both settings are equal.
+    frame may keep the classifier settings of the frame before it, and the
+    model accepts that only where both are equal. The radii load at every
+    mark.
     """
     for cycle, _ in reception.frame_starts:
         for access in stimulus.accesses:
@@ -219,9 +220,13 @@ def frame_configs(stimulus, reception, axi_resets, core_resets, lagging):
                 in_flight += 1
         configs[frame.number] = loaded[frame.number]
         if in_flight >= SETTINGS_COPIES:
-            if loaded[frame.number] != configs[frame.number - 1]:
+            # the radii load at every mark, the classifier settings may be held
+            radii = {"width_radius": loaded[frame.number].width_radius,
+                     "spacing_radius": loaded[frame.number].spacing_radius}
+            held = replace(configs[frame.number - 1], **radii)
+            if loaded[frame.number] != held:
                 raise NotPredictable(f"frame {frame.number} may find every settings copy in use")
-            configs[frame.number] = configs[frame.number - 1]
+            configs[frame.number] = held
             unsure.append(mark)
     return configs, unsure
 
@@ -262,9 +267,9 @@ def frame_records(reception, configs, lagging):
     """Component analysis and defect records of every completed frame.
 
     A row cut for lag drops every record of its frame whose component
-    reaches the row above the cut or below it, and the model does not know
-    which row is cut. A frame open to lag must therefore hold no record at
-    all, and then gives none whether it is cut or not.
+    reaches from the row below the cut to the row above it, and the model
+    does not know which row is cut. A frame open to lag must therefore hold
+    no record at all, and then gives none whether it is cut or not.
     """
     analyses = {}
     records = {}
@@ -286,19 +291,23 @@ def frame_records(reception, configs, lagging):
     return analyses, records
 
 
-def lag_drops(records, cut_row):
-    """Records that remain when the first row cut for lag in a frame is cut_row.
+def lag_drops(records, cut_row, last_cut_row=None):
+    """Records that remain when the rows cut for lag in a frame run from cut_row to last_cut_row.
 
-    Those of components that end two rows or more above the cut are exact
-    and kept. Those that reach cut_row + 1 or below are dropped. Those that
-    end in the row above the cut are returned apart: each leaves only if
-    its component closed before the tracker took the cut row's last run.
+    Those of components that end two rows or more above the first cut, or
+    start two rows or more below the last cut, are exact and kept. The others
+    that reach cut_row + 1 or below are dropped. Those that end in the row
+    above the first cut are returned apart: each leaves only if its component
+    closed before the tracker took the cut row's last run.
     """
+    if last_cut_row is None:
+        last_cut_row = cut_row
     kept = []
     either = []
     for kind, value in records:
+        ymin = value >> 50 & 0xFFF
         ymax = value >> 38 & 0xFFF
-        if ymax + 2 <= cut_row:
+        if ymax + 2 <= cut_row or ymin >= last_cut_row + 2:
             kept.append((kind, value))
         elif ymax + 1 == cut_row:
             either.append((kind, value))

@@ -326,6 +326,12 @@ def test_settings_copies():
     except NotPredictable:
         pass
 
+    # The radii are never held: a frame that may find every copy in use takes its own
+    radii = accesses + [Access(marks[9] - 300, True, registers.RADIUS, 0x0605)]
+    result = simulate(Stimulus(words, radii, lag=lag))
+    assert [(result.configs[frame].width_radius, result.configs[frame].spacing_radius)
+            for frame in (8, 9, 10)] == [(3, 3), (5, 6), (5, 6)]
+
 
 def test_lag_drops():
     rows = blank_rows(10)
@@ -341,6 +347,16 @@ def test_lag_drops():
     kept, either = lag_drops(found, 6)
     assert sorted(value >> 38 & 0xFFF for _, value in kept) == [1, 4]
     assert [value >> 38 & 0xFFF for _, value in either] == [5]
+
+    # A component that starts two rows below the last cut is exact, however far it reaches
+    kept, either = lag_drops(found, 4)
+    assert sorted(value >> 38 & 0xFFF for _, value in kept) == [1, 6, 7]
+    assert [value >> 38 & 0xFFF for _, value in either] == []
+    kept, either = lag_drops(found, 2, 3)
+    assert sorted(value >> 38 & 0xFFF for _, value in kept) == [5, 6, 7]
+    assert [value >> 38 & 0xFFF for _, value in either] == [1]
+    kept, either = lag_drops(found, 0)
+    assert sorted(value >> 38 & 0xFFF for _, value in kept) == [4, 5, 6, 7]
 
     # A frame open to lag may hold no record, since its cut row is not known
     words, _ = stimulus_of(rows)
