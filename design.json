@@ -66,7 +66,9 @@
       "+test=merge",
       "+test=frames",
       "+test=resets",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=short_frames",
+      "+test=track_lag"
     ]
   },
   "spec": "doc/specification.rst",

@@ -141,9 +141,10 @@ assertion of each two-port SRAM wrapper is armed in every simulation.
        classifier keeps eight settings copies, one per frame in flight, freed
        when the tracker has closed the frame. A mark that finds every copy in
        use keeps the settings of the frame before and sets SETTINGS_HELD.
-     - ``+test=frames`` (``config_change``), ``+test=radii``, case folder
-       ``short_frames`` (frames of one to six rows), register-file unit bench
-     - fixed; ``short_frames`` is not yet a run of the testbench
+     - ``+test=frames`` (``config_change``), ``+test=radii``,
+       ``+test=short_frames`` (frames of one to six rows), register-file
+       unit bench
+     - fixed
    * - S5
      - A row of 280 runs above its own colours inverted. With labels freed
        only at the end of a row, it needs up to 560 labels, against 512.
