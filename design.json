@@ -68,7 +68,8 @@
       "+test=resets",
       "+test=backpressure",
       "+test=short_frames",
-      "+test=track_lag"
+      "+test=track_lag",
+      "+test=group_edges"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1024,6 +1024,58 @@ def track_lag():
     return b
 
 
+GROUP = 512
+
+
+def group_edges():
+    b = Builder()
+    b.cycle = 200
+    b.configure([(registers.ISLAND_AREA, 40), (registers.PINHOLE_AREA, 16), (registers.SPUR_TERMINALS, 3),
+                 (registers.CONTROL, 0x7)])
+    b.cycle += 300
+
+    # Every colour change of the first two frames lies in a row's last 16
+    # pixels, the last beat of group 15, which is flagged only by that beat.
+    b.begin()
+    image = blank(12)
+    rect(image, 1, 3, WIDTH - 12, WIDTH - 7)
+    rect(image, 6, 7, WIDTH - 6, WIDTH - 1)
+    rect(image, 9, 10, WIDTH - 16, WIDTH - 16)
+    assert all(image[y, :WIDTH - 16].sum() == 0 for y in range(12))
+    b.frame(to_rows(image))
+    b.check()
+    b.gap_to_next_frame()
+    b.end("last_beat_copper", "a bare frame whose copper lies in the row's last 16 pixels: an island, "
+          "a component on the east border and a one-pixel-wide island in the last beat's first pixel")
+
+    b.begin()
+    image = np.ones((10, WIDTH), dtype=np.uint8)
+    rect(image, 2, 3, WIDTH - 10, WIDTH - 8, 0)
+    rect(image, 6, 6, WIDTH - 3, WIDTH - 2, 0)
+    b.frame(to_rows(image))
+    b.check()
+    b.gap_to_next_frame()
+    b.end("last_beat_pinholes", "a copper frame whose bare pinholes lie in the row's last 16 pixels")
+
+    # Rows whose only changes lie in the last or the first pixels of a group
+    # other than group 15.
+    b.begin()
+    image = blank(16)
+    for group in range(15):
+        y = 1 + group % 7
+        rect(image, y, y + 1, GROUP * (group + 1) - 5, GROUP * (group + 1) - 2)
+    for group in range(1, 15, 2):
+        y = 9 + group % 5
+        rect(image, y, y + 1, GROUP * group, GROUP * group + 2)
+    rect(image, 14, 14, GROUP - 1, GROUP)
+    b.frame(to_rows(image))
+    b.check()
+    b.gap_to_next_frame()
+    b.end("group_ends", "islands in the last 5 pixels of groups 0 to 14, in the first pixels of odd groups, "
+          "and one across the edge of groups 0 and 1")
+    return b
+
+
 def write_folder(name, builder, points, sync_stages):
     stimulus = builder.stimulus()
     result = simulate(stimulus, points, sync_stages)
@@ -1050,6 +1102,7 @@ def main():
         "backpressure": backpressure,
         "short_frames": short_frames,
         "track_lag": track_lag,
+        "group_edges": group_edges,
     }
     for name in args.names or builders:
         write_folder(name, builders[name](), args.points, args.sync_stages)
