@@ -171,11 +171,16 @@ module tracker_tb;
   wire        probe_find_done = u_dut.u_resolver.resolve && u_dut.u_resolver.stage2_find;
   wire [8:0]  probe_find_start = u_dut.u_resolver.stage2_label;
   wire [3:0]  probe_free_labels = u_dut.u_resolver.free_count;
-  wire [1:0]  probe_epoch = u_dut.epoch;
+  wire [4:0]  probe_epoch = u_dut.epoch;
   wire        probe_request0 = u_dut.request0_valid;
   wire        probe_request1 = u_dut.request1_valid;
   wire [80:0] probe_request0_data = u_dut.request0;
   wire [80:0] probe_request1_data = u_dut.request1;
+  wire        probe_scan_visit = u_dut.u_resolver.scan_stage2_valid;
+  wire [8:0]  probe_scan_label = u_dut.u_resolver.scan_stage2_address;
+  wire [15:0] probe_scan_word = u_dut.u_resolver.scan_word;
+  wire        probe_scan_listed = u_dut.u_resolver.scan_listed;
+  wire        probe_scan_reclaim = u_dut.u_resolver.scan_reclaim;
 
   // MONITOR
   reg [127:0] actual [0:MAX_RECORDS-1];
@@ -270,7 +275,7 @@ module tracker_tb;
   integer label_linked_row   [0:LABELS-1];
   integer label_linked_frame [0:LABELS-1];
   integer row_epochs = 0;
-  reg [1:0] last_epoch = 2'd0;
+  reg [4:0] last_epoch = 5'd0;
   reg     epoch_changed;
   integer live_roots = 0;
   integer links_now = 0;
@@ -280,6 +285,10 @@ module tracker_tb;
   integer deepest = 0;
   integer most_live = 0;
   integer bound_reports = 0;
+  integer age_checks = 0;
+  integer age_errors = 0;
+  integer true_age;
+  integer read_age;
 
   initial begin
     for (i = 0; i < LABELS; i = i + 1) begin
@@ -368,6 +377,24 @@ module tracker_tb;
       label_linked_frame[label] = frames_done;
       links_now = links_now + 1;
     end
+    // label ages
+    // At every scanner visit of a linked word that is not in the free list,
+    // the age that the scanner reads from the word's five-bit epoch must equal
+    // the row changes since the merge that the shadow saw, and the word is
+    // reclaimed exactly when that age is two or more.
+    if (probe_scan_visit && (probe_scan_word[15:14] == 2'b01) && !probe_scan_listed) begin
+      label = probe_scan_label;
+      true_age = row_epochs - label_linked_row[label];
+      read_age = 32'(5'(probe_epoch - probe_scan_word[13:9]));
+      age_checks = age_checks + 1;
+      if ((label_linked_frame[label] < 0) || (true_age > 31) || (read_age != true_age) ||
+          (probe_scan_reclaim !== (true_age >= 2))) begin
+        age_errors = age_errors + 1;
+        fail($sformatf("row %0d: label %0d reads age %0d, true age %0d, %0s", rows_done, label, read_age, true_age,
+                       probe_scan_reclaim ? "reclaimed" : "kept"));
+      end
+    end
+
     live = live_roots + links_now + links_before;
     if ((live > `LIVE_LABEL_BOUND) && (row_live <= `LIVE_LABEL_BOUND)) begin
       fail($sformatf("row %0d: %0d live labels, above the bound of %0d", rows_done, live, `LIVE_LABEL_BOUND));
@@ -838,6 +865,7 @@ module tracker_tb;
              run_total, row_total, record_total, actual_total, cycle);
     $display("tracker_tb: deepest find %0d steps (bound %0d), most live labels %0d (bound %0d), %0d finds started from an alias",
              deepest, `FIND_DEPTH_BOUND, most_live, `LIVE_LABEL_BOUND, alias_hits);
+    $display("tracker_tb: %0d label age checks, %0d wrong", age_checks, age_errors);
     $display("%0d passed, %0d failed", passes, failures);
     $finish;
   end
