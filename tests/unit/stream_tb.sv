@@ -69,10 +69,10 @@ module stream_tb;
   line_sequencer u_line_sequencer (
     .clk (clk), .rst_n (rst_n),
     .in_line_start (in_line_start), .in_frame_start (in_frame_start),
-    .frame_parity (frame_parity), .seq_end (seq_end),
+    .line_radii (6'o36), .seq_end (seq_end),
     .next_slot (next_slot), .out_start (out_start), .out_base (out_base),
     .out_slot_mask (out_slot_mask), .out_live (out_live),
-    .out_frame_first (), .out_parity ()
+    .out_frame_first (), .out_radii ()
   );
 
   row_buffer u_row_buffer (
