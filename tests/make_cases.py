@@ -1030,32 +1030,35 @@ GROUP = 512
 def group_edges():
     b = Builder()
     b.cycle = 200
-    b.configure([(registers.ISLAND_AREA, 40), (registers.PINHOLE_AREA, 16), (registers.SPUR_TERMINALS, 3),
+    b.configure([(registers.ISLAND_AREA, 40), (registers.PINHOLE_AREA, 40), (registers.SPUR_TERMINALS, 3),
                  (registers.CONTROL, 0x7)])
     b.cycle += 300
 
     # Every colour change of the first two frames lies in a row's last 16
     # pixels, the last beat of group 15, which is flagged only by that beat.
+    # Each frame covers twelve consecutive rows, one in every row-buffer
+    # slot, and a run lost from any one of them splits or shrinks a record.
     b.begin()
-    image = blank(12)
-    rect(image, 1, 3, WIDTH - 12, WIDTH - 7)
-    rect(image, 6, 7, WIDTH - 6, WIDTH - 1)
-    rect(image, 9, 10, WIDTH - 16, WIDTH - 16)
-    assert all(image[y, :WIDTH - 16].sum() == 0 for y in range(12))
+    image = blank(14)
+    rect(image, 1, 12, WIDTH - 16, WIDTH - 16)
+    rect(image, 1, 12, WIDTH - 12, WIDTH - 11)
+    rect(image, 1, 12, WIDTH - 3, WIDTH - 1)
+    assert all(image[y, :WIDTH - 16].sum() == 0 for y in range(14))
     b.frame(to_rows(image))
     b.check()
     b.gap_to_next_frame()
-    b.end("last_beat_copper", "a bare frame whose copper lies in the row's last 16 pixels: an island, "
-          "a component on the east border and a one-pixel-wide island in the last beat's first pixel")
+    b.end("last_beat_copper", "a bare frame whose copper lies in the row's last 16 pixels, in twelve rows: "
+          "islands in the last beat's first pixel and in its middle, and a bar on the east border")
 
     b.begin()
-    image = np.ones((10, WIDTH), dtype=np.uint8)
-    rect(image, 2, 3, WIDTH - 10, WIDTH - 8, 0)
+    image = np.ones((14, WIDTH), dtype=np.uint8)
+    rect(image, 1, 12, WIDTH - 10, WIDTH - 8, 0)
     rect(image, 6, 6, WIDTH - 3, WIDTH - 2, 0)
     b.frame(to_rows(image))
     b.check()
     b.gap_to_next_frame()
-    b.end("last_beat_pinholes", "a copper frame whose bare pinholes lie in the row's last 16 pixels")
+    b.end("last_beat_pinholes", "a copper frame whose bare pinholes lie in the row's last 16 pixels, "
+          "one of them in twelve rows")
 
     # Rows whose only changes lie in the last or the first pixels of a group
     # other than group 15.
