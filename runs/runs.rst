@@ -34,3 +34,5 @@ Records
 - tracker-rate-0 (``tracker-rate-0.rst``): row times through the run extractor, the baseline of the rate attempts.
 - tracker-rate-2 (``tracker-rate-2.rst``): the extractor skips 512-pixel groups without a colour change.
 - tracker-rate-3 (``tracker-rate-3.rst``): the next row starts without an idle cycle and reads its first entry at once.
+- bench-2 (``bench-2.rst``): the short-frame, tracker-lag and group-edge runs of the testbench, and the
+  tracker bench's label age check.
