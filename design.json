@@ -66,7 +66,10 @@
       "+test=merge",
       "+test=frames",
       "+test=resets",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=short_frames",
+      "+test=track_lag",
+      "+test=group_edges"
     ]
   },
   "spec": "doc/specification.rst",

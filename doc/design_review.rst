@@ -143,9 +143,10 @@ assertion of each two-port SRAM wrapper is armed in every simulation.
        use keeps the classifier settings of the frame before, loads its own
        radii and sets SETTINGS_HELD; the bound on frames in flight leaves
        this unreachable, and the register file asserts it.
-     - ``+test=frames`` (``config_change``), ``+test=radii``, case folder
-       ``short_frames`` (frames of one to six rows), register-file unit bench
-     - fixed; ``short_frames`` is not yet a run of the testbench
+     - ``+test=frames`` (``config_change``), ``+test=radii``,
+       ``+test=short_frames`` (frames of one to six rows), register-file
+       unit bench
+     - fixed
    * - S5
      - A row of 280 runs above its own colours inverted. With labels freed
        only at the end of a row, it needs up to 560 labels, against 512.

@@ -40,3 +40,5 @@ Records
 - grid-1 (``grid-1.rst``): Metal5 straps over the cell rows, each on a rail of its own net.
 - eco-1 (``eco-1.rst``): the kit-update ECO on the layout of ``release-3``,
   and the update's impact before it.
+- bench-2 (``bench-2.rst``): the short-frame, tracker-lag and group-edge runs of the testbench, and the
+  tracker bench's label age check.
