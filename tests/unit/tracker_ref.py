@@ -330,6 +330,74 @@ def alias_table():
     return ["alias table"] * len(image), image
 
 
+def compressed_links(inner=45):
+    """Finds two links deep, whose labels are compressed in the next row.
+
+    ``inner`` nested U traces each have a left leg A and a right leg, and a
+    comb V to their right has ``inner + 5`` legs. In row ``m`` the legs A are
+    written to the run list with their own labels, and then one wide run takes
+    every right leg, which links each U under the innermost one, W, and then
+    V's first leg. V has more open runs, so W is linked under V. In row
+    ``m + 1`` the find of every leg A walks A, W, V and rewrites A's word. The
+    rewritten word must keep A's merge epoch, so that A reads two rows old in
+    row ``m + 2``. Rows of islands then use up labels, so the scanner visits
+    the rewritten words while they are still linked.
+    """
+    legs = inner + 5
+    comb = 4 * inner + 2
+    width = comb + 2 * legs + 1
+    image = []
+    for y in range(2 * inner):
+        row = [False] * width
+        for level in range(inner):
+            left = 2 * level
+            right = 4 * inner - 2 * level
+            if y == 2 * level:
+                for column in range(left, right + 1):
+                    row[column] = True
+            elif y > 2 * level:
+                row[left] = True
+                row[right] = True
+        for k in range(legs):
+            row[comb + 2 * k] = True
+        if y == 0:
+            for column in range(comb, comb + 2 * legs - 1):
+                row[column] = True
+        image.append(row)
+    wide = [False] * width
+    for level in range(inner):
+        wide[2 * level] = True
+    for column in range(2 * inner + 2, comb + 1):
+        wide[column] = True
+    for k in range(1, legs):
+        wide[comb + 2 * k] = True
+    image.extend([wide, wide, [False] * width])
+    islands = [column % 2 == 1 for column in range(2 * 139 + 1)]
+    for _ in range(4):
+        image.extend([islands, [False] * width])
+    cases = ["links compressed in the row after their merge"] * len(image)
+    return cases, image
+
+
+def closed_active_root(islands):
+    """A component closed from the statistics unit's active word.
+
+    Two copper components merge into X under an all-copper row, which makes X
+    the active word, and X closes under the all-bare row below. Rows of
+    ``islands`` one-pixel copper islands follow, with no merge between, until
+    X is issued again. Each island must close with its own pixel, and never
+    with X's old word.
+    """
+    split = [True] * 10 + [False] * 10 + [True] * 10
+    copper = [True] * 30
+    bare = [False] * 30
+    dots = [column % 2 == 1 for column in range(2 * islands + 1)]
+    image = [split, copper, bare]
+    for _ in range(4):
+        image.extend([dots, bare])
+    return ["label of a closed active root issued again"] * len(image), image
+
+
 def dense_random(rows, generator):
     image = []
     for _ in range(rows):
@@ -406,6 +474,9 @@ def frames_of(set_name, generator):
         add(*merges_beside_new(3))
         add(*chain())
         add(*alias_table())
+        add(*compressed_links())
+        for islands in (9, 139):
+            add(*closed_active_root(islands))
         add(*named([[True, False, True]], "one-row frame"))
         add(*named(dense_random(1001, generator), "random 280-run rows"))
         for _ in range(60):
@@ -420,6 +491,10 @@ def frames_of(set_name, generator):
         add(*merges_beside_new(334, period_rows=3))
     elif set_name == "labels":
         add(*merges_beside_new(6))
+    elif set_name == "reclaim":
+        add(*compressed_links())
+        for islands in (9, 139):
+            add(*closed_active_root(islands))
     return frames
 
 
@@ -473,7 +548,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
     parser.add_argument("seed", nargs="?", type=int, default=1)
-    parser.add_argument("--set", default="default", choices=["default", "long", "labels"])
+    parser.add_argument("--set", default="default", choices=["default", "long", "labels", "reclaim"])
     args = parser.parse_args()
     generator = random.Random(args.seed)
     frames = frames_of(args.set, generator)

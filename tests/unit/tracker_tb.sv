@@ -181,6 +181,13 @@ module tracker_tb;
   wire [15:0] probe_scan_word = u_dut.u_resolver.scan_word;
   wire        probe_scan_listed = u_dut.u_resolver.scan_listed;
   wire        probe_scan_reclaim = u_dut.u_resolver.scan_reclaim;
+  wire        probe_compress = u_dut.u_resolver.pending_valid_bus[2] && (u_dut.u_resolver.pending_data_bus[47:46] == 2'b01);
+  wire [8:0]  probe_compress_label = u_dut.u_resolver.pending_address_bus[26:18];
+  wire [4:0]  probe_compress_epoch = u_dut.u_resolver.pending_data_bus[45:41];
+  wire        probe_statistics_issue = u_dut.u_statistics.head_taken;
+  wire [1:0]  probe_statistics_kind = u_dut.u_statistics.head_kind;
+  wire [2:0]  probe_statistics_done = u_dut.u_statistics.issue_done;
+  wire [8:0]  probe_statistics_label = u_dut.u_statistics.head_label;
 
   // MONITOR
   reg [127:0] actual [0:MAX_RECORDS-1];
@@ -289,12 +296,19 @@ module tracker_tb;
   integer age_errors = 0;
   integer true_age;
   integer read_age;
+  reg [4:0] label_merge_epoch [0:LABELS-1];
+  reg     label_closed_active [0:LABELS-1];
+  integer compress_checks = 0;
+  integer compress_errors = 0;
+  integer active_reissues = 0;
 
   initial begin
     for (i = 0; i < LABELS; i = i + 1) begin
       label_root[i] = 1'b0;
       label_linked_row[i] = -10;
       label_linked_frame[i] = -1;
+      label_merge_epoch[i] = 5'd0;
+      label_closed_active[i] = 1'b0;
     end
   end
 
@@ -375,6 +389,7 @@ module tracker_tb;
       label_root[label] = 1'b0;
       label_linked_row[label] = row_epochs;
       label_linked_frame[label] = frames_done;
+      label_merge_epoch[label] = probe_epoch;
       links_now = links_now + 1;
     end
     // label ages
@@ -393,6 +408,28 @@ module tracker_tb;
         fail($sformatf("row %0d: label %0d reads age %0d, true age %0d, %0s", rows_done, label, read_age, true_age,
                        probe_scan_reclaim ? "reclaimed" : "kept"));
       end
+    end
+
+    // path compression
+    // A rewritten word keeps the epoch of the label's own merge, or the
+    // label would read younger than it is and be reclaimed late.
+    if (probe_compress) begin
+      label = probe_compress_label;
+      compress_checks = compress_checks + 1;
+      if (label_root[label] || (label_linked_frame[label] < 0) || (probe_compress_epoch !== label_merge_epoch[label])) begin
+        compress_errors = compress_errors + 1;
+        fail($sformatf("row %0d: label %0d compressed with epoch %0d, merged at epoch %0d", rows_done, label,
+                       probe_compress_epoch, label_merge_epoch[label]));
+      end
+    end
+
+    // labels closed from the statistics unit's active word and issued again
+    if (probe_statistics_issue && (probe_statistics_kind == KIND_CLOSE)) begin
+      label_closed_active[probe_statistics_label] = (probe_statistics_done == 3'd4);
+    end
+    if (probe_statistics_issue && (probe_statistics_kind == KIND_NEW) && label_closed_active[probe_statistics_label]) begin
+      active_reissues = active_reissues + 1;
+      label_closed_active[probe_statistics_label] = 1'b0;
     end
 
     live = live_roots + links_now + links_before;
@@ -866,6 +903,8 @@ module tracker_tb;
     $display("tracker_tb: deepest find %0d steps (bound %0d), most live labels %0d (bound %0d), %0d finds started from an alias",
              deepest, `FIND_DEPTH_BOUND, most_live, `LIVE_LABEL_BOUND, alias_hits);
     $display("tracker_tb: %0d label age checks, %0d wrong", age_checks, age_errors);
+    $display("tracker_tb: %0d path compressions checked, %0d with a wrong epoch; %0d labels issued again after a closure from the active statistics word",
+             compress_checks, compress_errors, active_reissues);
     $display("%0d passed, %0d failed", passes, failures);
     $finish;
   end
