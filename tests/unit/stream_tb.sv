@@ -5,7 +5,7 @@ module stream_tb;
   localparam ROW_BUDGET = 560;
   localparam LINE_PERIOD = 560;
   localparam WIDTH = 8192;
-  localparam CASE_TOTAL = 9;
+  localparam CASE_TOTAL = 10;
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
@@ -184,6 +184,23 @@ module stream_tb;
     return row;
   endfunction
 
+  // One colour change at 512g-1|512g for g = 1 to 15, then one at the beat
+  // boundary 1039|1040 inside group 2, then a bare pixel at 511. The colours
+  // swap every 17 rows.
+  function automatic row_t change_row(input int y);
+    row_t row = '1;
+    int k = y % 17;
+    if (k < 15) begin
+      for (int x = 512 * (k + 1); x < WIDTH; x++) row[x] = 1'b0;
+    end else if (k == 15) begin
+      for (int x = 1040; x < WIDTH; x++) row[x] = 1'b0;
+    end else begin
+      row[511] = 1'b0;
+    end
+    if ((y / 17) % 2 == 1) row = ~row;
+    return row;
+  endfunction
+
   // Bare at 4k, copper 4k+1 to 4k+3, copper to the end
   function automatic row_t islands_row();
     row_t row = '1;
@@ -218,7 +235,8 @@ module stream_tb;
   endfunction
 
   string case_names [CASE_TOTAL] = '{"zigzag", "zigzag_narrow", "rrl", "finding2", "finding3",
-                                     "random", "random_narrow", "sparse", "edges"};
+                                     "random", "random_narrow", "sparse", "edges",
+                                     "changes"};
 
   // Kind of row y of a case, and its pixels
   function automatic string kind_of(input int case_index, input int y);
@@ -231,7 +249,8 @@ module stream_tb;
       5: return "random";
       6: return "random_narrow";
       7: return (y % 2 == 1) ? "sparse" : "sparse_above";
-      default: return "edges";
+      8: return "edges";
+      default: return "changes";
     endcase
   endfunction
 
@@ -245,7 +264,8 @@ module stream_tb;
       5: return random_row(WIDTH);
       6: return random_row(700);
       7: return (y % 2 == 0) ? right_row() : sparse_row();
-      default: return edge_row(y);
+      8: return edge_row(y);
+      default: return change_row(y);
     endcase
   endfunction
 
