@@ -185,8 +185,10 @@ on one address and the wrapper's collision check never fires.
 
 At a merge, the root with more open runs becomes the parent, and on a tie
 the root found first stays. The loser is written as linked, with the row
-epoch of the merge. A find that took two or more steps writes the
-root into its first label when the write queue has room. A four-entry alias
+epoch of the merge. A find that chased two or more links writes the root
+into its first label when the write queue has room. The rewritten word keeps
+the merge epoch that the find read in its first step, so a label never reads
+younger than its merge and is reclaimed on time. A four-entry alias
 table remembers, for the rest of the row, the root that a chased label led
 to, and later finds of that label start there. Runs of one component often
 carry the same stale label, so in rows of random boundaries this removes
@@ -249,10 +251,25 @@ Labels
 There are 512 labels. A linked label is still referenced by the run list
 entries written before its merge, which are read during the next row, so it
 becomes free two rows after its merge. The parent of a linked label was a
-root when the link was written, so it is linked in the same row or later,
-and a chain of links never leads from a live label to a free one. A root
-whose component closes has no reference left, so it goes back to the free
-list one cycle after its closure. A scanner finds the other free labels. It
+root when the link was written, so it is linked in the same row or later.
+
+A root whose component closes has no reference left. The end that closes it
+writes its PT word free, and the label enters the free list one cycle later
+when the list has room. Otherwise the scanner finds the free word later,
+which is the normal case in a closing pass of many closures. A label linked
+under the closed root can still be live, and the root can be issued again
+while that label still points to it. No find starts at such a label after
+the closure, because every run list entry that carries it belongs to the
+closed component and has already been retired, which is what brought the
+count to zero.
+
+At the closure the resolver drops the colour's active root when it holds the
+label, and the statistics unit drops its active word when it takes the close
+of that word. A new request for a label that is still the active word drops
+it as well. A label issued again therefore starts from the word of its new
+request, never from the closed component's word.
+
+A scanner finds the other free labels. It
 reads PT words in turn on whichever port is idle, forwards them like a find,
 and puts every free or reclaimable label into the eight-entry free list. The
 scanner skips labels already in the list and the two active roots. After
@@ -279,6 +296,11 @@ be reclaimed is 32 or more row changes old. The sweep below keeps it so.
   completed one lap, 512 visits, before.
 - The row control advances the epoch ``E`` only while ``E - S`` is at most
   29, so ``E - S`` never exceeds 30.
+
+A visit belongs to the epoch of the cycle in which it completes, which is
+also the epoch that its age is compared with. Reset sets ``E``, ``S`` and
+the four quarter epochs to 0, and the reset pass, which writes every word
+free, counts as a lap at epoch 0.
 
 The 512 visits of the last lap were all made at ``S`` or later and covered
 every label. A word that was linked when it was visited at epoch ``V`` and
@@ -344,9 +366,25 @@ visits. The waiting op holds back every later op, so the scanner misses a
 read only in a cycle in which port B issues a queued write, and at most 17
 such writes remain: eight queued, three decided and six from the two ops
 in flight. With three cycles from a read to the list, a wait lasts at most
-``512 + 17 + 3 = 532`` cycles. A row has at most one wait for each run
-that starts a component, at most 140, or 280 in a frame's first row. This
-bound is far above what we measure. The most label-wait cycles in one row
+``512 + 17 + 3 = 532`` cycles.
+
+A row has at most one wait for each run that starts a component, at most
+140, and the waits of a row are bounded together. At the start of a row at
+most ``C + M <= 350`` labels are live, so at least 162 are dead, and the row
+issues at most 140 of them. A dead label becomes live only when it is
+issued. If the scanner's visits in one row covered a whole lap, each of the
+162 or more dead labels would have passed through the free list, which in
+one row takes at most the 140 issued and the 8 left in it. One lap of
+visits therefore serves a row, except for dead labels that a visit finds
+while the list is full (during an urgent sweep, or after closures have
+filled it), and the next lap reaches those. The waits of a row therefore
+take at most two laps, 1,024 scanner reads, plus at most 20 cycles for each
+wait (17 writes that can meet the read and 3 cycles from a read to the
+list), so ``1,024 + 140 x 20 = 3,824`` cycles. A frame's first row, with
+up to 280 new runs, waits at most ``1,024 + 280 x 20 = 6,624`` cycles. Find
+cycles of the ops ahead of a waiting op are counted as their chase steps.
+This bound rests on the argument here, the unit bench does not check it,
+and it is far above what we measure. The most label-wait cycles in one row
 are 54 in the joined traces, 16 in the ladder and none in the other cases
 and in 1,000 random 280-run rows (run ``tracker-labels``).
 
@@ -438,14 +476,29 @@ bench at commit 68b3b06, the accesses of each memory during that row. Every memo
      - 280 / 280
      - 280 / 139
 
-A row takes about one cycle per op, two more per chase step, and ten cycles
-of row change, eight from commit 0f421cf on. The ops of a row are one per previous-row run, plus one for
-each run that starts a component and one for each pure split. No two
-neighbouring runs can both start components, since a copper run and the
-bare run beside it cannot both miss the row above, and each pure split
-follows a new run, so a row has at most 280 + 139 + 139 = 558 ops.
+A row takes at least one cycle per op, two more per chase step, and ten
+cycles of row change. Rows with many merges take more than this floor: the
+find chain takes 453 cycles against 373, and the merged stripes 443 against
+370. There the ops wait for room in the PT write queue and in the ST request
+ring, into which a merge that changes the statistics unit's active word
+puts three ST accesses (a read of the loser, a write-back and a read of the
+winner). We have not split the difference between the two.
 
-The split-then-wide row reaches that bound. Its rows alternate between 279
+The ops of a row are one per previous-row run, plus one for each run that
+starts a component and one for each pure split. No two neighbouring runs
+can both start components, since a copper run and the bare run beside it
+cannot both miss the row above, so at most 140 runs start components. A
+pure split directly follows a new run and needs an earlier run of its own
+colour that took the entry, so the runs before the first pure split number
+at least two, and a row has at most 139 pure splits. A row therefore has at
+most
+``280 + 140 + 139 = 559`` ops. A row with 279 one-pixel runs after a wide
+copper run, under a row of 279 one-pixel runs from column 0 with a bare run
+to the end, makes 280 finds, 140 new bare runs and 139 pure splits, and
+reaches the bound (559 ops in the unit bench).
+
+The split-then-wide rows reach or come within one op of that bound. Their
+rows alternate between 279
 one-pixel runs over a single wide run and one wide run over 279 one-pixel
 runs, so the runs of a row and the finds of the row above cannot overlap in
 time. Fed straight into the tracker it takes 569 cycles at commit 68b3b06.
@@ -501,7 +554,7 @@ Attempts
    * - 3
      - the next tracker row starts in the cycle its predecessor finishes and
        reads its first entry at once
-     - yes
+     - no, recorded only
      - ``tracker-rate-3``, commit 0f421cf
 
 Attempt 1 brought the wide-run-last row to 541 cycles in the unit bench but
@@ -512,91 +565,116 @@ Attempt 2 keeps one flag per group of 16 row-buffer words in each of the
 twelve slots, set from the incoming line's change logic and written through
 one clock-gated register per slot. The extractor reads group 0, for the
 row's first colour, and then only the flagged groups. A word is given up in
-the cycle of its last run end, and the row's last run ends when no read is
-left. The extractor alone grows from 3,190 to 3,833 cells in a yosys
-estimate, and synthesis of the whole design gives 31,775 cells against
-31,024 at the frozen RTL, with the estimated clock still met (run
-``tracker-rate-2``). A flag per eight words gave the same row times for
-2,308 more cells.
+the cycle of its last run end. The extractor alone grows from 3,190 to
+3,833 cells in a yosys estimate, and synthesis of the whole design gives
+31,775 cells against 31,024 at the frozen RTL, with the estimated clock
+still met (run ``tracker-rate-2``). A flag per eight words gave the same row
+times for 2,308 more cells.
 
-Attempt 3 removes the idle state between rows of a frame and reads the
-first previous-row entry in the row-start cycle, which is safe because every
-write of the finished row has left the pipeline by then. Synthesis of the
-whole design with attempts 2 and 3 gives 31,877 cells, 853 more than at the
-frozen RTL (run ``tracker-rate-3``). Attempt 3 saves 2 of the
-10 cycles in which the op slot was idle at a row change. The rest are the
-resolver's two stages, the finished-row decision and the run list's read
-latency, which cannot be overlapped without the next row's ops reaching the
-resolver while it still uses the previous row's number, epoch and banks.
+The change logic compares every pixel with the one before it, the first
+pixel of a beat with the last pixel of the beat before, and a change between
+pixels ``p`` and ``p + 1`` sets the flag of group ``floor((p + 1) / 512)``.
+A change at a group edge therefore flags the group to its right, and a
+change at a beat boundary inside a group flags that group. The stream
+bench's ``changes`` case holds one change at ``512g - 1 | 512g`` for every
+``g`` from 1 to 15, one at the beat boundary ``1039 | 1040`` inside group 2,
+and a single bare pixel at column 511, in both colours. Every run of its
+rows matches (commit 31f689a), and an extractor that compares no pixels
+across a beat boundary fails it from its first row.
+
+The extractor ends a row in one of three ways. Normally the row's last run
+is emitted when every flagged group has been read, no read is in flight and
+the last word holds no further change, and it ends at column 8191. In a row
+marked for cutting (280 or more colour changes), the 280th run is emitted at
+once as the last run, ending at column 8191, and the reads still left are
+dropped. In a row cut for tracker lag, the last run is emitted at once,
+ending at column 8191 and marked as a lag cut, whether reads are left or
+not. Before the next row starts, the reads in flight are dropped and the
+prefetch buffer is emptied.
+
+Attempt 3 removed the idle state between rows of a frame and read the first
+previous-row entry in the row-start cycle. It saved 2 of the 10 cycles in
+which the op slot is idle at a row change, and synthesis of the whole design
+with attempts 2 and 3 gave 31,877 cells (run ``tracker-rate-3``). The rest
+of the row change is the resolver's two stages, the finished-row decision
+and the run list's read latency, which cannot be overlapped without the
+next row's ops reaching the resolver while it still uses the previous row's
+number, epoch and banks. Two cycles a row did not bring any row class to
+560, so the RTL keeps the frozen row change, and the figures below are of
+attempt 2 alone.
 
 .. list-table:: Worst backlogged row through the extractor, 1,000 rows a case
    :header-rows: 1
 
    * - case
      - frozen RTL
-     - attempt 2
-     - attempts 2 and 3
-     - rows before TRACK_LAG, frozen / 2 and 3
+     - attempt 2, worst / mean
+     - rows before TRACK_LAG, frozen / attempt 2
    * - left row under right row (wide run last)
      - 798
-     - 569
-     - 567
-     - 19 / 371
+     - 569 / 569
+     - 19 / 285
    * - right row under left row (wide run first)
      - 568
-     - 568
-     - 566
+     - 599 / 568
      - (same stretch)
    * - packed row under right row (review finding 2)
      - 829
-     - 582
-     - 582
-     - 20 / 372
+     - 582 / 569
+     - 20 / 286
    * - left row under two right rows
      - 829
-     - 580
-     - 580
+     - 580 / 579
      - 32 / none
    * - bridges under islands (review finding 3)
      - 744
-     - 579
-     - 578
+     - 579 / 578
      - 20 / none
    * - one cluster of run ends per 512-pixel group, wide run last
      - 829
-     - 812
-     - 812
+     - 812 / 777
      - 20 / 22
    * - 280 random runs over 8,192 columns
      - 576
-     - 494
-     - 500
+     - 494 / 459
      - none / none
    * - 280 random runs over 700 columns
      - 635
-     - 462
-     - 461
+     - 461 / 426
      - 50 / none
 
-The right row here is copper from column 0 to 7912 and 279 one-pixel runs
-after it, and the left row 279 one-pixel runs from column 0 with a bare
-run to 8191. In the tracker unit bench the split-then-wide rows go from 568
-and 569 to 566 and 567 cycles.
+The attempt 2 figures come from ``+rows=1000`` at commit 31f689a, whose
+tracker and extractor RTL is that of the adopted design. The right row here
+is copper from column 0 to 7912 and 279 one-pixel runs after it, and the
+left row 279 one-pixel runs from column 0 with a bare run to 8191. The
+599-cycle row is the first right row of the stretch, right after the
+frame's first row. Every later one takes 568 cycles. With narrow right rows
+(copper to column 278) the stretch reaches TRACK_LAG after 267 rows.
+
+In the tracker unit bench at the same commit, the split-then-wide rows take
+568 (wide run first) and 569 (wide run last) cycles, and the third row of
+right, right, left rows 570. Over 1,000 split-then-wide rows the pace is
+568.5 cycles a row, and the 2,250-cycle margin lasts 264 consecutive rows.
+Right, right, left rows average 475.6 cycles and never use the margin up.
 
 No legal row class is brought to 560. What binds now:
 
-- The split-then-wide rows and the packed row need 280 + 279 ops, one a
-  cycle, plus 8 cycles of row change. The pace of the zigzag stretch is
-  566.5 cycles a row, and the 2,250-cycle margin carries about 371 rows.
+- The split-then-wide rows and the packed row need up to 559 ops, one a
+  cycle, plus 10 cycles of row change. The pace of the zigzag stretch is
+  568.5 cycles a row, and the margin carries 264 rows in the unit bench and
+  285 in the stream bench before TRACK_LAG.
 - In the rows after two right rows and in the finding-3 rows, ST binds,
   with 279 accesses after the wide run.
-- The shortest failing pattern is a right row under a row with one
-  cluster of 17 to 20 run ends in the first word of each 512-pixel group
-  and a wide run from column 7904. Every group is flagged, so the extractor
-  reads 240 empty words and reaches the wide run after about 520 cycles,
-  and the 279 finds under it follow. It takes 812 cycles, and a stretch of
-  such pairs reaches TRACK_LAG after 22 rows. Only a flag per word (3,072
-  flops) would remove those reads, and the row would still need 558 ops.
+- The shortest failing pattern is a row with one cluster of 17 to 20 run
+  ends in the first word of each 512-pixel group and a wide run from column
+  7904, under a right row. Every group is flagged, so the extractor reads
+  240 empty words and reaches the wide run after about 520 cycles, and the
+  finds of the 279 entries over it follow. It takes 812 cycles, and a
+  stretch of such pairs reaches TRACK_LAG after 22 rows. Only a flag per
+  word (3,072 flops) would remove those reads, and the row would still need
+  559 ops.
+- Label waits come on top of every figure above, and short frames add a
+  closing pass per frame (section Back-pressure, lag and frame ends).
 
 Reaching 560 on every row needs both halves of a split-then-wide row to run
 at two items a cycle in the op slot and its memory, as in the two plans
@@ -630,7 +708,7 @@ Review of the plan
      - answer
    * - 1, the rate model leaves out the extractor
      - confirmed by the stream bench (798 to 829 cycles). Attempt 2 brings
-       the split-then-wide rows to 567 to 569 through the extractor. The
+       the split-then-wide rows to 568 and 569 through the extractor. The
        rows with a run-end cluster in every group stay at 812, listed above
    * - 2, the entry phase waits for the extractor to reach the entries
      - confirmed (829 cycles). One cycle per run end gets the extractor to
@@ -646,15 +724,17 @@ Review of the plan
    * - 5, two neighbouring new runs in a frame's first row
      - applies to the same plan. It must never pair two new runs
    * - 6, the overlapped row change reads a word still being written
-     - attempt 3 reads the first entry only after every write of the
-       finished row has left the pipeline, so the read never meets a write
+     - attempt 3 read the first entry only after every write of the
+       finished row had left the pipeline, so the read never met a write.
+       Attempt 3 is recorded but not adopted
    * - 7, window slots for packed words
      - applies to the plans with packed words, not built
    * - 8, the second decided PT write
      - applies to the plan of two runs an op, not built
    * - 9, arithmetic of the plan
-     - the row change is measured as 10 idle cycles of the op slot (8 after
-       attempt 3). The op bound of the unbuilt plan is 280 + 141 = 421
+     - the row change is measured as 10 idle cycles of the op slot (8 with
+       attempt 3, which is not adopted). The op bound of the unbuilt plan is
+       280 + 141 = 421
 
 Find depth
 ----------
@@ -696,8 +776,11 @@ still queued, and ``run_count`` then pulses with the row's run count. After
 a row marked as the frame's last, the tracker runs the closing pass over
 that row's run list. Every entry retires as an end, so every open component
 closes with the last row as ymax and border set. ``frame_done`` and
-``ev_frame_done`` pulse when the last closure has left. A pass takes one
-cycle per run of the last row, plus two per flush, so back-to-back frames
+``ev_frame_done`` pulse when the last closure has left. A pass takes about
+one cycle per run of the last row, plus one per flush of a word that is not
+active, plus ten cycles of row change, because ST then takes one read per
+closure and a read and a write per flush. After a 280-run row a pass takes
+291 to 430 cycles (section Per-line access counts), so back-to-back frames
 add up to about 430 cycles of backlog at each frame change. A row that
 starts a frame while the previous frame is still open runs the closing pass
 first.
@@ -714,9 +797,32 @@ on both: it frees the frame's settings copy and ends a lag drop window at
 
 A new run that finds no free label waits for the scanner, and a row change
 waits while the label sweep lags 30 row changes behind, as section Labels
-bounds. In the stream bench a row of 140 new copper islands under an
-all-bare row waits 215 cycles for labels and takes 511 cycles (run
-``tracker-rate-3``).
+bounds. In the stream bench at commit 31f689a a row of 140 new copper
+islands under an all-bare row takes at most 306 cycles with no label wait.
+With attempt 3 the same row waited 215 cycles for labels and took 511
+(run ``tracker-rate-3``).
+
+The tracker keeps the line rate only on average, and the 2,250-cycle
+backlog margin of the specification absorbs the rest until TRACK_LAG. These
+add backlog:
+
+- rows over 560 cycles, of which section Rate changes lists the legal
+  classes and the rows that the margin survives,
+- label waits, at most 3,824 cycles in a row by the argument of section
+  Labels, and at most 54 measured,
+- row changes held by a lagging label sweep, at most 640 scanner visits
+  over any 30 row changes,
+- a closing pass at every frame change, 291 to 430 cycles after a 280-run
+  row.
+
+Short frames make the last one bind, because the pass comes once per frame
+and the frame's lines bring only 560 cycles each. From the figures above we
+estimate that one-row frames of 280 runs need about 290 cycles for the row
+and 290 for the pass, 580 against 560, and reach TRACK_LAG after about 112
+frames. Two-row frames whose second row is a split-then-wide row need about
+``290 + 569 + 430 = 1,289`` cycles against 1,120 and reach it after about
+13 frames. No bench runs these short-frame stretches, and the tracker sets
+no minimum frame length of its own.
 
 Size and timing
 ---------------
@@ -760,18 +866,34 @@ each row's ``run_count``. It also checks that each timed 280-run row of the
 directed cases takes at most 560 cycles. The kit SRAM models run with the
 wrapper's collision assertion armed.
 
-The directed cases are the ones in the table above, plus a comb of islands
-and a one-row frame. Sixty random frames of 1 to 30 rows, with random gaps
-in the run stream, follow them, and every seventh of them ends without its
+The directed cases are the ones in the table above, plus a comb of islands,
+a one-row frame and two cases of label reclaim. In the first, 44 finds walk
+two links in the row after their merge and rewrite their first word, and
+the bench checks that every rewritten word carries its label's merge
+epoch. In the second, a label closed from the statistics unit's active word
+is issued again to a one-pixel island, with no merge in between. The bench
+counts such reissues, and each island must close with its own fields. A
+build whose compression writes the current epoch fails 44 compression and
+44 age checks, and a statistics unit that keeps a closed active word reports
+two islands with the old component's ymin and border.
+
+Sixty random frames of 1 to 30 rows, with random gaps in the run stream,
+follow the directed cases, and every seventh of them ends without its
 last-row mark, so that the next frame's first row closes it. One run takes
 about one second.
 
-With seeds 1 to 7 at commit 0f421cf, every closure matches and is on time,
-every row count matches, and every timed row passes except the 23
-split-then-wide rows, which take 566 or 567 cycles each.
+With seeds 1 to 7 at commit 31f689a, every closure matches and is on time,
+every row count matches, and every label age and compressed epoch is right.
+Each seed makes 47 to 62 compressions and issues 44 to 56 labels again after
+a closure from the active word. Every timed row passes except 40: the 23
+split-then-wide rows at 568 or 569 cycles, 15 right, right, left rows at up
+to 570, and 2 rows of merges beside new components at 690 cycles, which
+load ST with a read for every merge and a write for every new component. In
+the long set, with the halves swapped every three rows, 1,002 such rows
+average 416.8 cycles and never use the margin up.
 
 The stream testbench ``tests/unit/stream_tb.sv`` (section Rate changes)
-times rows through the extractor. It runs 40 rows of each of its nine
+times rows through the extractor. It runs 40 rows of each of its ten
 patterns in the unit benches, and ``+rows=1000`` gives the stretches of
 section Rate changes. It checks every run against its row, and fails on a
 row over 560 cycles and on TRACK_LAG. The run check was seen to fail on an
