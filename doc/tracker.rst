@@ -269,10 +269,10 @@ of that word. A new request for a label that is still the active word drops
 it as well. A label issued again therefore starts from the word of its new
 request, never from the closed component's word.
 
-A scanner finds the other free labels. It
-reads PT words in turn on whichever port is idle, forwards them like a find,
-and puts every free or reclaimable label into the eight-entry free list. The
-scanner skips labels already in the list and the two active roots. After
+A scanner finds the other free labels. It reads PT words in turn on
+whichever port is idle, forwards them like a find, and puts every free or
+reclaimable label into the eight-entry free list. The scanner skips labels
+already in the list and the two active roots. After
 reset the resolver writes every PT word free, which takes 512 cycles, and
 the tracker holds ``run_ready`` low until then.
 
