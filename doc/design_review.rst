@@ -6,15 +6,22 @@ in it and who had only the requirements and the plan. They worked concrete
 cases through it and reported faults with their failing cases (R1 to R7). A
 second review of the line, frame, configuration and tracker rules found six
 more (S1 to S6). Working the drain's schedule through for the specification
-found S7, and the tracker's unit bench found T1. Each fix is in the
+found S7, and the tracker's unit bench found T1 and T2. Each fix is in the
 *Rule-check engine specification* or the *Connectivity tracker design note*.
 
+The tracker's rate changes, the per-frame settings with the outcome of
+tracker lag, and the exact label reclaim with the extractor's group change
+flags changed the plan, and each change had its own review in the same way,
+with only the requirements and the changed plan, reporting only faults it
+could show: P1 to P9, F1 to F11 and L1 to L12 below.
+
 A fix counts as fixed once the tests that cover it pass. A ``+test=`` name is
-a run of the top-level testbench, which has seven (``workload``, ``radii``,
-``runs``, ``merge``, ``frames``, ``resets`` and ``backpressure``), and all of
-them pass on the current RTL. The unit benches are
+a run of the top-level testbench, which has ten (``workload``, ``radii``,
+``runs``, ``merge``, ``frames``, ``resets``, ``backpressure``,
+``short_frames``, ``track_lag`` and ``group_edges``). The unit benches are
 ``tests/unit/register_file_tb.sv``, ``tests/unit/classifier_tb.sv``,
-``tests/unit/tracker_tb.sv`` and ``tests/unit/image_path_tb.sv``. The
+``tests/unit/tracker_tb.sv`` (with its ``labels`` set),
+``tests/unit/stream_tb.sv`` and ``tests/unit/image_path_tb.sv``. The
 assertion of each two-port SRAM wrapper is armed in every simulation.
 
 .. list-table::
@@ -117,11 +124,13 @@ assertion of each two-port SRAM wrapper is armed in every simulation.
        label walks it at two cycles a step.
      - high
      - The root with more open runs becomes the parent, and finds compress
-       their path. The comb then needs no chase step. No bound on the depth
-       of a find is proved, and the most measured is 69 extra steps in a
-       row.
-     - tracker unit bench, ``+test=merge``
-     - fixed for the comb, open in general
+       their path. The comb then needs no chase step. One find takes at most
+       278 steps (the design note, section Find depth). The chase steps of a
+       whole row have no proved bound, and the most measured is 69 in a row
+       (run ``tracker-bench``).
+     - tracker unit bench (fails a find above 278 steps, seen to fire with
+       the bound lowered to 40), ``+test=merge``
+     - fixed for the comb and for one find, open for a whole row
    * - S3
      - A frame ends with row ``L`` at ``T_L`` and the next starts at
        ``T_L + 561``. The drain's first made line starts at ``T_L + 560`` and
@@ -152,10 +161,13 @@ assertion of each two-port SRAM wrapper is armed in every simulation.
        only at the end of a row, it needs up to 560 labels, against 512.
      - high
      - A component closes when its count of open runs reaches zero, and its
-       label is reused in that row. About 280 labels are then live. No bound
-       for every image is proved.
-     - tracker unit bench, ``+test=merge``
-     - fixed
+       label is reused in that row. About 280 labels are then live, and at
+       most 490 in any row of at most 280 runs (the design note, section
+       Labels). A single wait for a free label lasts at most 532 cycles,
+       but a row may hold up to 140 of them (L3).
+     - tracker unit bench (fails a row above 490 live labels, seen to fire
+       with the bound lowered to 400), ``+test=merge``
+     - fixed; label waits per row open (L3)
    * - S6
      - Clears crossed as toggles. An AXI reset alone returns the toggle flop
        to 0, and the core sees a toggle and clears every counter.
@@ -179,11 +191,374 @@ assertion of each two-port SRAM wrapper is armed in every simulation.
      - fixed
    * - T1
      - Rows of splits followed by one wide run take 568 to 569 cycles
-       against 560. A long stretch of them builds about 9 cycles of backlog
-       a line, and TRACK_LAG follows after about 250 rows.
-     - medium
-     - None yet. The sweep and the find share one issue slot in this
-       pattern, and a second operation per cycle for the operations without
-       a find would bring it under 560.
-     - tracker unit bench (its timed-row check fails on these rows)
+       against 560 in the tracker alone, and 798 to 829 through the run
+       extractor, which read every word of a row (run ``tracker-rate-0``).
+       Rows of 272 runs that merge beside new components take 690 (run
+       ``tracker-bench``).
+     - high
+     - Three attempts are recorded. Folding repeated labels (541 cycles on
+       one of three cases) and starting a row in its predecessor's last
+       cycle (2 cycles a row, run ``tracker-rate-3``) are not adopted. Group
+       change flags in the run extractor are (run ``tracker-rate-2``): the
+       split-then-wide rows take 568 to 569 through the extractor and a
+       stretch reaches TRACK_LAG after 267 to 285 rows, the packed row of P2
+       takes 582 (286 rows); the right-right-left
+       and bridges rows take 580 and 579 and build no backlog. A row with a
+       cluster of run ends in every 512-pixel group and a wide run last
+       still takes 812, and TRACK_LAG follows after 22 rows. The op slot (one
+       op a cycle, up to 559 ops a row), the single ST port and the
+       extractor's reads inside flagged groups bind.
+     - tracker unit bench and stream bench (timed-row checks fail on these
+       rows)
      - open, listed in ``signoff/pending`` as ``tracker_row_budget``
+   * - T2
+     - The ``labels`` set of the unit bench merges 135 components every
+       fourth row beside 135 new ones. A two-bit epoch read the merged
+       labels as young, and the tracker stalled for good at row 13 with 273
+       labels live (run ``tracker-bench``).
+     - high
+     - Five-bit row epochs and a label sweep make reclaim exact, and a row
+       change waits while the sweep lags 30 row changes (the design note,
+       section Labels; run ``tracker-labels``).
+     - tracker unit bench, ``labels`` set, and its label age check (seen to
+       fail on a build without the row-change wait, run ``bench-2``)
+     - fixed
+
+Review of the tracker's rate plan
+---------------------------------
+
+The plan reviewed had the extractor give two run ends a cycle and the
+tracker take two runs an op. That plan was not built. Findings that apply
+only to it are closed with that reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 16 10
+
+   * -
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+     - status
+   * - P1
+     - The rate leaves out the run extractor, which reads one row-buffer
+       word a cycle. Under a row whose wide run ends at column 7912, the 279
+       finds for the entries at 7913 to 8191 start only when the extractor
+       reaches word 247: about 670 cycles as planned, about 810 as built.
+     - high
+     - Confirmed: 798 to 829 cycles through the extractor (run
+       ``tracker-rate-0``). The extractor now keeps one change flag per
+       512-pixel group of each slot, reads only flagged groups and spends
+       one cycle per run end: 568 to 582 cycles (run ``tracker-rate-2``).
+       A row with run ends in every group and a wide run last stays at 812
+       (T1).
+     - stream bench (cases ``zigzag``, ``zigzag_narrow``, ``rrl``,
+       ``sparse``, ``edges``), ``+test=group_edges``
+     - fixed but for the ``sparse`` row, listed under T1
+   * - P2
+     - 279 runs in columns 0 to 7903, one run end per word in 231 words and
+       three in 16, then a wide run. The extractor needs about 263 cycles to
+       reach column 7904 before the finds under it: about 563 cycles.
+     - high
+     - Confirmed: 829 cycles at the frozen RTL, 582 with the group flags
+       (run ``tracker-rate-2``). The two-entry sweep is not built.
+     - stream bench, case ``finding2``
+     - open, part of T1
+   * - P3
+     - Under 140 copper islands in one bare component, a row of 279 runs
+       bridging them makes 559 ST accesses against 419 ops, about 570
+       cycles.
+     - high
+     - Confirmed: 744 cycles at the frozen RTL, 579 with the group flags,
+       ST busy after the wide run (run ``tracker-rate-2``); in the tracker
+       alone, merges beside new components take 690 (run
+       ``tracker-bench``). No statistics word is held per colour, and no
+       per-row ST bound is stated.
+     - stream bench, case ``finding3``; tracker unit bench, merges beside
+       new components
+     - open, part of T1
+   * - P4
+     - With the run phase halved, a right-right-left row needs 140 new
+       labels in about 140 cycles, and the scanner and the eight-entry free
+       list give them in about 297: about 590 cycles.
+     - high
+     - Applies to two runs an op, not built. No free map in flops.
+     - none (plan not built)
+     - closed, plan not built
+   * - P5
+     - Two neighbouring new runs in a frame's first row paired in one op
+       need two labels, two ST writes and two PT writes.
+     - high
+     - Applies to two runs an op, not built. It must never pair two new
+       runs.
+     - none (plan not built)
+     - closed, plan not built
+   * - P6
+     - An overlapped row change fills the window from address 0 of a run
+       list whose only word is still to be written, and reads and writes
+       meet on the single-port list.
+     - medium
+     - The row-start overlap that was built (attempt 3) read the first
+       entry only after every write of the finished row had left, and is
+       not adopted (run ``tracker-rate-3``).
+     - tracker unit bench, stream bench
+     - closed, attempt not adopted
+   * - P7
+     - Five window entries and a packed word need seven slots.
+     - medium
+     - Applies to the plans with packed words, not built.
+     - none (plan not built)
+     - closed, plan not built
+   * - P8
+     - The second decided PT write, the order of the two decided-write
+       registers and the queue filling after eight such ops are undefined.
+     - low
+     - Applies to two runs an op, not built.
+     - none (plan not built)
+     - closed, plan not built
+   * - P9
+     - The plan's arithmetic: a row change of 12 cycles, not 10 or 11, and
+       the op count of the paired row.
+     - low
+     - The row change is measured as 10 idle cycles of the op slot (run
+       ``tracker-rate-3``). The bound of the unbuilt plan is 280 + 141 ops.
+     - stream bench trace (``+trace``)
+     - fixed in the design note
+
+Review of per-frame settings and the lag outcome
+-------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 16 10
+
+   * -
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+     - status
+   * - F1
+     - 300 split-then-wide rows add about 2,700 cycles of backlog, so row
+       ``m`` is cut at the mark of line ``m + 6``. Yet port B of its SRAM
+       writes in only part of the cycles of line ``m + 6`` and not at all in
+       lines ``m + 7`` to ``m + 11``, so the row could be read until line
+       ``m + 12`` and no record lost.
+     - high
+     - None yet. Reading row ``m`` in port B's free cycles changes the
+       row buffer's port schedule and needs settings copies for about 14
+       frames in flight. The margin stays 2,240 cycles (the specification,
+       section Throughput).
+     - ``+test=track_lag``
+     - deferred
+   * - F2
+     - A frame of 2,000 rows is cut at row 260. An island at rows 900 to
+       905 closes after the cut with ymax above 259 and is dropped, though
+       rows read in full decide it.
+     - high
+     - Only closures with ``ymin <= last cut + 1`` and
+       ``ymax + 1 >= first cut`` are dropped (commit 6379188).
+     - classifier unit bench (records kept around cuts at rows 4 and 9),
+       model test ``test_lag_drops``, ``+test=track_lag``
+     - fixed
+   * - F3
+     - The last row of frame ``F`` and row 0 of frame ``F + 1`` are both
+       cut, and with one cut row in the classifier two drop windows would
+       be open.
+     - medium
+     - Text: no run of ``F + 1`` is taken before the ``frame_done`` of
+       ``F``, so one drop window is open at a time (the specification,
+       section When the backlog runs out).
+     - classifier unit bench (a cut in the ``frame_done`` cycle belongs to
+       the next frame), ``+test=track_lag``
+     - fixed
+   * - F4
+     - The dropped set cannot be observed: the cut row, the cut column, the
+       number dropped and the cut frame are not readable.
+     - medium
+     - None yet. A LAG register would add to the interface. The model
+       takes a frame open to lag only when it holds no record, so the
+       top-level bench checks no drop, and the classifier unit bench checks
+       the drop rule.
+     - classifier unit bench
+     - deferred
+   * - F5
+     - A cut in row 0: ``ymax >= r - 1`` wraps to 4095 in 12 bits and
+       drops nothing.
+     - low
+     - Not a fault of the RTL: the compare is ``ymax + 1 >= r`` with a 13th
+       bit, and a cut in row 0 drops every closure that starts in row 0 or
+       1.
+     - classifier unit bench (a one-run row 0 cut for lag)
+     - not a fault
+   * - F6
+     - A row whose run 280 was extended is read in full, so the text on
+       the 280-run cut and the lag cut counting twice cannot hold as
+       written.
+     - low
+     - Text: the interface states how the two cuts meet as the RTL does
+       it, with RUN_OVERFLOW taken from the pixels as the line is written.
+     - ``+test=runs`` and ``+test=track_lag``, each cut alone
+     - fixed
+   * - F7
+     - With eight copies in use, ``frame_done`` of a frame frees its copy
+       and the next mark reloads it before the frame's last closure reaches
+       the classifier.
+     - medium
+     - Not a fault: the tracker sends a frame's last closure at least one
+       cycle before its ``frame_done``, stated in the specification,
+       section Settings by frame.
+     - ``+test=short_frames``, register-file unit bench
+     - not a fault
+   * - F8
+     - A copy freed at the same edge at which a mark loads: which copy the
+       mark takes is undefined.
+     - medium
+     - Text: a copy freed at an edge is not free for a mark that loads at
+       that edge.
+     - register-file unit bench (a held mark and a frame done together)
+     - fixed
+   * - F9
+     - SETTINGS_HELD cannot be reached by the specification's own figures,
+       so the held path cannot be covered, and held radii would make the
+       pixel flags depend on the tracker's timing.
+     - medium
+     - The radii load at every mark. The held path keeps only the
+       classifier settings, behind an assertion that no mark finds every
+       copy in use, unreachable under the bound of section Settings by
+       frame (commit fb99c4f). No top-level case reaches it (run
+       ``bench-2``).
+     - register-file unit bench (radii loaded at a held frame mark, its
+       assertion seen to fire)
+     - fixed
+   * - F10
+     - An AXI reset near a frame mark: the mark may load a mix of old and
+       reset bits, such as a radius of 2 or 7.
+     - medium
+     - The radii are clamped to 3..6 at the load, and the reset table
+       states the window in which either value may load.
+     - register-file unit bench (out-of-range radii clamped at the frame
+       mark)
+     - fixed
+   * - F11
+     - Text: closing passes alone said to outrun the line, the dropped
+       closures said to lie near the cut, and no FRAME_DONE bound under
+       backlog.
+     - low
+     - Text corrected. FRAME_DONE comes about 4,100 cycles after the mark
+       of the frame's last row under backlog.
+     - none (text)
+     - fixed
+
+Review of the label reclaim and the group change flags
+------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 16 10
+
+   * -
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+     - status
+   * - L1
+     - Nested U traces: 139 left-leg labels linked under one wide run in
+       row ``m``. If the path compression of row ``m + 1`` writes the
+       current epoch, every one of them reads age 1 in row ``m + 2``, neither
+       live nor reclaimable, and the label and wait bounds fail.
+     - medium
+     - see the tracker design note, section Labels
+     - tracker unit bench
+     - open
+   * - L2
+     - A label closed from the statistics unit's active word goes back to
+       the free list while still active. Reissued two rows later to a
+       one-pixel island, its closure reports the stale word (area 8,192 or
+       more, border set), and the island is lost.
+     - medium, high if built as the note reads
+     - see the tracker design note, section Labels
+     - tracker unit bench
+     - open
+   * - L3
+     - A label wait lasts at most 532 cycles, but a row may hold 140 of
+       them, 74,480 cycles, so no bound can be checked against 560.
+     - medium
+     - see the tracker design note, section Labels
+     - tracker unit bench, stream bench (label-wait counts)
+     - open
+   * - L4
+     - Short frames: each adds a closing pass. One-row frames of 280 runs
+       take about 580 cycles a line, two-row frames with a split-then-wide
+       second row about 1,289 per 1,120, and TRACK_LAG follows.
+     - medium
+     - see the tracker design note, section Back-pressure, lag and frame
+       ends
+     - ``+test=track_lag`` (one-row frames of 280 runs outrun the line);
+       no run counts the frames survived
+     - open
+   * - L5
+     - The label of a closure is said to be free one cycle later, which
+       cannot hold for 280 closures of a closing pass, and a chain of links
+       can lead from a live label to a reissued one.
+     - low
+     - see the tracker design note, section Labels
+     - tracker unit bench
+     - open
+   * - L6
+     - After reset the visit epoch and the sweep state are undefined, and a
+       scanner read issued before a row change records the new epoch.
+       This only delays a reclaim.
+     - low
+     - see the tracker design note, section Labels
+     - tracker unit bench (label age check)
+     - open
+   * - L7
+     - The group that a colour change flags is not stated. A copper row
+       with one bare pixel at column 511, or copper to column 1039 and bare
+       after it, gives too few runs if the change flags the wrong group or
+       is compared within a beat only.
+     - medium
+     - see the tracker design note, section Rate changes
+     - stream bench (case ``edges``), ``+test=group_edges``
+     - open
+   * - L8
+     - The extractor's end of row is not stated for a 280-run cut with
+       reads left, or for a lag cut.
+     - low
+     - see the tracker design note, section Rate changes
+     - ``+test=runs``, ``+test=track_lag``
+     - open
+   * - L9
+     - The design note describes attempt 3 as kept, and its 371 rows do not
+       hold for attempt 2 alone (about 265).
+     - low
+     - see the tracker design note, section Rate changes
+     - stream bench
+     - open
+   * - L10
+     - A row of copper to column 7912 and 279 one-pixel runs, under a row
+       of 279 one-pixel runs from column 0 and copper after them: 280
+       finds, 140 new bare runs and 139 pure splits are 559 ops, above the
+       stated 558.
+     - low
+     - The bound is 559 ops, as the unit bench measures in the wide-run-first
+       row (run ``tracker-bench``); the specification now states it.
+     - tracker unit bench (split-then-wide, wide run first)
+     - fixed in the specification, open in the design note
+   * - L11
+     - The closing-pass and row-time formulas give 558, 373 and 370 cycles
+       where the table gives 291 to 430, 453 and 443.
+     - low
+     - see the tracker design note, section Rate changes
+     - tracker unit bench
+     - open
+   * - L12
+     - The 812-cycle row is the cluster row under the right row, not the
+       reverse.
+     - low
+     - see the tracker design note, section Rate changes
+     - stream bench (case ``sparse``)
+     - open
