@@ -316,8 +316,9 @@ note*, sections Labels and Rate changes) the frame is done by about
 at least 560 cycles apart, so the eighth mark after row ``m`` comes at
 ``M + 4,480`` at the earliest, when the frame is done. At most eight frames
 are therefore in flight, and no frame mark finds every copy in use. The
-bound rests on the measured tracker figures, not on a proof, since find
-depth and label waits have no proved bound.
+bound rests on the measured tracker figures, not on a proof: one find takes
+at most 278 steps and one wait for a free label at most 532 cycles, but the
+chase steps and label waits of a whole row have no useful bound.
 
 A frame mark that finds all eight copies in use, outside that bound, loads
 no copy. The new frame keeps the classifier settings of the frame before it
@@ -508,20 +509,29 @@ splits, then one wide run   280, 280     569         280, 280           278
 closing pass                280, 0       291 to 430  280, 280           419
 ==========================  ===========  ==========  =================  ===========
 
-No memory port limits the rate. A row takes about one cycle per operation,
-two more per find step and about ten cycles of row change. It has one
-operation per previous-row run, plus one for each run that starts a
-component and one for each pure split, so at most 280 + 139 + 139 = 558.
-Rows of splits followed by one wide run reach that bound and take 568 to 569
-cycles against 560. They are a known miss of the tracker, listed in
-``signoff/pending`` as ``tracker_row_budget``, and section Throughput gives
-their effect. Every other row measured stays below 500 cycles.
+A row takes about one cycle per operation, two more per find step and
+about ten cycles of row change. It has one operation per previous-row run,
+plus one for each run that starts a component and one for each pure split,
+so at most 280 + 140 + 139 = 559 (*Design review*, finding L10). The
+split-then-wide row with its wide run first reaches that bound, and these
+rows take 568 to 569 cycles against 560: the op slot binds, at one
+operation a cycle. The single ST port binds in other rows. A row of 272 runs
+that merges 135 components beside 135 new ones takes 690 cycles, about 147
+of them waiting for room in the ST request ring (run ``tracker-bench``).
+These rows are a known miss, listed in ``signoff/pending`` as
+``tracker_row_budget``, and section Throughput gives their effect through
+the run extractor.
 
-Neither the depth of a find nor the number of live labels has a proved
-bound. The most we measured is 69 extra find steps in one row, which cost
-about 140 cycles of that row's margin, and a wait of 71 cycles for a free
-label. No row ran out of labels. In the inverted-rows case about 280 labels
-are live at once, of the 512.
+A find takes at most 278 steps, and at most 490 labels are live in a row of
+at most 280 runs (*Connectivity tracker design note*, sections Find depth
+and Labels). The unit bench fails a row that exceeds either, and both
+checks were seen to fire with lowered bounds (run ``tracker-bench``). A wait
+for a free label lasts at most 532 cycles and a row change waits for the
+label sweep at most 675, but a row may hold up to 140 label waits, so the
+chase steps and label waits of a whole row have no useful bound. The most
+measured in one row are 69 chase steps, about 140 cycles, and 54 cycles of
+label waits; the deepest find is 45 steps and the most live labels 419
+(runs ``tracker-bench`` and ``tracker-labels``).
 
 Throughput
 ----------
@@ -538,12 +548,49 @@ mark, and line ``m + 6`` starts writing its SRAM 3,360 cycles after that
 mark. A backlog of about 2,240 cycles, four line periods, is therefore
 absorbed before a row is cut and TRACK_LAG is set.
 
-Each frame change adds up to about 430 cycles for the closing pass. A row
-of splits followed by one wide run adds 8 to 9 cycles, so a long stretch of
-such rows builds a backlog of about 9 cycles a line, and TRACK_LAG follows
-after about 250 of them. This pattern misses the rate of one run every two
-cycles. Every other row we measured takes less than 500 cycles and works the
-backlog off.
+Each frame change adds up to about 430 cycles for the closing pass, so
+back-to-back frames of one or two rows of 280 runs build a backlog too
+(*Design review*, finding L4). The ``track_lag`` run of the testbench reaches
+TRACK_LAG with one-row frames of 280 runs.
+
+Some legal rows miss the rate of one run every two cycles. The stream bench
+times rows through the run extractor and the tracker, 1,000 rows a case
+(run ``tracker-rate-2``, with the extractor's group change flags). A right
+row here is copper from column 0 to 7912 followed by 279 one-pixel runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rows
+     - worst row
+     - rows before TRACK_LAG
+   * - 17 to 20 run ends at the start of every 512-pixel group and a wide
+       run from column 7904, under a right row (alternating)
+     - 812
+     - 22
+   * - splits, then one wide run (alternating)
+     - 568, 569
+     - 267 to 285
+   * - right, right, left
+     - 580
+     - none in 1,000
+   * - bridges under islands under a bare row
+     - 579
+     - none in 1,000
+   * - 280 random runs over 8,192 or 700 columns
+     - 494, 462
+     - none in 1,000
+
+Three limits bind. The op slot takes one operation a cycle, and the
+split-then-wide rows need up to 559 and a row change. The single ST port
+carries 279 accesses after the wide run in the right-right-left and bridges
+rows. The extractor reads every word of a flagged 512-pixel group, so in the
+first row of the table it reads 240 empty words and reaches the wide run
+after about 520 cycles, before the 279 finds under it. Of three recorded
+attempts at the rate, only the group flags are adopted (*Connectivity
+tracker design note*, section Rate changes; the frozen RTL in run
+``tracker-rate-0``, attempts 2 and 3 in runs ``tracker-rate-2`` and
+``tracker-rate-3``).
 
 When the backlog runs out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
