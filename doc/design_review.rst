@@ -199,14 +199,14 @@ assertion of each two-port SRAM wrapper is armed in every simulation.
      - Three attempts are recorded. Folding repeated labels (541 cycles on
        one of three cases) and starting a row in its predecessor's last
        cycle (2 cycles a row, run ``tracker-rate-3``) are not adopted. Group
-       change flags in the run extractor are (run ``tracker-rate-2``): the
-       split-then-wide rows take 568 to 569 through the extractor and a
-       stretch reaches TRACK_LAG after 267 to 285 rows, the packed row of P2
-       takes 582 (286 rows); the right-right-left
-       and bridges rows take 580 and 579 and build no backlog. A row with a
+       change flags in the run extractor are (run ``tracker-rate-2``). The
+       split-then-wide rows then take 568 to 569 through the extractor, and
+       a stretch reaches TRACK_LAG after 267 to 285 rows. The packed row of
+       P2 takes 582 (286 rows). The right-right-left and bridges rows take
+       580 and 579 and reach no TRACK_LAG in 1,000 rows. A row with a
        cluster of run ends in every 512-pixel group and a wide run last
-       still takes 812, and TRACK_LAG follows after 22 rows. The op slot (one
-       op a cycle, up to 559 ops a row), the single ST port and the
+       still takes 812, and TRACK_LAG follows after 22 rows. The op slot
+       (one op a cycle, up to 559 ops a row), the single ST port and the
        extractor's reads inside flagged groups bind.
      - tracker unit bench and stream bench (timed-row checks fail on these
        rows)
@@ -372,7 +372,7 @@ Review of per-frame settings and the lag outcome
        section When the backlog runs out).
      - classifier unit bench (a cut in the ``frame_done`` cycle belongs to
        the next frame), ``+test=track_lag``
-     - fixed
+     - fixed (text)
    * - F4
      - The dropped set cannot be observed: the cut row, the cut column, the
        number dropped and the cut frame are not readable.
@@ -400,7 +400,7 @@ Review of per-frame settings and the lag outcome
      - Text: the interface states how the two cuts meet as the RTL does
        it, with RUN_OVERFLOW taken from the pixels as the line is written.
      - ``+test=runs`` and ``+test=track_lag``, each cut alone
-     - fixed
+     - fixed (text)
    * - F7
      - With eight copies in use, ``frame_done`` of a frame frees its copy
        and the next mark reloads it before the frame's last closure reaches
@@ -418,7 +418,7 @@ Review of per-frame settings and the lag outcome
      - Text: a copy freed at an edge is not free for a mark that loads at
        that edge.
      - register-file unit bench (a held mark and a frame done together)
-     - fixed
+     - fixed (text)
    * - F9
      - SETTINGS_HELD cannot be reached by the specification's own figures,
        so the held path cannot be covered, and held radii would make the
@@ -449,7 +449,7 @@ Review of per-frame settings and the lag outcome
      - Text corrected. FRAME_DONE comes about 4,100 cycles after the mark
        of the frame's last row under backlog.
      - none (text)
-     - fixed
+     - fixed (text)
 
 Review of the label reclaim and the group change flags
 ------------------------------------------------------

@@ -550,8 +550,8 @@ absorbed before a row is cut and TRACK_LAG is set.
 
 Each frame change adds up to about 430 cycles for the closing pass, so
 back-to-back frames of one or two rows of 280 runs build a backlog too
-(*Design review*, finding L4). The ``track_lag`` run of the testbench reaches
-TRACK_LAG with one-row frames of 280 runs.
+(*Design review*, finding L4). The ``track_lag`` run of the testbench
+reaches TRACK_LAG with one-row frames of 280 runs.
 
 Some legal rows miss the rate of one run every two cycles. The stream bench
 times rows through the run extractor and the tracker, 1,000 rows a case
