@@ -471,8 +471,9 @@ Review of the label reclaim and the group change flags
        live nor reclaimable, and the label and wait bounds fail.
      - medium
      - see the tracker design note, section Labels
-     - tracker unit bench
-     - open
+     - tracker unit bench, case links compressed in the row after their
+       merge, with a check of every compressed word's epoch
+     - checked by the cases in the tracker and stream benches
    * - L2
      - A label closed from the statistics unit's active word goes back to
        the free list while still active. Reissued two rows later to a
@@ -480,8 +481,8 @@ Review of the label reclaim and the group change flags
        more, border set), and the island is lost.
      - medium, high if built as the note reads
      - see the tracker design note, section Labels
-     - tracker unit bench
-     - open
+     - tracker unit bench, case label of a closed active root issued again
+     - checked by the cases in the tracker and stream benches
    * - L3
      - A label wait lasts at most 532 cycles, but a row may hold 140 of
        them, 74,480 cycles, so no bound can be checked against 560.
@@ -522,8 +523,10 @@ Review of the label reclaim and the group change flags
        is compared within a beat only.
      - medium
      - see the tracker design note, section Rate changes
-     - stream bench (case ``edges``), ``+test=group_edges``
-     - open
+     - stream bench (cases ``edges`` and ``changes``, single changes at
+       every group edge and at a beat boundary inside a group),
+       ``+test=group_edges``
+     - checked by the cases in the tracker and stream benches
    * - L8
      - The extractor's end of row is not stated for a 280-run cut with
        reads left, or for a lag cut.
