@@ -18,7 +18,8 @@ could show: P1 to P9, F1 to F11 and L1 to L12 below.
 A fix counts as fixed once the tests that cover it pass. A ``+test=`` name is
 a run of the top-level testbench, which has ten (``workload``, ``radii``,
 ``runs``, ``merge``, ``frames``, ``resets``, ``backpressure``,
-``short_frames``, ``track_lag`` and ``group_edges``). The unit benches are
+``short_frames``, ``track_lag`` and ``group_edges``), and all ten pass at
+commit 5e260e6 (``make bench``). The unit benches are
 ``tests/unit/register_file_tb.sv``, ``tests/unit/classifier_tb.sv``,
 ``tests/unit/tracker_tb.sv`` (with its ``labels`` set),
 ``tests/unit/stream_tb.sv`` and ``tests/unit/image_path_tb.sv``. The
