@@ -490,7 +490,9 @@ Review of the label reclaim and the group change flags
      - medium
      - see the tracker design note, section Labels
      - tracker unit bench, stream bench (label-wait counts)
-     - open
+     - fixed in the design note: at most two scanner laps and 20 cycles a
+       wait per row (3,824 cycles, 6,624 in a frame's first row), argued
+       and not checked by a bench; the rate miss stays part of T1
    * - L4
      - Short frames: each adds a closing pass. One-row frames of 280 runs
        take about 580 cycles a line, two-row frames with a split-then-wide
@@ -500,7 +502,8 @@ Review of the label reclaim and the group change flags
        ends
      - ``+test=track_lag`` (one-row frames of 280 runs outrun the line);
        no run counts the frames survived
-     - open
+     - listed among the rate limits in the design note; the frames survived
+       are estimates, and the miss is part of T1
    * - L5
      - The label of a closure is said to be free one cycle later, which
        cannot hold for 280 closures of a closing pass, and a chain of links
@@ -508,7 +511,8 @@ Review of the label reclaim and the group change flags
      - low
      - see the tracker design note, section Labels
      - tracker unit bench
-     - open
+     - fixed in the design note: a closure writes the label's word free,
+       and no find starts at a label linked under a closed root
    * - L6
      - After reset the visit epoch and the sweep state are undefined, and a
        scanner read issued before a row change records the new epoch.
@@ -516,7 +520,8 @@ Review of the label reclaim and the group change flags
      - low
      - see the tracker design note, section Labels
      - tracker unit bench (label age check)
-     - open
+     - fixed in the design note: a visit takes the epoch of its completing
+       cycle, and reset counts as a lap at epoch 0
    * - L7
      - The group that a colour change flags is not stated. A copper row
        with one bare pixel at column 511, or copper to column 1039 and bare
@@ -534,14 +539,15 @@ Review of the label reclaim and the group change flags
      - low
      - see the tracker design note, section Rate changes
      - ``+test=runs``, ``+test=track_lag``
-     - open
+     - fixed in the design note: the three ways a row ends are stated
    * - L9
      - The design note describes attempt 3 as kept, and its 371 rows do not
        hold for attempt 2 alone (about 265).
      - low
      - see the tracker design note, section Rate changes
      - stream bench
-     - open
+     - fixed in the design note: attempt 3 is recorded only, and the
+       figures are those of the adopted design
    * - L10
      - A row of copper to column 7912 and 279 one-pixel runs, under a row
        of 279 one-pixel runs from column 0 and copper after them: 280
@@ -551,18 +557,19 @@ Review of the label reclaim and the group change flags
      - The bound is 559 ops, as the unit bench measures in the wide-run-first
        row (run ``tracker-bench``); the specification now states it.
      - tracker unit bench (split-then-wide, wide run first)
-     - fixed in the specification, open in the design note
+     - fixed in the specification and the design note
    * - L11
      - The closing-pass and row-time formulas give 558, 373 and 370 cycles
        where the table gives 291 to 430, 453 and 443.
      - low
      - see the tracker design note, section Rate changes
      - tracker unit bench
-     - open
+     - fixed in the design note: a closing pass is one cycle a run and one
+       a flush plus ten, and the row formula is a floor
    * - L12
      - The 812-cycle row is the cluster row under the right row, not the
        reverse.
      - low
      - see the tracker design note, section Rate changes
      - stream bench (case ``sparse``)
-     - open
+     - fixed in the design note
