@@ -332,7 +332,7 @@ module register_file #(
   reg [5:0]  frame_radii;               // radii of the newest frame
   reg [5:0]  frames_started;            // number of the next frame
   reg [5:0]  frames_done;               // number of the oldest frame in flight
-  reg [30:0] copy_settings [0:COPIES-1];
+  wire [30:0] copy_settings [0:COPIES-1];
   reg [5:0]  copy_last [0:COPIES-1];    // last frame that uses the copy
   reg [2:0]  oldest_copy;
   reg [2:0]  newest_copy;
@@ -394,9 +394,13 @@ module register_file #(
         .gated_clk   (copy_clk)
       );
 
+      reg [30:0] settings;
+
       always @(posedge copy_clk) begin
-        copy_settings[copy] <= classifier_settings;
+        settings <= classifier_settings;
       end
+
+      assign copy_settings[copy] = settings;
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
