@@ -18,6 +18,9 @@ release-3  2026-12-20  64e7110   sign-off     +0.982    0         +0.100      0 
 bounds-1   2026-12-20  a01a9cf   placement    +0.686    0         -0.336 (i)  0         n/a    694,860 (s)
 grid-1     2026-12-20  6c66750   GDS (t)      +0.578    0         +0.096      0         0      748,514
 eco-1      2026-12-20  e40ce06   ECO, GDS     +0.877    0         +0.112      0         0      769,131
+release-4  2026-12-21  8810c5e   sign-off     +1.309    0         +0.072      0         0      802,845
+eco-2      2026-12-21  8810c5e   ECO, sign-   +1.190    0         +0.109      0         0      829,105
+                                    off
 =========  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
 
 (i) ideal clocks. (s) after scan swap, before placement repair. (r) the
@@ -36,9 +39,16 @@ Records
   equivalence proof with no x of the RTL allowed to match.
 - tracker-rate-0 (``tracker-rate-0.rst``): row times through the run extractor, the baseline of the rate attempts.
 - tracker-rate-2 (``tracker-rate-2.rst``): the extractor skips 512-pixel groups without a colour change.
-- tracker-rate-3 (``tracker-rate-3.rst``): the next row starts without an idle cycle and reads its first entry at once.
+- tracker-rate-3 (``tracker-rate-3.rst``): the next row starts without an idle cycle and reads its first entry at once
+  (recorded, not adopted).
 - grid-1 (``grid-1.rst``): Metal5 straps over the cell rows, each on a rail of its own net.
 - eco-1 (``eco-1.rst``): the kit-update ECO on the layout of ``release-3``,
   and the update's impact before it.
 - bench-2 (``bench-2.rst``): the short-frame, tracker-lag and group-edge runs of the testbench, and the
   tracker bench's label age check.
+- tracker-bench (``tracker-bench.rst``): row rates, bounds on find depth and live labels, the
+  label stall, and the tests that kill the tracker's surviving mutants.
+- tracker-labels (``tracker-labels.rst``): exact label reclaim with five-bit epochs and a label sweep.
+- release-4 (``release-4.rst``): release 1.0, SIGNOFF PASS of the frozen design and its ECO.
+- eco-2 (``eco-2.rst``): the kit-update ECO on the layout of ``release-4``, with the note of timing
+  before and after.
