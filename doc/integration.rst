@@ -2,8 +2,8 @@ Integration notes
 =================
 
 The rule-check engine is handed over as one flat hard block for IHP SG13G2,
-with ten kit SRAMs and 40,054 standard cells after the clock trees and timing
-repair (run ``release-3``). Its die is 2,570.40 um by 1,617.84 um, with the
+with ten kit SRAMs and 42,861 standard cells after the kit-update ECO
+(42,100 in the frozen design, run ``release-4``). Its die is 2,570.40 um by 1,617.84 um, with the
 long side west to east, and the LEF gives the pin positions. The ports and
 registers are specified in the *Rule-check engine interface*, and the design
 in the *Rule-check engine specification*.
@@ -138,9 +138,9 @@ TopMetal1 over the whole block outside these pins. The block uses no
 TopMetal2 and no TopVia2, so it needs no TopMetal2 keep-out, and the chip
 may route its own signals over the block on TopMetal2.
 
-The block draws 49.0 mA on each rail (58.8 mW at 1.20 V in the workload
-run of ``release-3``). Its static IR drop, 0.31 mV on VDD and 0.28 mV on VSS
-of its 36 mV (3%) limit in run ``grid-1``, is measured with every pin held
+The block draws 50.1 mA on each rail (60.1 mW at 1.20 V in the workload
+run of the ECO in ``release-4``). Its static IR drop, 0.44 mV on VDD and
+0.43 mV on VSS of its 36 mV (3%) limit in the same run, is measured with every pin held
 at the supply along its whole length. The chip must therefore feed every
 pin as follows.
 
@@ -176,8 +176,8 @@ signal            use
 
 Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``s_axi_aclk`` flops, so
 no chain crosses a clock domain. The chains are stitched by location. In the
-placement of run ``release-3`` chains 0 to 5 hold 991 flops each, chain 6
-holds 988 and chain 7 holds 133, and the netlist gives their order. The SRAMs
+placement of run ``release-4`` chains 0 to 5 hold 1,080 flops each, chain 6
+holds 1,075 and chain 7 holds 135, and the netlist gives their order. The SRAMs
 are not in the chains, and their BIST pins are tied off inside the block.
 
 =======  =============  ===========  ====================================
@@ -245,8 +245,6 @@ The ECO may not move a macro or a pin or change the outline, so a chip
 floorplan made with one LEF holds for the other, while the GDS, netlist, SPEF
 and Liberty differ.
 
-At commit ca7f109 the frozen set was built in full by
-``make handoff-frozen`` (14 s) from the database that run ``release-3``
-signed off. The ECO set's rules were run only on that same frozen database
-in place of the ECO's, with extraction rules scaled by the kit update's
-script, since the ECO database was not built yet.
+At commit 8810c5e both sets were built by ``make handoff`` from the
+databases that run ``release-4`` signed off, the frozen design's and the
+ECO's.
