@@ -462,6 +462,11 @@ knows whether ``m`` is its frame's last row, at the next accepted mark or the
 sequence end. It must finish before line ``m + 6`` starts writing that port
 again.
 
+The extractor reads only the words of 128-pixel groups that hold a colour
+change, with group 0 always read, and finds up to two run ends of a word in
+one cycle. It hands the tracker its two oldest runs at once, and the tracker
+takes one or both.
+
 Connectivity tracker
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -474,7 +479,9 @@ gives its design, and the points that the budgets rely on are these.
   reached ST. A component that continues as one run per row therefore never
   touches ST.
 * A sweep compares each run with the previous row's entries and issues one
-  operation a cycle. Every previous-row run costs exactly one find.
+  operation a cycle. Every previous-row run costs exactly one find. Two
+  runs that lie inside one previous-row run already taken share an
+  operation and a run-list word.
 * PT holds one word per label (a root with its count of open runs and its
   terminals, a linked label with its parent, or free). Port A serves the
   finds and port B a queue of writes. Every read is forwarded from the

@@ -556,6 +556,11 @@ Attempts
        reads its first entry at once
      - no, recorded only
      - ``tracker-rate-3``, commit 0f421cf
+   * - 4
+     - two runs an op: two run lanes, paired ops inside a taken entry, packed
+       run-list words, groups of four words (section Two runs an op)
+     - yes
+     - ``tracker-rate-4``
 
 Attempt 1 brought the wide-run-last row to 541 cycles in the unit bench but
 not the other two cases, because the entry phase of the wide-run-first row
@@ -677,26 +682,8 @@ No legal row class is brought to 560. What binds now:
   closing pass per frame (section Back-pressure, lag and frame ends).
 
 Reaching 560 on every row needs both halves of a split-then-wide row to run
-at two items a cycle in the op slot and its memory, as in the two plans
-below, and the extractor to keep pace with them. Neither plan is built.
-
-Plans not built
-~~~~~~~~~~~~~~~
-
-Two runs an op. The extractor finds the first and second colour change of
-its word in one cycle and emits two run ends, and an op may complete a
-second run when neither run needs a find. Two such runs share one packed
-run-list word (last column and label of each, with pending xmin 8191 as the
-mark), so the run list still takes one write a cycle. Every previous-row
-entry still costs one op, so a row has at most 280 + 141 ops. We estimate
-about 2,500 more cells.
-
-Two entries a cycle. The resolver packs pairs of runs into one run-list
-word, and the sequencer examines two entries a cycle. An op holds one find
-and folds one more entry whose label repeats that of the last entry of its
-colour. This halves the entry phase of the split-then-wide rows but not the
-rows after two right rows, whose entries all have distinct labels, and ST
-still binds there. We estimate about 1,300 more cells.
+at two items a cycle in the op slot and its memory, and the extractor to keep
+pace with them. Section Two runs an op builds one way to do it.
 
 Review of the plan
 ~~~~~~~~~~~~~~~~~~
@@ -735,6 +722,211 @@ Review of the plan
      - the row change is measured as 10 idle cycles of the op slot (8 with
        attempt 3, which is not adopted). The op bound of the unbuilt plan is
        280 + 141 = 421
+
+Two runs an op
+--------------
+
+Attempt 4 builds the first of the two plans that the rows above call for.
+The run stream carries two runs a cycle, and an op completes two runs when
+neither needs a find. Every previous-row entry still costs one op with its
+find, so the entry phase under a wide run keeps one find a cycle, and the
+phase of narrow runs over a wide entry is halved.
+
+Run stream
+~~~~~~~~~~
+
+The extractor finds the first two colour changes of its word in one cycle
+and pushes up to two run ends into its run FIFO. The FIFO presents its two
+oldest runs to the tracker as lanes 0 and 1, and the tracker takes lane 0
+alone or both lanes in one cycle.
+
+.. list-table:: Run lanes
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``run_valid``, ``run_start``, ``run_end``, ``run_copper`` and the row
+       tags
+     - lane 0, the oldest run, as before
+   * - ``run_next_valid``, ``run_next_end``
+     - lane 1, the run after lane 0. Its start is ``run_end + 1`` and its
+       colour the opposite of lane 0
+   * - ``run_ready``
+     - the tracker takes lane 0
+   * - ``run_next_ready``
+     - the tracker takes lane 1 as well, only together with ``run_ready``
+
+Lane 1 is taken only in a paired op, whose second run ends before the
+window's first entry and therefore before column 8191. It is never the
+first or the last run of a row, so the row tags that the classifier reads
+at a take (row first, frame first, lag) belong to lane 0. Lane 1 may hold
+the next row's first run while lane 0 holds the last run of a row. The
+pairing rule below never takes it then.
+
+The group flags now cover four words (128 pixels) each, 64 flags a slot. A
+change between pixels ``p`` and ``p + 1`` flags group ``floor((p + 1) /
+128)``, group 0 is always read, and the extractor reads only the words of
+flagged groups. A word read costs one cycle, and a word with ``e`` run ends
+costs ``ceil(e / 2)`` cycles, so a row costs the extractor at most 256
+reads plus 140 cycles, and far fewer when its changes cluster. The row's
+280th run is still cut to end at column 8191, also when it is the second
+run end of a cycle.
+
+Paired ops
+~~~~~~~~~~
+
+The sequencer pairs lane 0 (``c1``) and lane 1 (``c2``) into one op when
+
+* ``c1`` has issued no op yet,
+* the window's first entry ``e`` is taken, and
+* ``e`` ends after ``c2``.
+
+Both runs then lie inside ``e`` and examine only ``e``. The run of ``e``'s
+colour connects ``e``, which is already taken, so it is a pure split and
+adds one open run to its colour's active root. The other run connects
+nothing and starts a component. Neither needs a find, and the entries beside
+``e`` cannot touch either run diagonally, because ``e`` started before
+``c1`` (a run of its colour took it) and ends after ``c2``. Two new runs
+are never paired: a frame's first row has no taken entry.
+
+A paired op uses the resources of one op that starts a component: one label
+from the free list, one PT write when the new run's colour has a dirty
+active root, and one ST request (new). The resolver applies the split to
+one colour's active root and the new run to the other's in the same stage
+2 cycle, so the reservations of the op buffer and the resolver are
+unchanged.
+
+.. list-table:: Op fields added
+   :header-rows: 1
+
+   * - field
+     - meaning
+   * - pair
+     - the op completes ``c2`` as well, after ``c1``
+   * - second end
+     - last column of ``c2``
+
+In a paired op exactly one of ``run new`` and ``touched connect`` is set
+for ``c1``, and ``c2`` is the other kind.
+
+Packed run-list words
+~~~~~~~~~~~~~~~~~~~~~
+
+The two runs of a paired op share one run-list word, so a row still writes
+the run list at most once a cycle. Their pending fields are their own
+length and columns, since a pure split and a new run take no pending
+fields, and the sequencer recomputes them from the last columns when it
+reads the word.
+
+.. list-table:: Packed run-list word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:51
+     - last column of ``c2``
+   * - 50:42
+     - label of ``c2``
+   * - 41:26
+     - zero, which marks the word as packed
+   * - 25:13
+     - last column of ``c1``
+   * - 12:4
+     - label of ``c1``
+   * - 3:0
+     - zero
+
+A single entry never has a pending area of zero, because its area is at
+least its own length and saturates at 65535. A row's run list therefore
+holds up to 280 runs in fewer words, and the tracker keeps a word count and
+a run count for each list. The word count limits the fetch and the run
+count is the row's ``run_count``. A read of a packed word puts two entries
+into the window (the window grows to eight entries, with two reserved for
+each read in flight). The first entry starts one column after the entry
+fetched before it, or at column 0, and the second one column after the
+first.
+
+Bounds per row
+~~~~~~~~~~~~~~
+
+Let ``P`` be the runs of the previous row and ``R`` those of the row, both
+at most 280. The table gives what one row can ask of each resource.
+
+.. list-table:: Per-row bounds with two runs an op
+   :header-rows: 1
+
+   * - resource
+     - bound
+     - argument
+   * - op slot
+     - ``P + 210 <= 490`` ops
+     - below
+   * - run list, read side
+     - ``P`` entries in at most ``P`` words, one a cycle, ahead of use
+     - window of eight
+   * - run list, write side
+     - at most ``R`` words, one per completing op
+     -
+   * - PT port A
+     - ``P`` finds plus the chase steps
+     - one find per entry
+   * - PT port B
+     - ``P + N <= 420`` writes that an op must make, plus path compression,
+       which waits for room
+     - a connection or an end writes at most once, a new run once
+   * - ST
+     - ``3P + N <= 980`` accesses
+     - a merge that moves the active word costs three, a flush of another
+       word two, a new run one
+   * - extractor
+     - 256 word reads plus 140 cycles
+     - two run ends a cycle
+   * - chase steps
+     - 278 a find, ``278 P`` a row
+     - section Find depth
+   * - label waits
+     - 3,824 cycles a row, 6,624 in a frame's first row
+     - section Labels
+   * - row change
+     - 10 cycles
+     - measured, fixed by the control
+
+``N`` is the runs that start components, at most 140 in a row with a row
+above and 280 in a frame's first row.
+
+Ops. Every entry costs one op with its find, and a run that takes a find
+completes in the op of its last find. The other runs (pure splits and new
+runs) form blocks of consecutive runs between runs with finds. In a block
+of ``L`` such runs, every run but the last lies inside the window's first
+entry, which a run of its colour took before. The block's last run may
+retire that entry, and the run after it must then take an untaken entry.
+Each pair inside the block therefore takes one op, and a block costs at
+most ``L / 2 + 1`` ops. With ``X`` such runs in ``B`` blocks, ``B`` is at
+most ``X`` and at most one more than the runs with finds, ``280 - X``, so
+the block ops are at most ``X / 2 + min(X, 281 - X) <= 210``.
+
+These bounds do not add up to 560 or less for every legal row:
+
+* ST alone allows 980 accesses in a row. The rows that come near it merge
+  across both colours in turn, so that each merge moves the statistics
+  unit's active word.
+* Chase steps are bounded only per find. A row whose components were
+  chained by merges can walk a long chain once for each of their entries.
+* A one-row frame of 280 runs makes no pair, because its row has no taken
+  entry, and its closing pass needs one find and one ST read per run. The
+  frame takes ``280 + 280 + 20 = 580`` cycles of op slot and ST against its
+  560-cycle line.
+* Label waits keep the bounds of section Labels.
+
+We therefore have no bound of 560 cycles for every row and no argument that
+the backlog stays within its margin. The benches measure the rows that
+reach these bounds: the op-bound blocks, merges that alternate colours, a
+long merge chain, a change in every group ahead of a wide run over 279
+entries, and back-to-back frames of one to six rows.
+
+What stays as before: one find a cycle on PT port A, one ST port with its
+eight-entry ring, the label scanner and its sweep, and the union by open
+runs.
 
 Find depth
 ----------
