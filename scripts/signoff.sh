@@ -2,7 +2,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-threads=${FLOW_THREADS:-8}
+# Both sign-off runs go side by side, since each spends most of its time in
+# the single-threaded DRC. Seven threads each keep the pair within the cores.
+threads=${FLOW_THREADS:-7}
 record=()
 if [ -n "${SIGNOFF_RECORD:-}" ]; then
   record=(--record)
@@ -12,12 +14,22 @@ failed=0
 failed_steps=()
 log_dir=build/signoff-own
 mkdir -p "$log_dir"
+rm -f "$log_dir"/*.status
 
 run_step() {
   local name=$1
   shift
-  echo "=== $name"
   if "$@" >"$log_dir/$name.log" 2>&1; then
+    echo pass >"$log_dir/$name.status"
+  else
+    echo fail >"$log_dir/$name.status"
+  fi
+}
+
+report_step() {
+  local name=$1
+  echo "=== $name"
+  if [ "$(cat "$log_dir/$name.status" 2>/dev/null)" = pass ]; then
     passed=$((passed + 1))
     echo "--- $name: pass"
   else
@@ -28,8 +40,12 @@ run_step() {
   tail -n 12 "$log_dir/$name.log"
 }
 
-# SIGN-OFF COMMAND
-run_step signoff signoff run signoff/rule_check_engine.toml -j "$threads" "${record[@]}"
+# SIGN-OFF COMMAND, FROZEN DESIGN AND KIT-UPDATE ECO
+eco=build/eco/final/rule_check_engine
+run_step signoff signoff run signoff/rule_check_engine.toml -j "$threads" "${record[@]}" &
+frozen_job=$!
+run_step eco_signoff signoff run signoff/rule_check_engine_eco.toml -j "$threads" "${record[@]}" &
+eco_job=$!
 
 # OWN CHECKS OF THE FINAL LAYOUT
 run_step floorplan make check_floorplan
@@ -38,15 +54,23 @@ run_step scan_shift python3 scripts/scan_shift.py build/flow/final/rule_check_en
   --build build/scan-shift-final --log build/flow/place/place.log
 run_step reset_x make reset-x-final
 
-# KIT-UPDATE ECO: SIGN-OFF COMMAND AND OWN CHECKS
-eco=build/eco/final/rule_check_engine
-run_step eco_signoff signoff run signoff/rule_check_engine_eco.toml -j "$threads" "${record[@]}"
+# OWN CHECKS OF THE ECO
 run_step eco_banned_cells make banned_cells
 run_step eco_floorplan make eco_check_floorplan
 run_step eco_clock_report make clock_report CLOCK_REPORT_DB=$eco.odb
 run_step eco_scan_shift python3 scripts/scan_shift.py $eco.v \
   --build build/scan-shift-eco --log build/flow/place/place.log
 run_step eco_reset_x bash tools/reset_x.sh $eco.v "$(realpath build)/reset-x-eco"
+
+# OWN CHECK OF THE TRACKER RATE
+run_step tracker_budget make tracker-budget
+
+wait "$frozen_job" "$eco_job"
+
+for step in signoff floorplan clock_report scan_shift reset_x tracker_budget \
+  eco_signoff eco_banned_cells eco_floorplan eco_clock_report eco_scan_shift eco_reset_x; do
+  report_step "$step"
+done
 
 echo
 if [ "$failed" -ne 0 ]; then
