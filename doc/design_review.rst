@@ -13,7 +13,9 @@ The tracker's rate changes, the per-frame settings with the outcome of
 tracker lag, and the exact label reclaim with the extractor's group change
 flags changed the plan, and each change had its own review in the same way,
 with only the requirements and the changed plan, reporting only faults it
-could show: P1 to P9, F1 to F11 and L1 to L12 below.
+could show: P1 to P9, F1 to F11 and L1 to L12 below. Attempt 4 at the
+tracker rate, two runs an op, was reviewed the same way before its RTL (A1
+to A4).
 
 A fix counts as fixed once the tests that cover it pass. A ``+test=`` name is
 a run of the top-level testbench, which has ten (``workload``, ``radii``,
@@ -573,3 +575,57 @@ Review of the label reclaim and the group change flags
      - see the tracker design note, section Rate changes
      - stream bench (case ``sparse``)
      - fixed in the design note
+
+Review of two runs an op
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 16 10
+
+   * -
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+     - status
+   * - A1
+     - Split-then-wide rows under backlog: the last run of row ``m``
+       (column 8191, bare) is in lane 0 with row ``m + 1``'s first run
+       (column 0) in lane 1. The first entry is taken and ends after
+       column 0, so the rule pairs them, and row ``m + 1`` loses its first
+       run. At a frame end the next frame's first run would be taken before
+       the closing pass.
+     - high
+     - A pair also needs ``c2`` to end after ``c1``, which a row's last run
+       never allows (the design note, section Two runs an op).
+     - tracker unit bench, stream bench (split-then-wide stretches)
+     - open
+   * - A2
+     - Five run ends in the first word of each of 55 groups ahead of a wide
+       bare run over 279 one-pixel entries of a right row: the extractor
+       needs about 346 cycles to reach the wide run and its 279 finds
+       follow, about 635 cycles.
+     - medium
+     - None in this attempt. The class is listed among the rows that the
+       bounds do not bring to 560, and the stream bench runs it.
+     - stream bench
+     - open
+   * - A3
+     - A word's cost of ``ceil(e / 2)`` read additively gives 523 cycles for
+       a row of 24 one-pixel runs in word 0 and one change in each other
+       word, above the stated 396.
+     - low
+     - The cost model is stated as ``max(1, ceil(e / 2))`` a word, so a row
+       costs the extractor at most 363 cycles.
+     - extractor unit bench
+     - open
+   * - A4
+     - The specification and the earlier review answers still give 559 and
+       421 ops, and a row of eight-column periods over one-pixel entries
+       takes 464 ops.
+     - low
+     - The op bound is ``P + 187 <= 467`` in the design note, and the
+       specification is brought to it.
+     - tracker unit bench
+     - open

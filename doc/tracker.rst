@@ -715,13 +715,15 @@ Review of the plan
        finished row had left the pipeline, so the read never met a write.
        Attempt 3 is recorded but not adopted
    * - 7, window slots for packed words
-     - applies to the plans with packed words, not built
+     - a read in flight reserves two window entries (section Two runs an
+       op)
    * - 8, the second decided PT write
-     - applies to the plan of two runs an op, not built
+     - a paired op makes at most one PT write, the write-back of the new
+       run's colour (section Two runs an op)
    * - 9, arithmetic of the plan
      - the row change is measured as 10 idle cycles of the op slot (8 with
-       attempt 3, which is not adopted). The op bound of the unbuilt plan is
-       280 + 141 = 421
+       attempt 3, which is not adopted). The op bound of two runs an op is
+       ``P + 187 <= 467`` (section Two runs an op), not 421
 
 Two runs an op
 --------------
@@ -766,9 +768,9 @@ pairing rule below never takes it then.
 The group flags now cover four words (128 pixels) each, 64 flags a slot. A
 change between pixels ``p`` and ``p + 1`` flags group ``floor((p + 1) /
 128)``, group 0 is always read, and the extractor reads only the words of
-flagged groups. A word read costs one cycle, and a word with ``e`` run ends
-costs ``ceil(e / 2)`` cycles, so a row costs the extractor at most 256
-reads plus 140 cycles, and far fewer when its changes cluster. The row's
+flagged groups. A word with ``e`` run ends costs ``max(1, ceil(e / 2))`` cycles. A row
+therefore costs the extractor at most 363 cycles (256 words, 24 of them
+holding 280 run ends), and far fewer when its changes cluster. The row's
 280th run is still cut to end at column 8191, also when it is the second
 run end of a cycle.
 
@@ -778,16 +780,22 @@ Paired ops
 The sequencer pairs lane 0 (``c1``) and lane 1 (``c2``) into one op when
 
 * ``c1`` has issued no op yet,
+* ``c2`` ends after ``c1``,
 * the window's first entry ``e`` is taken, and
 * ``e`` ends after ``c2``.
+
+The second condition keeps a row's last run, which ends at column 8191,
+from pairing with the next row's first run in lane 1.
 
 Both runs then lie inside ``e`` and examine only ``e``. The run of ``e``'s
 colour connects ``e``, which is already taken, so it is a pure split and
 adds one open run to its colour's active root. The other run connects
 nothing and starts a component. Neither needs a find, and the entries beside
-``e`` cannot touch either run diagonally, because ``e`` started before
-``c1`` (a run of its colour took it) and ends after ``c2``. Two new runs
-are never paired: a frame's first row has no taken entry.
+``e`` cannot touch either run diagonally. A run of ``e``'s colour took
+``e`` before, so a copper run of the other colour starts after ``e`` does,
+and a copper ``e`` taken diagonally can only have a bare run beside it.
+``c2`` ends before ``e`` does. Two new runs are never paired: a frame's
+first row has no taken entry.
 
 A paired op uses the resources of one op that starts a component: one label
 from the free list, one PT write when the new run's colour has a dirty
@@ -859,7 +867,7 @@ at most 280. The table gives what one row can ask of each resource.
      - bound
      - argument
    * - op slot
-     - ``P + 210 <= 490`` ops
+     - ``P + 187 <= 467`` ops
      - below
    * - run list, read side
      - ``P`` entries in at most ``P`` words, one a cycle, ahead of use
@@ -879,8 +887,8 @@ at most 280. The table gives what one row can ask of each resource.
      - a merge that moves the active word costs three, a flush of another
        word two, a new run one
    * - extractor
-     - 256 word reads plus 140 cycles
-     - two run ends a cycle
+     - 363 cycles
+     - two run ends a cycle, 256 words
    * - chase steps
      - 278 a find, ``278 P`` a row
      - section Find depth
@@ -901,11 +909,20 @@ of ``L`` such runs, every run but the last lies inside the window's first
 entry, which a run of its colour took before. The block's last run may
 retire that entry, and the run after it must then take an untaken entry.
 Each pair inside the block therefore takes one op, and a block costs at
-most ``L / 2 + 1`` ops. With ``X`` such runs in ``B`` blocks, ``B`` is at
-most ``X`` and at most one more than the runs with finds, ``280 - X``, so
-the block ops are at most ``X / 2 + min(X, 281 - X) <= 210``.
+most ``min(L, floor(L / 2) + 1)`` ops. With ``X`` such runs in ``B``
+blocks, ``B`` is at most one more than the runs with finds, ``280 - X``,
+and blocks of one or two runs cost one op a run, so the block ops are at
+most 187. A row of 46 eight-column periods (two finds and four runs that
+cannot pair in each) over one-pixel entries reaches 464 ops.
 
 These bounds do not add up to 560 or less for every legal row:
+
+* The extractor's reach and the finds under the last run follow each other.
+  A row with five run ends in the first word of each of 55 groups ahead of
+  a wide bare run over 279 one-pixel entries of a right row takes the
+  extractor about 346 cycles to reach that run, and its 279 finds follow,
+  about 635 cycles in all. Under a right row such rows alternate with rows
+  of about 430 cycles, so a stretch of them keeps pace on average.
 
 * ST alone allows 980 accesses in a row. The rows that come near it merge
   across both colours in turn, so that each merge moves the statistics
@@ -1012,7 +1029,7 @@ and the frame's lines bring only 560 cycles each. From the figures above we
 estimate that one-row frames of 280 runs need about 290 cycles for the row
 and 290 for the pass, 580 against 560, and reach TRACK_LAG after about 112
 frames. Two-row frames whose second row is a split-then-wide row need about
-``290 + 569 + 430 = 1,289`` cycles against 1,120 and reach it after about
+``290 + 569 + 430 = 1,289`` cycles against 1,120 with one op a cycle and reach it after about
 13 frames. No bench runs these short-frame stretches, and the tracker sets
 no minimum frame length of its own.
 
