@@ -2,6 +2,9 @@ HANDOFF_DIR ?= $(ROOT)/build/handoff
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
+# A command that reads another file, or a path from the root or home folder
+HANDOFF_SDC_FORBIDDEN = (^|[;[])[[:space:]]*(source|read_sdc)[[:space:]]|(^|[[:space:]{"])[/~]
+
 # ECO set inputs, by default the ECO stage's results under build/eco
 ECO_DB ?= $(ROOT)/build/eco/final/$(DESIGN).odb
 ECO_DEF ?= $(ROOT)/build/eco/final/$(DESIGN).def
@@ -64,12 +67,16 @@ $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(1)/$(DESIGN)_%.spef): $(HANDOFF_DIR)/$(1)/$
 	@grep -qx '\*C_UNIT $$(HANDOFF_CAP_$$*) PF' $$@ || { echo "$$@: no C_UNIT of 1 PF to scale"; rm -f $$@; exit 1; }
 
 # CONSTRAINTS BY MODE
-# Sign-off reads the committed file with SIGNOFF_MODE set to the mode's name.
-$(HANDOFF_DIR)/$(1)/sdc.inputs: flow_force
-	$$(call flow_hash,$$@,$(FLOW_SDC),$(HANDOFF_MODES))
+# Written out by the timer from the project's constraints, read on the routed
+# database with the slow corner's parasitics. Each port budget keeps the
+# reference register that the budget procedure picks at that corner.
+$(HANDOFF_DIR)/$(1)/sdc.inputs: $(2) $(HANDOFF_DIR)/$(1)/$(DESIGN)_slow_1p08V_125C.spef flow_force
+	$$(call flow_hash,$$@,$(3) $(HANDOFF_DIR)/$(1)/$(DESIGN)_slow_1p08V_125C.spef $(FLOW_SDC) $(ROOT)/flow/handoff_sdc.tcl,$(DESIGN) $(HANDOFF_MODES) $$(shell $$(PNR_VERSION)))
 
 $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(1)/$(DESIGN)_%.sdc): $(HANDOFF_DIR)/$(1)/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/$(1)/sdc.inputs
-	{ echo 'set ::SIGNOFF_MODE $$*'; cat $(FLOW_SDC); } > $$@
+	$$(call run_handoff,$(HANDOFF_DIR)/$(1),DB=$(2) SPEF=$(HANDOFF_DIR)/$(1)/$(DESIGN)_slow_1p08V_125C.spef MODE=$$* PROJECT_SDC=$(FLOW_SDC) SDC=$$@,$(ROOT)/flow/handoff_sdc.tcl,sdc_$$*)
+	@if grep -nE '$(HANDOFF_SDC_FORBIDDEN)' $$@; then echo "$$@: sources a file or names an absolute path"; rm -f $$@; exit 1; fi
+	@grep -h "^Constraints" $(HANDOFF_DIR)/$(1)/sdc_$$*.log
 
 # The timing model would add the input driver's delay to every arc, clock
 # ports included, so its constraints leave set_driving_cell out.
