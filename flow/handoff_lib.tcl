@@ -23,7 +23,6 @@ foreach cell $sram_cells {
 # DESIGN, CONSTRAINTS AND PARASITICS
 # The SPEF is read after the constraints, whose set_load it would otherwise miss.
 read_db $::env(DB)
-set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
