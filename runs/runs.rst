@@ -52,3 +52,5 @@ Records
 - release-4 (``release-4.rst``): release 1.0, SIGNOFF PASS of the frozen design and its ECO.
 - eco-2 (``eco-2.rst``): the kit-update ECO on the layout of ``release-4``, with the note of timing
   before and after.
+- handoff-1 (``handoff-1.rst``): hand-off SDC files that stand alone, with their port-path
+  slacks against the constraints file.
