@@ -224,14 +224,26 @@ is therefore the one extraction with a ``C_UNIT`` of 1.12 pF (slow), 1 pF
 (typical) or 0.88 pF (fast). In the ECO set this factor comes on top of the
 kit update's 12%. Each
 Liberty file is written in a session of its own corner that reads that
-corner's SPEF, from the ``func`` constraints without the input driving cell,
+corner's SPEF, from the set's ``func`` SDC file without the input driving cell,
 which the model would otherwise add to every arc. The SRAMs have no -40 C
 view, so their -55 C view stands in at the fast corner. The shift mode has no
 timing model.
 
-Each SDC file is the block's constraints file with its mode set in the first
-line. It sources the sign-off command's port-budget procedures
-(``/opt/signoff/sdc.tcl``), so a tool that reads it needs that file.
+Each SDC file stands alone. It sources no other file and names no path of
+the build machine, and its port budgets are plain ``set_input_delay`` and
+``set_output_delay`` commands with the figures of section Port budgets.
+``flow/handoff_sdc.tcl`` makes it for each mode. It reads the block's
+constraints file in that mode on the routed database, with the slow corner's
+libraries and SPEF, and writes the result with ``write_sdc``. The make rule
+rejects a file that holds a ``source`` or ``read_sdc`` command or an absolute
+path. Each budget names its clock and, with ``-reference_pin``, the clock pin
+of the register whose clock arrival at the slow corner is nearest the mean of
+that clock's registers. The clocks are propagated. At the fast corner the
+register nearest the mean is a different one, so a budget taken from there
+would move the port slacks by up to 23 ps (run ``handoff-1``). Timers also
+differ on a reference pin's clock path. From the same file OpenSTA 3.1 gives
+the output paths about 0.11 ns more setup and hold slack than the router's
+timer, whose figures are the ones given here.
 
 Which set to use
 ----------------
