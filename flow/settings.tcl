@@ -39,7 +39,11 @@ set PDN_SRAM_M5_WIDTH 2.0         ;# um, Metal5 straps over each SRAM
 set PDN_SRAM_M5_PITCH 15.12
 
 # PLACEMENT
-set PLACE_DENSITY 0.60
+# The ceiling is the mean density of the rows between the strips (0.77 mm2
+# of placed cells and 0.12 mm2 for growth over 2.29 mm2), so that the logic
+# spreads over the band. At 0.60 it packed into half of the band, and the
+# probe array's wiring reached the router's capacity.
+set PLACE_DENSITY 0.40
 set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # ROUTING
