@@ -785,6 +785,27 @@ south   ``s_axi_*``, ``irq``, ``clk``, ``rst_n``,           135
         ``scan_out``, east of RB5
 ======  ==================================================  ======
 
+The placer puts the logic where its wires are shortest, and little of the
+logic has a reason to be in the west third of the band. The window reads all
+six row-buffer macros and the pixel input, so it is placed near the middle of
+the strips' pin edges, and the probe array, run extractor and tracker logic
+lie between it and the tracker stack. West of it lie only the 19 input pins
+and the capture flops along the pin edges of RB0 and RB3. The probe array
+has the densest wiring of the block, since each of its 16 probes takes taps
+from across the 13-row window, and it sets the tightest global-route area
+wherever it is placed.
+
+The placer's density ceiling (``PLACE_DENSITY``) is 0.40, the mean density
+of the rows between the strips rounded up. These rows hold 2.29 mm2, against
+0.77 mm2 of placed cells and 0.12 mm2 kept for the tracker and extractor to
+grow. The logic then fills the band from the west edge to the tracker stack,
+with the window and probe array next to the pixel input. A ceiling of 0.60
+packed it into the middle half of the band, where the probe array's peak
+reached the router's capacity and, with the growth, passed it (run
+``spread-1``). The ceiling is derived again once the placed cells pass the
+0.89 mm2 that it allows for, since above 0.99 mm2 the 2.48 mm2 of free rows
+cannot hold them at 0.40.
+
 Power grid
 ----------
 
