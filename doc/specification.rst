@@ -787,13 +787,13 @@ south   ``s_axi_*``, ``irq``, ``clk``, ``rst_n``,           135
 
 The placer puts the logic where its wires are shortest, and little of the
 logic has a reason to be in the west third of the band. The window reads all
-six row-buffer macros and the pixel input, so it is placed near the middle of
-the strips' pin edges, and the probe array, run extractor and tracker logic
-lie between it and the tracker stack. West of it lie only the 19 input pins
-and the capture flops along the pin edges of RB0 and RB3. The probe array
-has the densest wiring of the block, since each of its 16 probes takes taps
-from across the 13-row window, and it sets the tightest global-route area
-wherever it is placed.
+six row-buffer macros and the pixel input, so its wires are shortest near
+the middle of the strips' pin edges. The probe array and run extractor sit
+beside it, and the tracker logic lies between them and the tracker stack.
+West of the window lie only the 19 input pins and the capture flops along
+the pin edges of RB0 and RB3. The probe array has the densest wiring of the
+block, since each of its 16 probes takes taps from across the 13-row window,
+and it sets the tightest global-route area wherever it is placed.
 
 The placer's density ceiling (``PLACE_DENSITY``) is 0.40, the mean density
 of the rows between the strips rounded up. These rows hold 2.29 mm2, against
