@@ -235,10 +235,15 @@ module rule_check_engine #(
   wire        run_parity;
   wire        run_cut;
   wire        run_lag;
+  wire        run_next_valid;
+  wire [12:0] run_next_end;
   wire        ev_row_cut;
   wire        ev_track_lag;
   wire [8:0]  run_count;
   wire        run_count_valid;
+
+  // Lane 1 stays untaken until the tracker takes two runs an op
+  wire        run_next_ready = 1'b0;
 
   run_extractor u_run_extractor (
     .clk             (clk),
@@ -267,6 +272,9 @@ module rule_check_engine #(
     .run_parity      (run_parity),
     .run_cut         (run_cut),
     .run_lag         (run_lag),
+    .run_next_valid  (run_next_valid),
+    .run_next_end    (run_next_end),
+    .run_next_ready  (run_next_ready),
     .ev_row_cut      (ev_row_cut),
     .ev_track_lag    (ev_track_lag),
     .run_count       (run_count),

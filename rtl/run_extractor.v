@@ -1,4 +1,4 @@
-// Run extraction of stored rows into the run stream of the tracker.
+// Run extraction of stored rows into the two-lane run stream of the tracker.
 module run_extractor (
   input  wire        clk,
   input  wire        rst_n,
@@ -26,6 +26,9 @@ module run_extractor (
   output reg         run_parity,
   output reg         run_cut,
   output reg         run_lag,          // last run of a row cut for tracker lag
+  output reg         run_next_valid,
+  output reg  [12:0] run_next_end,
+  input  wire        run_next_ready,   // taken only together with run_ready
   output reg         ev_row_cut,
   output reg         ev_track_lag,
   output reg  [8:0]  run_count,
@@ -104,13 +107,13 @@ module run_extractor (
   reg [3:0]  extract_slot;
 
   // GROUP CHANGE FLAGS
-  // One flag per group of sixteen words of each slot, set when the group holds
+  // One flag per group of four words of each slot, set when the group holds
   // a colour change, so the extractor reads only those groups.
-  localparam GROUPS = 16;
+  localparam GROUPS = 64;
 
   reg  [GROUPS - 1:0] line_groups;
   wire [3:0]          write_slot = in_line_start ? next_slot : line_slot;
-  wire [GROUPS - 1:0] beat_group = {{(GROUPS - 1){1'b0}}, |change} << in_beat[8:5];
+  wire [GROUPS - 1:0] beat_group = {{(GROUPS - 1){1'b0}}, |change} << in_beat[8:3];
   wire [GROUPS - 1:0] line_groups_next = beat_group | ((in_beat != 9'd0) ? line_groups : {GROUPS{1'b0}});
   wire [GROUPS * 12 - 1:0] slot_groups;
 
@@ -159,15 +162,18 @@ module run_extractor (
   reg [GROUPS - 1:0] groups_left;
 
   reg        word_valid;
-  reg [31:0] word;
+  reg [31:0] changes;      // colour changes of the word not yet emitted
   reg [7:0]  word_index;
-  reg [7:0]  load_index;
-  reg [4:0]  bit_position;
+  reg        first_word;
+  reg        last_pixel;   // last pixel of the word before
   reg        colour;
 
   reg        token_valid;
+  reg        token_second;
   reg [12:0] token_position;
+  reg [12:0] token_second_position;
   reg        token_final;
+  reg        token_second_final;
   reg        token_copper;
   reg        token_frame_first;
   reg        token_frame_last;
@@ -175,8 +181,8 @@ module run_extractor (
   reg        token_cut;
   reg        token_lag;
 
-  reg [5:0]  fifo_count;
-  wire       fifo_full = fifo_count[5];
+  reg  [5:0] fifo_count;
+  wire       push_room = fifo_count < 6'd31;
 
   function [2:0] macro_of;
     input [3:0] slot;
@@ -210,40 +216,72 @@ module run_extractor (
   wire start_row = ~busy & ~flushing & ~in_line_start & extract_queued;
 
   // CHANGE SEARCH
-  wire [31:0] search = (word ^ {32{colour}}) & (32'hffffffff << bit_position);
-  wire        found = |search;
-  reg  [4:0]  first_change;
-  integer b;
-  always @(*) begin
-    first_change = 5'd0;
-    for (b = 31; b >= 0; b = b - 1) begin
-      if (search[b]) begin
-        first_change = b[4:0];
+  // For every bit, whether one and whether two changes lie below it, by one
+  // prefix of five levels, so the second change is found beside the first.
+  function [63:0] below;
+    input [31:0] bits;
+    integer s;
+    reg [31:0] one;
+    reg [31:0] two;
+    begin
+      one = {bits[30:0], 1'b0};
+      two = 32'd0;
+      for (s = 1; s < 32; s = s * 2) begin
+        two = two | (two << s) | (one & (one << s));
+        one = one | (one << s);
+      end
+      below = {two, one};
+    end
+  endfunction
+
+  function [4:0] position_of;
+    input [31:0] one_hot;
+    integer b;
+    begin
+      position_of = 5'd0;
+      for (b = 0; b < 32; b = b + 1) begin
+        position_of = position_of | ({5{one_hot[b]}} & b[4:0]);
       end
     end
-  end
+  endfunction
 
-  // A word is spent with its last change, so it costs one cycle per change
-  wire more = |(~(search | (search - 32'd1)));
+  wire [63:0] below_counts = below(changes);
+  wire [31:0] below_one = below_counts[31:0];
+  wire [31:0] below_two = below_counts[63:32];
+  wire [31:0] after_first = changes & below_one;
+  wire [31:0] after_second = changes & below_two;
+  wire [4:0]  first_change = position_of(changes & ~below_one);
+  wire [4:0]  second_change = position_of(after_first & ~below_two);
+  wire        found_first = word_valid & (|changes);
+  wire        found_second = |after_first;
+  wire        more = |after_second;
 
+  // EMISSION
+  // Up to two run ends a cycle. The row's last run ends at column 8191 and
+  // can be the first or the second of the cycle.
   wire words_done;
-  wire emit_ok = ~token_valid | ~fifo_full;
-  wire final_cut = busy & (row_lag | (row_cut & (emitted == MAX_RUNS - 9'd1)));
-  wire final_end = busy & ~row_lag & words_done & (~word_valid | ~found);
-  wire emit_final = (final_cut | final_end) & emit_ok;
-  wire emit_run = busy & word_valid & found & ~final_cut & emit_ok;
-  wire spend = emit_run & ~more;
-  wire pop_word = busy & word_valid & ~found & ~final_end & ~final_cut;
+  wire emit_ok = ~token_valid | push_room;
+  wire cut_first = row_cut & (emitted == MAX_RUNS - 9'd1);
+  wire cut_second = row_cut & (emitted == MAX_RUNS - 9'd2);
+  wire final_first = busy & (row_lag | cut_first | (words_done & ~found_first));
+  wire run_first = busy & found_first & ~row_lag & ~cut_first;
+  wire final_second = run_first & (cut_second | (words_done & ~found_second));
+  wire run_second = run_first & found_second & ~cut_second;
+  wire emit_final = (final_first | final_second) & emit_ok;
+  wire emit_first = (final_first | run_first) & emit_ok;
+  wire emit_second = (final_second | run_second) & emit_ok;
+  wire spend = run_first & emit_ok & ~more;
+  wire pop_word = busy & word_valid & ~found_first & ~final_first;
 
   // NEXT GROUP
   wire [GROUPS - 1:0] row_groups = slot_groups[GROUPS * extract_slot +: GROUPS];
-  reg  [3:0]          next_group;
+  reg  [5:0]          next_group;
   integer n;
   always @(*) begin
-    next_group = 4'd0;
+    next_group = 6'd0;
     for (n = GROUPS - 1; n >= 0; n = n - 1) begin
       if (groups_left[n]) begin
-        next_group = n[3:0];
+        next_group = n[5:0];
       end
     end
   end
@@ -255,10 +293,11 @@ module run_extractor (
   wire [127:0] prefetch_words;
   wire        arrive = read_pipe[1] & ~flushing;
   wire [31:0] prefetch_indices;
-  wire        load_word = busy & ~final_cut & (~word_valid | pop_word | spend) & (prefetch_count != 3'd0);
+  wire        load_word = busy & ~row_lag & ~cut_first & (~word_valid | pop_word | spend) & (prefetch_count != 3'd0);
   wire [31:0] prefetch_head = prefetch_words[32 * prefetch_read +: 32];
   wire [7:0]  prefetch_index_head = prefetch_indices[8 * prefetch_read +: 8];
   wire        issue = busy & reading & ~row_lag & (credits != 3'd0);
+  wire        entry_pixel = first_word ? prefetch_head[0] : last_pixel;
 
   assign words_done = ~reading & (read_pipe == 2'd0) & (prefetch_count == 3'd0);
 
@@ -320,8 +359,8 @@ module run_extractor (
       groups_left <= {GROUPS{1'b0}};
       word_valid <= 1'b0;
       word_index <= 8'd0;
-      load_index <= 8'd0;
-      bit_position <= 5'd0;
+      first_word <= 1'b0;
+      last_pixel <= 1'b0;
       colour <= 1'b0;
       prefetch_write <= 2'd0;
       prefetch_read <= 2'd0;
@@ -375,7 +414,7 @@ module run_extractor (
         emitted <= 9'd0;
         read_word <= 8'd0;
         groups_left <= row_groups & ~{{(GROUPS - 1){1'b0}}, 1'b1};
-        load_index <= 8'd0;
+        first_word <= 1'b1;
         colour <= 1'b0;
       end
 
@@ -389,12 +428,12 @@ module run_extractor (
       read_index_1 <= read_word;
       read_index_2 <= read_index_1;
       if (issue) begin
-        if (read_word[3:0] != 4'd15) begin
+        if (read_word[1:0] != 2'd3) begin
           read_word <= read_word + 8'd1;
         end else if (groups_left == {GROUPS{1'b0}}) begin
           reading <= 1'b0;
         end else begin
-          read_word <= {next_group, 4'd0};
+          read_word <= {next_group, 2'd0};
           groups_left[next_group] <= 1'b0;
         end
       end
@@ -408,19 +447,18 @@ module run_extractor (
       prefetch_count <= prefetch_count + {2'd0, arrive} - {2'd0, load_word};
       credits <= credits - {2'd0, issue} + {2'd0, load_word};
 
-      // Word search
-      if (emit_run) begin
-        colour <= ~colour;
-        bit_position <= first_change;
-        emitted <= emitted + 9'd1;
+      // Word search, one or two runs a cycle
+      if (run_first && emit_ok) begin
+        colour <= colour ^ ~run_second;
+        emitted <= emitted + {8'd0, run_second} + 9'd1;
       end
 
       if (load_word) begin
         word_valid <= 1'b1;
         word_index <= prefetch_index_head;
-        load_index <= load_index + 8'd1;
-        bit_position <= 5'd0;
-        if (load_index == 8'd0) begin
+        first_word <= 1'b0;
+        last_pixel <= prefetch_head[31];
+        if (first_word) begin
           colour <= prefetch_head[0];
         end
       end else if (pop_word || spend) begin
@@ -431,7 +469,7 @@ module run_extractor (
       ev_row_cut <= emit_final & row_cut;
       run_count_valid <= emit_final;
       if (emit_final) begin
-        run_count <= emitted + 9'd1;
+        run_count <= emitted + {8'd0, final_second} + 9'd1;
         busy <= 1'b0;
         flushing <= 1'b1;
         reading <= 1'b0;
@@ -449,74 +487,139 @@ module run_extractor (
     end
   end
 
+  // Changes against the pixel before the word, then cleared as they are emitted
   always @(posedge clk) begin
     if (load_word) begin
-      word <= prefetch_head;
+      changes <= prefetch_head ^ {prefetch_head[30:0], entry_pixel};
+    end else if (run_first && emit_ok) begin
+      changes <= after_second;
     end
   end
 
-  // TOKEN REGISTER
-  wire push = token_valid & ~fifo_full;
+  // TOKEN REGISTERS
+  wire push = token_valid & push_room;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       token_valid <= 1'b0;
-    end else begin
-      token_valid <= emit_run | emit_final | (token_valid & fifo_full);
+      token_second <= 1'b0;
+    end else if (emit_ok) begin
+      token_valid <= emit_first;
+      token_second <= emit_second;
     end
   end
 
   always @(posedge clk) begin
-    if (emit_run | emit_final) begin
+    if (emit_first) begin
       token_position <= {word_index, first_change};
-      token_final <= emit_final;
+      token_second_position <= {word_index, second_change};
+      token_final <= final_first;
+      token_second_final <= final_second;
       token_copper <= colour;
       token_frame_first <= row_frame_first;
       token_frame_last <= row_frame_last;
       token_parity <= row_parity;
-      token_cut <= row_cut | (emit_final & row_lag);
-      token_lag <= emit_final & row_lag;
+      token_cut <= row_cut;
+      token_lag <= final_first & row_lag;
     end
   end
 
   // RUN FIFO
   // An entry keeps the run end only. The start follows from the previous end.
+  // Places alternate between an even and an odd bank of 16 entries, so each
+  // bank takes one of the two tokens and gives one of the two lanes.
   reg  [4:0]   fifo_write;
+  reg  [3:0]   write_even;     // even entry at or after the write place
+  reg  [3:0]   write_odd;
   reg  [4:0]   fifo_read;
+  reg  [3:0]   read_even;      // even entry at or after the read place
+  reg  [3:0]   read_odd;
   wire [12:0]  push_end = token_final ? LAST_COLUMN : token_position - 13'd1;
-  wire [18:0]  push_entry = {token_lag, token_cut, token_parity, token_frame_last, token_frame_first, token_copper,
-                             push_end};
-  wire [607:0] fifo_entries;
-  wire [18:0]  pop_entry = fifo_entries[19 * fifo_read +: 19];
-  wire         pop = (fifo_count != 6'd0) & (~run_valid | run_ready);
+  wire [12:0]  push_second_end = token_second_final ? LAST_COLUMN : token_second_position - 13'd1;
+  wire [2:0]   push_tags = {token_parity, token_frame_last, token_frame_first};
+  wire [18:0]  push_entry = {token_lag, token_cut | token_lag, push_tags, token_copper, push_end};
+  wire [18:0]  push_second_entry = {1'b0, token_cut, push_tags, ~token_copper, push_second_end};
+  wire [18:0]  even_data = fifo_write[0] ? push_second_entry : push_entry;
+  wire [18:0]  odd_data = fifo_write[0] ? push_entry : push_second_entry;
+  wire         even_push = push & (~fifo_write[0] | token_second);
+  wire         odd_push = push & (fifo_write[0] | token_second);
+  wire [303:0] even_entries;
+  wire [303:0] odd_entries;
+  wire [18:0]  even_head = even_entries[19 * read_even +: 19];
+  wire [18:0]  odd_head = odd_entries[19 * read_odd +: 19];
+  wire [18:0]  head = fifo_read[0] ? odd_head : even_head;
+  wire [18:0]  head_second = fifo_read[0] ? even_head : odd_head;
 
   generate
-    for (g = 0; g < 32; g = g + 1) begin : g_fifo
-      reg  [18:0] entry;
-      wire        entry_clk;
+    for (g = 0; g < 16; g = g + 1) begin : g_fifo
+      reg  [18:0] even_entry;
+      reg  [18:0] odd_entry;
+      wire        even_clk;
+      wire        odd_clk;
 
-      clock_gate u_entry_gate (
+      clock_gate u_even_gate (
         .clk         (clk),
-        .enable      (push & (fifo_write == g)),
+        .enable      (even_push & (write_even == g)),
         .test_enable (scan_en),
-        .gated_clk   (entry_clk)
+        .gated_clk   (even_clk)
       );
 
-      always @(posedge entry_clk) begin
-        entry <= push_entry;
+      clock_gate u_odd_gate (
+        .clk         (clk),
+        .enable      (odd_push & (write_odd == g)),
+        .test_enable (scan_en),
+        .gated_clk   (odd_clk)
+      );
+
+      always @(posedge even_clk) begin
+        even_entry <= even_data;
       end
 
-      assign fifo_entries[19 * g +: 19] = entry;
+      always @(posedge odd_clk) begin
+        odd_entry <= odd_data;
+      end
+
+      assign even_entries[19 * g +: 19] = even_entry;
+      assign odd_entries[19 * g +: 19] = odd_entry;
     end
   endgenerate
 
+  // RUN LANES
+  // Lane 0 is the oldest run and lane 1 the one after it. Lane 1 moves to
+  // lane 0 when lane 0 alone is taken, and the lanes left empty are refilled
+  // from the FIFO head in the same cycle.
+  wire take_first = run_valid & run_ready;
+  wire take_second = take_first & run_next_valid & run_next_ready;
+  wire keep_first = run_valid & ~take_first;
+  wire shift = take_first & ~take_second & run_next_valid;
+  wire fill_second = (keep_first & ~run_next_valid) | shift;
+  wire fill_both = ~keep_first & ~shift;
+  wire head_valid = fifo_count != 6'd0;
+  wire head_second_valid = fifo_count[5:1] != 5'd0;
+  wire pop_one = head_valid & (fill_second | (fill_both & ~head_second_valid));
+  wire pop_two = fill_both & head_second_valid;
+
+  wire [4:0] write_next = fifo_write + {3'd0, token_second, ~token_second};
+  wire [4:0] read_next = fifo_read + {3'd0, pop_two, pop_one};
+
   reg        after_last;
   reg [12:0] last_end;
+  reg        next_last;
+  reg        next_copper;
+  reg        next_frame_first;
+  reg        next_frame_last;
+  reg        next_parity;
+  reg        next_cut;
+  reg        next_lag;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_write <= 5'd0;
+      write_even <= 4'd0;
+      write_odd <= 4'd0;
       fifo_read <= 5'd0;
+      read_even <= 4'd0;
+      read_odd <= 4'd0;
       fifo_count <= 6'd0;
       after_last <= 1'b1;
       last_end <= 13'd0;
@@ -531,31 +634,69 @@ module run_extractor (
       run_parity <= 1'b0;
       run_cut <= 1'b0;
       run_lag <= 1'b0;
+      run_next_valid <= 1'b0;
+      run_next_end <= 13'd0;
+      next_last <= 1'b0;
+      next_copper <= 1'b0;
+      next_frame_first <= 1'b0;
+      next_frame_last <= 1'b0;
+      next_parity <= 1'b0;
+      next_cut <= 1'b0;
+      next_lag <= 1'b0;
     end else begin
       if (push) begin
-        fifo_write <= fifo_write + 5'd1;
+        fifo_write <= write_next;
+        write_even <= write_next[4:1] + {3'd0, write_next[0]};
+        write_odd <= write_next[4:1];
       end
-      if (pop) begin
-        fifo_read <= fifo_read + 5'd1;
+      if (pop_one | pop_two) begin
+        fifo_read <= read_next;
+        read_even <= read_next[4:1] + {3'd0, read_next[0]};
+        read_odd <= read_next[4:1];
       end
-      fifo_count <= fifo_count + {5'd0, push} - {5'd0, pop};
+      fifo_count <= fifo_count + {4'd0, push & token_second, push & ~token_second} - {4'd0, pop_two, pop_one};
 
-      if (pop) begin
-        run_valid <= 1'b1;
+      // Newest run in the lanes, the predecessor of the FIFO head
+      if (pop_two) begin
+        after_last <= head_second[12:0] == LAST_COLUMN;
+        last_end <= head_second[12:0];
+      end else if (pop_one) begin
+        after_last <= head[12:0] == LAST_COLUMN;
+        last_end <= head[12:0];
+      end
+
+      // Lane 0
+      if (shift) begin
+        run_start <= run_row_last ? 13'd0 : run_end + 13'd1;
+        run_end <= run_next_end;
+        run_copper <= next_copper;
+        run_row_first <= run_row_last;
+        run_row_last <= next_last;
+        run_frame_first <= next_frame_first;
+        run_frame_last <= next_frame_last;
+        run_parity <= next_parity;
+        run_cut <= next_cut;
+        run_lag <= next_lag;
+      end else if (fill_both) begin
+        run_valid <= head_valid;
         run_start <= after_last ? 13'd0 : last_end + 13'd1;
-        run_end <= pop_entry[12:0];
-        run_copper <= pop_entry[13];
+        run_end <= head[12:0];
+        run_copper <= head[13];
         run_row_first <= after_last;
-        run_row_last <= pop_entry[12:0] == LAST_COLUMN;
-        run_frame_first <= pop_entry[14];
-        run_frame_last <= pop_entry[15];
-        run_parity <= pop_entry[16];
-        run_cut <= pop_entry[17];
-        run_lag <= pop_entry[18];
-        after_last <= pop_entry[12:0] == LAST_COLUMN;
-        last_end <= pop_entry[12:0];
-      end else if (run_ready) begin
-        run_valid <= 1'b0;
+        run_row_last <= head[12:0] == LAST_COLUMN;
+        run_frame_first <= head[14];
+        run_frame_last <= head[15];
+        run_parity <= head[16];
+        run_cut <= head[17];
+        run_lag <= head[18];
+      end
+
+      // Lane 1
+      if (fill_second | fill_both) begin
+        run_next_valid <= fill_second ? head_valid : head_second_valid;
+        {next_lag, next_cut, next_parity, next_frame_last, next_frame_first, next_copper, run_next_end} <=
+          fill_second ? head : head_second;
+        next_last <= (fill_second ? head[12:0] : head_second[12:0]) == LAST_COLUMN;
       end
     end
   end

@@ -46,6 +46,9 @@ module stream_tb;
   wire         run_frame_last;
   wire         run_parity;
   wire         run_cut;
+  wire         run_next_valid;
+  wire [12:0]  run_next_end;
+  wire         run_next_ready = 1'b0;
   wire         ev_row_cut;
   wire         ev_track_lag;
   wire [8:0]   extract_count;
@@ -97,6 +100,7 @@ module stream_tb;
     .run_row_first (run_row_first), .run_row_last (run_row_last),
     .run_frame_first (run_frame_first), .run_frame_last (run_frame_last),
     .run_parity (run_parity), .run_cut (run_cut),
+    .run_next_valid (run_next_valid), .run_next_end (run_next_end), .run_next_ready (run_next_ready),
     .ev_row_cut (ev_row_cut), .ev_track_lag (ev_track_lag),
     .run_count (extract_count), .run_count_valid (extract_count_valid)
   );
