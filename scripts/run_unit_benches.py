@@ -63,6 +63,12 @@ BENCHES = {
         "plusargs": ["+rows=40"],
         "listed": {"tracker_row_budget": r"^FAIL (row \d+: \d+ cycles for \d+ runs|track lag in case)"},
     },
+    "extractor": {
+        "top": "extractor_tb",
+        "sources": ["tests/unit/extractor_tb.sv", "rtl/run_extractor.v", "rtl/clock_gate.v",
+                    "tb/models/sg13g2_slgcp_1.v"],
+        "plusargs": ["+seed=1"],
+    },
     "image_path": {
         "script": "tests/unit/run_image_path.sh",
         "arguments": ["20"],
