@@ -307,9 +307,9 @@ mark still finds the copy in use.
 
 Frames in flight are bounded under backlog too. A frame's last row ``m`` is
 read in full or cut by the mark of line ``m + 6``, 3,360 cycles after the
-row's own mark ``M`` (section When the backlog runs out). At most 35 of its
-runs then wait in the extractor's FIFO, token register and the tracker's
-input, and the closing pass takes at most about 430 cycles, so with the
+row's own mark ``M`` (section When the backlog runs out). At most 37 of its
+runs then wait in the extractor's FIFO, token registers and run lanes and
+the tracker's input, and the closing pass takes at most about 430 cycles, so with the
 tracker's measured row times and label waits (*Connectivity tracker design
 note*, sections Labels and Rate changes) the frame is done by about
 ``M + 4,100``. Frame marks come
@@ -327,10 +327,10 @@ row-buffer slot keeps its own. Both frames then use the one copy, which is
 freed when the later of them is done. No bench run can reach this path, and
 the register file asserts that it is not taken; only the register file's
 unit bench, which drives the frame marks and frame ends directly, takes it.
-A copy counts up to 63 frames. At most 48 frames can be in flight, since a
+A copy counts up to 63 frames. At most 50 frames can be in flight, since a
 frame that is not done has a row waiting in the row buffer (at most 12), a
-run in the extractor's FIFO, token register or the tracker's input (at most
-35), or is being closed.
+run in the extractor's FIFO, token registers or run lanes or the tracker's
+input (at most 37), or is being closed.
 
 A core reset frees every copy. The register file keeps its values, and the
 next frame mark loads them.

@@ -578,9 +578,10 @@ times for 2,308 more cells.
 
 The change logic compares every pixel with the one before it, the first
 pixel of a beat with the last pixel of the beat before, and a change between
-pixels ``p`` and ``p + 1`` sets the flag of group ``floor((p + 1) / 512)``.
-A change at a group edge therefore flags the group to its right, and a
-change at a beat boundary inside a group flags that group. The stream
+pixels ``p`` and ``p + 1`` sets the flag of group ``floor((p + 1) / 512)``
+(``floor((p + 1) / 128)`` since attempt 4). A change at a group edge
+therefore flags the group to its right, and a change at a beat boundary
+inside a group flags that group. The stream
 bench's ``changes`` case holds one change at ``512g - 1 | 512g`` for every
 ``g`` from 1 to 15, one at the beat boundary ``1039 | 1040`` inside group 2,
 and a single bare pixel at column 511, in both colours. Every run of its
@@ -589,13 +590,15 @@ across a beat boundary fails it from its first row.
 
 The extractor ends a row in one of three ways. Normally the row's last run
 is emitted when every flagged group has been read, no read is in flight and
-the last word holds no further change, and it ends at column 8191. In a row
-marked for cutting (280 or more colour changes), the 280th run is emitted at
-once as the last run, ending at column 8191, and the reads still left are
-dropped. In a row cut for tracker lag, the last run is emitted at once,
-ending at column 8191 and marked as a lag cut, whether reads are left or
-not. Before the next row starts, the reads in flight are dropped and the
-prefetch buffer is emptied.
+the last word holds no further change, and it ends at column 8191. Since
+attempt 4 it shares the cycle of the last word's last change when that
+change is the first run end of the cycle. In a row marked for cutting (280
+or more colour changes), the 280th run is emitted at once as the last run,
+ending at column 8191, also when it is the second run end of a cycle, and
+the reads still left are dropped. In a row cut for tracker lag, the last
+run is emitted at once, ending at column 8191 and marked as a lag cut,
+whether reads are left or not. Before the next row starts, the reads in
+flight are dropped and the prefetch buffer is emptied.
 
 Attempt 3 removed the idle state between rows of a frame and read the first
 previous-row entry in the row-start cycle. It saved 2 of the 10 cycles in
@@ -768,11 +771,47 @@ pairing rule below never takes it then.
 The group flags now cover four words (128 pixels) each, 64 flags a slot. A
 change between pixels ``p`` and ``p + 1`` flags group ``floor((p + 1) /
 128)``, group 0 is always read, and the extractor reads only the words of
-flagged groups. A word with ``e`` run ends costs ``max(1, ceil(e / 2))`` cycles. A row
-therefore costs the extractor at most 363 cycles (256 words, 24 of them
-holding 280 run ends), and far fewer when its changes cluster. The row's
-280th run is still cut to end at column 8191, also when it is the second
-run end of a cycle.
+flagged groups. A word with ``e`` run ends costs ``max(1, ceil(e / 2))``
+cycles, and the first word is searched 4 cycles after the row starts. Every
+group after group 0 needs a change of its own to be read, so of the 279
+changes that a row's runs need, at most 216 are left to share words. Seven
+words of 31 changes and one each of 5 and 3, with one change in each other
+group, cost 108 cycles above the 256 of one a word. A row therefore costs
+the extractor at most 364 cycles of words, and far fewer when its changes
+cluster. The row's 280th run is still cut to end at column 8191, also when
+it is the second run end of a cycle.
+
+The extractor unit bench ``tests/unit/extractor_tb.sv`` checks every run of
+random and directed rows, taken at random on none, one or both lanes, and
+times rows taken on both lanes every cycle against this cost. At commit
+8c1a462 it measures these rows, from the row start to the last run.
+
+.. list-table:: Extractor cycles a row, both lanes taken every cycle
+   :header-rows: 1
+
+   * - row
+     - runs
+     - cycles
+   * - one change in each of the 256 words
+     - 257
+     - 260
+   * - 17 to 20 run ends at the start of every 512-pixel group, wide run
+       from column 7904 (stream bench case ``sparse``)
+     - 280
+     - 202
+   * - five run ends in the first word of each of 55 groups, then a wide
+       bare run
+     - 276
+     - 334
+   * - the costliest row described above
+     - 280
+     - 368
+   * - four changes in each of 69 words
+     - 277
+     - 145, 1.98 runs a cycle at the lanes
+   * - 279 random changes, 20 rows
+     - 280
+     - 282 mean, 291 worst
 
 Paired ops
 ~~~~~~~~~~
@@ -887,7 +926,7 @@ at most 280. The table gives what one row can ask of each resource.
      - a merge that moves the active word costs three, a flush of another
        word two, a new run one
    * - extractor
-     - 363 cycles
+     - 364 cycles of words, 368 from the row start
      - two run ends a cycle, 256 words
    * - chase steps
      - 278 a find, ``278 P`` a row
