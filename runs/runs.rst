@@ -21,6 +21,8 @@ eco-1      2026-12-20  e40ce06   ECO, GDS     +0.877    0         +0.112      0 
 release-4  2026-12-21  8810c5e   sign-off     +1.309    0         +0.072      0         0      802,845
 eco-2      2026-12-21  8810c5e   ECO, sign-   +1.190    0         +0.109      0         0      829,105
                                     off
+spread-1   2026-12-21  ce1953c   global       +0.827    0         n/a         0         n/a    n/a
+                                    route
 =========  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
 
 (i) ideal clocks. (s) after scan swap, before placement repair. (r) the
@@ -54,3 +56,5 @@ Records
   before and after.
 - handoff-1 (``handoff-1.rst``): hand-off SDC files that stand alone, with their port-path
   slacks against the constraints file.
+- spread-1 (``spread-1.rst``): a placement density ceiling of 0.40, the mean density of the rows between
+  the strips, spreads the logic over the band.
