@@ -14,6 +14,9 @@ module connectivity_tracker (
   input  wire        run_frame_last,
   input  wire        run_parity,
   input  wire        run_cut,
+  input  wire        run_next_valid,
+  output wire        run_next_ready,
+  input  wire [12:0] run_next_end,
 
   output wire        comp_valid,
   output wire        comp_copper,
@@ -48,8 +51,8 @@ module connectivity_tracker (
   reg        parity;
   reg        read_bank;
   reg        write_bank;
-  reg [8:0]  bank0_count;
-  reg [8:0]  bank1_count;
+  reg [8:0]  bank0_words;
+  reg [8:0]  bank1_words;
   reg        bank0_first_copper;
   reg        bank1_first_copper;
 
@@ -60,6 +63,7 @@ module connectivity_tracker (
 
   wire        sequencer_busy;
   wire [8:0]  current_count;
+  wire [8:0]  current_words;
   wire        current_first_copper;
   wire        init_done;
   wire        epoch_ready;
@@ -91,10 +95,13 @@ module connectivity_tracker (
   wire [12:0] sweep_run_end;
   wire        sweep_run_copper;
   wire [8:0]  sweep_run_index;
-  wire [94:0] sweep_op;
-  wire [94:0] buffered_op;
+  wire        sweep_pair;
+  wire [12:0] sweep_second_end;
+  wire [108:0] sweep_op;
+  wire [108:0] buffered_op;
 
   wire        sequencer_run_ready;
+  wire        sequencer_run_next_ready;
   wire        op_valid;
   wire        op_ready;
   wire        op_find;
@@ -111,11 +118,13 @@ module connectivity_tracker (
   wire [12:0] op_run_end;
   wire        op_run_copper;
   wire [8:0]  op_run_index;
+  wire        op_pair;
+  wire [12:0] op_second_end;
 
   wire row_finished = !settle && !sequencer_busy && !op_valid && pipeline_empty && !closures_pending;
   wire first_of_frame = run_frame_first || !frame_open;
   wire [11:0] next_row = first_of_frame ? 12'd0 : ((row_number == 12'd4095) ? row_number : row_number + 12'd1);
-  wire [8:0]  bank_count = write_bank ? bank1_count : bank0_count;
+  wire [8:0]  bank_words = write_bank ? bank1_words : bank0_words;
   wire        bank_first_copper = write_bank ? bank1_first_copper : bank0_first_copper;
 
   assign ev_frame_done = frame_done;
@@ -132,8 +141,8 @@ module connectivity_tracker (
       parity <= 1'b0;
       read_bank <= 1'b1;
       write_bank <= 1'b0;
-      bank0_count <= 9'd0;
-      bank1_count <= 9'd0;
+      bank0_words <= 9'd0;
+      bank1_words <= 9'd0;
       bank0_first_copper <= 1'b0;
       bank1_first_copper <= 1'b0;
       row_start <= 1'b0;
@@ -166,7 +175,7 @@ module connectivity_tracker (
             row_has_current <= 1'b0;
             closing <= 1'b1;
             read_bank <= write_bank;
-            prev_count <= bank_count;
+            prev_count <= bank_words;
             prev_first_copper <= bank_first_copper;
             epoch <= epoch + 5'd1;
           end else if (run_valid && epoch_ready) begin
@@ -181,7 +190,7 @@ module connectivity_tracker (
             frame_open <= 1'b1;
             read_bank <= write_bank;
             write_bank <= !write_bank;
-            prev_count <= first_of_frame ? 9'd0 : bank_count;
+            prev_count <= first_of_frame ? 9'd0 : bank_words;
             prev_first_copper <= bank_first_copper;
             epoch <= epoch + 5'd1;
           end
@@ -189,10 +198,10 @@ module connectivity_tracker (
         STATE_ROW: begin
           if (row_finished && (epoch_ready || !frame_last_row)) begin
             if (write_bank) begin
-              bank1_count <= current_count;
+              bank1_words <= current_words;
               bank1_first_copper <= current_first_copper;
             end else begin
-              bank0_count <= current_count;
+              bank0_words <= current_words;
               bank0_first_copper <= current_first_copper;
             end
             run_count <= current_count;
@@ -204,7 +213,7 @@ module connectivity_tracker (
               row_has_current <= 1'b0;
               closing <= 1'b1;
               read_bank <= write_bank;
-              prev_count <= current_count;
+              prev_count <= current_words;
               prev_first_copper <= current_first_copper;
               epoch <= epoch + 5'd1;
             end else begin
@@ -236,6 +245,7 @@ module connectivity_tracker (
     .prev_first_copper    (prev_first_copper),
     .busy                 (sequencer_busy),
     .current_count        (current_count),
+    .current_words        (current_words),
     .current_first_copper (current_first_copper),
     .list_read_enable     (list_read_enable),
     .list_read_address    (list_read_address),
@@ -246,6 +256,9 @@ module connectivity_tracker (
     .run_end              (run_end),
     .run_copper           (run_copper),
     .run_row_last         (run_row_last),
+    .run_next_valid       (run_next_valid),
+    .run_next_ready       (sequencer_run_next_ready),
+    .run_next_end         (run_next_end),
     .op_valid             (sweep_valid),
     .op_ready             (sweep_ready),
     .op_find              (sweep_find),
@@ -261,16 +274,19 @@ module connectivity_tracker (
     .op_run_start         (sweep_run_start),
     .op_run_end           (sweep_run_end),
     .op_run_copper        (sweep_run_copper),
-    .op_run_index         (sweep_run_index)
+    .op_run_index         (sweep_run_index),
+    .op_pair              (sweep_pair),
+    .op_second_end        (sweep_second_end)
   );
 
   // OP BUFFER
   assign sweep_op = {sweep_find, sweep_find_connect, sweep_label, sweep_delta, sweep_entry_copper,
                      sweep_run_valid, sweep_run_first, sweep_run_last, sweep_run_new, sweep_touched_connect,
-                     sweep_run_start, sweep_run_end, sweep_run_copper, sweep_run_index};
+                     sweep_run_start, sweep_run_end, sweep_run_copper, sweep_run_index,
+                     sweep_pair, sweep_second_end};
 
   tracker_op_buffer #(
-    .WIDTH (95)
+    .WIDTH (109)
   ) u_op_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -284,9 +300,11 @@ module connectivity_tracker (
 
   assign {op_find, op_find_connect, op_label, op_delta, op_entry_copper,
           op_run_valid, op_run_first, op_run_last, op_run_new, op_touched_connect,
-          op_run_start, op_run_end, op_run_copper, op_run_index} = buffered_op;
+          op_run_start, op_run_end, op_run_copper, op_run_index,
+          op_pair, op_second_end} = buffered_op;
 
   assign run_ready = sequencer_run_ready && (state == STATE_ROW);
+  assign run_next_ready = sequencer_run_next_ready && (state == STATE_ROW);
 
   // UNION-FIND
   wire        parent_a_enable;
@@ -329,6 +347,8 @@ module connectivity_tracker (
     .op_run_end          (op_run_end),
     .op_run_copper       (op_run_copper),
     .op_run_index        (op_run_index),
+    .op_pair             (op_pair),
+    .op_second_end       (op_second_end),
     .parent_a_enable     (parent_a_enable),
     .parent_a_address    (parent_a_address),
     .parent_a_read_data  (parent_a_read_data),

@@ -298,6 +298,10 @@ module rule_check_engine #(
     .run_frame_last    (run_frame_last),
     .run_parity        (run_parity),
     .run_cut           (run_cut),
+    // lane 1 stays idle until the run extractor drives it
+    .run_next_valid    (1'b0),
+    .run_next_ready    (),
+    .run_next_end      (13'd0),
     .comp_valid        (comp_valid),
     .comp_copper       (comp_copper),
     .comp_border       (comp_border),

@@ -1,6 +1,6 @@
 // Two-entry op buffer between the sweep and the union-find pipeline.
 module tracker_op_buffer #(
-  parameter WIDTH = 95
+  parameter WIDTH = 109
 ) (
   input  wire             clk,
   input  wire             rst_n,

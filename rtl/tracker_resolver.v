@@ -27,6 +27,8 @@ module tracker_resolver (
   input  wire [12:0] op_run_end,
   input  wire        op_run_copper,
   input  wire [8:0]  op_run_index,
+  input  wire        op_pair,
+  input  wire [12:0] op_second_end,
 
   output wire        parent_a_enable,
   output wire [8:0]  parent_a_address,
@@ -180,6 +182,8 @@ module tracker_resolver (
   reg [12:0] stage1_run_end;
   reg        stage1_run_copper;
   reg [8:0]  stage1_run_index;
+  reg        stage1_pair;
+  reg [12:0] stage1_second_end;
 
   reg        stage2_valid;
   reg        stage2_find;
@@ -196,6 +200,8 @@ module tracker_resolver (
   reg [12:0] stage2_run_end;
   reg        stage2_run_copper;
   reg [8:0]  stage2_run_index;
+  reg        stage2_pair;
+  reg [12:0] stage2_second_end;
   reg [8:0]  stage2_address;
   reg        stage2_wait;
   reg        stage2_need;
@@ -418,6 +424,9 @@ module tracker_resolver (
   reg [80:0] request_retire;
 
   reg        lane;
+  reg        split_lane;
+  reg        new_lane;
+  reg [8:0]  split_root;
   reg [8:0]  found_count;
   reg [3:0]  found_terms;
   reg [8:0]  remaining;
@@ -454,13 +463,18 @@ module tracker_resolver (
     next_run_has_root = stage2_run_first ? 1'b0 : run_has_root;
     next_run_delta = stage2_run_first ? own_delta : run_delta;
 
+    // A paired op splits the colour of its entry and starts a component of
+    // the other colour. Its entry colour says which run is which.
     lane = stage2_run_copper;
+    split_lane = stage2_pair ? stage2_entry_copper : stage2_run_copper;
+    new_lane = stage2_pair ? !stage2_entry_copper : stage2_run_copper;
 
     // connection to an entry already taken by an earlier run
+    split_root = next_active_label[split_lane];
     if (stage2_touched) begin
-      next_active_count[lane] = next_active_count[lane] + 9'd1;
-      next_active_dirty[lane] = 1'b1;
-      next_run_root = next_active_label[lane];
+      next_active_count[split_lane] = next_active_count[split_lane] + 9'd1;
+      next_active_dirty[split_lane] = 1'b1;
+      next_run_root = split_root;
       next_run_has_root = 1'b1;
     end
 
@@ -539,29 +553,36 @@ module tracker_resolver (
 
     // run with no connection starts a component
     if (stage2_run_new) begin
-      if (next_active_valid[lane] && next_active_dirty[lane]) begin
+      if (next_active_valid[new_lane] && next_active_dirty[new_lane]) begin
         write_run_valid = 1'b1;
-        write_run_address = next_active_label[lane];
-        write_run_data = root_word(next_active_count[lane], next_active_terms[lane]);
+        write_run_address = next_active_label[new_lane];
+        write_run_data = root_word(next_active_count[new_lane], next_active_terms[new_lane]);
       end
-      next_active_valid[lane] = 1'b1;
-      next_active_label[lane] = free_label[0];
-      next_active_count[lane] = 9'd1;
-      next_active_terms[lane] = 4'd1;
-      next_active_dirty[lane] = 1'b1;
+      next_active_valid[new_lane] = 1'b1;
+      next_active_label[new_lane] = free_label[0];
+      next_active_count[new_lane] = 9'd1;
+      next_active_terms[new_lane] = 4'd1;
+      next_active_dirty[new_lane] = 1'b1;
       next_run_root = free_label[0];
       next_run_has_root = 1'b1;
       request_run_valid = 1'b1;
-      request_run = {KIND_NEW, free_label[0], 9'd0, 42'd0, 4'd0, lane, row_number, 1'b0, parity};
+      request_run = {KIND_NEW, free_label[0], 9'd0, 42'd0, 4'd0, new_lane, row_number, 1'b0, parity};
     end
 
     write_compress_valid = stage2_find && stage2_deep;
   end
 
   // RUN LIST WRITE
+  // A paired op writes one packed word, marked by a zero pending area, and
+  // the sweep recomputes both runs' pending fields from the last columns.
+  wire       first_split = (stage2_run_copper == stage2_entry_copper);
+  wire [8:0] first_root = first_split ? split_root : free_label[0];
+  wire [8:0] second_root = first_split ? free_label[0] : split_root;
+
   assign list_write_enable = resolve && stage2_run_last;
   assign list_write_address = stage2_run_index;
-  assign list_write_data = {stage2_run_end, next_run_root, next_run_delta};
+  assign list_write_data = stage2_pair ? {stage2_second_end, second_root, 16'd0, stage2_run_end, first_root, 4'd0} :
+                                         {stage2_run_end, next_run_root, next_run_delta};
 
   assign request0_valid = resolve && request_run_valid;
   assign request1_valid = resolve && request_retire_valid;
@@ -752,6 +773,8 @@ module tracker_resolver (
       stage1_run_end <= op_run_end;
       stage1_run_copper <= op_run_copper;
       stage1_run_index <= op_run_index;
+      stage1_pair <= op_pair;
+      stage1_second_end <= op_second_end;
     end
     if (stage1_advance) begin
       stage2_find <= stage1_find;
@@ -768,6 +791,8 @@ module tracker_resolver (
       stage2_run_end <= stage1_run_end;
       stage2_run_copper <= stage1_run_copper;
       stage2_run_index <= stage1_run_index;
+      stage2_pair <= stage1_pair;
+      stage2_second_end <= stage1_second_end;
       stage2_address <= stage1_label;
     end else if (chase_go) begin
       stage2_address <= stage2_word[8:0];

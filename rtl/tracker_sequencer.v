@@ -9,6 +9,7 @@ module tracker_sequencer (
   input  wire        prev_first_copper,
   output reg         busy,
   output reg  [8:0]  current_count,
+  output reg  [8:0]  current_words,
   output reg         current_first_copper,
 
   output wire        list_read_enable,
@@ -21,6 +22,9 @@ module tracker_sequencer (
   input  wire [12:0] run_end,
   input  wire        run_copper,
   input  wire        run_row_last,
+  input  wire        run_next_valid,
+  output wire        run_next_ready,
+  input  wire [12:0] run_next_end,
 
   output wire        op_valid,
   input  wire        op_ready,
@@ -37,10 +41,12 @@ module tracker_sequencer (
   output wire [12:0] op_run_start,
   output wire [12:0] op_run_end,
   output wire        op_run_copper,
-  output wire [8:0]  op_run_index
+  output wire [8:0]  op_run_index,
+  output wire        op_pair,
+  output wire [12:0] op_second_end
 );
 
-  localparam DEPTH = 6;
+  localparam DEPTH = 8;
 
   integer i;
 
@@ -50,34 +56,40 @@ module tracker_sequencer (
   reg [8:0]  entry_label   [0:DEPTH-1];
   reg [41:0] entry_delta   [0:DEPTH-1];
   reg [DEPTH-1:0] entry_touched;
-  reg [2:0]  count;
+  reg [3:0]  count;
 
   // FETCH
   reg [8:0]  fetch_index;
   reg [8:0]  fetch_limit;
   reg        fetch_copper;
+  reg [12:0] fetch_start;
   reg        read_stage1;
   reg        read_stage2;
 
   // CURRENT RUN
-  reg        current_valid;
-  reg [12:0] current_start;
-  reg [12:0] current_end;
-  reg        current_copper;
-  reg        current_last;
-  reg        current_first_op;
+  // The current run is lane 0 itself, so a paired op that takes both lanes
+  // has the next two runs in the lanes for the next cycle. Only the state
+  // of the run's ops is kept here, and a take clears it.
+  reg        current_issued;
   reg        current_connected;
   reg        runs_done;
 
+  wire        current_valid  = busy && !runs_done && run_valid;
+  wire [12:0] current_start  = run_start;
+  wire [12:0] current_end    = run_end;
+  wire        current_copper = run_copper;
+  wire        current_last   = run_row_last;
+
+  // A read in flight holds two window places, since its word can be packed.
   wire fetch_done = (fetch_index == fetch_limit);
   wire no_more_entries = fetch_done && !read_stage1 && !read_stage2;
-  wire [3:0] occupancy = count + read_stage1 + read_stage2;
+  wire [4:0] occupancy = {1'b0, count} + {3'b000, read_stage1, 1'b0} + {3'b000, read_stage2, 1'b0};
 
-  assign list_read_enable = busy && !fetch_done && (occupancy < DEPTH);
+  assign list_read_enable = busy && !fetch_done && (occupancy <= DEPTH - 2);
   assign list_read_address = fetch_index;
 
-  wire entry0_valid = (count >= 3'd1);
-  wire entry1_valid = (count >= 3'd2);
+  wire entry0_valid = (count >= 4'd1);
+  wire entry1_valid = (count >= 4'd2);
 
   // CLASSIFICATION AGAINST THE CURRENT RUN
   wire entry0_same  = (entry_copper[0] == current_copper);
@@ -101,7 +113,7 @@ module tracker_sequencer (
   wire run_take1 = run_take0 && !entry0_done && entry1_valid && !(entry0_find && entry1_find);
   wire [1:0] run_taken = {1'b0, run_take0} + {1'b0, run_take1};
   wire run_last_done = run_take1 ? entry1_done : (run_take0 && entry0_done);
-  wire run_complete = current_valid && (run_last_done || (no_more_entries && (count == {1'b0, run_taken})));
+  wire run_complete = current_valid && (run_last_done || (no_more_entries && (count == {2'b00, run_taken})));
   wire run_pop0 = run_take0 && !entry0_stays;
   wire run_pop1 = run_take1 && !entry1_stays;
   wire run_mark0 = run_take0 && entry0_same;
@@ -120,6 +132,15 @@ module tracker_sequencer (
   wire tail_find0 = tail_take0 && !entry_touched[0];
   wire tail_find1 = tail_take1 && !entry_touched[1];
 
+  // PAIRED OP
+  // Lane 1 joins a run that has issued nothing yet when both runs end
+  // inside the window's first entry, which an earlier run took. The run of
+  // that entry's colour is then a pure split and the other one is new, so
+  // neither needs a find. A row's last run ends at 8191 and never pairs
+  // with the next row's first run.
+  wire pair = current_valid && !current_issued && run_next_valid && (run_next_end > current_end) &&
+              entry0_valid && entry_touched[0] && (entry_end[0] > run_next_end);
+
   // OP
   wire find0 = run_find0 || tail_find0;
   wire find1 = run_find1 || tail_find1;
@@ -130,26 +151,53 @@ module tracker_sequencer (
   assign op_find_connect = find0 ? entry0_same && current_valid : entry1_same && current_valid;
   assign op_label = find0 ? entry_label[0] : entry_label[1];
   assign op_delta = find0 ? entry_delta[0] : entry_delta[1];
-  assign op_entry_copper = find0 ? entry_copper[0] : entry_copper[1];
+  assign op_entry_copper = find1 ? entry_copper[1] : entry_copper[0];
   assign op_run_valid = current_valid;
-  assign op_run_first = current_first_op;
+  assign op_run_first = !current_issued;
   assign op_run_last = run_complete;
-  assign op_run_new = run_complete && !run_connected;
-  assign op_touched_connect = run_touched_connect;
+  assign op_run_new = (run_complete && !run_connected) || pair;
+  assign op_touched_connect = run_touched_connect || pair;
   assign op_run_start = current_start;
   assign op_run_end = current_end;
   assign op_run_copper = current_copper;
-  assign op_run_index = current_count;
+  assign op_run_index = current_words;
+  assign op_pair = pair;
+  assign op_second_end = run_next_end;
   assign op_valid = op_find || run_touched_connect || run_complete;
 
   wire advance = !op_valid || op_ready;
   wire [1:0] pops = advance ? ({1'b0, pop0} + {1'b0, pop1}) : 2'd0;
   wire mark0 = advance && run_mark0;
   wire mark1 = advance && run_mark1;
-  wire push = read_stage2;
   wire run_accept = advance && run_complete;
 
-  assign run_ready = busy && !runs_done && (!current_valid || run_accept) && !(current_valid && current_last);
+  assign run_ready = run_accept;
+  assign run_next_ready = run_accept && pair;
+
+  // PACKED WORDS
+  // A packed word holds two runs with no pending fields. Their area and
+  // extent are their own, from the last column of the entry before.
+  wire        push = read_stage2;
+  wire        word_packed = (list_read_data[41:26] == 16'd0);
+  wire [1:0]  pushes = push ? (word_packed ? 2'd2 : 2'd1) : 2'd0;
+  wire [12:0] packed_first_end = list_read_data[25:13];
+  wire [13:0] packed_first_length = {1'b0, packed_first_end} - {1'b0, fetch_start} + 14'd1;
+  wire [12:0] packed_second_start = packed_first_end + 13'd1;
+  wire [13:0] packed_second_length = {1'b0, list_read_data[63:51]} - {1'b0, packed_first_end};
+
+  wire [12:0] pushed_end   [0:1];
+  wire        pushed_copper [0:1];
+  wire [8:0]  pushed_label [0:1];
+  wire [41:0] pushed_delta [0:1];
+
+  assign pushed_end[0]    = word_packed ? packed_first_end : list_read_data[63:51];
+  assign pushed_copper[0] = fetch_copper;
+  assign pushed_label[0]  = word_packed ? list_read_data[12:4] : list_read_data[50:42];
+  assign pushed_delta[0]  = word_packed ? {2'b00, packed_first_length, fetch_start, packed_first_end} : list_read_data[41:0];
+  assign pushed_end[1]    = list_read_data[63:51];
+  assign pushed_copper[1] = !fetch_copper;
+  assign pushed_label[1]  = list_read_data[50:42];
+  assign pushed_delta[1]  = {2'b00, packed_second_length, packed_second_start, list_read_data[63:51]};
 
   // WINDOW UPDATE
   reg [12:0] next_end     [0:DEPTH-1];
@@ -158,7 +206,7 @@ module tracker_sequencer (
   reg [41:0] next_delta   [0:DEPTH-1];
   reg        next_touched [0:DEPTH-1];
   reg        marked       [0:DEPTH-1];
-  reg [3:0]  source;
+  reg [4:0]  source;
 
   always @(*) begin
     for (i = 0; i < DEPTH; i = i + 1) begin
@@ -181,11 +229,11 @@ module tracker_sequencer (
           next_delta[i]   = entry_delta[source];
           next_touched[i] = marked[source];
         end
-      end else if (push && (source == count)) begin
-        next_end[i]     = list_read_data[63:51];
-        next_copper[i]  = fetch_copper;
-        next_label[i]   = list_read_data[50:42];
-        next_delta[i]   = list_read_data[41:0];
+      end else if (source < count + pushes) begin
+        next_end[i]     = pushed_end[source - count];
+        next_copper[i]  = pushed_copper[source - count];
+        next_label[i]   = pushed_label[source - count];
+        next_delta[i]   = pushed_delta[source - count];
         next_touched[i] = 1'b0;
       end
     end
@@ -205,14 +253,14 @@ module tracker_sequencer (
       for (i = 0; i < DEPTH; i = i + 1) begin
         entry_touched[i] <= 1'b0;
       end
-      count <= 3'd0;
+      count <= 4'd0;
     end else if (row_start) begin
-      count <= 3'd0;
+      count <= 4'd0;
     end else begin
       for (i = 0; i < DEPTH; i = i + 1) begin
         entry_touched[i] <= next_touched[i];
       end
-      count <= count - pops + push;
+      count <= count - {2'b00, pops} + {2'b00, pushes};
     end
   end
 
@@ -222,6 +270,7 @@ module tracker_sequencer (
       fetch_index  <= 9'd0;
       fetch_limit  <= 9'd0;
       fetch_copper <= 1'b0;
+      fetch_start  <= 13'd0;
       read_stage1  <= 1'b0;
       read_stage2  <= 1'b0;
     end else begin
@@ -231,62 +280,55 @@ module tracker_sequencer (
         fetch_index  <= 9'd0;
         fetch_limit  <= prev_count;
         fetch_copper <= prev_first_copper;
+        fetch_start  <= 13'd0;
       end else begin
         if (list_read_enable) begin
           fetch_index <= fetch_index + 9'd1;
         end
         if (push) begin
-          fetch_copper <= !fetch_copper;
+          fetch_start <= list_read_data[63:51] + 13'd1;
+          if (!word_packed) begin
+            fetch_copper <= !fetch_copper;
+          end
         end
       end
     end
   end
 
-  // CURRENT RUN AND ROW STATE
+  // RUN AND ROW STATE
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy                 <= 1'b0;
       runs_done            <= 1'b1;
-      current_valid        <= 1'b0;
-      current_start        <= 13'd0;
-      current_end          <= 13'd0;
-      current_copper       <= 1'b0;
-      current_last         <= 1'b0;
-      current_first_op     <= 1'b0;
+      current_issued       <= 1'b0;
       current_connected    <= 1'b0;
       current_count        <= 9'd0;
+      current_words        <= 9'd0;
       current_first_copper <= 1'b0;
     end else if (row_start) begin
       busy              <= 1'b1;
       runs_done         <= !row_has_current;
-      current_valid     <= 1'b0;
-      current_count     <= 9'd0;
+      current_issued    <= 1'b0;
       current_connected <= 1'b0;
+      current_count     <= 9'd0;
+      current_words     <= 9'd0;
     end else begin
-      if (run_valid && run_ready) begin
-        current_valid     <= 1'b1;
-        current_start     <= run_start;
-        current_end       <= run_end;
-        current_copper    <= run_copper;
-        current_last      <= run_row_last;
-        current_first_op  <= 1'b1;
-        current_connected <= 1'b0;
-        if (current_count == 9'd0 && !current_valid) begin
-          current_first_copper <= run_copper;
-        end
-      end else if (run_accept) begin
-        current_valid <= 1'b0;
-      end else if (op_valid && op_ready) begin
-        current_first_op  <= 1'b0;
-        current_connected <= run_connected;
-      end
       if (run_accept) begin
-        current_count <= current_count + 9'd1;
+        current_issued    <= 1'b0;
+        current_connected <= 1'b0;
+        current_count     <= current_count + (pair ? 9'd2 : 9'd1);
+        current_words     <= current_words + 9'd1;
+        if (current_count == 9'd0) begin
+          current_first_copper <= current_copper;
+        end
         if (current_last) begin
           runs_done <= 1'b1;
         end
+      end else if (current_valid && op_valid && op_ready) begin
+        current_issued    <= 1'b1;
+        current_connected <= run_connected;
       end
-      if (busy && runs_done && !current_valid && (count == 3'd0) && no_more_entries && !row_start) begin
+      if (busy && runs_done && (count == 4'd0) && no_more_entries) begin
         busy <= 1'b0;
       end
     end

@@ -108,6 +108,7 @@ module stream_tb;
     .run_row_last (run_row_last), .run_row_first (run_row_first),
     .run_frame_first (run_frame_first), .run_frame_last (run_frame_last),
     .run_parity (run_parity), .run_cut (run_cut),
+    .run_next_valid (1'b0), .run_next_ready (), .run_next_end (13'd0),
     .comp_valid (comp_valid), .comp_copper (), .comp_border (), .comp_area (),
     .comp_xmin (), .comp_xmax (), .comp_ymin (), .comp_ymax (), .comp_terminals (),
     .comp_parity (), .frame_done (frame_done), .frame_done_parity (),

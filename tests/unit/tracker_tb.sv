@@ -90,16 +90,23 @@ module tracker_tb;
   end
 
   // DRIVER
+  // Lane 1 shows the run after lane 0 when no idle cycles come before it.
   reg         started = 1'b0;
   integer     run_index = 0;
   reg [7:0]   gap_left = 8'd0;
   wire [39:0] word = runs[run_index];
+  wire [39:0] next_word = runs[run_index + 1];
   wire        run_valid = started && (run_index < run_total) && (gap_left == 8'd0);
   wire        run_ready;
+  wire        run_next_valid = run_valid && (run_index + 1 < run_total) && (next_word[39:32] == 8'd0);
+  wire        run_next_ready;
 
   always @(posedge clk) begin
     if (started) begin
-      if (run_valid && run_ready) begin
+      if (run_valid && run_ready && run_next_valid && run_next_ready) begin
+        run_index <= run_index + 2;
+        gap_left <= runs[run_index + 2][39:32];
+      end else if (run_valid && run_ready) begin
         run_index <= run_index + 1;
         gap_left <= runs[run_index + 1][39:32];
       end else if (gap_left != 8'd0) begin
@@ -139,6 +146,9 @@ module tracker_tb;
     .run_frame_last    (word[30]),
     .run_parity        (word[31]),
     .run_cut           (1'b0),
+    .run_next_valid    (run_next_valid),
+    .run_next_ready    (run_next_ready),
+    .run_next_end      (next_word[12:0]),
     .comp_valid        (comp_valid),
     .comp_copper       (comp_copper),
     .comp_border       (comp_border),
