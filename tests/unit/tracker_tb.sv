@@ -198,6 +198,103 @@ module tracker_tb;
   wire [1:0]  probe_statistics_kind = u_dut.u_statistics.head_kind;
   wire [2:0]  probe_statistics_done = u_dut.u_statistics.issue_done;
   wire [8:0]  probe_statistics_label = u_dut.u_statistics.head_label;
+  wire        probe_pair = u_dut.op_pair;
+  wire        probe_list_write = u_dut.list_write_enable;
+  wire        probe_list_packed = (u_dut.list_write_data[41:26] == 16'd0);
+
+  // PAIRED OPS
+  // The design note's rule, section Paired ops, applied to the runs of a row
+  // and the row above. A run pairs with the next one when it shows on lane 1,
+  // and both end inside the window's first entry, which an earlier run of
+  // the row connected. The window's first entry is the first one that the
+  // previous run left, as in section The sweep.
+  integer row_first_run [0:MAX_ROWS-1];
+
+  initial begin
+    #1;
+    k = 0;
+    for (i = 0; i < row_total; i = i + 1) begin
+      row_first_run[i] = k;
+      k = k + rows[i][8:0];
+    end
+  end
+
+  function automatic integer expected_pairs(input integer row);
+    integer above;
+    integer above_count;
+    integer here;
+    integer here_count;
+    integer head;
+    integer m;
+    integer n;
+    integer reach;
+    integer last_end;
+    reg     last_copper;
+    reg     taken [0:511];
+    reg [39:0] run;
+    reg [39:0] second;
+    reg [39:0] entry;
+    integer pairs;
+    pairs = 0;
+    if (rows[row][19]) begin
+      return 0;
+    end
+    above = row_first_run[row - 1];
+    above_count = rows[row - 1][8:0];
+    here = row_first_run[row];
+    here_count = rows[row][8:0];
+    for (m = 0; m < above_count; m = m + 1) begin
+      taken[m] = 1'b0;
+    end
+    head = 0;
+    m = 0;
+    while (m < here_count) begin
+      run = runs[here + m];
+      second = runs[here + m + 1];
+      entry = runs[above + head];
+      if ((m + 1 < here_count) && (second[39:32] == 8'd0) && (head < above_count) && taken[head] &&
+          (entry[12:0] > second[12:0])) begin
+        pairs = pairs + 1;
+        last_end = second[12:0];
+        last_copper = second[26];
+        m = m + 2;
+      end else begin
+        reach = run[26] ? 1 : 0;
+        for (n = head; n < above_count; n = n + 1) begin
+          entry = runs[above + n];
+          if ((entry[26] == run[26]) && (entry[25:13] <= run[12:0] + reach) && (entry[12:0] + reach >= run[25:13])) begin
+            taken[n] = 1'b1;
+          end
+        end
+        last_end = run[12:0];
+        last_copper = run[26];
+        m = m + 1;
+      end
+      entry = runs[above + head];
+      while ((head < above_count) && ((entry[12:0] < last_end) ||
+             ((entry[12:0] == last_end) && !(entry[26] && !last_copper)))) begin
+        head = head + 1;
+        entry = runs[above + head];
+      end
+    end
+    return pairs;
+  endfunction
+
+  integer row_pairs = 0;
+  integer row_packed = 0;
+  integer row_words = 0;
+  integer pair_model;
+  integer pair_checks = 0;
+  integer pair_errors = 0;
+  integer case_pairs [0:MAX_CASES-1];
+  integer case_most_pairs [0:MAX_CASES-1];
+
+  initial begin
+    for (i = 0; i < MAX_CASES; i = i + 1) begin
+      case_pairs[i] = 0;
+      case_most_pairs[i] = 0;
+    end
+  end
 
   // MONITOR
   reg [127:0] actual [0:MAX_RECORDS-1];
@@ -497,6 +594,15 @@ module tracker_tb;
     if (probe_op) begin
       row_ops = row_ops + 1;
     end
+    if (probe_op && probe_pair) begin
+      row_pairs = row_pairs + 1;
+    end
+    if (probe_list_write) begin
+      row_words = row_words + 1;
+      if (probe_list_packed) begin
+        row_packed = row_packed + 1;
+      end
+    end
     if (probe_chase_step) begin
       row_chase = row_chase + 1;
     end
@@ -523,6 +629,19 @@ module tracker_tb;
       interval = cycle - start;
       if (run_count !== row_word[8:0]) begin
         fail($sformatf("row %0d: run_count %0d, expected %0d", rows_done, run_count, row_word[8:0]));
+      end
+      pair_model = expected_pairs(rows_done);
+      pair_checks = pair_checks + 1;
+      if ((row_pairs != pair_model) || (row_packed != pair_model) || (row_words != row_word[8:0] - pair_model)) begin
+        pair_errors = pair_errors + 1;
+        fail($sformatf("row %0d: %0d paired ops, %0d packed words in %0d words, the pairing rule gives %0d pairs",
+                       rows_done, row_pairs, row_packed, row_words, pair_model));
+      end else begin
+        passes = passes + 1;
+      end
+      case_pairs[row_case] = case_pairs[row_case] + row_pairs;
+      if (row_pairs > case_most_pairs[row_case]) begin
+        case_most_pairs[row_case] = row_pairs;
       end
       if (row_word[19]) begin
         if (row_word[27] && (stretch_total < MAX_STRETCHES)) begin
@@ -593,6 +712,9 @@ module tracker_tb;
         end
       end
       row_ops = 0;
+      row_pairs = 0;
+      row_packed = 0;
+      row_words = 0;
       row_chase = 0;
       row_wait = 0;
       row_deepest = 0;
@@ -624,6 +746,9 @@ module tracker_tb;
       links_now = 0;
       links_before = 0;
       row_ops = 0;
+      row_pairs = 0;
+      row_packed = 0;
+      row_words = 0;
       row_chase = 0;
       row_wait = 0;
       row_deepest = 0;
@@ -888,6 +1013,9 @@ module tracker_tb;
       if (case_closing[i] >= 0) begin
         $display("CLOSING %0s: slowest closing pass %0d cycles", case_name[i], case_closing[i]);
       end
+      if (case_pairs[i] > 0) begin
+        $display("PAIRS %0s: %0d paired ops, at most %0d in a row", case_name[i], case_pairs[i], case_most_pairs[i]);
+      end
     end
     for (i = 0; i < stretch_total; i = i + 1) begin
       if (stretch_rows[i] == 0) begin
@@ -915,6 +1043,7 @@ module tracker_tb;
     $display("tracker_tb: %0d label age checks, %0d wrong", age_checks, age_errors);
     $display("tracker_tb: %0d path compressions checked, %0d with a wrong epoch; %0d labels issued again after a closure from the active statistics word",
              compress_checks, compress_errors, active_reissues);
+    $display("tracker_tb: %0d rows checked against the pairing rule, %0d wrong", pair_checks, pair_errors);
     $display("%0d passed, %0d failed", passes, failures);
     $finish;
   end
