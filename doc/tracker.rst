@@ -37,10 +37,13 @@ Rows and run lists
 
 The runs of row ``m`` are written to one run list while the runs of row
 ``m - 1`` are read from the other, so each single-port run list takes one
-kind of access per row. Entry ``j`` of a row sits at address ``j``. Runs tile
-the row with alternating colours, so an entry needs no start column and no
-colour. The start is the previous end plus one, and the colour alternates
-from a per-list register written with the row's first run.
+kind of access per row. The words of a row sit at addresses 0 onwards, one
+written for each op that completes runs. A word holds one run, or the two
+runs of a paired op (section Packed run-list words), so the tracker keeps a
+word count and a run count for each list. Runs tile the row with alternating
+colours, so an entry needs no start column and no colour. The start is the
+previous end plus one, and the colour alternates from a per-list register
+written with the row's first run.
 
 .. list-table:: Run list entry
    :header-rows: 1
@@ -67,11 +70,14 @@ therefore travel in the run list and ST is not touched at all.
 The sweep
 ---------
 
-The sequencer keeps a window of up to six previous-row entries, fetched one
-per cycle, and holds one current run. Because both rows tile the columns,
-the entries that a current run ``c`` must examine are consecutive, and every
-examined entry of ``c``'s colour connects to it. For each examined entry
-``e`` the sequencer needs only two comparisons of last columns:
+The sequencer keeps a window of up to eight previous-row entries, fetched one
+run-list word per cycle, and its current run ``c`` is lane 0 of the run
+stream. It keeps only the state of ``c``'s ops (an op issued, a connection
+made), which a take clears, so a paired op that takes both lanes has the
+next two runs in the lanes in the next cycle. Because both rows tile the
+columns, the entries that a current run ``c`` must examine are consecutive,
+and every examined entry of ``c``'s colour connects to it. For each examined
+entry ``e`` the sequencer needs only two comparisons of last columns:
 
 * ``e`` stays for the next run when it ends after ``c``, or when it ends
   with ``c`` and is copper while ``c`` is bare (the diagonal case),
@@ -85,13 +91,14 @@ left retires, and in the closing pass of a frame every entry retires as an
 end.
 
 Each cycle the sequencer examines one or two entries and issues one op into
-the op buffer. An op holds at most one find, which is needed for two events
-only: the first connection of an entry and the retirement of an untaken
-entry. Every previous-row run therefore costs exactly one find. A connection
-to an entry already taken needs no find, because that entry's root is always
-the root of the last run of that colour (the runs between them lie over the
-same entry). A run that ends its examination without any connection starts
-a new component.
+the op buffer. A paired op completes lane 1 as well (section Paired ops). An
+op holds at most one find, which is needed for two events only: the first
+connection of an entry and the retirement of an untaken entry. Every
+previous-row run therefore costs exactly one find. A connection to an entry
+already taken needs no find, because that entry's root is always the root of
+the last run of that colour (the runs between them lie over the same entry).
+A run that ends its examination without any connection starts a new
+component.
 
 .. list-table:: Op contents
    :header-rows: 1
@@ -814,8 +821,12 @@ unchanged.
    * - second end
      - last column of ``c2``
 
-In a paired op exactly one of ``run new`` and ``touched connect`` is set
-for ``c1``, and ``c2`` is the other kind.
+A paired op sets both ``run new`` and ``touched connect``, and its entry
+colour is that of ``e``, which names the run that splits. The plan set only
+the flag of ``c1``. With both set, the op buffer and the resolver reserve a
+label, a PT write and an ST request for a paired op from ``run new`` alone,
+as for any op that starts a component. The run index of an op is now the
+address of the word that its last run is written to.
 
 Packed run-list words
 ~~~~~~~~~~~~~~~~~~~~~
@@ -945,6 +956,71 @@ What stays as before: one find a cycle on PT port A, one ST port with its
 eight-entry ring, the label scanner and its sweep, and the union by open
 runs.
 
+Measured
+~~~~~~~~
+
+The tracker unit bench drives both lanes directly. Its driver shows the next
+queued run on lane 1 when no idle cycles come before it. For every row the
+bench also applies the pairing rule to the runs of the row and the row above,
+and fails a row whose paired ops or packed words differ from it. The table
+gives the slowest timed row of the cases that were over 560 cycles, at
+commit 16e8d3a (one run an op) and at commit a12ebec (two runs an op),
+seed 1.
+
+.. list-table:: Slowest rows with one and two runs an op
+   :header-rows: 1
+
+   * - case
+     - one run an op, cycles / ops
+     - two runs an op, cycles / ops
+     - most paired ops in a row
+     - label-wait cycles
+   * - split-then-wide, wide run first
+     - 568 / 559
+     - 430 / 421
+     - 138
+     - 0
+   * - split-then-wide, wide run last
+     - 569 / 558
+     - 475 / 420
+     - 138
+     - 44
+   * - right, right, left (third row)
+     - 570 / 558
+     - 434 / 420
+     - 138
+     - 3
+   * - right, right, left (other rows)
+     - 568 / 559
+     - 475 / 420
+     - 138
+     - 46
+   * - merges beside new components
+     - 690 / 543
+     - 556 / 409
+     - 134
+     - 0
+
+Each of the 23 timed split-then-wide rows pairs 276 of its 280 runs. No timed
+row of the bench is over 560 cycles, against 40 before, and every closure,
+row count and pairing matches, also for seeds 2 to 7. In the long set, 1,000
+split-then-wide rows average 430.8 cycles (568.5 before), right, right, left
+rows 383.8 (475.6) and merges beside new components 372.4 (416.8), with no
+backlog left. The bench check of the pairing was seen to fail 1,213 rows with
+pairing switched off, and a sequencer without the test that ``c2`` ends after
+``c1`` (review finding A1) fails the run count and the pairing of the rows
+from row 25 on.
+
+The label waits are new. A row of paired ops asks for a label in every
+cycle, and the scanner finds them more slowly, which the review of the rate
+plan raised as its fourth finding. The rows above stay within 560 cycles
+with them.
+
+The run extractor does not drive lane 1 yet, so the top level and the
+stream bench tie ``run_next_valid`` low and run one run an op. The stream
+bench's row figures stay within one cycle of those at commit 16e8d3a, and
+the top-level bench passes its ten tests.
+
 Find depth
 ----------
 
@@ -1036,31 +1112,46 @@ no minimum frame length of its own.
 Size and timing
 ---------------
 
-Synthesis with yosys to the slow-corner SG13G2 library, with the SRAMs as
-black boxes, gives the figures below. They are estimates, before scan
-insertion, placement and sizing.
+Synthesis with yosys (``read_slang``, ``synth -flatten``) to the
+slow-corner SG13G2 library, with the SRAM wrappers as black boxes, gives the
+figures below for one run an op (commit 16e8d3a) and two runs an op (commit
+a12ebec). They are estimates, before scan insertion, placement and sizing.
+An earlier run of this estimate gave 14,263 cells and 2,703 flops for one run
+an op.
 
 .. list-table:: Cell estimate
    :header-rows: 1
 
    * - part
-     - cells
+     - one run an op
+     - two runs an op
    * - whole tracker, flattened
-     - 14,263 (2,703 flops, 0.25 mm2)
+     - 14,441 (2,551 flops, 0.249 mm2)
+     - 16,543 (2,733 flops, 0.275 mm2)
    * - ``tracker_statistics``
-     - about 5,400
+     - 5,353
+     - 5,353
    * - ``tracker_resolver`` with two ``tracker_forward``
-     - about 6,200
+     - 6,519
+     - 6,733
    * - ``tracker_sequencer``
-     - about 2,550
-   * - ``tracker_op_buffer`` and row control
-     - about 830
+     - 2,620
+     - 4,591
 
-OpenSTA on that netlist, with high-fanout nets buffered but no placement,
-gives a worst register-to-register arrival of 7.0 ns against 8.25 ns
-available. The worst path runs from stage 2's address through the
-forwarding and the merge arithmetic into the decided-write registers. The
-find loop into PT's address and enable pins has at least 3.2 ns of slack.
+The sequencer takes most of the growth. Its window has eight entries, each
+of which can be loaded from two places further along or from either run of a
+packed word.
+
+For timing we keep the wrappers and read the macros' slow-corner Liberty
+views. OpenSTA on that netlist, with high-fanout nets buffered by
+``repair_design -pre_placement`` and no placement, gives a worst
+register-to-register arrival of 7.18 ns against 8.25 ns available (7.11 ns
+for one run an op). The worst path runs from stage 2's pair flag through the
+lane select and the active roots into the decided-write registers. The find
+loop is unchanged. Its path into PT's port A address has 4.03 ns of slack in
+both builds, and into the enable 3.32 ns (3.26 ns). With the run lanes
+driven from flops 0.5 ns after the clock, the pair decision reaches the
+window registers at 5.31 ns and ``run_ready`` leaves at 2.97 ns.
 
 Verification
 ------------
