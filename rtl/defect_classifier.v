@@ -25,6 +25,11 @@ module defect_classifier (
   input  wire [3:0]  comp_terminals,
   input  wire        frame_done,
 
+  // Lag cut of the latest cut frame, read by the register file
+  output wire        lag_taken,
+  output reg  [11:0] lag_first_row,    // first cut row of the frame
+  output reg  [11:0] lag_last_row,     // last cut row of the frame
+
   // Defect records
   output reg  [63:0] defect_data,
   output reg         defect_valid,
@@ -52,19 +57,16 @@ module defect_classifier (
   // carry a 13th bit, so a cut in row 0 or 4095 does not wrap.
   reg  [11:0] tracker_row;
   reg         lag_cut;
-  reg  [11:0] lag_first_row;    // first cut row of the frame
-  reg  [11:0] lag_last_row;     // last cut row of the frame
 
   wire [11:0] next_row = run_frame_first ? 12'd0 : ((tracker_row == 12'd4095) ? tracker_row : tracker_row + 12'd1);
   wire [11:0] taken_row = run_row_first ? next_row : tracker_row;
-  wire        lag_taken = run_taken & run_lag;
+
+  assign lag_taken = run_taken & run_lag;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tracker_row <= 12'd0;
       lag_cut <= 1'b0;
-      lag_first_row <= 12'd0;
-      lag_last_row <= 12'd0;
     end else begin
       if (run_taken && run_row_first) begin
         tracker_row <= next_row;
@@ -74,10 +76,20 @@ module defect_classifier (
       end
       if (lag_taken) begin
         lag_cut <= 1'b1;
-        lag_last_row <= taken_row;
-        if (!lag_cut || frame_done) begin
-          lag_first_row <= taken_row;
-        end
+      end
+    end
+  end
+
+  // The cut rows are read from the AXI domain as LAG_ROWS, so they take the core
+  // reset synchronously and change only on a clk edge.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      lag_first_row <= 12'd0;
+      lag_last_row <= 12'd0;
+    end else if (lag_taken) begin
+      lag_last_row <= taken_row;
+      if (!lag_cut || frame_done) begin
+        lag_first_row <= taken_row;
       end
     end
   end

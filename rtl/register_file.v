@@ -43,6 +43,9 @@ module register_file #(
   input  wire        err_line_orphan,
   input  wire [8:0]  run_count,
   input  wire        run_count_valid,
+  input  wire        lag_taken,        // the tracker takes the last run of a row cut for lag
+  input  wire [11:0] lag_first_row,    // first and last cut row of the latest cut frame
+  input  wire [11:0] lag_last_row,
   output wire [5:0]  line_radii,       // [2:0] width, [5:3] spacing radius of the line starting
   output wire [30:0] closure_settings  // classifier settings of the oldest frame in flight
 );
@@ -65,6 +68,8 @@ module register_file #(
   localparam [9:0] WORD_DROPPED_COUNT  = 10'h010;
   localparam [9:0] WORD_OVERFLOW_COUNT = 10'h011;
   localparam [9:0] WORD_MAX_RUNS       = 10'h012;
+  localparam [9:0] WORD_LAG_FRAME      = 10'h013;
+  localparam [9:0] WORD_LAG_ROWS       = 10'h014;
 
   localparam [31:0] IDENTITY = 32'h52434531;
 
@@ -412,7 +417,38 @@ module register_file #(
     end
   endgenerate
 
+  // LAG CUT
+  // The cut frame is numbered as FRAME_COUNT counted its mark. The tracker takes runs
+  // only of the oldest frame in flight, so the frames marked after the cut frame are
+  // those in flight less one, and less the frame that a frame done in the same cycle
+  // retires. A counter clear in the cut's cycle loses to the cut, which keeps the
+  // number counted before the clear. These registers are read from the AXI domain,
+  // so they take the core reset synchronously.
+
+  reg [31:0] lag_frame;
+  reg        lag_held;                  // a cut since the last reset or counter clear
+
+  wire [5:0]  frames_after_cut = frames_started - frames_done - 6'd1 - {5'd0, oldest_done};
+
   always @(posedge clk) begin
+    if (!rst_n) begin
+      lag_frame <= 32'd0;
+      lag_held <= 1'b0;
+    end else if (lag_taken) begin
+      lag_frame <= counter_values[31:0] - {26'd0, frames_after_cut};
+      lag_held <= 1'b1;
+    end else if (clear_counters) begin
+      lag_frame <= 32'd0;
+      lag_held <= 1'b0;
+    end
+  end
+
+  wire [11:0] lag_first_shown = lag_first_row & {12{lag_held}};
+  wire [11:0] lag_last_shown = lag_last_row & {12{lag_held}};
+
+  always @(posedge clk) begin
+    assert (!rst_n || !(lag_taken && frames_after_cut == 6'd63))
+      else $error("register_file: lag cut with no frame in flight");
     assert (!rst_n || !(ev_frame_start && frames_started - frames_done == 6'd63))
       else $error("register_file: 64 frames in flight");
     assert (!rst_n || !(frame_done && copies_used == 4'd0))
@@ -448,6 +484,8 @@ module register_file #(
       WORD_DROPPED_COUNT:  read_value = counter_values[159:128];
       WORD_OVERFLOW_COUNT: read_value = counter_values[191:160];
       WORD_MAX_RUNS:       read_value = {23'd0, max_runs};
+      WORD_LAG_FRAME:      read_value = lag_frame;
+      WORD_LAG_ROWS:       read_value = {lag_held, 3'd0, lag_last_shown, 4'd0, lag_first_shown};
       default:             read_value = 32'd0;
     endcase
   end

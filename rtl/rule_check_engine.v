@@ -318,6 +318,9 @@ module rule_check_engine #(
   wire ev_pinhole;
   wire ev_spur;
   wire ev_defect_dropped;
+  wire        lag_taken;
+  wire [11:0] lag_first_row;
+  wire [11:0] lag_last_row;
 
   defect_classifier u_defect_classifier (
     .clk               (clk),
@@ -338,6 +341,9 @@ module rule_check_engine #(
     .comp_ymax         (comp_ymax),
     .comp_terminals    (comp_terminals),
     .frame_done        (frame_done),
+    .lag_taken         (lag_taken),
+    .lag_first_row     (lag_first_row),
+    .lag_last_row      (lag_last_row),
     .defect_data       (defect_data),
     .defect_valid      (defect_valid),
     .defect_ready      (defect_ready),
@@ -388,6 +394,9 @@ module rule_check_engine #(
     .err_line_orphan   (err_line_orphan),
     .run_count         (run_count),
     .run_count_valid   (run_count_valid),
+    .lag_taken         (lag_taken),
+    .lag_first_row     (lag_first_row),
+    .lag_last_row      (lag_last_row),
     .line_radii        (line_radii),
     .closure_settings  (closure_settings)
   );
