@@ -42,6 +42,9 @@ module classifier_tb;
   logic [3:0]  comp_terminals = '0;
   logic        comp_parity = 1'b0;
   logic        frame_done = 1'b0;
+  wire         lag_taken;
+  wire  [11:0] lag_first_row;
+  wire  [11:0] lag_last_row;
   wire  [63:0] defect_data;
   wire         defect_valid;
   logic        defect_ready = 1'b0;
@@ -70,6 +73,9 @@ module classifier_tb;
     .comp_ymax         (comp_ymax),
     .comp_terminals    (comp_terminals),
     .frame_done        (frame_done),
+    .lag_taken         (lag_taken),
+    .lag_first_row     (lag_first_row),
+    .lag_last_row      (lag_last_row),
     .defect_data       (defect_data),
     .defect_valid      (defect_valid),
     .defect_ready      (defect_ready),
@@ -188,6 +194,11 @@ module classifier_tb;
       if (ev_spur) event_count[3]++;
       if (ev_defect_dropped) dropped_event_count++;
       if (ev_frame_done) frame_done_count++;
+
+      // Cut rows read as LAG_ROWS, kept until the next cut
+      check("lag_taken", lag_taken, run_taken && run_lag);
+      check("lag_first_row", lag_first_row, model_lag_first);
+      check("lag_last_row", lag_last_row, model_lag_last);
 
       // Output port
       check("defect_valid", defect_valid, queue.size() > 0);
@@ -473,6 +484,7 @@ module classifier_tb;
     drain();
     check("records kept around a cut at row 6", found_count[1], 9);
     check("closures dropped after a cut at row 6", lag_drop_count, 4);
+    check("cut rows after cuts at rows 6 and 8", {lag_first_row, lag_last_row}, {12'd6, 12'd8});
     frame_done = 1'b1;
     cycles(1);
     frame_done = 1'b0;
@@ -507,6 +519,7 @@ module classifier_tb;
     cycles(1);
     frame_done = 1'b0;
     cycles(3);
+    check("cut rows kept after the frame is done", {lag_first_row, lag_last_row}, {12'd4, 12'd9});
 
     // A one-run row 0 cut for lag drops every closure of its frame, and a cut taken in
     // the cycle of the frame done belongs to the next frame
@@ -531,6 +544,7 @@ module classifier_tb;
     drain();
     check("records of cut one-row frames", found_count[1], 15);
     check("closures dropped by cut one-row frames", lag_drop_count, 10);
+    check("cut rows of the frame cut in the frame done cycle", {lag_first_row, lag_last_row}, 24'd0);
 
     // RANDOM TRAFFIC
     // Closures on every cycle or sparse, with ready random, held high or held low.

@@ -65,6 +65,9 @@ module register_file_tb;
   logic [11:0] events = '0;
   logic [8:0]  run_count = '0;
   logic        run_count_valid = 1'b0;
+  logic        lag_taken = 1'b0;
+  logic [11:0] lag_first_row = '0;
+  logic [11:0] lag_last_row = '0;
   wire  [5:0]  line_radii;
   wire  [30:0] closure_settings;
 
@@ -123,6 +126,9 @@ module register_file_tb;
     .err_line_orphan   (events[EV_LINE_ORPHAN]),
     .run_count         (run_count),
     .run_count_valid   (run_count_valid),
+    .lag_taken         (lag_taken),
+    .lag_first_row     (lag_first_row),
+    .lag_last_row      (lag_last_row),
     .line_radii        (line_radii),
     .closure_settings  (closure_settings)
   );
@@ -146,6 +152,8 @@ module register_file_tb;
   localparam [11:0] ADDRESS_DROPPED_COUNT  = 12'h040;
   localparam [11:0] ADDRESS_OVERFLOW_COUNT = 12'h044;
   localparam [11:0] ADDRESS_MAX_RUNS       = 12'h048;
+  localparam [11:0] ADDRESS_LAG_FRAME      = 12'h04C;
+  localparam [11:0] ADDRESS_LAG_ROWS       = 12'h050;
 
   // CHECKING
 
@@ -256,11 +264,16 @@ module register_file_tb;
   int          model_copy_frames [$];   // frames per copy, oldest copy first
   int          model_holds = 0;
 
+  // Latest lag cut: its frame numbered as FRAME_COUNT counted the mark, and whether one is held
+  logic [31:0] model_lag_frame;
+  logic        model_lag_held;
+
   always @(posedge clk) begin
     logic [10:0] clear_now;
     logic [5:0]  count_event;
     logic [9:0]  status_set;
     logic        held;
+    int          frames_after_cut;
 
     // The clear acts in the middle of the first axi cycle with bvalid high
     clear_now = (bvalid && !bvalid_sample) ? pending_clear : 11'd0;
@@ -268,6 +281,9 @@ module register_file_tb;
 
     // A frame mark with all eight copies in use keeps the settings of the frame before it
     held = events[EV_FRAME_START] && (model_copies_used == 8);
+
+    // The cut belongs to the oldest frame in flight once a frame done in the same cycle retires its frame
+    frames_after_cut = model_frame_settings.size() - 1 - ((tracker_done && model_frame_settings.size() > 0) ? 1 : 0);
 
     count_event = {events[EV_ROW_CUT] | events[EV_TRACK_LAG], events[EV_DROPPED], events[EV_SPUR],
                    events[EV_PINHOLE], events[EV_ISLAND], events[EV_FRAME_START]};
@@ -285,7 +301,18 @@ module register_file_tb;
       model_frame_settings.delete();
       model_copy_frames.delete();
       model_copies_used <= 0;
+      model_lag_frame <= 0;
+      model_lag_held <= 0;
     end else begin
+      // The cut wins over a counter clear in its cycle and keeps the count before the clear
+      if (lag_taken) begin
+        model_lag_frame <= model_counter[0] - frames_after_cut;
+        model_lag_held <= 1;
+      end else if (clear_now[10]) begin
+        model_lag_frame <= 0;
+        model_lag_held <= 0;
+      end
+
       for (int index = 0; index < 6; index++) begin
         if (clear_now[10]) begin
           model_counter[index] <= {31'd0, count_event[index]};
@@ -454,6 +481,8 @@ module register_file_tb;
     read_check(ADDRESS_DROPPED_COUNT, model_counter[4], what);
     read_check(ADDRESS_OVERFLOW_COUNT, model_counter[5], what);
     read_check(ADDRESS_MAX_RUNS, model_max_runs, what);
+    read_check(ADDRESS_LAG_FRAME, model_lag_frame, what);
+    read_check(ADDRESS_LAG_ROWS, model_lag_held ? {1'b1, 3'd0, lag_last_row, 4'd0, lag_first_row} : 32'd0, what);
     check_settings(what);
     check({what, " irq"}, irq, |(model_status & image_irq_enable));
   endtask
@@ -498,11 +527,28 @@ module register_file_tb;
       tracker_done = (model_copies_used > 0) && ($urandom_range(99) < density);
       run_count_valid = ($urandom_range(99) < density);
       run_count = $urandom_range(511);
+      lag_taken = (model_frame_settings.size() > tracker_done) && ($urandom_range(99) < density);
+      if (lag_taken) begin
+        lag_first_row = $urandom_range(4095);
+        lag_last_row = $urandom_range(4095);
+      end
       clk_cycles(1);
     end
     events = '0;
     tracker_done = 1'b0;
     run_count_valid = 1'b0;
+    lag_taken = 1'b0;
+  endtask
+
+  // A row cut for lag, with the cut rows that the classifier then holds
+  task automatic lag_cut(input logic [11:0] first_row, input logic [11:0] last_row, input logic done);
+    lag_taken = 1'b1;
+    tracker_done = done;
+    lag_first_row = first_row;
+    lag_last_row = last_row;
+    clk_cycles(1);
+    lag_taken = 1'b0;
+    tracker_done = 1'b0;
   endtask
 
   // Frame done pulses until no frame is in flight
@@ -535,7 +581,7 @@ module register_file_tb;
     check_all_registers("reset value");
     read_check(12'h028, 0, "unmapped");
     read_check(12'h02C, 0, "unmapped");
-    read_check(12'h04C, 0, "unmapped");
+    read_check(12'h054, 0, "unmapped");
     read_check(12'h400, 0, "unmapped");
     read_check(12'hFFC, 0, "unmapped");
 
@@ -555,6 +601,8 @@ module register_file_tb;
     axi_write(ADDRESS_IRQ_STATUS, 32'hFFFF_FFFF, 4'hF, 0, 0);
     axi_write(ADDRESS_FRAME_COUNT, 32'hFFFF_FFFF, 4'hF, 0, 0);
     axi_write(ADDRESS_MAX_RUNS, 32'hFFFF_FFFF, 4'hF, 0, 0);
+    axi_write(ADDRESS_LAG_FRAME, 32'hFFFF_FFFF, 4'hF, 0, 0);
+    axi_write(ADDRESS_LAG_ROWS, 32'hFFFF_FFFF, 4'hF, 0, 0);
     axi_write(12'h404, 32'h0, 4'hF, 0, 0);
     axi_write(12'h028, 32'hFFFF_FFFF, 4'hF, 0, 0);
     axi_write(12'hFFC, 32'hFFFF_FFFF, 4'hF, 0, 0);
@@ -791,7 +839,11 @@ module register_file_tb;
         clk_cycles(1);
         events = 12'b1111_1111_1110;
         run_count = 9'd5;
+        lag_taken = 1'b1;
+        lag_first_row = 12'd33;
+        lag_last_row = 12'd34;
         clk_cycles(1);
+        lag_taken = 1'b0;
         events = 12'b0100_0000_0110;
         run_count = 9'd3;
         clk_cycles(1);
@@ -805,6 +857,57 @@ module register_file_tb;
     check("frame count after clear with events", model_counter[0], 0);
     check("max runs after clear with events", model_max_runs, 5);
     check("status after clear with events", model_status[8:0], 9'h1FF);
+    check("lag cut kept over a clear in its cycle", model_lag_held, 1);
+    check("lag cut numbered before the clear in its cycle", model_lag_frame != 0, 1);
+
+    // LAG CUT
+    // Three frames in flight: a cut in the oldest is frame 1 of FRAME_COUNT, and a cut
+    // with the frame done of that frame belongs to frame 2.
+    drain_frames();
+    axi_write(ADDRESS_CLEAR, 32'h8000_03FF, 4'hF, 0, 0);
+    check_all_registers("no lag cut after a counter clear");
+    read_check(ADDRESS_LAG_ROWS, 32'd0, "cut rows cleared");
+    pulse(1 << EV_FRAME_START);
+    pulse(1 << EV_FRAME_START);
+    pulse(1 << EV_FRAME_START);
+    lag_cut(12'd5, 12'd7, 1'b0);
+    clk_cycles(2);
+    read_check(ADDRESS_LAG_FRAME, 32'd1, "cut in the oldest of three frames");
+    read_check(ADDRESS_LAG_ROWS, 32'h8007_0005, "rows of a cut at rows 5 to 7");
+    lag_cut(12'd0, 12'd4095, 1'b1);
+    clk_cycles(2);
+    read_check(ADDRESS_LAG_FRAME, 32'd2, "cut in the cycle of a frame done");
+    read_check(ADDRESS_LAG_ROWS, 32'h8FFF_0000, "rows of a cut at rows 0 to 4095");
+    pulse(1 << EV_FRAME_START);
+    lag_cut(12'd9, 12'd9, 1'b0);
+    clk_cycles(2);
+    read_check(ADDRESS_LAG_FRAME, 32'd2, "cut with a later frame marked");
+    check_all_registers("lag cuts in three frames");
+
+    // Frames marked before a counter clear count back from it, so the frame marked
+    // last before the clear is frame 0 and LAG_ROWS bit 31 tells that a cut is held.
+    axi_write(ADDRESS_CLEAR, 32'h8000_0000, 4'hF, 0, 0);
+    read_check(ADDRESS_LAG_FRAME, 32'd0, "lag frame cleared");
+    read_check(ADDRESS_LAG_ROWS, 32'd0, "lag rows cleared");
+    lag_cut(12'd2, 12'd3, 1'b0);
+    clk_cycles(2);
+    read_check(ADDRESS_LAG_FRAME, 32'hFFFF_FFFE, "cut in the third frame marked before a clear");
+    read_check(ADDRESS_LAG_ROWS, 32'h8003_0002, "rows of a cut after a clear");
+    lag_cut(12'd4, 12'd4, 1'b1);
+    clk_cycles(2);
+    read_check(ADDRESS_LAG_FRAME, 32'hFFFF_FFFF, "cut in the second frame marked before a clear");
+    lag_cut(12'd1, 12'd1, 1'b1);
+    clk_cycles(2);
+    read_check(ADDRESS_LAG_FRAME, 32'd0, "cut in the frame marked last before a clear");
+    read_check(ADDRESS_LAG_ROWS, 32'h8001_0001, "cut held in frame 0");
+    events = 1 << EV_FRAME_START;
+    lag_cut(12'd6, 12'd8, 1'b0);
+    events = '0;
+    clk_cycles(2);
+    read_check(ADDRESS_LAG_FRAME, 32'd0, "cut with a frame mark in its cycle");
+    check_all_registers("lag cuts after a clear");
+    drain_frames();
+    check_all_registers("lag cut kept when its frame is done");
 
     // INTERRUPT
     axi_write(ADDRESS_CLEAR, 32'h8000_03FF, 4'hF, 0, 0);
