@@ -19,8 +19,10 @@ SPUR_COUNT = 0x03C
 DROPPED_COUNT = 0x040
 OVERFLOW_COUNT = 0x044
 MAX_RUNS = 0x048
+LAG_FRAME = 0x04C
+LAG_ROWS = 0x050
 
-READ_ADDRESSES = list(range(0x000, 0x04C, 4))
+READ_ADDRESSES = list(range(0x000, 0x054, 4))
 
 WRITABLE = {
     CONTROL: (0x7, 0x7),
@@ -48,6 +50,7 @@ STATUS_MASK = 0x3FF
 
 COUNTERS = (FRAME_COUNT, ISLAND_COUNT, PINHOLE_COUNT, SPUR_COUNT, DROPPED_COUNT, OVERFLOW_COUNT)
 MASK32 = 0xFFFFFFFF
+LAG_HELD = 1 << 31
 
 
 @dataclass(frozen=True)
@@ -122,6 +125,8 @@ class CoreStatus:
         self.status = 0
         self.counters = {address: 0 for address in COUNTERS}
         self.max_runs = 0
+        self.lag_frame = 0
+        self.lag_rows = 0
         self.unknown_status = 0
         self.unknown = set()
 
@@ -141,10 +146,15 @@ class CoreStatus:
             self.set("RUN_OVERFLOW")
             self.count(OVERFLOW_COUNT)
 
+    def lag_cut(self, frame, first_row, last_row):
+        """A row cut for lag in the frame that FRAME_COUNT counted as frame, with the frame's cut rows so far."""
+        self.lag_frame = frame & MASK32
+        self.lag_rows = LAG_HELD | last_row << 16 | first_row
+
     def lag_possible(self):
-        """Rows may have been cut for lag: TRACK_LAG, OVERFLOW_COUNT and MAX_RUNS are unknown."""
+        """Rows may have been cut for lag: TRACK_LAG, OVERFLOW_COUNT, MAX_RUNS and the lag registers are unknown."""
         self.set_unknown("TRACK_LAG")
-        self.unknown |= {OVERFLOW_COUNT, MAX_RUNS}
+        self.unknown |= {OVERFLOW_COUNT, MAX_RUNS, LAG_FRAME, LAG_ROWS}
 
     def clear(self, data):
         self.status &= ~data & STATUS_MASK
@@ -152,6 +162,8 @@ class CoreStatus:
         if data >> 31 & 1:
             self.counters = {address: 0 for address in COUNTERS}
             self.max_runs = 0
+            self.lag_frame = 0
+            self.lag_rows = 0
             self.unknown = set()
 
     def unknown_bits(self, address):
@@ -176,4 +188,8 @@ def read(address, axi, core):
         return core.counters[address]
     if address == MAX_RUNS:
         return core.max_runs
+    if address == LAG_FRAME:
+        return core.lag_frame
+    if address == LAG_ROWS:
+        return core.lag_rows
     return 0

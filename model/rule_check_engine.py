@@ -298,7 +298,8 @@ def lag_drops(records, cut_row, last_cut_row=None):
     start two rows or more below the last cut, are exact and kept. The others
     that reach cut_row + 1 or below are dropped. Those that end in the row
     above the first cut are returned apart: each leaves only if its component
-    closed before the tracker took the cut row's last run.
+    closed before the tracker took the cut row's last run. The two rows are
+    those that LAG_ROWS shows for the frame.
     """
     if last_cut_row is None:
         last_cut_row = cut_row

@@ -367,6 +367,47 @@ def test_lag_drops():
         pass
 
 
+def test_lag_registers():
+    # LAG_FRAME numbers the cut frame as FRAME_COUNT counted its mark, and
+    # LAG_ROWS holds the frame's first and last cut rows with bit 31 set.
+    # Both clear with the counters only.
+    axi = registers.AxiRegisters()
+    core = registers.CoreStatus()
+    assert registers.read(registers.LAG_FRAME, axi, core) == 0
+    assert registers.read(registers.LAG_ROWS, axi, core) == 0
+    core.lag_cut(3, 5, 7)
+    core.clear(0x3FF)
+    assert registers.read(registers.LAG_FRAME, axi, core) == 3
+    assert registers.read(registers.LAG_ROWS, axi, core) == 0x80070005
+    core.clear(0x80000000)
+    assert registers.read(registers.LAG_FRAME, axi, core) == 0
+    assert registers.read(registers.LAG_ROWS, axi, core) == 0
+    core.lag_cut(-1, 0, 4095)
+    assert registers.read(registers.LAG_FRAME, axi, core) == 0xFFFFFFFF
+    assert registers.read(registers.LAG_ROWS, axi, core) == 0x8FFF0000
+
+    # Frames open to lag leave both unknown until a counter clear
+    words, marks = one_row_frames(3, tail=22 * PERIOD)
+    lag = [(marks[0], marks[-1])]
+    late = marks[-1] + 20 * PERIOD
+    for address in (registers.LAG_FRAME, registers.LAG_ROWS):
+        early = [Access(late - 40, False, address), Access(late, True, registers.CLEAR, 0x800003FF)]
+        try:
+            simulate(Stimulus(words, early, lag=lag))
+            raise AssertionError(f"read of {address:#x} while a cut is possible")
+        except NotPredictable as error:
+            assert f"read of {address:#x}" in str(error), error
+    accesses = [
+        Access(late, True, registers.CLEAR, 0x800003FF),
+        Access(late + 40, False, registers.LAG_FRAME),
+        Access(late + 80, False, registers.LAG_ROWS),
+    ]
+    result = simulate(Stimulus(words, accesses, lag=lag))
+    assert [value for _, value in result.reads] == [0, 0]
+    assert result.final[registers.LAG_FRAME // 4] == 0
+    assert result.final[registers.LAG_ROWS // 4] == 0
+
+
 TESTS = [
     test_ring_table,
     test_flags_against_loop,
@@ -384,6 +425,7 @@ TESTS = [
     test_settings_of_one_row_frames,
     test_settings_copies,
     test_lag_drops,
+    test_lag_registers,
 ]
 
 
