@@ -347,12 +347,14 @@ Review of per-frame settings and the lag outcome
        lines ``m + 7`` to ``m + 11``, so the row could be read until line
        ``m + 12`` and no record lost.
      - high
-     - None yet. Reading row ``m`` in port B's free cycles changes the
-       row buffer's port schedule and needs settings copies for about 14
-       frames in flight. The margin stays 2,240 cycles (the specification,
-       section Throughput).
+     - Not built. The extractor would have to place its reads of row ``m``
+       between the writes of line ``m + 6`` on one port, and a backlog of
+       ten line periods keeps about 14 frames in flight against eight
+       settings copies. Sustained overload is still cut, only later. The
+       margin stays 2,240 cycles (the specification, section When the
+       backlog runs out, which gives the reason).
      - ``+test=track_lag``
-     - deferred
+     - closed, not built
    * - F2
      - A frame of 2,000 rows is cut at row 260. An island at rows 900 to
        905 closes after the cut with ymax above 259 and is dropped, though
@@ -378,12 +380,17 @@ Review of per-frame settings and the lag outcome
      - The dropped set cannot be observed: the cut row, the cut column, the
        number dropped and the cut frame are not readable.
      - medium
-     - None yet. A LAG register would add to the interface. The model
-       takes a frame open to lag only when it holds no record, so the
-       top-level bench checks no drop, and the classifier unit bench checks
-       the drop rule.
-     - classifier unit bench
-     - deferred
+     - LAG_FRAME (0x04C) gives the latest cut frame, numbered as
+       FRAME_COUNT counted its mark, and LAG_ROWS (0x050) its first and
+       last cut rows, the bounds of the drop rule (commit d8ac1ae). The cut
+       column and a count of dropped closures are not given, since the
+       drop rule does not depend on the column and the frame and rows name
+       every record that may be missing. The top-level bench does not read
+       the two registers yet.
+     - register-file unit bench (cuts around a frame done, a frame mark and
+       counter clears), classifier unit bench (cut rows on every cycle),
+       model test ``test_lag_registers``
+     - fixed
    * - F5
      - A cut in row 0: ``ymax >= r - 1`` wraps to 4095 in 12 bits and
        drops nothing.

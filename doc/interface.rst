@@ -142,7 +142,9 @@ are kept. ISLAND_COUNT, PINHOLE_COUNT and SPUR_COUNT count every defect
 found, whether it was queued or dropped. Records leave in the order they were
 queued. A row cut because the tracker fell behind makes the classifier drop
 the closures of its frame near the cut, as the specification states in
-section Throughput. Those give no record and count nowhere. The specification, section Connectivity rules, states which
+section When the backlog runs out. Those give no record and count nowhere,
+and LAG_FRAME and LAG_ROWS name the frame and the rows around which records
+may be missing. The specification, section Connectivity rules, states which
 components give records and by when.
 
 AXI4-Lite
@@ -200,6 +202,8 @@ address  name            access  reset       fields
 0x040    DROPPED_COUNT   RO      0           records dropped at a full FIFO
 0x044    OVERFLOW_COUNT  RO      0           cut events, by the 280-run rule or by tracker lag
 0x048    MAX_RUNS        RO      0           [8:0] most runs in one processed row since the last counter clear
+0x04C    LAG_FRAME       RO      0           frame of the latest lag cut, as FRAME_COUNT counted its mark
+0x050    LAG_ROWS        RO      0           [11:0] first cut row, [27:16] last cut row of that frame, [31] cut held
 =======  ==============  ======  ==========  ==================================================
 
 Bits outside the fields read 0 and are not stored. A RADIUS field written
@@ -215,6 +219,24 @@ run 280 gives both events, TRACK_LAG at the line mark that cuts and
 RUN_OVERFLOW when its reading ends, which count twice unless they fall in
 one cycle. MAX_RUNS counts the runs that the tracker processed, so a row cut
 at 280 runs counts 280 and a row cut for lag counts the runs up to the cut.
+
+LAG_FRAME and LAG_ROWS describe the latest row cut for tracker lag. Both are
+written in the ``clk`` cycle in which the tracker takes the cut row's last
+run, when the classifier starts to drop closures near the cut, and hold
+until the next cut, a CLEAR with bit 31 or a core reset, which set both to
+0. LAG_ROWS gives the first and the last row of the frame cut so far, the
+bounds of the drop rule, so the closures of that frame with ``ymax + 1`` at
+or above the first cut row and ``ymin`` at or below the last cut row plus 1
+give no record (specification, section When the backlog runs out). A later
+cut in the same frame replaces only the last cut row. Bit 31 is 1 while a
+cut is held, and the row fields read 0 while it is 0.
+
+LAG_FRAME is the value that FRAME_COUNT reached when it counted the cut
+frame's mark, so the first frame after a reset or a counter clear is 1. A
+frame marked before the last counter clear is numbered back from the clear,
+the frame marked last before it as 0 and the one before that as
+0xFFFFFFFF. LAG_FRAME can therefore read 0 with a cut held, and bit 31 of
+LAG_ROWS tells that case from no cut.
 
 The settings (CONTROL, RADIUS, ISLAND_AREA, PINHOLE_AREA, SPUR_TERMINALS)
 read back at once but take effect at the next frame mark, for that frame's
@@ -240,7 +262,8 @@ STATUS bit    name                set when
 8             TRACK_LAG           a row is cut because the tracker fell
                                   behind, and records of its frame that
                                   reach from the row below the cut to the
-                                  row above it are dropped
+                                  row above it are dropped (LAG_FRAME and
+                                  LAG_ROWS)
 9             SETTINGS_HELD       a frame mark finds every settings copy in
                                   use, and the new frame keeps the
                                   classifier settings of the frame before
@@ -249,8 +272,8 @@ STATUS bit    name                set when
                                   flight)
 ============  ==================  ============================================
 
-Status bits, counters and interrupt causes live in the ``clk`` domain and are
-read as levels. Each 32-bit value read is sampled at one edge, so it is
+Status bits, counters, MAX_RUNS, LAG_FRAME, LAG_ROWS and interrupt causes
+live in the ``clk`` domain and are read as levels. Each 32-bit value read is sampled at one edge, so it is
 consistent. ``irq`` is the OR of IRQ_STATUS, registered on ``s_axi_aclk``.
 
 Where requests meet
@@ -268,6 +291,13 @@ Where requests meet
        taken one edge later returns the new value.
    * - A CLEAR of a bit or counter and an event on it in one ``clk`` cycle
      - The event wins. The sticky bit stays 1 and the counter reads 1 after.
+   * - A CLEAR with bit 31 and a lag cut in one ``clk`` cycle
+     - The cut wins. LAG_ROWS holds the cut with bit 31 set, and LAG_FRAME
+       numbers the frame as FRAME_COUNT counted it before the clear.
+   * - Reads of LAG_FRAME and LAG_ROWS with a lag cut between them
+     - The two values can belong to different cuts. When LAG_FRAME reads
+       the same before and after the read of LAG_ROWS, the rows belong to
+       that frame.
    * - Events of different kinds in one cycle
      - Each takes effect. A cut at 280 runs and a cut for lag in one cycle
        count once in OVERFLOW_COUNT. The classifier gives at most one record

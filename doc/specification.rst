@@ -641,14 +641,41 @@ has not finished reading by then is cut, and TRACK_LAG is set.
   own rows. Under backlog the frame is done by about 4,100 cycles after the
   mark of its last row, by the bound of section Settings by frame.
 
-TRACK_LAG is set at the line mark that cuts, before the cut frame is done,
-and STATUS does not tell which frame was cut.
+TRACK_LAG is set at the line mark that cuts, before the cut frame is done.
+LAG_FRAME and LAG_ROWS then tell which frame was cut and give its first and
+last cut rows, the bounds of the drop rule above, so software can tell which
+of its records may be missing (*Rule-check engine interface*, section
+Registers). The register file writes them when the tracker takes the cut
+row's last run, the cycle in which the drop window opens, and keeps the
+latest cut until the next one or a counter clear.
+
+LAG_FRAME numbers the cut frame as FRAME_COUNT counted its mark, not by a
+count of the frames that the tracker has started. The two agree until a
+counter clear falls while frames wait for the tracker, and from then on only
+FRAME_COUNT's numbering matches the count that software has read. The
+tracker takes runs only of the oldest frame in flight, so the register file
+forms the number from FRAME_COUNT and the frames in flight, which it counts
+already for the settings copies, and needs no second 32-bit count. Frames
+marked before a counter clear are numbered back from it, down from 0, and
+bit 31 of LAG_ROWS tells a held cut from none.
 
 A cut row costs the tracker one operation per run of the row above it, and
 a row after it little more, so cuts let the backlog fall. The extractor must
 still read every row before line ``m + 12`` writes the row's slot, which
 would need a backlog of more than ten line periods. The run extractor
 asserts that a line never finds its slot still waiting to be read.
+
+We cut at the mark of line ``m + 6`` although row ``m`` stays in its slot
+until line ``m + 12`` (*Design review*, finding F1). Line ``m + 6`` writes
+through port B of RB(``m mod 6``) in every second cycle. The extractor now
+leaves that macro for the whole line, and a read in a write cycle would lose
+the port to the write, which the row buffer asserts against. Reading on
+would need the extractor to place its reads between the line's writes, in
+step with its beats. A backlog of up to ten line periods would also keep a
+frame in flight until about 7,460 cycles after the mark of its last row, so
+about 14 frames could be in flight, against the classifier's eight settings
+copies. A sustained overload such as the split-then-wide rows would still be
+cut, only later.
 
 The workload run of the testbench measures these rates and prints
 ``FIGURE pixels_per_cycle`` and ``FIGURE runs_per_line``, with
@@ -690,8 +717,8 @@ port.
 Flops whose outputs cross to the other domain take their own domain's
 synchronized reset as a synchronous input, so their outputs change only on
 their own clock's edge, reset assertion included. These are the settings and
-the CLEAR levels on the AXI side, and the status bits, counters and MAX_RUNS
-on the core side. A reset of one domain thus never reaches the other
+the CLEAR levels on the AXI side, and the status bits, counters, MAX_RUNS,
+LAG_FRAME, LAG_ROWS and the classifier's cut rows on the core side. A reset of one domain thus never reaches the other
 domain's flops by an untimed path. One hazard remains. The synchronized reset
 still asserts asynchronously, so at assertion such a flop can see its reset
 input change close to its clock edge and go metastable at that edge.
