@@ -1010,6 +1010,8 @@ def track_lag():
     b.lag.append((first_mark, b.last_mark))
     b.cycle = b.last_mark + 24 * LINE_PERIOD
     b.write(registers.CLEAR, ALL_BITS_AND_COUNTERS)
+    b.read(registers.LAG_FRAME)
+    b.read(registers.LAG_ROWS)
     b.cycle += 300
     b.end("lag_traps", "one-row frames of 280 runs, whose sweeps and closing passes outrun the line period, "
           "around six-row frames whose rows cut for lag would leave islands")
