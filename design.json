@@ -69,7 +69,8 @@
       "+test=backpressure",
       "+test=short_frames",
       "+test=track_lag",
-      "+test=group_edges"
+      "+test=group_edges",
+      "+test=rate"
     ]
   },
   "spec": "doc/specification.rst",

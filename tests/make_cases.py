@@ -1026,6 +1026,43 @@ def track_lag():
     return b
 
 
+def split_rows(narrow):
+    """Left and right rows of the split-then-wide pattern with narrow one-pixel runs.
+
+    The left row holds the one-pixel runs from column 0 and a bare run to
+    the end, the right row a copper run from column 0 and the one-pixel runs
+    at the end. Under a right row the left row's runs split the wide copper
+    run or start components, and its wide run then finds every one-pixel
+    run above it, so the tracker can overlap neither part.
+    """
+    left = alternating(0, narrow)
+    right = np.zeros(WIDTH, dtype=np.uint8)
+    right[:WIDTH - narrow] = 1
+    right |= alternating(WIDTH - narrow, narrow, copper_first=False)
+    assert run_count(left) == run_count(right) == narrow + 1
+    return left, right
+
+
+RATE_ROWS = 200
+RATE_NARROW = 273
+
+
+def rate():
+    b = Builder()
+    b.cycle = 200
+    b.configure([(registers.IRQ_ENABLE, 0x100), (registers.ISLAND_AREA, 0), (registers.PINHOLE_AREA, 0)])
+    b.cycle += 300
+
+    b.begin()
+    left, right = split_rows(RATE_NARROW)
+    b.frame([left if y % 2 == 0 else right for y in range(RATE_ROWS)])
+    b.check(CHECKED + (registers.LAG_FRAME, registers.LAG_ROWS))
+    b.gap_to_next_frame()
+    b.end("split_then_wide", f"{RATE_ROWS} rows of {RATE_NARROW} one-pixel runs and one wide run, "
+          "left and right in turn, at the 560-cycle period")
+    return b
+
+
 GROUP = 512
 
 
@@ -1108,6 +1145,7 @@ def main():
         "short_frames": short_frames,
         "track_lag": track_lag,
         "group_edges": group_edges,
+        "rate": rate,
     }
     for name in args.names or builders:
         write_folder(name, builders[name](), args.points, args.sync_stages)
