@@ -60,6 +60,7 @@ BENCHES = {
         "sources": ["tests/unit/stream_tb.sv", "rtl/pixel_input.v", "rtl/line_sequencer.v", "rtl/row_buffer.v",
                     "rtl/run_extractor.v", "rtl/sram_2p_512x32.v", "rtl/clock_gate.v",
                     "tb/models/sg13g2_slgcp_1.v"] + TRACKER_FILES + SRAM_MODELS,
+        "vectors": ["python3", "tests/unit/tracker_ref.py", "{vectors}", "1", "--stream", "--rows", "24"],
         "plusargs": ["+rows=40"],
         "listed": {"tracker_row_budget": r"^FAIL (row \d+: \d+ cycles for \d+ runs|track lag in case)"},
     },
@@ -93,6 +94,15 @@ def run_script(name, bench, build):
     return ok
 
 
+def build_bench(bench, folder, defines=()):
+    """Compile a bench into folder/obj/bench; defines are NAME=VALUE."""
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "-DFUNCTIONAL",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", bench["top"],
+               "--Mdir", os.path.join(folder, "obj"), "-o", "bench"]
+    command += ["-D" + define for define in defines]
+    return subprocess.run(command + bench["sources"], capture_output=True, text=True)
+
+
 def run_bench(name, bench, build, listed_keys):
     if "script" in bench:
         return run_script(name, bench, build)
@@ -105,10 +115,7 @@ def run_bench(name, bench, build, listed_keys):
         command = [word.format(vectors=vectors) for word in bench["vectors"]]
         subprocess.run(command, check=True, capture_output=True)
         plusargs.append(f"+vectors={vectors}")
-    command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "-DFUNCTIONAL",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", bench["top"],
-               "--Mdir", os.path.join(folder, "obj"), "-o", "bench"] + bench["sources"]
-    built = subprocess.run(command, capture_output=True, text=True)
+    built = build_bench(bench, folder)
     if built.returncode != 0:
         print(built.stderr[-3000:])
         print(f"FAIL {name}: build")

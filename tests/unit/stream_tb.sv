@@ -6,6 +6,23 @@ module stream_tb;
   localparam LINE_PERIOD = 560;
   localparam WIDTH = 8192;
   localparam CASE_TOTAL = 10;
+  localparam MAX_ROWS = 65536;
+  localparam MAX_IMAGE_ROWS = 6200;
+
+  // BOUNDS OF THE DESIGN NOTE, TABLE PER-ROW BOUNDS
+  // Each can be lowered on the command line to see its check fire.
+`ifndef FIND_DEPTH_BOUND
+  `define FIND_DEPTH_BOUND 278
+`endif
+`ifndef ROW_CHASE_PER_ENTRY
+  `define ROW_CHASE_PER_ENTRY 278
+`endif
+`ifndef LABEL_WAIT_BOUND
+  `define LABEL_WAIT_BOUND 3824
+`endif
+`ifndef LABEL_WAIT_FIRST_BOUND
+  `define LABEL_WAIT_FIRST_BOUND 6624
+`endif
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
@@ -269,31 +286,109 @@ module stream_tb;
     endcase
   endfunction
 
+  // FILE CASES
+  // Rows written by tracker_ref.py --stream: per case NAME.hex, one row a
+  // line with column 0 in the lowest bit, and NAME.flags, with the first row
+  // of a frame in bit 0 and the row's kind in bits 7:1.
+  string    folder = "";
+  string    file_names [$];
+  int       file_rows [string];
+  string    file_kind [string];
+  row_t     image [0:MAX_IMAGE_ROWS - 1];
+  bit [7:0] image_flags [0:MAX_IMAGE_ROWS - 1];
+
+  task automatic read_file_cases();
+    int handle;
+    string line;
+    if (!$value$plusargs("vectors=%s", folder)) return;
+    handle = $fopen({folder, "/stream_cases.txt"}, "r");
+    if (handle == 0) begin
+      $display("FAIL no %s/stream_cases.txt", folder);
+      return;
+    end
+    while ($fgets(line, handle)) begin
+      string words [$];
+      string word = "";
+      for (int i = 0; i < line.len(); i++) begin
+        if (line[i] == " " || line[i] == "\n") begin
+          if (word.len() > 0) words.push_back(word);
+          word = "";
+        end else begin
+          word = {word, string'(line[i])};
+        end
+      end
+      if (word.len() > 0) words.push_back(word);
+      if (words.size() < 3) continue;
+      file_names.push_back(words[0]);
+      file_rows[words[0]] = words[1].atoi();
+      for (int k = 2; k < words.size(); k++) file_kind[$sformatf("%s %0d", words[0], k - 2)] = words[k];
+    end
+    $fclose(handle);
+  endtask
+
   // ROW TIMING
   // A row's time runs from the later of the previous row's finish and the
-  // extractor's start of the row to the tracker's finish of the row.
+  // extractor's start of the row to the tracker's finish of the row, so the
+  // first row of a frame also carries the closing pass of the frame before.
   integer cycle = 0;
-  integer extract_start [0:8191];
+  integer extract_start [0:MAX_ROWS - 1];
   integer extract_rows = 0;
-  integer mark_cycle [0:8191];
+  integer mark_cycle [0:MAX_ROWS - 1];
   integer mark_rows = 0;
   integer finish_rows = 0;
+  integer frames_finished = 0;
   integer previous_finish = 0;
-  integer row_cycles [0:8191];
-  integer row_finish [0:8191];
-  integer row_backlog [0:8191];
+  integer row_cycles [0:MAX_ROWS - 1];
+  integer row_finish [0:MAX_ROWS - 1];
+  integer row_backlog [0:MAX_ROWS - 1];
+  integer row_runs [0:MAX_ROWS - 1];
+  integer row_ops [0:MAX_ROWS - 1];
+  bit     row_frame_first [0:MAX_ROWS - 1];
+  string  row_kind [0:MAX_ROWS - 1];
   integer track_lags = 0;
   integer row_cuts = 0;
   integer first_lag_row = -1;
   integer starved = 0;
   integer held = 0;
+  integer ops = 0;
   integer chases = 0;
   integer label_waits = 0;
-  integer row_chases [0:8191];
-  integer row_label_waits [0:8191];
-  integer row_starved [0:8191];
-  integer row_held [0:8191];
+  integer row_chases [0:MAX_ROWS - 1];
+  integer row_label_waits [0:MAX_ROWS - 1];
+  integer row_starved [0:MAX_ROWS - 1];
+  integer row_held [0:MAX_ROWS - 1];
+  integer row_deepest [0:MAX_ROWS - 1];
   bit     verbose;
+
+  // PROBES
+  // Chase steps and label waits are read inside the tracker, as in the
+  // tracker bench. A change of these names in the RTL is made here alone.
+  wire probe_op = u_tracker.op_valid && u_tracker.op_ready;
+  wire probe_chase_step = u_tracker.u_resolver.chase_go;
+  wire probe_find_enter = u_tracker.u_resolver.stage1_advance;
+  wire probe_find_done = u_tracker.u_resolver.resolve && u_tracker.u_resolver.stage2_find;
+  wire probe_label_wait = u_tracker.op_valid && !u_tracker.op_ready && u_tracker.u_resolver.queue_room &&
+                          u_tracker.u_resolver.request_room && !u_tracker.u_resolver.label_room;
+  wire probe_busy = (u_tracker.state == 2'd2) || (u_tracker.state == 2'd3);
+  wire probe_row = u_tracker.state == 2'd2;
+
+  // PER-ROW BOUNDS
+  // Chase steps of a row are bounded by the find depth times the entries of
+  // the row above, and the closing pass by the same of the frame's last row.
+  string  case_label = "";
+  integer case_base = 0;
+  integer find_steps = 0;
+  integer deepest = 0;
+  integer bound_failures = 0;
+  integer bound_checks = 0;
+  integer above_runs = 0;
+  integer pass_chases = 0;
+  integer pass_deepest = 0;
+
+  task automatic bound_fail(input string text);
+    bound_failures++;
+    if (bound_failures <= 40) $display("FAIL %s", text);
+  endtask
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -305,33 +400,79 @@ module stream_tb;
       mark_cycle[mark_rows] = cycle;
       mark_rows = mark_rows + 1;
     end
-    if (u_tracker.state == 2'd2) begin
+    if (probe_row) begin
       if (run_ready && !run_valid) starved = starved + 1;
       if (run_valid && !run_ready) held = held + 1;
-      if (u_tracker.u_resolver.chase) chases = chases + 1;
-      if (u_tracker.op_valid && !u_tracker.op_ready && u_tracker.u_resolver.queue_room
-          && u_tracker.u_resolver.request_room && !u_tracker.u_resolver.label_room) label_waits = label_waits + 1;
+      if (probe_op) ops = ops + 1;
+      if (probe_label_wait) label_waits = label_waits + 1;
     end
+    if (probe_busy && probe_chase_step) chases = chases + 1;
+
+    // find depth
+    if (probe_find_done) begin
+      if (find_steps > deepest) deepest = find_steps;
+      if (find_steps > `FIND_DEPTH_BOUND) begin
+        bound_fail($sformatf("row %0d: find of %0d steps, above the bound of %0d in case %s", finish_rows - case_base,
+                             find_steps, `FIND_DEPTH_BOUND, case_label));
+      end
+    end
+    if (probe_find_enter) begin
+      find_steps = 0;
+    end else if (probe_chase_step) begin
+      find_steps = find_steps + 1;
+    end
+
     if (ev_track_lag) begin
       track_lags = track_lags + 1;
       if (first_lag_row < 0) first_lag_row = finish_rows;
     end
     if (ev_row_cut) row_cuts = row_cuts + 1;
     if (run_count_valid) begin
+      int wait_bound;
       row_cycles[finish_rows] = cycle - ((extract_start[finish_rows] > previous_finish) ? extract_start[finish_rows]
                                                                                     : previous_finish);
       row_backlog[finish_rows] = cycle - mark_cycle[finish_rows] - LINE_PERIOD;
       row_finish[finish_rows] = cycle;
+      row_runs[finish_rows] = run_count;
+      row_ops[finish_rows] = ops;
       row_starved[finish_rows] = starved;
       row_chases[finish_rows] = chases;
       row_label_waits[finish_rows] = label_waits;
+      row_deepest[finish_rows] = deepest;
+      if (row_frame_first[finish_rows]) above_runs = 0;
+      bound_checks += 2;
+      if (chases > `ROW_CHASE_PER_ENTRY * above_runs) begin
+        bound_fail($sformatf("row %0d: %0d chase steps, above %0d for %0d runs above in case %s", finish_rows - case_base,
+                             chases, `ROW_CHASE_PER_ENTRY * above_runs, above_runs, case_label));
+      end
+      wait_bound = row_frame_first[finish_rows] ? `LABEL_WAIT_FIRST_BOUND : `LABEL_WAIT_BOUND;
+      if (label_waits > wait_bound) begin
+        bound_fail($sformatf("row %0d: %0d label-wait cycles, above the bound of %0d in case %s", finish_rows - case_base,
+                             label_waits, wait_bound, case_label));
+      end
+      above_runs = run_count;
       chases = 0;
       label_waits = 0;
+      ops = 0;
+      deepest = 0;
       row_held[finish_rows] = held;
       starved = 0;
       held = 0;
       previous_finish = cycle;
       finish_rows = finish_rows + 1;
+    end
+    if (frame_done) begin
+      bound_checks++;
+      if (chases > `ROW_CHASE_PER_ENTRY * above_runs) begin
+        bound_fail($sformatf("closing pass after row %0d: %0d chase steps, above %0d for %0d runs in case %s",
+                             finish_rows - 1 - case_base, chases, `ROW_CHASE_PER_ENTRY * above_runs, above_runs, case_label));
+      end
+      if (chases > pass_chases) pass_chases = chases;
+      if (deepest > pass_deepest) pass_deepest = deepest;
+      chases = 0;
+      deepest = 0;
+      above_runs = 0;
+      frames_finished = frames_finished + 1;
     end
   end
 
@@ -378,7 +519,9 @@ module stream_tb;
   end
 
   // STIMULUS
-  task automatic send_line(input row_t row, input bit first);
+  task automatic send_line(input row_t row, input bit first, input string kind);
+    row_frame_first[sent_rows] = first;
+    row_kind[sent_rows] = kind;
     sent[sent_rows % 16] = row;
     sent_rows = sent_rows + 1;
     for (int beat = 0; beat < 512; beat++) begin
@@ -397,8 +540,11 @@ module stream_tb;
   integer failures = 0;
   integer checks = 0;
 
-  task automatic run_case(input int case_index, input int rows);
+  // A case is one frame of an inline pattern, or the frames of a file case.
+  task automatic run_case(input string name, input int case_index, input int rows);
     int base = finish_rows;
+    int frames_before = frames_finished;
+    int frame_count = 0;
     int worst = 0;
     int worst_row = -1;
     int worst_backlog = 0;
@@ -406,6 +552,7 @@ module stream_tb;
     int survived;
     int pace_from;
     int cut_before = row_cuts;
+    int bound_before = bound_failures;
     string kinds [$];
     int kind_worst [string];
     int kind_sum [string];
@@ -414,17 +561,35 @@ module stream_tb;
     int kind_held [string];
     int kind_chases [string];
     int kind_labels [string];
+    int kind_ops [string];
+    int kind_deepest [string];
 
+    case_label = name;
+    case_base = base;
     first_lag_row = -1;
-    for (int y = 0; y < rows; y++) begin
-      send_line(row_of(case_index, y), y == 0);
+    pass_chases = 0;
+    pass_deepest = 0;
+    if (case_index < 0) begin
+      $readmemh({folder, "/", name, ".hex"}, image);
+      $readmemh({folder, "/", name, ".flags"}, image_flags);
+      rows = file_rows[name];
+      for (int y = 0; y < rows; y++) begin
+        bit first = image_flags[y][0];
+        if (first) frame_count++;
+        send_line(image[y], first, file_kind[$sformatf("%s %0d", name, image_flags[y][7:1])]);
+      end
+    end else begin
+      frame_count = 1;
+      for (int y = 0; y < rows; y++) begin
+        send_line(row_of(case_index, y), y == 0, kind_of(case_index, y));
+      end
     end
-    wait (frame_done);
+    wait (frames_finished >= frames_before + frame_count);
     repeat (1200) @(posedge clk);
 
     survived = (first_lag_row < 0) ? rows : first_lag_row - base;
     for (int y = 0; y < survived; y++) begin
-      string kind = kind_of(case_index, y);
+      string kind = row_kind[base + y];
       int value = row_cycles[base + y];
       if (!kind_rows.exists(kind)) begin
         kinds.push_back(kind);
@@ -435,9 +600,13 @@ module stream_tb;
         kind_held[kind] = 0;
         kind_chases[kind] = 0;
         kind_labels[kind] = 0;
+        kind_ops[kind] = 0;
+        kind_deepest[kind] = 0;
       end
       if (row_chases[base + y] > kind_chases[kind]) kind_chases[kind] = row_chases[base + y];
       if (row_label_waits[base + y] > kind_labels[kind]) kind_labels[kind] = row_label_waits[base + y];
+      if (row_ops[base + y] > kind_ops[kind]) kind_ops[kind] = row_ops[base + y];
+      if (row_deepest[base + y] > kind_deepest[kind]) kind_deepest[kind] = row_deepest[base + y];
       if (value > kind_worst[kind]) begin
         kind_worst[kind] = value;
         kind_starved[kind] = row_starved[base + y];
@@ -447,8 +616,9 @@ module stream_tb;
       kind_rows[kind] += 1;
       if (row_backlog[base + y] > worst_backlog) worst_backlog = row_backlog[base + y];
       if (verbose) begin
-        $display("ROW %s %s %0d cycles %0d backlog %0d starved %0d held %0d", case_names[case_index], kind, y,
-                 value, row_backlog[base + y], row_starved[base + y], row_held[base + y]);
+        $display("ROW %s %s %0d cycles %0d backlog %0d starved %0d held %0d ops %0d chases %0d", name, kind, y,
+                 value, row_backlog[base + y], row_starved[base + y], row_held[base + y], row_ops[base + y],
+                 row_chases[base + y]);
       end
       if (y > 0) begin
         checks++;
@@ -464,28 +634,32 @@ module stream_tb;
 
     foreach (kinds[i]) begin
       string kind = kinds[i];
-      $display("WORST case=%s kind=%s rows=%0d max=%0d mean=%0d starved=%0d held=%0d chases=%0d label_waits=%0d",
-               case_names[case_index], kind, kind_rows[kind], kind_worst[kind], kind_sum[kind] / kind_rows[kind],
-               kind_starved[kind], kind_held[kind], kind_chases[kind], kind_labels[kind]);
+      $display("WORST case=%s kind=%s rows=%0d max=%0d mean=%0d starved=%0d held=%0d chases=%0d label_waits=%0d ops=%0d deepest=%0d",
+               name, kind, kind_rows[kind], kind_worst[kind], kind_sum[kind] / kind_rows[kind],
+               kind_starved[kind], kind_held[kind], kind_chases[kind], kind_labels[kind], kind_ops[kind],
+               kind_deepest[kind]);
     end
     // Sustained pace over the rows before the first lag, from row 6 on
     pace_from = (survived > 12) ? 6 : 1;
-    $display("BACKLOG case=%s rows=%0d survived=%0d pace=%0.1f max=%0d track_lag=%0d row_cut=%0d", case_names[case_index],
-             rows, survived, real'(row_finish[base + survived - 1] - row_finish[base + pace_from]) / (survived - 1 - pace_from),
-             worst_backlog, track_lags - lag_before, row_cuts - cut_before);
+    $display("BACKLOG case=%s rows=%0d frames=%0d survived=%0d pace=%0.1f max=%0d track_lag=%0d row_cut=%0d pass_chases=%0d pass_deepest=%0d bound_fails=%0d",
+             name, rows, frame_count, survived,
+             (survived - 1 > pace_from) ? real'(row_finish[base + survived - 1] - row_finish[base + pace_from]) / (survived - 1 - pace_from) : 0.0,
+             worst_backlog, track_lags - lag_before, row_cuts - cut_before, pass_chases, pass_deepest,
+             bound_failures - bound_before);
     if (worst_row >= 0) begin
-      $display("FAIL row %0d: %0d cycles for 280 runs in case %s", worst_row, worst, case_names[case_index]);
+      $display("FAIL row %0d: %0d cycles for %0d runs in case %s", worst_row, worst, row_runs[base + worst_row], name);
     end
     checks++;
     if (track_lags != lag_before) begin
       failures++;
-      $display("FAIL track lag in case %s after %0d rows", case_names[case_index], first_lag_row - base);
+      $display("FAIL track lag in case %s after %0d rows", name, first_lag_row - base);
     end
   endtask
 
   // CASES
   initial begin
     int rows;
+    int ran = 0;
     string chosen;
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("rows=%d", rows)) rows = 24;
@@ -495,16 +669,32 @@ module stream_tb;
     wait (u_tracker.state == 2'd1);
     repeat (8) @(posedge clk);
 
+    read_file_cases();
     for (int c = 0; c < CASE_TOTAL; c++) begin
       if (chosen == "all" || chosen == case_names[c]) begin
-        run_case(c, rows);
+        run_case(case_names[c], c, rows);
+        ran++;
       end
+    end
+    foreach (file_names[f]) begin
+      if (chosen == "all" || chosen == file_names[f]) begin
+        run_case(file_names[f], -1, 0);
+        ran++;
+      end
+    end
+    checks++;
+    if (ran == 0) begin
+      failures++;
+      $display("FAIL no case named %s", chosen);
     end
     checks++;
     if (run_errors != 0) begin
       failures++;
       $display("FAIL %0d runs do not match their rows", run_errors);
     end
+    $display("per-row bounds: %0d checks, %0d failed", bound_checks, bound_failures);
+    checks += bound_checks;
+    failures += bound_failures;
     $display("%0d passed, %0d failed", checks - failures, failures);
     $finish;
   end

@@ -433,6 +433,228 @@ def blobs(rows, width, density, generator):
     return image
 
 
+# ROWS AT THE PER-ROW BOUNDS OF TWO RUNS AN OP
+# The design note, section Two runs an op, table Per-row bounds. Each case
+# gives frames of (kind of each row, image) filling about ``rows`` rows.
+def tiled(pieces):
+    row = []
+    for length, copper in pieces:
+        row.extend([copper] * length)
+    return row
+
+
+def left_row():
+    return LEFT[:]
+
+
+def right_row():
+    return RIGHT[:]
+
+
+def op_bound_rows():
+    """The most ops that pairing leaves, 280 + 186 = 466.
+
+    A run with a find takes entry e, which goes on under a new run and a
+    pure split. The split ends with e, so the two cannot pair and each takes
+    an op. Blocks of two no-find runs cost one op a run. With a block after
+    each of 93 finding runs and a new run at column 0, 187 runs have no
+    find, and the last of them completes in the op that ends the last
+    entry, so 186 ops come on top of the 280 finds. The design note's 210
+    counts a block of L runs as L / 2 + 1 ops, which one run never reaches.
+    """
+    above = [(2, True), (1, False), (3, True)]
+    below = [(1, False), (3, True), (1, False), (1, True)]
+    for unit in range(2, 94):
+        copper = unit % 2 == 1
+        above += [(1, copper), (1, not copper), (3, copper)]
+        below += [(3, copper), (1, not copper), (1, copper)]
+    above.append((1, False))
+    return tiled(above), tiled(below)
+
+
+def op_bound(rows, generator):
+    above, below = op_bound_rows()
+    kinds = ["op_bound" if y % 2 else "op_bound_above" for y in range(rows)]
+    return [(kinds, [below if y % 2 else above for y in range(rows)])]
+
+
+def merges_alternate(rows, generator):
+    """ST: each merge moves the statistics unit's active word.
+
+    A frame's first two rows are 279 one-pixel stripes, each its own
+    component. The third row joins them in 93 runs of three pixels, copper
+    over stripes 3j and 3j + 2 for even j and bare for odd j, so the merges
+    alternate colours and each costs three ST accesses. The stripe under
+    the middle of each run closes, one read more.
+    """
+    stripes = [column % 2 == 0 for column in range(279)] + [False]
+    merged = stripes[:]
+    for j in range(93):
+        merged[3 * j + 1] = merged[3 * j]
+    frames = []
+    for _ in range(max(1, rows // 3)):
+        frames.append((["stripes", "stripes", "merges_alternate"], [stripes, stripes, merged]))
+    return frames
+
+
+def chain_walks(inner=9, levels=11):
+    """A merge chain walked by one find for each of ``inner`` U traces.
+
+    Nested U traces X1 (outermost) to Xk have their left legs under one wide
+    copper run and their right legs after it. The wide run takes the left
+    legs first, so X2 to Xk are linked under X1, whose count grows to k + 1.
+    It then takes ``levels`` components of k + 2 teeth each, and each
+    outnumbers the active root and wins, which links X1 under a chain of
+    ``levels`` roots. The right legs come after the wide run, innermost
+    first, and each find walks Xi, X1 and the chain, ``levels`` + 1 steps.
+    Compression rewrites only the first label of a walk and the alias table
+    keys on it, so the chain is walked again for every leg, about 107 steps
+    in the row (the design note's find chain has 45).
+    """
+    teeth = inner + 2
+    first_tooth = 2 * inner
+    last_tooth = first_tooth + levels * (2 * teeth + 2) - 4
+    right_leg = last_tooth + 2 * inner
+    width = right_leg + 2
+    left_legs = [2 * i for i in range(inner)]
+    right_legs = [right_leg - 2 * i for i in range(inner)]
+    image = []
+    for i in range(inner):
+        bar = [False] * width
+        for column in range(2 * i, right_leg - 2 * i + 1):
+            bar[column] = True
+        for column in left_legs[:i] + right_legs[:i]:
+            bar[column] = True
+        image.append(bar)
+        legs = [False] * width
+        for column in left_legs[:i + 1] + right_legs[:i + 1]:
+            legs[column] = True
+        image.append(legs)
+    blocks = image[-1][:]
+    combs = image[-1][:]
+    for level in range(levels):
+        start = first_tooth + level * (2 * teeth + 2)
+        for column in range(start, start + 2 * teeth - 1):
+            blocks[column] = True
+        for tooth in range(teeth):
+            combs[start + 2 * tooth] = True
+    current = [column <= last_tooth for column in range(width)]
+    for column in right_legs:
+        current[column] = True
+    image += [blocks, combs, current, [False] * width]
+    kinds = ["chase_setup"] * len(image)
+    kinds[-2] = "chase"
+    return kinds, image
+
+
+def chase(rows, generator):
+    kinds, image = chain_walks()
+    return [(kinds, image) for _ in range(max(1, rows // len(image)))]
+
+
+def cluster_row():
+    """Extractor: every 128-pixel group flagged ahead of a wide last run.
+
+    278 colour changes sit at the start of groups 0 to 61, five or four to a
+    group, and the 279th starts a wide bare run at column 7904 over the 279
+    one-pixel entries of the right row above. The extractor reads 248 words
+    and spends 2 or 3 cycles on each clustered word before it reaches the
+    wide run, and only then can the 280 finds under it start.
+    """
+    row = []
+    copper = True
+    changes = set([7904])
+    for group in range(62):
+        count = 5 if group < 30 else 4
+        for offset in range(1, count + 1):
+            changes.add(128 * group + offset)
+    for column in range(WIDTH):
+        if column in changes:
+            copper = not copper
+        row.append(copper)
+    return row
+
+
+def extractor_slow(rows, generator):
+    right = [True] * 7913 + [(column - 7913) % 2 == 1 for column in range(7913, WIDTH)]
+    clusters = cluster_row()
+    kinds = ["clusters" if y % 2 else "clusters_above" for y in range(rows)]
+    return [(kinds, [clusters if y % 2 else right for y in range(rows)])]
+
+
+def short_frames(length):
+    """Back-to-back frames of ``length`` 280-run rows, split-then-wide.
+
+    A frame's first row starts 280 components, and each frame ends with a
+    closing pass of one find per run of its last row, which the frame's
+    lines must also carry.
+    """
+    def frames(rows, generator):
+        image = [LEFT if y % 2 == 0 else RIGHT for y in range(length)]
+        kinds = ["row%d" % (y + 1) for y in range(length)]
+        return [(kinds, image) for _ in range(max(1, rows // length))]
+    return frames
+
+
+def random_rows(rows, generator):
+    image = dense_random(rows, generator)
+    return [(["random"] * rows, image)]
+
+
+def repeated(make, kind):
+    """Frames of a fixed directed case, repeated."""
+    def frames(rows, generator):
+        cases, image = make()
+        return [([kind] * len(image), image) for _ in range(max(1, rows // len(image)))]
+    return frames
+
+
+def stretched(make, kind):
+    def frames(rows, generator):
+        return [([kind] * rows, make(rows))]
+    return frames
+
+
+def merges_new_frames(rows, generator):
+    cases, image = merges_beside_new(max(1, rows // 3), period_rows=3)
+    kinds = ["merges_new" if name == "merges beside new components" else "merges_new_other" for name in cases]
+    return [(kinds, image)]
+
+
+BUDGET_CASES = {
+    "op_bound": op_bound,
+    "merges_alternate": merges_alternate,
+    "chase": chase,
+    "extractor_slow": extractor_slow,
+    "frames1": short_frames(1),
+    "frames2": short_frames(2),
+    "frames3": short_frames(3),
+    "frames4": short_frames(4),
+    "frames5": short_frames(5),
+    "frames6": short_frames(6),
+    "random_dense": random_rows,
+}
+
+# the design note's directed cases, for the stream bench
+NOTE_CASES = {
+    "stripes": stretched(stripes, "stripes"),
+    "inverted": stretched(inverted, "inverted"),
+    "brick": stretched(brick, "brick"),
+    "traces": stretched(traces, "traces"),
+    "comb": stretched(comb, "comb"),
+    "ladder": stretched(ladder, "ladder"),
+    "nested": repeated(lambda: named(nested(144), "nested"), "nested"),
+    "distances": stretched(distances, "distances"),
+    "merges_new": merges_new_frames,
+    "find_chain": repeated(chain, "find_chain"),
+}
+
+
+def budget_frames(name, rows, generator):
+    make = BUDGET_CASES.get(name) or NOTE_CASES[name]
+    return make(rows, generator)
+
+
 # CYCLES OF THE SLOWEST ROW
 # The design note's table of accesses in the slowest rows, section Per-line
 # access counts. A case slower than its figure fails.
@@ -454,11 +676,21 @@ def named(image, name):
     return [name] * len(image), image
 
 
-def frames_of(set_name, generator):
+# rows of each budget case in the default set, and in a stretch of the long set
+BUDGET_DEFAULT_ROWS = 6
+STRETCH_ROWS = 1000
+LONG_PARTS = ["zigzag", "right_right_left", "merges_beside_new"] + list(BUDGET_CASES)
+
+
+def frames_of(set_name, generator, part=None):
     frames = []
 
-    def add(cases, image, gap=0, timed=True):
-        frames.append((cases, image, gap, timed))
+    def add(cases, image, gap=0, timed=True, stretch=False):
+        frames.append((cases, image, gap, timed, stretch))
+
+    def add_budget(name, rows, stretch=False):
+        for index, (kinds, image) in enumerate(budget_frames(name, rows, generator)):
+            add(kinds, image, stretch=stretch and index == 0)
 
     if set_name == "default":
         add(*named(stripes(24), "vertical stripes"))
@@ -479,6 +711,9 @@ def frames_of(set_name, generator):
             add(*closed_active_root(islands))
         add(*named([[True, False, True]], "one-row frame"))
         add(*named(dense_random(1001, generator), "random 280-run rows"))
+        for name in BUDGET_CASES:
+            if name != "random_dense":
+                add_budget(name, BUDGET_DEFAULT_ROWS)
         for _ in range(60):
             rows = generator.choice([1, 2, 3, 5, 8, 13, 20, 30])
             width = generator.randint(2, 120)
@@ -486,9 +721,15 @@ def frames_of(set_name, generator):
             gap = generator.choice([0, 0, 3])
             add(*named(blobs(rows, width, density, generator), "random frames"), gap=gap, timed=False)
     elif set_name == "long":
-        add(*zigzag(1001))
-        add(*right_right_left(1002))
-        add(*merges_beside_new(334, period_rows=3))
+        for name in [part] if part else LONG_PARTS:
+            if name == "zigzag":
+                add(*zigzag(STRETCH_ROWS + 1), stretch=True)
+            elif name == "right_right_left":
+                add(*right_right_left(STRETCH_ROWS + 2), stretch=True)
+            elif name == "merges_beside_new":
+                add(*merges_beside_new(STRETCH_ROWS // 3 + 1, period_rows=3), stretch=True)
+            else:
+                add_budget(name, STRETCH_ROWS, stretch=True)
     elif set_name == "labels":
         add(*merges_beside_new(6))
     elif set_name == "reclaim":
@@ -498,13 +739,15 @@ def frames_of(set_name, generator):
     return frames
 
 
-def write_vectors(folder, frames, generator, stretch=False):
+def write_vectors(folder, frames, generator):
     case_names = []
     run_lines = []
     expected_lines = []
     row_lines = []
     global_row = 0
-    for frame_index, (cases, image, gap, timed) in enumerate(frames):
+    stretch = False
+    for frame_index, (cases, image, gap, timed, stretch_start) in enumerate(frames):
+        stretch = stretch or stretch_start
         rows = [runs_of(pixels) for pixels in image]
         # every seventh random frame ends without its last-row mark, and the
         # next frame's first row closes it
@@ -523,7 +766,7 @@ def write_vectors(folder, frames, generator, stretch=False):
             previous = len(rows[y - 1]) if y else 0
             row_lines.append("%08x" % (len(runs) | (previous << 9) | (int(timed) << 18) | (int(y == 0) << 19)
                                       | (case_names.index(cases[y]) << 20) | (int(stretch) << 27)
-                                      | (int(last) << 28)))
+                                      | (int(last) << 28) | (int(stretch_start and y == 0) << 29)))
         for record in components(rows):
             deadline = global_row + record["ymax"] + 1
             word = (record["xmax"] | (record["xmin"] << 13) | (record["area"] << 26)
@@ -544,15 +787,55 @@ def write_vectors(folder, frames, generator, stretch=False):
     return "frames %d rows %d runs %d components %d" % (len(frames), global_row, len(run_lines), len(expected_lines))
 
 
+# STREAM BENCH IMAGES
+# Per case, NAME.hex holds one 8192-pixel row a line (column 0 in the lowest
+# bit) and NAME.flags its flags: [0] first row of a frame, [7:1] kind. Each
+# row is drawn from its runs_of runs, so that a narrow image row is widened
+# and a row of more than 280 runs is cut, as the tracker bench sees them.
+STREAM_CASES = list(BUDGET_CASES) + list(NOTE_CASES)
+
+
+def write_stream(folder, names, rows, generator):
+    case_lines = []
+    for name in names:
+        kinds = []
+        pixel_lines = []
+        flag_lines = []
+        for frame_kinds, image in budget_frames(name, rows, generator):
+            for y, pixels in enumerate(image):
+                value = 0
+                for start, end, copper in runs_of(pixels):
+                    if copper:
+                        value |= ((1 << (end - start + 1)) - 1) << start
+                if frame_kinds[y] not in kinds:
+                    kinds.append(frame_kinds[y])
+                pixel_lines.append("%02048x" % value)
+                flag_lines.append("%02x" % (int(y == 0) | (kinds.index(frame_kinds[y]) << 1)))
+        for suffix, lines in ((".hex", pixel_lines), (".flags", flag_lines)):
+            with open(os.path.join(folder, name + suffix), "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+        case_lines.append(" ".join([name, str(len(pixel_lines))] + kinds))
+    with open(os.path.join(folder, "stream_cases.txt"), "w") as handle:
+        handle.write("\n".join(case_lines) + "\n")
+    return "stream cases %d" % len(case_lines)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
     parser.add_argument("seed", nargs="?", type=int, default=1)
     parser.add_argument("--set", default="default", choices=["default", "long", "labels", "reclaim"])
+    parser.add_argument("--part", choices=LONG_PARTS, help="one stretch of the long set")
+    parser.add_argument("--stream", action="store_true", help="write images for the stream bench")
+    parser.add_argument("--cases", default=",".join(STREAM_CASES), help="stream cases, comma separated")
+    parser.add_argument("--rows", type=int, default=24, help="rows of each stream case")
     args = parser.parse_args()
     generator = random.Random(args.seed)
-    frames = frames_of(args.set, generator)
-    print(write_vectors(args.folder, frames, generator, stretch=args.set == "long"))
+    if args.stream:
+        print(write_stream(args.folder, args.cases.split(","), args.rows, generator))
+        return
+    frames = frames_of(args.set, generator, args.part)
+    print(write_vectors(args.folder, frames, generator))
 
 
 if __name__ == "__main__":
