@@ -478,6 +478,16 @@ def op_bound(rows, generator):
     return [(kinds, [below if y % 2 else above for y in range(rows)])]
 
 
+def op_bound_frames(rows, generator):
+    """The op-bound row as the second row of two-row frames.
+
+    Under a frame's first row every entry is its own root, so each run with
+    a find also merges, as in the first op-bound row of a longer frame.
+    """
+    above, below = op_bound_rows()
+    return [(["op_bound_frame_above", "op_bound_frame"], [above, below]) for _ in range(max(1, rows // 2))]
+
+
 def merges_alternate(rows, generator):
     """ST: each merge moves the statistics unit's active word.
 
@@ -493,7 +503,8 @@ def merges_alternate(rows, generator):
         merged[3 * j + 1] = merged[3 * j]
     frames = []
     for _ in range(max(1, rows // 3)):
-        frames.append((["stripes", "stripes", "merges_alternate"], [stripes, stripes, merged]))
+        kinds = ["merges_alternate_stripes"] * 2 + ["merges_alternate"]
+        frames.append((kinds, [stripes, stripes, merged]))
     return frames
 
 
@@ -591,7 +602,7 @@ def short_frames(length):
     """
     def frames(rows, generator):
         image = [LEFT if y % 2 == 0 else RIGHT for y in range(length)]
-        kinds = ["row%d" % (y + 1) for y in range(length)]
+        kinds = ["frames%d_row%d" % (length, y + 1) for y in range(length)]
         return [(kinds, image) for _ in range(max(1, rows // length))]
     return frames
 
@@ -623,6 +634,7 @@ def merges_new_frames(rows, generator):
 
 BUDGET_CASES = {
     "op_bound": op_bound,
+    "op_bound_frames": op_bound_frames,
     "merges_alternate": merges_alternate,
     "chase": chase,
     "extractor_slow": extractor_slow,

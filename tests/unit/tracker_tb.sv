@@ -2,9 +2,9 @@
 
 module tracker_tb;
 
-  localparam MAX_RUNS = 1000000;
-  localparam MAX_RECORDS = 300000;
-  localparam MAX_ROWS = 8000;
+  localparam MAX_RUNS = 4200000;
+  localparam MAX_RECORDS = 1000000;
+  localparam MAX_ROWS = 16000;
   localparam MAX_CASES = 128;
   localparam ROW_BUDGET = 560;
   localparam BACKLOG_MARGIN = 2250;   // the specification, section Throughput
@@ -20,6 +20,15 @@ module tracker_tb;
 `ifndef LIVE_LABEL_BOUND
   `define LIVE_LABEL_BOUND 490
 `endif
+`ifndef ROW_CHASE_PER_ENTRY
+  `define ROW_CHASE_PER_ENTRY 278
+`endif
+`ifndef LABEL_WAIT_BOUND
+  `define LABEL_WAIT_BOUND 3824
+`endif
+`ifndef LABEL_WAIT_FIRST_BOUND
+  `define LABEL_WAIT_FIRST_BOUND 6624
+`endif
 
   integer i;
   integer j;
@@ -33,7 +42,7 @@ module tracker_tb;
   // VECTORS
   // rows.hex: [8:0] runs, [17:9] runs of the row above, [18] timed, [19] first
   // row of its frame, [26:20] case, [27] part of a long stretch, [28] marked as
-  // its frame's last row
+  // its frame's last row, [29] first row of a stretch
   reg [39:0]  runs [0:MAX_RUNS-1];
   reg [127:0] expected [0:MAX_RECORDS-1];
   reg [31:0]  rows [0:MAX_ROWS-1];
@@ -241,8 +250,9 @@ module tracker_tb;
 
   // LONG STRETCHES
   // The backlog against the line period is carried from row to row and never
-  // drops below zero.
-  localparam MAX_STRETCHES = 8;
+  // drops below zero. A closing pass followed by a frame of the same stretch
+  // adds its cycles, with no line of its own.
+  localparam MAX_STRETCHES = 32;
   integer stretch_total = 0;
   integer stretch_case    [0:MAX_STRETCHES-1];
   integer stretch_rows    [0:MAX_STRETCHES-1];
@@ -330,6 +340,28 @@ module tracker_tb;
       alias_label[i] = 9'd0;
     end
   end
+
+  integer bound_rows = 0;
+
+  task automatic stretch_add(input integer cycles, input integer budget, input integer rows);
+    integer s;
+    s = stretch_total - 1;
+    stretch_rows[s] = stretch_rows[s] + rows;
+    stretch_cycles[s] = stretch_cycles[s] + cycles;
+    if ((rows > 0) && (cycles > stretch_worst[s])) begin
+      stretch_worst[s] = cycles;
+    end
+    stretch_backlog[s] = stretch_backlog[s] + cycles - budget;
+    if (stretch_backlog[s] < 0) begin
+      stretch_backlog[s] = 0;
+    end
+    if (stretch_backlog[s] > stretch_peak[s]) begin
+      stretch_peak[s] = stretch_backlog[s];
+    end
+    if ((stretch_backlog[s] > BACKLOG_MARGIN) && (stretch_margin[s] < 0)) begin
+      stretch_margin[s] = stretch_rows[s] - 1;
+    end
+  endtask
 
   task automatic fail(input string text);
     failures = failures + 1;
@@ -514,8 +546,17 @@ module tracker_tb;
       if (run_count !== row_word[8:0]) begin
         fail($sformatf("row %0d: run_count %0d, expected %0d", rows_done, run_count, row_word[8:0]));
       end
-      if (row_word[19]) begin
-        if (row_word[27] && (stretch_total < MAX_STRETCHES)) begin
+      if (row_chase > `ROW_CHASE_PER_ENTRY * row_word[17:9]) begin
+        fail($sformatf("row %0d: %0d chase steps, above %0d for %0d runs above (%0s)", rows_done, row_chase,
+                       `ROW_CHASE_PER_ENTRY * row_word[17:9], row_word[17:9], case_name[row_word[26:20]]));
+      end
+      if (row_wait > (row_word[19] ? `LABEL_WAIT_FIRST_BOUND : `LABEL_WAIT_BOUND)) begin
+        fail($sformatf("row %0d: %0d label-wait cycles, above the bound of %0d (%0s)", rows_done, row_wait,
+                       row_word[19] ? `LABEL_WAIT_FIRST_BOUND : `LABEL_WAIT_BOUND, case_name[row_word[26:20]]));
+      end
+      bound_rows = bound_rows + 1;
+      if (row_word[29]) begin
+        if (stretch_total < MAX_STRETCHES) begin
           stretch_case[stretch_total] = row_case;
           stretch_rows[stretch_total] = 0;
           stretch_worst[stretch_total] = 0;
@@ -563,24 +604,9 @@ module tracker_tb;
         end else begin
           passes = passes + 1;
         end
-        if (row_word[27] && (stretch_total > 0)) begin
-          k = stretch_total - 1;
-          stretch_rows[k] = stretch_rows[k] + 1;
-          stretch_cycles[k] = stretch_cycles[k] + interval;
-          if (interval > stretch_worst[k]) begin
-            stretch_worst[k] = interval;
-          end
-          stretch_backlog[k] = stretch_backlog[k] + interval - ROW_BUDGET;
-          if (stretch_backlog[k] < 0) begin
-            stretch_backlog[k] = 0;
-          end
-          if (stretch_backlog[k] > stretch_peak[k]) begin
-            stretch_peak[k] = stretch_backlog[k];
-          end
-          if ((stretch_backlog[k] > BACKLOG_MARGIN) && (stretch_margin[k] < 0)) begin
-            stretch_margin[k] = stretch_rows[k] - 1;
-          end
-        end
+      end
+      if (row_word[27] && !row_word[29] && (stretch_total > 0)) begin
+        stretch_add(interval, ROW_BUDGET, 1);
       end
       row_ops = 0;
       row_chase = 0;
@@ -603,6 +629,14 @@ module tracker_tb;
       row_case = last_word[26:20];
       if (interval > case_closing[row_case]) begin
         case_closing[row_case] = interval;
+      end
+      if (row_chase > `ROW_CHASE_PER_ENTRY * last_word[8:0]) begin
+        fail($sformatf("closing pass of frame %0d: %0d chase steps, above %0d for %0d runs (%0s)", frames_done,
+                       row_chase, `ROW_CHASE_PER_ENTRY * last_word[8:0], last_word[8:0], case_name[row_case]));
+      end
+      bound_rows = bound_rows + 1;
+      if (last_word[27] && (rows_done < row_total) && rows[rows_done][27] && !rows[rows_done][29] && (stretch_total > 0)) begin
+        stretch_add(interval, 0, 0);
       end
       if (frame_done_parity !== frames_done[0]) begin
         fail($sformatf("frame %0d: frame_done_parity %0d", frames_done, frame_done_parity));
@@ -902,6 +936,8 @@ module tracker_tb;
              run_total, row_total, record_total, actual_total, cycle);
     $display("tracker_tb: deepest find %0d steps (bound %0d), most live labels %0d (bound %0d), %0d finds started from an alias",
              deepest, `FIND_DEPTH_BOUND, most_live, `LIVE_LABEL_BOUND, alias_hits);
+    $display("tracker_tb: chase steps and label waits checked in %0d rows and closing passes (bounds %0d a run above, %0d and %0d cycles)",
+             bound_rows, `ROW_CHASE_PER_ENTRY, `LABEL_WAIT_BOUND, `LABEL_WAIT_FIRST_BOUND);
     $display("tracker_tb: %0d label age checks, %0d wrong", age_checks, age_errors);
     $display("tracker_tb: %0d path compressions checked, %0d with a wrong epoch; %0d labels issued again after a closure from the active statistics word",
              compress_checks, compress_errors, active_reissues);
