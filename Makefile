@@ -2,7 +2,7 @@ SHELL := /bin/bash
 BUILD ?= build
 SIGNOFF_CONFIG := signoff/rule_check_engine.toml
 
-.PHONY: all check bench model-test unit-test scan-shift signoff signoff-function signoff-early
+.PHONY: all check bench model-test unit-test tracker-budget scan-shift signoff signoff-function signoff-early
 
 all: place
 
@@ -24,6 +24,10 @@ model-test:
 
 unit-test:
 	python3 scripts/run_unit_benches.py --build $(BUILD)/unit
+
+BUDGET_JOBS ?= 1
+tracker-budget:
+	python3 scripts/tracker_budget.py --build $(BUILD)/tracker-budget --jobs $(BUDGET_JOBS)
 
 scan-shift: $(PLACE_DIR)/placed.v
 	python3 scripts/scan_shift.py $< --build $(BUILD)/scan-shift --log $(PLACE_DIR)/place.log

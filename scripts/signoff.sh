@@ -31,6 +31,9 @@ run_step() {
 # SIGN-OFF COMMAND
 run_step signoff signoff run signoff/rule_check_engine.toml -j "$threads" "${record[@]}"
 
+# OWN CHECKS OF THE RTL
+run_step tracker_budget make tracker-budget
+
 # OWN CHECKS OF THE FINAL LAYOUT
 run_step floorplan make check_floorplan
 run_step clock_report make clock_report

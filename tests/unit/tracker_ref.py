@@ -485,7 +485,7 @@ def op_bound_frames(rows, generator):
     a find also merges, as in the first op-bound row of a longer frame.
     """
     above, below = op_bound_rows()
-    return [(["op_bound_frame_above", "op_bound_frame"], [above, below]) for _ in range(max(1, rows // 2))]
+    return [(["op_bound_frame_above", "op_bound_frame"], [above, below]) for _ in range(-(-rows // 2))]
 
 
 def merges_alternate(rows, generator):
@@ -502,7 +502,7 @@ def merges_alternate(rows, generator):
     for j in range(93):
         merged[3 * j + 1] = merged[3 * j]
     frames = []
-    for _ in range(max(1, rows // 3)):
+    for _ in range(-(-rows // 3)):
         kinds = ["merges_alternate_stripes"] * 2 + ["merges_alternate"]
         frames.append((kinds, [stripes, stripes, merged]))
     return frames
@@ -560,7 +560,7 @@ def chain_walks(inner=9, levels=11):
 
 def chase(rows, generator):
     kinds, image = chain_walks()
-    return [(kinds, image) for _ in range(max(1, rows // len(image)))]
+    return [(kinds, image) for _ in range(-(-rows // len(image)))]
 
 
 def cluster_row():
@@ -603,7 +603,7 @@ def short_frames(length):
     def frames(rows, generator):
         image = [LEFT if y % 2 == 0 else RIGHT for y in range(length)]
         kinds = ["frames%d_row%d" % (length, y + 1) for y in range(length)]
-        return [(kinds, image) for _ in range(max(1, rows // length))]
+        return [(kinds, image) for _ in range(-(-rows // length))]
     return frames
 
 
@@ -616,7 +616,7 @@ def repeated(make, kind):
     """Frames of a fixed directed case, repeated."""
     def frames(rows, generator):
         cases, image = make()
-        return [([kind] * len(image), image) for _ in range(max(1, rows // len(image)))]
+        return [([kind] * len(image), image) for _ in range(-(-rows // len(image)))]
     return frames
 
 
@@ -694,7 +694,7 @@ STRETCH_ROWS = 1000
 LONG_PARTS = ["zigzag", "right_right_left", "merges_beside_new"] + list(BUDGET_CASES)
 
 
-def frames_of(set_name, generator, part=None):
+def frames_of(set_name, generator, part=None, stretch_rows=STRETCH_ROWS):
     frames = []
 
     def add(cases, image, gap=0, timed=True, stretch=False):
@@ -735,13 +735,13 @@ def frames_of(set_name, generator, part=None):
     elif set_name == "long":
         for name in [part] if part else LONG_PARTS:
             if name == "zigzag":
-                add(*zigzag(STRETCH_ROWS + 1), stretch=True)
+                add(*zigzag(stretch_rows + 1), stretch=True)
             elif name == "right_right_left":
-                add(*right_right_left(STRETCH_ROWS + 2), stretch=True)
+                add(*right_right_left(stretch_rows + 2), stretch=True)
             elif name == "merges_beside_new":
-                add(*merges_beside_new(STRETCH_ROWS // 3 + 1, period_rows=3), stretch=True)
+                add(*merges_beside_new(stretch_rows // 3 + 1, period_rows=3), stretch=True)
             else:
-                add_budget(name, STRETCH_ROWS, stretch=True)
+                add_budget(name, stretch_rows, stretch=True)
     elif set_name == "labels":
         add(*merges_beside_new(6))
     elif set_name == "reclaim":
@@ -840,13 +840,13 @@ def main():
     parser.add_argument("--part", choices=LONG_PARTS, help="one stretch of the long set")
     parser.add_argument("--stream", action="store_true", help="write images for the stream bench")
     parser.add_argument("--cases", default=",".join(STREAM_CASES), help="stream cases, comma separated")
-    parser.add_argument("--rows", type=int, default=24, help="rows of each stream case")
+    parser.add_argument("--rows", type=int, help="rows of each stream case (24) or long stretch (1,000)")
     args = parser.parse_args()
     generator = random.Random(args.seed)
     if args.stream:
-        print(write_stream(args.folder, args.cases.split(","), args.rows, generator))
+        print(write_stream(args.folder, args.cases.split(","), args.rows or 24, generator))
         return
-    frames = frames_of(args.set, generator, args.part)
+    frames = frames_of(args.set, generator, args.part, args.rows or STRETCH_ROWS)
     print(write_vectors(args.folder, frames, generator))
 
 

@@ -1,0 +1,206 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import os
+import re
+import subprocess
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "unit"))
+from run_unit_benches import BENCHES, build_bench  # noqa: E402
+from tracker_ref import BUDGET_CASES, LONG_PARTS, NOTE_CASES  # noqa: E402
+
+KEY = "tracker_row_budget"
+ROW_BUDGET = 560
+STRETCH_ROWS = 1000
+INLINE_CASES = ["zigzag", "zigzag_narrow", "rrl", "finding2", "finding3", "random", "random_narrow", "sparse",
+                "edges", "changes"]
+SHORT_FRAMES = {"frames%d" % length: length for length in range(1, 7)}
+
+
+def stretch_rows(name):
+    """Short frames run 1,000 frames, every other case 1,000 rows."""
+    return STRETCH_ROWS * SHORT_FRAMES.get(name, 1)
+
+
+def cases():
+    listed = [("stream", name) for name in INLINE_CASES + list(BUDGET_CASES) + list(NOTE_CASES)]
+    listed += [("tracker", name) for name in LONG_PARTS]
+    return listed
+
+
+# RUNS
+def run(command, log, timeout):
+    """Run a command into a log; None on timeout."""
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return None
+    with open(log, "w") as handle:
+        handle.write(result.stdout)
+        handle.write(result.stderr)
+    return result
+
+
+def stream_case(name, build, timeout):
+    folder = os.path.join(build, "stream", name)
+    os.makedirs(folder, exist_ok=True)
+    rows = stretch_rows(name)
+    plusargs = ["+case=" + name, "+rows=%d" % rows, "+limit=%d" % (2 * ROW_BUDGET * rows + 200000)]
+    if name not in INLINE_CASES:
+        made = run(["python3", "tests/unit/tracker_ref.py", folder, "1", "--stream", "--cases", name,
+                    "--rows", str(rows)], os.path.join(folder, "vectors.log"), timeout)
+        if made is None or made.returncode != 0:
+            return {"error": "vectors not written"}
+        plusargs.append("+vectors=" + folder)
+    result = run([os.path.join(build, "stream", "obj", "bench")] + plusargs, os.path.join(folder, "bench.log"),
+                 timeout)
+    if result is None:
+        return {"error": "timeout after %d s" % timeout}
+    return parse_stream(result)
+
+
+def parse_stream(result):
+    lines = result.stdout.splitlines()
+    backlog = [line for line in lines if line.startswith("BACKLOG ")]
+    worst = [line for line in lines if line.startswith("WORST ")]
+    tally = [line for line in lines if re.match(r"\d+ passed, \d+ failed", line)]
+    if result.returncode != 0 or not backlog or not worst or not tally:
+        return {"error": "unparsed output, exit code %d" % result.returncode}
+    fields = dict(item.split("=", 1) for item in backlog[-1].split()[1:])
+    rows = [dict(item.split("=", 1) for item in line.split()[1:]) for line in worst]
+    figures = {
+        "worst": max(int(row["max"]) for row in rows if row["kind"] != "first"),
+        "pace": float(fields["pace"]),
+        "rows": int(fields["rows"]),
+        "survived": int(fields["survived"]),
+        "chases": max(int(row["chases"]) for row in rows),
+        "label_waits": max(int(row["label_waits"]) for row in rows),
+        "fails": [line for line in lines if line.startswith("FAIL")],
+    }
+    if int(tally[-1].split()[2]) != 0 and not figures["fails"]:
+        figures["fails"] = [tally[-1]]
+    return figures
+
+
+def tracker_part(name, build, timeout):
+    folder = os.path.join(build, "tracker", name)
+    os.makedirs(folder, exist_ok=True)
+    made = run(["python3", "tests/unit/tracker_ref.py", folder, "1", "--set", "long", "--part", name,
+                "--rows", str(stretch_rows(name))], os.path.join(folder, "vectors.log"), timeout)
+    if made is None or made.returncode != 0:
+        return {"error": "vectors not written"}
+    result = run([os.path.join(build, "tracker", "obj", "bench"), "+vectors=" + folder],
+                 os.path.join(folder, "bench.log"), timeout)
+    if result is None:
+        return {"error": "timeout after %d s" % timeout}
+    return parse_tracker(result)
+
+
+def parse_tracker(result):
+    lines = result.stdout.splitlines()
+    stretch = [line for line in lines if line.startswith("STRETCH ")]
+    tally = [line for line in lines if re.match(r"\d+ passed, \d+ failed", line)]
+    if result.returncode != 0 or len(stretch) != 1 or not tally:
+        return {"error": "unparsed output, exit code %d" % result.returncode}
+    found = re.search(r": (\d+) rows in \d+ cycles, ([\d.]+) a row, worst (\d+);", stretch[0])
+    if not found:
+        return {"error": "unparsed stretch line"}
+    rows = int(found.group(1))
+    lasts = re.search(r"lasts (\d+) consecutive rows \(measured\)", stretch[0])
+    chases = [int(value) for value in re.findall(r"at most (\d+) chase steps", result.stdout)]
+    waits = [int(value) for value in re.findall(r"and (\d+) wait cycles in a row", result.stdout)]
+    figures = {
+        "worst": int(found.group(3)),
+        "pace": float(found.group(2)),
+        "rows": rows,
+        "survived": int(lasts.group(1)) if lasts else rows,
+        "chases": max(chases, default=0),
+        "label_waits": max(waits, default=0),
+        "fails": [line for line in lines if line.startswith("FAIL")],
+    }
+    if int(tally[-1].split()[2]) != 0 and not figures["fails"]:
+        figures["fails"] = [tally[-1]]
+    return figures
+
+
+# SUMMARY
+def verdict(figures):
+    if "error" in figures:
+        return False, figures["error"]
+    reasons = []
+    if figures["worst"] > ROW_BUDGET:
+        reasons.append("rows over %d" % ROW_BUDGET)
+    if figures["survived"] < figures["rows"]:
+        reasons.append("TRACK_LAG")
+    others = [line for line in figures["fails"]
+              if not re.search(r"cycles for \d+ runs|track lag in case", line)]
+    if others:
+        reasons.append("%d other failures, first: %s" % (len(others), others[0]))
+    if figures["fails"] and not reasons:
+        reasons.append(figures["fails"][0])
+    return not reasons, ", ".join(reasons)
+
+
+def summary(bench, name, figures):
+    ok, reasons = verdict(figures)
+    label = "%s %s" % (bench, name)
+    if "error" in figures:
+        return ok, "%s %-28s cannot run: %s  FAIL" % (KEY, label, reasons)
+    return ok, ("%s %-28s worst %4d  pace %6.1f  survived %5d of %5d rows  chase %4d  label waits %4d  %s%s"
+                % (KEY, label, figures["worst"], figures["pace"], figures["survived"], figures["rows"],
+                   figures["chases"], figures["label_waits"], "PASS" if ok else "FAIL",
+                   "" if ok else " (%s)" % reasons))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build/tracker-budget")
+    parser.add_argument("--jobs", type=int, default=1, choices=range(1, 7), help="cases run side by side")
+    parser.add_argument("--timeout", type=int, default=1200, help="seconds a case may take")
+    parser.add_argument("--define", action="append", default=[],
+                        help="NAME=VALUE for both benches, to lower a bound and see its check fire")
+    parser.add_argument("names", nargs="*", help="cases to run, all by default")
+    args = parser.parse_args()
+    os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+    started = time.time()
+
+    built = {}
+    for bench, top in (("stream", "stream"), ("tracker", "tracker_long")):
+        folder = os.path.join(args.build, bench)
+        os.makedirs(folder, exist_ok=True)
+        result = build_bench(BENCHES[top], folder, args.define)
+        built[bench] = result.returncode == 0
+        if not built[bench]:
+            print(result.stderr[-3000:])
+
+    chosen = [item for item in cases() if not args.names or item[1] in args.names]
+
+    def work(item):
+        bench, name = item
+        if not built[bench]:
+            return item, {"error": "bench does not build"}
+        if bench == "stream":
+            return item, stream_case(name, args.build, args.timeout)
+        return item, tracker_part(name, args.build, args.timeout)
+
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for item, figures in pool.map(work, chosen):
+            results[item] = figures
+
+    failed = 0
+    for item in chosen:
+        ok, line = summary(item[0], item[1], results[item])
+        failed += 0 if ok else 1
+        print(line, flush=True)
+    print("%s: %d cases, %d pass, %d fail, %.0f s" % (KEY, len(chosen), len(chosen) - failed, failed,
+                                                      time.time() - started))
+    print("%s: %s" % (KEY, "PASS" if failed == 0 and chosen else "FAIL"))
+    return 0 if failed == 0 and chosen else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
