@@ -1013,8 +1013,8 @@ estimate that one-row frames of 280 runs need about 290 cycles for the row
 and 290 for the pass, 580 against 560, and reach TRACK_LAG after about 112
 frames. Two-row frames whose second row is a split-then-wide row need about
 ``290 + 569 + 430 = 1,289`` cycles against 1,120 and reach it after about
-13 frames. No bench runs these short-frame stretches, and the tracker sets
-no minimum frame length of its own.
+13 frames. The own check of section Verification runs these stretches, and
+the tracker sets no minimum frame length of its own.
 
 Size and timing
 ---------------
@@ -1091,3 +1091,33 @@ section Rate changes. It checks every run against its row, and fails on a
 row over 560 cycles and on TRACK_LAG. The run check was seen to fail on an
 extractor that skips every group but the first. The bench does not check
 closures, which the unit and top-level benches do.
+
+The own check ``tracker_row_budget`` (``make tracker-budget``, a step of
+``make signoff``) runs both benches on the rows of table Per-row bounds with
+two runs an op. ``tracker_ref.py`` draws each case once, as run frames for
+the tracker bench and, with ``--stream``, as 8192-pixel rows for the stream
+bench. The stream bench runs its own patterns, the new cases and the
+directed cases above for 1,000 rows each, and the frames of one to six rows
+for 1,000 frames each. The tracker bench runs its long set one stretch at a
+time. Both benches fail a find of more than 278 steps, a row or closing pass
+with more than 278 chase steps for each run of the row above, and a row with
+more than 3,824 label-wait cycles, or 6,624 in a frame's first row. The check
+prints the worst row, the pace and the rows before TRACK_LAG of every case,
+and passes only when no row takes more than 560 cycles and no case reaches
+TRACK_LAG.
+
+The new cases are these.
+
+* Op-bound rows, in which each run with a find is followed by a new run and
+  a pure split that ends the taken entry, so that no two runs pair. The row
+  takes 466 ops (commit 0f29e68), the most that the pairing rule allows. The
+  table's 490 counts a block of ``L`` runs as ``L / 2 + 1`` ops, which a
+  block of one run never reaches.
+* Merges that alternate colours, 93 in a row, each moving the statistics
+  unit's active word.
+* A merge chain of 11 roots under nine nested U traces, walked once for each
+  trace's right leg, 107 chase steps in one row.
+* A colour change at the start of every 128-pixel group ahead of a wide last
+  run over 279 one-pixel entries.
+* Back-to-back frames of one to six split-then-wide rows, and dense random
+  rows.
