@@ -3,7 +3,7 @@
 module tracker_tb;
 
   localparam MAX_RUNS = 4200000;
-  localparam MAX_RECORDS = 1000000;
+  localparam MAX_RECORDS = 2000000;
   localparam MAX_ROWS = 16000;
   localparam MAX_CASES = 128;
   localparam ROW_BUDGET = 560;
