@@ -47,6 +47,9 @@ frozen_job=$!
 run_step eco_signoff signoff run signoff/rule_check_engine_eco.toml -j "$threads" "${record[@]}" &
 eco_job=$!
 
+# OWN CHECKS OF THE RTL
+run_step tracker_budget make tracker-budget
+
 # OWN CHECKS OF THE FINAL LAYOUT
 run_step floorplan make check_floorplan
 run_step clock_report make clock_report
