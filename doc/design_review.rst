@@ -606,8 +606,9 @@ Review of two runs an op
      - high
      - A pair also needs ``c2`` to end after ``c1``, which a row's last run
        never allows (the design note, section Two runs an op).
-     - tracker unit bench, stream bench (split-then-wide stretches)
-     - open
+     - tracker unit bench (its pairing model fails from row 25 on a build
+       without the condition)
+     - fixed
    * - A2
      - Five run ends in the first word of each of 55 groups ahead of a wide
        bare run over 279 one-pixel entries of a right row: the extractor
@@ -626,7 +627,7 @@ Review of two runs an op
      - The cost model is stated as ``max(1, ceil(e / 2))`` a word, so a row
        costs the extractor at most 363 cycles.
      - extractor unit bench
-     - open
+     - fixed in the design note
    * - A4
      - The specification and the earlier review answers still give 559 and
        421 ops, and a row of eight-column periods over one-pixel entries
@@ -634,5 +635,5 @@ Review of two runs an op
      - low
      - The op bound is ``P + 187 <= 467`` in the design note, and the
        specification is brought to it.
-     - tracker unit bench
-     - open
+     - tracker unit bench (case ``op_bound``, 466 ops)
+     - fixed in the design note
