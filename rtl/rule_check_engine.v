@@ -306,6 +306,10 @@ module rule_check_engine #(
     .run_frame_last    (run_frame_last),
     .run_parity        (run_parity),
     .run_cut           (run_cut),
+    // lane 1 stays idle until the run extractor drives it
+    .run_next_valid    (1'b0),
+    .run_next_ready    (),
+    .run_next_end      (13'd0),
     .comp_valid        (comp_valid),
     .comp_copper       (comp_copper),
     .comp_border       (comp_border),
@@ -326,6 +330,9 @@ module rule_check_engine #(
   wire ev_pinhole;
   wire ev_spur;
   wire ev_defect_dropped;
+  wire        lag_taken;
+  wire [11:0] lag_first_row;
+  wire [11:0] lag_last_row;
 
   defect_classifier u_defect_classifier (
     .clk               (clk),
@@ -346,6 +353,9 @@ module rule_check_engine #(
     .comp_ymax         (comp_ymax),
     .comp_terminals    (comp_terminals),
     .frame_done        (frame_done),
+    .lag_taken         (lag_taken),
+    .lag_first_row     (lag_first_row),
+    .lag_last_row      (lag_last_row),
     .defect_data       (defect_data),
     .defect_valid      (defect_valid),
     .defect_ready      (defect_ready),
@@ -396,6 +406,9 @@ module rule_check_engine #(
     .err_line_orphan   (err_line_orphan),
     .run_count         (run_count),
     .run_count_valid   (run_count_valid),
+    .lag_taken         (lag_taken),
+    .lag_first_row     (lag_first_row),
+    .lag_last_row      (lag_last_row),
     .line_radii        (line_radii),
     .closure_settings  (closure_settings)
   );

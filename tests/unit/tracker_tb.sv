@@ -2,9 +2,9 @@
 
 module tracker_tb;
 
-  localparam MAX_RUNS = 1000000;
-  localparam MAX_RECORDS = 300000;
-  localparam MAX_ROWS = 8000;
+  localparam MAX_RUNS = 4200000;
+  localparam MAX_RECORDS = 2000000;
+  localparam MAX_ROWS = 16000;
   localparam MAX_CASES = 128;
   localparam ROW_BUDGET = 560;
   localparam BACKLOG_MARGIN = 2250;   // the specification, section Throughput
@@ -20,6 +20,15 @@ module tracker_tb;
 `ifndef LIVE_LABEL_BOUND
   `define LIVE_LABEL_BOUND 490
 `endif
+`ifndef ROW_CHASE_PER_ENTRY
+  `define ROW_CHASE_PER_ENTRY 278
+`endif
+`ifndef LABEL_WAIT_BOUND
+  `define LABEL_WAIT_BOUND 3824
+`endif
+`ifndef LABEL_WAIT_FIRST_BOUND
+  `define LABEL_WAIT_FIRST_BOUND 6624
+`endif
 
   integer i;
   integer j;
@@ -33,7 +42,7 @@ module tracker_tb;
   // VECTORS
   // rows.hex: [8:0] runs, [17:9] runs of the row above, [18] timed, [19] first
   // row of its frame, [26:20] case, [27] part of a long stretch, [28] marked as
-  // its frame's last row
+  // its frame's last row, [29] first row of a stretch
   reg [39:0]  runs [0:MAX_RUNS-1];
   reg [127:0] expected [0:MAX_RECORDS-1];
   reg [31:0]  rows [0:MAX_ROWS-1];
@@ -90,16 +99,23 @@ module tracker_tb;
   end
 
   // DRIVER
+  // Lane 1 shows the run after lane 0 when no idle cycles come before it.
   reg         started = 1'b0;
   integer     run_index = 0;
   reg [7:0]   gap_left = 8'd0;
   wire [39:0] word = runs[run_index];
+  wire [39:0] next_word = runs[run_index + 1];
   wire        run_valid = started && (run_index < run_total) && (gap_left == 8'd0);
   wire        run_ready;
+  wire        run_next_valid = run_valid && (run_index + 1 < run_total) && (next_word[39:32] == 8'd0);
+  wire        run_next_ready;
 
   always @(posedge clk) begin
     if (started) begin
-      if (run_valid && run_ready) begin
+      if (run_valid && run_ready && run_next_valid && run_next_ready) begin
+        run_index <= run_index + 2;
+        gap_left <= runs[run_index + 2][39:32];
+      end else if (run_valid && run_ready) begin
         run_index <= run_index + 1;
         gap_left <= runs[run_index + 1][39:32];
       end else if (gap_left != 8'd0) begin
@@ -139,6 +155,9 @@ module tracker_tb;
     .run_frame_last    (word[30]),
     .run_parity        (word[31]),
     .run_cut           (1'b0),
+    .run_next_valid    (run_next_valid),
+    .run_next_ready    (run_next_ready),
+    .run_next_end      (next_word[12:0]),
     .comp_valid        (comp_valid),
     .comp_copper       (comp_copper),
     .comp_border       (comp_border),
@@ -188,6 +207,103 @@ module tracker_tb;
   wire [1:0]  probe_statistics_kind = u_dut.u_statistics.head_kind;
   wire [2:0]  probe_statistics_done = u_dut.u_statistics.issue_done;
   wire [8:0]  probe_statistics_label = u_dut.u_statistics.head_label;
+  wire        probe_pair = u_dut.op_pair;
+  wire        probe_list_write = u_dut.list_write_enable;
+  wire        probe_list_packed = (u_dut.list_write_data[41:26] == 16'd0);
+
+  // PAIRED OPS
+  // The design note's rule, section Paired ops, applied to the runs of a row
+  // and the row above. A run pairs with the next one when it shows on lane 1,
+  // and both end inside the window's first entry, which an earlier run of
+  // the row connected. The window's first entry is the first one that the
+  // previous run left, as in section The sweep.
+  integer row_first_run [0:MAX_ROWS-1];
+
+  initial begin
+    #1;
+    k = 0;
+    for (i = 0; i < row_total; i = i + 1) begin
+      row_first_run[i] = k;
+      k = k + rows[i][8:0];
+    end
+  end
+
+  function automatic integer expected_pairs(input integer row);
+    integer above;
+    integer above_count;
+    integer here;
+    integer here_count;
+    integer head;
+    integer m;
+    integer n;
+    integer reach;
+    integer last_end;
+    reg     last_copper;
+    reg     taken [0:511];
+    reg [39:0] run;
+    reg [39:0] second;
+    reg [39:0] entry;
+    integer pairs;
+    pairs = 0;
+    if (rows[row][19]) begin
+      return 0;
+    end
+    above = row_first_run[row - 1];
+    above_count = rows[row - 1][8:0];
+    here = row_first_run[row];
+    here_count = rows[row][8:0];
+    for (m = 0; m < above_count; m = m + 1) begin
+      taken[m] = 1'b0;
+    end
+    head = 0;
+    m = 0;
+    while (m < here_count) begin
+      run = runs[here + m];
+      second = runs[here + m + 1];
+      entry = runs[above + head];
+      if ((m + 1 < here_count) && (second[39:32] == 8'd0) && (head < above_count) && taken[head] &&
+          (entry[12:0] > second[12:0])) begin
+        pairs = pairs + 1;
+        last_end = second[12:0];
+        last_copper = second[26];
+        m = m + 2;
+      end else begin
+        reach = run[26] ? 1 : 0;
+        for (n = head; n < above_count; n = n + 1) begin
+          entry = runs[above + n];
+          if ((entry[26] == run[26]) && (entry[25:13] <= run[12:0] + reach) && (entry[12:0] + reach >= run[25:13])) begin
+            taken[n] = 1'b1;
+          end
+        end
+        last_end = run[12:0];
+        last_copper = run[26];
+        m = m + 1;
+      end
+      entry = runs[above + head];
+      while ((head < above_count) && ((entry[12:0] < last_end) ||
+             ((entry[12:0] == last_end) && !(entry[26] && !last_copper)))) begin
+        head = head + 1;
+        entry = runs[above + head];
+      end
+    end
+    return pairs;
+  endfunction
+
+  integer row_pairs = 0;
+  integer row_packed = 0;
+  integer row_words = 0;
+  integer pair_model;
+  integer pair_checks = 0;
+  integer pair_errors = 0;
+  integer case_pairs [0:MAX_CASES-1];
+  integer case_most_pairs [0:MAX_CASES-1];
+
+  initial begin
+    for (i = 0; i < MAX_CASES; i = i + 1) begin
+      case_pairs[i] = 0;
+      case_most_pairs[i] = 0;
+    end
+  end
 
   // MONITOR
   reg [127:0] actual [0:MAX_RECORDS-1];
@@ -241,8 +357,9 @@ module tracker_tb;
 
   // LONG STRETCHES
   // The backlog against the line period is carried from row to row and never
-  // drops below zero.
-  localparam MAX_STRETCHES = 8;
+  // drops below zero. A closing pass followed by a frame of the same stretch
+  // adds its cycles, with no line of its own.
+  localparam MAX_STRETCHES = 32;
   integer stretch_total = 0;
   integer stretch_case    [0:MAX_STRETCHES-1];
   integer stretch_rows    [0:MAX_STRETCHES-1];
@@ -330,6 +447,28 @@ module tracker_tb;
       alias_label[i] = 9'd0;
     end
   end
+
+  integer bound_rows = 0;
+
+  task automatic stretch_add(input integer cycles, input integer budget, input integer rows);
+    integer s;
+    s = stretch_total - 1;
+    stretch_rows[s] = stretch_rows[s] + rows;
+    stretch_cycles[s] = stretch_cycles[s] + cycles;
+    if ((rows > 0) && (cycles > stretch_worst[s])) begin
+      stretch_worst[s] = cycles;
+    end
+    stretch_backlog[s] = stretch_backlog[s] + cycles - budget;
+    if (stretch_backlog[s] < 0) begin
+      stretch_backlog[s] = 0;
+    end
+    if (stretch_backlog[s] > stretch_peak[s]) begin
+      stretch_peak[s] = stretch_backlog[s];
+    end
+    if ((stretch_backlog[s] > BACKLOG_MARGIN) && (stretch_margin[s] < 0)) begin
+      stretch_margin[s] = stretch_rows[s] - 1;
+    end
+  endtask
 
   task automatic fail(input string text);
     failures = failures + 1;
@@ -487,6 +626,15 @@ module tracker_tb;
     if (probe_op) begin
       row_ops = row_ops + 1;
     end
+    if (probe_op && probe_pair) begin
+      row_pairs = row_pairs + 1;
+    end
+    if (probe_list_write) begin
+      row_words = row_words + 1;
+      if (probe_list_packed) begin
+        row_packed = row_packed + 1;
+      end
+    end
     if (probe_chase_step) begin
       row_chase = row_chase + 1;
     end
@@ -514,8 +662,30 @@ module tracker_tb;
       if (run_count !== row_word[8:0]) begin
         fail($sformatf("row %0d: run_count %0d, expected %0d", rows_done, run_count, row_word[8:0]));
       end
-      if (row_word[19]) begin
-        if (row_word[27] && (stretch_total < MAX_STRETCHES)) begin
+      pair_model = expected_pairs(rows_done);
+      pair_checks = pair_checks + 1;
+      if ((row_pairs != pair_model) || (row_packed != pair_model) || (row_words != row_word[8:0] - pair_model)) begin
+        pair_errors = pair_errors + 1;
+        fail($sformatf("row %0d: %0d paired ops, %0d packed words in %0d words, the pairing rule gives %0d pairs",
+                       rows_done, row_pairs, row_packed, row_words, pair_model));
+      end else begin
+        passes = passes + 1;
+      end
+      case_pairs[row_case] = case_pairs[row_case] + row_pairs;
+      if (row_pairs > case_most_pairs[row_case]) begin
+        case_most_pairs[row_case] = row_pairs;
+      end
+      if (row_chase > `ROW_CHASE_PER_ENTRY * row_word[17:9]) begin
+        fail($sformatf("row %0d: %0d chase steps, above %0d for %0d runs above (%0s)", rows_done, row_chase,
+                       `ROW_CHASE_PER_ENTRY * row_word[17:9], row_word[17:9], case_name[row_word[26:20]]));
+      end
+      if (row_wait > (row_word[19] ? `LABEL_WAIT_FIRST_BOUND : `LABEL_WAIT_BOUND)) begin
+        fail($sformatf("row %0d: %0d label-wait cycles, above the bound of %0d (%0s)", rows_done, row_wait,
+                       row_word[19] ? `LABEL_WAIT_FIRST_BOUND : `LABEL_WAIT_BOUND, case_name[row_word[26:20]]));
+      end
+      bound_rows = bound_rows + 1;
+      if (row_word[29]) begin
+        if (stretch_total < MAX_STRETCHES) begin
           stretch_case[stretch_total] = row_case;
           stretch_rows[stretch_total] = 0;
           stretch_worst[stretch_total] = 0;
@@ -563,26 +733,14 @@ module tracker_tb;
         end else begin
           passes = passes + 1;
         end
-        if (row_word[27] && (stretch_total > 0)) begin
-          k = stretch_total - 1;
-          stretch_rows[k] = stretch_rows[k] + 1;
-          stretch_cycles[k] = stretch_cycles[k] + interval;
-          if (interval > stretch_worst[k]) begin
-            stretch_worst[k] = interval;
-          end
-          stretch_backlog[k] = stretch_backlog[k] + interval - ROW_BUDGET;
-          if (stretch_backlog[k] < 0) begin
-            stretch_backlog[k] = 0;
-          end
-          if (stretch_backlog[k] > stretch_peak[k]) begin
-            stretch_peak[k] = stretch_backlog[k];
-          end
-          if ((stretch_backlog[k] > BACKLOG_MARGIN) && (stretch_margin[k] < 0)) begin
-            stretch_margin[k] = stretch_rows[k] - 1;
-          end
-        end
+      end
+      if (row_word[27] && !row_word[29] && (stretch_total > 0)) begin
+        stretch_add(interval, ROW_BUDGET, 1);
       end
       row_ops = 0;
+      row_pairs = 0;
+      row_packed = 0;
+      row_words = 0;
       row_chase = 0;
       row_wait = 0;
       row_deepest = 0;
@@ -604,6 +762,14 @@ module tracker_tb;
       if (interval > case_closing[row_case]) begin
         case_closing[row_case] = interval;
       end
+      if (row_chase > `ROW_CHASE_PER_ENTRY * last_word[8:0]) begin
+        fail($sformatf("closing pass of frame %0d: %0d chase steps, above %0d for %0d runs (%0s)", frames_done,
+                       row_chase, `ROW_CHASE_PER_ENTRY * last_word[8:0], last_word[8:0], case_name[row_case]));
+      end
+      bound_rows = bound_rows + 1;
+      if (last_word[27] && (rows_done < row_total) && rows[rows_done][27] && !rows[rows_done][29] && (stretch_total > 0)) begin
+        stretch_add(interval, 0, 0);
+      end
       if (frame_done_parity !== frames_done[0]) begin
         fail($sformatf("frame %0d: frame_done_parity %0d", frames_done, frame_done_parity));
       end
@@ -614,6 +780,9 @@ module tracker_tb;
       links_now = 0;
       links_before = 0;
       row_ops = 0;
+      row_pairs = 0;
+      row_packed = 0;
+      row_words = 0;
       row_chase = 0;
       row_wait = 0;
       row_deepest = 0;
@@ -878,6 +1047,9 @@ module tracker_tb;
       if (case_closing[i] >= 0) begin
         $display("CLOSING %0s: slowest closing pass %0d cycles", case_name[i], case_closing[i]);
       end
+      if (case_pairs[i] > 0) begin
+        $display("PAIRS %0s: %0d paired ops, at most %0d in a row", case_name[i], case_pairs[i], case_most_pairs[i]);
+      end
     end
     for (i = 0; i < stretch_total; i = i + 1) begin
       if (stretch_rows[i] == 0) begin
@@ -902,9 +1074,12 @@ module tracker_tb;
              run_total, row_total, record_total, actual_total, cycle);
     $display("tracker_tb: deepest find %0d steps (bound %0d), most live labels %0d (bound %0d), %0d finds started from an alias",
              deepest, `FIND_DEPTH_BOUND, most_live, `LIVE_LABEL_BOUND, alias_hits);
+    $display("tracker_tb: chase steps and label waits checked in %0d rows and closing passes (bounds %0d a run above, %0d and %0d cycles)",
+             bound_rows, `ROW_CHASE_PER_ENTRY, `LABEL_WAIT_BOUND, `LABEL_WAIT_FIRST_BOUND);
     $display("tracker_tb: %0d label age checks, %0d wrong", age_checks, age_errors);
     $display("tracker_tb: %0d path compressions checked, %0d with a wrong epoch; %0d labels issued again after a closure from the active statistics word",
              compress_checks, compress_errors, active_reissues);
+    $display("tracker_tb: %0d rows checked against the pairing rule, %0d wrong", pair_checks, pair_errors);
     $display("%0d passed, %0d failed", passes, failures);
     $finish;
   end
