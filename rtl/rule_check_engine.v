@@ -237,13 +237,11 @@ module rule_check_engine #(
   wire        run_lag;
   wire        run_next_valid;
   wire [12:0] run_next_end;
+  wire        run_next_ready;
   wire        ev_row_cut;
   wire        ev_track_lag;
   wire [8:0]  run_count;
   wire        run_count_valid;
-
-  // Lane 1 stays untaken until the tracker takes two runs an op
-  wire        run_next_ready = 1'b0;
 
   run_extractor u_run_extractor (
     .clk             (clk),
@@ -307,9 +305,9 @@ module rule_check_engine #(
     .run_parity        (run_parity),
     .run_cut           (run_cut),
     // lane 1 stays idle until the run extractor drives it
-    .run_next_valid    (1'b0),
-    .run_next_ready    (),
-    .run_next_end      (13'd0),
+    .run_next_valid    (run_next_valid),
+    .run_next_ready    (run_next_ready),
+    .run_next_end      (run_next_end),
     .comp_valid        (comp_valid),
     .comp_copper       (comp_copper),
     .comp_border       (comp_border),

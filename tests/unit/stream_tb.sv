@@ -65,7 +65,7 @@ module stream_tb;
   wire         run_cut;
   wire         run_next_valid;
   wire [12:0]  run_next_end;
-  wire         run_next_ready = 1'b0;
+  wire         run_next_ready;
   wire         ev_row_cut;
   wire         ev_track_lag;
   wire [8:0]   extract_count;
@@ -129,7 +129,7 @@ module stream_tb;
     .run_row_last (run_row_last), .run_row_first (run_row_first),
     .run_frame_first (run_frame_first), .run_frame_last (run_frame_last),
     .run_parity (run_parity), .run_cut (run_cut),
-    .run_next_valid (1'b0), .run_next_ready (), .run_next_end (13'd0),
+    .run_next_valid (run_next_valid), .run_next_ready (run_next_ready), .run_next_end (run_next_end),
     .comp_valid (comp_valid), .comp_copper (), .comp_border (), .comp_area (),
     .comp_xmin (), .comp_xmax (), .comp_ymin (), .comp_ymax (), .comp_terminals (),
     .comp_parity (), .frame_done (frame_done), .frame_done_parity (),
@@ -482,7 +482,7 @@ module stream_tb;
   end
 
   // RUN CHECK
-  // Every run that the tracker takes must match the pixels of its row.
+  // Every run that the tracker takes on either lane must match the pixels of its row.
   row_t   sent [0:15];
   integer sent_rows = 0;
   integer stream_row = 0;
@@ -504,6 +504,25 @@ module stream_tb;
         run_errors = run_errors + 1;
         if (run_errors < 10) begin
           $display("FAIL run %0d-%0d copper %0d does not match row %0d", run_start, run_end, run_copper, stream_row);
+        end
+      end
+      if (run_next_valid && run_next_ready) begin
+        int start;
+        row_t next_row;
+        bit colour;
+        start = run_row_last ? 0 : run_end + 1;
+        next_row = run_row_last ? sent[(stream_row + 1) % 16] : row;
+        colour = next_row[start];
+        bad = run_row_last ? 1'b0 : (colour == run_copper);
+        for (int x = start; x <= run_next_end; x++) begin
+          if (next_row[x] != colour) bad = 1'b1;
+        end
+        if (run_next_end != WIDTH - 1 && next_row[run_next_end + 1] == colour) bad = 1'b1;
+        if (bad) begin
+          run_errors = run_errors + 1;
+          if (run_errors < 10) begin
+            $display("FAIL lane 1 run %0d-%0d does not match row %0d", start, run_next_end, stream_row);
+          end
         end
       end
       if (run_row_last) stream_row = stream_row + 1;
