@@ -1055,10 +1055,40 @@ cycle, and the scanner finds them more slowly, which the review of the rate
 plan raised as its fourth finding. The rows above stay within 560 cycles
 with them.
 
-The run extractor does not drive lane 1 yet, so the top level and the
-stream bench tie ``run_next_valid`` low and run one run an op. The stream
-bench's row figures stay within one cycle of those at commit 16e8d3a, and
-the top-level bench passes its ten tests.
+Since commit 81a149f the run extractor drives lane 1, and the top level and
+the stream bench connect it. The stream bench checks the runs of both lanes
+against their rows, and every one matches. Its worst rows, 40 of each base
+case and 24 of each file case, change as below, and the top-level bench
+passes its eleven tests.
+
+.. list-table:: Worst stream-bench rows, lane 1 tied low and connected
+   :header-rows: 1
+
+   * - case
+     - tied low
+     - connected
+   * - split-then-wide (``zigzag``)
+     - 583
+     - 482
+   * - right, right, left
+     - 578
+     - 492
+   * - packed row (review of the rate plan, finding 2)
+     - 579
+     - 558
+   * - a run-end cluster in every 512-pixel group (``sparse``)
+     - 578
+     - 492
+   * - merges beside new components
+     - 698
+     - 564
+   * - frames of four or six rows
+     - 716
+     - 597
+   * - bridges (finding 3), ``op_bound``, ``extractor_slow``, frames of two
+       rows
+     - 579, 672, 634, 716
+     - unchanged
 
 Find depth
 ----------
