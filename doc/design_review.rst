@@ -625,7 +625,7 @@ Review of two runs an op
        word, above the stated 396.
      - low
      - The cost model is stated as ``max(1, ceil(e / 2))`` a word, so a row
-       costs the extractor at most 363 cycles.
+       costs the extractor at most 364 cycles.
      - extractor unit bench
      - fixed in the design note
    * - A4
