@@ -565,7 +565,8 @@ Attempts
      - ``tracker-rate-3``, commit 0f421cf
    * - 4
      - two runs an op: two run lanes, paired ops inside a taken entry, packed
-       run-list words, groups of four words (section Two runs an op)
+       run-list words, groups of four words, a held statistics word per
+       colour (section Two runs an op)
      - yes
      - ``tracker-rate-4``
 
@@ -990,6 +991,39 @@ the backlog stays within its margin. The benches measure the rows that
 reach these bounds: the op-bound blocks, merges that alternate colours, a
 long merge chain, a change in every group ahead of a wide run over 279
 entries, and back-to-back frames of one to six rows.
+
+Held statistics words
+~~~~~~~~~~~~~~~~~~~~~
+
+With two runs an op, the rows over 560 cycles that remain in the stream
+bench are held up by ST. The statistics unit keeps one active word for both
+colours, so merges that alternate between colours cost three accesses each
+(a write-back, a read of the winner and a read of the loser). The unit
+therefore holds one word per colour, and a merge keeps its word where it
+can.
+
+* Every request carries its colour. Merges, flushes and closures use the
+  held word of that colour, and a new component the word of its own colour.
+* A merge whose winner is held reads the loser, as before. A merge whose
+  loser is held reads the winner, folds it into the held word and relabels
+  the held word as the winner, one access in place of three. The loser's
+  ST word is dead from then on, because its label is linked.
+* A merge with neither label held writes the held word back when it is
+  dirty, loads the winner and then reads the loser, as before.
+* A flush or closure of a held word needs no access. A closure drops the
+  held word, and a new request for a label that either colour holds drops
+  that held word, so a label issued again never meets the closed
+  component's word.
+* A flush of a word that is not held is still a read and a write two cycles
+  apart, and no access to its address may pass it.
+
+The per-row ST bound drops to ``2P + N <= 700`` accesses, since a merge
+now costs at most three only when neither of its labels is held, which
+happens at most once for each change of the active root of a colour, and
+each such change follows a find. The rows that come near the bound are
+flushes of words that are not held. A frame's first row and the closing
+pass before it still need one ST access per run each, so back-to-back
+one-row frames stay above the line period.
 
 What stays as before: one find a cycle on PT port A, one ST port with its
 eight-entry ring, the label scanner and its sweep, and the union by open
