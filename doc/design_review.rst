@@ -15,7 +15,7 @@ flags changed the plan, and each change had its own review in the same way,
 with only the requirements and the changed plan, reporting only faults it
 could show: P1 to P9, F1 to F11 and L1 to L12 below. Attempt 4 at the
 tracker rate, two runs an op, was reviewed the same way before its RTL (A1
-to A4).
+to A4), and so was its held statistics word per colour (H1 to H4).
 
 A fix counts as fixed once the tests that cover it pass. A ``+test=`` name is
 a run of the top-level testbench, which has ten (``workload``, ``radii``,
@@ -636,4 +636,55 @@ Review of two runs an op
      - The op bound is ``P + 187 <= 467`` in the design note, and the
        specification is brought to it.
      - tracker unit bench (case ``op_bound``, 466 ops)
+     - fixed in the design note
+
+Review of the held statistics words
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 16 10
+
+   * -
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+     - status
+   * - H1
+     - A merge relabels the copper held word from B to A and reads ST[A].
+       A flush of A follows in the next cycle, finds A not yet held, and
+       reads and writes ST[A] around the fold, so the held word loses the
+       flushed area. A closure behind such a merge can also leave before
+       the fold.
+     - high
+     - The held word takes its label when the read is issued, the returning
+       word is folded in, and a closure or write-back waits for every read
+       that folds into the held word.
+     - tracker unit bench
+     - open
+   * - H2
+     - The colour of a paired op's new-component request is not stated. Taken
+       from the op's colour, a bare new run ``n`` would go to the copper
+       held word and a later bare closure of ``n`` would read a stale word.
+     - medium
+     - A new component's request carries the new run's colour.
+     - tracker unit bench
+     - open
+   * - H3
+     - Whether a new component writes ST or becomes a held word is
+       ambiguous. Both together make the bound ``2P + 2N = 840``.
+     - medium
+     - A new component is one ST write and leaves the held words alone. The
+       drop on a new request becomes an assertion.
+     - tracker unit bench
+     - open
+   * - H4
+     - The bound ``2P + N <= 700`` holds, but the reason given ties the
+       three-access merges to changes of the active root, which new runs
+       also make.
+     - low
+     - The argument counts one take for each merge with neither label
+       held.
+     - design note
      - fixed in the design note

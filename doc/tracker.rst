@@ -1002,26 +1002,39 @@ colours, so merges that alternate between colours cost three accesses each
 therefore holds one word per colour, and a merge keeps its word where it
 can.
 
-* Every request carries its colour. Merges, flushes and closures use the
-  held word of that colour, and a new component the word of its own colour.
+* Every request carries its colour. A new component's request carries the
+  new run's colour, which in a paired op is the opposite of the entry's.
+  Merges, flushes and closures use the held word of their colour.
+* A new component is one ST write (ymin, empty extent), as before, and
+  leaves both held words alone. A label is issued again only after its
+  closure or two rows after its link, and either has taken it out of the
+  held words, so an assertion checks that no held word names the label of
+  a new request.
 * A merge whose winner is held reads the loser, as before. A merge whose
   loser is held reads the winner, folds it into the held word and relabels
   the held word as the winner, one access in place of three. The loser's
   ST word is dead from then on, because its label is linked.
 * A merge with neither label held writes the held word back when it is
-  dirty, loads the winner and then reads the loser, as before.
-* A flush or closure of a held word needs no access. A closure drops the
-  held word, and a new request for a label that either colour holds drops
-  that held word, so a label issued again never meets the closed
-  component's word.
-* A flush of a word that is not held is still a read and a write two cycles
-  apart, and no access to its address may pass it.
+  dirty, clears the held word, names it the winner and folds in the
+  winner's word and then the loser's.
+* The held word takes its new label when the read is issued, and the word
+  that returns is folded into the register, never loaded over it, so a
+  flush of the new label that arrives during the read is kept. A closure or
+  a write-back of a held word waits until every read that folds into it
+  has returned.
+* A flush or closure of a held word needs no access, and a closure drops
+  it. A flush of a word that is not held is still a read and a write two
+  cycles apart, and no access to its address may pass it.
 
-The per-row ST bound drops to ``2P + N <= 700`` accesses, since a merge
-now costs at most three only when neither of its labels is held, which
-happens at most once for each change of the active root of a colour, and
-each such change follows a find. The rows that come near the bound are
-flushes of words that are not held. A frame's first row and the closing
+The per-row ST bound drops to ``2P + N <= 700`` accesses. Each
+previous-row entry gives at most one request and each new run one. A flush
+of a word that is not held costs two, a closure at most one, a new
+component one, and a merge one, or three when neither label is held. After
+a merge the held word of its colour is the winner, which is that colour's
+active root, so a merge with neither label held must follow a take (a
+run's first connection to an untaken entry, which costs nothing) since the
+last merge of that colour. Each take thus pays for at most one such merge,
+and two entries cost at most four. A frame's first row and the closing
 pass before it still need one ST access per run each, so back-to-back
 one-row frames stay above the line period.
 
