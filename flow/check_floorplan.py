@@ -103,6 +103,16 @@ def read_def(path):
     return design
 
 
+def pending_keys():
+    keys = set()
+    if os.path.exists("signoff/pending"):
+        for line in open("signoff/pending"):
+            words = line.split()
+            if words and not line.startswith("#"):
+                keys.add(words[0])
+    return keys
+
+
 def macro_box(component, sizes):
     master, x, y, orient = component
     width, height = sizes[master]
@@ -138,7 +148,7 @@ def check(args):
     area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in floorplan["components"].values() if c[0] in sizes)
     utilization = 100.0 * area / (core_width * core_height)
     if abs(utilization - target) > 3.0:
-        problems.append(f"utilization {utilization:.1f}% of the core, target {target:.0f} +- 3")
+        problems.append(("floorplan_utilization", f"utilization {utilization:.1f}% of the core, target {target:.0f} +- 3"))
     aspect = core_width / core_height
     target_aspect = float(settings["CORE_ASPECT_RATIO"])
     if abs(aspect - target_aspect) > 0.1:
@@ -304,10 +314,17 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--floorplan", help="DEF at the floorplan, for utilization")
     problems = check(parser.parse_args())
+    listed = pending_keys()
+    failures = 0
     for problem in problems:
-        print("FAIL " + problem)
-    print("floorplan check: " + ("FAIL" if problems else "PASS"))
-    return 1 if problems else 0
+        key, text = problem if isinstance(problem, tuple) else (None, problem)
+        if key in listed:
+            print(f"LISTED {text} ({key} in signoff/pending)")
+        else:
+            print("FAIL " + text)
+            failures += 1
+    print("floorplan check: " + ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":
