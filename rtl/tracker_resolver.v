@@ -502,7 +502,7 @@ module tracker_resolver (
         write_run_address = next_active_label[lane];
         write_run_data = linked_word(epoch, stage2_address);
         request_run_valid = 1'b1;
-        request_run = {KIND_MERGE, stage2_address, next_active_label[lane], 16'd0, 13'd8191, 13'd0, 19'd0};
+        request_run = {KIND_MERGE, stage2_address, next_active_label[lane], 16'd0, 13'd8191, 13'd0, 4'd0, lane, 14'd0};
         next_active_label[lane] = stage2_address;
         next_active_count[lane] = next_active_count[lane] + found_count - 9'd1;
         next_active_terms[lane] = terminal_sum(next_active_terms[lane], found_terms);
@@ -517,7 +517,7 @@ module tracker_resolver (
         next_active_terms[lane] = terminal_sum(next_active_terms[lane], found_terms);
         next_active_dirty[lane] = 1'b1;
         request_run_valid = 1'b1;
-        request_run = {KIND_MERGE, next_active_label[lane], stage2_address, 16'd0, 13'd8191, 13'd0, 19'd0};
+        request_run = {KIND_MERGE, next_active_label[lane], stage2_address, 16'd0, 13'd8191, 13'd0, 4'd0, lane, 14'd0};
       end
       next_run_delta = merge_delta(next_run_delta, stage2_delta);
     end
