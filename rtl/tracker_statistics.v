@@ -41,7 +41,7 @@ module tracker_statistics (
   localparam [2:0] DONE_LOAD         = 3'd1;
   localparam [2:0] DONE_FOLD_DATA    = 3'd2;
   localparam [2:0] DONE_FOLD_DELTA   = 3'd3;
-  localparam [2:0] DONE_CLOSE_ACTIVE = 3'd4;
+  localparam [2:0] DONE_CLOSE_HELD   = 3'd4;
   localparam [2:0] DONE_CLOSE_DATA   = 3'd5;
   localparam [2:0] DONE_UPDATE       = 3'd6;
 
@@ -62,7 +62,7 @@ module tracker_statistics (
   endfunction
 
   // REQUEST QUEUE
-  // {kind, label a, label b, delta, terminals, copper, row, frame end, parity}
+  // {kind, label a, label b, delta, terminals, colour, row, frame end, parity}
   // The queue is a ring, so an entry is written once and never shifted.
   reg [80:0] queue [0:DEPTH-1];
   reg [3:0]  count;
@@ -83,13 +83,13 @@ module tracker_statistics (
 
   assign request_space = DEPTH - count;
 
-  // ACTIVE WORD
-  // The issue side tracks which label is active, and the completion side
-  // builds the word two cycles later.
-  reg        active_valid;
-  reg [8:0]  active_label;
-  reg        active_dirty;
-  reg [53:0] active_word;
+  // HELD WORDS
+  // One word per colour. The issue side names its label and marks it dirty,
+  // and the completion side builds the word two cycles later.
+  reg [1:0]  held_valid;
+  reg [8:0]  held_label [0:1];
+  reg [1:0]  held_dirty;
+  reg [53:0] held_word [0:1];
 
   // PIPELINE
   reg        stage1_valid;
@@ -113,6 +113,15 @@ module tracker_statistics (
 
   wire pipeline_clear = !stage1_valid && !stage2_valid;
 
+  // actions in flight that change a held word
+  wire stage1_folds = stage1_valid && ((stage1_done == DONE_LOAD) || (stage1_done == DONE_FOLD_DATA) ||
+                                       (stage1_done == DONE_FOLD_DELTA));
+  wire stage2_folds = stage2_valid && ((stage2_done == DONE_LOAD) || (stage2_done == DONE_FOLD_DATA) ||
+                                       (stage2_done == DONE_FOLD_DELTA));
+  wire [1:0] folds_pending;
+  assign folds_pending[0] = (stage1_folds && !stage1_copper) || (stage2_folds && !stage2_copper);
+  assign folds_pending[1] = (stage1_folds && stage1_copper) || (stage2_folds && stage2_copper);
+
   // CLOSE requests queued or in flight
   reg [4:0] close_count;
   assign closures_pending = (close_count != 5'd0);
@@ -126,11 +135,21 @@ module tracker_statistics (
   reg        issue_valid;
   reg [2:0]  issue_done;
   reg        head_pop;
-  reg        next_active_valid;
-  reg [8:0]  next_active_label;
-  reg        next_active_dirty;
+  reg [1:0]  next_held_valid;
+  reg [8:0]  next_held_label [0:1];
+  reg [1:0]  next_held_dirty;
 
-  wire head_active = active_valid && (active_label == head_label);
+  // Both colours are compared and the request's colour picks one, which
+  // keeps the select after the compare.
+  wire [1:0] label_match;
+  wire [1:0] loser_match;
+  assign label_match[0] = held_valid[0] && (held_label[0] == head_label);
+  assign label_match[1] = held_valid[1] && (held_label[1] == head_label);
+  assign loser_match[0] = held_valid[0] && (held_label[0] == head_loser);
+  assign loser_match[1] = held_valid[1] && (held_label[1] == head_loser);
+  wire head_held = label_match[head_copper];
+  wire loser_held = loser_match[head_copper];
+  wire colour_dirty = held_valid[head_copper] && held_dirty[head_copper];
 
   always @(*) begin
     issue_enable = 1'b0;
@@ -140,9 +159,11 @@ module tracker_statistics (
     issue_valid = 1'b0;
     issue_done = DONE_NONE;
     head_pop = 1'b0;
-    next_active_valid = active_valid;
-    next_active_label = active_label;
-    next_active_dirty = active_dirty;
+    for (i = 0; i < 2; i = i + 1) begin
+      next_held_valid[i] = held_valid[i];
+      next_held_label[i] = held_label[i];
+      next_held_dirty[i] = held_dirty[i];
+    end
     if (count != 4'd0) begin
       case (head_kind)
         KIND_NEW: begin
@@ -150,44 +171,52 @@ module tracker_statistics (
           issue_write = 1'b1;
           issue_data = {10'd0, head_row, 16'd0, 13'd8191, 13'd0};
           head_pop = 1'b1;
-          if (head_active) begin
-            next_active_valid = 1'b0;
-          end
         end
         KIND_MERGE: begin
-          if (head_active) begin
+          if (head_held) begin
             issue_enable = 1'b1;
             issue_address = head_loser;
             issue_valid = 1'b1;
             issue_done = DONE_FOLD_DATA;
-            next_active_dirty = 1'b1;
+            next_held_dirty[head_copper] = 1'b1;
             head_pop = 1'b1;
-          end else if (active_valid && active_dirty) begin
-            if (pipeline_clear) begin
+          end else if (loser_held) begin
+            // The held word takes the winner's label now, so a flush or a
+            // close of the winner behind this merge finds it held. The
+            // winner's word folds in two cycles later, ahead of them.
+            issue_enable = 1'b1;
+            issue_valid = 1'b1;
+            issue_done = DONE_FOLD_DATA;
+            next_held_label[head_copper] = head_label;
+            next_held_dirty[head_copper] = 1'b1;
+            head_pop = 1'b1;
+          end else if (colour_dirty) begin
+            // write-back once every fold into the word has landed
+            if (!folds_pending[head_copper]) begin
               issue_enable = 1'b1;
               issue_write = 1'b1;
-              issue_address = active_label;
-              issue_data = {10'd0, active_word};
-              next_active_valid = 1'b0;
-              next_active_dirty = 1'b0;
+              issue_address = held_label[head_copper];
+              issue_data = {10'd0, held_word[head_copper]};
+              next_held_valid[head_copper] = 1'b0;
+              next_held_dirty[head_copper] = 1'b0;
             end
           end else begin
             issue_enable = 1'b1;
             issue_valid = 1'b1;
             issue_done = DONE_LOAD;
-            next_active_valid = 1'b1;
-            next_active_label = head_label;
-            next_active_dirty = 1'b0;
+            next_held_valid[head_copper] = 1'b1;
+            next_held_label[head_copper] = head_label;
+            next_held_dirty[head_copper] = 1'b0;
           end
         end
         KIND_FLUSH: begin
-          if (head_active) begin
+          if (head_held) begin
             issue_valid = 1'b1;
             issue_done = DONE_FOLD_DELTA;
-            next_active_dirty = 1'b1;
+            next_held_dirty[head_copper] = 1'b1;
             head_pop = 1'b1;
           end else begin
-            // read, add and write back, leaving the active word alone
+            // read, add and write back, leaving the held words alone
             issue_enable = 1'b1;
             issue_valid = 1'b1;
             issue_done = DONE_UPDATE;
@@ -197,10 +226,10 @@ module tracker_statistics (
         default: begin
           issue_valid = 1'b1;
           head_pop = 1'b1;
-          if (head_active) begin
-            issue_done = DONE_CLOSE_ACTIVE;
-            next_active_valid = 1'b0;
-            next_active_dirty = 1'b0;
+          if (head_held) begin
+            issue_done = DONE_CLOSE_HELD;
+            next_held_valid[head_copper] = 1'b0;
+            next_held_dirty[head_copper] = 1'b0;
           end else begin
             issue_enable = 1'b1;
             issue_done = DONE_CLOSE_DATA;
@@ -244,9 +273,10 @@ module tracker_statistics (
       count <= 4'd0;
       read_pointer <= 3'd0;
       write_pointer <= 3'd0;
-      active_valid <= 1'b0;
-      active_label <= 9'd0;
-      active_dirty <= 1'b0;
+      held_valid <= 2'b00;
+      held_label[0] <= 9'd0;
+      held_label[1] <= 9'd0;
+      held_dirty <= 2'b00;
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
     end else begin
@@ -254,9 +284,10 @@ module tracker_statistics (
       read_pointer <= read_pointer + {2'b00, head_taken};
       write_pointer <= write_pointer + pushes[2:0];
       if (!blocked) begin
-        active_valid <= next_active_valid;
-        active_label <= next_active_label;
-        active_dirty <= next_active_dirty;
+        held_valid <= next_held_valid;
+        held_label[0] <= next_held_label[0];
+        held_label[1] <= next_held_label[1];
+        held_dirty <= next_held_dirty;
       end
       stage1_valid <= issue_valid && !blocked;
       stage2_valid <= stage1_valid;
@@ -266,6 +297,13 @@ module tracker_statistics (
   always @(posedge clk) begin
     assert (!rst_n || (base + pushes <= DEPTH))
       else $error("tracker_statistics: request queue overflow");
+  end
+
+  // A label is issued again only after its closure or two rows after its
+  // link, and both take it out of the held words.
+  always @(posedge clk) begin
+    assert (!rst_n || !((count != 4'd0) && (head_kind == KIND_NEW) && (label_match != 2'b00)))
+      else $error("tracker_statistics: new component %0d is still held", head_label);
   end
 
   always @(posedge clk) begin
@@ -288,19 +326,24 @@ module tracker_statistics (
   end
 
   // COMPLETION
+  // One fold serves every action. A load folds the read word into an
+  // empty word (a merge's own word is empty), and completions land in
+  // issue order, so nothing else has folded into the held word by then.
   wire [53:0] read_word = statistics_read_data[53:0];
-  wire [53:0] close_word = merge_word(stage2_done == DONE_CLOSE_ACTIVE ? active_word : read_word, stage2_word);
-  assign update_word = merge_word(read_word, stage2_word);
-  wire        close_now = stage2_valid && ((stage2_done == DONE_CLOSE_ACTIVE) || (stage2_done == DONE_CLOSE_DATA));
+  wire [53:0] stage2_held = held_word[stage2_copper];
+  wire        uses_held = (stage2_done == DONE_FOLD_DATA) || (stage2_done == DONE_FOLD_DELTA) ||
+                          (stage2_done == DONE_CLOSE_HELD);
+  wire [53:0] fold_word = merge_word(uses_held ? stage2_held : read_word,
+                                     (stage2_done == DONE_FOLD_DATA) ? read_word : stage2_word);
+  wire        close_now = stage2_valid && ((stage2_done == DONE_CLOSE_HELD) || (stage2_done == DONE_CLOSE_DATA));
+  assign update_word = fold_word;
 
   always @(posedge clk) begin
-    if (stage2_valid) begin
-      case (stage2_done)
-        DONE_LOAD: active_word <= merge_word(read_word, stage2_word);
-        DONE_FOLD_DATA: active_word <= merge_word(active_word, read_word);
-        DONE_FOLD_DELTA: active_word <= merge_word(active_word, stage2_word);
-        default: active_word <= active_word;
-      endcase
+    if (stage2_folds && !stage2_copper) begin
+      held_word[0] <= fold_word;
+    end
+    if (stage2_folds && stage2_copper) begin
+      held_word[1] <= fold_word;
     end
   end
 
@@ -320,15 +363,15 @@ module tracker_statistics (
   always @(posedge clk) begin
     if (close_now) begin
       comp_copper <= stage2_copper;
-      comp_area <= close_word[41:26];
-      comp_xmin <= close_word[25:13];
-      comp_xmax <= close_word[12:0];
-      comp_ymin <= close_word[53:42];
+      comp_area <= fold_word[41:26];
+      comp_xmin <= fold_word[25:13];
+      comp_xmax <= fold_word[12:0];
+      comp_ymin <= fold_word[53:42];
       comp_ymax <= stage2_row;
       comp_terminals <= stage2_terminals;
       comp_parity <= stage2_parity;
-      comp_border <= (close_word[25:13] == 13'd0) || (close_word[12:0] == 13'd8191) ||
-                     (close_word[53:42] == 12'd0) || stage2_frame_end;
+      comp_border <= (fold_word[25:13] == 13'd0) || (fold_word[12:0] == 13'd8191) ||
+                     (fold_word[53:42] == 12'd0) || stage2_frame_end;
     end
   end
 
