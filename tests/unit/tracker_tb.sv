@@ -207,6 +207,10 @@ module tracker_tb;
   wire [1:0]  probe_statistics_kind = u_dut.u_statistics.head_kind;
   wire [2:0]  probe_statistics_done = u_dut.u_statistics.issue_done;
   wire [8:0]  probe_statistics_label = u_dut.u_statistics.head_label;
+  wire        probe_statistics_copper = u_dut.u_statistics.head_copper;
+  wire        probe_relabel = u_dut.u_statistics.loser_held && !u_dut.u_statistics.head_held;
+  wire [1:0]  probe_folds_pending = u_dut.u_statistics.folds_pending;
+  wire        probe_resolve_pair = u_dut.u_resolver.stage2_pair;
   wire        probe_pair = u_dut.op_pair;
   wire        probe_list_write = u_dut.list_write_enable;
   wire        probe_list_packed = (u_dut.list_write_data[41:26] == 16'd0);
@@ -393,6 +397,7 @@ module tracker_tb;
   // ST: new (a root), merge (the loser is linked) and close (free).
   localparam [1:0] KIND_NEW   = 2'd0;
   localparam [1:0] KIND_MERGE = 2'd1;
+  localparam [1:0] KIND_FLUSH = 2'd2;
   localparam [1:0] KIND_CLOSE = 2'd3;
 
   reg     label_root         [0:LABELS-1];
@@ -415,6 +420,39 @@ module tracker_tb;
   integer read_age;
   reg [4:0] label_merge_epoch [0:LABELS-1];
   reg     label_closed_active [0:LABELS-1];
+  // HELD STATISTICS WORDS
+  // Sequences that the design review of the held words named, counted by
+  // case: a merge that relabels a held word, a flush of the winner as the
+  // very next request, a closure of the relabelled word from the held word,
+  // each also while the fold of the winner's word is still in flight, and a
+  // closure of a component that a paired op started in the other colour.
+  integer case_relabels      [0:MAX_CASES-1];
+  integer case_relabel_flush [0:MAX_CASES-1];
+  integer case_flush_folding [0:MAX_CASES-1];
+  integer case_relabel_close [0:MAX_CASES-1];
+  integer case_close_folding [0:MAX_CASES-1];
+  integer case_pair_closed   [0:MAX_CASES-1];
+  reg     label_relabelled   [0:LABELS-1];
+  reg     label_pair_new     [0:LABELS-1];
+  reg     relabel_last = 1'b0;
+  reg [8:0] relabel_winner = 9'd0;
+  integer held_case;
+
+  initial begin
+    for (i = 0; i < MAX_CASES; i = i + 1) begin
+      case_relabels[i] = 0;
+      case_relabel_flush[i] = 0;
+      case_flush_folding[i] = 0;
+      case_relabel_close[i] = 0;
+      case_close_folding[i] = 0;
+      case_pair_closed[i] = 0;
+    end
+    for (i = 0; i < LABELS; i = i + 1) begin
+      label_relabelled[i] = 1'b0;
+      label_pair_new[i] = 1'b0;
+    end
+  end
+
   integer compress_checks = 0;
   integer compress_errors = 0;
   integer active_reissues = 0;
@@ -562,13 +600,53 @@ module tracker_tb;
       end
     end
 
-    // labels closed from the statistics unit's active word and issued again
+    // labels closed from a held statistics word and issued again
     if (probe_statistics_issue && (probe_statistics_kind == KIND_CLOSE)) begin
       label_closed_active[probe_statistics_label] = (probe_statistics_done == 3'd4);
     end
     if (probe_statistics_issue && (probe_statistics_kind == KIND_NEW) && label_closed_active[probe_statistics_label]) begin
       active_reissues = active_reissues + 1;
       label_closed_active[probe_statistics_label] = 1'b0;
+    end
+
+    // held-word sequences, by the case of the row in work (or of the row
+    // that a closing pass follows)
+    held_case = (u_dut.state == 2'd3) ? rows_done - 1 : rows_done;
+    if (held_case >= row_total) begin
+      held_case = row_total - 1;
+    end
+    held_case = (held_case < 0) ? 0 : 32'(rows[held_case][26:20]);
+    if (probe_statistics_issue) begin
+      if ((probe_statistics_kind == KIND_FLUSH) && relabel_last && (probe_statistics_label == relabel_winner)) begin
+        case_relabel_flush[held_case] = case_relabel_flush[held_case] + 1;
+        if (probe_folds_pending[probe_statistics_copper]) begin
+          case_flush_folding[held_case] = case_flush_folding[held_case] + 1;
+        end
+      end
+      relabel_last = 1'b0;
+      if ((probe_statistics_kind == KIND_MERGE) && probe_relabel) begin
+        case_relabels[held_case] = case_relabels[held_case] + 1;
+        relabel_last = 1'b1;
+        relabel_winner = probe_statistics_label;
+        label_relabelled[probe_statistics_label] = 1'b1;
+      end
+      if ((probe_statistics_kind == KIND_CLOSE) && label_relabelled[probe_statistics_label] &&
+          (probe_statistics_done == 3'd4)) begin
+        case_relabel_close[held_case] = case_relabel_close[held_case] + 1;
+        if (probe_folds_pending[probe_statistics_copper]) begin
+          case_close_folding[held_case] = case_close_folding[held_case] + 1;
+        end
+      end
+      if ((probe_statistics_kind == KIND_CLOSE) || (probe_statistics_kind == KIND_NEW)) begin
+        label_relabelled[probe_statistics_label] = 1'b0;
+      end
+    end
+    if (probe_request1 && (probe_request1_data[80:79] == KIND_CLOSE) && label_pair_new[probe_request1_data[78:70]]) begin
+      case_pair_closed[held_case] = case_pair_closed[held_case] + 1;
+      label_pair_new[probe_request1_data[78:70]] = 1'b0;
+    end
+    if (probe_request0 && (probe_request0_data[80:79] == KIND_NEW)) begin
+      label_pair_new[probe_request0_data[78:70]] = probe_resolve_pair;
     end
 
     live = live_roots + links_now + links_before;
@@ -1047,6 +1125,11 @@ module tracker_tb;
       if (case_closing[i] >= 0) begin
         $display("CLOSING %0s: slowest closing pass %0d cycles", case_name[i], case_closing[i]);
       end
+      if ((case_relabels[i] > 0) || (case_pair_closed[i] > 0)) begin
+        $display("HELD %0s: %0d merges relabel a held word, %0d followed at once by a flush of the winner (%0d with the fold in flight), %0d closures of a relabelled held word (%0d with the fold in flight), %0d closures of a paired op's new component",
+                 case_name[i], case_relabels[i], case_relabel_flush[i], case_flush_folding[i], case_relabel_close[i],
+                 case_close_folding[i], case_pair_closed[i]);
+      end
       if (case_pairs[i] > 0) begin
         $display("PAIRS %0s: %0d paired ops, at most %0d in a row", case_name[i], case_pairs[i], case_most_pairs[i]);
       end
@@ -1077,7 +1160,7 @@ module tracker_tb;
     $display("tracker_tb: chase steps and label waits checked in %0d rows and closing passes (bounds %0d a run above, %0d and %0d cycles)",
              bound_rows, `ROW_CHASE_PER_ENTRY, `LABEL_WAIT_BOUND, `LABEL_WAIT_FIRST_BOUND);
     $display("tracker_tb: %0d label age checks, %0d wrong", age_checks, age_errors);
-    $display("tracker_tb: %0d path compressions checked, %0d with a wrong epoch; %0d labels issued again after a closure from the active statistics word",
+    $display("tracker_tb: %0d path compressions checked, %0d with a wrong epoch; %0d labels issued again after a closure from a held statistics word",
              compress_checks, compress_errors, active_reissues);
     $display("tracker_tb: %0d rows checked against the pairing rule, %0d wrong", pair_checks, pair_errors);
     $display("%0d passed, %0d failed", passes, failures);
