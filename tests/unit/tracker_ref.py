@@ -398,6 +398,34 @@ def closed_active_root(islands):
     return ["label of a closed active root issued again"] * len(image), image
 
 
+def relabel_flush(groups=20):
+    """A merge that relabels the held copper word, then a flush of its winner.
+
+    Each group of twelve columns holds a one-pixel leg A, a U-shaped X that
+    starts a row above the others, and a comb C of three teeth. In the row
+    of runs, one run takes A and then X, so X wins and becomes the held
+    word. The next run takes X's right leg and then C's first tooth. C has
+    more open runs and wins, so the loser X is the held word, which is
+    relabelled as C. The next request is the flush of C's second tooth,
+    which the bare run after the merge does not connect. Each merged
+    component must close with X's first row as its ymin, which only X's
+    ST word carries.
+    """
+    width = 12 * groups + 1
+    rows = [[False] * width for _ in range(6)]
+    for group in range(groups):
+        left = 12 * group
+        for column in (2, 3, 4):
+            rows[1][left + column] = True
+        for column in (0, 2, 4, 6, 7, 8, 9, 10):
+            rows[2][left + column] = True
+        for column in (0, 2, 4, 6, 8, 10):
+            rows[3][left + column] = True
+        for column in (0, 1, 2, 4, 5, 6):
+            rows[4][left + column] = True
+    return ["held word relabelled, then flushed"] * len(rows), rows
+
+
 def dense_random(rows, generator):
     image = []
     for _ in range(rows):
@@ -718,6 +746,7 @@ def frames_of(set_name, generator, part=None, stretch_rows=STRETCH_ROWS):
         add(*merges_beside_new(3))
         add(*chain())
         add(*alias_table())
+        add(*relabel_flush())
         add(*compressed_links())
         for islands in (9, 139):
             add(*closed_active_root(islands))
