@@ -220,9 +220,10 @@ Statistics on ST
      - xmax
 
 ST is single-port, so the resolver sends it requests only on four events,
-into an eight-entry ring. The statistics unit keeps one active word in
-registers and processes the ring in order, with reads returning two cycles
-later.
+into an eight-entry ring. Every request carries the colour of its component.
+The statistics unit holds one word per colour in registers (section Held
+statistics words) and processes the ring in order, with reads returning two
+cycles later.
 
 .. list-table:: Statistics requests
    :header-rows: 1
@@ -232,17 +233,18 @@ later.
      - ST accesses
    * - new
      - a run starts a component
-     - 1 write (ymin, empty extent)
+     - 1 write (ymin, empty extent), held words unchanged
    * - merge
      - a root is linked under another
-     - 1 read of the loser; 1 write-back and 1 read when the active word
-       changes to the winner
+     - winner held: 1 read of the loser. Loser held: 1 read of the winner,
+       and the held word is relabelled. Neither: 1 write-back when the held
+       word is dirty, then 1 read of the winner and 1 of the loser
    * - flush
      - an end whose component stays open
-     - none when the root is active, else 1 read and 1 write
+     - none when the root is held, else 1 read and 1 write
    * - close
      - an end that brings the count to zero
-     - none when the root is active, else 1 read
+     - none when the root is held, else 1 read
 
 A flush of a word that is not active is a read, an add and a write of the
 same address two cycles later. That write cycle belongs to the flush, and
@@ -271,10 +273,11 @@ closed component and has already been retired, which is what brought the
 count to zero.
 
 At the closure the resolver drops the colour's active root when it holds the
-label, and the statistics unit drops its active word when it takes the close
-of that word. A new request for a label that is still the active word drops
-it as well. A label issued again therefore starts from the word of its new
-request, never from the closed component's word.
+label, and the statistics unit drops the held word of that colour when it
+takes the close of that word. A merge takes its loser out of the held words.
+A label issued again therefore starts from the word of its new request,
+never from the closed component's word, and an assertion checks that no
+held word names the label of a new request.
 
 A scanner finds the other free labels. It reads PT words in turn on
 whichever port is idle, forwards them like a find, and puts every free or
@@ -934,9 +937,8 @@ at most 280. The table gives what one row can ask of each resource.
        which waits for room
      - a connection or an end writes at most once, a new run once
    * - ST
-     - ``3P + N <= 980`` accesses
-     - a merge that moves the active word costs three, a flush of another
-       word two, a new run one
+     - ``2P + N <= 700`` accesses
+     - section Held statistics words
    * - extractor
      - 364 cycles of words, 368 from the row start
      - two run ends a cycle, 256 words
@@ -975,9 +977,7 @@ These bounds do not add up to 560 or less for every legal row:
   about 635 cycles in all. Under a right row such rows alternate with rows
   of about 430 cycles, so a stretch of them keeps pace on average.
 
-* ST alone allows 980 accesses in a row. The rows that come near it merge
-  across both colours in turn, so that each merge moves the statistics
-  unit's active word.
+* ST alone allows 700 accesses in a row, with a held word per colour.
 * Chase steps are bounded only per find. A row whose components were
   chained by merges can walk a long chain once for each of their entries.
 * A one-row frame of 280 runs makes no pair, because its row has no taken
@@ -996,11 +996,10 @@ Held statistics words
 ~~~~~~~~~~~~~~~~~~~~~
 
 With two runs an op, the rows over 560 cycles that remain in the stream
-bench are held up by ST. The statistics unit keeps one active word for both
+bench were held up by ST. The statistics unit kept one active word for both
 colours, so merges that alternate between colours cost three accesses each
 (a write-back, a read of the winner and a read of the loser). The unit
-therefore holds one word per colour, and a merge keeps its word where it
-can.
+now holds one word per colour, and a merge keeps its word where it can.
 
 * Every request carries its colour. A new component's request carries the
   new run's colour, which in a paired op is the opposite of the entry's.
@@ -1041,6 +1040,118 @@ one-row frames stay above the line period.
 What stays as before: one find a cycle on PT port A, one ST port with its
 eight-entry ring, the label scanner and its sweep, and the union by open
 runs.
+
+The RTL (commit b9c7a74) differs from this plan in three details.
+
+* A merge with neither label held loads the winner's word into the held
+  word when the read returns, in place of clearing the register at issue.
+  Completions land in issue order, so nothing has folded into the new word
+  before the load, and a flush of the winner behind the merge folds in
+  after it.
+* A closure of a held word does not wait. It reads the held word in its
+  completion, after every earlier fold has landed. A write-back waits only
+  for folds into the held word of its own colour (a load, a read of the
+  other label or a flush) in either completion stage.
+* Every completion goes through one fold of 54 bits, whose inputs are the
+  held word of the stage's colour or the read word, and the read word or
+  the request's own word.
+
+.. list-table:: Held statistics words, tracker_statistics
+   :header-rows: 1
+
+   * - register
+     - bits per colour
+     - meaning
+   * - ``held_valid``
+     - 1
+     - the colour has a held word
+   * - ``held_label``
+     - 9
+     - its label, changed when a load or a relabel is issued
+   * - ``held_dirty``
+     - 1
+     - ST is older than the word
+   * - ``held_word``
+     - 54
+     - ymin, area, xmin and xmax, written by completions
+
+Merges now set the colour bit (bit 14) of their request, which was 0
+before.
+
+The own check (``make tracker-budget BUDGET_JOBS=4``) passes 36 of its 47
+cases with held words against 32 at commit 072aafe. The cases that change
+are these, worst row in cycles and rows before TRACK_LAG out of about 1,000.
+
+.. list-table:: Own check cases changed by the held words
+   :header-rows: 1
+
+   * - bench, case
+     - one active word
+     - held word per colour
+   * - stream, ``op_bound``
+     - 672, fails
+     - 488, passes
+   * - stream, ``merges_alternate``
+     - 572, fails
+     - 389, passes
+   * - stream, ``op_bound_frames``
+     - 672, TRACK_LAG after 22
+     - 668, TRACK_LAG after 168
+   * - stream, ``finding3``
+     - 579, fails
+     - 578, fails
+   * - stream, ``find_chain``, ``distances``
+     - 465, 413
+     - 384, 373
+   * - tracker, ``op_bound``
+     - 664, fails
+     - 480, passes
+   * - tracker, ``merges_alternate``
+     - 564, fails
+     - 381, passes
+   * - tracker, ``op_bound_frames``
+     - 664, TRACK_LAG after 18
+     - 480, TRACK_LAG after 134
+
+The other failing cases (``extractor_slow``, ``merges_new``, frames of one,
+two, four and six rows) are unchanged. In the finding-3 rows ST is busy with
+flushes of words that are not held, which still cost a read and a write.
+
+The tracker unit bench counts, by case, the sequences that the review of the
+held words raised (commit 2b89724, seed 1).
+
+.. list-table:: Held-word sequences in the tracker unit bench
+   :header-rows: 1
+
+   * - sequence
+     - cases and count
+   * - merge that relabels a held word, then at once a flush of the winner
+       while the winner's read is in flight
+     - 39 in the directed case of a held word relabelled and then flushed,
+       72 in the random 280-run rows
+   * - closure of a relabelled held word while the read is in flight
+     - 14 in the random frames, 1 each in the directed held-word and
+       compressed-link cases and the random rows
+   * - closure of a new component that a paired op started in the other
+       colour
+     - 1,656 in the split-then-wide rows (wide run first), 1,104 in the
+       right, right, left rows, and most directed cases
+
+In the directed case, each merged component must close with the first row
+of the U trace as its ymin, which only the loser's ST word carries. A
+scratch build whose relabel keeps the loser's label fails all 20 of them,
+and 134 closure checks in the rest of the bench. One whose closure keeps
+the held word fails 61 closure checks. Both stop at the assertion on new
+requests when it is armed.
+
+Synthesis of ``tracker_statistics`` alone with yosys (``synth -flatten``,
+abc to the slow-corner library) gives 5,378 cells with 1,015 flops against
+5,399 with 950 at commit 072aafe. The second word's 65 flops are paid for by
+the single fold. OpenSTA on the tracker synthesized the same way, with
+``repair_design -pre_placement`` and no placement, gives the latest arrival
+through the statistics unit as 5.06 ns (4.67 ns before) against 8.01 ns
+required, through a held word 4.59 ns (4.30 ns), and into ST's enable
+3.85 ns (3.46 ns). These are estimates before scan, placement and sizing.
 
 Measured
 ~~~~~~~~
@@ -1283,7 +1394,8 @@ directed cases takes at most 560 cycles. The kit SRAM models run with the
 wrapper's collision assertion armed.
 
 The directed cases are the ones in the table above, plus a comb of islands,
-a one-row frame and two cases of label reclaim. In the first, 44 finds walk
+a one-row frame, two cases of label reclaim and a held word that is
+relabelled and then flushed (section Held statistics words). In the first, 44 finds walk
 two links in the row after their merge and rewrite their first word, and
 the bench checks that every rewritten word carries its label's merge
 epoch. In the second, a label closed from the statistics unit's active word
