@@ -661,24 +661,25 @@ Review of the held statistics words
      - The held word takes its label when the read is issued, the returning
        word is folded in, and a closure or write-back waits for every read
        that folds into the held word.
-     - tracker unit bench
-     - open
+     - tracker unit bench, case of a held word relabelled and then flushed,
+       random rows and frames (HELD lines)
+     - fixed, commit b9c7a74
    * - H2
      - The colour of a paired op's new-component request is not stated. Taken
        from the op's colour, a bare new run ``n`` would go to the copper
        held word and a later bare closure of ``n`` would read a stale word.
      - medium
      - A new component's request carries the new run's colour.
-     - tracker unit bench
-     - open
+     - tracker unit bench, split-then-wide rows (HELD lines)
+     - fixed, commit b9c7a74
    * - H3
      - Whether a new component writes ST or becomes a held word is
        ambiguous. Both together make the bound ``2P + 2N = 840``.
      - medium
      - A new component is one ST write and leaves the held words alone. The
        drop on a new request becomes an assertion.
-     - tracker unit bench
-     - open
+     - assertion in ``tracker_statistics``, armed in the tracker unit bench
+     - fixed, commit b9c7a74
    * - H4
      - The bound ``2P + N <= 700`` holds, but the reason given ties the
        three-access merges to changes of the active root, which new runs
