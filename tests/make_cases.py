@@ -1026,25 +1026,31 @@ def track_lag():
     return b
 
 
-def split_rows(narrow):
-    """Left and right rows of the split-then-wide pattern with narrow one-pixel runs.
+def packed_rows():
+    """Right and packed rows, the slowest pair that the tracker keeps within the line period.
 
-    The left row holds the one-pixel runs from column 0 and a bare run to
-    the end, the right row a copper run from column 0 and the one-pixel runs
-    at the end. Under a right row the left row's runs split the wide copper
-    run or start components, and its wide run then finds every one-pixel
-    run above it, so the tracker can overlap neither part.
+    The right row is copper from column 0 to 7912 and 279 one-pixel runs
+    after it. The packed row under it has 231 runs of 32 pixels, 48 runs of
+    10 or 11 pixels up to column 7903, and a bare run to the end. Its runs
+    up to column 7903 lie inside the wide copper run above and pair, but the
+    extractor reaches the last run only after about 280 cycles, and that
+    run then needs a find for each of the 279 one-pixel runs above it.
     """
-    left = alternating(0, narrow)
-    right = np.zeros(WIDTH, dtype=np.uint8)
-    right[:WIDTH - narrow] = 1
-    right |= alternating(WIDTH - narrow, narrow, copper_first=False)
-    assert run_count(left) == run_count(right) == narrow + 1
-    return left, right
+    right = np.ones(WIDTH, dtype=np.uint8)
+    right[WIDTH - 279:] = 0
+    right[WIDTH - 278::2] = 1
+    packed = np.zeros(WIDTH, dtype=np.uint8)
+    lengths = [32] * 231 + [10 if k % 3 == 2 else 11 for k in range(48)]
+    start = 0
+    for index, length in enumerate(lengths):
+        packed[start:start + length] = 1 - index % 2
+        start += length
+    assert start == 7904
+    assert run_count(right) == run_count(packed) == 280
+    return right, packed
 
 
 RATE_ROWS = 200
-RATE_NARROW = 273
 
 
 def rate():
@@ -1054,12 +1060,12 @@ def rate():
     b.cycle += 300
 
     b.begin()
-    left, right = split_rows(RATE_NARROW)
-    b.frame([left if y % 2 == 0 else right for y in range(RATE_ROWS)])
+    right, packed = packed_rows()
+    b.frame([right if y % 2 == 0 else packed for y in range(RATE_ROWS)])
     b.check(CHECKED + (registers.LAG_FRAME, registers.LAG_ROWS))
     b.gap_to_next_frame()
-    b.end("split_then_wide", f"{RATE_ROWS} rows of {RATE_NARROW} one-pixel runs and one wide run, "
-          "left and right in turn, at the 560-cycle period")
+    b.end("packed_under_right", f"{RATE_ROWS} rows of 280 runs at the 560-cycle period, a right row and a packed row "
+          "in turn")
     return b
 
 
