@@ -34,33 +34,44 @@ Units
 
 The plan column gives the counts that the floorplan was sized with. The
 estimates come from yosys with the slow-corner library and the SRAMs as
-black boxes, before scan insertion and timing repair.
+black boxes, before scan insertion and timing repair. The last column is
+the project's synthesis of release 1.1 (commit 04b5e5a), also before scan,
+with each SRAM wrapper's few cells counted in its unit.
 
-==========================  ======  ================  ==============================================
-unit                        plan    estimate (yosys,  function
-                                    before scan)
-==========================  ======  ================  ==============================================
-``pixel_input``             600     226               registers the beat, applies the line and frame
-                                                      rules
-``line_sequencer``                  1,664             row tags, output slots and the drain
-``row_buffer``              1,500   2,785             RB0 to RB5, slot rotation, reads, read-data
-                                                      registers
-``probe_window``            1,500   660               13 rows by 28 columns (16 plus 6 on each side)
-``probe_array``             7,500   1,586 at 24       16 probes of ``RING_POINTS`` points, radius by
-                                                      centre
-``flag_output``             400     101               centre-row pixels with their flags
-``run_extractor``           1,500   3,151             reads the previous row back, cuts it into runs
-``connectivity_tracker``    10,500  14,263            overlap, union-find, statistics, closure,
-                                                      labels
-``defect_classifier``       3,500   3,379             island, pinhole and spur tests, defect FIFO
-``register_file``           2,500   1,997             AXI4-Lite slave, settings, counters, interrupt
-wrappers                    500                       clock gate, reset synchronizers, SRAM wrappers
-==========================  ======  ================  ==============================================
+==========================  ======  ================  ===========  ==============================================
+unit                        plan    estimate (yosys,  synthesis,   function
+                                    before scan)      release 1.1
+==========================  ======  ================  ===========  ==============================================
+``pixel_input``             600     226               170          registers the beat, applies the line and frame
+                                                                   rules
+``line_sequencer``                  1,664             1,722        row tags, output slots and the drain
+``row_buffer``              1,500   2,785             1,698        RB0 to RB5, slot rotation, reads, read-data
+                                                                   registers
+``probe_window``            1,500   660               2,679        13 rows by 28 columns (16 plus 6 on each side)
+``probe_array``             7,500   1,586 at 24       1,362 at 20  16 probes of ``RING_POINTS`` points, radius by
+                                                                   centre
+``flag_output``             400     101               109          centre-row pixels with their flags
+``run_extractor``           1,500   3,151             6,345        reads the previous row back, cuts it into runs
+``connectivity_tracker``    10,500  14,263            17,887       overlap, union-find, statistics, closure,
+                                                                   labels
+``defect_classifier``       3,500   3,379             2,855        island, pinhole and spur tests, defect FIFO
+``register_file``           2,500   1,997             2,488        AXI4-Lite slave, settings, counters, interrupt
+wrappers and top level      500                       680          clock gate, reset synchronizers, ports
+==========================  ======  ================  ===========  ==============================================
 
 The plan counted the output schedule in ``pixel_input``. The estimates add
 up to 29,812 cells without the wrappers, against 30,000 planned. The probe
 array is the only unit that depends on ``RING_POINTS``, and the same
 synthesis gives it 1,084 cells at 16 points and 1,907 at 32.
+
+The planned count is now 38,000 cells, the synthesis of release 1.1
+(37,995 cells). The frozen RTL of release 1.0 gave 33,088. The difference
+is the tracker rate of section Throughput: the run extractor's group flags
+of four words and its two run ends a cycle (2,588 cells more in its unit),
+the tracker's two runs an op with its window of eight entries and its held
+statistics words (1,927 more), and the LAG_FRAME and LAG_ROWS registers
+(317 more in the register file and the classifier). The outline stays the one fixed at RTL freeze, so the starting
+utilization rises from 53.2% to 55.6% (section Floorplan).
 
 Probe rule
 ----------
