@@ -502,54 +502,45 @@ gives its design, and the points that the budgets rely on are these.
   becomes the parent, and a find of two or more steps writes the root back
   into its first label.
 * ST is accessed only for a new component, a merge, the end of a run whose
-  component stays open, and a closure. An update holds its address from the
-  read to the write two cycles later, so ST needs no forwarding.
+  component stays open, and a closure. The statistics unit holds one word
+  per colour, and a merge, flush or closure of a held word costs one access
+  or none. An update holds its address from the read to the write two
+  cycles later, so ST needs no forwarding.
 * A component closes when an end brings its count of open runs to zero,
   within the row after its last row. Its label is free one cycle later, and
   a linked label two rows after its merge.
 
-Every memory port has 560 cycles per line. The design note measures the
-slowest row of each directed case of its unit bench, listed below. Each run
-list takes at most 280 accesses in any of them.
+Every memory port has 560 cycles per line. A row asks of them at most the
+figures below, with ``P`` the runs of the row above (*Connectivity tracker
+design note*, section Two runs an op).
 
-==========================  ===========  ==========  =================  ===========
-case                        runs above,  cycles      PT finds, writes   ST accesses
-                            row
-==========================  ===========  ==========  =================  ===========
-vertical stripes            280, 280     290         280, 2             0
-colours inverted below      280, 280     433         280, 420           420
-brick, shifted by one       280, 280     290         280, 0             0
-70 inverted-U traces        280, 140     428         418, 138           139
-nested traces ending        279, 1       490         414, 208           280
-stripes merged in groups    280, 159     443         280, 278           319
-random boundaries           280, 280     435         294, 171           196
-splits, then one wide run   280, 280     569         280, 280           278
-closing pass                280, 0       291 to 430  280, 280           419
-==========================  ===========  ==========  =================  ===========
+==========================  ==============================================
+resource                    most in one row
+==========================  ==============================================
+op slot, one op a cycle     ``P + 187 <= 467`` ops
+run lists                   280 words read, 280 words written
+PT port A                   ``P`` finds plus the chase steps
+PT port B                   ``P + 140 <= 420`` writes, plus path compression
+ST                          ``2P + 140 <= 700`` accesses
+run extractor               364 cycles for the row's words
+row change                  10 cycles
+==========================  ==============================================
 
-A row takes about one cycle per operation, two more per find step and
-about ten cycles of row change. It has one operation per previous-row run,
-plus one for each run that starts a component and one for each pure split,
-so at most 280 + 140 + 139 = 559 (*Design review*, finding L10). The
-split-then-wide row with its wide run first reaches that bound, and these
-rows take 568 to 569 cycles against 560: the op slot binds, at one
-operation a cycle. The single ST port binds in other rows. A row of 272 runs
-that merges 135 components beside 135 new ones takes 690 cycles, about 147
-of them waiting for room in the ST request ring (run ``tracker-bench``).
-These rows are a known miss, listed in ``signoff/pending`` as
-``tracker_row_budget``, and section Throughput gives their effect through
-the run extractor.
+These do not add up to 560 for every legal row. ST allows 700 accesses, a
+find may walk 278 steps, and a row may wait for labels up to 3,824 cycles
+(section Labels of the design note), and the extractor's reach to a late
+wide run and the finds under it follow each other (*Design review*,
+finding A2). The own check ``tracker_row_budget`` (``make tracker-budget``)
+measures the rows that come near these bounds, section Throughput gives its
+figures, and the row budget stays an open item in ``signoff/pending``.
 
 A find takes at most 278 steps, and at most 490 labels are live in a row of
 at most 280 runs (*Connectivity tracker design note*, sections Find depth
-and Labels). The unit bench fails a row that exceeds either, and both
-checks were seen to fire with lowered bounds (run ``tracker-bench``). A wait
-for a free label lasts at most 532 cycles and a row change waits for the
-label sweep at most 675, but a row may hold up to 140 label waits, so the
-chase steps and label waits of a whole row have no useful bound. The most
-measured in one row are 69 chase steps, about 140 cycles, and 54 cycles of
-label waits; the deepest find is 45 steps and the most live labels 419
-(runs ``tracker-bench`` and ``tracker-labels``).
+and Labels). The unit bench fails a row that exceeds either, and fails a
+row with more than 278 chase steps for each run above it or more than 3,824
+cycles of label waits (6,624 in a frame's first row). Each check was seen to
+fire on a weakened build. The most measured in one row are 107 chase steps
+and 54 cycles of label waits, and the deepest find is 45 steps.
 
 Throughput
 ----------
@@ -566,49 +557,76 @@ mark, and line ``m + 6`` starts writing its SRAM 3,360 cycles after that
 mark. A backlog of about 2,240 cycles, four line periods, is therefore
 absorbed before a row is cut and TRACK_LAG is set.
 
-Each frame change adds up to about 430 cycles for the closing pass, so
-back-to-back frames of one or two rows of 280 runs build a backlog too
-(*Design review*, finding L4). The ``track_lag`` run of the testbench
-reaches TRACK_LAG with one-row frames of 280 runs.
+A frame change adds a closing pass, one find and up to one ST access for
+each run of the frame's last row, and the next frame's first row pairs no
+runs. Back-to-back frames of one or two rows of 280 runs therefore build a
+backlog (*Design review*, finding L4). The ``track_lag`` run of the
+testbench reaches TRACK_LAG with one-row frames of 280 runs.
 
-Some legal rows miss the rate of one run every two cycles. The stream bench
-times rows through the run extractor and the tracker, 1,000 rows a case
-(run ``tracker-rate-2``, with the extractor's group change flags). A right
-row here is copper from column 0 to 7912 followed by 279 one-pixel runs.
+The own check ``tracker_row_budget`` times rows through the run extractor
+and the tracker in the stream bench, 1,000 rows a case and 1,000 frames of
+each height from one to six rows, and runs the tracker unit bench's long
+set. With two runs an op, two run ends a cycle and the held statistics
+words (run ``tracker-rate-4``), 36 of its 47 cases keep every row within
+560 cycles. A right row here is copper from column 0 to 7912 followed by
+279 one-pixel runs.
 
 .. list-table::
    :header-rows: 1
 
    * - rows
+     - worst row, release 1.0
      - worst row
      - rows before TRACK_LAG
    * - 17 to 20 run ends at the start of every 512-pixel group and a wide
        run from column 7904, under a right row (alternating)
      - 812
-     - 22
+     - 492
+     - none in 1,000
    * - splits, then one wide run (alternating)
      - 568, 569
-     - 267 to 285
+     - 482
+     - none in 1,000
    * - right, right, left
      - 580
+     - 492
+     - none in 1,000
+   * - 280 random runs over 8,192 columns
+     - 494
+     - 454
+     - none in 1,000
+   * - five run ends in each of 55 groups ahead of a wide run over 279
+       one-pixel runs (*Design review*, finding A2)
+     - 766
+     - 634
      - none in 1,000
    * - bridges under islands under a bare row
      - 579
+     - 578
      - none in 1,000
-   * - 280 random runs over 8,192 or 700 columns
-     - 494, 462
+   * - merges beside new components
+     - 700
+     - 564
      - none in 1,000
+   * - frames of one row of 280 runs
+     - 578
+     - 577 a frame
+     - 153 frames
+   * - frames of two rows
+     - 717
+     - 716
+     - 180 rows
+   * - op-bound rows in frames of two rows
+     - 672
+     - 668
+     - 168 rows
 
-Three limits bind. The op slot takes one operation a cycle, and the
-split-then-wide rows need up to 559 and a row change. The single ST port
-carries 279 accesses after the wide run in the right-right-left and bridges
-rows. The extractor reads every word of a flagged 512-pixel group, so in the
-first row of the table it reads 240 empty words and reaches the wide run
-after about 520 cycles, before the 279 finds under it. Of three recorded
-attempts at the rate, only the group flags are adopted (*Connectivity
-tracker design note*, section Rate changes; the frozen RTL in run
-``tracker-rate-0``, attempts 2 and 3 in runs ``tracker-rate-2`` and
-``tracker-rate-3``).
+Three limits bind. At a frame change the single ST port takes one access a
+run for the closing pass and one for the next frame's first row, whose new
+runs cannot pair. Under a late wide run the finds, one a cycle, follow the
+extractor's reach. In the bridges and merges rows ST is busy after the
+wide run. Four recorded attempts led here (*Connectivity tracker design
+note*, section Rate changes; runs ``tracker-rate-0`` to ``tracker-rate-4``).
 
 When the backlog runs out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
