@@ -58,3 +58,5 @@ Records
   slacks against the constraints file.
 - spread-1 (``spread-1.rst``): a placement density ceiling of 0.40, the mean density of the rows between
   the strips, spreads the logic over the band.
+- tracker-rate-4 (``tracker-rate-4.rst``): two runs an op, two run ends a cycle and held statistics
+  words; the own check tracker_row_budget before and after.
