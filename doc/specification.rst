@@ -853,9 +853,12 @@ and it sets the tightest global-route area wherever it is placed.
 
 The placer's density ceiling (``PLACE_DENSITY``) is 0.40, the mean density
 of the rows between the strips rounded up. These rows hold 2.29 mm2, against
-0.77 mm2 of placed cells and 0.12 mm2 kept for the tracker and extractor to
-grow. The logic then fills the band from the west edge to the tracker stack,
-with the window and probe array next to the pixel input. A ceiling of 0.60
+0.77 mm2 of placed cells in release 1.0 and 0.12 mm2 kept for the tracker and
+extractor to grow. Release 1.1 places 0.88 mm2. The logic then fills the
+band from the west edge to the tracker stack, with the window and probe
+array next to the pixel input, and the tracker's overflow takes the rows
+north and south of its stack. The congestion map of release 1.1 still has
+its hottest area at the probe array, now about 650 um from the west edge. A ceiling of 0.60
 packed it into the middle half of the band, where the probe array's peak
 reached the router's capacity and, with the growth, passed it (run
 ``spread-1``). The ceiling is derived again once the placed cells pass the
