@@ -304,7 +304,6 @@ module rule_check_engine #(
     .run_frame_last    (run_frame_last),
     .run_parity        (run_parity),
     .run_cut           (run_cut),
-    // lane 1 stays idle until the run extractor drives it
     .run_next_valid    (run_next_valid),
     .run_next_ready    (run_next_ready),
     .run_next_end      (run_next_end),
