@@ -52,7 +52,8 @@ changes both.
 Timing before and after
 -----------------------
 
-The figures are those of run ``release-4`` (commit 8810c5e). Column (a) is
+The figures are those of release 1.1's layout (run ``release-5``, the
+frozen design rebuilt at commit dc94019, and run ``eco-3``). Column (a) is
 the frozen design at the old capacitance, (b) the same layout extracted at
 the new capacitance before the ECO, and (c) the ECO's layout. Slacks are in
 ns. TNS is 0 in every mode, corner and layout.
@@ -60,47 +61,46 @@ ns. TNS is 0 in every mode, corner and layout.
 =====  ===============  ========  ========  ========  ========  ========  ========
 mode   corner           WNS (a)   WNS (b)   WNS (c)   hold (a)  hold (b)  hold (c)
 =====  ===============  ========  ========  ========  ========  ========  ========
-func   slow_1p08V_125C  +1.309    +1.066    +1.190    +0.219    +0.220    +0.347
-func   typ_1p20V_25C    +2.943    +2.868    +2.842    +0.128    +0.127    +0.188
-func   fast_1p32V_m40C  +3.465    +3.448    +3.410    +0.072    +0.072    +0.109
-shift  slow_1p08V_125C  +21.804   +21.534   +21.970   +0.219    +0.220    +0.347
-shift  typ_1p20V_25C    +24.925   +24.768   +25.045   +0.128    +0.127    +0.188
-shift  fast_1p32V_m40C  +26.710   +26.619   +26.757   +0.072    +0.072    +0.109
+func   slow_1p08V_125C  +1.045    +0.800    +0.916    +0.251    +0.261    +0.367
+func   typ_1p20V_25C    +2.870    +2.805    +2.758    +0.147    +0.153    +0.199
+func   fast_1p32V_m40C  +3.438    +3.408    +3.384    +0.074    +0.079    +0.115
+shift  slow_1p08V_125C  +21.218   +20.911   +21.011   +0.251    +0.261    +0.367
+shift  typ_1p20V_25C    +24.554   +24.382   +24.432   +0.147    +0.153    +0.199
+shift  fast_1p32V_m40C  +26.453   +26.359   +26.376   +0.074    +0.079    +0.115
 =====  ===============  ========  ========  ========  ========  ========  ========
 
 =============================  ============  ============  ============
 layout                         (a)           (b)           (c)
 =============================  ============  ============  ============
-cells after routing            42,100        42,100        42,861
-cell area (um2)                802,845       802,845       829,105
-wire capacitance, slow (pF)    484.2         542.3         545.7
-slew misses                    0             2 (1 pin)     0
-capacitance, fanout misses     0             0             0
-banned cells                   10,741        10,741        0
+cells after routing            49,343        49,343        50,706
+cell area (um2)                920,826       920,826       957,096
+wire capacitance, slow (pF)    583.1         not read      658.7
+slew, capacitance, fanout      0             0             0
+misses
+banned cells                   13,466        13,466        0
 =============================  ============  ============  ============
 
-The update alone costs the worst setup path 0.24 ns at the slow corner, and
-it puts one pin over its slew limit: a reset pin of a row-buffer read-data
-flop, held high by a constant net behind a chain of drive-1 buffers (2.509 ns
-against 2.507 ns, in both modes).
-The ECO replaced 19 delay cells, 4,718 drive-1 buffers and 6,004 drive-1
-inverters and added 761 hold buffers, because every endpoint under the
-0.1 ns margin was padded once the delay cells were gone.
+The update alone costs the worst setup path 0.25 ns at the slow corner and
+puts no pin over a limit. The ECO replaced 72 delay cells, 6,306 drive-1
+buffers and 7,088 drive-1 inverters and added 1,362 hold buffers, because
+every endpoint under the 0.1 ns margin was padded once the delay cells were
+gone. The sign-off command counts 13,470 cells resized and 1,363 added,
+against the frozen netlist, and 7,698 cells moved.
 
 Worst paths at the slow corner (setup) and the fast corner (hold), in the
 functional mode:
 
-- Setup. In (a) the worst path runs from the defect classifier's
-  ``found_record[62]`` to a register-file counter bit (+1.309 ns). At the new
-  capacitance (b) the worst path is the tracker's parent-table address, from
-  ``u_resolver.stage2_address[4]`` to ``A_ADDR[1]`` of ``u_pt`` (+1.066 ns).
-  After the ECO (c) the counter path is the worst again (+1.190 ns).
-- Hold. In (a) and (b) the worst hold is the scan input ``scan_in[6]`` to the
-  classifier's ``write_select[12]`` (+0.072 ns). After the hold repair (c) it
-  is ``s_axi_wdata[8]`` to ``u_register_file.write_data[8]`` (+0.109 ns).
+- Setup. In all three layouts the worst path runs from the tracker's run
+  list bank select ``read_bank`` into the sequencer's window, which decodes
+  a packed run-list word into two entries (``entry_delta`` at (a) and (c),
+  ``entry_end`` at (b)): +1.045, +0.800 and +0.916 ns.
+- Hold. In (a) and (b) the worst hold is a scan path between two words of
+  the classifier's defect FIFO (``store[6]`` to ``store[1]``, +0.074 and
+  +0.079 ns). After the hold repair (c) it is ``s_axi_wdata[8]`` to
+  ``u_register_file.write_data[8]`` (+0.115 ns).
 
-Both configurations gave SIGNOFF PASS in run ``release-4``, and the ECO's
+Both configurations gave SIGNOFF PASS in run ``release-5``, and the ECO's
 frozen check found no change of ports, logic, clock tree, pins, pin order or
-outline. The ECO's power is 60.1 mW against 59.6 mW, and its IR drop 0.44 mV
-(0.036%) on VDD and 0.43 mV on VSS. ``runs/release-4.rst`` and
-``runs/eco-2.rst`` hold the run's details.
+outline. The ECO's power is 62.9 mW against 62.3 mW, and its IR drop 0.51 mV
+(0.042%) against 0.50 mV. ``runs/release-5.rst`` and ``runs/eco-3.rst`` hold
+the run's details. Release 1.0's figures are in ``runs/eco-2.rst``.

@@ -23,6 +23,9 @@ eco-2      2026-12-21  8810c5e   ECO, sign-   +1.190    0         +0.109      0 
                                     off
 spread-1   2026-12-21  ce1953c   global       +0.827    0         n/a         0         n/a    n/a
                                     route
+release-5  2026-12-21  dc94019   sign-off     +1.045    0         +0.074      0         0      920,826
+eco-3      2026-12-21  dc94019   ECO, sign-   +0.916    0         +0.115      0         0      957,096
+                                    off
 =========  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
 
 (i) ideal clocks. (s) after scan swap, before placement repair. (r) the
@@ -60,3 +63,7 @@ Records
   the strips, spreads the logic over the band.
 - tracker-rate-4 (``tracker-rate-4.rst``): two runs an op, two run ends a cycle and held statistics
   words; the own check tracker_row_budget before and after.
+- release-5 (``release-5.rst``): sign-off of release 1.1's frozen design and its ECO, in the working
+  checkout.
+- eco-3 (``eco-3.rst``): the kit-update ECO on the layout of ``release-5``, with the note of timing
+  before and after.
