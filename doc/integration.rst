@@ -257,6 +257,6 @@ The ECO may not move a macro or a pin or change the outline, so a chip
 floorplan made with one LEF holds for the other, while the GDS, netlist, SPEF
 and Liberty differ.
 
-At commit 8810c5e both sets were built by ``make handoff`` from the
-databases that run ``release-4`` signed off, the frozen design's and the
+For release 1.1 both sets were built by ``make handoff`` from the
+databases that run ``release-5`` signed off, the frozen design's and the
 ECO's.
