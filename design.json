@@ -70,7 +70,8 @@
       "+test=short_frames",
       "+test=track_lag",
       "+test=group_edges",
-      "+test=rate"
+      "+test=rate",
+      "+test=backlog"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1069,6 +1069,34 @@ def rate():
     return b
 
 
+BACKLOG_FRAMES = 24
+
+
+def backlog():
+    b = Builder()
+    b.cycle = 200
+    b.configure([(registers.ISLAND_AREA, 40), (registers.PINHOLE_AREA, 40), (registers.CONTROL, 0x7)])
+    b.cycle += 300
+
+    # Each one-row frame of 280 runs leaves the tracker about 17 cycles
+    # later, so the next frame's rows start behind their marks. A packed
+    # row's last run then waits in lane 0 for its finds while lane 1 already
+    # holds the first run of the row below, which is not a frame's first.
+    b.begin()
+    for _ in range(BACKLOG_FRAMES):
+        b.frame([dense_row()])
+    right, packed = packed_rows()
+    image = blank(6)
+    for k in range(10):
+        rect(image, 2, 3, 100 + 50 * k, 101 + k)
+    b.frame([right if y % 2 == 0 else packed for y in range(8)] + to_rows(image))
+    b.check()
+    b.gap_to_next_frame()
+    b.end("rows_behind_marks", f"{BACKLOG_FRAMES} one-row frames of 280 runs, then right and packed rows in turn "
+          "and ten islands in one frame, whose rows start behind their marks")
+    return b
+
+
 GROUP = 512
 
 
@@ -1152,6 +1180,7 @@ def main():
         "track_lag": track_lag,
         "group_edges": group_edges,
         "rate": rate,
+        "backlog": backlog,
     }
     for name in args.names or builders:
         write_folder(name, builders[name](), args.points, args.sync_stages)
