@@ -67,3 +67,5 @@ Records
   checkout.
 - eco-3 (``eco-3.rst``): the kit-update ECO on the layout of ``release-5``, with the note of timing
   before and after.
+- mutants-3 (``mutants-3.rst``): the survivors of the sign-off mutants check after the rate run, the
+  ``backlog`` run that kills one of them, and the reasons for the others.
