@@ -18,13 +18,14 @@ tracker rate, two runs an op, was reviewed the same way before its RTL (A1
 to A4), and so was its held statistics word per colour (H1 to H4).
 
 A fix counts as fixed once the tests that cover it pass. A ``+test=`` name is
-a run of the top-level testbench, which has ten (``workload``, ``radii``,
-``runs``, ``merge``, ``frames``, ``resets``, ``backpressure``,
-``short_frames``, ``track_lag`` and ``group_edges``), and all ten pass at
-commit 5e260e6 (``make bench``). The unit benches are
+a run of the top-level testbench, which has twelve (``workload``,
+``radii``, ``runs``, ``merge``, ``frames``, ``resets``, ``backpressure``,
+``short_frames``, ``track_lag``, ``group_edges``, ``rate`` and
+``backlog``), and all twelve pass at commit 926c51e (``make bench``). The unit benches are
 ``tests/unit/register_file_tb.sv``, ``tests/unit/classifier_tb.sv``,
 ``tests/unit/tracker_tb.sv`` (with its ``labels`` set),
-``tests/unit/stream_tb.sv`` and ``tests/unit/image_path_tb.sv``. The
+``tests/unit/stream_tb.sv``, ``tests/unit/extractor_tb.sv`` and
+``tests/unit/image_path_tb.sv``. The
 assertion of each two-port SRAM wrapper is armed in every simulation.
 
 .. list-table::
