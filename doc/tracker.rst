@@ -8,7 +8,8 @@ Connectivity rules. The tracker takes the run stream from the run extractor,
 processes one row at a time against the previous row's run list, and sends
 one closure per component, of both colours, to the defect classifier.
 
-We keep the memories busy in parallel and handle one op per cycle:
+We keep the memories busy in parallel and handle one op per cycle, which
+may complete two runs (section Two runs an op):
 
 * the run lists RL0 and RL1, one read and one written in each row,
 * the parent table PT, with finds on port A and writes on port B,
@@ -714,16 +715,18 @@ Review of the plan
    * - 2, the entry phase waits for the extractor to reach the entries
      - confirmed (829 cycles). One cycle per run end gets the extractor to
        column 7904 of that row after about 280 cycles, and the row takes
-       582. The two-entry sweep is not built
+       582. With two runs an op and two run ends a cycle it takes 558
+       (run ``tracker-rate-4``)
    * - 3, one ST port cannot carry the finding-3 row
      - confirmed (744, then 578 cycles, ST busy after the wide run). The
-       held statistics word per colour is not built, and we have no per-row
-       ST bound
+       held statistics word per colour is built (section Two runs an op),
+       and the row still takes 578 cycles, listed in ``tracker_row_budget``
    * - 4, label supply when the run phase is halved
-     - applies to the plan of two runs an op, which is not built. A free
-       map is not built
+     - applies to two runs an op, now built: paired rows wait 44 to 48
+       cycles a row for free labels and stay within 560. A free map is not
+       built
    * - 5, two neighbouring new runs in a frame's first row
-     - applies to the same plan. It must never pair two new runs
+     - a pair needs a taken entry, so two new runs are never paired
    * - 6, the overlapped row change reads a word still being written
      - attempt 3 read the first entry only after every write of the
        finished row had left the pipeline, so the read never met a write.
