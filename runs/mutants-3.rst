@@ -44,7 +44,8 @@ Survivors
    * - 11
      - ``tracker_statistics.v:117``, the fold-data term of
        ``stage1_folds`` stuck at 0
-     - Still a survivor. No test found.
+     - Changes no port within the sweep's order of requests (reason
+       below).
 
 Mutant 104, lane shift at a row end
 -----------------------------------
@@ -115,8 +116,8 @@ run passes with one extra stall before every 16th op (tests/cases README),
 and how often re-reads occur in a row was not measured, so we wrote no
 test for it.
 
-Mutants 7 and 11, not killed
-----------------------------
+Mutants 7 and 11
+----------------
 
 Mutant 7 under-reserves by one PT write and one ST request for an op that
 starts a component, and over-reserves by one for an op that does not. The
@@ -139,6 +140,20 @@ There a bare entry lies between every two copper entries that a copper
 run merges, and its flush takes the issue cycle between the two merges, so
 the second merge sees the first in stage 2, which the design still
 checks.
+
+The same holds for every row. A merge is a later connection of a run, never
+its first, so a run ``c`` that merges entry ``Y`` of its colour connected
+an earlier entry ``X`` of that colour first. The entry between ``X`` and
+``Y`` has the other colour and lies wholly under ``c``, so no run of the
+row connects it, and it retires as an end, with a find and a flush or
+closure request in an op of its own between the op that connected ``X`` and
+the op that merges ``Y``. An op holds one find, so a merge and that end
+never share an op. Every earlier merge of the colour came before ``X``, so
+the ring always holds a request of the other colour between two merges of
+one colour, and ST issues one request a cycle in ring order. The second
+merge therefore issues at least two cycles after the first, and the mutant
+changes nothing that the ports can see. This is an argument from the
+sweep's rules, not a proof run on the RTL.
 
 None of the probe frames above is committed.
 
