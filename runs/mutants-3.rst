@@ -143,12 +143,13 @@ checks.
 
 The same holds for every row. A merge is a later connection of a run, never
 its first, so a run ``c`` that merges entry ``Y`` of its colour connected
-an earlier entry ``X`` of that colour first. The entry between ``X`` and
+the entry ``X`` of that colour just before ``Y`` earlier, by a take, a
+touch or a merge. The entry between ``X`` and
 ``Y`` has the other colour and lies wholly under ``c``, so no run of the
 row connects it, and it retires as an end, with a find and a flush or
 closure request in an op of its own between the op that connected ``X`` and
 the op that merges ``Y``. An op holds one find, so a merge and that end
-never share an op. Every earlier merge of the colour came before ``X``, so
+never share an op. Every earlier merge of the colour came no later than ``X``, so
 the ring always holds a request of the other colour between two merges of
 one colour, and ST issues one request a cycle in ring order. The second
 merge therefore issues at least two cycles after the first, and the mutant
