@@ -105,6 +105,19 @@ In the tracker unit bench the split-then-wide rows went from 568 and 569 to
 430 and 475 cycles, with 138 paired ops a row, and the merges beside new
 components from 690 to 556.
 
+Timing at placement
+-------------------
+
+The placed design of run ``release-5`` (commit dc94019), timed at the slow
+corner with ideal clocks, the scan chains stitched, the clock gates in
+place, 5% OCV and 0.25 ns of setup uncertainty, has +0.383 ns of setup slack
+(the flow's placement report). The worst path runs from the statistics
+unit's completion stage through the selection of a held word into a closure
+register. OpenSTA on the placed DEF gives +1.32 ns into PT port A's
+address, the end of the union-find loop, and +0.99 ns into the sequencer's
+window, where lane 0 and the packed run-list words arrive. No exception was
+added for any of these paths.
+
 What binds now
 --------------
 
