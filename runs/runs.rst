@@ -26,6 +26,7 @@ spread-1   2026-12-21  ce1953c   global       +0.827    0         n/a         0 
 release-5  2026-12-21  dc94019   sign-off     +1.045    0         +0.074      0         0      920,826
 eco-3      2026-12-21  dc94019   ECO, sign-   +0.916    0         +0.115      0         0      957,096
                                     off
+release-6  2026-12-21  c2d6041   sign-off     +1.045    0         +0.074      0         0      920,826
 =========  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
 
 (i) ideal clocks. (s) after scan swap, before placement repair. (r) the
@@ -69,3 +70,4 @@ Records
   before and after.
 - mutants-3 (``mutants-3.rst``): the survivors of the sign-off mutants check after the rate run, the
   ``backlog`` run that kills one of them, and the reasons for the others.
+- release-6 (``release-6.rst``): release 1.1, ``make signoff`` from a clean checkout.
