@@ -2,7 +2,7 @@ SHELL := /bin/bash
 BUILD ?= build
 SIGNOFF_CONFIG := signoff/rule_check_engine.toml
 
-.PHONY: all check bench model-test unit-test tracker-budget scan-shift signoff signoff-function signoff-early
+.PHONY: all check bench model-test unit-test tracker-budget scan-shift area-report signoff signoff-function signoff-early
 
 all: place
 
@@ -31,6 +31,12 @@ tracker-budget:
 
 scan-shift: $(PLACE_DIR)/placed.v
 	python3 scripts/scan_shift.py $< --build $(BUILD)/scan-shift --log $(PLACE_DIR)/place.log
+
+# AREA BY UNIT
+AREA_TITLE ?= Cell area by unit
+area-report: $(FLOORPLAN_DIR)/floorplan.odb
+	python3 scripts/area_report.py --netlist $(NETLIST) --scan-def $(FLOORPLAN_DIR)/floorplan.def \
+	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib --title "$(AREA_TITLE)"
 
 # SIGN-OFF
 signoff-function:
