@@ -398,6 +398,27 @@ def closed_active_root(islands):
     return ["label of a closed active root issued again"] * len(image), image
 
 
+def held_islands(rows=8, islands=139):
+    """Rows that start a component at every copper run, with ST held.
+
+    One-pixel copper islands four columns apart move two columns in every
+    row, so no island touches one above, even diagonally. Every copper run
+    starts a component and every copper entry above closes. The bench holds
+    the statistics unit in these rows right behind the ops that start
+    components, so the request ring fills up to what the resolver reserved
+    for the ops in flight.
+    """
+    width = 4 * islands + 2
+    bare = [False] * width
+    image = [bare]
+    for y in range(rows):
+        offset = 1 + 2 * (y % 2)
+        image.append([column % 4 == offset for column in range(width)])
+    image.append(bare)
+    holds = [0 < y < len(image) - 1 for y in range(len(image))]
+    return ["islands with ST held"] * len(image), image, holds
+
+
 def relabel_flush(groups=20):
     """A merge that relabels the held copper word, then a flush of its winner.
 
@@ -725,8 +746,8 @@ LONG_PARTS = ["zigzag", "right_right_left", "merges_beside_new"] + list(BUDGET_C
 def frames_of(set_name, generator, part=None, stretch_rows=STRETCH_ROWS):
     frames = []
 
-    def add(cases, image, gap=0, timed=True, stretch=False):
-        frames.append((cases, image, gap, timed, stretch))
+    def add(cases, image, gap=0, timed=True, stretch=False, holds=None):
+        frames.append((cases, image, gap, timed, stretch, holds or [False] * len(image)))
 
     def add_budget(name, rows, stretch=False):
         for index, (kinds, image) in enumerate(budget_frames(name, rows, generator)):
@@ -761,6 +782,8 @@ def frames_of(set_name, generator, part=None, stretch_rows=STRETCH_ROWS):
             density = generator.choice([0.2, 0.5, 0.8])
             gap = generator.choice([0, 0, 3])
             add(*named(blobs(rows, width, density, generator), "random frames"), gap=gap, timed=False)
+        cases, image, holds = held_islands()
+        add(cases, image, timed=False, holds=holds)
     elif set_name == "long":
         for name in [part] if part else LONG_PARTS:
             if name == "zigzag":
@@ -773,6 +796,9 @@ def frames_of(set_name, generator, part=None, stretch_rows=STRETCH_ROWS):
                 add_budget(name, stretch_rows, stretch=True)
     elif set_name == "labels":
         add(*merges_beside_new(6))
+    elif set_name == "held":
+        cases, image, holds = held_islands()
+        add(cases, image, timed=False, holds=holds)
     elif set_name == "reclaim":
         add(*compressed_links())
         for islands in (9, 139):
@@ -787,7 +813,7 @@ def write_vectors(folder, frames, generator):
     row_lines = []
     global_row = 0
     stretch = False
-    for frame_index, (cases, image, gap, timed, stretch_start) in enumerate(frames):
+    for frame_index, (cases, image, gap, timed, stretch_start, holds) in enumerate(frames):
         stretch = stretch or stretch_start
         rows = [runs_of(pixels) for pixels in image]
         # every seventh random frame ends without its last-row mark, and the
@@ -807,7 +833,8 @@ def write_vectors(folder, frames, generator):
             previous = len(rows[y - 1]) if y else 0
             row_lines.append("%08x" % (len(runs) | (previous << 9) | (int(timed) << 18) | (int(y == 0) << 19)
                                       | (case_names.index(cases[y]) << 20) | (int(stretch) << 27)
-                                      | (int(last) << 28) | (int(stretch_start and y == 0) << 29)))
+                                      | (int(last) << 28) | (int(stretch_start and y == 0) << 29)
+                                      | (int(holds[y]) << 30)))
         for record in components(rows):
             deadline = global_row + record["ymax"] + 1
             word = (record["xmax"] | (record["xmin"] << 13) | (record["area"] << 26)
@@ -865,7 +892,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
     parser.add_argument("seed", nargs="?", type=int, default=1)
-    parser.add_argument("--set", default="default", choices=["default", "long", "labels", "reclaim"])
+    parser.add_argument("--set", default="default", choices=["default", "long", "labels", "reclaim", "held"])
     parser.add_argument("--part", choices=LONG_PARTS, help="one stretch of the long set")
     parser.add_argument("--stream", action="store_true", help="write images for the stream bench")
     parser.add_argument("--cases", default=",".join(STREAM_CASES), help="stream cases, comma separated")

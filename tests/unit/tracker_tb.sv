@@ -29,6 +29,9 @@ module tracker_tb;
 `ifndef LABEL_WAIT_FIRST_BOUND
   `define LABEL_WAIT_FIRST_BOUND 6624
 `endif
+`ifndef HOLD_CYCLES
+  `define HOLD_CYCLES 32
+`endif
 
   integer i;
   integer j;
@@ -42,7 +45,8 @@ module tracker_tb;
   // VECTORS
   // rows.hex: [8:0] runs, [17:9] runs of the row above, [18] timed, [19] first
   // row of its frame, [26:20] case, [27] part of a long stretch, [28] marked as
-  // its frame's last row, [29] first row of a stretch
+  // its frame's last row, [29] first row of a stretch, [30] ST held behind new
+  // components
   reg [39:0]  runs [0:MAX_RUNS-1];
   reg [127:0] expected [0:MAX_RECORDS-1];
   reg [31:0]  rows [0:MAX_ROWS-1];
@@ -1033,6 +1037,49 @@ module tracker_tb;
     end
   end
 
+  // ST HOLD
+  // In rows marked for it, the statistics unit is held from the cycle after
+  // an op that starts a component is issued. The ring then fills with the
+  // requests of the ops in flight, and an op that reserved too little room
+  // overflows it. The hold forces the unit's own blocked signal, which an
+  // update write raises for one cycle, so nothing else of the unit changes.
+  localparam HOLD_REST = 16;
+  localparam RING = 8;
+
+  integer hold_left = 0;
+  integer hold_rest = 0;
+  integer holds = 0;
+  integer hold_full_cycles = 0;
+  integer hold_refused = 0;
+  integer hold_peak = 0;
+  reg     hold_row;
+
+  always @(posedge clk) begin
+    hold_row = (u_dut.state == 2'd2) && (rows_done < row_total) && rows[rows_done][30];
+    if (hold_left > 0) begin
+      if (u_dut.u_statistics.count > hold_peak) begin
+        hold_peak = u_dut.u_statistics.count;
+      end
+      if (u_dut.u_statistics.count == RING) begin
+        hold_full_cycles = hold_full_cycles + 1;
+      end
+      if (u_dut.op_valid && !u_dut.u_resolver.request_room) begin
+        hold_refused = hold_refused + 1;
+      end
+      hold_left = hold_left - 1;
+      if (hold_left == 0) begin
+        release u_dut.u_statistics.blocked;
+        hold_rest = HOLD_REST;
+      end
+    end else if (hold_rest > 0) begin
+      hold_rest = hold_rest - 1;
+    end else if (hold_row && probe_op && u_dut.op_run_new && (`HOLD_CYCLES > 0)) begin
+      force u_dut.u_statistics.blocked = 1'b1;
+      hold_left = `HOLD_CYCLES;
+      holds = holds + 1;
+    end
+  end
+
   // CHECK
   // Closures are matched by frame and fields. After a stall only the frames
   // finished before it are compared.
@@ -1163,6 +1210,21 @@ module tracker_tb;
     $display("tracker_tb: %0d path compressions checked, %0d with a wrong epoch; %0d labels issued again after a closure from a held statistics word",
              compress_checks, compress_errors, active_reissues);
     $display("tracker_tb: %0d rows checked against the pairing rule, %0d wrong", pair_checks, pair_errors);
+    for (i = 0; i < row_total; i = i + 1) begin
+      if (rows[i][30]) begin
+        break;
+      end
+    end
+    if (i < row_total) begin
+      $display("tracker_tb: ST held %0d times for %0d cycles, the request ring full in %0d held cycles (at most %0d of %0d entries), ops refused for ring room in %0d",
+               holds, `HOLD_CYCLES, hold_full_cycles, hold_peak, RING, hold_refused);
+      if (hold_peak < RING) begin
+        fail($sformatf("ST held %0d times, but the request ring never filled (at most %0d of %0d entries)", holds,
+                       hold_peak, RING));
+      end else begin
+        passes = passes + 1;
+      end
+    end
     $display("%0d passed, %0d failed", passes, failures);
     $finish;
   end
