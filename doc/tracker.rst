@@ -1413,6 +1413,14 @@ follow the directed cases, and every seventh of them ends without its
 last-row mark, so that the next frame's first row closes it. One run takes
 about one second.
 
+After them, a last case has eight rows of one-pixel islands, each of which
+starts a component. In these rows the bench holds the statistics unit for 32
+cycles after an op with a new run is issued, so the request ring fills up to
+what the resolver reserved for the ops in flight. The hold forces the unit's
+own ``blocked`` signal, which the unit raises itself for a few cycles at
+most, so the case checks that reservation rather than a load that the ports
+can bring (run ``mutants-4``).
+
 With seeds 1 to 7 at commit 31f689a, every closure matches and is on time,
 every row count matches, and every label age and compressed epoch is right.
 Each seed makes 47 to 62 compressions and issues 44 to 56 labels again after

@@ -71,3 +71,5 @@ Records
 - mutants-3 (``mutants-3.rst``): the survivors of the sign-off mutants check after the rate run, the
   ``backlog`` run that kills one of them, and the reasons for the others.
 - release-6 (``release-6.rst``): release 1.1, ``make signoff`` from a clean checkout.
+- mutants-4 (``mutants-4.rst``): a tracker bench case that holds ST behind rows of new components and
+  fails mutant 7 on a request ring overflow.
