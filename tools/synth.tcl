@@ -24,11 +24,11 @@ foreach name $sram_names {
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # REGISTERS
-# Every register of the source stays, with its own polarity, so that the
-# netlist pairs with the RTL register by register.
+# Registers keep their own polarity. Those that are constant or equal from
+# reset on may be dropped or merged, which the equivalence proof follows
+# through the hints of the stages folder.
 set_design_rules -same_polarity
-set_register_policy keep
-set_keep_registers
+set_register_policy free
 
 # Units are kept as groups of cells for the counts, with logic still
 # optimised across their borders.
