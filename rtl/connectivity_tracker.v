@@ -2,6 +2,7 @@
 module connectivity_tracker (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   input  wire        run_valid,
   output wire        run_ready,
@@ -377,6 +378,7 @@ module connectivity_tracker (
   tracker_statistics u_statistics (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_en               (scan_en),
     .request0_valid        (request0_valid),
     .request1_valid        (request1_valid),
     .request0              (request0),

@@ -293,6 +293,7 @@ module rule_check_engine #(
   connectivity_tracker u_connectivity_tracker (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .run_valid         (run_valid),
     .run_ready         (run_ready),
     .run_start         (run_start),

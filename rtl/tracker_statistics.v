@@ -2,6 +2,7 @@
 module tracker_statistics (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   input  wire        request0_valid,
   input  wire        request1_valid,
@@ -259,14 +260,27 @@ module tracker_statistics (
   wire [3:0] pushes = {3'd0, request0_valid} + {3'd0, request1_valid};
   wire [2:0] second_pointer = write_pointer + {2'b00, request0_valid};
 
-  always @(posedge clk) begin
-    if (request0_valid) begin
-      queue[write_pointer] <= request0;
+  // One gate per entry. The two sources never write the same entry in one
+  // cycle, so the data input is a plain choice between them.
+  genvar entry;
+  generate
+    for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_queue
+      wire from_request0 = request0_valid && (write_pointer == entry);
+      wire from_request1 = request1_valid && (second_pointer == entry);
+      wire entry_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (from_request0 || from_request1),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        queue[entry] <= from_request1 ? request1 : request0;
+      end
     end
-    if (request1_valid) begin
-      queue[second_pointer] <= request1;
-    end
-  end
+  endgenerate
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -338,13 +352,30 @@ module tracker_statistics (
   wire        close_now = stage2_valid && ((stage2_done == DONE_CLOSE_HELD) || (stage2_done == DONE_CLOSE_DATA));
   assign update_word = fold_word;
 
-  always @(posedge clk) begin
-    if (stage2_folds && !stage2_copper) begin
-      held_word[0] <= fold_word;
-    end
-    if (stage2_folds && stage2_copper) begin
-      held_word[1] <= fold_word;
-    end
+  // held word gates, one per colour
+  wire held0_clk;
+  wire held1_clk;
+
+  clock_gate u_held0_gate (
+    .clk         (clk),
+    .enable      (stage2_folds && !stage2_copper),
+    .test_enable (scan_en),
+    .gated_clk   (held0_clk)
+  );
+
+  clock_gate u_held1_gate (
+    .clk         (clk),
+    .enable      (stage2_folds && stage2_copper),
+    .test_enable (scan_en),
+    .gated_clk   (held1_clk)
+  );
+
+  always @(posedge held0_clk) begin
+    held_word[0] <= fold_word;
+  end
+
+  always @(posedge held1_clk) begin
+    held_word[1] <= fold_word;
   end
 
   always @(posedge clk or negedge rst_n) begin
@@ -360,19 +391,27 @@ module tracker_statistics (
     end
   end
 
-  always @(posedge clk) begin
-    if (close_now) begin
-      comp_copper <= stage2_copper;
-      comp_area <= fold_word[41:26];
-      comp_xmin <= fold_word[25:13];
-      comp_xmax <= fold_word[12:0];
-      comp_ymin <= fold_word[53:42];
-      comp_ymax <= stage2_row;
-      comp_terminals <= stage2_terminals;
-      comp_parity <= stage2_parity;
-      comp_border <= (fold_word[25:13] == 13'd0) || (fold_word[12:0] == 13'd8191) ||
-                     (fold_word[53:42] == 12'd0) || stage2_frame_end;
-    end
+  // closure record gate
+  wire comp_clk;
+
+  clock_gate u_comp_gate (
+    .clk         (clk),
+    .enable      (close_now),
+    .test_enable (scan_en),
+    .gated_clk   (comp_clk)
+  );
+
+  always @(posedge comp_clk) begin
+    comp_copper <= stage2_copper;
+    comp_area <= fold_word[41:26];
+    comp_xmin <= fold_word[25:13];
+    comp_xmax <= fold_word[12:0];
+    comp_ymin <= fold_word[53:42];
+    comp_ymax <= stage2_row;
+    comp_terminals <= stage2_terminals;
+    comp_parity <= stage2_parity;
+    comp_border <= (fold_word[25:13] == 13'd0) || (fold_word[12:0] == 13'd8191) ||
+                   (fold_word[53:42] == 12'd0) || stage2_frame_end;
   end
 
 endmodule

@@ -16,7 +16,7 @@ SRAM_MODELS = [os.path.join(KIT_SRAM, name) for name in (
 TRACKER_FILES = [
     "rtl/tracker_forward.v", "rtl/tracker_op_buffer.v", "rtl/tracker_sequencer.v",
     "rtl/tracker_resolver.v", "rtl/tracker_statistics.v", "rtl/connectivity_tracker.v",
-    "rtl/sram_1p_512x64.v", "rtl/sram_2p_512x16.v",
+    "rtl/sram_1p_512x64.v", "rtl/sram_2p_512x16.v", "rtl/clock_gate.v", "tb/models/sg13g2_slgcp_1.v",
 ]
 
 # BENCHES
@@ -58,8 +58,7 @@ BENCHES = {
     "stream": {
         "top": "stream_tb",
         "sources": ["tests/unit/stream_tb.sv", "rtl/pixel_input.v", "rtl/line_sequencer.v", "rtl/row_buffer.v",
-                    "rtl/run_extractor.v", "rtl/sram_2p_512x32.v", "rtl/clock_gate.v",
-                    "tb/models/sg13g2_slgcp_1.v"] + TRACKER_FILES + SRAM_MODELS,
+                    "rtl/run_extractor.v", "rtl/sram_2p_512x32.v"] + TRACKER_FILES + SRAM_MODELS,
         "vectors": ["python3", "tests/unit/tracker_ref.py", "{vectors}", "1", "--stream", "--rows", "24"],
         "plusargs": ["+rows=40"],
         "listed": {"tracker_row_budget": r"^FAIL (row \d+: \d+ cycles for \d+ runs|track lag in case)"},

@@ -123,7 +123,7 @@ module stream_tb;
   );
 
   connectivity_tracker u_tracker (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
     .run_valid (run_valid), .run_ready (run_ready),
     .run_start (run_start), .run_end (run_end), .run_copper (run_copper),
     .run_row_last (run_row_last), .run_row_first (run_row_first),

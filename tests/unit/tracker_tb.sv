@@ -144,6 +144,7 @@ module tracker_tb;
   connectivity_tracker u_dut (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .run_valid         (run_valid),
     .run_ready         (run_ready),
     .run_start         (word[25:13]),
