@@ -240,6 +240,7 @@ module connectivity_tracker (
   tracker_sequencer u_sequencer (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .row_start            (row_start),
     .row_has_current      (row_has_current),
     .prev_count           (prev_count),

@@ -2,6 +2,7 @@
 module tracker_sequencer (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   input  wire        row_start,
   input  wire        row_has_current,
@@ -200,13 +201,15 @@ module tracker_sequencer (
   assign pushed_delta[1]  = {2'b00, packed_second_length, packed_second_start, list_read_data[63:51]};
 
   // WINDOW UPDATE
-  reg [12:0] next_end     [0:DEPTH-1];
-  reg        next_copper  [0:DEPTH-1];
-  reg [8:0]  next_label   [0:DEPTH-1];
-  reg [41:0] next_delta   [0:DEPTH-1];
-  reg        next_touched [0:DEPTH-1];
-  reg        marked       [0:DEPTH-1];
-  reg [4:0]  source;
+  // An entry loads only when it shifts up or takes a pushed run, so each
+  // entry's gate opens on exactly those cycles and its data input has no
+  // hold leg.
+  reg             next_touched [0:DEPTH-1];
+  reg             marked       [0:DEPTH-1];
+  reg [4:0]       source;
+  reg [DEPTH-1:0] entry_shift;
+  reg [DEPTH-1:0] entry_push;
+  reg [DEPTH-1:0] push_second;
 
   always @(*) begin
     for (i = 0; i < DEPTH; i = i + 1) begin
@@ -216,37 +219,66 @@ module tracker_sequencer (
     marked[1] = entry_touched[1] || mark1;
     for (i = 0; i < DEPTH; i = i + 1) begin
       source = i + pops;
-      next_end[i]     = entry_end[i];
-      next_copper[i]  = entry_copper[i];
-      next_label[i]   = entry_label[i];
-      next_delta[i]   = entry_delta[i];
       next_touched[i] = marked[i];
+      entry_shift[i] = 1'b0;
+      entry_push[i] = 1'b0;
+      push_second[i] = (source != {1'b0, count});
       if (source < count) begin
         if (source < DEPTH) begin
-          next_end[i]     = entry_end[source];
-          next_copper[i]  = entry_copper[source];
-          next_label[i]   = entry_label[source];
-          next_delta[i]   = entry_delta[source];
           next_touched[i] = marked[source];
+          entry_shift[i] = (pops != 2'd0);
         end
       end else if (source < count + pushes) begin
-        next_end[i]     = pushed_end[source - count];
-        next_copper[i]  = pushed_copper[source - count];
-        next_label[i]   = pushed_label[source - count];
-        next_delta[i]   = pushed_delta[source - count];
         next_touched[i] = 1'b0;
+        entry_push[i] = 1'b1;
       end
     end
   end
 
-  always @(posedge clk) begin
-    for (i = 0; i < DEPTH; i = i + 1) begin
-      entry_end[i]    <= next_end[i];
-      entry_copper[i] <= next_copper[i];
-      entry_label[i]  <= next_label[i];
-      entry_delta[i]  <= next_delta[i];
+  genvar entry;
+  generate
+    for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_window
+      reg  [12:0] shifted_end;
+      reg         shifted_copper;
+      reg  [8:0]  shifted_label;
+      reg  [41:0] shifted_delta;
+      wire        entry_clk;
+
+      // entry one or two places up
+      always @(*) begin
+        shifted_end    = 13'd0;
+        shifted_copper = 1'b0;
+        shifted_label  = 9'd0;
+        shifted_delta  = 42'd0;
+        if (entry + 1 < DEPTH) begin
+          shifted_end    = entry_end[entry + 1];
+          shifted_copper = entry_copper[entry + 1];
+          shifted_label  = entry_label[entry + 1];
+          shifted_delta  = entry_delta[entry + 1];
+        end
+        if ((entry + 2 < DEPTH) && (pops == 2'd2)) begin
+          shifted_end    = entry_end[entry + 2];
+          shifted_copper = entry_copper[entry + 2];
+          shifted_label  = entry_label[entry + 2];
+          shifted_delta  = entry_delta[entry + 2];
+        end
+      end
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (entry_shift[entry] || entry_push[entry]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        entry_end[entry]    <= entry_push[entry] ? pushed_end[push_second[entry]] : shifted_end;
+        entry_copper[entry] <= entry_push[entry] ? pushed_copper[push_second[entry]] : shifted_copper;
+        entry_label[entry]  <= entry_push[entry] ? pushed_label[push_second[entry]] : shifted_label;
+        entry_delta[entry]  <= entry_push[entry] ? pushed_delta[push_second[entry]] : shifted_delta;
+      end
     end
-  end
+  endgenerate
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
