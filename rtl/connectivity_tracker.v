@@ -292,6 +292,7 @@ module connectivity_tracker (
   ) u_op_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (sweep_valid),
     .in_ready  (sweep_ready),
     .in_data   (sweep_op),

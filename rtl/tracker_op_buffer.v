@@ -4,6 +4,7 @@ module tracker_op_buffer #(
 ) (
   input  wire             clk,
   input  wire             rst_n,
+  input  wire             scan_en,
 
   input  wire             in_valid,
   output wire             in_ready,
@@ -27,15 +28,32 @@ module tracker_op_buffer #(
   wire push = in_valid && in_ready;
   wire pop = out_valid && out_ready;
 
-  always @(posedge clk) begin
-    if (pop) begin
-      slot0 <= (count == 2'd2) ? slot1 : in_data;
-    end else if (push && (count == 2'd0)) begin
-      slot0 <= in_data;
-    end
-    if (push && ((count == 2'd2) || (count == 2'd1 && !pop))) begin
-      slot1 <= in_data;
-    end
+  // slot gates
+  wire slot0_clk;
+  wire slot1_clk;
+
+  clock_gate u_slot0_gate (
+    .clk         (clk),
+    .enable      (pop || (push && (count == 2'd0))),
+    .test_enable (scan_en),
+    .gated_clk   (slot0_clk)
+  );
+
+  clock_gate u_slot1_gate (
+    .clk         (clk),
+    .enable      (push && ((count == 2'd2) || (count == 2'd1 && !pop))),
+    .test_enable (scan_en),
+    .gated_clk   (slot1_clk)
+  );
+
+  // A full buffer takes no push, so slot 1 moves up whenever slot 0 loads
+  // with two ops held.
+  always @(posedge slot0_clk) begin
+    slot0 <= (count == 2'd2) ? slot1 : in_data;
+  end
+
+  always @(posedge slot1_clk) begin
+    slot1 <= in_data;
   end
 
   always @(posedge clk or negedge rst_n) begin
