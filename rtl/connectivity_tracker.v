@@ -327,6 +327,7 @@ module connectivity_tracker (
   tracker_resolver u_resolver (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .row_number          (row_number),
     .epoch               (epoch),
     .epoch_ready         (epoch_ready),

@@ -2,6 +2,7 @@
 module tracker_resolver (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   input  wire [11:0] row_number,
   input  wire [4:0]  epoch,
@@ -657,12 +658,59 @@ module tracker_resolver (
     next_queue_count = base + new_count;
   end
 
+  // Entry 0 drives port B's address and data, so it stays on the ungated
+  // clock that the macro's hold budget assumes.
   always @(posedge clk) begin
-    for (i = 0; i < QUEUE; i = i + 1) begin
-      queue_address[i] <= next_queue_address[i];
-      queue_data[i] <= next_queue_data[i];
-    end
+    queue_address[0] <= next_queue_address[0];
+    queue_data[0] <= next_queue_data[0];
   end
+
+  // One gate per later entry. It opens when the entry shifts down or takes
+  // a new write, so the data input has no hold leg.
+  generate
+    for (slot = 1; slot < QUEUE; slot = slot + 1) begin : g_queue_entry
+      integer    k;
+      reg        entry_new;
+      reg [8:0]  entry_new_address;
+      reg [15:0] entry_new_data;
+      wire [8:0]  shifted_address;
+      wire [15:0] shifted_data;
+      wire       entry_clk;
+
+      always @(*) begin
+        entry_new = 1'b0;
+        entry_new_address = new_address[0];
+        entry_new_data = new_data[0];
+        for (k = 0; k < 3; k = k + 1) begin
+          if ((k < new_count) && (base + k == slot)) begin
+            entry_new = 1'b1;
+            entry_new_address = new_address[k];
+            entry_new_data = new_data[k];
+          end
+        end
+      end
+
+      if (slot < QUEUE - 1) begin : g_shift
+        assign shifted_address = queue_address[slot + 1];
+        assign shifted_data = queue_data[slot + 1];
+      end else begin : g_last
+        assign shifted_address = 9'd0;
+        assign shifted_data = 16'd0;
+      end
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (entry_new || (queue_issue && (slot < QUEUE - 1))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        queue_address[slot] <= entry_new ? entry_new_address : shifted_address;
+        queue_data[slot] <= entry_new ? entry_new_data : shifted_data;
+      end
+    end
+  endgenerate
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
