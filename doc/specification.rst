@@ -949,7 +949,10 @@ flops are.
 Register groups with a common enable (row buffer hold registers, look-ahead
 and window, probe outputs, run extractor buffers, defect FIFO, settings
 copies) are clocked through ``clock_gate``, an ``sg13g2_slgcp_1`` whose test
-enable (SCE) is ``scan_en``. Every gate is open during shift.
+enable (SCE) is ``scan_en``. Every gate is open during shift. In the
+tracker, the statistics request queue and the sweep window (one gate per
+entry), the held statistics words, the closure record, the op buffer slots
+and entries 1 to 7 of the PT write queue are gated in the same way.
 
 =======  =============  ===========  ==========================================
 mode     ``test_mode``  ``scan_en``  clocks
