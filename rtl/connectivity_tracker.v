@@ -2,6 +2,7 @@
 module connectivity_tracker (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   input  wire        run_valid,
   output wire        run_ready,
@@ -239,6 +240,7 @@ module connectivity_tracker (
   tracker_sequencer u_sequencer (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .row_start            (row_start),
     .row_has_current      (row_has_current),
     .prev_count           (prev_count),
@@ -290,6 +292,7 @@ module connectivity_tracker (
   ) u_op_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (sweep_valid),
     .in_ready  (sweep_ready),
     .in_data   (sweep_op),
@@ -324,6 +327,7 @@ module connectivity_tracker (
   tracker_resolver u_resolver (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .row_number          (row_number),
     .epoch               (epoch),
     .epoch_ready         (epoch_ready),
@@ -377,6 +381,7 @@ module connectivity_tracker (
   tracker_statistics u_statistics (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_en               (scan_en),
     .request0_valid        (request0_valid),
     .request1_valid        (request1_valid),
     .request0              (request0),
