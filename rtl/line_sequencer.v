@@ -2,6 +2,7 @@
 module line_sequencer (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        in_line_start,
   input  wire        in_frame_start,
   input  wire [5:0]  line_radii,       // radii of the frame of the line starting
@@ -121,6 +122,60 @@ module line_sequencer (
     end
   end
 
+  reg [11:0] due_load;
+  integer l;
+  always @(*) begin
+    for (l = 0; l < 12; l = l + 1) begin
+      due_load[l] = seq_end & row_exists[l] & row_pending[l] & ~row_scheduled[l]
+                    & (schedule_index[l] != 4'd0) & (schedule_index[l] < 4'd6);
+    end
+  end
+
+  // SLOT REGISTERS
+  // A slot's radii and frame change only at its line mark, and its due
+  // count only at the sequence end or while the slot is scheduled.
+  generate
+    for (p = 0; p < 12; p = p + 1) begin : g_slot
+      localparam [3:0] SLOT = p;
+      wire tag_clk;
+      wire due_clk;
+
+      clock_gate u_tag_gate (
+        .clk         (clk),
+        .enable      (in_line_start & (next_slot == SLOT)),
+        .test_enable (scan_en),
+        .gated_clk   (tag_clk)
+      );
+
+      clock_gate u_due_gate (
+        .clk         (clk),
+        .enable      (row_scheduled[p] | due_load[p]),
+        .test_enable (scan_en),
+        .gated_clk   (due_clk)
+      );
+
+      always @(posedge tag_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          row_radii[p] <= 6'd0;
+          row_frame[p] <= 4'd0;
+        end else begin
+          row_radii[p] <= line_radii;
+          row_frame[p] <= line_frame_id;
+        end
+      end
+
+      always @(posedge due_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          row_due[p] <= 12'd0;
+        end else if (due_load[p]) begin
+          row_due[p] <= due_value(schedule_index[p]);
+        end else begin
+          row_due[p] <= row_due[p] - 12'd1;
+        end
+      end
+    end
+  endgenerate
+
   // TAG UPDATE
   integer t;
   always @(posedge clk or negedge rst_n) begin
@@ -136,21 +191,11 @@ module line_sequencer (
       frame_id <= 4'd0;
       out_frame_first <= 1'b0;
       out_radii <= 6'd0;
-      for (t = 0; t < 12; t = t + 1) begin
-        row_frame[t] <= 4'd0;
-        row_radii[t] <= 6'd0;
-        row_due[t] <= 12'd0;
-      end
     end else begin
       for (t = 0; t < 12; t = t + 1) begin
-        if (row_scheduled[t]) begin
-          row_due[t] <= row_due[t] - 12'd1;
-        end
         due_hit[t] <= row_scheduled[t] & row_pending[t] & (row_due[t] == 12'd1);
-        if (seq_end && row_exists[t] && row_pending[t] && !row_scheduled[t]
-            && schedule_index[t] != 4'd0 && schedule_index[t] < 4'd6) begin
+        if (due_load[t]) begin
           row_scheduled[t] <= 1'b1;
-          row_due[t] <= due_value(schedule_index[t]);
         end
       end
 
@@ -169,10 +214,8 @@ module line_sequencer (
         row_exists[next_slot] <= 1'b1;
         row_lap[next_slot] <= next_lap;
         row_first[next_slot] <= in_frame_start;
-        row_radii[next_slot] <= line_radii;
         row_pending[next_slot] <= 1'b1;
         row_scheduled[next_slot] <= 1'b0;
-        row_frame[next_slot] <= line_frame_id;
         frame_id <= line_frame_id;
         next_slot <= slot_add(next_slot, 4'd1);
         if (next_slot == 4'd11) begin

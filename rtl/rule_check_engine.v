@@ -119,6 +119,7 @@ module rule_check_engine #(
   line_sequencer u_line_sequencer (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .in_line_start   (in_line_start),
     .in_frame_start  (in_frame_start),
     .line_radii      (line_radii),

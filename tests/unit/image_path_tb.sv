@@ -121,6 +121,7 @@ module image_path_tb;
   line_sequencer u_line_sequencer (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .in_line_start   (in_line_start),
     .in_frame_start  (in_frame_start),
     .line_radii      (frame_parity ? {3'd4, 3'd6} : {3'd5, 3'd3}),

@@ -87,7 +87,7 @@ module stream_tb;
   );
 
   line_sequencer u_line_sequencer (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
     .in_line_start (in_line_start), .in_frame_start (in_frame_start),
     .line_radii (6'o36), .seq_end (seq_end),
     .next_slot (next_slot), .out_start (out_start), .out_base (out_base),
