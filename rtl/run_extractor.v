@@ -117,10 +117,17 @@ module run_extractor (
   wire [GROUPS - 1:0] line_groups_next = beat_group | ((in_beat != 9'd0) ? line_groups : {GROUPS{1'b0}});
   wire [GROUPS * 12 - 1:0] slot_groups;
 
-  always @(posedge clk) begin
-    if (in_valid) begin
-      line_groups <= line_groups_next;
-    end
+  wire line_groups_clk;
+
+  clock_gate u_line_groups_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (line_groups_clk)
+  );
+
+  always @(posedge line_groups_clk) begin
+    line_groups <= line_groups_next;
   end
 
   generate
@@ -488,10 +495,19 @@ module run_extractor (
   end
 
   // Changes against the pixel before the word, then cleared as they are emitted
-  always @(posedge clk) begin
+  wire changes_clk;
+
+  clock_gate u_changes_gate (
+    .clk         (clk),
+    .enable      (load_word | (run_first & emit_ok)),
+    .test_enable (scan_en),
+    .gated_clk   (changes_clk)
+  );
+
+  always @(posedge changes_clk) begin
     if (load_word) begin
       changes <= prefetch_head ^ {prefetch_head[30:0], entry_pixel};
-    end else if (run_first && emit_ok) begin
+    end else begin
       changes <= after_second;
     end
   end
@@ -509,19 +525,26 @@ module run_extractor (
     end
   end
 
-  always @(posedge clk) begin
-    if (emit_first) begin
-      token_position <= {word_index, first_change};
-      token_second_position <= {word_index, second_change};
-      token_final <= final_first;
-      token_second_final <= final_second;
-      token_copper <= colour;
-      token_frame_first <= row_frame_first;
-      token_frame_last <= row_frame_last;
-      token_parity <= row_parity;
-      token_cut <= row_cut;
-      token_lag <= final_first & row_lag;
-    end
+  wire token_clk;
+
+  clock_gate u_token_gate (
+    .clk         (clk),
+    .enable      (emit_first),
+    .test_enable (scan_en),
+    .gated_clk   (token_clk)
+  );
+
+  always @(posedge token_clk) begin
+    token_position <= {word_index, first_change};
+    token_second_position <= {word_index, second_change};
+    token_final <= final_first;
+    token_second_final <= final_second;
+    token_copper <= colour;
+    token_frame_first <= row_frame_first;
+    token_frame_last <= row_frame_last;
+    token_parity <= row_parity;
+    token_cut <= row_cut;
+    token_lag <= final_first & row_lag;
   end
 
   // RUN FIFO
@@ -622,27 +645,8 @@ module run_extractor (
       read_odd <= 4'd0;
       fifo_count <= 6'd0;
       after_last <= 1'b1;
-      last_end <= 13'd0;
       run_valid <= 1'b0;
-      run_start <= 13'd0;
-      run_end <= 13'd0;
-      run_copper <= 1'b0;
-      run_row_first <= 1'b0;
-      run_row_last <= 1'b0;
-      run_frame_first <= 1'b0;
-      run_frame_last <= 1'b0;
-      run_parity <= 1'b0;
-      run_cut <= 1'b0;
-      run_lag <= 1'b0;
       run_next_valid <= 1'b0;
-      run_next_end <= 13'd0;
-      next_last <= 1'b0;
-      next_copper <= 1'b0;
-      next_frame_first <= 1'b0;
-      next_frame_last <= 1'b0;
-      next_parity <= 1'b0;
-      next_cut <= 1'b0;
-      next_lag <= 1'b0;
     end else begin
       if (push) begin
         fifo_write <= write_next;
@@ -656,48 +660,114 @@ module run_extractor (
       end
       fifo_count <= fifo_count + {4'd0, push & token_second, push & ~token_second} - {4'd0, pop_two, pop_one};
 
-      // Newest run in the lanes, the predecessor of the FIFO head
       if (pop_two) begin
         after_last <= head_second[12:0] == LAST_COLUMN;
-        last_end <= head_second[12:0];
       end else if (pop_one) begin
         after_last <= head[12:0] == LAST_COLUMN;
-        last_end <= head[12:0];
       end
 
-      // Lane 0
-      if (shift) begin
-        run_start <= run_row_last ? 13'd0 : run_end + 13'd1;
-        run_end <= run_next_end;
-        run_copper <= next_copper;
-        run_row_first <= run_row_last;
-        run_row_last <= next_last;
-        run_frame_first <= next_frame_first;
-        run_frame_last <= next_frame_last;
-        run_parity <= next_parity;
-        run_cut <= next_cut;
-        run_lag <= next_lag;
-      end else if (fill_both) begin
+      if (fill_both) begin
         run_valid <= head_valid;
-        run_start <= after_last ? 13'd0 : last_end + 13'd1;
-        run_end <= head[12:0];
-        run_copper <= head[13];
-        run_row_first <= after_last;
-        run_row_last <= head[12:0] == LAST_COLUMN;
-        run_frame_first <= head[14];
-        run_frame_last <= head[15];
-        run_parity <= head[16];
-        run_cut <= head[17];
-        run_lag <= head[18];
       end
-
-      // Lane 1
       if (fill_second | fill_both) begin
         run_next_valid <= fill_second ? head_valid : head_second_valid;
-        {next_lag, next_cut, next_parity, next_frame_last, next_frame_first, next_copper, run_next_end} <=
-          fill_second ? head : head_second;
-        next_last <= (fill_second ? head[12:0] : head_second[12:0]) == LAST_COLUMN;
       end
+    end
+  end
+
+  // LANE REGISTERS
+  // Only registers whose reset value is zero are gated. A simulation that
+  // starts in reset sees no reset edge, and a closed gate gives no clock edge
+  // either, so a gated register would start at zero rather than its reset value.
+  wire last_clk;
+  wire lane_clk;
+  wire lane_next_clk;
+
+  // Newest run in the lanes, the predecessor of the FIFO head
+  clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (pop_one | pop_two),
+    .test_enable (scan_en),
+    .gated_clk   (last_clk)
+  );
+
+  always @(posedge last_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_end <= 13'd0;
+    end else if (pop_two) begin
+      last_end <= head_second[12:0];
+    end else begin
+      last_end <= head[12:0];
+    end
+  end
+
+  // Lane 0
+  clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (shift | fill_both),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  always @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_start <= 13'd0;
+      run_end <= 13'd0;
+      run_copper <= 1'b0;
+      run_row_first <= 1'b0;
+      run_row_last <= 1'b0;
+      run_frame_first <= 1'b0;
+      run_frame_last <= 1'b0;
+      run_parity <= 1'b0;
+      run_cut <= 1'b0;
+      run_lag <= 1'b0;
+    end else if (shift) begin
+      run_start <= run_row_last ? 13'd0 : run_end + 13'd1;
+      run_end <= run_next_end;
+      run_copper <= next_copper;
+      run_row_first <= run_row_last;
+      run_row_last <= next_last;
+      run_frame_first <= next_frame_first;
+      run_frame_last <= next_frame_last;
+      run_parity <= next_parity;
+      run_cut <= next_cut;
+      run_lag <= next_lag;
+    end else begin
+      run_start <= after_last ? 13'd0 : last_end + 13'd1;
+      run_end <= head[12:0];
+      run_copper <= head[13];
+      run_row_first <= after_last;
+      run_row_last <= head[12:0] == LAST_COLUMN;
+      run_frame_first <= head[14];
+      run_frame_last <= head[15];
+      run_parity <= head[16];
+      run_cut <= head[17];
+      run_lag <= head[18];
+    end
+  end
+
+  // Lane 1
+  clock_gate u_lane_next_gate (
+    .clk         (clk),
+    .enable      (fill_second | fill_both),
+    .test_enable (scan_en),
+    .gated_clk   (lane_next_clk)
+  );
+
+  always @(posedge lane_next_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_next_end <= 13'd0;
+      next_last <= 1'b0;
+      next_copper <= 1'b0;
+      next_frame_first <= 1'b0;
+      next_frame_last <= 1'b0;
+      next_parity <= 1'b0;
+      next_cut <= 1'b0;
+      next_lag <= 1'b0;
+    end else begin
+      {next_lag, next_cut, next_parity, next_frame_last, next_frame_first, next_copper, run_next_end} <=
+        fill_second ? head : head_second;
+      next_last <= (fill_second ? head[12:0] : head_second[12:0]) == LAST_COLUMN;
     end
   end
 
