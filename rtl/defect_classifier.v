@@ -81,16 +81,38 @@ module defect_classifier (
   end
 
   // The cut rows are read from the AXI domain as LAG_ROWS, so they take the core
-  // reset synchronously and change only on a clk edge.
-  always @(posedge clk) begin
+  // reset synchronously and change only on a clk edge. Their gates therefore
+  // open during reset as well.
+  wire lag_first_clk;
+  wire lag_last_clk;
+
+  clock_gate u_lag_first_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (lag_taken && (!lag_cut || frame_done))),
+    .test_enable (scan_en),
+    .gated_clk   (lag_first_clk)
+  );
+
+  clock_gate u_lag_last_gate (
+    .clk         (clk),
+    .enable      (!rst_n || lag_taken),
+    .test_enable (scan_en),
+    .gated_clk   (lag_last_clk)
+  );
+
+  always @(posedge lag_first_clk) begin
     if (!rst_n) begin
       lag_first_row <= 12'd0;
+    end else begin
+      lag_first_row <= taken_row;
+    end
+  end
+
+  always @(posedge lag_last_clk) begin
+    if (!rst_n) begin
       lag_last_row <= 12'd0;
-    end else if (lag_taken) begin
+    end else begin
       lag_last_row <= taken_row;
-      if (!lag_cut || frame_done) begin
-        lag_first_row <= taken_row;
-      end
     end
   end
 
