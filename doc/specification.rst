@@ -949,7 +949,12 @@ flops are.
 Register groups with a common enable (row buffer hold registers, look-ahead
 and window, probe outputs, run extractor buffers, defect FIFO, settings
 copies) are clocked through ``clock_gate``, an ``sg13g2_slgcp_1`` whose test
-enable (SCE) is ``scan_en``. Every gate is open during shift.
+enable (SCE) is ``scan_en``. Every gate is open during shift. The line
+sequencer's slot radii, frames and due counts, the run extractor's line group
+flags, change word, tokens, lanes and last run end, and the defect
+classifier's lag rows are gated the same way, and the lag rows' gates also
+open while the core reset is asserted, because those rows take it
+synchronously.
 
 =======  =============  ===========  ==========================================
 mode     ``test_mode``  ``scan_en``  clocks
