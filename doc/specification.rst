@@ -949,10 +949,14 @@ flops are.
 Register groups with a common enable (row buffer hold registers, look-ahead
 and window, probe outputs, run extractor buffers, defect FIFO, settings
 copies) are clocked through ``clock_gate``, an ``sg13g2_slgcp_1`` whose test
-enable (SCE) is ``scan_en``. Every gate is open during shift. In the
-tracker, the statistics request queue and the sweep window (one gate per
-entry), the held statistics words, the closure record, the op buffer slots
-and entries 1 to 7 of the PT write queue are gated in the same way.
+enable (SCE) is ``scan_en``. Every gate is open during shift. Release 1.2
+gates more groups the same way: in the tracker, the statistics request queue
+and the sweep window (one gate per entry), the held statistics words, the
+closure record, the op buffer slots and entries 1 to 7 of the PT write
+queue; the line sequencer's slot radii, frames and due counts; the run
+extractor's line group flags, change word, tokens, lanes and last run end;
+and the defect classifier's lag rows. The lag rows' gates also open while
+the core reset is asserted, because those rows take it synchronously.
 
 =======  =============  ===========  ==========================================
 mode     ``test_mode``  ``scan_en``  clocks
