@@ -19,3 +19,16 @@ equiv-placed: $(PLACE_DIR)/placed.odb
 equiv-synth: $(NETLIST)
 	bash $(ROOT)/tools/equiv.sh --design $(ROOT)/design.json --netlist $< --stages $(EQUIV_STAGES) \
 	  --work $(EQUIV_WORK)/synth --threads $(FLOW_THREADS) --wall $(EQUIV_WALL)
+
+# Synthesized netlist against the RTL of the previous release. The clock
+# gates of release 1.2 replace enables, so each gated register must load in
+# exactly the cycles that the earlier RTL gives it.
+PREVIOUS_RELEASE ?= c2d6041
+PREVIOUS_SOURCE = $(realpath $(ROOT)/build)/previous-$(PREVIOUS_RELEASE)
+
+.PHONY: equiv-previous
+equiv-previous: $(NETLIST)
+	rm -rf $(PREVIOUS_SOURCE) && mkdir -p $(PREVIOUS_SOURCE)
+	git -C $(ROOT) archive $(PREVIOUS_RELEASE) design.json rtl | tar -x -C $(PREVIOUS_SOURCE)
+	bash $(ROOT)/tools/equiv.sh --design $(PREVIOUS_SOURCE)/design.json --netlist $< --stages $(EQUIV_STAGES) \
+	  --work $(EQUIV_WORK)/previous --threads $(FLOW_THREADS) --wall $(EQUIV_WALL)
