@@ -114,8 +114,8 @@ module tracker_resolver (
   reg [1:0] active_dirty;
 
   // WRITE QUEUE AND RECENT WRITES
-  reg [8:0]  queue_address [0:QUEUE-1];
-  reg [15:0] queue_data    [0:QUEUE-1];
+  wire [8:0]  queue_address [0:QUEUE-1];
+  wire [15:0] queue_data    [0:QUEUE-1];
   reg [3:0]  queue_count;
   reg        recent1_valid;
   reg [8:0]  recent1_address;
@@ -659,11 +659,18 @@ module tracker_resolver (
   end
 
   // Entry 0 drives port B's address and data, so it stays on the ungated
-  // clock that the macro's hold budget assumes.
+  // clock that the macro's hold budget assumes. Every entry is a register of
+  // its own, since an array on several clocks cannot be read as flops.
+  reg [8:0]  head_address;
+  reg [15:0] head_data;
+
   always @(posedge clk) begin
-    queue_address[0] <= next_queue_address[0];
-    queue_data[0] <= next_queue_data[0];
+    head_address <= next_queue_address[0];
+    head_data <= next_queue_data[0];
   end
+
+  assign queue_address[0] = head_address;
+  assign queue_data[0] = head_data;
 
   // One gate per later entry. It opens when the entry shifts down or takes
   // a new write, so the data input has no hold leg.
@@ -676,6 +683,8 @@ module tracker_resolver (
       wire [8:0]  shifted_address;
       wire [15:0] shifted_data;
       wire       entry_clk;
+      reg [8:0]  stored_address;
+      reg [15:0] stored_data;
 
       always @(*) begin
         entry_new = 1'b0;
@@ -706,9 +715,12 @@ module tracker_resolver (
       );
 
       always @(posedge entry_clk) begin
-        queue_address[slot] <= entry_new ? entry_new_address : shifted_address;
-        queue_data[slot] <= entry_new ? entry_new_data : shifted_data;
+        stored_address <= entry_new ? entry_new_address : shifted_address;
+        stored_data <= entry_new ? entry_new_data : shifted_data;
       end
+
+      assign queue_address[slot] = stored_address;
+      assign queue_data[slot] = stored_data;
     end
   endgenerate
 

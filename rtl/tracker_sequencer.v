@@ -52,10 +52,10 @@ module tracker_sequencer (
   integer i;
 
   // WINDOW OF PREVIOUS-ROW RUNS
-  reg [12:0] entry_end     [0:DEPTH-1];
+  wire [12:0] entry_end    [0:DEPTH-1];
   reg [DEPTH-1:0] entry_copper;
-  reg [8:0]  entry_label   [0:DEPTH-1];
-  reg [41:0] entry_delta   [0:DEPTH-1];
+  wire [8:0]  entry_label  [0:DEPTH-1];
+  wire [41:0] entry_delta  [0:DEPTH-1];
   reg [DEPTH-1:0] entry_touched;
   reg [3:0]  count;
 
@@ -243,6 +243,9 @@ module tracker_sequencer (
       reg  [8:0]  shifted_label;
       reg  [41:0] shifted_delta;
       wire        entry_clk;
+      reg  [12:0] stored_end;
+      reg  [8:0]  stored_label;
+      reg  [41:0] stored_delta;
 
       // entry one or two places up
       always @(*) begin
@@ -271,12 +274,18 @@ module tracker_sequencer (
         .gated_clk   (entry_clk)
       );
 
+      // Each entry is a register of its own, since the entries have separate
+      // gated clocks and an array on several clocks cannot be read as flops.
       always @(posedge entry_clk) begin
-        entry_end[entry]    <= entry_push[entry] ? pushed_end[push_second[entry]] : shifted_end;
+        stored_end          <= entry_push[entry] ? pushed_end[push_second[entry]] : shifted_end;
         entry_copper[entry] <= entry_push[entry] ? pushed_copper[push_second[entry]] : shifted_copper;
-        entry_label[entry]  <= entry_push[entry] ? pushed_label[push_second[entry]] : shifted_label;
-        entry_delta[entry]  <= entry_push[entry] ? pushed_delta[push_second[entry]] : shifted_delta;
+        stored_label        <= entry_push[entry] ? pushed_label[push_second[entry]] : shifted_label;
+        stored_delta        <= entry_push[entry] ? pushed_delta[push_second[entry]] : shifted_delta;
       end
+
+      assign entry_end[entry]   = stored_end;
+      assign entry_label[entry] = stored_label;
+      assign entry_delta[entry] = stored_delta;
     end
   endgenerate
 

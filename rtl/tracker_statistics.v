@@ -65,7 +65,7 @@ module tracker_statistics (
   // REQUEST QUEUE
   // {kind, label a, label b, delta, terminals, colour, row, frame end, parity}
   // The queue is a ring, so an entry is written once and never shifted.
-  reg [80:0] queue [0:DEPTH-1];
+  wire [80:0] queue [0:DEPTH-1];
   reg [3:0]  count;
   reg [2:0]  read_pointer;
   reg [2:0]  write_pointer;
@@ -90,7 +90,7 @@ module tracker_statistics (
   reg [1:0]  held_valid;
   reg [8:0]  held_label [0:1];
   reg [1:0]  held_dirty;
-  reg [53:0] held_word [0:1];
+  wire [53:0] held_word [0:1];
 
   // PIPELINE
   reg        stage1_valid;
@@ -268,6 +268,7 @@ module tracker_statistics (
       wire from_request0 = request0_valid && (write_pointer == entry);
       wire from_request1 = request1_valid && (second_pointer == entry);
       wire entry_clk;
+      reg  [80:0] entry_word;
 
       clock_gate u_gate (
         .clk         (clk),
@@ -277,8 +278,10 @@ module tracker_statistics (
       );
 
       always @(posedge entry_clk) begin
-        queue[entry] <= from_request1 ? request1 : request0;
+        entry_word <= from_request1 ? request1 : request0;
       end
+
+      assign queue[entry] = entry_word;
     end
   endgenerate
 
@@ -370,13 +373,21 @@ module tracker_statistics (
     .gated_clk   (held1_clk)
   );
 
+  // Each held word is a register of its own, since the two have separate
+  // gated clocks and an array on two clocks cannot be read as flops.
+  reg [53:0] held_bare;
+  reg [53:0] held_copper;
+
   always @(posedge held0_clk) begin
-    held_word[0] <= fold_word;
+    held_bare <= fold_word;
   end
 
   always @(posedge held1_clk) begin
-    held_word[1] <= fold_word;
+    held_copper <= fold_word;
   end
+
+  assign held_word[0] = held_bare;
+  assign held_word[1] = held_copper;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
