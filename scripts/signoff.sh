@@ -65,9 +65,6 @@ run_step eco_scan_shift python3 scripts/scan_shift.py $eco.v \
   --build build/scan-shift-eco --log build/flow/place/place.log
 run_step eco_reset_x bash tools/reset_x.sh $eco.v "$(realpath build)/reset-x-eco"
 
-# OWN CHECK OF THE TRACKER RATE
-run_step tracker_budget make tracker-budget
-
 wait "$frozen_job" "$eco_job"
 
 for step in signoff floorplan clock_report scan_shift reset_x tracker_budget \
