@@ -25,10 +25,14 @@ equiv-synth: $(NETLIST)
 # exactly the cycles that the earlier RTL gives it.
 PREVIOUS_RELEASE ?= c2d6041
 PREVIOUS_SOURCE = $(realpath $(ROOT)/build)/previous-$(PREVIOUS_RELEASE)
+# With registers named apart from the earlier RTL, eqcheck pairs them by
+# search: equal after 382 s on eight threads, no answer within 300 s on
+# four threads while the flow ran beside it.
+EQUIV_PREVIOUS_WALL ?= 1200
 
 .PHONY: equiv-previous
 equiv-previous: $(NETLIST)
 	rm -rf $(PREVIOUS_SOURCE) && mkdir -p $(PREVIOUS_SOURCE)
 	git -C $(ROOT) archive $(PREVIOUS_RELEASE) design.json rtl | tar -x -C $(PREVIOUS_SOURCE)
 	bash $(ROOT)/tools/equiv.sh --design $(PREVIOUS_SOURCE)/design.json --netlist $< --stages $(EQUIV_STAGES) \
-	  --work $(EQUIV_WORK)/previous --threads $(FLOW_THREADS) --wall $(EQUIV_WALL)
+	  --work $(EQUIV_WORK)/previous --threads $(FLOW_THREADS) --wall $(EQUIV_PREVIOUS_WALL)
