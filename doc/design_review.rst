@@ -15,7 +15,10 @@ flags changed the plan, and each change had its own review in the same way,
 with only the requirements and the changed plan, reporting only faults it
 could show: P1 to P9, F1 to F11 and L1 to L12 below. Attempt 4 at the
 tracker rate, two runs an op, was reviewed the same way before its RTL (A1
-to A4), and so was its held statistics word per colour (H1 to H4).
+to A4), and so was its held statistics word per colour (H1 to H4). The area
+cuts of release 1.2 were reviewed before their RTL by an engineer who had
+only the requirements, the specification and the cut list of run
+``area-1`` (U1 to U18).
 
 A fix counts as fixed once the tests that cover it pass. A ``+test=`` name is
 a run of the top-level testbench, which has twelve (``workload``,
@@ -690,3 +693,193 @@ Review of the held statistics words
        held.
      - design note
      - fixed in the design note
+
+Review of the area cuts
+-----------------------
+
+The list put clock gates in front of groups of flops with a common enable
+(cut 1) and synthesized with the default register policy (cut 2). Each
+gated register of release 1.2 loads in exactly the cycles that release
+1.1's RTL gives it, and ``make equiv-previous`` proves the synthesized
+netlist equal to the RTL of release 1.1 (commit c2d6041) with ``scan_en``
+and ``test_mode`` at 0. The proof failed (no answer, exit 2, with the
+closure record's gate named as the suspect) on a copy whose closure record
+gate opened for copper closures alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 16 10
+
+   * -
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+     - status
+   * - U1
+     - The AXI-written settings, LAG_FRAME, LAG_ROWS and the settings
+       copies take a synchronous reset from their domain's synchronizer. A
+       gate opened only by a write never lets that reset in, so the settings
+       stay X from power-up and keep old values after an AXI reset alone.
+     - high
+     - The register file is not gated.
+     - register file unchanged; ``+test=resets``
+     - fixed in the list
+   * - U2
+     - A CLEAR or W1C level behind a gate opened by writes stays high until
+       the next write, and a second CLEAR is lost.
+     - high
+     - As U1.
+     - as U1
+     - fixed in the list
+   * - U3
+     - A line sequencer row slot changes at events other than its line mark:
+       the last-row mark at the next mark or the sequence end, ``row_due``
+       clearing at output, a drain, a TRACK_LAG cut.
+     - high
+     - The slot's radii and frame open at its own line mark, and its due
+       count when the slot is scheduled or the sequence end schedules it.
+       The last-row mark, the drain and the TRACK_LAG cut live in the run
+       extractor's row tags, which stay ungated.
+     - ``make equiv-previous``; ``+test=frames``, ``+test=short_frames``,
+       ``+test=track_lag``, image path bench
+     - fixed
+   * - U4
+     - Tracker groups change at more than one event: window entries shift,
+       load and take labels, held words fold and flush, the statistics
+       queue has two write sources.
+     - high
+     - Each gate opens on the OR of every write of its group, and the
+       register behind it loads its next value with no hold leg. The
+       window's touched flags change at marks and hold at a row start, so
+       they keep their enable.
+     - ``make equiv-previous``; tracker unit bench (65,092 checks), stream
+       bench, ``make tracker-budget`` (47 lines as in release 1.1), all
+       twelve bench runs
+     - fixed
+   * - U5
+     - The run extractor's run registers change outside the run-find
+       enable: the RUN_OVERFLOW extension of run 280 and the TRACK_LAG cut.
+     - high
+     - The extension and the cut act in the emission logic ahead of the
+       gated registers. Lane 0 opens on a shift or a refill of both lanes,
+       lane 1 on a refill of either, the tokens on the first emission and
+       the last run end on a FIFO pop. ``groups_left`` has no common enable
+       and stays ungated.
+     - ``make equiv-previous``; extractor unit bench (52,935 checks),
+       ``+test=runs``, ``+test=track_lag``
+     - fixed
+   * - U6
+     - An X gate enable in RTL simulation gives the flops a known but wrong
+       value, so a four-state check on the RTL can pass where the hardware
+       is undetermined.
+     - medium
+     - Every new enable is 0 from the end of reset, qualified by a flop
+       with reset. The four-state check runs on the placed netlist with the
+       kit's cell models, where an X enable gives X flops.
+     - ``make reset-x``
+     - fixed
+   * - U7
+     - A gate's enable must settle before the gate's clock pin, which lies
+       ahead of the gated branch, and enables out of the union-find loop
+       have no time to spare.
+     - medium
+     - Groups whose enable comes from the same-cycle find and merge decision
+       stay ungated (the resolver's free labels, aliases, active roots and
+       stage registers). Every new gate's enable has 2.8 ns or more of
+       setup slack with ideal clocks at placement.
+     - placed timing, sign-off ``slack`` (gating checks)
+     - fixed
+   * - U8
+     - A register that drives an SRAM input through little logic moves
+       onto a gated branch, and the hold plan at the SRAM pins counts on an
+       ungated launch clock.
+     - medium
+     - The row buffer's write registers and entry 0 of the parent-table
+       write queue stay ungated. Gated registers reach the statistics and
+       parent tables only through several levels of logic.
+     - sign-off ``slack`` (hold at the SRAM pins, both corners)
+     - fixed
+   * - U9
+     - Gates on ``axi_clk`` in front of crossing registers shift their
+       capture clock, and an enable from the other domain could glitch a
+       clock.
+     - medium
+     - No gate is added in the ``axi_clk`` domain, and every new enable
+       comes from its own domain.
+     - sign-off ``crossings``
+     - fixed in the list
+   * - U10
+     - Branch skew between gated groups adds hold repair in both modes, and
+       the kit update bans delay cells.
+     - low
+     - None needed beyond the flow's repair. The hold buffers of the frozen
+       design and the ECO are counted in the kit-update note: the ECO adds
+       1,569 where release 1.1's added 1,362.
+     - sign-off ``slack`` in both modes
+     - met: hold +0.068 ns in the frozen design and +0.109 ns in the ECO
+       (run ``release-7``)
+   * - U11
+     - A gate on the wrong clock would move core flops into the AXI chain.
+     - low
+     - Every new gate takes ``clk`` and gates ``clk`` flops only.
+     - scan shift simulation, chain 7 holds only ``axi_clk`` flops
+     - fixed
+   * - U12
+     - Merged or dropped registers have no partner for a comparison that
+       pairs registers by name.
+     - medium
+     - The equivalence proof runs with registers unpaired, and the
+       sign-off's ``equiv`` and ``rtl`` checks pass on the default policy's
+       netlist. Two compare points, ``u_run_extractor.change_count[1]``
+       and ``[2]``, rest on 20,000 random cycles in the ``rtl`` check of run
+       ``release-7``; run ``eco-1`` recorded one, ``change_count[1]``.
+     - ``make equiv``, sign-off ``equiv`` and ``rtl``
+     - fixed
+   * - U13
+     - Two registers equal after a reset of both domains can differ after a
+       reset of one.
+     - medium
+     - The 42 dropped or merged registers are all in the ``clk`` domain and
+       none crosses to the other. The sign-off's ``gatesim`` runs the bench,
+       with its separate resets, on both netlists.
+     - sign-off ``gatesim``, ``+test=resets``
+     - fixed
+   * - U14
+     - A free logic shape could put logic in front of the SRAM capture
+       flops or reshape the reset synchronizers and clock gates.
+     - medium
+     - None changed. The sign-off's ``structure`` and ``crossings`` checks
+       pass, and the clock gates are kept by name.
+     - sign-off ``structure``, ``crossings``
+     - fixed
+   * - U15
+     - Keeping every register by name but freeing the logic shape should
+       give most of cut 2's gain, and cuts 1 and 2 overlap.
+     - low
+     - Synthesis frees the logic shape only under the default policy: every
+       register kept without the keep-registers setting gave 2,567 um2. The
+       overlap is real, and run ``area-2`` gives each cut's gain in order.
+     - run ``area-2``
+     - answered
+   * - U16
+     - Cut 1's low estimate lies below the cut needed.
+     - low
+     - Measured per unit in run ``area-2``.
+     - run ``area-2``
+     - answered
+   * - U17
+     - Duplicates in the window and lanes were mostly not equal from reset,
+       and cut 6 counts cut 2's merges twice.
+     - low
+     - Cut 6 was not built apart from cut 2.
+     - run ``area-2``
+     - answered
+   * - U18
+     - The specification gives 52% and no band.
+     - low
+     - The requirements give the 52% starting utilization, and the band of
+       +- 3 is the floorplan check's tolerance (section Floorplan).
+     - floorplan check
+     - answered
+
