@@ -35,28 +35,28 @@ Units
 The plan column gives the counts that the floorplan was sized with. The
 estimates come from yosys with the slow-corner library and the SRAMs as
 black boxes, before scan insertion and timing repair. The last column is
-the project's synthesis of release 1.1 (commit 04b5e5a), also before scan,
-with each SRAM wrapper's few cells counted in its unit.
+the project's synthesis of release 1.2, also before scan, with each SRAM
+wrapper's few cells counted in its unit.
 
 ==========================  ======  ================  ===========  ==============================================
 unit                        plan    estimate (yosys,  synthesis,   function
-                                    before scan)      release 1.1
+                                    before scan)      release 1.2
 ==========================  ======  ================  ===========  ==============================================
 ``pixel_input``             600     226               170          registers the beat, applies the line and frame
                                                                    rules
-``line_sequencer``                  1,664             1,722        row tags, output slots and the drain
-``row_buffer``              1,500   2,785             1,698        RB0 to RB5, slot rotation, reads, read-data
+``line_sequencer``                  1,664             1,342        row tags, output slots and the drain
+``row_buffer``              1,500   2,785             1,675        RB0 to RB5, slot rotation, reads, read-data
                                                                    registers
-``probe_window``            1,500   660               2,679        13 rows by 28 columns (16 plus 6 on each side)
-``probe_array``             7,500   1,586 at 24       1,362 at 20  16 probes of ``RING_POINTS`` points, radius by
+``probe_window``            1,500   660               2,662        13 rows by 28 columns (16 plus 6 on each side)
+``probe_array``             7,500   1,586 at 24       1,338 at 20  16 probes of ``RING_POINTS`` points, radius by
                                                                    centre
 ``flag_output``             400     101               109          centre-row pixels with their flags
-``run_extractor``           1,500   3,151             6,345        reads the previous row back, cuts it into runs
-``connectivity_tracker``    10,500  14,263            17,887       overlap, union-find, statistics, closure,
+``run_extractor``           1,500   3,151             5,803        reads the previous row back, cuts it into runs
+``connectivity_tracker``    10,500  14,263            14,311       overlap, union-find, statistics, closure,
                                                                    labels
-``defect_classifier``       3,500   3,379             2,855        island, pinhole and spur tests, defect FIFO
-``register_file``           2,500   1,997             2,488        AXI4-Lite slave, settings, counters, interrupt
-wrappers and top level      500                       680          clock gate, reset synchronizers, ports
+``defect_classifier``       3,500   3,379             2,808        island, pinhole and spur tests, defect FIFO
+``register_file``           2,500   1,997             2,484        AXI4-Lite slave, settings, counters, interrupt
+wrappers and top level      500                       755          clock gate, reset synchronizers, ports
 ==========================  ======  ================  ===========  ==============================================
 
 The plan counted the output schedule in ``pixel_input``. The estimates add
@@ -64,14 +64,16 @@ up to 29,812 cells without the wrappers, against 30,000 planned. The probe
 array is the only unit that depends on ``RING_POINTS``, and the same
 synthesis gives it 1,084 cells at 16 points and 1,907 at 32.
 
-The planned count is now 38,000 cells, the synthesis of release 1.1
-(37,995 cells). The frozen RTL of release 1.0 gave 33,088. The difference
-is the tracker rate of section Throughput: the run extractor's group flags
-of four words and its two run ends a cycle (2,588 cells more in its unit),
-the tracker's two runs an op with its window of eight entries and its held
-statistics words (1,927 more), and the LAG_FRAME and LAG_ROWS registers
-(317 more in the register file and the classifier). The outline stays the one fixed at RTL freeze, so the starting
-utilization rises from 53.2% to 55.6% (section Floorplan).
+The planned count is now 33,500 cells, the synthesis of release 1.2
+(33,457 cells). Release 1.1 gave 37,995 and release 1.0 33,088. Release 1.1
+added the tracker rate of section Throughput and the LAG_FRAME and LAG_ROWS
+registers, and the outline fixed at RTL freeze then held 55.6% at the
+floorplan. Release 1.2 keeps every function and cuts the area in two ways
+(run ``area-2``). Groups of flops that share an enable are clocked through
+clock gates, so they lose the multiplexer that held their value (section
+Scan and clock gating), and synthesis may drop registers that are constant
+or equal to another from reset on and shape the logic between registers
+freely. The starting utilization is now 54.6% (section Floorplan).
 
 Probe rule
 ----------
@@ -794,7 +796,10 @@ starting utilization of 52% (cells and macros over the core). We expect about
    (0.65 + 1.443) / 0.52 = 4.02 mm2,  about 2,530 um by 1,580 um
 
 The outline is fixed at RTL freeze from the measured cell area. The macros
-block Metal1 to Metal4, so the floorplan follows the data flow.
+block Metal1 to Metal4, so the floorplan follows the data flow. The
+floorplan check holds the utilization at the floorplan within 52% +- 3.
+Release 1.0 held 53.2%, release 1.1 55.6%, and release 1.2 holds 54.6%
+(0.777 mm2 of cells after the scan swap, run ``area-2``).
 
 * The north strip along the north core edge holds RB0, RB1 and RB2 from the
   west, with their pins facing south (R0).
@@ -854,12 +859,14 @@ and it sets the tightest global-route area wherever it is placed.
 The placer's density ceiling (``PLACE_DENSITY``) is 0.40, the mean density
 of the rows between the strips rounded up. These rows hold 2.29 mm2, against
 0.77 mm2 of placed cells in release 1.0 and 0.12 mm2 kept for the tracker and
-extractor to grow. Release 1.1 places 0.88 mm2. The logic then fills the
-band from the west edge to the tracker stack, with the window and probe
-array next to the pixel input, and the tracker's overflow takes the rows
-north and south of its stack. The congestion map of release 1.1 still has
-its hottest area at the probe array, now about 650 um from the west edge. A ceiling of 0.60
-packed it into the middle half of the band, where the probe array's peak
+extractor to grow. Release 1.1 placed 0.88 mm2 and release 1.2 places
+0.85 mm2, which the same rule keeps at 0.40. The logic fills the band from
+the west edge to the tracker stack, with the window and probe array next
+to the pixel input, and the tracker's overflow takes the rows north and
+south of its stack. In release 1.2 the congestion map's peak at placement
+lies below the pin edge of RB2, beside the west end of RL0, with the probe
+array next. A ceiling of 0.60
+packed the logic into the middle half of the band, where the probe array's peak
 reached the router's capacity and, with the growth, passed it (run
 ``spread-1``). The ceiling is derived again once the placed cells pass the
 0.89 mm2 that it allows for, since above 0.99 mm2 the 2.48 mm2 of free rows

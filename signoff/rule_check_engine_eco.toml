@@ -108,7 +108,7 @@ reason = "no register has a field in write-data bits 12 to 30; bit 31 is the cou
 
 # ECO TARGETS
 # Every mode meets the specification's timing at the new capacitance, and the
-# sizing costs at most 5% of the frozen cell area (920,826 um2 in release 1.1).
+# sizing costs at most 5% of the frozen cell area (877,402 um2 in release 1.2).
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.0
@@ -119,4 +119,4 @@ min = 0.0
 
 [[goal]]
 figure = "cell_area_um2"
-max = 966867
+max = 921272
