@@ -2,8 +2,8 @@ Integration notes
 =================
 
 The rule-check engine is handed over as one flat hard block for IHP SG13G2,
-with ten kit SRAMs and 50,706 standard cells after the kit-update ECO
-(49,343 in the frozen design, run ``release-5``). Its die is 2,570.40 um by 1,617.84 um, with the
+with ten kit SRAMs and 46,080 standard cells after the kit-update ECO
+(44,511 in the frozen design, run ``release-7``). Its die is 2,570.40 um by 1,617.84 um, with the
 long side west to east, and the LEF gives the pin positions. The ports and
 registers are specified in the *Rule-check engine interface*, and the design
 in the *Rule-check engine specification*.
@@ -138,9 +138,9 @@ TopMetal1 over the whole block outside these pins. The block uses no
 TopMetal2 and no TopVia2, so it needs no TopMetal2 keep-out, and the chip
 may route its own signals over the block on TopMetal2.
 
-The block draws 52.4 mA on each rail (62.9 mW at 1.20 V in the workload
-run of the ECO in ``release-5``). Its static IR drop, 0.40 mV on VDD and
-0.51 mV on VSS of its 36 mV (3%) limit in the same run, is measured with every pin held
+The block draws 42.3 mA on each rail (50.8 mW at 1.20 V in the workload
+run of the ECO in ``release-7``). Its static IR drop, 0.31 mV on VDD and
+0.32 mV on VSS of its 36 mV (3%) limit in the same run, is measured with every pin held
 at the supply along its whole length. The chip must therefore feed every
 pin as follows.
 
@@ -150,7 +150,7 @@ pin as follows.
 * Each of these straps lands on every pin of its net that it crosses, with a
   TopVia2 array that fills the crossing. Every one of the 84 VDD and 84 VSS
   pins must be fed, and a pin with no via counts as not fed.
-* With eight straps of each net, a strap carries at most 6.4 mA into the
+* With eight straps of each net, a strap carries at most 5.3 mA into the
   block and a crossing at most 0.2 mA, against the kit's 10 mA a TopVia2
   cut.
 
@@ -176,8 +176,8 @@ signal            use
 
 Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``s_axi_aclk`` flops, so
 no chain crosses a clock domain. The chains are stitched by location. In the
-placement of run ``release-5`` chains 0 to 5 hold 1,221 flops each, chain 6
-holds 1,220 and chain 7 holds 135, and the netlist gives their order. The SRAMs
+placement of run ``release-7`` chains 0 to 5 hold 1,215 flops each, chain 6
+holds 1,214 and chain 7 holds 135, and the netlist gives their order. The SRAMs
 are not in the chains, and their BIST pins are tied off inside the block.
 
 =======  =============  ===========  ====================================
@@ -257,6 +257,6 @@ The ECO may not move a macro or a pin or change the outline, so a chip
 floorplan made with one LEF holds for the other, while the GDS, netlist, SPEF
 and Liberty differ.
 
-For release 1.1 both sets were built by ``make handoff`` from the
-databases that run ``release-5`` signed off, the frozen design's and the
+For release 1.2 both sets were built by ``make handoff`` from the
+databases that run ``release-7`` signed off, the frozen design's and the
 ECO's.

@@ -52,8 +52,8 @@ changes both.
 Timing before and after
 -----------------------
 
-The figures are those of release 1.1's layout (run ``release-5``, the
-frozen design rebuilt at commit dc94019, and run ``eco-3``). Column (a) is
+The figures are those of release 1.2's layout (run ``release-7``, the
+frozen design built at commit 824dcd0, and run ``eco-4``). Column (a) is
 the frozen design at the old capacitance, (b) the same layout extracted at
 the new capacitance before the ECO, and (c) the ECO's layout. Slacks are in
 ns. TNS is 0 in every mode, corner and layout.
@@ -61,46 +61,49 @@ ns. TNS is 0 in every mode, corner and layout.
 =====  ===============  ========  ========  ========  ========  ========  ========
 mode   corner           WNS (a)   WNS (b)   WNS (c)   hold (a)  hold (b)  hold (c)
 =====  ===============  ========  ========  ========  ========  ========  ========
-func   slow_1p08V_125C  +1.045    +0.800    +0.916    +0.251    +0.261    +0.367
-func   typ_1p20V_25C    +2.870    +2.805    +2.758    +0.147    +0.153    +0.199
-func   fast_1p32V_m40C  +3.438    +3.408    +3.384    +0.074    +0.079    +0.115
-shift  slow_1p08V_125C  +21.218   +20.911   +21.011   +0.251    +0.261    +0.367
-shift  typ_1p20V_25C    +24.554   +24.382   +24.432   +0.147    +0.153    +0.199
-shift  fast_1p32V_m40C  +26.453   +26.359   +26.376   +0.074    +0.079    +0.115
+func   slow_1p08V_125C  +0.989    +0.710    +0.872    +0.242    +0.235    +0.350
+func   typ_1p20V_25C    +2.827    +2.760    +2.772    +0.142    +0.137    +0.189
+func   fast_1p32V_m40C  +3.411    +3.373    +3.390    +0.068    +0.066    +0.109
+shift  slow_1p08V_125C  +21.701   +21.391   +21.827   +0.242    +0.235    +0.350
+shift  typ_1p20V_25C    +24.872   +24.692   +24.941   +0.142    +0.137    +0.189
+shift  fast_1p32V_m40C  +26.668   +26.564   +26.711   +0.068    +0.066    +0.109
 =====  ===============  ========  ========  ========  ========  ========  ========
 
 =============================  ============  ============  ============
 layout                         (a)           (b)           (c)
 =============================  ============  ============  ============
-cells after routing            49,343        49,343        50,706
-cell area (um2)                920,826       920,826       957,096
-wire capacitance, slow (pF)    583.1         not read      658.7
+cells after routing            44,511        44,511        46,080
+cell area (um2)                877,402       877,402       912,574
 slew, capacitance, fanout      0             0             0
 misses
-banned cells                   13,466        13,466        0
+banned cells                   11,793        11,793        0
 =============================  ============  ============  ============
 
-The update alone costs the worst setup path 0.25 ns at the slow corner and
-puts no pin over a limit. The ECO replaced 72 delay cells, 6,306 drive-1
-buffers and 7,088 drive-1 inverters and added 1,362 hold buffers, because
+The update alone costs the worst setup path 0.28 ns at the slow corner and
+puts no pin over a limit. The ECO replaced 65 delay cells, 5,943 drive-1
+buffers and 5,785 drive-1 inverters and added 1,569 hold buffers, because
 every endpoint under the 0.1 ns margin was padded once the delay cells were
-gone. The sign-off command counts 13,470 cells resized and 1,363 added,
-against the frozen netlist, and 7,698 cells moved.
+gone: 13,362 cells resized or added in all, with 32,718 cells locked.
 
 Worst paths at the slow corner (setup) and the fast corner (hold), in the
 functional mode:
 
-- Setup. In all three layouts the worst path runs from the tracker's run
-  list bank select ``read_bank`` into the sequencer's window, which decodes
-  a packed run-list word into two entries (``entry_delta`` at (a) and (c),
-  ``entry_end`` at (b)): +1.045, +0.800 and +0.916 ns.
-- Hold. In (a) and (b) the worst hold is a scan path between two words of
-  the classifier's defect FIFO (``store[6]`` to ``store[1]``, +0.074 and
-  +0.079 ns). After the hold repair (c) it is ``s_axi_wdata[8]`` to
-  ``u_register_file.write_data[8]`` (+0.115 ns).
+- Setup. In all three layouts the worst path runs from the resolver's
+  ``stage2_run_first`` into the data input of RL0 (``A_DIN[39]``), through
+  the merge of a run-list word and a drive-1 AND gate that drives 150 fF:
+  +0.989, +0.710 and +0.872 ns. The flow's own timer gives that SRAM input
+  +1.216 ns at (a).
+- Hold. In (a) and (b) the worst hold is a scan path into the classifier's
+  defect FIFO write select (``store[1].data[1]`` to ``write_select[3]``,
+  +0.068 and +0.066 ns). After the hold repair (c) it is
+  ``s_axi_wdata[9]`` to ``u_register_file.write_data[9]`` (+0.109 ns).
 
-Both configurations gave SIGNOFF PASS in run ``release-5``, and the ECO's
-frozen check found no change of ports, logic, clock tree, pins, pin order or
-outline. The ECO's power is 62.9 mW against 62.3 mW, and its IR drop 0.51 mV
-(0.042%) against 0.50 mV. ``runs/release-5.rst`` and ``runs/eco-3.rst`` hold
-the run's details. Release 1.0's figures are in ``runs/eco-2.rst``.
+In run ``release-7`` both configurations passed every check of the sign-off
+command but ``record``, which compares the figures with those recorded for
+release 1.1 and failed on the ones that release 1.2 changed: cell area,
+power, synthesized cells, wire length and excepted endpoints. The release
+run renews the record. The ECO's frozen check found no change of ports,
+logic, clock tree, pins, pin order or outline. The ECO's power is 50.8 mW against 50.3 mW, and its IR drop 0.32 mV
+(0.026%) against 0.30 mV. ``runs/release-7.rst`` and ``runs/eco-4.rst`` hold the run's
+details. Release 1.1's figures are in ``runs/eco-3.rst`` and release 1.0's in
+``runs/eco-2.rst``.

@@ -27,6 +27,10 @@ release-5  2026-12-21  dc94019   sign-off     +1.045    0         +0.074      0 
 eco-3      2026-12-21  dc94019   ECO, sign-   +0.916    0         +0.115      0         0      957,096
                                     off
 release-6  2026-12-21  c2d6041   sign-off     +1.045    0         +0.074      0         0      920,826
+area-2     2026-12-21  42bdbef   placement    +0.874    0         -0.468 (i)  n/a       n/a    777,075 (s)
+release-7  2026-12-21  824dcd0   sign-off     +0.989    0         +0.068      0         0      877,402
+eco-4      2026-12-21  824dcd0   ECO, sign-   +0.872    0         +0.109      0         0      912,574
+                                    off
 =========  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
 
 (i) ideal clocks. (s) after scan swap, before placement repair. (r) the
@@ -73,3 +77,12 @@ Records
 - release-6 (``release-6.rst``): release 1.1, ``make signoff`` from a clean checkout.
 - mutants-4 (``mutants-4.rst``): a tracker bench case that holds ST behind rows of new components and
   fails mutant 7 on a request ring overflow.
+- area-1 (``area-1.rst``): cell area by unit at synthesis and after scan for releases 1.0 and 1.1, and
+  the ranked cut list.
+- area-2 (``area-2.rst``): clock gates on groups of flops and the default register policy bring the
+  floorplan from 55.6% to 54.6%.
+- release-7 (``release-7.rst``): sign-off of release 1.2's frozen design and its ECO, in the working
+  checkout.
+- eco-4 (``eco-4.rst``): the kit-update ECO on the layout of ``release-7``, with the note of timing
+  before and after.
+- mutants-5 (``mutants-5.rst``): the survivors of the sign-off mutants check in release 1.2.
