@@ -31,6 +31,7 @@ area-2     2026-12-21  42bdbef   placement    +0.874    0         -0.468 (i)  n/
 release-7  2026-12-21  824dcd0   sign-off     +0.989    0         +0.068      0         0      877,402
 eco-4      2026-12-21  824dcd0   ECO, sign-   +0.872    0         +0.109      0         0      912,574
                                     off
+release-8  2026-12-21  7148a4f   sign-off     +0.989    0         +0.068      0         0      877,402
 =========  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
 
 (i) ideal clocks. (s) after scan swap, before placement repair. (r) the
@@ -86,3 +87,5 @@ Records
 - eco-4 (``eco-4.rst``): the kit-update ECO on the layout of ``release-7``, with the note of timing
   before and after.
 - mutants-5 (``mutants-5.rst``): the survivors of the sign-off mutants check in release 1.2.
+- release-8 (``release-8.rst``): release 1.2, ``make signoff`` from a clean checkout with the locked
+  files beside it.
