@@ -102,7 +102,8 @@ In run ``release-7`` both configurations passed every check of the sign-off
 command but ``record``, which compares the figures with those recorded for
 release 1.1 and failed on the ones that release 1.2 changed: cell area,
 power, synthesized cells, wire length and excepted endpoints. The release
-run renews the record. The ECO's frozen check found no change of ports,
+run ``release-8`` renewed the record and gave SIGNOFF PASS on both
+configurations with the same figures. The ECO's frozen check found no change of ports,
 logic, clock tree, pins, pin order or outline. The ECO's power is 50.8 mW against 50.3 mW, and its IR drop 0.32 mV
 (0.026%) against 0.30 mV. ``runs/release-7.rst`` and ``runs/eco-4.rst`` hold the run's
 details. Release 1.1's figures are in ``runs/eco-3.rst`` and release 1.0's in
