@@ -20,8 +20,13 @@ foreach name $sram_names {
   read_lef $sram_dir/lef/$name.lef
 }
 
-# The kit's stock list. The instantiated clock gates stay.
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# The kit's stock list, and for a build on the kit update its banned cells
+# (SYNTH_DONT_USE). The instantiated clock gates stay.
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+if {[info exists ::env(SYNTH_DONT_USE)]} {
+  lappend dont_use {*}$::env(SYNTH_DONT_USE)
+}
+set_dont_use $dont_use
 
 # REGISTERS
 # Registers keep their own polarity. Those that are constant or equal from
@@ -44,7 +49,11 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Clock gates stay as instantiated, also one that is always enabled.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
-synthesize -stages $::env(SYNTH_REPORTS)/stages
+set options {}
+if {[info exists ::env(SYNTH_OPTIONS)]} {
+  set options $::env(SYNTH_OPTIONS)
+}
+synthesize {*}$options -stages $::env(SYNTH_REPORTS)/stages
 
 # RESULTS
 set reports $::env(SYNTH_REPORTS)
