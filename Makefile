@@ -51,3 +51,15 @@ signoff-early: place
 # CONTINUOUS INTEGRATION
 check:
 	bash scripts/check.sh
+
+# 133.3 MHZ GRADE
+# The same RTL at 7.50 ns, built on the kit update from synthesis on, in a
+# build folder of its own: make grade-133m-gds, grade-133m-place and so on
+# run the flow's target of that name for the grade.
+GRADE_133M_BUILD = $(CURDIR)/$(BUILD)/flow-133m
+GRADE_133M = FLOW_GRADE=133m FLOW_BUILD=$(GRADE_133M_BUILD) FLOW_KIT=$(CURDIR)/$(BUILD)/eco/kit/kit.tcl \
+  FLOW_PICTURE=$(CURDIR)/doc/images/grade-133m/placed.png ROUTED_PICTURE=$(CURDIR)/doc/images/grade-133m/routed.png \
+  CONGESTION_PICTURE=$(CURDIR)/doc/images/grade-133m/congestion.png
+
+grade-133m-%: eco_kit
+	$(MAKE) $* $(GRADE_133M)

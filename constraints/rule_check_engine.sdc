@@ -7,12 +7,28 @@ if {[info exists ::SIGNOFF_MODE]} {
   set mode func
 }
 
+# SPEED GRADE
+# 117m: the core at 117.6 MHz (releases 1.0 to 1.2); 133m: the core at
+# 133.3 MHz. The AXI4-Lite clock is the core's divided by two in both.
+if {[info exists ::SIGNOFF_GRADE]} {
+  set grade $::SIGNOFF_GRADE
+} elseif {[info exists ::env(SIGNOFF_GRADE)]} {
+  set grade $::env(SIGNOFF_GRADE)
+} else {
+  set grade 117m
+}
+
 if {$mode eq "shift"} {
   set clk_period 40.0
   set axi_period 40.0
-} else {
+} elseif {$grade eq "133m"} {
+  set clk_period 7.50
+  set axi_period 15.0
+} elseif {$grade eq "117m"} {
   set clk_period 8.50
   set axi_period 17.0
+} else {
+  error "unknown speed grade $grade"
 }
 
 # CLOCKS

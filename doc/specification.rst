@@ -1027,3 +1027,97 @@ four drive-2 buffers to replace, so the clock plan above keeps hold repair
 small, and the frozen design's run records count delay gates and drive-1
 cells. The script then repairs timing at the new capacitance and routes the
 changes. The ECO has its own sign-off configuration with the same limits.
+
+133.3 MHz grade
+---------------
+
+The same RTL is also built as a faster grade, for cameras of up to 238 kHz
+line rate. Its core clock is 7.50 ns, so a line still takes 560 cycles
+(238 kHz times 560 is 133.3 MHz). Function, throughput per cycle, flag
+latency in cycles, outline, macro places, pin sides and order, power grid and
+the floorplan target of 52% +- 3 are those of the 117.6 MHz grade. The grade
+has its own sign-off configuration, and both grades are signed off from one
+checkout.
+
+=============================  ===============  ===============
+item                           117.6 MHz grade  133.3 MHz grade
+=============================  ===============  ===============
+``clk`` period                 8.50 ns          7.50 ns
+``axi_clk`` period             17.0 ns          15.0 ns
+scan shift                     40 ns            40 ns
+pixel input delay              3.4 ns           3.4 ns
+east outputs, ``defect_ready``  3.8 ns           3.8 ns
+AXI4-Lite inputs and outputs   9.3 ns           9.3 ns
+kit                            as installed,    the update, from
+                               update by ECO    synthesis on
+=============================  ===============  ===============
+
+The neighbours are unchanged, so every port budget stays in absolute time,
+and the block's own share of a port path shrinks by the whole difference in
+period. A pixel input has 4.1 ns to its first flop less the uncertainty, an
+east output 3.7 ns from its last flop, and an AXI4-Lite port 5.7 ns. The
+``axi_clk`` is still divided by two from ``clk`` with aligned rising edges,
+so a path between the domains has one ``clk`` period, 7.50 ns.
+
+The grade is built on the kit update from synthesis on. Synthesis and every
+step of the flow leave out the banned cells listed in Kit update, and the
+layout holds none. Every estimate and extraction takes the update's
+capacitance on Metal1 to Metal5, times 1.12 again at the slow corner and
+0.88 at the fast one, as the sign-off extracts the corners. The same build
+step writes these views from the installed kit for the ECO and for the grade.
+
+SRAM clock advance
+~~~~~~~~~~~~~~~~~~
+
+The SRAM hold times do not scale with the period, so the advance keeps the
+lower bound of Timing plan. The shorter period takes the 1.0 ns from the
+setup paths on both sides of the macros. Each 0.1 ns less advance gives
+0.1 ns back to the paths into an SRAM and takes it from the read paths and
+from the hold margin at DIN. The tree is built for the advance of the
+117.6 MHz grade, 0.95 ns slow and 0.42 ns fast, and measures about 0.85 ns
+and 0.35 ns, because the tree builder places the SRAM branches at the first
+buffer level that reaches them.
+
+=======================  ==================================================
+path (slow corner)       budget at 7.50 ns with a 0.85 ns advance
+=======================  ==================================================
+register to DIN (hold)   launch path needs ``1.07 + 0.05 - 0.85 = 0.27`` ns,
+                         a flop's clock-to-output and its wire
+register to DIN (fast)   ``0.38 + 0.05 - 0.35 = 0.08`` ns
+register to MEN, WEN     ``7.50 - 0.85 - 0.97 - 0.25 = 5.43`` ns
+register to DIN, ADDR    ``7.50 - 0.85 - 0.25 = 6.40`` ns less the pin's
+                         setup, which is negative
+SRAM to capture flop     data at ``6.86 - 0.85 = 6.01`` ns, about 1.0 ns of
+                         slack
+=======================  ==================================================
+
+Binding paths
+~~~~~~~~~~~~~
+
+The 117.6 MHz layouts kept about 1 ns of setup slack that no requirement
+asked for, so at 7.50 ns the groups below are expected to bind. The slacks
+at 8.50 ns are the sign-off's on the frozen layout of release 1.2 (run
+release-8), the union-find loop's the flow's at placement.
+
+================================  ==============  =========================
+group                             slack at 8.50   budget at 7.50 ns
+================================  ==============  =========================
+into the SRAMs (resolver to RL0   +0.99 ns        6.40 ns to DIN, with
+``A_DIN``)                                        the advance above
+union-find loop into PT's         +1.3 ns         one period, 7.25 ns after
+address                                           uncertainty
+sequencer window (``read_bank``   +0.99 ns        7.25 ns
+to ``stored_delta``)
+register file (``lag_frame``      +1.27 ns        7.25 ns
+from ``copies_used``)
+``defect_ready`` to the           +1.79 ns        4.1 ns less the gate's
+classifier's clock gates                          setup
+pixel input, east outputs         +2.06 ns,       4.1 ns and 3.7 ns
+                                  +2.28 ns
+AXI4-Lite reset and ``irq``       +5.04 ns,       5.7 ns
+                                  +6.70 ns
+================================  ==============  =========================
+
+Placed timing is held within 5% of the period (0.38 ns) before routing.
+Power grows with the clock to about 57 mW at the workload, which leaves the
+static IR drop far below the 3% limit.

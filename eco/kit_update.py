@@ -185,7 +185,7 @@ def banned_cells(platform, pdk, log=None):
 
 
 # RC FOR THE FLOW'S ESTIMATES
-def scale_set_rc(source, target):
+def scale_set_rc(source, target, corner="nom"):
     if not source.is_file():
         raise KitError(f"no RC settings {source}")
     found = set()
@@ -195,10 +195,10 @@ def scale_set_rc(source, target):
         wire = re.match(r"(\s*set_wire_rc\s.*-capacitance\s+)(\S+)(.*)", line)
         if match and match.group(2) in SCALED_LAYERS:
             found.add(match.group(2))
-            line = f"{match.group(1)}{float(match.group(3)) * CAPACITANCE_SCALE:.6g}{match.group(4)}"
+            line = f"{match.group(1)}{float(match.group(3)) * CAPACITANCE_SCALE * RC_CORNERS[corner]:.6g}{match.group(4)}"
         elif wire:
             # Signal and clock routes lie on Metal1 to Metal5 alone.
-            line = f"{wire.group(1)}{float(wire.group(2)) * CAPACITANCE_SCALE:.6g}{wire.group(3)}"
+            line = f"{wire.group(1)}{float(wire.group(2)) * CAPACITANCE_SCALE * RC_CORNERS[corner]:.6g}{wire.group(3)}"
         lines.append(line)
     missing = [layer for layer in SCALED_LAYERS if layer not in found]
     if missing:
@@ -310,6 +310,9 @@ def main():
         scaled_rc = scale_set_rc(args.platform / "setRC.tcl", set_rc)
         for corner in RC_CORNERS:
             suffix = "" if corner == "nom" else f"_{corner}"
+            if suffix:
+                # Estimates at each corner's factor, for a flow built on the update
+                scale_set_rc(args.platform / "setRC.tcl", args.out / f"setRC{suffix}.tcl", corner)
             scaled = scale_rules(flow_rules, args.out / f"rcx_patterns{suffix}.rules", layers, corner)
     except KitError as error:
         sys.exit(f"kit_update: FAIL: {error}")

@@ -19,9 +19,9 @@ GDS_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gd
 # Options that only the router takes, kept with the team tools
 PNR_OPTIONS ?= $(ROOT)/tools/pnr_options.tcl
 
-BACKEND_SCRIPTS = $(ROOT)/flow/settings.tcl $(ROOT)/flow/backend_settings.tcl $(ROOT)/flow/timing_setup.tcl \
+BACKEND_SCRIPTS = $(ROOT)/flow/settings.tcl $(ROOT)/flow/parasitics.tcl $(FLOW_KIT_VIEWS) $(ROOT)/flow/backend_settings.tcl $(ROOT)/flow/timing_setup.tcl \
   $(ROOT)/flow/clock_report.tcl $(wildcard $(PNR_OPTIONS))
-BACKEND_ENV = DESIGN=$(DESIGN) SDC=$(FLOW_SDC) PNR_OPTIONS=$(PNR_OPTIONS)
+BACKEND_ENV = $(FLOW_ENV) DESIGN=$(DESIGN) SDC=$(FLOW_SDC) PNR_OPTIONS=$(PNR_OPTIONS)
 
 empty :=
 space := $(empty) $(empty)
@@ -44,14 +44,14 @@ endef
 
 # CLOCK TREES AND TIMING REPAIR
 $(CTS_DIR)/cts.inputs: $(PLACE_DIR)/placed.odb flow_force
-	$(call flow_hash,$@,$(PLACE_DIR)/placed.def $(FLOW_SDC) $(ROOT)/flow/cts.tcl $(ROOT)/flow/scan_enable_tree.tcl $(ROOT)/flow/port_buffers.tcl $(BACKEND_SCRIPTS),$(DESIGN) $(shell $(PNR_VERSION)))
+	$(call flow_hash,$@,$(PLACE_DIR)/placed.def $(FLOW_SDC) $(ROOT)/flow/cts.tcl $(ROOT)/flow/scan_enable_tree.tcl $(ROOT)/flow/port_buffers.tcl $(BACKEND_SCRIPTS),$(FLOW_WORDS) $(shell $(PNR_VERSION)))
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/cts.inputs
 	$(call run_stage,$(CTS_DIR),PLACED_DB=$(PLACE_DIR)/placed.odb,$(ROOT)/flow/cts.tcl,cts)
 
 # GLOBAL ROUTING, ANTENNAS AND DETAILED ROUTING
 $(ROUTE_DIR)/route.inputs: $(CTS_DIR)/cts.odb flow_force
-	$(call flow_hash,$@,$(CTS_DIR)/cts.def $(FLOW_SDC) $(ROOT)/flow/route.tcl $(ROOT)/flow/port_buffers.tcl $(BACKEND_SCRIPTS),$(DESIGN) $(shell $(PNR_VERSION)))
+	$(call flow_hash,$@,$(CTS_DIR)/cts.def $(FLOW_SDC) $(ROOT)/flow/route.tcl $(ROOT)/flow/port_buffers.tcl $(BACKEND_SCRIPTS),$(FLOW_WORDS) $(shell $(PNR_VERSION)))
 
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/route.inputs
 	$(call run_stage,$(ROUTE_DIR),CTS_DB=$(CTS_DIR)/cts.odb,$(ROOT)/flow/route.tcl,route)
@@ -60,7 +60,7 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/route.inputs
 
 # FILL AND FINAL VIEWS
 $(FINAL_DIR)/final.inputs: $(ROUTE_DIR)/route.odb flow_force
-	$(call flow_hash,$@,$(ROUTE_DIR)/route.def $(FLOW_SDC) $(ROOT)/flow/finish.tcl $(BACKEND_SCRIPTS),$(DESIGN) $(shell $(PNR_VERSION)))
+	$(call flow_hash,$@,$(ROUTE_DIR)/route.def $(FLOW_SDC) $(ROOT)/flow/finish.tcl $(BACKEND_SCRIPTS),$(FLOW_WORDS) $(shell $(PNR_VERSION)))
 
 $(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DIR)/final.inputs
 	$(call run_stage,$(FINAL_DIR),ROUTED_DB=$(ROUTE_DIR)/route.odb,$(ROOT)/flow/finish.tcl,final)

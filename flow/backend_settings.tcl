@@ -19,6 +19,19 @@ set SCAN_TREE_DONT_USE {sg13g2_buf_1 sg13g2_inv_1}
 set SETUP_SLACK_MARGIN 0.0
 set HOLD_SLACK_MARGIN 0.1         ;# ns, for the SRAM input hold
 
+# The incremental global router reroutes no net whose buffer a repair took
+# out, so repair on global routes can leave long nets that only detailed
+# routing shows. From the 133.3 MHz grade on, each round is read again on
+# routes made anew, and repaired again where it misses. The 117.6 MHz grade
+# keeps its single round, as signed off.
+set ROUTE_REPAIR_ROUNDS [expr {$FLOW_GRADE eq "117m" ? 0 : 3}]
+
+# Where the repair on global routes takes out a buffer chain, the weak gate
+# left in front of a long net is estimated as if its net were short, and
+# misses by up to 1.6 ns once routed. The 133.3 MHz grade keeps its buffers
+# there.
+set ROUTE_REPAIR_OPTIONS [expr {$FLOW_GRADE eq "117m" ? {} : {-skip_buffer_removal}}]
+
 # GLOBAL ROUTING
 # Larger cuts left overflow at the probe array, the densest logic.
 set ROUTING_LAYER_ADJUSTMENTS {Metal1 0.3 Metal2 0.15 Metal3 0.15 Metal4 0.1 Metal5 0.1}

@@ -154,9 +154,12 @@ if {[info exists ::env(CLOCK_REPORT_DB)]} {
   read_db $::env(CLOCK_REPORT_DB)
   set ::clock_tree_built 1
   read_constraints
-  set spef [file rootname $::env(CLOCK_REPORT_DB)].spef
-  if {[file exists $spef]} {
-    read_spef $spef
+  set spef [file rootname $::env(CLOCK_REPORT_DB)]
+  if {[file exists $spef.spef]} {
+    read_spef $spef.spef
+  } elseif {[file exists ${spef}_slow.spef] && [file exists ${spef}_fast.spef]} {
+    read_spef -corner slow ${spef}_slow.spef
+    read_spef -corner fast ${spef}_fast.spef
   } else {
     estimate_parasitics -placement
   }

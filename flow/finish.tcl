@@ -22,10 +22,7 @@ write_def $results/$design.def
 write_verilog -remove_cells $FILL_CELLS $results/$design.v
 
 # EXTRACTED TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/$design.spef
-read_spef $results/$design.spef
+extract_flow_parasitics $results/$design
 report_stage_slacks final
 report_clock_arrivals final
 report_cell_figures final

@@ -5,7 +5,7 @@ source $flow_dir/libraries.tcl
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
 read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
+set_flow_rc
 set_dont_use $DONT_USE_CELLS
 
 # CORE SIZE

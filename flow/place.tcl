@@ -6,7 +6,7 @@ source $flow_dir/libraries.tcl
 read_db $::env(FLOORPLAN_DB)
 with_output_to_variable sdc_log { read_sdc $::env(SDC) }
 puts -nonewline $sdc_log
-source $platform_dir/setRC.tcl
+set_flow_rc
 set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
@@ -39,6 +39,12 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
+if {$PLACE_REPAIR_TIMING} {
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -setup_margin 0.0
+  detailed_placement
+}
 check_placement
 
 # RESULTS

@@ -45,13 +45,29 @@ estimate_parasitics -global_routing
 report_stage_slacks global
 
 # TIMING REPAIR ON GLOBAL ROUTES
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN {*}$repair_options
-repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN {*}$repair_options
-buffer_bare_ports $PORT_BUFFER
-detailed_placement
-global_route -end_incremental
+proc repair_on_global_routes {options} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::SETUP_SLACK_MARGIN {*}$options {*}$::repair_options
+  repair_timing -hold -hold_margin $::HOLD_SLACK_MARGIN {*}$::repair_options
+  buffer_bare_ports $::PORT_BUFFER
+  detailed_placement
+  global_route -end_incremental
+}
+
+repair_on_global_routes $ROUTE_REPAIR_OPTIONS
+for {set round 1} {$round <= $ROUTE_REPAIR_ROUNDS} {incr round} {
+  global_route -verbose -congestion_report_file $results/congestion.rpt
+  estimate_parasitics -global_routing
+  report_stage_slacks rerouted$round
+  if {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0} {
+    break
+  }
+  repair_on_global_routes $ROUTE_REPAIR_OPTIONS
+}
+if {$ROUTE_REPAIR_ROUNDS > 0 && $round > $ROUTE_REPAIR_ROUNDS} {
+  global_route -verbose -congestion_report_file $results/congestion.rpt
+}
 estimate_parasitics -global_routing
 report_stage_slacks repaired
 
@@ -73,10 +89,7 @@ write_db $results/route.odb
 write_def $results/route.def
 
 # EXTRACTED TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/route.spef
-read_spef $results/route.spef
+extract_flow_parasitics $results/route
 report_stage_slacks route
 report_clock_arrivals route
 report_cell_figures route

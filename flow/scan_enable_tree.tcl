@@ -104,4 +104,5 @@ estimate_parasitics -placement
 set_dont_use $SCAN_TREE_DONT_USE
 repair_design
 unset_dont_use $SCAN_TREE_DONT_USE
+set_dont_use $DONT_USE_CELLS
 detailed_placement

@@ -44,8 +44,17 @@ set PDN_SRAM_M5_PITCH 15.12
 # spreads over the band. At 0.60 it packed into half of the band, and the
 # probe array's wiring reached the router's capacity.
 set PLACE_DENSITY 0.40
+
+# The 133.3 MHz grade also repairs setup on the placement, so that its placed
+# timing is read after repair. The 117.6 MHz grade keeps its placement as
+# signed off.
+set FLOW_GRADE [expr {[info exists ::env(SIGNOFF_GRADE)] ? $::env(SIGNOFF_GRADE) : "117m"}]
+set PLACE_REPAIR_TIMING [expr {$FLOW_GRADE ne "117m"}]
 set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # ROUTING
 set MIN_ROUTING_LAYER Metal1
 set MAX_ROUTING_LAYER Metal5
+
+# KIT
+source [file join [file dirname [info script]] parasitics.tcl]

@@ -27,7 +27,7 @@ proc read_constraints {} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
-  source $::platform_dir/setRC.tcl
+  set_flow_rc {slow fast}
 }
 
 # SLACK SUMMARY
