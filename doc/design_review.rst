@@ -18,7 +18,8 @@ tracker rate, two runs an op, was reviewed the same way before its RTL (A1
 to A4), and so was its held statistics word per colour (H1 to H4). The area
 cuts of release 1.2 were reviewed before their RTL by an engineer who had
 only the requirements, the specification and the cut list of run
-``area-1`` (U1 to U18).
+``area-1`` (U1 to U18). The 133.3 MHz grade was reviewed against release
+1.2's sign-off reports and the grade's first flow (G1 to G16).
 
 A fix counts as fixed once the tests that cover it pass. A ``+test=`` name is
 a run of the top-level testbench, which has twelve (``workload``,
@@ -883,3 +884,293 @@ gate opened for copper closures alone.
      - floorplan check
      - answered
 
+
+Review of the 133.3 MHz grade
+-----------------------------
+
+The grade builds the same RTL at a 7.50 ns core clock on the kit update
+(the specification, section 133.3 MHz grade). We looked for the margins
+that 8.50 ns hid. Release 1.2's sign-off (run ``release-8``) gives the
+slacks at 8.50 ns, and the grade's period takes 1.0 ns from every path
+timed against one ``clk`` period and 2.0 ns from paths that start and end
+on ``axi_clk``. Timing the ECO's routed layout again at 7.50 ns gave the
+shifted figures to the picosecond (run ``grade-review-1``).
+
+The shift starts from the ECO's slacks, not the frozen design's, since the
+grade is built on the update's capacitance. It is valid for the port paths
+as well, because their external delays are absolute and the block's share
+loses the whole 1.0 ns. It is not valid in these cases:
+
+* Paths between ``clk`` and ``axi_clk`` have one ``clk`` period in both
+  directions, so they lose 1.0 ns, not 2.0.
+* The reset bounds are one period of their own clock and lose 1.0 ns
+  (``rst_n``) or 2.0 ns (``s_axi_aresetn``). Their input delay is counted
+  from the mean register arrival while ``-ignore_clock_latency`` drops the
+  capture clock, so any change in insertion delay moves them as well.
+* Paths into and out of the SRAMs move with the clock advance, which the
+  grade's tree does not keep at release 1.2's figure (G2).
+* Hold, removal and scan shift do not depend on the period. They move only
+  with the grade's own tree and repair.
+
+===================================  =========  =========  ==========  =========
+group (slow corner, ECO's worst      8.50 ns,   8.50 ns,   7.50 ns,    shift
+endpoint unless named)               frozen     ECO        ECO less    used
+                                                           shift
+===================================  =========  =========  ==========  =========
+resolver to RL0 ``A_DIN[39]``        +0.989     +0.872     -0.128      1.0 (1)
+resolver ``free_label`` loop         +0.994     +0.938     -0.062      1.0
+                                     (2)
+resolver to PT ``A_ADDR``            +1.338     +1.236     +0.236      1.0 (1)
+PT ``B_MEN``                         +1.405     +1.195     +0.195      1.0 (1)
+ST ``A_MEN``                         +1.347     +1.095     +0.095      1.0 (1)
+clock gate enables, internal         +1.261     +1.284     +0.284      1.0
+SRAM ``DOUT`` to capture flop        +1.659     +1.683     +0.683      1.0 (1)
+``defect_ready`` to clock gates      +1.787     +1.656     +0.656      1.0
+``defect_ready`` to flops            +2.045     +1.859     +0.859      1.0
+pixel input                          +2.060     +1.991     +0.991      1.0
+east outputs                         +2.280     +2.474     +1.474      1.0
+AXI4-Lite inputs                     +5.648     +5.703     +3.703      2.0
+AXI4-Lite outputs and ``irq``        +6.417     +6.448     +4.448      2.0
+``clk`` to ``axi_clk``               +4.603     +4.194     +3.194      1.0
+``axi_clk`` to ``clk`` (3)           +2.098     +2.577     +1.577      1.0
+``rst_n`` bound                      +2.564     +2.465     +1.465      1.0
+``s_axi_aresetn`` bound              +5.043     +5.008     +3.008      2.0
+core reset recovery, 1,622 flops     +1.789     +2.000     +1.000      1.0
+hold, fast corner, worst             +0.068     +0.109     unchanged   none
+hold at SRAM ``DIN``, fast corner    +0.122     +0.182     unchanged   none
+===================================  =========  =========  ==========  =========
+
+(1) At release 1.2's advance, 0.84 to 0.91 ns at the slow corner in the
+ECO. (2) The frozen design's worst core path is the sequencer window
+(``read_bank`` to ``stored_delta``). (3) The worst ``axi_clk`` to ``clk``
+path ends at ``lag_frame[5]``, where the sign-off's table lists only the
+worse ``clk`` path to the same flop, so its 8.50 ns figure in the ECO is
+the 7.50 ns timing plus 1.0.
+
+Eight endpoints of the ECO fail at 7.50 ns with TNS -0.49 ns, and 4 of
+the frozen design with worst -0.011 ns, so the kit update costs the grade
+about 0.12 ns on its worst paths. The grade's own flow fails by more after
+routing (G1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 16 10
+
+   * -
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+     - status
+   * - G1
+     - The union-find loop into PT fails in the grade's routed layout:
+       -0.802 ns at ``B_MEN``, -0.19 at ``A_ADDR[2]``, -0.18 at ``A_MEN``,
+       TNS -1.26 ns over 5 endpoints, all from ``u_resolver.stage2_address``
+       (run ``grade-review-1``). A ``sg13g2_nor2_1`` driving 95 fF takes
+       0.955 ns and a ``sg13g2_inv_2`` driving 253 fF takes 0.704 ns. The
+       repair at global routing reported +0.120 ns, and no repair follows
+       detailed routing. The ECO at 7.50 ns gives PT ``A_ADDR`` +0.236 and
+       ``B_MEN`` +0.195, so the loop has no margin for wire growth.
+     - high
+     - Close in the flow first: a timing repair on the extracted layout
+       after detailed routing, stronger drivers on the two long nets, the
+       loop's logic placed next to PT's pin edge, and less advance at PT
+       (G2). Only if these leave PT negative does an RTL change follow,
+       with this path report as its reason: it takes
+       ``stage2_address`` out of the same-cycle cone of PT's enables and
+       address that the report names. It then applies to both
+       grades and gets its own review and the tracker bench.
+     - route log ``Slack route`` and ``SRAM route ... setup``; grade
+       sign-off ``slack``
+     - open
+   * - G2
+     - The SRAM clock advance is not held from stage to stage. At the slow
+       corner it is 0.877 to 0.998 ns after the trim, 0.763 to 0.776 after
+       the tree's repair, 0.903 to 0.996 at global routing and 0.746 to
+       0.853 after routing (0.304 to 0.340 fast), against 0.85 and 0.35 in
+       the grade's budget. One figure for all macros also misplaces the
+       margin. In the ECO at 8.50 ns, RL0 and RL1 have +0.87 into the
+       macro and +1.83 out, PT +1.20 and +1.80, ST +1.09 and +1.83 with
+       +0.19 of DIN hold at the fast corner, and the row buffers +1.95 or
+       more in and +1.68 out with +0.18 of hold at RB3 and RB4 (fast).
+     - high
+     - A target per macro: the run lists and PT about 0.2 ns less advance
+       than release 1.2 (about 0.65 ns slow), which their hold margins of
+       +0.90 slow and +0.32 fast allow. ST stays near 0.85 ns for its fast
+       hold. The row buffers keep at least 0.85 ns, since their reads bind
+       and their inputs have 0.95 ns to spare at 7.50 ns. The clock report
+       checks each pin against its target at the final stage, not only
+       after the trim.
+     - clock report ``SRAM final`` lines, both corners; grade sign-off
+       ``slack`` (setup and hold at the SRAM pins)
+     - open
+   * - G3
+     - The flow's timer is optimistic at the SRAM inputs by about 0.22 ns:
+       +1.216 against the sign-off's +0.989 in the frozen design, and
+       +1.096 against +0.872 in the ECO (run ``release-8``). At 8.50 ns the
+       gap was hidden by 0.9 ns of slack. The grade's flow figures at the
+       SRAM pins therefore do not show closure below +0.22 ns.
+     - medium
+     - The grade's flow closes the SRAM input paths with 0.25 ns in hand
+       until the cause is found. The cause is open. The Liberty views of
+       flow and sign-off are the same files.
+     - compare ``SRAM final ... setup`` with the grade sign-off's slack at
+       the SRAM pins
+     - open
+   * - G4
+     - The grade's budget gives the SRAM read paths about 1.0 ns at
+       7.50 ns, from ``6.86 - 0.85 = 6.01`` ns. The ECO at 7.50 ns gives
+       +0.683 (RB3 ``B_DOUT[12]``), because the budget leaves out the 5%
+       derate on the macro's clock-to-output (6.922 ns in the path) and
+       the capture flop's setup (0.322 ns). RB2 has 0.751 ns of advance in
+       the grade's routed layout, 0.10 less than in the ECO.
+     - medium
+     - Correct the specification's table to the sign-off's terms. Keep at
+       least 0.85 ns at every row-buffer clock pin (G2).
+     - grade sign-off ``slack`` at the capture flops
+     - open
+   * - G5
+     - The grade's placement misses the rule of 5% of the period (0.38 ns)
+       by far: -6.445 ns, TNS -759 ns, against +0.874 ns in release 1.2
+       (run ``area-2``). The resolver's free-label scan
+       (``scan_stage2_address`` to ``scan_pointer``) passes a
+       ``sg13g2_a22oi_1`` of 2.26 ns and a ``sg13g2_nand2_1`` of 2.91 ns
+       whose input slew of 2.59 ns is over the 2.51 ns limit. The tree's
+       repair recovered it (+0.280 ns), but the cells were placed for the
+       broken timing.
+     - medium
+     - A timing repair before the end of placement in the grade's flow, so
+       that placement sees the loop as it will be. The loop ends at
+       ``free_label`` at -0.062 ns in the ECO at 7.50 ns and +0.12 ns in
+       the grade's routed layout.
+     - place log ``Placed:`` line within -0.38 ns
+     - open
+   * - G6
+     - The grade's floorplan holds 796,066 um2 of cells, 55.03% of the
+       core, and the floorplan check fails (``FAIL utilization 55.0% of
+       the core, target 52 +- 3``, run ``grade-review-1``). Release 1.2
+       holds 777,075 um2. Of the 18,991 um2 added, about 8,600 um2 is the
+       ban (4,039 ``sg13g2_inv_1`` and 711 ``sg13g2_buf_1`` become drive
+       2) and the rest is sizing by synthesis at 7.50 ns with wires
+       estimated by fan-out. 1,334 um2 less meets the band.
+     - high
+     - Synthesis of the grade recovers area and leaves sizing to the flow,
+       which times real wires. The band and the way it is counted stay.
+     - ``make grade-133m-check_floorplan``
+     - open
+   * - G7
+     - ``defect_ready`` to the classifier's clock gates has +0.656 ns at
+       7.50 ns in the ECO. The grade's budget gives it "4.1 ns less the
+       gate's setup", but the port's input delay is 3.8 ns (3.7 ns left),
+       and the gate's clock pin is 0.97 ns ahead of the mean register
+       arrival from which the input delay is counted (1.271 against
+       2.243 ns), so 2.05 ns remain after uncertainty and the gate's
+       0.427 ns setup.
+     - medium
+     - Correct the specification's Binding paths table. No logic may be
+       added between ``defect_ready`` and ``u_output_gate`` (1.39 ns of
+       logic and wire now).
+     - grade sign-off ``slack`` (gating checks)
+     - open
+   * - G8
+     - Internal clock gate enables have +0.284 ns at 7.50 ns in the ECO
+       (statistics queue gate from ``u_resolver.stage2_address``). Review
+       finding U7 accepted 2.8 ns with ideal clocks at placement, which
+       leaves out the gate's early clock.
+     - medium
+     - The flow's repair covers the gating checks as it does now. No gate
+       enable may come from the same-cycle find result.
+     - grade sign-off ``slack`` (gating checks)
+     - open
+   * - G9
+     - The run lists' ``A_DIN`` from ``u_resolver.stage2_run_first`` is
+       -0.128 ns at 7.50 ns in the ECO, and -0.011 in the frozen design.
+       A shift of the frozen design's slacks hides the kit update's
+       0.12 ns on the binding paths.
+     - medium
+     - Every estimate for the grade starts from the ECO's sign-off. The
+       run lists take less advance (G2). The grade's routed layout gives
+       the run lists 0.746 ns of advance, and they do not fail there.
+     - grade sign-off ``slack`` at RL0 and RL1
+     - open
+   * - G10
+     - The crossings have one ``clk`` period both ways, 7.50 ns, not the
+       15.0 ns of ``axi_clk``: ``axi_clk`` to ``clk`` +1.577 ns
+       (``clear_counters_level`` to ``lag_frame[5]``) and ``clk`` to
+       ``axi_clk`` +3.19 ns in the ECO at 7.50 ns. Their hold at the fast
+       corner is +0.149 and +0.260 ns in the ECO, when ``axi_clk``
+       registers were 0.042 ns later than the ``clk`` crossing registers.
+       The grade's routed tree puts them 0.081 ns later (0.199 slow), which
+       takes about 0.04 ns from the ``clk`` to ``axi_clk`` hold. The
+       AXI4-Lite ports keep +3.7 ns in and +4.4 ns out of their 5.7 ns.
+     - low
+     - None needed in the block. The integration notes give the 7.50 ns
+       clock for the grade and keep the statement that skew between the
+       two clock ports comes out of the chip's budget.
+     - grade sign-off ``slack`` and ``crossings``
+     - open
+   * - G11
+     - The reset bounds of one period hold (``rst_n`` +1.465 ns,
+       ``s_axi_aresetn`` +3.008 ns at 7.50 ns in the ECO), and the core
+       reset's recovery to 1,622 flops keeps +1.000 ns. The bound counts
+       the clock insertion delay against the reset, since the input delay
+       starts from the mean register arrival and the capture clock is
+       ignored. Release 1.2's was 2.15 ns and the grade's routed tree has
+       1.99 ns.
+     - low
+     - None. No exception is added or changed for the grade.
+     - grade sign-off ``slack`` (path delay and recovery groups)
+     - open
+   * - G12
+     - The pixel input keeps +0.991 ns and the east outputs +1.474 ns at
+       7.50 ns in the ECO. Their hold at the fast corner (+0.160 and
+       +0.198 ns) does not change with the period.
+     - low
+     - None.
+     - grade sign-off ``ports`` and ``slack``
+     - open
+   * - G13
+     - Hold at the fast corner thins as setup repair upsizes cells. The
+       grade's tree repair inserted 128 hold buffers and routing 102 more,
+       all drive 2 or more, and the routed layout has +0.073 ns at the
+       fast corner and +0.108 ns at the SRAM inputs with 0.304 to 0.340 ns
+       of advance. Release 1.2 held +0.068 ns in the frozen design, on a
+       scan data input, and +0.109 ns in the ECO.
+     - medium
+     - None beyond the flow's repair, with no delay cell. Less advance at
+       the tracker macros (G2) takes hold margin there, and their fast
+       hold is checked with it.
+     - grade sign-off ``slack`` (hold, both modes, fast corner)
+     - open
+   * - G14
+     - Scan shift stays at 40 ns, and its hold depends only on the tree.
+       The SRAMs are not in the chains, but their capture flops are, so a
+       useful skew on register leaves would move hold along the chains.
+     - low
+     - Useful skew is applied at the SRAM clock pins only. Release 1.2
+       held +0.068 ns in shift at the fast corner (+0.109 in the ECO).
+     - grade sign-off ``slack`` in shift mode; scan shift simulation of
+       the grade's netlist
+     - open
+   * - G15
+     - ``make signoff`` runs neither the grade's sign-off configuration
+       nor its own checks. The floorplan check, clock report, scan shift
+       simulation and four-state check run on release 1.2's layouts only,
+       and the banned-cell count reads the ECO's DEF. The grade's limits
+       have no banned-cell figure, so "0 banned cells" rests on the flow's
+       ``Cells`` line.
+     - medium
+     - ``scripts/signoff.sh`` gains the grade's sign-off run and the same
+       own checks on ``build/flow-133m``, with ``banned_cells`` on the
+       grade's final DEF.
+     - ``make signoff`` listing the grade's steps
+     - open
+   * - G16
+     - Power grows with the clock and with the update's wire capacitance.
+       The ECO draws 50.8 mW at the workload with 0.317 mV of static drop
+       (0.03%, run ``release-8``). Scaled by 8.50/7.50 it is about 57.5 mW
+       and 0.36 mV, 1% of the 36 mV limit.
+     - low
+     - None.
+     - grade sign-off ``ir`` and ``power``
+     - open

@@ -89,3 +89,5 @@ Records
 - mutants-5 (``mutants-5.rst``): the survivors of the sign-off mutants check in release 1.2.
 - release-8 (``release-8.rst``): release 1.2, ``make signoff`` from a clean checkout with the locked
   files beside it.
+- grade-review-1 (``grade-review-1.rst``): release 1.2's ECO timed at 7.50 ns, and the first flow of the
+  133.3 MHz grade as far as routing, for the grade's review.
