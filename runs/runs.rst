@@ -7,36 +7,39 @@ uncertainty; hold is at the fast corner once the clock tree exists, and with
 ideal clocks before it. Cell area counts standard cells, without macros or
 fill.
 
-=========  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
-run        date        commit    stage        WNS (ns)  TNS (ns)  hold (ns)   overflow  DRC    area (um2)
-=========  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
-place-1    2026-12-20  eca43ee   placement    +0.880    0         -0.428 (i)  0         n/a    670,256 (s)
-route-1    2026-12-20  d2b302a   GDS          +1.370    0         +0.088      0         0 (r)  743,920
-release-1  2026-12-20  99ec8c7   sign-off     +0.711    0         +0.100      0         4      744,786
-release-2  2026-12-20  a662be2   sign-off     +0.982    0         +0.100      0         0      744,779
-release-3  2026-12-20  64e7110   sign-off     +0.982    0         +0.100      0         0      744,779
-bounds-1   2026-12-20  a01a9cf   placement    +0.686    0         -0.336 (i)  0         n/a    694,860 (s)
-grid-1     2026-12-20  6c66750   GDS (t)      +0.578    0         +0.096      0         0      748,514
-eco-1      2026-12-20  e40ce06   ECO, GDS     +0.877    0         +0.112      0         0      769,131
-release-4  2026-12-21  8810c5e   sign-off     +1.309    0         +0.072      0         0      802,845
-eco-2      2026-12-21  8810c5e   ECO, sign-   +1.190    0         +0.109      0         0      829,105
-                                    off
-spread-1   2026-12-21  ce1953c   global       +0.827    0         n/a         0         n/a    n/a
-                                    route
-release-5  2026-12-21  dc94019   sign-off     +1.045    0         +0.074      0         0      920,826
-eco-3      2026-12-21  dc94019   ECO, sign-   +0.916    0         +0.115      0         0      957,096
-                                    off
-release-6  2026-12-21  c2d6041   sign-off     +1.045    0         +0.074      0         0      920,826
-area-2     2026-12-21  42bdbef   placement    +0.874    0         -0.468 (i)  n/a       n/a    777,075 (s)
-release-7  2026-12-21  824dcd0   sign-off     +0.989    0         +0.068      0         0      877,402
-eco-4      2026-12-21  824dcd0   ECO, sign-   +0.872    0         +0.109      0         0      912,574
-                                    off
-release-8  2026-12-21  7148a4f   sign-off     +0.989    0         +0.068      0         0      877,402
-=========  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
+=============  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
+run            date        commit    stage        WNS (ns)  TNS (ns)  hold (ns)   overflow  DRC    area (um2)
+=============  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
+place-1        2026-12-20  eca43ee   placement    +0.880    0         -0.428 (i)  0         n/a    670,256 (s)
+route-1        2026-12-20  d2b302a   GDS          +1.370    0         +0.088      0         0 (r)  743,920
+release-1      2026-12-20  99ec8c7   sign-off     +0.711    0         +0.100      0         4      744,786
+release-2      2026-12-20  a662be2   sign-off     +0.982    0         +0.100      0         0      744,779
+release-3      2026-12-20  64e7110   sign-off     +0.982    0         +0.100      0         0      744,779
+bounds-1       2026-12-20  a01a9cf   placement    +0.686    0         -0.336 (i)  0         n/a    694,860 (s)
+grid-1         2026-12-20  6c66750   GDS (t)      +0.578    0         +0.096      0         0      748,514
+eco-1          2026-12-20  e40ce06   ECO, GDS     +0.877    0         +0.112      0         0      769,131
+release-4      2026-12-21  8810c5e   sign-off     +1.309    0         +0.072      0         0      802,845
+eco-2          2026-12-21  8810c5e   ECO, sign-   +1.190    0         +0.109      0         0      829,105
+                                        off
+spread-1       2026-12-21  ce1953c   global       +0.827    0         n/a         0         n/a    n/a
+                                        route
+release-5      2026-12-21  dc94019   sign-off     +1.045    0         +0.074      0         0      920,826
+eco-3          2026-12-21  dc94019   ECO, sign-   +0.916    0         +0.115      0         0      957,096
+                                        off
+release-6      2026-12-21  c2d6041   sign-off     +1.045    0         +0.074      0         0      920,826
+area-2         2026-12-21  42bdbef   placement    +0.874    0         -0.468 (i)  n/a       n/a    777,075 (s)
+release-7      2026-12-21  824dcd0   sign-off     +0.989    0         +0.068      0         0      877,402
+eco-4          2026-12-21  824dcd0   ECO, sign-   +0.872    0         +0.109      0         0      912,574
+                                        off
+release-8      2026-12-21  7148a4f   sign-off     +0.989    0         +0.068      0         0      877,402
+correlation-1  2026-12-21  824dcd0   timing (c)   +0.989    0         +0.068      n/a       n/a    877,402
+=============  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
 
 (i) ideal clocks. (s) after scan swap, before placement repair. (r) the
 router's own checker; the kit's deck was first run in ``release-1``. (t) the
-sign-off command's timing, routing and DRC checks alone.
+sign-off command's timing, routing and DRC checks alone. (c) OpenROAD's timer
+on the frozen layout of ``release-7`` with the sign-off's inputs; with the flow's
+own inputs it gives +1.216 and +0.075.
 
 Records
 -------
@@ -91,3 +94,5 @@ Records
   files beside it.
 - grade-review-1 (``grade-review-1.rst``): release 1.2's ECO timed at 7.50 ns, and the first flow of the
   133.3 MHz grade as far as routing, for the grade's review.
+- correlation-1 (``correlation-1.rst``): the flow's timer against the sign-off's on release 1.2's
+  frozen layout, one input at a time.
