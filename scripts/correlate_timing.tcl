@@ -50,6 +50,7 @@ proc read_parasitics {} {
 # SDC's case analysis, as the sign-off does.
 proc read_constraints {} {
   set ::SIGNOFF_MODE func
+  set ::SIGNOFF_GRADE 117m
   read_sdc $::repo/constraints/rule_check_engine.sdc
   if {$::env(SCAN_EN) eq "free"} {
     unset_case_analysis [get_ports scan_en]
