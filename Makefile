@@ -42,7 +42,7 @@ area-report: $(FLOORPLAN_DIR)/floorplan.odb
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
-signoff: gds eco
+signoff: gds eco grade-133m-gds
 	bash scripts/signoff.sh
 
 signoff-early: place
@@ -58,8 +58,9 @@ check:
 # run the flow's target of that name for the grade.
 GRADE_133M_BUILD = $(CURDIR)/$(BUILD)/flow-133m
 GRADE_133M = FLOW_GRADE=133m FLOW_BUILD=$(GRADE_133M_BUILD) FLOW_KIT=$(CURDIR)/$(BUILD)/eco/kit/kit.tcl \
+  FLOW_PIN_REFERENCE=$(CURDIR)/$(BUILD)/flow/floorplan/floorplan.def \
   FLOW_PICTURE=$(CURDIR)/doc/images/grade-133m/placed.png ROUTED_PICTURE=$(CURDIR)/doc/images/grade-133m/routed.png \
   CONGESTION_PICTURE=$(CURDIR)/doc/images/grade-133m/congestion.png
 
-grade-133m-%: eco_kit
+grade-133m-%: eco_kit floorplan
 	$(MAKE) $* $(GRADE_133M)

@@ -98,3 +98,10 @@ congestion_picture: $(CTS_DIR)/cts.odb
 	cd $(CTS_DIR) && DEF=$(CTS_DIR)/cts.def PICTURE=$(CONGESTION_PICTURE) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit $(ROOT)/flow/congestion_picture.tcl > $(CTS_DIR)/congestion_picture.log 2>&1 \
 	  || { tail -20 $(CTS_DIR)/congestion_picture.log; exit 1; }
+
+# OUTLINE HELD TO THE 117.6 MHZ GRADE
+OUTLINE_REFERENCE ?= $(ROOT)/build/flow/final/$(DESIGN).def
+
+.PHONY: check_outline
+check_outline: $(FINAL_DIR)/$(DESIGN).odb
+	python3 $(ROOT)/flow/check_outline.py --reference $(OUTLINE_REFERENCE) $(FINAL_DEF)

@@ -7,6 +7,15 @@ set CTS_BUF_DISTANCE 200          ;# um between buffers of a trunk
 # ns, SRAM clock pins ahead of the register leaves. The fast corner's figure
 # keeps the hold margin at the SRAM inputs without repair.
 set SRAM_CLOCK_ADVANCE {slow 0.95 fast 0.42}
+# The 133.3 MHz grade sets the tree for the row buffers' reads, whose
+# clock-to-output alone (6.95 ns slow) nearly fills the period, and gives
+# each tracker SRAM less, since the union-find loop and the resolver's writes
+# end at their inputs. Targets are ns at the slow corner.
+set SRAM_CLOCK_TARGETS {}
+if {$FLOW_GRADE ne "117m"} {
+  set SRAM_CLOCK_ADVANCE {slow 1.20 fast 0.53}
+  set SRAM_CLOCK_TARGETS {u_pt 0.45 u_rl0 0.70 u_rl1 0.70 u_st 0.75 u_rb1 0.90 u_rb2 1.00 u_rb0 1.10 u_rb5 1.10}
+}
 set CLOCK_TRIM_BUFFER sg13g2_buf_4
 set CLOCK_TRIM_LIMIT 24           ;# most buffers in one trim chain
 
@@ -30,6 +39,9 @@ set ROUTE_REPAIR_ROUNDS [expr {$FLOW_GRADE eq "117m" ? 0 : 3}]
 # left in front of a long net is estimated as if its net were short, and
 # misses by up to 1.6 ns once routed. The 133.3 MHz grade keeps its buffers
 # there.
+# The 133.3 MHz grade also repairs its last misses on the extracted routes.
+set ROUTED_REPAIR [expr {$FLOW_GRADE ne "117m"}]
+
 set ROUTE_REPAIR_OPTIONS [expr {$FLOW_GRADE eq "117m" ? {} : {-skip_buffer_removal}}]
 
 # GLOBAL ROUTING

@@ -136,6 +136,30 @@ trim_chain axi {
   sta_pins [$::axi_net getITerms]
 } $axi_location { axi_lead }
 
+# ADVANCE BY SRAM
+# Useful skew at the SRAM clock pins: a macro whose target lies below the
+# tree's advance gets buffers in front of its clock pins, one net at a time.
+proc trim_error {} {
+  set arrivals [lmap pin $::trim_pins { rise_arrival [get_pins $pin] slow }]
+  expr {$::register_mean - [mean $arrivals] - $::trim_target}
+}
+
+set register_mean [mean [dict values [register_latencies clk slow]]]
+foreach {key trim_target} $SRAM_CLOCK_TARGETS {
+  set nets {}
+  foreach {name iterm} [sram_clock_pins] {
+    if {[string match "*.$key.u_macro/*" $name]} {
+      dict lappend nets [[$iterm getNet] getName] $name
+    }
+  }
+  dict for {net trim_pins} $nets {
+    set first [lindex $trim_pins 0]
+    set iterm [[$block findInst [file dirname $first]] findITerm [file tail $first]]
+    set pin_location [lmap value [lrange [$iterm getAvgXY] 1 2] { expr {double($value) / $dbu} }]
+    trim_chain $key { get_pins $::trim_pins } $pin_location { trim_error }
+  }
+}
+
 report_clock_arrivals trimmed
 detailed_placement
 

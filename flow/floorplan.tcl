@@ -143,6 +143,36 @@ source $flow_dir/scan_swap.tcl
 source $flow_dir/pdn.tcl
 
 # PINS
+# A faster grade keeps every pin of the 117.6 MHz floorplan, in place and
+# order, so that it takes the same place in the chip.
+proc place_reference_pins {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+    error "pins: no PINS section in $path"
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  foreach entry [split $section ";"] {
+    if {![regexp -- {- (\S+) .*?\+ LAYER (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \).*?\+ PLACED \( (\S+) (\S+) \)} $entry \
+           -> name layer x1 y1 x2 y2 x y]} {
+      continue
+    }
+    if {$name in {VDD VSS}} {
+      continue
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -pin_size [list [expr {double($x2 - $x1) / $dbu}] [expr {double($y2 - $y1) / $dbu}]]
+    incr count
+  }
+  set ports [llength [lsearch -all -inline -not -regexp [lmap port [get_ports *] { get_full_name $port }] {^(VDD|VSS)$}]]
+  if {$count != $ports} {
+    error "pins: $count placed from $path, the design has $ports ports"
+  }
+  puts "Pins: $count placed as in $path"
+}
+
 set ports_west [get_ports {pix_in_*}]
 set ports_east [get_ports {pix_out_* defect_*}]
 set ports_south [get_ports {s_axi_* irq clk rst_n test_mode scan_en scan_in* scan_out*}]
@@ -153,7 +183,11 @@ set_io_pin_constraint -pin_names $ports_west \
   -region left:[expr {$band_y0 + $MACRO_CHANNEL}]-[expr {$band_y1 - $MACRO_CHANNEL}]
 set_io_pin_constraint -pin_names $ports_east -region right:*
 set_io_pin_constraint -pin_names $ports_south -region bottom:$south_x0-[expr {$die_x1 - $MACRO_CHANNEL}]
-place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -corner_avoidance $MACRO_CHANNEL
+if {[info exists ::env(PIN_REFERENCE)] && $::env(PIN_REFERENCE) ne ""} {
+  place_reference_pins $::env(PIN_REFERENCE)
+} else {
+  place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -corner_avoidance $MACRO_CHANNEL
+}
 
 # SUPPLY CHECK
 # Every supply shape, the SRAMs' pins included, must reach the grid.

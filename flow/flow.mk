@@ -15,7 +15,8 @@ FLOW_PICTURE ?= $(ROOT)/doc/images/placed.png
 FLOW_GRADE ?= 117m
 FLOW_KIT ?=
 FLOW_KIT_VIEWS = $(if $(FLOW_KIT),$(addprefix $(dir $(FLOW_KIT)),kit.tcl dont_use.txt setRC_max.tcl setRC_min.tcl rcx_patterns_max.rules rcx_patterns_min.rules))
-FLOW_ENV = SIGNOFF_GRADE=$(FLOW_GRADE) FLOW_KIT=$(FLOW_KIT)
+FLOW_PIN_REFERENCE ?=
+FLOW_ENV = SIGNOFF_GRADE=$(FLOW_GRADE) FLOW_KIT=$(FLOW_KIT) PIN_REFERENCE=$(FLOW_PIN_REFERENCE)
 FLOW_WORDS = $(DESIGN) $(FLOW_GRADE)
 
 SYNTH_DIR = $(FLOW_BUILD)/synth
@@ -54,7 +55,7 @@ $(NETLIST): $(SYNTH_DIR)/synth.inputs
 
 # FLOORPLAN, SCAN SWAP, POWER GRID AND PINS
 $(FLOORPLAN_DIR)/floorplan.inputs: $(NETLIST) flow_force
-	$(call flow_hash,$@,$(NETLIST) $(FLOW_SDC) $(FLOORPLAN_SCRIPTS),$(FLOW_WORDS) $(shell $(PNR_VERSION)))
+	$(call flow_hash,$@,$(NETLIST) $(FLOW_SDC) $(FLOORPLAN_SCRIPTS) $(FLOW_PIN_REFERENCE),$(FLOW_WORDS) $(shell $(PNR_VERSION)))
 
 $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/floorplan.inputs
 	cd $(FLOORPLAN_DIR) && $(FLOW_ENV) DESIGN=$(DESIGN) NETLIST=$(NETLIST) SDC=$(FLOW_SDC) RESULTS=$(FLOORPLAN_DIR) \

@@ -23,19 +23,22 @@ proc flow_rc_file {kind corner} {
   return [expr {$kind eq "estimate" ? "$::FLOW_KIT_DIR/setRC_$side.tcl" : "$::FLOW_KIT_DIR/rcx_patterns_$side.rules"}]
 }
 
-# Estimates: with several corners loaded, each gets its own settings.
+# Estimates: with several corners loaded, each gets its own settings. On the
+# kit update the vias keep the technology LEF's resistance (20 ohm a cut on
+# Via1 to Via4), which the sign-off extracts with, in place of the 2 ohm of
+# the platform's settings.
 proc set_flow_rc {{corners {}}} {
-  if {$::FLOW_KIT_DIR eq "" || $corners eq {}} {
+  if {$::FLOW_KIT_DIR eq ""} {
     uplevel #0 [list source [flow_rc_file estimate slow]]
     return
   }
-  foreach corner $corners {
-    set stream [open [flow_rc_file estimate $corner]]
+  foreach corner [expr {$corners eq {} ? {{}} : $corners}] {
+    set stream [open [flow_rc_file estimate [expr {$corner eq {} ? "slow" : $corner}]]]
     set text [read $stream]
     close $stream
     foreach line [split $text "\n"] {
-      if {[regexp {^\s*set_(layer|wire)_rc\s} $line]} {
-        uplevel #0 "$line -corner $corner"
+      if {[regexp {^\s*set_(layer|wire)_rc\s} $line] && ![regexp {\s-via\s} $line]} {
+        uplevel #0 [expr {$corner eq {} ? $line : "$line -corner $corner"}]
       }
     }
   }

@@ -84,6 +84,16 @@ detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer $MIN_ROU
   -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
 check_antennas -report_file $results/antenna.rpt
 
+# REPAIR ON EXTRACTED ROUTES
+# The router of tools/ can repair a routed design on its own extraction,
+# route and extract again; its hook does that where a grade asks for it.
+if {$ROUTED_REPAIR && [llength [info procs repair_routed]]} {
+  extract_flow_parasitics $results/detailed
+  report_stage_slacks detailed
+  repair_routed [flow_rc_file extract slow] $SETUP_SLACK_MARGIN $HOLD_SLACK_MARGIN
+  check_antennas -report_file $results/antenna.rpt
+}
+
 # RESULTS
 write_db $results/route.odb
 write_def $results/route.def

@@ -2,9 +2,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# Both sign-off runs go side by side, since each spends most of its time in
-# the single-threaded DRC. Seven threads each keep the pair within the cores.
-threads=${FLOW_THREADS:-7}
+# The three sign-off runs go side by side, since each spends most of its time
+# in the single-threaded DRC. Five threads each keep them within the cores.
+threads=${FLOW_THREADS:-5}
 record=()
 if [ -n "${SIGNOFF_RECORD:-}" ]; then
   record=(--record)
@@ -40,12 +40,15 @@ report_step() {
   tail -n 12 "$log_dir/$name.log"
 }
 
-# SIGN-OFF COMMAND, FROZEN DESIGN AND KIT-UPDATE ECO
+# SIGN-OFF COMMAND, FROZEN DESIGN, KIT-UPDATE ECO AND 133.3 MHZ GRADE
 eco=build/eco/final/rule_check_engine
+grade=build/flow-133m
 run_step signoff signoff run signoff/rule_check_engine.toml -j "$threads" "${record[@]}" &
 frozen_job=$!
 run_step eco_signoff signoff run signoff/rule_check_engine_eco.toml -j "$threads" "${record[@]}" &
 eco_job=$!
+run_step grade_signoff signoff run signoff/rule_check_engine_133m.toml -j "$threads" "${record[@]}" &
+grade_job=$!
 
 # OWN CHECKS OF THE RTL
 run_step tracker_budget make tracker-budget
@@ -65,10 +68,20 @@ run_step eco_scan_shift python3 scripts/scan_shift.py $eco.v \
   --build build/scan-shift-eco --log build/flow/place/place.log
 run_step eco_reset_x bash tools/reset_x.sh $eco.v "$(realpath build)/reset-x-eco"
 
-wait "$frozen_job" "$eco_job"
+# OWN CHECKS OF THE 133.3 MHZ GRADE
+run_step grade_banned_cells make banned_cells BANNED_CELLS_DB=$grade/final/rule_check_engine.def
+run_step grade_floorplan make grade-133m-check_floorplan
+run_step grade_outline make grade-133m-check_outline
+run_step grade_clock_report make grade-133m-clock_report
+run_step grade_scan_shift python3 scripts/scan_shift.py $grade/final/rule_check_engine.v \
+  --build build/scan-shift-133m --log $grade/place/place.log
+run_step grade_reset_x bash tools/reset_x.sh $grade/final/rule_check_engine.v "$(realpath build)/reset-x-133m"
+
+wait "$frozen_job" "$eco_job" "$grade_job"
 
 for step in signoff floorplan clock_report scan_shift reset_x tracker_budget \
-  eco_signoff eco_banned_cells eco_floorplan eco_clock_report eco_scan_shift eco_reset_x; do
+  eco_signoff eco_banned_cells eco_floorplan eco_clock_report eco_scan_shift eco_reset_x \
+  grade_signoff grade_banned_cells grade_floorplan grade_outline grade_clock_report grade_scan_shift grade_reset_x; do
   report_step "$step"
 done
 
