@@ -2,7 +2,7 @@ SHELL := /bin/bash
 BUILD ?= build
 SIGNOFF_CONFIG := signoff/rule_check_engine.toml
 
-.PHONY: all check bench model-test unit-test tracker-budget scan-shift area-report signoff signoff-function signoff-early
+.PHONY: all check bench model-test unit-test tracker-budget tracker-budget-634 scan-shift area-report signoff signoff-function signoff-early
 
 all: place
 
@@ -28,6 +28,12 @@ unit-test:
 BUDGET_JOBS ?= 1
 tracker-budget:
 	python3 scripts/tracker_budget.py --build $(BUILD)/tracker-budget --jobs $(BUDGET_JOBS)
+
+# A 634-cycle line, the 133.3 MHz clock with a 210 kHz camera. The RTL takes
+# only 560-cycle lines, so the stream bench is built on copies of its pixel
+# input and line sequencer with the longer period. No sign-off step runs it.
+tracker-budget-634:
+	python3 scripts/tracker_budget.py --build $(BUILD)/tracker-budget-634 --jobs $(BUDGET_JOBS) --line-cycles 634
 
 scan-shift: $(PLACE_DIR)/placed.v
 	python3 scripts/scan_shift.py $< --build $(BUILD)/scan-shift --log $(PLACE_DIR)/place.log

@@ -13,7 +13,7 @@ from run_unit_benches import BENCHES, build_bench  # noqa: E402
 from tracker_ref import BUDGET_CASES, LONG_PARTS, NOTE_CASES  # noqa: E402
 
 KEY = "tracker_row_budget"
-ROW_BUDGET = 560
+LINE_CYCLES = 560
 STRETCH_ROWS = 1000
 INLINE_CASES = ["zigzag", "zigzag_narrow", "rrl", "finding2", "finding3", "random", "random_narrow", "sparse",
                 "edges", "changes"]
@@ -31,6 +31,37 @@ def cases():
     return listed
 
 
+# LINE PERIOD OF THE RTL
+# The pixel input and the line sequencer count exactly 560 cycles a line, and
+# the pixel input ignores a later line as an orphan. For another line the
+# stream bench is built on copies of the two with that period. The sequencer's
+# 12-bit due count holds five periods, so a line takes at most 819 cycles.
+LONGEST_LINE = 819
+PERIOD_CONSTANTS = {
+    "rtl/pixel_input.v": r"(localparam \[9:0\] LINE_PERIOD = 10'd)560;",
+    "rtl/line_sequencer.v": r"(localparam \[11:0\] LINE_PERIOD = 12'd)560;",
+}
+
+
+def line_sources(sources, folder, line):
+    """Sources with the line-period units copied for line; None if a constant is not found."""
+    os.makedirs(folder, exist_ok=True)
+    changed = []
+    for source in sources:
+        if source in PERIOD_CONSTANTS:
+            with open(source) as handle:
+                text, count = re.subn(PERIOD_CONSTANTS[source], r"\g<1>%d;" % line, handle.read())
+            if count != 1:
+                return None
+            source = os.path.join(folder, os.path.basename(source))
+            with open(source, "w") as handle:
+                handle.write(text)
+        changed.append(source)
+    if len(set(changed) - set(sources)) != len(PERIOD_CONSTANTS):
+        return None
+    return changed
+
+
 # RUNS
 def run(command, log, timeout):
     """Run a command into a log; None on timeout."""
@@ -44,11 +75,11 @@ def run(command, log, timeout):
     return result
 
 
-def stream_case(name, build, timeout):
+def stream_case(name, build, timeout, line):
     folder = os.path.join(build, "stream", name)
     os.makedirs(folder, exist_ok=True)
     rows = stretch_rows(name)
-    plusargs = ["+case=" + name, "+rows=%d" % rows, "+limit=%d" % (2 * ROW_BUDGET * rows + 200000)]
+    plusargs = ["+case=" + name, "+rows=%d" % rows, "+limit=%d" % (2 * line * rows + 200000)]
     if name not in INLINE_CASES:
         made = run(["python3", "tests/unit/tracker_ref.py", folder, "1", "--stream", "--cases", name,
                     "--rows", str(rows)], os.path.join(folder, "vectors.log"), timeout)
@@ -127,12 +158,12 @@ def parse_tracker(result):
 
 
 # SUMMARY
-def verdict(figures):
+def verdict(figures, budget):
     if "error" in figures:
         return False, figures["error"]
     reasons = []
-    if figures["worst"] > ROW_BUDGET:
-        reasons.append("rows over %d" % ROW_BUDGET)
+    if figures["worst"] > budget:
+        reasons.append("rows over %d" % budget)
     if figures["survived"] < figures["rows"]:
         reasons.append("TRACK_LAG")
     others = [line for line in figures["fails"]
@@ -144,13 +175,13 @@ def verdict(figures):
     return not reasons, ", ".join(reasons)
 
 
-def summary(bench, name, figures):
-    ok, reasons = verdict(figures)
+def summary(title, bench, name, figures, line):
+    ok, reasons = verdict(figures, line)
     label = "%s %s" % (bench, name)
     if "error" in figures:
-        return ok, "%s %-28s cannot run: %s  FAIL" % (KEY, label, reasons)
+        return ok, "%s %-28s cannot run: %s  FAIL" % (title, label, reasons)
     return ok, ("%s %-28s worst %4d  pace %6.1f  survived %5d of %5d rows  chase %4d  label waits %4d  %s%s"
-                % (KEY, label, figures["worst"], figures["pace"], figures["survived"], figures["rows"],
+                % (title, label, figures["worst"], figures["pace"], figures["survived"], figures["rows"],
                    figures["chases"], figures["label_waits"], "PASS" if ok else "FAIL",
                    "" if ok else " (%s)" % reasons))
 
@@ -162,16 +193,30 @@ def main():
     parser.add_argument("--timeout", type=int, default=1200, help="seconds a case may take")
     parser.add_argument("--define", action="append", default=[],
                         help="NAME=VALUE for both benches, to lower a bound and see its check fire")
+    parser.add_argument("--line-cycles", type=int, default=LINE_CYCLES,
+                        help="cycles of a camera line, the budget of every row (%(default)s)")
     parser.add_argument("names", nargs="*", help="cases to run, all by default")
     args = parser.parse_args()
+    line = args.line_cycles
+    if not LINE_CYCLES <= line <= LONGEST_LINE:
+        parser.error("a line takes %d to %d cycles" % (LINE_CYCLES, LONGEST_LINE))
+    title = KEY if line == LINE_CYCLES else "%s line %d" % (KEY, line)
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
     started = time.time()
 
     built = {}
+    defines = ["LINE_CYCLES=%d" % line] + args.define
     for bench, top in (("stream", "stream"), ("tracker", "tracker_long")):
         folder = os.path.join(args.build, bench)
         os.makedirs(folder, exist_ok=True)
-        result = build_bench(BENCHES[top], folder, args.define)
+        sources = BENCHES[top]["sources"]
+        if bench == "stream" and line != LINE_CYCLES:
+            sources = line_sources(sources, os.path.join(folder, "rtl"), line)
+        if sources is None:
+            print("no LINE_PERIOD of 560 to change in %s" % ", ".join(PERIOD_CONSTANTS))
+            built[bench] = False
+            continue
+        result = build_bench(dict(BENCHES[top], sources=sources), folder, defines)
         built[bench] = result.returncode == 0
         if not built[bench]:
             print(result.stderr[-3000:])
@@ -183,7 +228,7 @@ def main():
         if not built[bench]:
             return item, {"error": "bench does not build"}
         if bench == "stream":
-            return item, stream_case(name, args.build, args.timeout)
+            return item, stream_case(name, args.build, args.timeout, line)
         return item, tracker_part(name, args.build, args.timeout)
 
     results = {}
@@ -193,12 +238,12 @@ def main():
 
     failed = 0
     for item in chosen:
-        ok, line = summary(item[0], item[1], results[item])
+        ok, text = summary(title, item[0], item[1], results[item], line)
         failed += 0 if ok else 1
-        print(line, flush=True)
-    print("%s: %d cases, %d pass, %d fail, %.0f s" % (KEY, len(chosen), len(chosen) - failed, failed,
+        print(text, flush=True)
+    print("%s: %d cases, %d pass, %d fail, %.0f s" % (title, len(chosen), len(chosen) - failed, failed,
                                                       time.time() - started))
-    print("%s: %s" % (KEY, "PASS" if failed == 0 and chosen else "FAIL"))
+    print("%s: %s" % (title, "PASS" if failed == 0 and chosen else "FAIL"))
     return 0 if failed == 0 and chosen else 1
 
 

@@ -2,8 +2,14 @@
 
 module stream_tb;
 
-  localparam ROW_BUDGET = 560;
-  localparam LINE_PERIOD = 560;
+  // LINE LENGTH
+  // The budget of every row in cycles, set on the command line for another clock
+`ifndef LINE_CYCLES
+  `define LINE_CYCLES 560
+`endif
+
+  localparam ROW_BUDGET = `LINE_CYCLES;
+  localparam LINE_PERIOD = `LINE_CYCLES;
   localparam WIDTH = 8192;
   localparam CASE_TOTAL = 10;
   localparam MAX_ROWS = 65536;
@@ -74,6 +80,8 @@ module stream_tb;
   wire         frame_done;
   wire [8:0]   run_count;
   wire         run_count_valid;
+  wire         line_early;
+  wire         line_orphan;
 
   pixel_input u_pixel_input (
     .clk (clk), .rst_n (rst_n),
@@ -82,7 +90,7 @@ module stream_tb;
     .in_data (in_data), .in_valid (in_valid), .in_beat (in_beat),
     .in_line_start (in_line_start), .in_frame_start (in_frame_start),
     .seq_end (seq_end), .frame_parity (frame_parity),
-    .err_line_early (), .err_line_gap (), .err_line_long (), .err_line_orphan (),
+    .err_line_early (line_early), .err_line_gap (), .err_line_long (), .err_line_orphan (line_orphan),
     .ev_frame_start ()
   );
 
@@ -529,6 +537,20 @@ module stream_tb;
     end
   end
 
+  // LINE ACCEPTANCE
+  // The pixel input ends a sequence when no line starts exactly one line
+  // period after the last, so a bench line longer than the RTL's is ignored.
+  integer ignored_lines = 0;
+
+  always @(posedge clk) begin
+    if (line_early || line_orphan) begin
+      ignored_lines = ignored_lines + 1;
+      if (ignored_lines <= 10) begin
+        $display("FAIL line %0d ignored by the pixel input as %0s", sent_rows - 1, line_early ? "early" : "orphan");
+      end
+    end
+  end
+
   // CYCLE TRACE
   integer trace_row = -1;
   initial if (!$value$plusargs("trace=%d", trace_row)) trace_row = -1;
@@ -715,6 +737,11 @@ module stream_tb;
     if (run_errors != 0) begin
       failures++;
       $display("FAIL %0d runs do not match their rows", run_errors);
+    end
+    checks++;
+    if (ignored_lines != 0) begin
+      failures++;
+      $display("FAIL %0d of %0d lines ignored by the pixel input", ignored_lines, sent_rows);
     end
     $display("per-row bounds: %0d checks, %0d failed", bound_checks, bound_failures);
     checks += bound_checks;

@@ -2,12 +2,18 @@
 
 module tracker_tb;
 
+  // LINE LENGTH
+  // The budget of every row in cycles, set on the command line for another clock
+`ifndef LINE_CYCLES
+  `define LINE_CYCLES 560
+`endif
+
   localparam MAX_RUNS = 4200000;
   localparam MAX_RECORDS = 2000000;
   localparam MAX_ROWS = 16000;
   localparam MAX_CASES = 128;
-  localparam ROW_BUDGET = 560;
-  localparam BACKLOG_MARGIN = 2250;   // the specification, section Throughput
+  localparam ROW_BUDGET = `LINE_CYCLES;
+  localparam BACKLOG_MARGIN = 4 * `LINE_CYCLES + 10;   // 2,250 at 560, the specification, section Throughput
   localparam STALL_LIMIT = 20000;
   localparam ALIASES = 4;             // the design note, section Union-find on PT
   localparam LABELS = 512;
