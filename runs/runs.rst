@@ -89,3 +89,5 @@ Records
 - mutants-5 (``mutants-5.rst``): the survivors of the sign-off mutants check in release 1.2.
 - release-8 (``release-8.rst``): release 1.2, ``make signoff`` from a clean checkout with the locked
   files beside it.
+- tracker-budget-634 (``tracker-budget-634.rst``): the own check's 47 cases against a 634-cycle line
+  (133.3 MHz clock, 210 kHz camera), which all pass, the A2 row at exactly 634 cycles.
