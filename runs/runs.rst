@@ -96,3 +96,5 @@ Records
   133.3 MHz grade as far as routing, for the grade's review.
 - correlation-1 (``correlation-1.rst``): the flow's timer against the sign-off's on release 1.2's
   frozen layout, one input at a time.
+- tracker-budget-634 (``tracker-budget-634.rst``): the own check's 47 cases against a 634-cycle line
+  (133.3 MHz clock, 210 kHz camera), which all pass, the A2 row at exactly 634 cycles.
