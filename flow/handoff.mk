@@ -23,7 +23,7 @@ HANDOFF_CAP_fast_1p32V_m40C = 0.88
 
 .PHONY: handoff handoff-frozen handoff-eco
 
-handoff: handoff-frozen handoff-eco
+handoff: handoff-frozen handoff-eco grade-133m-gds handoff-grade-133m
 
 # A failed run removes its view, which would otherwise look newer than its inputs.
 define run_handoff
@@ -33,7 +33,8 @@ define run_handoff
 endef
 
 # VIEWS OF ONE ROUTED DATABASE
-# Arguments: set name, database, its DEF, netlist, GDS, extraction rules.
+# Arguments: set name, database, its DEF, netlist, GDS, extraction rules,
+# speed grade.
 define handoff_views
 handoff-$(1): $(HANDOFF_DIR)/$(1)/$(DESIGN).gds $(HANDOFF_DIR)/$(1)/$(DESIGN).v $(HANDOFF_DIR)/$(1)/$(DESIGN).lef \
   $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(1)/$(DESIGN)_%.spef) \
@@ -71,10 +72,10 @@ $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(1)/$(DESIGN)_%.spef): $(HANDOFF_DIR)/$(1)/$
 # database with the slow corner's parasitics. Each port budget keeps the
 # reference register that the budget procedure picks at that corner.
 $(HANDOFF_DIR)/$(1)/sdc.inputs: $(2) $(HANDOFF_DIR)/$(1)/$(DESIGN)_slow_1p08V_125C.spef flow_force
-	$$(call flow_hash,$$@,$(3) $(HANDOFF_DIR)/$(1)/$(DESIGN)_slow_1p08V_125C.spef $(FLOW_SDC) $(ROOT)/flow/handoff_sdc.tcl,$(DESIGN) $(HANDOFF_MODES) $$(shell $$(PNR_VERSION)))
+	$$(call flow_hash,$$@,$(3) $(HANDOFF_DIR)/$(1)/$(DESIGN)_slow_1p08V_125C.spef $(FLOW_SDC) $(ROOT)/flow/handoff_sdc.tcl,$(DESIGN) $(7) $(HANDOFF_MODES) $$(shell $$(PNR_VERSION)))
 
 $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(1)/$(DESIGN)_%.sdc): $(HANDOFF_DIR)/$(1)/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/$(1)/sdc.inputs
-	$$(call run_handoff,$(HANDOFF_DIR)/$(1),DB=$(2) SPEF=$(HANDOFF_DIR)/$(1)/$(DESIGN)_slow_1p08V_125C.spef MODE=$$* PROJECT_SDC=$(FLOW_SDC) SDC=$$@,$(ROOT)/flow/handoff_sdc.tcl,sdc_$$*)
+	$$(call run_handoff,$(HANDOFF_DIR)/$(1),DB=$(2) SPEF=$(HANDOFF_DIR)/$(1)/$(DESIGN)_slow_1p08V_125C.spef MODE=$$* SIGNOFF_GRADE=$(7) PROJECT_SDC=$(FLOW_SDC) SDC=$$@,$(ROOT)/flow/handoff_sdc.tcl,sdc_$$*)
 	@if grep -nE '$(HANDOFF_SDC_FORBIDDEN)' $$@; then echo "$$@: sources a file or names an absolute path"; rm -f $$@; exit 1; fi
 	@grep -h "^Constraints" $(HANDOFF_DIR)/$(1)/sdc_$$*.log
 
@@ -106,5 +107,10 @@ endef
 # VIEW SETS
 # The frozen design from the final stage with the kit's rules, and the ECO
 # with its scaled rules.
-$(eval $(call handoff_views,frozen,$(FINAL_DIR)/$(DESIGN).odb,$(FINAL_DEF),$(FINAL_DIR)/$(DESIGN).v,$(FINAL_GDS),$(PLATFORM_DIR)/rcx_patterns.rules))
-$(eval $(call handoff_views,eco,$(ECO_DB),$(ECO_DEF),$(ECO_NETLIST),$(ECO_GDS),$(ECO_RCX_RULES)))
+$(eval $(call handoff_views,frozen,$(FINAL_DIR)/$(DESIGN).odb,$(FINAL_DEF),$(FINAL_DIR)/$(DESIGN).v,$(FINAL_GDS),$(PLATFORM_DIR)/rcx_patterns.rules,117m))
+$(eval $(call handoff_views,eco,$(ECO_DB),$(ECO_DEF),$(ECO_NETLIST),$(ECO_GDS),$(ECO_RCX_RULES),117m))
+
+# The 133.3 MHz grade, built on the kit update, takes the update's rules as
+# the ECO does.
+GRADE_133M_FINAL ?= $(ROOT)/build/flow-133m/final/$(DESIGN)
+$(eval $(call handoff_views,grade-133m,$(GRADE_133M_FINAL).odb,$(GRADE_133M_FINAL).def,$(GRADE_133M_FINAL).v,$(GRADE_133M_FINAL).gds,$(ECO_RCX_RULES),133m))

@@ -45,6 +45,13 @@ run_step floorplan make check_floorplan
 run_step scan_shift make scan-shift
 run_step reset_x make reset-x
 
+# 133.3 MHZ GRADE: BENCH AT ITS PERIOD, FLOW THROUGH PLACEMENT, EARLY SIGN-OFF
+run_step grade_function signoff run signoff/rule_check_engine_133m.toml --only lock,design,bench --out build/signoff-function-133m
+run_step grade_place make grade-133m-place FLOW_THREADS=8
+run_step grade_signoff_early signoff run signoff/rule_check_engine_133m.toml --early build/flow-133m/place/placed.def \
+  --out build/signoff-early-133m
+run_step grade_floorplan make grade-133m-check_floorplan
+
 echo
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failed_steps[*]}"

@@ -35,21 +35,16 @@ role = "fast"
 rc = "min"
 rcx = "build/eco/kit/rcx_patterns_min.rules"
 
-# DECKS
-# The kit's density rules run after fill.
-[decks]
-density = true
-
 # MODES
 [[mode]]
 name = "func"
 sdc = ["constraints/rule_check_engine.sdc"]
-vars = { MODE = "func", GRADE = "133m" }
+vars = { MODE = "func", SIGNOFF_GRADE = "133m" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rule_check_engine.sdc"]
-vars = { MODE = "shift", GRADE = "133m" }
+vars = { MODE = "shift", SIGNOFF_GRADE = "133m" }
 
 # MACROS
 [[macro]]
