@@ -150,6 +150,7 @@ proc report_cell_figures {stage} {
 # With CLOCK_REPORT_DB set, the script reports on that database alone, with
 # the SPEF beside it where there is one.
 if {[info exists ::env(CLOCK_REPORT_DB)]} {
+  source [file dirname [info script]]/settings.tcl
   source [file dirname [info script]]/timing_setup.tcl
   read_db $::env(CLOCK_REPORT_DB)
   set ::clock_tree_built 1
