@@ -1055,7 +1055,8 @@ kit                            as installed,    the update, from
 The neighbours are unchanged, so every port budget stays in absolute time,
 and the block's own share of a port path shrinks by the whole difference in
 period. A pixel input has 4.1 ns to its first flop less the uncertainty, an
-east output 3.7 ns from its last flop, and an AXI4-Lite port 5.7 ns. The
+east output 3.7 ns from its last flop, and an AXI4-Lite port 5.7 ns.
+``defect_ready`` is budgeted like the east outputs, so it has 3.7 ns. The
 ``axi_clk`` is still divided by two from ``clk`` with aligned rising edges,
 so a path between the domains has one ``clk`` period, 7.50 ns.
 
@@ -1071,25 +1072,46 @@ SRAM clock advance
 
 The SRAM hold times do not scale with the period, so the advance keeps the
 lower bound of Timing plan. The shorter period takes the 1.0 ns from the
-setup paths on both sides of the macros. Each 0.1 ns less advance gives
-0.1 ns back to the paths into an SRAM and takes it from the read paths and
-from the hold margin at DIN. The tree is built for the advance of the
-117.6 MHz grade, 0.95 ns slow and 0.42 ns fast, and measures about 0.85 ns
-and 0.35 ns, because the tree builder places the SRAM branches at the first
-buffer level that reaches them.
+setup paths on both sides of the macros, and each 0.1 ns of advance moves
+0.1 ns between the paths into a macro and its read paths. The read paths
+of the row buffers bind, because the macro's clock-to-output is 6.92 ns at
+the slow corner with the 5% derate, and with the capture flop's setup
+(0.32 ns) and the uncertainty it leaves only the advance for the wire to
+the flop. The tracker's macros are the other way round. Their inputs end
+the union-find loop (PT) and the resolver's writes (RL0, RL1, ST), and
+their reads have about 0.7 ns to spare.
 
-=======================  ==================================================
-path (slow corner)       budget at 7.50 ns with a 0.85 ns advance
-=======================  ==================================================
-register to DIN (hold)   launch path needs ``1.07 + 0.05 - 0.85 = 0.27`` ns,
-                         a flop's clock-to-output and its wire
-register to DIN (fast)   ``0.38 + 0.05 - 0.35 = 0.08`` ns
-register to MEN, WEN     ``7.50 - 0.85 - 0.97 - 0.25 = 5.43`` ns
-register to DIN, ADDR    ``7.50 - 0.85 - 0.25 = 6.40`` ns less the pin's
-                         setup, which is negative
-SRAM to capture flop     data at ``6.86 - 0.85 = 6.01`` ns, about 1.0 ns of
-                         slack
-=======================  ==================================================
+The grade therefore gives each macro its own advance, as useful skew. The
+SRAM tree is built for the largest advance, 1.20 ns slow and 0.53 ns fast,
+and a chain of buffers in front of a macro's clock pins brings it down to
+its target. The tree's repair may move a pin again afterwards. The table
+gives the targets and the figures that the clock report measures on the
+grade's final layout (commit and run in the README).
+
+=======  ===========  ===============  ===============
+macro    target,      measured, slow   measured, fast
+         slow
+=======  ===========  ===============  ===============
+PT       0.45 ns      0.46 ns          0.16 ns
+RL0      0.70 ns      1.04 ns          0.41 ns
+RL1      0.70 ns      0.79 ns          0.31 ns
+ST       0.75 ns      0.72 ns          0.27 ns
+RB0      1.10 ns      1.08 ns          0.44 ns
+RB1      0.90 ns      0.83 ns          0.33 ns
+RB2      1.00 ns      0.97 ns          0.38 ns
+RB3      tree, 1.20   1.14 ns          0.48 ns
+RB4      tree, 1.20   1.13 ns          0.48 ns
+RB5      1.10 ns      1.09 ns          0.43 ns
+=======  ===========  ===============  ===============
+
+RL0 ends 0.34 ns above its target, because the tree's repair rebuffered its
+branch after the trim, and its paths still meet. With the lowest advance,
+PT's inputs need a launch path of ``1.07 + 0.05 - 0.46 = 0.66`` ns for DIN
+hold at the slow corner and ``0.38 + 0.05 - 0.16 = 0.27`` ns at the fast
+one, which hold repair provides. The 117.6 MHz grade keeps one advance for
+every macro, measured at 0.83 to 0.88 ns slow against the tree's target of
+0.95 ns, because the tree's repair retimes the SRAM branches after the
+trim.
 
 Binding paths
 ~~~~~~~~~~~~~
@@ -1102,16 +1124,18 @@ release-8), the union-find loop's the flow's at placement.
 ================================  ==============  =========================
 group                             slack at 8.50   budget at 7.50 ns
 ================================  ==============  =========================
-into the SRAMs (resolver to RL0   +0.99 ns        6.40 ns to DIN, with
-``A_DIN``)                                        the advance above
+into the SRAMs (resolver to RL0   +0.99 ns        7.25 ns less the
+``A_DIN``)                                        macro's advance
+SRAM reads (row buffers)          +1.66 ns        the macro's advance less
+                                                  the wire to the flop
 union-find loop into PT's         +1.3 ns         one period, 7.25 ns after
 address                                           uncertainty
 sequencer window (``read_bank``   +0.99 ns        7.25 ns
 to ``stored_delta``)
 register file (``lag_frame``      +1.27 ns        7.25 ns
 from ``copies_used``)
-``defect_ready`` to the           +1.79 ns        4.1 ns less the gate's
-classifier's clock gates                          setup
+``defect_ready`` to the           +1.79 ns        3.7 ns, less the gate's
+classifier's clock gates                          setup and its early clock
 pixel input, east outputs         +2.06 ns,       4.1 ns and 3.7 ns
                                   +2.28 ns
 AXI4-Lite reset and ``irq``       +5.04 ns,       5.7 ns
