@@ -982,7 +982,10 @@ routing (G1).
        grades and gets its own review and the tracker bench.
      - route log ``Slack route`` and ``SRAM route ... setup``; grade
        sign-off ``slack``
-     - open
+     - closed: routes made anew after each repair round and no buffer removal
+       on global routes (run ``grade-2``), then the 117.6 MHz pins and less
+       advance at PT (``grade-3``); PT ``B_MEN`` meets and the grade gives
+       +0.279 ns in the sign-off (``grade-signoff-1``), with no RTL change
    * - G2
      - The SRAM clock advance is not held from stage to stage. At the slow
        corner it is 0.877 to 0.998 ns after the trim, 0.763 to 0.776 after
@@ -1003,7 +1006,10 @@ routing (G1).
        after the trim.
      - clock report ``SRAM final`` lines, both corners; grade sign-off
        ``slack`` (setup and hold at the SRAM pins)
-     - open
+     - closed: an advance target for each macro, made by buffer chains after
+       the trim; the final layout measures 0.46 (PT) to 1.14 ns (RB3) slow,
+       and RL0 ends 0.34 ns over its target after the tree's repair
+       (``grade-3``)
    * - G3
      - The flow's timer is optimistic at the SRAM inputs by about 0.22 ns:
        +1.216 against the sign-off's +0.989 in the frozen design, and
@@ -1016,7 +1022,10 @@ routing (G1).
        flow and sign-off are the same files.
      - compare ``SRAM final ... setup`` with the grade sign-off's slack at
        the SRAM pins
-     - open
+     - closed: the cause was the sign-off's capacitance factor at each corner
+       and its 20 ohm vias (``correlation-1``); the grade extracts each corner
+       with its own rules and the LEF's vias, and its flow reads +0.281 ns
+       against the sign-off's +0.279 ns (``correlation-2``)
    * - G4
      - The grade's budget gives the SRAM read paths about 1.0 ns at
        7.50 ns, from ``6.86 - 0.85 = 6.01`` ns. The ECO at 7.50 ns gives
@@ -1028,7 +1037,8 @@ routing (G1).
      - Correct the specification's table to the sign-off's terms. Keep at
        least 0.85 ns at every row-buffer clock pin (G2).
      - grade sign-off ``slack`` at the capture flops
-     - open
+     - closed: the specification's table now gives the read paths in the
+       sign-off's terms; the row buffers get 0.83 to 1.14 ns of advance
    * - G5
      - The grade's placement misses the rule of 5% of the period (0.38 ns)
        by far: -6.445 ns, TNS -759 ns, against +0.874 ns in release 1.2
@@ -1044,7 +1054,7 @@ routing (G1).
        ``free_label`` at -0.062 ns in the ECO at 7.50 ns and +0.12 ns in
        the grade's routed layout.
      - place log ``Placed:`` line within -0.38 ns
-     - open
+     - closed: the grade repairs setup at placement, -0.015 ns (``grade-3``)
    * - G6
      - The grade's floorplan holds 796,066 um2 of cells, 55.03% of the
        core, and the floorplan check fails (``FAIL utilization 55.0% of
@@ -1057,7 +1067,8 @@ routing (G1).
      - Synthesis of the grade recovers area and leaves sizing to the flow,
        which times real wires. The band and the way it is counted stay.
      - ``make grade-133m-check_floorplan``
-     - open
+     - closed: high synthesis effort, 54.91% at the floorplan (``grade-1``),
+       band and count unchanged
    * - G7
      - ``defect_ready`` to the classifier's clock gates has +0.656 ns at
        7.50 ns in the ECO. The grade's budget gives it "4.1 ns less the
@@ -1071,7 +1082,8 @@ routing (G1).
        added between ``defect_ready`` and ``u_output_gate`` (1.39 ns of
        logic and wire now).
      - grade sign-off ``slack`` (gating checks)
-     - open
+     - closed: the specification gives 3.7 ns less the gate's setup and early
+       clock
    * - G8
      - Internal clock gate enables have +0.284 ns at 7.50 ns in the ECO
        (statistics queue gate from ``u_resolver.stage2_address``). Review
@@ -1081,7 +1093,7 @@ routing (G1).
      - The flow's repair covers the gating checks as it does now. No gate
        enable may come from the same-cycle find result.
      - grade sign-off ``slack`` (gating checks)
-     - open
+     - closed: the sign-off's gating checks pass in ``grade-signoff-1``
    * - G9
      - The run lists' ``A_DIN`` from ``u_resolver.stage2_run_first`` is
        -0.128 ns at 7.50 ns in the ECO, and -0.011 in the frozen design.
@@ -1092,7 +1104,7 @@ routing (G1).
        run lists take less advance (G2). The grade's routed layout gives
        the run lists 0.746 ns of advance, and they do not fail there.
      - grade sign-off ``slack`` at RL0 and RL1
-     - open
+     - closed: RL0 and RL1 meet in ``grade-signoff-1``
    * - G10
      - The crossings have one ``clk`` period both ways, 7.50 ns, not the
        15.0 ns of ``axi_clk``: ``axi_clk`` to ``clk`` +1.577 ns
@@ -1108,7 +1120,7 @@ routing (G1).
        clock for the grade and keep the statement that skew between the
        two clock ports comes out of the chip's budget.
      - grade sign-off ``slack`` and ``crossings``
-     - open
+     - closed: no change; the crossings pass in ``grade-signoff-1``
    * - G11
      - The reset bounds of one period hold (``rst_n`` +1.465 ns,
        ``s_axi_aresetn`` +3.008 ns at 7.50 ns in the ECO), and the core
@@ -1120,7 +1132,8 @@ routing (G1).
      - low
      - None. No exception is added or changed for the grade.
      - grade sign-off ``slack`` (path delay and recovery groups)
-     - open
+     - closed: no exception changed; the sign-off's path-delay and recovery
+       groups pass in ``grade-signoff-1``
    * - G12
      - The pixel input keeps +0.991 ns and the east outputs +1.474 ns at
        7.50 ns in the ECO. Their hold at the fast corner (+0.160 and
@@ -1128,7 +1141,7 @@ routing (G1).
      - low
      - None.
      - grade sign-off ``ports`` and ``slack``
-     - open
+     - closed: the port checks pass in ``grade-signoff-1``
    * - G13
      - Hold at the fast corner thins as setup repair upsizes cells. The
        grade's tree repair inserted 128 hold buffers and routing 102 more,
@@ -1141,7 +1154,8 @@ routing (G1).
        the tracker macros (G2) takes hold margin there, and their fast
        hold is checked with it.
      - grade sign-off ``slack`` (hold, both modes, fast corner)
-     - open
+     - closed: hold +0.091 ns at the fast corner in ``grade-signoff-1``, with
+       no delay cell
    * - G14
      - Scan shift stays at 40 ns, and its hold depends only on the tree.
        The SRAMs are not in the chains, but their capture flops are, so a
@@ -1151,7 +1165,9 @@ routing (G1).
        held +0.068 ns in shift at the fast corner (+0.109 in the ECO).
      - grade sign-off ``slack`` in shift mode; scan shift simulation of
        the grade's netlist
-     - open
+     - closed: skew only at the SRAM clock pins; shift hold +0.091 ns in
+       ``grade-signoff-1`` and the scan shift simulation of the grade's
+       netlist passes
    * - G15
      - ``make signoff`` runs neither the grade's sign-off configuration
        nor its own checks. The floorplan check, clock report, scan shift
@@ -1164,7 +1180,9 @@ routing (G1).
        own checks on ``build/flow-133m``, with ``banned_cells`` on the
        grade's final DEF.
      - ``make signoff`` listing the grade's steps
-     - open
+     - closed: ``make signoff`` runs the grade's configuration and its own
+       checks (floorplan, outline, clock report, scan shift, four-state reset,
+       banned cells)
    * - G16
      - Power grows with the clock and with the update's wire capacitance.
        The ECO draws 50.8 mW at the workload with 0.317 mV of static drop

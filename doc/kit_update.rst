@@ -108,3 +108,18 @@ logic, clock tree, pins, pin order or outline. The ECO's power is 50.8 mW agains
 (0.026%) against 0.30 mV. ``runs/release-7.rst`` and ``runs/eco-4.rst`` hold the run's
 details. Release 1.1's figures are in ``runs/eco-3.rst`` and release 1.0's in
 ``runs/eco-2.rst``.
+
+The 133.3 MHz grade
+-------------------
+
+The 133.3 MHz grade is built on the update from synthesis on, with no ECO.
+The same build step writes its views from the installed kit: the banned
+cells, which synthesis and every flow stage leave out, and copies of the
+extraction rules and RC estimates at the update's capacitance times each
+corner's factor (1.12 at the slow corner, 0.88 at the fast one). The flow
+extracts each corner with its own rules and keeps the technology LEF's via
+resistance, as the sign-off does. The grade's sign-off configuration names
+the same rules for its corners as the ECO's. Without the drive-1 cells
+synthesis maps 0.9% larger, and the grade builds at high synthesis effort
+to stay within the floorplan's band (run ``grade-1``). Its layout holds no
+banned cell.

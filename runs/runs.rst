@@ -33,6 +33,9 @@ eco-4          2026-12-21  824dcd0   ECO, sign-   +0.872    0         +0.109    
                                         off
 release-8      2026-12-21  7148a4f   sign-off     +0.989    0         +0.068      0         0      877,402
 correlation-1  2026-12-21  824dcd0   timing (c)   +0.989    0         +0.068      n/a       n/a    877,402
+grade-1        2026-12-21  70fb9d4   GDS          -0.802    -1.260    +0.073      0         0 (r)  932,974
+grade-2        2026-12-21  70fb9d4   GDS          -0.910    -66.711   +0.074      0         0 (r)  942,330
+grade-3        2026-12-21  d58ecfc   GDS          +0.281    0         +0.091      0         0 (r)  921,198
 =============  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
 
 (i) ideal clocks. (s) after scan swap, before placement repair. (r) the
