@@ -36,13 +36,15 @@ correlation-1  2026-12-21  824dcd0   timing (c)   +0.989    0         +0.068    
 grade-1        2026-12-21  70fb9d4   GDS          -0.802    -1.260    +0.073      0         0 (r)  932,974
 grade-2        2026-12-21  70fb9d4   GDS          -0.910    -66.711   +0.074      0         0 (r)  942,330
 grade-3        2026-12-21  d58ecfc   GDS          +0.281    0         +0.091      0         0 (r)  921,198
+correlation-2  2026-12-21  58fd3a5   timing (c)   +0.279    0         +0.091      n/a       n/a    921,198
 =============  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
 
 (i) ideal clocks. (s) after scan swap, before placement repair. (r) the
 router's own checker; the kit's deck was first run in ``release-1``. (t) the
 sign-off command's timing, routing and DRC checks alone. (c) OpenROAD's timer
-on the frozen layout of ``release-7`` with the sign-off's inputs; with the flow's
-own inputs it gives +1.216 and +0.075.
+with the sign-off's inputs, on the frozen layout of ``release-7`` (with the
+flow's own inputs +1.216 and +0.075) and on the 133.3 MHz grade's layout of
+``grade-3`` (with the flow's own inputs +0.281 and +0.091).
 
 Records
 -------
@@ -99,5 +101,7 @@ Records
   133.3 MHz grade as far as routing, for the grade's review.
 - correlation-1 (``correlation-1.rst``): the flow's timer against the sign-off's on release 1.2's
   frozen layout, one input at a time.
+- correlation-2 (``correlation-2.rst``): the 133.3 MHz grade's flow timer against the sign-off
+  on the grade's final layout, path by path, and the gap before and after.
 - tracker-budget-634 (``tracker-budget-634.rst``): the own check's 47 cases against a 634-cycle line
   (133.3 MHz clock, 210 kHz camera), which all pass, the A2 row at exactly 634 cycles.

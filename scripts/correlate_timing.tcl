@@ -50,7 +50,7 @@ proc read_parasitics {} {
 # SDC's case analysis, as the sign-off does.
 proc read_constraints {} {
   set ::SIGNOFF_MODE func
-  set ::SIGNOFF_GRADE 117m
+  set ::SIGNOFF_GRADE $::env(GRADE)
   read_sdc $::repo/constraints/rule_check_engine.sdc
   if {$::env(SCAN_EN) eq "free"} {
     unset_case_analysis [get_ports scan_en]
@@ -99,6 +99,7 @@ set setup_ends {
   register_file u_register_file.lag_frame[31]$_DFFE_PP_/D
   input_port    u_defect_classifier.store[13].u_gate.u_cell/GATE
   output_port   scan_out[0]
+  parent_read   u_connectivity_tracker.u_pt.a_read_data[7]$_DFF_P_/D
 }
 set hold_ends {
   scan_input    u_defect_classifier.write_select[3]$_DFFE_PP0P_/SCD
@@ -106,6 +107,7 @@ set hold_ends {
   sram_input    u_connectivity_tracker.u_st.u_macro/A_DIN[23]
   input_port    u_register_file.write_strobe[0]$_DFFE_PP0P_/D
   output_port   defect_data[38]
+  row_buffer    u_row_buffer.g_macro[3].hold_even[29]$_DFF_P_/D
 }
 proc endpoint {name} {
   set pins [get_pins -quiet $name]
