@@ -999,7 +999,10 @@ SRAM to capture flop     data at ``6.86 - 0.9 = 5.96`` ns, about 2.1 ns of
 =======================  ==================================================
 
 At the fast corner the 0.4 ns advance covers the 0.38 ns hold with the same
-reasoning. The advance is measured at every corner by the project's
+reasoning. The tree is built for 0.95 ns slow and 0.42 ns fast. Release
+1.2's frozen layout measures 0.83 to 0.88 ns slow and 0.34 to 0.37 ns fast
+(run ``release-8``), because the tree's repair retimes the SRAM branches
+after the trim, and every SRAM path meets with that. The advance is measured at every corner by the project's
 clock-arrival script, which compares the SRAM clock pins with the register
 leaves. The ``axi_clk`` tree is balanced to ``clk`` at the crossing registers.
 
@@ -1039,18 +1042,18 @@ the floorplan target of 52% +- 3 are those of the 117.6 MHz grade. The grade
 has its own sign-off configuration, and both grades are signed off from one
 checkout.
 
-=============================  ===============  ===============
-item                           117.6 MHz grade  133.3 MHz grade
-=============================  ===============  ===============
-``clk`` period                 8.50 ns          7.50 ns
-``axi_clk`` period             17.0 ns          15.0 ns
-scan shift                     40 ns            40 ns
-pixel input delay              3.4 ns           3.4 ns
+==============================  ===============  ===============
+item                            117.6 MHz grade  133.3 MHz grade
+==============================  ===============  ===============
+``clk`` period                  8.50 ns          7.50 ns
+``axi_clk`` period              17.0 ns          15.0 ns
+scan shift                      40 ns            40 ns
+pixel input delay               3.4 ns           3.4 ns
 east outputs, ``defect_ready``  3.8 ns           3.8 ns
-AXI4-Lite inputs and outputs   9.3 ns           9.3 ns
-kit                            as installed,    the update, from
-                               update by ECO    synthesis on
-=============================  ===============  ===============
+AXI4-Lite inputs and outputs    9.3 ns           9.3 ns
+kit                             as installed,    the update, from
+                                update by ECO    synthesis on
+==============================  ===============  ===============
 
 The neighbours are unchanged, so every port budget stays in absolute time,
 and the block's own share of a port path shrinks by the whole difference in

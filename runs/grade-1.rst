@@ -20,15 +20,15 @@ below:
 
 Figures by stage (the flow's timer, slow corner setup, fast corner hold):
 
-===================  ===========  ==========  =================================
-stage                setup        hold        note
-===================  ===========  ==========  =================================
-placement            -6.445 ns    (ideal)     no timing repair yet; weak gates
-                                              on long nets, 2.6 ns slews
-clock tree, repair   +0.280 ns    +0.100 ns
-global route, repair +0.120 ns    +0.100 ns
-detailed route       -0.802 ns    +0.073 ns   5 endpoints at PT
-===================  ===========  ==========  =================================
+====================  ===========  ==========  =================================
+stage                 setup        hold        note
+====================  ===========  ==========  =================================
+placement             -6.445 ns    (ideal)     no timing repair yet; weak gates
+                                               on long nets, 2.6 ns slews
+clock tree, repair    +0.280 ns    +0.100 ns
+global route, repair  +0.120 ns    +0.100 ns
+detailed route        -0.802 ns    +0.073 ns   5 endpoints at PT
+====================  ===========  ==========  =================================
 
 The worst path after routing runs from the resolver's ``stage2_address[5]``
 into PT's ``B_MEN``. A ``sg13g2_nand2_1`` drives 109 fF (0.563 ns), a

@@ -48,6 +48,9 @@ and 921,198 um2 of standard cells, no banned cell, and 58.1% utilization
 after routing. The floorplan check reads 54.9% and the outline check finds
 the die, rows, macros and every pin as in release 1.2's frozen layout.
 
-The sign-off command on this layout (run ``grade-signoff-1``, the
-configuration with the density rules switched on) gave setup +0.279 ns and
-hold +0.091 ns, within 0.002 ns of the flow (run ``correlation-2``).
+The sign-off command on this layout (run ``grade-signoff-1``, with the
+density rules switched on, stopped by hand in its DRC) passed every check
+that finished: timing in both modes at all corners, equivalence, LVS,
+crossings, power, IR drop, antennas, grid and the bench at 7.50 ns. It gave
+setup +0.279 ns and hold +0.091 ns, within 0.003 ns of the flow (run
+``correlation-2``).

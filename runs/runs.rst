@@ -104,4 +104,13 @@ Records
 - correlation-2 (``correlation-2.rst``): the 133.3 MHz grade's flow timer against the sign-off
   on the grade's final layout, path by path, and the gap before and after.
 - tracker-budget-634 (``tracker-budget-634.rst``): the own check's 47 cases against a 634-cycle line
-  (133.3 MHz clock, 210 kHz camera), which all pass, the A2 row at exactly 634 cycles.
+  (133.3 MHz clock, 210 kHz camera) on bench copies of the pixel input and line sequencer with that
+  period, which all pass, the A2 row at exactly 634 cycles; the RTL accepts only 560-cycle lines.
+- grade-1 (``grade-1.rst``): first flow of the 133.3 MHz grade, -0.802 ns after routing on
+  stale incremental routes.
+- grade-2 (``grade-2.rst``): repair on global routes made anew, -0.910 ns, with the SRAM margins
+  lopsided by macro.
+- grade-3 (``grade-3.rst``): the grade closes at 7.50 ns with the 117.6 MHz pins and an advance per
+  SRAM.
+- handoff-2 (``handoff-2.rst``): hand-off views of the 133.3 MHz grade.
+- density-1 (``density-1.rst``): the kit's density rules on both grades' layouts.
