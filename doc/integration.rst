@@ -17,7 +17,8 @@ between block and chip.
 Clocks
 ------
 
-``clk`` runs at 8.50 ns (117.6 MHz). ``s_axi_aclk`` is ``clk`` divided by two
+``clk`` runs at 8.50 ns (117.6 MHz), or 7.50 ns in the 133.3 MHz grade (section
+133.3 MHz grade). ``s_axi_aclk`` is ``clk`` divided by two
 in the chip's clock generator, and the block must get this divided clock
 itself at its port, not ``clk`` with an enable. Each rising edge of
 ``s_axi_aclk`` must arrive at the block's port together with a rising edge of
@@ -260,3 +261,35 @@ and Liberty differ.
 For release 1.2 both sets were built by ``make handoff`` from the
 databases that run ``release-7`` signed off, the frozen design's and the
 ECO's.
+
+133.3 MHz grade
+---------------
+
+The 133.3 MHz grade is the same block at a 7.50 ns ``clk`` and a 15.0 ns
+``s_axi_aclk``, still divided by two with aligned rising edges. It takes
+the same place in the chip: die, rows, macros, pin sides and every pin
+position are those of the 117.6 MHz layouts, which ``make
+grade-133m-check_outline`` checks against release 1.2's frozen layout, so
+a chip floorplan made with one LEF holds for the other. The port budgets
+are the same absolute times (section Port budgets), so the chip's
+neighbours need no change.
+
+The grade is built on the kit update from synthesis on, holds no banned
+cell, and must be used with the updated kit. ``make handoff-grade-133m``
+builds its view set in ``build/handoff/grade-133m``, with the same files as
+the other two sets. Its SPEF files come from the update's rules with the
+corners' factors, as in the ECO set, and its SDC files carry the grade's
+periods. It draws 58.6 mW at the workload (run ``release-9``), against 50.8 mW for the
+ECO, so the
+chip's supply budget for the block grows accordingly. Its static drop is 0.73 mV
+(0.061%), far below the block's share of the limit.
+
+A line must still take exactly 560 ``clk`` cycles. The pixel input ends a
+line sequence when no line mark follows 560 cycles after the last one, and
+then ignores lines until the next frame mark, so the grade serves a camera
+of 238 kHz line rate. A 210 kHz camera would give 634 cycles a line, which
+this RTL does not accept. With the 560-cycle period of the pixel input and
+line sequencer set to 634 in bench copies, the tracker keeps every row of
+the 47 budget cases within the line (run ``tracker-budget-634``), so the
+tracker itself would serve such a camera.
+

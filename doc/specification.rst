@@ -1146,5 +1146,6 @@ AXI4-Lite reset and ``irq``       +5.04 ns,       5.7 ns
 ================================  ==============  =========================
 
 Placed timing is held within 5% of the period (0.38 ns) before routing.
-Power grows with the clock to about 57 mW at the workload, which leaves the
-static IR drop far below the 3% limit.
+Power grows with the clock and the update's capacitance, to 58.6 mW at the
+workload against 50.8 mW for the 117.6 MHz ECO, and the static IR drop to
+0.73 mV (0.061%), far below the 3% limit (run ``release-9``).

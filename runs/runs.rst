@@ -37,6 +37,9 @@ grade-1        2026-12-21  70fb9d4   GDS          -0.802    -1.260    +0.073    
 grade-2        2026-12-21  70fb9d4   GDS          -0.910    -66.711   +0.074      0         0 (r)  942,330
 grade-3        2026-12-21  d58ecfc   GDS          +0.281    0         +0.091      0         0 (r)  921,198
 correlation-2  2026-12-21  58fd3a5   timing (c)   +0.279    0         +0.091      n/a       n/a    921,198
+release-9      2026-12-21  06d9132   sign-off     +0.989    0         +0.068      0         0      877,402
+release-9 ECO  2026-12-21  06d9132   sign-off     +0.872    0         +0.109      0         0      912,574
+release-9 133  2026-12-21  06d9132   sign-off     +0.279    0         +0.091      0         0      921,198
 =============  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
 
 (i) ideal clocks. (s) after scan swap, before placement repair. (r) the
@@ -114,3 +117,7 @@ Records
   SRAM.
 - handoff-2 (``handoff-2.rst``): hand-off views of the 133.3 MHz grade.
 - density-1 (``density-1.rst``): the kit's density rules on both grades' layouts.
+- grade-signoff-1 (in ``grade-3.rst`` and ``density-1.rst``): the sign-off on the grade's layout of
+  ``grade-3`` with the density rules on, stopped by hand in its DRC.
+- release-9 (``release-9.rst``): release 1.3, SIGNOFF PASS of the 117.6 MHz frozen design, its ECO
+  and the 133.3 MHz grade from a clean checkout.

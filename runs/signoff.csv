@@ -15,6 +15,22 @@ rule_check_engine,setup_slack_ns,0.989424
 rule_check_engine,synth_cells,33447
 rule_check_engine,timed_endpoints,39734
 rule_check_engine,wire_length_um,3.60222e+06
+rule_check_engine_133m,bench_flag_latency_extra_cycles,8
+rule_check_engine_133m,bench_pixels_per_cycle,16
+rule_check_engine_133m,bench_runs_per_line,280
+rule_check_engine_133m,cell_area_um2,921198
+rule_check_engine_133m,core_area_um2,4.06804e+06
+rule_check_engine_133m,die_area_um2,4.1585e+06
+rule_check_engine_133m,excepted_endpoints,4070
+rule_check_engine_133m,exceptions,8
+rule_check_engine_133m,hold_slack_ns,0.090535
+rule_check_engine_133m,max_delays_ns,62.5
+rule_check_engine_133m,period_ns,7.5
+rule_check_engine_133m,power_mw,58.6121
+rule_check_engine_133m,setup_slack_ns,0.278805
+rule_check_engine_133m,synth_cells,33403
+rule_check_engine_133m,timed_endpoints,39734
+rule_check_engine_133m,wire_length_um,3.74402e+06
 rule_check_engine_eco,bench_flag_latency_extra_cycles,8
 rule_check_engine_eco,bench_pixels_per_cycle,16
 rule_check_engine_eco,bench_runs_per_line,280
