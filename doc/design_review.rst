@@ -1191,4 +1191,5 @@ routing (G1).
      - low
      - None.
      - grade sign-off ``ir`` and ``power``
-     - open
+     - closed: 58.6 mW at the workload and 0.73 mV (0.061%) of static drop
+       in run ``release-9``
