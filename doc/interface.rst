@@ -204,6 +204,8 @@ address  name            access  reset       fields
 0x048    MAX_RUNS        RO      0           [8:0] most runs in one processed row since the last counter clear
 0x04C    LAG_FRAME       RO      0           frame of the latest lag cut, as FRAME_COUNT counted its mark
 0x050    LAG_ROWS        RO      0           [11:0] first cut row, [27:16] last cut row of that frame, [31] cut held
+0x054    LINE_TIMEOUT    RW      560         [11:0] line time-out ``T`` in ``clk`` cycles, at least 560 (revision 1)
+0x058    REVISION        RO      1           revision of the line rule, 0 in release 1.2 and 1.3 (revision 1)
 =======  ==============  ======  ==========  ==================================================
 
 Bits outside the fields read 0 and are not stored. A RADIUS field written
@@ -241,6 +243,13 @@ LAG_ROWS tells that case from no cut.
 The settings (CONTROL, RADIUS, ISLAND_AREA, PINHOLE_AREA, SPUR_TERMINALS)
 read back at once but take effect at the next frame mark, for that frame's
 rows and components (specification, section Settings by frame).
+
+Release 1.4 is revision 1 of the block. LINE_TIMEOUT and REVISION exist
+only there; release 1.2 and 1.3 read both as 0, which tells them apart. A
+LINE_TIMEOUT written below 560 is stored as 560, and the value is a setting
+that takes effect at the next frame mark (specification, section Line
+time-out revision). Out of reset it is 560, so the revised block accepts
+lines exactly 560 cycles apart, as release 1.2 does.
 
 ============  ==================  ============================================
 STATUS bit    name                set when
@@ -340,6 +349,17 @@ Where requests meet
        it carries a frame mark. A mark from ``L0 + 561`` on starts a new
        sequence if it carries a frame mark, while the old sequence drains,
        and is an orphan otherwise.
+   * - In revision 1, a line mark from ``L0 + 560`` to ``L0 + T``, where
+       ``T`` is the frame's LINE_TIMEOUT
+     - The mark is accepted and the sequence continues, as at ``L0 + 560``
+       above. A mark from ``L0 + T + 1`` on starts a new sequence if it
+       carries a frame mark, while the old sequence drains, and is an orphan
+       otherwise.
+   * - In revision 1, a write of LINE_TIMEOUT in mid-frame, during a drain
+       or together with a frame mark
+     - The register changes at once. The running frame and a running drain
+       keep their ``T``, and a frame mark loads the register with the other
+       settings, as for a write of a setting in mid-frame above.
    * - An early line mark that carries a frame mark
      - The early rule holds. The line is ignored, no frame starts and
        LINE_EARLY is set.

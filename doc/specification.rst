@@ -1149,3 +1149,125 @@ Placed timing is held within 5% of the period (0.38 ns) before routing.
 Power grows with the clock and the update's capacitance, to 58.6 mW at the
 workload against 50.8 mW for the 117.6 MHz ECO, and the static IR drop to
 0.73 mV (0.061%), far below the 3% limit (run ``release-9``).
+
+Line time-out revision
+----------------------
+
+Release 1.4 revises the line rule of both grades by a functional ECO on
+their released layouts. The frozen design above, whose lines must start
+exactly 560 cycles apart, stays as it is and rebuilds as before. The
+revision accepts any line period from 560 cycles up to a line time-out
+``T`` set in the register LINE_TIMEOUT, so that a camera whose period is
+not exactly 560 core cycles keeps every line. Two cases need it. The
+133.3 MHz grade on the 210 kHz camera sees lines 634 or 635 cycles apart,
+634.9 on average, because the camera's clock is not locked to the core. A
+slower camera, or one whose line trigger follows the stage's encoder, gives
+longer periods that can change from line to line.
+
+Out of reset ``T`` is 560, and the revised block then behaves exactly as
+release 1.2. The rest of the specification holds with the changes below.
+The RTL, model and bench changes are one patch (``eco/line_timeout.patch``)
+that make applies to copies of the frozen sources.
+
+Line rule
+~~~~~~~~~
+
+``L0`` is the cycle of the last accepted line mark, and ``T`` is the
+time-out of that line's frame (see Loading ``T`` below).
+
+* A line mark from ``L0 + 560`` to ``L0 + T`` is accepted and continues the
+  sequence. A frame mark in that range starts a new frame in the same
+  sequence, as a frame mark at ``L0 + 560`` did before.
+* A line mark before ``L0 + 560`` is early. It is ignored with its beats
+  and sets LINE_EARLY, as before.
+* When no mark has been accepted by ``L0 + T``, the sequence ends there and
+  the drain starts. A mark from ``L0 + T + 1`` on starts a new sequence if it
+  carries a frame mark, and is an orphan otherwise, which is ignored with its
+  beats and sets LINE_ORPHAN.
+* An ignored mark (early or orphan) still takes with it the valid beats of
+  the next 511 cycles, and a mark inside that stretch is judged by the same
+  rules. The stretch does not depend on ``T``.
+* ``pix_in_valid`` without a line mark outside the cycles ``L0`` to
+  ``L0 + 511`` of an accepted line sets LINE_LONG, as before. A longer
+  period only adds idle cycles in which such beats are judged.
+
+The cycle count since the last accepted mark is 12 bits wide and saturates
+at 4095, so ``T`` can reach 4095.
+
+Drain and row buffer
+~~~~~~~~~~~~~~~~~~~~
+
+The sequence of row ``L``, whose mark is at ``T_L``, ends at ``T_L + T``.
+The drain's made line ``k`` then starts at ``T_L + T + 560 (k - 1)``, for
+``k`` from 1 to 6, and outputs row ``L - 6 + k``. The made lines stay 560
+cycles apart for every ``T``, and with ``T`` at 560 they start at
+``T_L + 560 k`` as before.
+
+The row buffer's argument holds for every period from 560 to ``T``. A new
+frame that starts after the sequence end has its first mark at
+``T_L + T + 1`` or later, and its line ``j`` at ``T_L + T + 1 + 560 j`` or
+later, since its periods are at least 560. Made line ``j + 1`` starts at
+``T_L + T + 560 j``, so line ``j`` still arrives at least one cycle after the
+made line that last reads the row which line ``j`` overwrites. The new
+frame's first row leaves from ``T_L + T + 1 + 3,368`` on at the earliest, and
+the drain's last beat at ``T_L + T + 2,800 + 519``, so the outputs never
+overlap. A longer period of the new frame only moves its writes later.
+
+Latency
+~~~~~~~
+
+Row ``c`` still leaves in the slot of input line ``c + 6``, whose mark is the
+slot's start ``S``. Beat ``b`` of row ``c`` enters at ``M + b``, where ``M`` is
+row ``c``'s mark, and leaves at ``S + b + 8``. Its flags therefore leave the
+six line periods between the marks of lines ``c`` and ``c + 6`` plus 8
+cycles after it enters, whatever each period between 560 and ``T``, and
+the review block downstream aligns them by the line count as before. In the
+drain, the periods that end a sequence count as ``T`` for the first made line
+and as 560 for each made line after it.
+
+The tracker, the 280-run cut and TRACK_LAG are unchanged. The tracker works
+on row ``n - 1`` from the mark of line ``n``, or from the sequence end for a
+sequence's last row, and a row is cut for lag by the mark of line
+``m + 6``. A longer line therefore gives the tracker more cycles, never
+fewer. Frame marks still come at least 560 cycles apart, and a frame mark
+inside a sequence comes no earlier than before, so the bound of eight
+frames in flight holds.
+
+Loading ``T``
+~~~~~~~~~~~~~
+
+LINE_TIMEOUT is an ``axi_clk`` register like the other settings, and the
+core loads it at each accepted frame mark, with them, at the edge that ends
+cycle ``L0 + 1``. The loaded value judges the marks that follow each line of
+that frame, up to and including the next frame mark. The core clamps the
+loaded value to at least 560 again, for the same reason as the radii.
+
+* A write takes effect at the next frame mark. A write in mid-frame changes
+  the register at once and leaves the running frame's ``T`` as loaded.
+* A write during a drain changes neither the drain nor the sequence that
+  ended. The next frame mark loads it.
+* A write of less than 560 is stored as 560. The bytes are written by their
+  strobes (``s_axi_wstrb[0]`` for bits 7:0, ``s_axi_wstrb[1]`` for bits
+  11:8), and the clamp applies to the value that results.
+* A core reset alone sets the core's ``T`` to 560 and keeps the register,
+  which the first frame mark after the reset loads. Every line after a core
+  reset must carry a frame mark, so the core's reset value of ``T`` is never
+  used to judge a mark.
+* An AXI reset alone sets the register to 560 and keeps the core's ``T``
+  until the next frame mark, which loads 560, with the window of at most four
+  ``clk`` cycles of Clocks and resets.
+* An access in the first cycle after either reset ends is handled as any
+  other. The AXI ready outputs rise in the domain's second cycle after reset,
+  as the *Rule-check engine interface* states, and the pixel input accepts a
+  frame mark from the core's cycle ``t + 2``.
+
+The revised block reads 1 in the word REVISION, where release 1.2 and 1.3
+read 0, and ID is unchanged.
+
+Choosing ``T``
+~~~~~~~~~~~~~~
+
+``T`` must be at least the longest line period that the camera gives, in
+core cycles. A larger ``T`` costs only the time from a frame's last line to
+its drain: the last six rows of a frame leave ``T - 560`` cycles later than
+with ``T`` at 560. The integration notes give ``T`` for each grade and camera.
