@@ -86,7 +86,10 @@ cycle                           valid  line   frame                 data
 ``L0 + 560``                    1      1      0 or 1                next beat 0
 ==============================  =====  =====  ====================  ==============
 
-The next line of the sequence must start exactly at ``L0 + 560``. The
+In release 1.2 and 1.3 the next line of the sequence must start exactly at
+``L0 + 560``. In revision 1 it may start at any cycle from ``L0 + 560`` to
+``L0 + T``, where ``T`` is the frame's LINE_TIMEOUT, 560 out of reset
+(specification, section Line time-out revision). The
 *Rule-check engine specification*, section Lines and frames, states which
 marks are accepted, how a gap, a long line, an early mark and an orphan line
 are treated, and which status bits they set.
@@ -96,9 +99,13 @@ Pixel and flag output
 
 Every stored row leaves once, as the centre row of one output line. An output
 line is 512 consecutive cycles with ``pix_out_valid`` high. Beat ``b`` leaves
-in cycle ``S + 8 + b``, where ``S`` is the start of its slot, so every pixel
-leaves 3,368 cycles after it enters (*Rule-check engine specification*,
-section Output slots and the drain, which also gives ``S``).
+in cycle ``S + 8 + b``, where ``S`` is the start of its slot (*Rule-check
+engine specification*, section Output slots and the drain, which also gives
+``S``). With lines 560 cycles apart, every pixel leaves 3,368 cycles after it
+enters. In revision 1 a pixel leaves the six line periods that follow its
+line's mark plus 8 cycles after it enters, and in the drain the period that
+ends a sequence counts as ``T`` and each made line after the first as 560
+(specification, section Line time-out revision).
 
 The columns give ``pix_out_valid``, ``pix_out_line`` and ``pix_out_frame``.
 
@@ -245,11 +252,14 @@ read back at once but take effect at the next frame mark, for that frame's
 rows and components (specification, section Settings by frame).
 
 Release 1.4 is revision 1 of the block. LINE_TIMEOUT and REVISION exist
-only there; release 1.2 and 1.3 read both as 0, which tells them apart. A
+only there. Release 1.2 and 1.3 read both as 0, which tells them apart. A
 LINE_TIMEOUT written below 560 is stored as 560, and the value is a setting
 that takes effect at the next frame mark (specification, section Line
-time-out revision). Out of reset it is 560, so the revised block accepts
-lines exactly 560 cycles apart, as release 1.2 does.
+time-out revision). Since each write is clamped, both bytes of LINE_TIMEOUT
+are written in one access with ``s_axi_wstrb[1:0]`` set. Out of reset
+LINE_TIMEOUT is 560, so the revised block accepts lines exactly 560 cycles
+apart, as release 1.2 does, and differs from it only in the two new
+addresses.
 
 ============  ==================  ============================================
 STATUS bit    name                set when
@@ -344,7 +354,8 @@ Where requests meet
    * - Records of one frame
      - The order within a frame is free. Every record of a frame leaves
        before any record of a later frame.
-   * - A line mark in the cycle ``L0 + 560``, the last cycle of a sequence
+   * - In release 1.2 and 1.3, and in revision 1 with ``T`` at 560, a line
+       mark in the cycle ``L0 + 560``, the last cycle of a sequence
      - The mark is accepted and the sequence continues, with a new frame when
        it carries a frame mark. A mark from ``L0 + 561`` on starts a new
        sequence if it carries a frame mark, while the old sequence drains,

@@ -1158,11 +1158,14 @@ their released layouts. The frozen design above, whose lines must start
 exactly 560 cycles apart, stays as it is and rebuilds as before. The
 revision accepts any line period from 560 cycles up to a line time-out
 ``T`` set in the register LINE_TIMEOUT, so that a camera whose period is
-not exactly 560 core cycles keeps every line. Two cases need it. The
-133.3 MHz grade on the 210 kHz camera sees lines 634 or 635 cycles apart,
-634.9 on average, because the camera's clock is not locked to the core. A
-slower camera, or one whose line trigger follows the stage's encoder, gives
-longer periods that can change from line to line.
+not exactly 560 core cycles keeps every line. The 133.3 MHz grade on the
+210 kHz camera sees lines 634 or 635 cycles apart, 634.9 on average, because
+the camera's clock is not locked to the core. A slower camera, or one whose
+line trigger follows the stage's encoder, gives longer periods that can
+change from line to line. Even the nominal cameras need it when their clock
+is not locked to the core: 8.50 ns times 560 is 4.760 us against the 210 kHz
+camera's 4.762 us, so such a camera gives periods of 560 and 561 cycles
+(560.22 on average), and so does a 238 kHz camera at 7.50 ns.
 
 Out of reset ``T`` is 560, and the revised block then behaves exactly as
 release 1.2. The rest of the specification holds with the changes below.
@@ -1191,8 +1194,9 @@ time-out of that line's frame (see Loading ``T`` below).
   ``L0 + 511`` of an accepted line sets LINE_LONG, as before. A longer
   period only adds idle cycles in which such beats are judged.
 
-The cycle count since the last accepted mark is 12 bits wide and saturates
-at 4095, so ``T`` can reach 4095.
+The cycle count since the last accepted mark is 13 bits wide and saturates
+at 8191, so a mark at ``L0 + T + 1`` is told from one at ``L0 + T`` for every
+``T`` up to 4095.
 
 Drain and row buffer
 ~~~~~~~~~~~~~~~~~~~~
@@ -1201,7 +1205,8 @@ The sequence of row ``L``, whose mark is at ``T_L``, ends at ``T_L + T``.
 The drain's made line ``k`` then starts at ``T_L + T + 560 (k - 1)``, for
 ``k`` from 1 to 6, and outputs row ``L - 6 + k``. The made lines stay 560
 cycles apart for every ``T``, and with ``T`` at 560 they start at
-``T_L + 560 k`` as before.
+``T_L + 560 k`` as before. They are timed from the sequence end by the line
+sequencer's own counters, not by the count since the last mark.
 
 The row buffer's argument holds for every period from 560 to ``T``. A new
 frame that starts after the sequence end has its first mark at
@@ -1221,9 +1226,11 @@ slot's start ``S``. Beat ``b`` of row ``c`` enters at ``M + b``, where ``M`` is
 row ``c``'s mark, and leaves at ``S + b + 8``. Its flags therefore leave the
 six line periods between the marks of lines ``c`` and ``c + 6`` plus 8
 cycles after it enters, whatever each period between 560 and ``T``, and
-the review block downstream aligns them by the line count as before. In the
-drain, the periods that end a sequence count as ``T`` for the first made line
-and as 560 for each made line after it.
+the review block downstream aligns them by the line count as before. At
+periods of 635 a pixel leaves 6 x 635 + 8 = 3,818 cycles after it enters. In
+the drain, the periods that end a sequence count as ``T`` for the first made
+line and as 560 for each made line after it, so row ``L`` leaves
+``T + 2,800 + 8`` cycles after it enters.
 
 The tracker, the 280-run cut and TRACK_LAG are unchanged. The tracker works
 on row ``n - 1`` from the mark of line ``n``, or from the sequence end for a
@@ -1231,16 +1238,22 @@ sequence's last row, and a row is cut for lag by the mark of line
 ``m + 6``. A longer line therefore gives the tracker more cycles, never
 fewer. Frame marks still come at least 560 cycles apart, and a frame mark
 inside a sequence comes no earlier than before, so the bound of eight
-frames in flight holds.
+frames in flight holds. The times in cycles that follow a sequence's end
+move with ``T``. The last row of a sequence is read from ``T_L + T`` on, so
+its frame is done, and FRAME_DONE set, up to ``T - 560`` cycles later than
+the figures of Settings by frame and Throughput give.
 
 Loading ``T``
 ~~~~~~~~~~~~~
 
 LINE_TIMEOUT is an ``axi_clk`` register like the other settings, and the
 core loads it at each accepted frame mark, with them, at the edge that ends
-cycle ``L0 + 1``. The loaded value judges the marks that follow each line of
-that frame, up to and including the next frame mark. The core clamps the
-loaded value to at least 560 again, for the same reason as the radii.
+cycle ``L0 + 1``. It loads at every frame mark, also when SETTINGS_HELD is
+set, as the radii do. The loaded value judges the marks that follow each
+line of that frame, up to and including the next frame mark. The core
+judges marks with the larger of the loaded value and 560, taken from the
+loaded register, so that a load that goes metastable in the AXI reset window
+of Clocks and resets still gives a time-out of at least 560.
 
 * A write takes effect at the next frame mark. A write in mid-frame changes
   the register at once and leaves the running frame's ``T`` as loaded.
@@ -1248,11 +1261,13 @@ loaded value to at least 560 again, for the same reason as the radii.
   ended. The next frame mark loads it.
 * A write of less than 560 is stored as 560. The bytes are written by their
   strobes (``s_axi_wstrb[0]`` for bits 7:0, ``s_axi_wstrb[1]`` for bits
-  11:8), and the clamp applies to the value that results.
+  11:8), and the clamp applies to the value that results. A write of one
+  byte can therefore be clamped before the other byte is written, so
+  software writes both bytes in one access.
 * A core reset alone sets the core's ``T`` to 560 and keeps the register,
-  which the first frame mark after the reset loads. Every line after a core
-  reset must carry a frame mark, so the core's reset value of ``T`` is never
-  used to judge a mark.
+  which the first frame mark after the reset loads. The first line accepted
+  after a core reset must carry a frame mark, so the core's reset value of
+  ``T`` is never used to judge a mark.
 * An AXI reset alone sets the register to 560 and keeps the core's ``T``
   until the next frame mark, which loads 560, with the window of at most four
   ``clk`` cycles of Clocks and resets.
@@ -1262,12 +1277,16 @@ loaded value to at least 560 again, for the same reason as the radii.
   frame mark from the core's cycle ``t + 2``.
 
 The revised block reads 1 in the word REVISION, where release 1.2 and 1.3
-read 0, and ID is unchanged.
+read 0, and ID is unchanged. Out of reset it differs from release 1.2 only at
+the two new addresses, which read 560 and 1 instead of 0, and a write to
+LINE_TIMEOUT, which release 1.2 ignored, now sets ``T``.
 
 Choosing ``T``
 ~~~~~~~~~~~~~~
 
 ``T`` must be at least the longest line period that the camera gives, in
-core cycles. A larger ``T`` costs only the time from a frame's last line to
-its drain: the last six rows of a frame leave ``T - 560`` cycles later than
-with ``T`` at 560. The integration notes give ``T`` for each grade and camera.
+core cycles. A larger ``T`` costs only the time from a sequence's last line
+to its drain, since the last six rows of a sequence leave ``T - 560`` cycles
+later than with ``T`` at 560. Software writes ``T`` before the first frame and
+again after every AXI reset. The integration notes give ``T`` for each grade
+and camera.
