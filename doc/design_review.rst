@@ -1193,3 +1193,118 @@ routing (G1).
      - grade sign-off ``ir`` and ``power``
      - closed: 58.6 mW at the workload and 0.73 mV (0.061%) of static drop
        in run ``release-9``
+
+Review of the line time-out revision
+------------------------------------
+
+The revision of release 1.4 (specification, section Line time-out revision)
+was reviewed before its RTL by one reviewer who had no part in it and got
+only the requirements, the specification, the interface and the plan of the
+ECO. The cases worked with no fault were the drain and a new frame at
+periods of 560, 561, 635 and ``T``, marks at ``L0 + T`` and ``L0 + T + 1``,
+the ignored stretch of early and orphan marks at ``T`` of 2,000, each reset
+alone with long periods, flag latency with periods that change from line to
+line, the lag cut and the bound on frames in flight, the extractor's read of
+a sequence's last row, and the pixel input's budget at 7.50 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 16 10
+
+   * -
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+     - status
+   * - L1
+     - With a count of 12 bits that saturates at 4095 and ``T`` at 4095, a
+       mark at ``L0 + 4096`` reads the same count as one at ``L0 + 4095`` and
+       is accepted where it should be an orphan or start a new sequence.
+     - medium
+     - The count is 13 bits and saturates at 8191. The drain's made lines
+       are timed by the line sequencer's own counters from the sequence end,
+       which the specification now states.
+     - patched bench, the bounds of ``T``
+     - open
+   * - L2
+     - The interface still gave release 1.2's rule without naming it: the
+       next line exactly at ``L0 + 560``, 3,368 cycles for every pixel, and
+       ``L0 + 560`` as the last cycle of a sequence. At ``T`` of 635 a pixel
+       leaves 3,818 cycles after it enters.
+     - medium
+     - The three passages name the release they hold for, and the
+       interface gives revision 1's latency.
+     - the interface
+     - closed
+   * - L3
+     - At 8.50 ns a 210 kHz camera gives 560.22 cycles a line, and so does a
+       238 kHz camera at 7.50 ns. When its clock is not locked to the core,
+       about a fifth of the periods are 561, and at ``T`` of 560 each such
+       line is an orphan.
+     - medium
+     - The specification names the case, and the integration notes give
+       ``T`` for it. The reset value stays 560 so that the block behaves as
+       release 1.2 out of reset.
+     - patched bench, periods that vary from line to line
+     - open
+   * - L4
+     - The plan of the ECO did not say how new registers join the scan
+       chains, or how the settings register takes the AXI reset.
+     - medium
+     - New registers are scan flops stitched into the nearest chain of
+       their clock, and LINE_TIMEOUT takes the AXI reset synchronously with
+       no clock gate.
+     - scan shift simulation of both ECO netlists; patched bench, resets
+     - open
+   * - L5
+     - The plan of the ECO did not name the banned cells, the timing repair,
+       the hold of the new crossing from LINE_TIMEOUT to the core's copy, or
+       the sign-off configurations. Unregistered, the sequence-end compare
+       would sit in the grade's tightest group.
+     - medium
+     - The patch is synthesized with the update's banned cells left out,
+       the ECO repairs setup and hold at the updated capacitance, the
+       compares against ``T`` are registered a cycle ahead, and each ECO has
+       its own sign-off configuration.
+     - banned-cell count and the sign-off of both ECO layouts
+     - open
+   * - L6
+     - A clamp applied at the load can compare one value of a metastable
+       bit and store the other, so a load in the AXI reset window could give
+       ``T`` of 528.
+     - low
+     - The core judges marks with the larger of the loaded register and
+       560, taken after the register.
+     - patched bench; the register file's unit bench
+     - open
+   * - L7
+     - Out of reset the revised block differs from release 1.2 at 0x054 and
+       0x058, which read 560 and 1 instead of 0, and a write to 0x054 now
+       changes the line rule.
+     - low
+     - The specification and the interface state the exception. The locked
+       bench reads no address but 0x0FC among the unmapped ones.
+     - the locked bench on the patched RTL
+     - open
+   * - L8
+     - Writing LINE_TIMEOUT a byte at a time can clamp the first byte's
+       result, so the value depends on the order of the writes.
+     - low
+     - The interface asks for both bytes in one access.
+     - the interface
+     - closed
+   * - L9
+     - It was not stated whether ``T`` loads at a frame mark that finds every
+       settings copy in use.
+     - low
+     - ``T`` loads at every frame mark, as the radii do.
+     - the register file's unit bench
+     - open
+   * - L10
+     - The bounds on FRAME_DONE after a frame's end are in cycles and assume
+       560-cycle lines. A sequence's last row is read only from ``T_L + T``.
+     - low
+     - The specification states that these times move by up to ``T - 560``.
+     - the specification
+     - closed
