@@ -89,6 +89,16 @@ CLOCK_REPORT_DB ?= $(FINAL_DIR)/$(DESIGN).odb
 clock_report:
 	$(BACKEND_ENV) CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) $(PNR_RUN) $(ROOT)/flow/clock_report.tcl
 
+# SRAM CLOCK WINDOWS
+# Each SRAM clock pin's advance against the window that the grade's
+# specification derives. Any database with its SPEF beside it can be given.
+SRAM_WINDOW_DB ?= $(FINAL_DIR)/$(DESIGN).odb
+SRAM_WINDOWS ?= $(ROOT)/flow/sram_windows_$(FLOW_GRADE).txt
+
+.PHONY: sram_window
+sram_window:
+	$(BACKEND_ENV) SRAM_WINDOW_DB=$(SRAM_WINDOW_DB) SRAM_WINDOWS=$(SRAM_WINDOWS) $(PNR_RUN) $(ROOT)/flow/sram_window.tcl
+
 # CONGESTION PICTURE
 CONGESTION_PICTURE ?= $(ROOT)/doc/images/congestion.png
 

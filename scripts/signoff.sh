@@ -73,6 +73,7 @@ run_step grade_banned_cells make banned_cells BANNED_CELLS_DB=$grade/final/rule_
 run_step grade_floorplan make grade-133m-check_floorplan
 run_step grade_outline make grade-133m-check_outline
 run_step grade_clock_report make grade-133m-clock_report
+run_step grade_sram_window make grade-133m-sram_window
 run_step grade_scan_shift python3 scripts/scan_shift.py $grade/final/rule_check_engine.v \
   --build build/scan-shift-133m --log $grade/place/place.log
 run_step grade_reset_x bash tools/reset_x.sh $grade/final/rule_check_engine.v "$(realpath build)/reset-x-133m"
@@ -81,7 +82,8 @@ wait "$frozen_job" "$eco_job" "$grade_job"
 
 for step in signoff floorplan clock_report scan_shift reset_x tracker_budget \
   eco_signoff eco_banned_cells eco_floorplan eco_clock_report eco_scan_shift eco_reset_x \
-  grade_signoff grade_banned_cells grade_floorplan grade_outline grade_clock_report grade_scan_shift grade_reset_x; do
+  grade_signoff grade_banned_cells grade_floorplan grade_outline grade_clock_report grade_sram_window grade_scan_shift \
+  grade_reset_x; do
   report_step "$step"
 done
 
