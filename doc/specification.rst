@@ -1116,6 +1116,115 @@ every macro, measured at 0.83 to 0.88 ns slow against the tree's target of
 0.95 ns, because the tree's repair retimes the SRAM branches after the
 trim.
 
+SRAM clock windows
+~~~~~~~~~~~~~~~~~~
+
+A target is only where the trim aims. Each SRAM clock pin may end anywhere
+inside a window of advance at each corner, bounded by the paths into the
+macro and by its reads. With ``a`` the advance over the mean ``clk`` register
+leaf, as the clock report measures it, and ``T`` the 7.50 ns period:
+
+=====================  =======================================  ========
+path                   bound                                    side
+=====================  =======================================  ========
+into the macro, hold   ``a >= h + 0.05 - l_min``                lower
+into the macro, setup  ``a <= T - s - 0.25 - l_max``            upper
+read, setup            ``a >= t_co + w_max + s_f + 0.25 - T``   lower
+read, hold             ``a <= t_co + w_min - h_f - 0.05``       upper
+=====================  =======================================  ========
+
+Here ``h`` and ``s`` are the macro's Liberty hold and setup at an input pin
+(``ADDR``, ``BM``, ``DIN``, ``MEN``, ``REN``, ``WEN``), ``t_co`` the macro's
+clock-to-output at ``DOUT``, and ``s_f`` and ``h_f`` the capture flop's setup
+and hold. ``l`` is the launch path from the mean register edge to the input
+pin, which holds the launching flop's clock offset, its clock-to-output and
+the logic and wire after it. ``w`` is the path from ``DOUT`` to the capture
+flop, with that flop's clock offset. Every path at a macro port moves with
+its clock pin, so each bound is also the measured advance less or plus the
+worst slack of its kind. We take the bounds that way from the grade's final
+layout of run ``grade-3``, with the extracted corners, the 5% derate and the
+uncertainty (run ``sram-window-1``). Lower bounds are rounded up and upper
+bounds down to 0.01 ns.
+
+The Liberty figures below are those at the worst path of each kind, so at
+the slews of the layout. Clock-to-output includes the derate and the load.
+
+=========================  ====================  ===============  ====================
+figure, slow / fast (ns)   2P 512x32 (RB0-RB5)   2P 512x16 (PT)   1P 512x64 (RL0, RL1,
+                                                                  ST)
+=========================  ====================  ===============  ====================
+``DIN`` hold               0.90-0.98 /           0.65 / 0.25      0.98-1.02 /
+                           0.35-0.37                              0.38-0.40
+``ADDR`` hold              0.75-0.79 /           0.77 / 0.31      not binding
+                           0.31-0.32
+setup of the worst input   ``MEN`` 0.35-0.58     ``ADDR`` -0.48,  ``DIN`` -0.67 to
+path                                             ``MEN`` 0.48     -0.80
+``t_co``, latest           6.91-6.95 /           6.72 / 2.46      6.78 / 2.48-2.49
+                           2.52-2.53
+``t_co``, earliest, fast   2.25                  2.19             2.21
+=========================  ====================  ===============  ====================
+
+These bounds bind:
+
+* Slow corner, lower: the reads of the row buffers and PT. Clock-to-output,
+  the flop's 0.32 ns setup and the 0.25 ns uncertainty leave 0.0 to 0.2 ns
+  of the period, so read paths ``w`` of 0.14 to 0.37 ns ask for 0.01 to
+  0.26 ns of advance. The input hold binds instead at RB0's B port and both
+  ports of RB3 (0.34 to 0.67 ns), and at RL0, RL1 and ST, where a ``DIN``
+  hold of 0.98 to 1.02 ns against launch paths of 0.76 to 0.90 ns asks for
+  0.14 to 0.31 ns.
+* Slow corner, upper: setup into the macro. The resolver's ``DIN`` into
+  RL0, RL1 and ST and PT's address and ``MEN`` stop the tracker's macros at
+  1.23 to 1.66 ns. The row buffers' ``MEN`` stops them at 2.42 to 3.22 ns.
+* Fast corner, lower: the input hold at every macro, -0.16 to 0.29 ns. The
+  reads have more than 4.6 ns of slack there.
+* Fast corner, upper: the read hold, since the earliest clock-to-output of
+  about 2.2 ns reaches the capture flop's hold after 2.11 to 2.22 ns of
+  advance (2.11 to 2.21 ns after rounding). Setup into the macros leaves
+  4.4 ns or more.
+
+For RL0 at the slow corner, ``A_DIN[21]`` has a hold of 0.984 ns and a
+shortest launch path of 0.897 ns, so ``a >= 0.984 + 0.05 - 0.897 = 0.137``
+ns. ``A_DIN[49]`` has a setup of -0.665 ns and a longest launch path of
+6.248 ns from the resolver, so ``a <= 7.50 + 0.665 - 0.25 - 6.248 = 1.667``
+ns.
+
+=======  ======  =============  ========  =============  ========
+macro    clock   window, slow   measured  window, fast   measured
+         pin                    slow                     fast
+=======  ======  =============  ========  =============  ========
+RB0      A_CLK   0.26 to 2.86   1.08 ns   0.01 to 2.21   0.44 ns
+RB0      B_CLK   0.54 to 3.05   1.08 ns   0.24 to 2.21   0.44 ns
+RB1      A_CLK   0.23 to 2.79   0.83 ns   -0.12 to 2.21  0.33 ns
+RB1      B_CLK   0.24 to 2.74   0.83 ns   0.10 to 2.21   0.33 ns
+RB2      A_CLK   0.20 to 2.43   0.97 ns   -0.16 to 2.17  0.38 ns
+RB2      B_CLK   0.19 to 3.11   0.97 ns   -0.08 to 2.16  0.38 ns
+RB3      A_CLK   0.34 to 3.21   1.14 ns   0.16 to 2.20   0.48 ns
+RB3      B_CLK   0.67 to 3.11   1.14 ns   0.29 to 2.20   0.48 ns
+RB4      A_CLK   0.26 to 2.57   1.13 ns   0.10 to 2.19   0.48 ns
+RB4      B_CLK   0.26 to 3.22   1.13 ns   0.12 to 2.18   0.48 ns
+RB5      A_CLK   0.15 to 2.42   1.09 ns   -0.07 to 2.17  0.43 ns
+RB5      B_CLK   0.15 to 3.05   1.09 ns   -0.04 to 2.17  0.43 ns
+RL0      A_CLK   0.14 to 1.66   1.04 ns   0.10 to 2.15   0.41 ns
+RL1      A_CLK   0.15 to 1.65   0.79 ns   0.10 to 2.14   0.31 ns
+PT       A_CLK   0.18 to 1.24   0.46 ns   -0.09 to 2.11  0.16 ns
+PT       B_CLK   0.01 to 1.29   0.46 ns   0.02 to 2.13   0.16 ns
+ST       A_CLK   0.31 to 1.23   0.72 ns   0.16 to 2.14   0.27 ns
+=======  ======  =============  ========  =============  ========
+
+RL0 stays inside its window. Its 1.04 ns at the slow corner lies 0.62 ns
+below the upper bound that its ``DIN`` setup sets, and its 0.41 ns at the
+fast corner 0.31 ns above the lower bound that its ``DIN`` hold sets. The
+0.34 ns over its target costs RL0's write paths that much setup slack and
+fails no path.
+
+The grade's own checks hold every SRAM clock pin of a layout of the grade to
+these windows at both corners, and fail outside them. A window holds for the
+paths of ``grade-3``. An ECO that changes the paths at a macro (the line
+sequencer addresses the row buffers) moves its bounds, which the sign-off's
+timing then decides, so such an ECO's record gives the window check and the
+slacks at the macros together.
+
 Binding paths
 ~~~~~~~~~~~~~
 

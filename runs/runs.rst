@@ -121,3 +121,5 @@ Records
   ``grade-3`` with the density rules on, stopped by hand in its DRC.
 - release-9 (``release-9.rst``): release 1.3, SIGNOFF PASS of the 117.6 MHz frozen design, its ECO
   and the 133.3 MHz grade from a clean checkout.
+- sram-window-1 (``sram-window-1.rst``): each SRAM clock pin of the 133.3 MHz grade against its advance
+  window at both corners, all inside, RL0 included, and the check's failing inputs.
