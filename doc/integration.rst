@@ -163,6 +163,61 @@ spent inside the block, measured from its TopMetal1 pins. The chip's own
 drop down to those pins adds to it and must be covered by the chip's
 budget.
 
+Fill
+----
+
+The block draws no fill. Its rows hold filler cells, which add nothing
+above the Metal1 rails, and no step of the flow adds metal or active fill
+shapes. The kit's density rules are therefore met only once the chip's fill
+step has drawn fill over the block, and the block's sign-off runs with those
+rules off. On the layouts without fill, the global density of every layer
+but GatPoly is under the kit's minimum (run ``density-1``):
+
+===========  =======  =======  ==============  ===============
+layer        rule     minimum  117.6 MHz,      133.3 MHz grade
+                               frozen
+===========  =======  =======  ==============  ===============
+Activ        AFil.g   35%      33.33%          33.62%
+GatPoly      GFil.g   15%      23.72% (met)    23.59% (met)
+Metal1       M1.j     35%      26.91%          27.23%
+Metal2       M2.j     35%      18.50%          18.62%
+Metal3       M3.j     35%      21.34%          21.68%
+Metal4       M4.j     35%      20.47%          20.60%
+Metal5       M5.j     35%      14.45%          14.64%
+TopMetal1    TM1.c    25%      14.18%          14.18%
+TopMetal2    TM2.c    25%      0%              0%
+===========  =======  =======  ==============  ===============
+
+The window rule MFil.h asks for 25% of metal and metal fill in every
+800 x 800 um window, stepped by 400 um. The frozen layout misses it in 6,
+20, 15, 15 and 24 windows on Metal1 to Metal5, and the grade in 3, 20, 15,
+15 and 24, over most of the die. The kit-update ECO and the ECOs of release
+1.4 were not measured, and carry no fill either.
+
+The chip's fill step must draw fill on Activ (with GatPoly), Metal1 to
+Metal5 and TopMetal1 over the whole block, as the kit's fill scripts do. It
+must work on the merged GDS with the block's layout in it. The LEF abstract
+blocks Metal1 to TopMetal1 over the whole block, so fill drawn against the
+abstract would leave the block empty or overlap its wires. The fill must also
+keep the maxima of the same rules (Activ 55%, Metal1 to Metal5 60%,
+TopMetal1 70% globally, and 75% of metal and fill in a window). TopMetal2
+belongs to the chip, whose own straps and fill decide TM2.c.
+
+The kit's fill scripts leave out areas marked on a layer's ``nofill``
+datatype or on ``NoMetFiller``. The kit's SRAM layouts carry no such marker
+and its fill rules name no keep-out over them, so we ask for none over the
+ten SRAMs. Fill may then land over them between the block's Metal5 and
+TopMetal1 straps and in the gaps of their own wiring. Note that the kit
+limits a GatPoly ``nofill`` area to 400 x 400 um (GFil.i), less than one
+SRAM's 685 um length.
+
+The timing effect of fill has not been measured. The flow and the sign-off
+extract the block from its DEF without fill, so every slack of the block,
+and the SPEF and Liberty views of the hand-off, leave out the capacitance
+that fill adds to the block's nets and to the SRAMs. The signed-off setup
+slack that fill may spend is +0.279 ns on the 133.3 MHz grade, +0.872 ns on
+the kit-update ECO and +0.989 ns on the frozen design (run ``release-9``).
+
 Scan
 ----
 
