@@ -23,7 +23,7 @@ HANDOFF_CAP_fast_1p32V_m40C = 0.88
 
 .PHONY: handoff handoff-frozen handoff-eco
 
-handoff: handoff-frozen handoff-eco grade-133m-gds handoff-grade-133m
+handoff: handoff-frozen handoff-eco grade-133m-gds handoff-grade-133m handoff-timeout-117m handoff-timeout-133m
 
 # A failed run removes its view, which would otherwise look newer than its inputs.
 define run_handoff
@@ -34,7 +34,8 @@ endef
 
 # VIEWS OF ONE ROUTED DATABASE
 # Arguments: set name, database, its DEF, netlist, GDS, extraction rules,
-# speed grade.
+# speed grade, and the project's constraints where they differ from
+# $(FLOW_SDC).
 define handoff_views
 handoff-$(1): $(HANDOFF_DIR)/$(1)/$(DESIGN).gds $(HANDOFF_DIR)/$(1)/$(DESIGN).v $(HANDOFF_DIR)/$(1)/$(DESIGN).lef \
   $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(1)/$(DESIGN)_%.spef) \
@@ -72,10 +73,10 @@ $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(1)/$(DESIGN)_%.spef): $(HANDOFF_DIR)/$(1)/$
 # database with the slow corner's parasitics. Each port budget keeps the
 # reference register that the budget procedure picks at that corner.
 $(HANDOFF_DIR)/$(1)/sdc.inputs: $(2) $(HANDOFF_DIR)/$(1)/$(DESIGN)_slow_1p08V_125C.spef flow_force
-	$$(call flow_hash,$$@,$(3) $(HANDOFF_DIR)/$(1)/$(DESIGN)_slow_1p08V_125C.spef $(FLOW_SDC) $(ROOT)/flow/handoff_sdc.tcl,$(DESIGN) $(7) $(HANDOFF_MODES) $$(shell $$(PNR_VERSION)))
+	$$(call flow_hash,$$@,$(3) $(HANDOFF_DIR)/$(1)/$(DESIGN)_slow_1p08V_125C.spef $(or $(8),$(FLOW_SDC)) $(ROOT)/flow/handoff_sdc.tcl,$(DESIGN) $(7) $(HANDOFF_MODES) $$(shell $$(PNR_VERSION)))
 
 $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(1)/$(DESIGN)_%.sdc): $(HANDOFF_DIR)/$(1)/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/$(1)/sdc.inputs
-	$$(call run_handoff,$(HANDOFF_DIR)/$(1),DB=$(2) SPEF=$(HANDOFF_DIR)/$(1)/$(DESIGN)_slow_1p08V_125C.spef MODE=$$* SIGNOFF_GRADE=$(7) PROJECT_SDC=$(FLOW_SDC) SDC=$$@,$(ROOT)/flow/handoff_sdc.tcl,sdc_$$*)
+	$$(call run_handoff,$(HANDOFF_DIR)/$(1),DB=$(2) SPEF=$(HANDOFF_DIR)/$(1)/$(DESIGN)_slow_1p08V_125C.spef MODE=$$* SIGNOFF_GRADE=$(7) PROJECT_SDC=$(or $(8),$(FLOW_SDC)) SDC=$$@,$(ROOT)/flow/handoff_sdc.tcl,sdc_$$*)
 	@if grep -nE '$(HANDOFF_SDC_FORBIDDEN)' $$@; then echo "$$@: sources a file or names an absolute path"; rm -f $$@; exit 1; fi
 	@grep -h "^Constraints" $(HANDOFF_DIR)/$(1)/sdc_$$*.log
 
@@ -114,3 +115,11 @@ $(eval $(call handoff_views,eco,$(ECO_DB),$(ECO_DEF),$(ECO_NETLIST),$(ECO_GDS),$
 # the ECO does.
 GRADE_133M_FINAL ?= $(ROOT)/build/flow-133m/final/$(DESIGN)
 $(eval $(call handoff_views,grade-133m,$(GRADE_133M_FINAL).odb,$(GRADE_133M_FINAL).def,$(GRADE_133M_FINAL).v,$(GRADE_133M_FINAL).gds,$(ECO_RCX_RULES),133m))
+
+# The line time-out ECO of both kit-update layouts, with the update's rules.
+# Their databases come from the ECO stage under build/line-timeout.
+TIMEOUT_117M_FINAL ?= $(ROOT)/build/line-timeout/eco-117m/final/$(DESIGN)
+TIMEOUT_133M_FINAL ?= $(ROOT)/build/line-timeout/eco-133m/final/$(DESIGN)
+TIMEOUT_SDC ?=
+$(eval $(call handoff_views,timeout-117m,$(TIMEOUT_117M_FINAL).odb,$(TIMEOUT_117M_FINAL).def,$(TIMEOUT_117M_FINAL).v,$(TIMEOUT_117M_FINAL).gds,$(ECO_RCX_RULES),117m,$(TIMEOUT_SDC)))
+$(eval $(call handoff_views,timeout-133m,$(TIMEOUT_133M_FINAL).odb,$(TIMEOUT_133M_FINAL).def,$(TIMEOUT_133M_FINAL).v,$(TIMEOUT_133M_FINAL).gds,$(ECO_RCX_RULES),133m,$(TIMEOUT_SDC)))
