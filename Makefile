@@ -29,11 +29,12 @@ BUDGET_JOBS ?= 1
 tracker-budget:
 	python3 scripts/tracker_budget.py --build $(BUILD)/tracker-budget --jobs $(BUDGET_JOBS)
 
-# A 634-cycle line, the 133.3 MHz clock with a 210 kHz camera. The RTL takes
-# only 560-cycle lines, so the stream bench is built on copies of its pixel
-# input and line sequencer with the longer period. No sign-off step runs it.
-tracker-budget-634:
-	python3 scripts/tracker_budget.py --build $(BUILD)/tracker-budget-634 --jobs $(BUDGET_JOBS) --line-cycles 634
+# Lines alternating 634 and 635 cycles, the 133.3 MHz clock with a 210 kHz
+# camera, on the patched copy of the line time-out revision with its time-out
+# at 635. Every row is held to 634 cycles.
+tracker-budget-634: timeout-src
+	python3 scripts/tracker_budget.py --build $(BUILD)/tracker-budget-634 --jobs $(BUDGET_JOBS) --line-cycles 634,635 \
+	  --root $(TIMEOUT_SRC)
 
 scan-shift: $(PLACE_DIR)/placed.v
 	python3 scripts/scan_shift.py $< --build $(BUILD)/scan-shift --log $(PLACE_DIR)/place.log

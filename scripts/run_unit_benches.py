@@ -73,6 +73,11 @@ BENCHES = {
         "script": "tests/unit/run_image_path.sh",
         "arguments": ["20"],
     },
+    # the pixel input's line time-out, in the revised tree only
+    "pixel_input": {
+        "script": "tests/unit/run_pixel_input.sh",
+        "revision": True,
+    },
 }
 
 
@@ -153,10 +158,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build/unit")
     parser.add_argument("--long", action="store_true", help="also run the benches marked long")
+    parser.add_argument("--root", help="tree of the line time-out revision's sources, which adds its benches")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
     listed_keys = pending_keys()
-    names = args.names or [name for name in BENCHES if args.long or not BENCHES[name].get("long")]
+    names = args.names or [name for name in BENCHES if (args.long or not BENCHES[name].get("long"))
+                           and (args.root or not BENCHES[name].get("revision"))]
+    if args.root:
+        args.build = os.path.abspath(args.build)
+        if not os.path.isdir(os.path.join(args.root, "rtl")):
+            print(f"no tree at {args.root}")
+            return 1
+        os.chdir(args.root)
     results = [run_bench(name, BENCHES[name], args.build, listed_keys) for name in names]
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")

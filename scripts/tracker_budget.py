@@ -32,15 +32,34 @@ def cases():
 
 
 # LINE PERIOD OF THE RTL
-# The pixel input and the line sequencer count exactly 560 cycles a line, and
-# the pixel input ignores a later line as an orphan. For another line the
-# stream bench is built on copies of the two with that period. The sequencer's
-# 12-bit due count holds five periods, so a line takes at most 819 cycles.
+# The frozen RTL counts exactly 560 cycles a line and ignores a later line as
+# an orphan, so for another line the stream bench is built on copies of the
+# pixel input and the line sequencer with that period. Their 12-bit due count
+# holds five periods, so a line of the copies takes at most 819 cycles. The
+# revised RTL, a patched copy given by --root, accepts lines from 560 cycles up
+# to its line time-out, which the stream bench drives at the longest period as
+# a frame mark loads it from LINE_TIMEOUT.
 LONGEST_LINE = 819
+LONGEST_TIMEOUT = 4095
+REVISION_MARK = ("rtl/pixel_input.v", r"\bframe_timeout\b")
 PERIOD_CONSTANTS = {
     "rtl/pixel_input.v": r"(localparam \[9:0\] LINE_PERIOD = 10'd)560;",
     "rtl/line_sequencer.v": r"(localparam \[11:0\] LINE_PERIOD = 12'd)560;",
 }
+
+
+def rooted(root, path):
+    """A bench file of the tree at root; the frozen tree's own paths are left as they are."""
+    if root is None or os.path.isabs(path):
+        return path
+    return os.path.join(root, path)
+
+
+def revised(root):
+    """True when the RTL takes a line time-out."""
+    path, pattern = REVISION_MARK
+    with open(rooted(root, path)) as handle:
+        return re.search(pattern, handle.read()) is not None
 
 
 def line_sources(sources, folder, line):
@@ -48,9 +67,10 @@ def line_sources(sources, folder, line):
     os.makedirs(folder, exist_ok=True)
     changed = []
     for source in sources:
-        if source in PERIOD_CONSTANTS:
+        unit = next((name for name in PERIOD_CONSTANTS if source.endswith(name)), None)
+        if unit is not None:
             with open(source) as handle:
-                text, count = re.subn(PERIOD_CONSTANTS[source], r"\g<1>%d;" % line, handle.read())
+                text, count = re.subn(PERIOD_CONSTANTS[unit], r"\g<1>%d;" % line, handle.read())
             if count != 1:
                 return None
             source = os.path.join(folder, os.path.basename(source))
@@ -75,13 +95,13 @@ def run(command, log, timeout):
     return result
 
 
-def stream_case(name, build, timeout, line):
+def stream_case(name, build, timeout, line, root):
     folder = os.path.join(build, "stream", name)
     os.makedirs(folder, exist_ok=True)
     rows = stretch_rows(name)
     plusargs = ["+case=" + name, "+rows=%d" % rows, "+limit=%d" % (2 * line * rows + 200000)]
     if name not in INLINE_CASES:
-        made = run(["python3", "tests/unit/tracker_ref.py", folder, "1", "--stream", "--cases", name,
+        made = run(["python3", rooted(root, "tests/unit/tracker_ref.py"), folder, "1", "--stream", "--cases", name,
                     "--rows", str(rows)], os.path.join(folder, "vectors.log"), timeout)
         if made is None or made.returncode != 0:
             return {"error": "vectors not written"}
@@ -116,10 +136,10 @@ def parse_stream(result):
     return figures
 
 
-def tracker_part(name, build, timeout):
+def tracker_part(name, build, timeout, root):
     folder = os.path.join(build, "tracker", name)
     os.makedirs(folder, exist_ok=True)
-    made = run(["python3", "tests/unit/tracker_ref.py", folder, "1", "--set", "long", "--part", name,
+    made = run(["python3", rooted(root, "tests/unit/tracker_ref.py"), folder, "1", "--set", "long", "--part", name,
                 "--rows", str(stretch_rows(name))], os.path.join(folder, "vectors.log"), timeout)
     if made is None or made.returncode != 0:
         return {"error": "vectors not written"}
@@ -193,15 +213,29 @@ def main():
     parser.add_argument("--timeout", type=int, default=1200, help="seconds a case may take")
     parser.add_argument("--define", action="append", default=[],
                         help="NAME=VALUE for both benches, to lower a bound and see its check fire")
-    parser.add_argument("--line-cycles", type=int, default=LINE_CYCLES,
-                        help="cycles of a camera line, the budget of every row (%(default)s)")
+    parser.add_argument("--line-cycles", default=str(LINE_CYCLES),
+                        help="cycles of a camera line, or of even and odd lines as EVEN,ODD; the shorter is the "
+                             "budget of every row (%(default)s)")
+    parser.add_argument("--root", help="tree whose rtl/, tests/unit/ and tb/models/ the benches take, relative to the "
+                                       "repository (the frozen tree by default)")
     parser.add_argument("names", nargs="*", help="cases to run, all by default")
     args = parser.parse_args()
-    line = args.line_cycles
-    if not LINE_CYCLES <= line <= LONGEST_LINE:
-        parser.error("a line takes %d to %d cycles" % (LINE_CYCLES, LONGEST_LINE))
-    title = KEY if line == LINE_CYCLES else "%s line %d" % (KEY, line)
+    try:
+        periods = [int(value) for value in args.line_cycles.split(",")]
+    except ValueError:
+        parser.error("--line-cycles takes one or two whole numbers")
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+    if args.root is not None and not os.path.isdir(args.root):
+        parser.error("no tree at %s" % args.root)
+    on_revision = revised(args.root)
+    longest = LONGEST_TIMEOUT if on_revision else LONGEST_LINE
+    if len(periods) > 2 or not all(LINE_CYCLES <= period <= longest for period in periods):
+        parser.error("a line takes %d to %d cycles" % (LINE_CYCLES, longest))
+    if len(set(periods)) > 1 and not on_revision:
+        parser.error("lines of two periods need the RTL's line time-out")
+    line = min(periods)
+    even, odd = periods[0], periods[-1]
+    title = KEY if periods == [LINE_CYCLES] else "%s line %s" % (KEY, "/".join(str(value) for value in periods))
     started = time.time()
 
     built = {}
@@ -209,14 +243,18 @@ def main():
     for bench, top in (("stream", "stream"), ("tracker", "tracker_long")):
         folder = os.path.join(args.build, bench)
         os.makedirs(folder, exist_ok=True)
-        sources = BENCHES[top]["sources"]
-        if bench == "stream" and line != LINE_CYCLES:
+        sources = [rooted(args.root, source) for source in BENCHES[top]["sources"]]
+        bench_defines = defines
+        if bench == "stream" and on_revision:
+            bench_defines = ["LINE_CYCLES=%d" % even, "LINE_CYCLES_ODD=%d" % odd,
+                             "LINE_TIMEOUT=%d" % max(periods)] + args.define
+        elif bench == "stream" and line != LINE_CYCLES:
             sources = line_sources(sources, os.path.join(folder, "rtl"), line)
         if sources is None:
             print("no LINE_PERIOD of 560 to change in %s" % ", ".join(PERIOD_CONSTANTS))
             built[bench] = False
             continue
-        result = build_bench(dict(BENCHES[top], sources=sources), folder, defines)
+        result = build_bench(dict(BENCHES[top], sources=sources), folder, bench_defines)
         built[bench] = result.returncode == 0
         if not built[bench]:
             print(result.stderr[-3000:])
@@ -228,8 +266,8 @@ def main():
         if not built[bench]:
             return item, {"error": "bench does not build"}
         if bench == "stream":
-            return item, stream_case(name, args.build, args.timeout, line)
-        return item, tracker_part(name, args.build, args.timeout)
+            return item, stream_case(name, args.build, args.timeout, max(periods), args.root)
+        return item, tracker_part(name, args.build, args.timeout, args.root)
 
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
