@@ -123,3 +123,9 @@ Records
   and the 133.3 MHz grade from a clean checkout.
 - sram-window-1 (``sram-window-1.rst``): each SRAM clock pin of the 133.3 MHz grade against its advance
   window at both corners, all inside, RL0 included, and the check's failing inputs.
+- bench-timeout-1 (``bench-timeout-1.rst``): the patched testbench on the line time-out revision at
+  both grades, the 634 and 635 workload, and the new runs failing on six bad copies of the RTL.
+- mutants-timeout-1 (``mutants-timeout-1.rst``): coverage and mutants of the patched testbench on the
+  revised RTL, and the survivors.
+- tracker-budget-timeout-634 (``tracker-budget-timeout-634.rst``): the own check's 47 cases on the
+  revised RTL itself with lines alternating 634 and 635 cycles, which all pass.
