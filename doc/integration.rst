@@ -339,7 +339,7 @@ ECO, so the
 chip's supply budget for the block grows accordingly. Its static drop is 0.73 mV
 (0.061%), far below the block's share of the limit.
 
-A line must still take exactly 560 ``clk`` cycles. The pixel input ends a
+In releases 1.2 and 1.3 a line must take exactly 560 ``clk`` cycles. The pixel input ends a
 line sequence when no line mark follows 560 cycles after the last one, and
 then ignores lines until the next frame mark, so the grade serves a camera
 of 238 kHz line rate. A 210 kHz camera would give 634 cycles a line, which
@@ -348,3 +348,43 @@ line sequencer set to 634 in bench copies, the tracker keeps every row of
 the 47 budget cases within the line (run ``tracker-budget-634``), so the
 tracker itself would serve such a camera.
 
+
+Line time-out (release 1.4)
+---------------------------
+
+Release 1.4 accepts any line period from 560 ``clk`` cycles up to the
+line time-out ``T`` in LINE_TIMEOUT, in both grades (specification, section
+Line time-out revision). Software can tell the revised block by REVISION,
+which reads 1. Out of reset ``T`` is 560 and the block behaves as release
+1.2, so software must write ``T`` before the first frame and again after
+every AXI reset, with both bytes in one access. A new value takes effect at
+the next frame mark.
+
+``T`` must be at least the longest period that the camera gives, in core
+cycles. A camera whose clock is not locked to the core gives periods of two
+neighbouring counts, and an encoder-triggered camera gives periods that
+follow the stage's speed.
+
+====================  ============================  ==============  ==============
+grade                 camera                        periods,        ``T``
+                                                    cycles
+====================  ============================  ==============  ==============
+117.6 MHz (8.50 ns)   210 kHz, clock locked         560             560
+117.6 MHz (8.50 ns)   210 kHz, clock not locked     560 and 561     at least 561
+133.3 MHz (7.50 ns)   238 kHz, clock not locked     560 and 561     at least 561
+133.3 MHz (7.50 ns)   210 kHz                       634 and 635     at least 635
+either                slower, or encoder-triggered  up to the       the longest
+                                                    longest         period
+====================  ============================  ==============  ==============
+
+The field holds up to 4,095 cycles, so the slowest line rate that keeps a
+sequence is 28.7 kHz at 117.6 MHz and 32.6 kHz at 133.3 MHz. A slower line
+ends the sequence and is dropped as an orphan unless it carries a frame
+mark. Periods below 560 cycles are never accepted, so an encoder-triggered
+camera must be held below 210 kHz at 117.6 MHz and 238 kHz at 133.3 MHz.
+
+A larger ``T`` costs only time at a sequence's end. The last six rows of a
+sequence leave, and its frame is done, up to ``T - 560`` cycles later than
+with ``T`` at 560. Inside a sequence the flags of a pixel leave six line
+periods plus 8 cycles after it enters, whatever the periods, and the review
+block aligns them by the line count as before.
