@@ -1225,8 +1225,10 @@ a sequence's last row, and the pixel input's budget at 7.50 ns.
      - The count is 13 bits and saturates at 8191. The drain's made lines
        are timed by the line sequencer's own counters from the sequence end,
        which the specification now states.
-     - patched bench, the bounds of ``T``
-     - open
+     - the pixel input's unit bench (the count held at 8191 and marks at
+       ``L0 + T`` and ``L0 + T + 1`` with ``T`` at 4095) and the patched
+       bench's ``line_timeout`` case (run ``bench-timeout-1``)
+     - closed
    * - L2
      - The interface still gave release 1.2's rule without naming it: the
        next line exactly at ``L0 + 560``, 3,368 cycles for every pixel, and
@@ -1246,8 +1248,9 @@ a sequence's last row, and the pixel input's budget at 7.50 ns.
      - The specification names the case, and the integration notes give
        ``T`` for it. The reset value stays 560 so that the block behaves as
        release 1.2 out of reset.
-     - patched bench, periods that vary from line to line
-     - open
+     - the ``line_timeout`` case, ``T`` of 561 and periods from 560 to
+       1,200 (run ``bench-timeout-1``)
+     - closed
    * - L4
      - The plan of the ECO did not say how new registers join the scan
        chains, or how the settings register takes the AXI reset.
@@ -1276,8 +1279,9 @@ a sequence's last row, and the pixel input's budget at 7.50 ns.
      - low
      - The core judges marks with the larger of the loaded register and
        560, taken after the register.
-     - patched bench; the register file's unit bench
-     - open
+     - the pixel input's unit bench, which loads 0, 1, 528 and 559 and
+       sees each judged as 560. No top-level input reaches the raise
+     - closed
    * - L7
      - Out of reset the revised block differs from release 1.2 at 0x054 and
        0x058, which read 560 and 1 instead of 0, and a write to 0x054 now
@@ -1285,8 +1289,9 @@ a sequence's last row, and the pixel input's budget at 7.50 ns.
      - low
      - The specification and the interface state the exception. The locked
        bench reads no address but 0x0FC among the unmapped ones.
-     - the locked bench on the patched RTL
-     - open
+     - the locked bench on the patched RTL with ``T`` at 560, all 12 runs
+       (run ``bench-timeout-1``)
+     - closed
    * - L8
      - Writing LINE_TIMEOUT a byte at a time can clamp the first byte's
        result, so the value depends on the order of the writes.
@@ -1299,8 +1304,9 @@ a sequence's last row, and the pixel input's budget at 7.50 ns.
        settings copy in use.
      - low
      - ``T`` loads at every frame mark, as the radii do.
-     - the register file's unit bench
-     - open
+     - the register file's unit bench, a ninth frame mark with every copy
+       in use
+     - closed
    * - L10
      - The bounds on FRAME_DONE after a frame's end are in cycles and assume
        560-cycle lines. A sequence's last row is read only from ``T_L + T``.
