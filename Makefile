@@ -14,6 +14,7 @@ include flow/backend.mk
 include tools/dft.mk
 include flow/handoff.mk
 include eco/eco.mk
+include eco/timeout.mk
 
 # SIMULATION
 bench:
