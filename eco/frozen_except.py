@@ -13,11 +13,11 @@ def main():
 
     names = []
     for line in open(arguments.log):
-        match = re.match(r"(Removed|Register): (\S+)", line)
+        match = re.match(r"(Removed|Register|Clock buffer): (\S+)", line)
         if match:
             names.append(match.group(2).replace("\\", ""))
     if not names:
-        sys.exit(f"frozen_except: {arguments.log} names no removed cell and no new register")
+        sys.exit(f"frozen_except: {arguments.log} names no removed cell, new register or clock buffer")
 
     text = open(arguments.config).read()
     frozen = re.search(r"^\[frozen\]\n.*?\n\n", text, re.M | re.S)

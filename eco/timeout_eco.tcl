@@ -18,6 +18,10 @@ set TIMEOUT_HOLD_MARGIN 0.05      ;# ns
 set TIMEOUT_FANOUT 8              ;# the Liberty fanout limit, for taps of clock, reset and scan enable
 set TIMEOUT_PLACE_ROUNDS 40       ;# rounds of the mean-position estimate of new cells
 set TIMEOUT_LOCAL_NET 24          ;# pins; larger nets do not pull new cells
+# A clock leaf further away than this gets a new sibling at the register. A
+# leaf 250 um off gave 175 ps of clock slew at the typical corner, over the
+# sign-off's 150.
+set TIMEOUT_LEAF_REACH 60         ;# um from the leaf's buffer
 
 # DATABASE BEFORE THE PATCH
 extract_flow_parasitics $results/start
@@ -337,6 +341,34 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
+# INCREMENTAL PLACEMENT
+# Every cell of the start stays where it is; only new cells move to legal
+# sites. Clock, reset, scan enable and chain are chosen from the legal
+# places, since legalization can move a new cell far in a crowded region.
+proc lock_start {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start $name] && [$inst getPlacementStatus] eq "PLACED"} {
+      lappend locked $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  return $locked
+}
+
+proc unlock {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+buffer_bare_ports $PORT_BUFFER
+set locked [lock_start]
+detailed_placement
+unlock $locked
+check_placement
+
 # CLOCK, RESET AND SCAN ENABLE TAPS
 # A new register takes the nearest net of the buffer tree behind its clock,
 # reset or scan enable that has room under the fanout limit.
@@ -377,7 +409,7 @@ proc tree_nets {root} {
   return $nets
 }
 
-proc nearest_tap {inst nets {sinks_only 0}} {
+proc nearest_tap {inst nets {sinks_only 0} {reach {}}} {
   set best ""
   set best_distance 0
   foreach net $nets {
@@ -395,15 +427,47 @@ proc nearest_tap {inst nets {sinks_only 0}} {
       continue
     }
     set d [distance $inst $net]
+    if {$reach ne {} && $d > $reach} {
+      continue
+    }
     if {$best eq "" || $d < $best_distance} {
       set best $net
       set best_distance $d
     }
   }
-  if {$best eq ""} {
+  if {$best eq "" && $reach eq {}} {
     error "timeout: no tap with room for [$inst getName]"
   }
   return $best
+}
+
+# A new leaf: a buffer like its siblings on the nearest parent net of the
+# clock's leaves that has room, placed at the register.
+set clock_buffers {}
+proc new_leaf {inst leaves} {
+  set parents {}
+  foreach net $leaves {
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        dict set parents [[$driver findITerm A] getNet] [$driver getMaster]
+      }
+    }
+  }
+  set parent [nearest_tap $inst [dict keys $parents]]
+  set count [llength $::clock_buffers]
+  set buffer [odb::dbInst_create $::block [dict get $parents $parent] "clkbuf_timeout_$count"]
+  set leaf [odb::dbNet_create $::block "clknet_timeout_$count"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $leaf
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend ::clock_buffers $buffer
+  lappend ::new_insts $buffer
+  touch $parent
+  puts "Clock buffer: [$buffer getName] on [$parent getName] for [$inst getName]"
+  return $leaf
 }
 
 # The clock source of a net: its port, or the clock gate in front of it.
@@ -444,7 +508,11 @@ foreach inst $new_registers {
       lappend candidates $net
     }
   }
-  set clock [nearest_tap $inst $candidates 1]
+  set clock [nearest_tap $inst $candidates 1 [expr {$TIMEOUT_LEAF_REACH * [$block getDbUnitsPerMicron]}]]
+  if {$clock eq ""} {
+    set clock [new_leaf $inst $candidates]
+    dict set leaves $clock $source
+  }
   [$inst findITerm CLK] connect $clock
   touch $clock
 
@@ -570,32 +638,13 @@ proc report_chains {} {
 }
 report_chains
 
-# INCREMENTAL PLACEMENT
-# Every cell of the start stays where it is; only new cells move to legal
-# sites.
-proc lock_start {} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::start $name] && [$inst getPlacementStatus] eq "PLACED"} {
-      lappend locked $inst
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  return $locked
+# New clock buffers are legalized like the other new cells.
+if {[llength $clock_buffers] > 0} {
+  set locked [lock_start]
+  detailed_placement
+  unlock $locked
+  check_placement
 }
-
-proc unlock {locked} {
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-buffer_bare_ports $PORT_BUFFER
-set locked [lock_start]
-detailed_placement
-unlock $locked
-check_placement
 write_db $results/placed.odb
 
 # ROUTING OF THE CHANGED NETS
