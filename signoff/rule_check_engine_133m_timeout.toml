@@ -46,14 +46,14 @@ rcx = "build/eco/kit/rcx_patterns_min.rules"
 start = "build/flow-133m/route/route.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the patch removes the gates of the old cones with their repair buffers, and the new registers join the clock tree"
-except = ["fanout18385", "hold17967", "hold17971", "hold17976", "hold17977", "hold17979",
-  "hold17984", "hold17985", "hold17987", "hold17988", "hold17989", "hold18002", "hold18004",
-  "hold18007", "hold18014", "hold18030", "hold18044", "hold18157", "rebuffer10028",
-  "rebuffer10058", "rebuffer10077", "rebuffer10102", "rebuffer11015", "rebuffer11080",
-  "rebuffer17081", "rebuffer6982", "rebuffer6983", "rebuffer6984", "rebuffer7313", "rebuffer7316",
-  "rebuffer7317", "rebuffer7356", "rebuffer7481", "rebuffer7482", "rebuffer7493", "rebuffer7494",
-  "rebuffer7495", "u_pixel_input._125_", "u_pixel_input._127_", "u_pixel_input._128_",
-  "u_pixel_input._129_", "u_pixel_input._131_", "u_pixel_input._132_", "u_pixel_input._135_",
+except = ["clkbuf_timeout_0", "clkbuf_timeout_1", "clkbuf_timeout_2", "clkbuf_timeout_3",
+  "clkbuf_timeout_4", "fanout18385", "hold17967", "hold17971", "hold17976", "hold17977",
+  "hold17979", "hold17984", "hold17985", "hold17987", "hold17988", "hold17989", "hold18002",
+  "hold18004", "hold18007", "hold18014", "hold18030", "hold18044", "hold18157", "rebuffer10028",
+  "rebuffer10058", "rebuffer10077", "rebuffer10102", "rebuffer11080", "rebuffer17081",
+  "rebuffer6982", "rebuffer6983", "rebuffer6984", "rebuffer7313", "rebuffer7316", "rebuffer7356",
+  "rebuffer7481", "rebuffer7482", "rebuffer7493", "rebuffer7494", "rebuffer7495",
+  "u_pixel_input._130_", "u_pixel_input._131_", "u_pixel_input._132_", "u_pixel_input._135_",
   "u_pixel_input._136_", "u_pixel_input._137_", "u_pixel_input._138_", "u_pixel_input._139_",
   "u_pixel_input._140_", "u_pixel_input._142_", "u_pixel_input._143_", "u_pixel_input._144_",
   "u_pixel_input._145_", "u_pixel_input._146_", "u_pixel_input._149_", "u_pixel_input._150_",
@@ -62,9 +62,8 @@ except = ["fanout18385", "hold17967", "hold17971", "hold17976", "hold17977", "ho
   "u_pixel_input._160_", "u_pixel_input._161_", "u_pixel_input._162_", "u_pixel_input._163_",
   "u_pixel_input._164_", "u_pixel_input._165_", "u_pixel_input._166_", "u_pixel_input._167_",
   "u_pixel_input._168_", "u_pixel_input._169_", "u_pixel_input._170_", "u_pixel_input._171_",
-  "u_pixel_input._177_", "u_pixel_input._178_", "u_pixel_input._179_", "u_pixel_input._180_",
-  "u_pixel_input._181_", "u_pixel_input._182_", "u_pixel_input._183_", "u_pixel_input._184_",
-  "u_pixel_input._185_", "u_pixel_input._187_", "u_pixel_input._189_", "u_pixel_input._190_",
+  "u_pixel_input._180_", "u_pixel_input._181_", "u_pixel_input._182_", "u_pixel_input._183_",
+  "u_pixel_input._184_", "u_pixel_input._185_", "u_pixel_input._187_", "u_pixel_input._189_",
   "u_pixel_input._191_", "u_pixel_input._193_", "u_pixel_input._194_", "u_pixel_input._195_",
   "u_pixel_input._196_", "u_pixel_input._197_", "u_pixel_input._198_", "u_pixel_input._199_",
   "u_pixel_input._200_", "u_pixel_input._202_", "u_pixel_input._203_", "u_pixel_input._210_",
@@ -75,39 +74,38 @@ except = ["fanout18385", "hold17967", "hold17971", "hold17976", "hold17977", "ho
   "u_pixel_input._234_", "u_pixel_input._235_", "u_pixel_input._236_", "u_pixel_input._237_",
   "u_pixel_input._238_", "u_pixel_input.period_last$_DFF_PP0_",
   "u_pixel_input.period_open$_DFF_PP1_", "u_pixel_input.since_mark[10]$_DFFE_PP1P_",
-  "u_pixel_input.since_mark[11]$_DFFE_PP1P_", "u_register_file._2039_", "u_register_file._2047_",
-  "u_register_file._2049_", "u_register_file._2051_", "u_register_file._2055_",
-  "u_register_file._2056_", "u_register_file._2059_", "u_register_file._2062_",
-  "u_register_file._2064_", "u_register_file._2068_", "u_register_file._2069_",
+  "u_pixel_input.since_mark[11]$_DFFE_PP1P_", "u_pixel_input.since_mark[12]$_DFFE_PP1P_",
+  "u_register_file._2047_", "u_register_file._2049_", "u_register_file._2051_",
+  "u_register_file._2055_", "u_register_file._2056_", "u_register_file._2059_",
+  "u_register_file._2062_", "u_register_file._2064_", "u_register_file._2066_",
+  "u_register_file._2067_", "u_register_file._2068_", "u_register_file._2069_",
   "u_register_file._2074_", "u_register_file._2075_", "u_register_file._2076_",
-  "u_register_file._2077_", "u_register_file._2081_", "u_register_file._2086_",
-  "u_register_file._2087_", "u_register_file._2093_", "u_register_file._2095_",
-  "u_register_file._2099_", "u_register_file._2100_", "u_register_file._2101_",
-  "u_register_file._2102_", "u_register_file._2104_", "u_register_file._2105_",
-  "u_register_file._2106_", "u_register_file._2111_", "u_register_file._2112_",
-  "u_register_file._2113_", "u_register_file._2122_", "u_register_file._2123_",
-  "u_register_file._2129_", "u_register_file._2130_", "u_register_file._2131_",
-  "u_register_file._2132_", "u_register_file._2133_", "u_register_file._2134_",
-  "u_register_file._2136_", "u_register_file._2138_", "u_register_file._2144_",
-  "u_register_file._2145_", "u_register_file._2146_", "u_register_file._2148_",
-  "u_register_file._2149_", "u_register_file._2150_", "u_register_file._2151_",
-  "u_register_file._2160_", "u_register_file._2161_", "u_register_file._2162_",
-  "u_register_file._2168_", "u_register_file._2170_", "u_register_file._2171_",
-  "u_register_file._2172_", "u_register_file._2173_", "u_register_file._2174_",
+  "u_register_file._2077_", "u_register_file._2082_", "u_register_file._2083_",
+  "u_register_file._2084_", "u_register_file._2086_", "u_register_file._2087_",
+  "u_register_file._2093_", "u_register_file._2095_", "u_register_file._2099_",
+  "u_register_file._2100_", "u_register_file._2102_", "u_register_file._2103_",
+  "u_register_file._2104_", "u_register_file._2105_", "u_register_file._2106_",
+  "u_register_file._2111_", "u_register_file._2113_", "u_register_file._2122_",
+  "u_register_file._2123_", "u_register_file._2129_", "u_register_file._2130_",
+  "u_register_file._2131_", "u_register_file._2132_", "u_register_file._2133_",
+  "u_register_file._2134_", "u_register_file._2136_", "u_register_file._2137_",
+  "u_register_file._2138_", "u_register_file._2144_", "u_register_file._2145_",
+  "u_register_file._2146_", "u_register_file._2147_", "u_register_file._2148_",
+  "u_register_file._2149_", "u_register_file._2160_", "u_register_file._2161_",
+  "u_register_file._2162_", "u_register_file._2168_", "u_register_file._2169_",
+  "u_register_file._2170_", "u_register_file._2171_", "u_register_file._2174_",
   "u_register_file._2175_", "u_register_file._2177_", "u_register_file._2178_",
   "u_register_file._2181_", "u_register_file._2185_", "u_register_file._2186_",
-  "u_register_file._2187_", "u_register_file._2188_", "u_register_file._2189_",
-  "u_register_file._2192_", "u_register_file._2196_", "u_register_file._2197_",
-  "u_register_file._2198_", "u_register_file._2199_", "u_register_file._2200_",
-  "u_register_file._2201_", "u_register_file._2202_", "u_register_file._2207_",
-  "u_register_file._2208_", "u_register_file._2209_", "u_register_file._2210_",
-  "u_register_file._2211_", "u_register_file._2212_", "u_register_file._2213_",
+  "u_register_file._2187_", "u_register_file._2189_", "u_register_file._2192_",
+  "u_register_file._2196_", "u_register_file._2197_", "u_register_file._2198_",
+  "u_register_file._2199_", "u_register_file._2200_", "u_register_file._2201_",
+  "u_register_file._2202_", "u_register_file._2208_", "u_register_file._2209_",
+  "u_register_file._2210_", "u_register_file._2211_", "u_register_file._2213_",
   "u_register_file._2215_", "u_register_file._2216_", "u_register_file._2220_",
-  "u_register_file._2222_", "u_register_file._2223_", "u_register_file._2224_",
-  "u_register_file._2226_", "u_register_file._2227_", "u_register_file._2229_",
-  "u_register_file._2232_", "u_register_file._2234_", "u_register_file._2236_",
-  "u_register_file._2238_", "u_register_file._2241_", "u_register_file._2242_",
-  "u_register_file._2244_", "u_register_file._2245_",
+  "u_register_file._2222_", "u_register_file._2223_", "u_register_file._2227_",
+  "u_register_file._2229_", "u_register_file._2232_", "u_register_file._2234_",
+  "u_register_file._2236_", "u_register_file._2238_", "u_register_file._2241_",
+  "u_register_file._2242_", "u_register_file._2245_",
   "u_register_file.frame_timeout[0]$_DFFE_PP0P_", "u_register_file.frame_timeout[10]$_DFFE_PP0P_",
   "u_register_file.frame_timeout[11]$_DFFE_PP0P_", "u_register_file.frame_timeout[1]$_DFFE_PP0P_",
   "u_register_file.frame_timeout[2]$_DFFE_PP0P_", "u_register_file.frame_timeout[3]$_DFFE_PP0P_",

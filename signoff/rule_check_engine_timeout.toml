@@ -45,69 +45,69 @@ rcx = "build/eco/kit/rcx_patterns_min.rules"
 start = "build/eco/route/eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the patch removes the gates of the old cones with their repair buffers, and the new registers join the clock tree"
-except = ["hold15327", "hold15331", "hold15335", "hold15338", "hold15340", "hold15355",
-  "hold15375", "hold16524", "hold16525", "hold16677", "hold16678", "hold16680", "hold16683",
-  "hold16691", "hold16701", "hold16704", "hold16725", "hold16733", "hold16735", "hold16810",
-  "hold17312", "hold17340", "hold17348", "hold17361", "hold17379", "hold17408", "hold17409",
-  "hold17477", "hold17570", "hold17623", "hold17651", "hold18043", "input10705", "rebuffer10324",
-  "rebuffer10360", "rebuffer3810", "rebuffer3820", "rebuffer6033", "rebuffer6634", "rebuffer6635",
-  "rebuffer6805", "rebuffer6962", "rebuffer6963", "rebuffer9422", "rebuffer9423", "rebuffer9424",
-  "remap14868", "u_pixel_input._127_", "u_pixel_input._130_", "u_pixel_input._133_",
-  "u_pixel_input._134_", "u_pixel_input._135_", "u_pixel_input._136_", "u_pixel_input._137_",
-  "u_pixel_input._138_", "u_pixel_input._140_", "u_pixel_input._141_", "u_pixel_input._142_",
-  "u_pixel_input._143_", "u_pixel_input._144_", "u_pixel_input._145_", "u_pixel_input._146_",
-  "u_pixel_input._147_", "u_pixel_input._148_", "u_pixel_input._150_", "u_pixel_input._151_",
-  "u_pixel_input._152_", "u_pixel_input._153_", "u_pixel_input._154_", "u_pixel_input._155_",
-  "u_pixel_input._156_", "u_pixel_input._157_", "u_pixel_input._158_", "u_pixel_input._159_",
-  "u_pixel_input._160_", "u_pixel_input._161_", "u_pixel_input._162_", "u_pixel_input._163_",
-  "u_pixel_input._164_", "u_pixel_input._165_", "u_pixel_input._166_", "u_pixel_input._167_",
-  "u_pixel_input._168_", "u_pixel_input._175_", "u_pixel_input._176_", "u_pixel_input._177_",
-  "u_pixel_input._178_", "u_pixel_input._180_", "u_pixel_input._181_", "u_pixel_input._183_",
-  "u_pixel_input._184_", "u_pixel_input._185_", "u_pixel_input._187_", "u_pixel_input._188_",
+except = ["clkbuf_timeout_0", "clkbuf_timeout_1", "clkbuf_timeout_2", "clkbuf_timeout_3",
+  "clkbuf_timeout_4", "clkbuf_timeout_5", "clkbuf_timeout_6", "clkbuf_timeout_7", "hold15327",
+  "hold15331", "hold15335", "hold15338", "hold15340", "hold15355", "hold15375", "hold16524",
+  "hold16525", "hold16677", "hold16678", "hold16680", "hold16683", "hold16691", "hold16701",
+  "hold16704", "hold16725", "hold16733", "hold16735", "hold16810", "hold17312", "hold17340",
+  "hold17348", "hold17361", "hold17379", "hold17408", "hold17409", "hold17477", "hold17570",
+  "hold17623", "hold17651", "hold18043", "input10705", "rebuffer10324", "rebuffer10360",
+  "rebuffer3810", "rebuffer3820", "rebuffer6033", "rebuffer6634", "rebuffer6635", "rebuffer6805",
+  "rebuffer6962", "rebuffer6963", "rebuffer9422", "rebuffer9423", "rebuffer9424", "remap14868",
+  "u_pixel_input._127_", "u_pixel_input._130_", "u_pixel_input._133_", "u_pixel_input._134_",
+  "u_pixel_input._135_", "u_pixel_input._136_", "u_pixel_input._137_", "u_pixel_input._138_",
+  "u_pixel_input._140_", "u_pixel_input._141_", "u_pixel_input._142_", "u_pixel_input._143_",
+  "u_pixel_input._144_", "u_pixel_input._145_", "u_pixel_input._146_", "u_pixel_input._147_",
+  "u_pixel_input._148_", "u_pixel_input._150_", "u_pixel_input._151_", "u_pixel_input._152_",
+  "u_pixel_input._153_", "u_pixel_input._154_", "u_pixel_input._155_", "u_pixel_input._156_",
+  "u_pixel_input._157_", "u_pixel_input._158_", "u_pixel_input._159_", "u_pixel_input._160_",
+  "u_pixel_input._161_", "u_pixel_input._162_", "u_pixel_input._163_", "u_pixel_input._164_",
+  "u_pixel_input._165_", "u_pixel_input._166_", "u_pixel_input._167_", "u_pixel_input._168_",
+  "u_pixel_input._177_", "u_pixel_input._178_", "u_pixel_input._180_", "u_pixel_input._181_",
+  "u_pixel_input._183_", "u_pixel_input._184_", "u_pixel_input._185_", "u_pixel_input._187_",
   "u_pixel_input._189_", "u_pixel_input._191_", "u_pixel_input._193_", "u_pixel_input._195_",
   "u_pixel_input._196_", "u_pixel_input._197_", "u_pixel_input._199_", "u_pixel_input._201_",
-  "u_pixel_input._209_", "u_pixel_input._210_", "u_pixel_input._211_", "u_pixel_input._212_",
-  "u_pixel_input._213_", "u_pixel_input._215_", "u_pixel_input._216_", "u_pixel_input._218_",
-  "u_pixel_input._219_", "u_pixel_input._221_", "u_pixel_input._223_", "u_pixel_input._225_",
-  "u_pixel_input._227_", "u_pixel_input._229_", "u_pixel_input._230_", "u_pixel_input._231_",
-  "u_pixel_input._232_", "u_pixel_input._233_", "u_pixel_input._234_", "u_pixel_input._235_",
-  "u_pixel_input._236_", "u_pixel_input._237_", "u_pixel_input._238_", "u_pixel_input._239_",
-  "u_pixel_input._240_", "u_pixel_input._241_", "u_pixel_input._242_",
-  "u_pixel_input.period_last$_DFF_PP0_", "u_pixel_input.period_open$_DFF_PP1_",
-  "u_pixel_input.since_mark[10]$_DFFE_PP1P_", "u_pixel_input.since_mark[11]$_DFFE_PP1P_",
+  "u_pixel_input._211_", "u_pixel_input._212_", "u_pixel_input._213_", "u_pixel_input._215_",
+  "u_pixel_input._216_", "u_pixel_input._218_", "u_pixel_input._219_", "u_pixel_input._221_",
+  "u_pixel_input._223_", "u_pixel_input._225_", "u_pixel_input._227_", "u_pixel_input._229_",
+  "u_pixel_input._230_", "u_pixel_input._231_", "u_pixel_input._232_", "u_pixel_input._233_",
+  "u_pixel_input._234_", "u_pixel_input._235_", "u_pixel_input._236_", "u_pixel_input._237_",
+  "u_pixel_input._238_", "u_pixel_input._239_", "u_pixel_input._240_", "u_pixel_input._241_",
+  "u_pixel_input._242_", "u_pixel_input.period_last$_DFF_PP0_",
+  "u_pixel_input.period_open$_DFF_PP1_", "u_pixel_input.since_mark[10]$_DFFE_PP1P_",
+  "u_pixel_input.since_mark[11]$_DFFE_PP1P_", "u_pixel_input.since_mark[12]$_DFFE_PP1P_",
   "u_register_file._1854_", "u_register_file._1855_", "u_register_file._1879_",
   "u_register_file._1887_", "u_register_file._1890_", "u_register_file._1891_",
   "u_register_file._1893_", "u_register_file._1894_", "u_register_file._1895_",
   "u_register_file._1899_", "u_register_file._1900_", "u_register_file._1901_",
-  "u_register_file._1906_", "u_register_file._1907_", "u_register_file._1908_",
+  "u_register_file._1905_", "u_register_file._1906_", "u_register_file._1908_",
   "u_register_file._1910_", "u_register_file._1911_", "u_register_file._1918_",
   "u_register_file._1920_", "u_register_file._1921_", "u_register_file._1922_",
   "u_register_file._1924_", "u_register_file._1925_", "u_register_file._1926_",
   "u_register_file._1927_", "u_register_file._1928_", "u_register_file._1933_",
   "u_register_file._1936_", "u_register_file._1937_", "u_register_file._1938_",
   "u_register_file._1946_", "u_register_file._1947_", "u_register_file._1948_",
-  "u_register_file._1949_", "u_register_file._1950_", "u_register_file._1952_",
-  "u_register_file._1953_", "u_register_file._1954_", "u_register_file._1955_",
-  "u_register_file._1956_", "u_register_file._1961_", "u_register_file._1963_",
-  "u_register_file._1964_", "u_register_file._1967_", "u_register_file._1968_",
-  "u_register_file._1969_", "u_register_file._1970_", "u_register_file._1976_",
-  "u_register_file._1977_", "u_register_file._1978_", "u_register_file._1981_",
-  "u_register_file._1982_", "u_register_file._1983_", "u_register_file._1984_",
-  "u_register_file._1990_", "u_register_file._1993_", "u_register_file._1994_",
-  "u_register_file._1997_", "u_register_file._1998_", "u_register_file._1999_",
-  "u_register_file._2000_", "u_register_file._2011_", "u_register_file._2012_",
-  "u_register_file._2013_", "u_register_file._2014_", "u_register_file._2016_",
-  "u_register_file._2017_", "u_register_file._2018_", "u_register_file._2019_",
-  "u_register_file._2027_", "u_register_file._2028_", "u_register_file._2029_",
-  "u_register_file._2030_", "u_register_file._2033_", "u_register_file._2034_",
-  "u_register_file._2035_", "u_register_file._2036_", "u_register_file._2042_",
-  "u_register_file._2043_", "u_register_file._2045_", "u_register_file._2046_",
-  "u_register_file._2047_", "u_register_file._2048_", "u_register_file._2049_",
-  "u_register_file._2053_", "u_register_file._2054_", "u_register_file._2055_",
-  "u_register_file._2056_", "u_register_file._2057_", "u_register_file._2058_",
-  "u_register_file._2059_", "u_register_file._2061_", "u_register_file._2062_",
-  "u_register_file._2063_", "u_register_file._2064_", "u_register_file._2067_",
-  "u_register_file._2069_", "u_register_file._2070_",
+  "u_register_file._1952_", "u_register_file._1953_", "u_register_file._1954_",
+  "u_register_file._1955_", "u_register_file._1956_", "u_register_file._1961_",
+  "u_register_file._1963_", "u_register_file._1964_", "u_register_file._1967_",
+  "u_register_file._1968_", "u_register_file._1969_", "u_register_file._1970_",
+  "u_register_file._1976_", "u_register_file._1977_", "u_register_file._1978_",
+  "u_register_file._1981_", "u_register_file._1982_", "u_register_file._1983_",
+  "u_register_file._1984_", "u_register_file._1990_", "u_register_file._1993_",
+  "u_register_file._1994_", "u_register_file._1997_", "u_register_file._1998_",
+  "u_register_file._1999_", "u_register_file._2000_", "u_register_file._2011_",
+  "u_register_file._2012_", "u_register_file._2013_", "u_register_file._2014_",
+  "u_register_file._2016_", "u_register_file._2017_", "u_register_file._2018_",
+  "u_register_file._2019_", "u_register_file._2027_", "u_register_file._2028_",
+  "u_register_file._2029_", "u_register_file._2030_", "u_register_file._2033_",
+  "u_register_file._2034_", "u_register_file._2035_", "u_register_file._2036_",
+  "u_register_file._2042_", "u_register_file._2043_", "u_register_file._2045_",
+  "u_register_file._2046_", "u_register_file._2047_", "u_register_file._2048_",
+  "u_register_file._2049_", "u_register_file._2053_", "u_register_file._2054_",
+  "u_register_file._2055_", "u_register_file._2056_", "u_register_file._2057_",
+  "u_register_file._2058_", "u_register_file._2059_", "u_register_file._2061_",
+  "u_register_file._2062_", "u_register_file._2063_", "u_register_file._2064_",
+  "u_register_file._2067_", "u_register_file._2069_", "u_register_file._2070_",
   "u_register_file.frame_timeout[0]$_DFFE_PP0P_", "u_register_file.frame_timeout[10]$_DFFE_PP0P_",
   "u_register_file.frame_timeout[11]$_DFFE_PP0P_", "u_register_file.frame_timeout[1]$_DFFE_PP0P_",
   "u_register_file.frame_timeout[2]$_DFFE_PP0P_", "u_register_file.frame_timeout[3]$_DFFE_PP0P_",
