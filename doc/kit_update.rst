@@ -123,3 +123,122 @@ the same rules for its corners as the ECO's. Without the drive-1 cells
 synthesis maps 0.9% larger, and the grade builds at high synthesis effort
 to stay within the floorplan's band (run ``grade-1``). Its layout holds no
 banned cell.
+
+Line time-out ECO
+-----------------
+
+Release 1.4 adds the line time-out of the specification's line time-out
+revision to both layouts on the kit update by a functional ECO: the
+117.6 MHz kit-update ECO's routed database (``build/eco/route/eco.odb``)
+and the 133.3 MHz grade's (``build/flow-133m/route/route.odb``). The
+frozen RTL, bench, model and scripts stay as they are. The revision is one
+patch, ``eco/line_timeout.patch``, which ``make timeout-src`` applies to
+copies of ``rtl/``, ``model/``, ``tb/`` and ``tests/`` under
+``build/line-timeout/src``. One script then serves both databases
+(``make eco-timeout-117m``, ``eco-timeout-133m``, or ``eco-timeout`` for
+both):
+
+1. The patched RTL is synthesized for the grade, at 8.50 or 7.50 ns, with
+   the banned cells left out.
+2. ``eco/cone_patch.py`` matches registers by name between the netlist that
+   the database was built from and the new one, and compares each register
+   input and output port by simulation over 65,536 random vectors. It first
+   reads the routed database from its DEF and stops unless every endpoint
+   of the old netlist has the same function there. The fan-in cones of new
+   and changed registers are copied from the new netlist. A net of the new
+   cones is taken from the database only where the database's own
+   simulation gives it the same function.
+3. In the routed database the new registers become scan flops, the changed
+   registers' inputs move to the new cones, and gates left without a load
+   are removed, together with the repair buffers and antenna diodes on their
+   nets.
+4. New cells start at the mean place of their neighbours and are legalized
+   with every start cell locked.
+5. Each new register takes the nearest clock leaf of its domain that has
+   room under the fanout limit of 8 within 60 um, or else a new leaf buffer
+   on the nearest parent net of that domain. Reset and scan enable come from
+   the nearest net of their buffer trees with room. Each new register goes
+   into the scan chain of its clock (chains 0 to 6 on ``clk``, chain 7 on
+   ``axi_clk``) just ahead of the nearest flop there.
+6. The changed nets are routed again, globally and then in detail, and
+   antennas are repaired while violations remain.
+7. The layout is extracted at the update's capacitance for each corner and,
+   where setup, hold or a slew, capacitance or fanout limit misses, repaired
+   on the extracted routes with the start cells locked, the banned cells
+   dont-use and the database's tie cells held.
+8. ``eco/timeout_finish.tcl`` fills the rows and writes the final views, and
+   the GDS is merged as for the other layouts.
+
+The stage saves a database after placement, routing and repair
+(``placed.odb``, ``routed.odb``, ``eco.odb``) and the filled one in
+``final/``. Its log gives the patch, the chain lengths, the cells added,
+removed, resized and moved, the nets rerouted and the slack at each step.
+
+Each ECO has its own sign-off configuration
+(``signoff/rule_check_engine_timeout.toml``,
+``signoff/rule_check_engine_133m_timeout.toml``) with the grade's limits,
+its corners at the updated capacitance, the patched netlist under
+``files.synth`` and the patched RTL as the design. Its frozen table starts
+from the routed database that the ECO patches and keeps ports, pins, pin
+order, outline, placement and the clock tree. Its exceptions are the cells
+that the patch removed and the registers and clock buffers that it added,
+which ``make timeout-frozen-except`` writes from the ECO's log. It must be
+run again whenever the patch changes. The goals are setup and hold slack of
+at least 0 and at most 1% more cell area than the start.
+
+The own checks of each ECO layout are ``make timeout-117m-checks`` and
+``timeout-133m-checks``: outline, pins and macros against the start DEF,
+the floorplan rules, banned cells, the clock report, a flush of every scan
+chain at the lengths that the ECO's log states, and the four-state reset.
+The 133.3 MHz ECO's SRAM clock windows are checked with
+``make grade-133m-sram_window SRAM_WINDOW_DB=build/line-timeout/eco-133m/final/rule_check_engine.odb``.
+
+Spare cells
+~~~~~~~~~~~
+
+The layouts carry no spare cells, so the ECO places new cells on the base
+layers and a metal-only ECO is not possible. A spare-cell plan would need:
+
+- spare gates of the kinds that such patches use, placed after global
+  placement with their inputs tied and set dont-touch (this patch took 24
+  and 27 kinds, mostly two-input NAND and NOR, AOI and OAI gates and
+  inverters, 339 to 364 gates in all),
+- spare scan flops that are left free for the tree builder, so that each
+  gets a clock leaf, and are stitched into the scan chains (this patch
+  added 29 flops, 17 on ``clk`` and 12 on ``axi_clk``),
+- spares spread over the core or gathered near the pixel input and the
+  register file, where this revision lands, with room left at each clock
+  leaf under the fanout limit,
+- a frozen table that keeps the base layers, so that the sign-off holds the
+  change to metal.
+
+Timing before and after the line time-out ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are the sign-off command's (run ``eco-timeout-1``), on the
+patch made from the RTL with the 13-bit line count. Before is the layout
+that each ECO starts from: the kit-update ECO's figures of run ``eco-4``,
+and the 133.3 MHz grade's final layout of run ``grade-3``, timed again in
+run ``eco-timeout-1``. Slacks are in ns, and TNS is 0 everywhere.
+
+=====  ===============  ===========  ===========  ===========  ===========
+mode   corner           117.6 MHz    117.6 MHz    133.3 MHz    133.3 MHz
+                        before       after        before       after
+=====  ===============  ===========  ===========  ===========  ===========
+setup
+func   slow_1p08V_125C  +0.872       +0.351       +0.279       +0.280
+func   typ_1p20V_25C    +2.772       +2.771       +1.821       +1.820
+func   fast_1p32V_m40C  +3.390       +3.389       +2.418       +2.418
+shift  slow_1p08V_125C  +21.827      +21.812      +22.577      +22.130
+hold
+func   slow_1p08V_125C  +0.350       +0.302       +0.271       +0.255
+func   typ_1p20V_25C    +0.189       +0.164       +0.169       +0.137
+func   fast_1p32V_m40C  +0.109       +0.083       +0.091       +0.065
+=====  ===============  ===========  ===========  ===========  ===========
+
+Hold in the shift mode equals the functional mode's at every corner. The
+patch loads the frame mark's register (``in_frame_start``) with the twelve
+new time-out registers, and at 117.6 MHz the worst setup path now runs from
+it into the top bits of counter 0 in the register file. Both worst hold paths
+are new: the patched pixel input reads each ``pix_in_data`` bit from its port
+buffer, one buffer nearer the port than before.
