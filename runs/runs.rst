@@ -40,6 +40,10 @@ correlation-2  2026-12-21  58fd3a5   timing (c)   +0.279    0         +0.091    
 release-9      2026-12-21  06d9132   sign-off     +0.989    0         +0.068      0         0      877,402
 release-9 ECO  2026-12-21  06d9132   sign-off     +0.872    0         +0.109      0         0      912,574
 release-9 133  2026-12-21  06d9132   sign-off     +0.279    0         +0.091      0         0      921,198
+eco-timeout-1  2026-12-21  0a89739   ECO (p),     +0.351    0         +0.083      0         0      916,179
+                                        sign-off
+eco-timeout-1  2026-12-21  0a89739   133 ECO (p)  +0.280    0         +0.065      0         0      924,713
+                                        sign-off
 =============  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
 
 (i) ideal clocks. (s) after scan swap, before placement repair. (r) the
@@ -47,7 +51,8 @@ router's own checker; the kit's deck was first run in ``release-1``. (t) the
 sign-off command's timing, routing and DRC checks alone. (c) OpenROAD's timer
 with the sign-off's inputs, on the frozen layout of ``release-7`` (with the
 flow's own inputs +1.216 and +0.075) and on the 133.3 MHz grade's layout of
-``grade-3`` (with the flow's own inputs +0.281 and +0.091).
+``grade-3`` (with the flow's own inputs +0.281 and +0.091). (p) the sign-off
+command's logic, timing, layout and decks groups, on a working patch.
 
 Records
 -------
@@ -123,3 +128,6 @@ Records
   and the 133.3 MHz grade from a clean checkout.
 - sram-window-1 (``sram-window-1.rst``): each SRAM clock pin of the 133.3 MHz grade against its advance
   window at both corners, all inside, RL0 included, and the check's failing inputs.
+- eco-timeout-1 (``eco-timeout-1.rst``): the line time-out ECO on the kit-update ECO's and the
+  133.3 MHz grade's routed databases, with a working patch of the RTL alone; the sign-off's
+  logic, timing, layout and decks groups and the own checks pass on both.
