@@ -112,6 +112,12 @@ Earlier tries
   after legalization, with a new leaf buffer where no leaf with room lies
   within 60 um.
 
-Not run: the sign-off's function checks (bench, coverage, mutants, gate
-simulation) and lock, which need the release's patch with its bench, and a
-whole sign-off run of either configuration.
+``--only bench,gatesim`` (``build/signoff-timeout-117m-sim``,
+``build/signoff-timeout-133m-sim``) passed on both: 16 of 16 bench items on
+the patched RTL and 24 of 24 gate-simulation items on each ECO netlist, in
+425 and 406 s. The working patch holds no bench change, so these ran the
+frozen bench and cases with the time-out at its reset value, and the
+revision's own cases were not run.
+
+Not run: lock, coverage and mutants, which need the release's patch with
+its bench, and a whole sign-off run of either configuration.
