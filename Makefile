@@ -50,7 +50,7 @@ area-report: $(FLOORPLAN_DIR)/floorplan.odb
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
-signoff: gds eco grade-133m-gds
+signoff: gds eco grade-133m-gds eco-timeout
 	bash scripts/signoff.sh
 
 signoff-early: place

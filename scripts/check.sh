@@ -52,6 +52,18 @@ run_step grade_signoff_early signoff run signoff/rule_check_engine_133m.toml --e
   --out build/signoff-early-133m
 run_step grade_floorplan make grade-133m-check_floorplan
 
+# LINE TIME-OUT REVISION: PATCHED COPY, MODEL, THE UNIT BENCHES THAT IT CHANGES, BOTH BENCHES
+run_step timeout_src make timeout-src
+run_step timeout_model python3 build/line-timeout/src/tests/test_model.py
+run_step timeout_unit python3 scripts/run_unit_benches.py --root build/line-timeout/src --build build/unit-timeout \
+  register_file image_path stream pixel_input
+run_step timeout_function signoff run signoff/rule_check_engine_timeout.toml --only lock,design,bench,coverage,mutants \
+  --out build/signoff-function-timeout
+run_step timeout_locked_bench signoff run signoff/rule_check_engine_timeout.toml -D design=design_timeout_locked.json \
+  --only lock,design,bench --out build/signoff-timeout-locked
+run_step timeout_grade_function signoff run signoff/rule_check_engine_133m_timeout.toml --only lock,design,bench \
+  --out build/signoff-function-timeout-133m
+
 echo
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failed_steps[*]}"

@@ -2,9 +2,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# The three sign-off runs go side by side, since each spends most of its time
-# in the single-threaded DRC. Five threads each keep them within the cores.
-threads=${FLOW_THREADS:-5}
+# The five sign-off runs go side by side, since each spends most of its time
+# in the single-threaded DRC. Three threads each keep them within the cores.
+threads=${SIGNOFF_THREADS:-3}
 record=()
 if [ -n "${SIGNOFF_RECORD:-}" ]; then
   record=(--record)
@@ -40,7 +40,7 @@ report_step() {
   tail -n 12 "$log_dir/$name.log"
 }
 
-# SIGN-OFF COMMAND, FROZEN DESIGN, KIT-UPDATE ECO AND 133.3 MHZ GRADE
+# SIGN-OFF COMMAND, FROZEN DESIGN, KIT-UPDATE ECO, 133.3 MHZ GRADE, LINE TIME-OUT ECOS
 eco=build/eco/final/rule_check_engine
 grade=build/flow-133m
 run_step signoff signoff run signoff/rule_check_engine.toml -j "$threads" "${record[@]}" &
@@ -49,6 +49,10 @@ run_step eco_signoff signoff run signoff/rule_check_engine_eco.toml -j "$threads
 eco_job=$!
 run_step grade_signoff signoff run signoff/rule_check_engine_133m.toml -j "$threads" "${record[@]}" &
 grade_job=$!
+run_step timeout_117m_signoff signoff run signoff/rule_check_engine_timeout.toml -j "$threads" "${record[@]}" &
+timeout_117m_job=$!
+run_step timeout_133m_signoff signoff run signoff/rule_check_engine_133m_timeout.toml -j "$threads" "${record[@]}" &
+timeout_133m_job=$!
 
 # OWN CHECKS OF THE RTL
 run_step tracker_budget make tracker-budget
@@ -78,12 +82,30 @@ run_step grade_scan_shift python3 scripts/scan_shift.py $grade/final/rule_check_
   --build build/scan-shift-133m --log $grade/place/place.log
 run_step grade_reset_x bash tools/reset_x.sh $grade/final/rule_check_engine.v "$(realpath build)/reset-x-133m"
 
-wait "$frozen_job" "$eco_job" "$grade_job"
+# OWN CHECKS OF THE LINE TIME-OUT ECOS
+for grade_name in 117m 133m; do
+  for check in check_outline check_floorplan banned_cells clock_report scan_shift reset_x; do
+    run_step timeout_${grade_name}_$check make timeout-$grade_name-$check
+  done
+done
+run_step timeout_133m_sram_window make grade-133m-sram_window \
+  SRAM_WINDOW_DB=build/line-timeout/eco-133m/final/rule_check_engine.odb
+
+# REVISED BENCH ON THE FROZEN BENCH'S RUNS
+run_step timeout_locked_bench signoff run signoff/rule_check_engine_timeout.toml -D design=design_timeout_locked.json \
+  --only lock,design,bench --out build/signoff-timeout-locked
+run_step tracker_budget_634 make tracker-budget-634
+
+wait "$frozen_job" "$eco_job" "$grade_job" "$timeout_117m_job" "$timeout_133m_job"
 
 for step in signoff floorplan clock_report scan_shift reset_x tracker_budget \
   eco_signoff eco_banned_cells eco_floorplan eco_clock_report eco_scan_shift eco_reset_x \
   grade_signoff grade_banned_cells grade_floorplan grade_outline grade_clock_report grade_sram_window grade_scan_shift \
-  grade_reset_x; do
+  grade_reset_x timeout_117m_signoff timeout_133m_signoff \
+  timeout_117m_check_outline timeout_117m_check_floorplan timeout_117m_banned_cells timeout_117m_clock_report \
+  timeout_117m_scan_shift timeout_117m_reset_x timeout_133m_check_outline timeout_133m_check_floorplan \
+  timeout_133m_banned_cells timeout_133m_clock_report timeout_133m_sram_window timeout_133m_scan_shift \
+  timeout_133m_reset_x timeout_locked_bench tracker_budget_634; do
   report_step "$step"
 done
 

@@ -2,10 +2,14 @@
 # The release's patch, synthesized on the kit update at 7.50 ns and placed
 # and routed into the grade's routed database (make eco-timeout-133m).
 include = "signoff/rule_check_engine_133m.limits.toml"
-design = "design_133m_timeout.json"
+design = "$design"
 patience = 3
 # axi_clk is divided from clk outside the block and arrives with aligned rising edges
 related_clocks = [["clk", "axi_clk"]]
+
+# The revised bench at the grade's periods
+[vars]
+design = "design_133m_timeout.json"
 
 [files]
 synth = "build/line-timeout/synth-133m/rule_check_engine.v"

@@ -2,10 +2,15 @@
 # The release's patch, synthesized on the kit update and placed and routed
 # into the kit-update ECO's routed database (make eco-timeout-117m).
 include = "signoff/rule_check_engine.limits.toml"
-design = "design_timeout.json"
+design = "$design"
 patience = 3
 # axi_clk is divided from clk outside the block and arrives with aligned rising edges
 related_clocks = [["clk", "axi_clk"]]
+
+# The revised bench by default, and the locked bench on the revised RTL
+# with -D design=design_timeout_locked.json.
+[vars]
+design = "design_timeout.json"
 
 [files]
 synth = "build/line-timeout/synth-117m/rule_check_engine.v"
