@@ -98,6 +98,7 @@ $$(TIMEOUT_ECO_$(1))/final/$$(DESIGN).gds: $$(TIMEOUT_ECO_$(1))/final/gds.inputs
 TIMEOUT_FINAL_$(1) = $$(TIMEOUT_ECO_$(1))/final/$$(DESIGN)
 .PHONY: timeout-$(1)-checks timeout-$(1)-check_outline timeout-$(1)-check_floorplan timeout-$(1)-banned_cells
 .PHONY: timeout-$(1)-clock_report timeout-$(1)-scan_shift timeout-$(1)-reset_x timeout-$(1)-frozen_except
+.PHONY: timeout-$(1)-picture
 
 timeout-$(1)-checks: timeout-$(1)-check_outline timeout-$(1)-check_floorplan timeout-$(1)-banned_cells \
   timeout-$(1)-clock_report timeout-$(1)-scan_shift timeout-$(1)-reset_x
@@ -121,6 +122,15 @@ timeout-$(1)-scan_shift: $$(TIMEOUT_FINAL_$(1)).odb
 
 timeout-$(1)-reset_x: $$(TIMEOUT_FINAL_$(1)).odb
 	bash $$(ROOT)/tools/reset_x.sh $$(TIMEOUT_FINAL_$(1)).v $$(realpath $$(TIMEOUT_BUILD))/reset-x-$(1)
+
+# Picture of the cells that the ECO added and their wires
+timeout-$(1)-picture: $$(TIMEOUT_FINAL_$(1)).odb
+	@mkdir -p $$(ROOT)/doc/images/timeout-$(1)
+	cd $$(TIMEOUT_ECO_$(1))/final && DEF=$$(TIMEOUT_FINAL_$(1)).def START_DEF=$(2).def \
+	  PICTURE=$$(ROOT)/doc/images/timeout-$(1)/added.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $$(ROOT)/eco/timeout_picture.tcl > $$(TIMEOUT_ECO_$(1))/final/picture.log 2>&1 \
+	  || { tail -20 $$(TIMEOUT_ECO_$(1))/final/picture.log; exit 1; }
+	@grep -h "^Picture" $$(TIMEOUT_ECO_$(1))/final/picture.log
 
 # The sign-off configuration's frozen exceptions: the cells that the ECO
 # removed and the registers that it added, from its log.

@@ -3,10 +3,12 @@ eco-timeout-1: line time-out ECO on both kit-update layouts
 
 ``make eco-timeout FLOW_THREADS=4`` at commit 0a89739 with a working patch,
 followed by the own checks and the sign-off command on both ECO layouts. The
-patch was not the release's: it was the RTL difference of the revision's
-working branch at its commit d8c8f0d (the 13-bit line count, the time-out
-raised to 560 after its register) against main, and held no bench, model
-or test change. The start databases came from ``make gds eco`` and
+patch was not the release's: it held only the RTL part, which is the RTL
+of ``eco/line_timeout.patch`` as commit e3b004d adds it (the 13-bit line
+count, the time-out raised to 560 after its register), and no bench, model
+or test change. With the release's patch of commit e3b004d the same make
+targets at commit 54d941f give byte for byte the same DEF for both ECOs,
+and ``make timeout-frozen-except`` leaves both configurations unchanged. The start databases came from ``make gds eco`` and
 ``make grade-133m-gds`` with the stage inputs of commit 5a39939. Each ECO stage took 23 to 24 s
 and each final stage 7 s.
 
