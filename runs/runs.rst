@@ -137,3 +137,4 @@ Records
 - eco-timeout-1 (``eco-timeout-1.rst``): the line time-out ECO on the kit-update ECO's and the
   133.3 MHz grade's routed databases, with a working patch of the RTL alone; the sign-off's
   logic, timing, layout and decks groups and the own checks pass on both.
+- handoff-3 (``handoff-3.rst``): hand-off views of both line time-out ECO layouts.
