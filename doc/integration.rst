@@ -388,3 +388,13 @@ sequence leave, and its frame is done, up to ``T - 560`` cycles later than
 with ``T`` at 560. Inside a sequence the flags of a pixel leave six line
 periods plus 8 cycles after it enters, whatever the periods, and the review
 block aligns them by the line count as before.
+
+Release 1.4 is built as a functional ECO on the two layouts on the kit
+update, and ``make handoff-timeout-117m`` and ``handoff-timeout-133m`` build
+its sets in ``build/handoff/timeout-117m`` and ``timeout-133m``, with the
+same files as the other sets (run ``handoff-3``). The ECO moved no macro,
+pin or port and kept the outline, so the LEF abstracts place the pins as
+before and a chip floorplan made for release 1.3 holds. The netlist, GDS,
+SPEF and Liberty differ. The revision draws 51.0 mW at the workload at
+117.6 MHz and 58.8 mW at 133.3 MHz (run ``eco-timeout-1``), 0.2 mW more than
+the layouts that it patches.
