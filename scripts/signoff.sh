@@ -2,9 +2,11 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# The five sign-off runs go side by side, since each spends most of its time
-# in the single-threaded DRC. Three threads each keep them within the cores.
-threads=${SIGNOFF_THREADS:-3}
+# Each sign-off run takes up to 11 GB at its peak, in its DRC and LVS, so at
+# most three go side by side on a 47 GB machine. Five threads each keep them
+# within the cores.
+threads=${SIGNOFF_THREADS:-5}
+slots=${SIGNOFF_SLOTS:-3}
 record=()
 if [ -n "${SIGNOFF_RECORD:-}" ]; then
   record=(--record)
@@ -43,16 +45,19 @@ report_step() {
 # SIGN-OFF COMMAND, FROZEN DESIGN, KIT-UPDATE ECO, 133.3 MHZ GRADE, LINE TIME-OUT ECOS
 eco=build/eco/final/rule_check_engine
 grade=build/flow-133m
-run_step signoff signoff run signoff/rule_check_engine.toml -j "$threads" "${record[@]}" &
-frozen_job=$!
-run_step eco_signoff signoff run signoff/rule_check_engine_eco.toml -j "$threads" "${record[@]}" &
-eco_job=$!
-run_step grade_signoff signoff run signoff/rule_check_engine_133m.toml -j "$threads" "${record[@]}" &
-grade_job=$!
-run_step timeout_117m_signoff signoff run signoff/rule_check_engine_timeout.toml -j "$threads" "${record[@]}" &
-timeout_117m_job=$!
-run_step timeout_133m_signoff signoff run signoff/rule_check_engine_133m_timeout.toml -j "$threads" "${record[@]}" &
-timeout_133m_job=$!
+run_signoffs() {
+  local entry
+  for entry in signoff:rule_check_engine eco_signoff:rule_check_engine_eco grade_signoff:rule_check_engine_133m \
+    timeout_117m_signoff:rule_check_engine_timeout timeout_133m_signoff:rule_check_engine_133m_timeout; do
+    while [ "$(jobs -rp | wc -l)" -ge "$slots" ]; do
+      wait -n
+    done
+    run_step "${entry%%:*}" signoff run "signoff/${entry#*:}.toml" -j "$threads" "${record[@]}" &
+  done
+  wait
+}
+run_signoffs &
+signoff_job=$!
 
 # OWN CHECKS OF THE RTL
 run_step tracker_budget make tracker-budget
@@ -96,7 +101,7 @@ run_step timeout_locked_bench signoff run signoff/rule_check_engine_timeout.toml
   --only lock,design,bench --out build/signoff-timeout-locked
 run_step tracker_budget_634 make tracker-budget-634
 
-wait "$frozen_job" "$eco_job" "$grade_job" "$timeout_117m_job" "$timeout_133m_job"
+wait "$signoff_job"
 
 for step in signoff floorplan clock_report scan_shift reset_x tracker_budget \
   eco_signoff eco_banned_cells eco_floorplan eco_clock_report eco_scan_shift eco_reset_x \
