@@ -7,44 +7,49 @@ uncertainty; hold is at the fast corner once the clock tree exists, and with
 ideal clocks before it. Cell area counts standard cells, without macros or
 fill.
 
-=============  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
-run            date        commit    stage        WNS (ns)  TNS (ns)  hold (ns)   overflow  DRC    area (um2)
-=============  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
-place-1        2026-12-20  eca43ee   placement    +0.880    0         -0.428 (i)  0         n/a    670,256 (s)
-route-1        2026-12-20  d2b302a   GDS          +1.370    0         +0.088      0         0 (r)  743,920
-release-1      2026-12-20  99ec8c7   sign-off     +0.711    0         +0.100      0         4      744,786
-release-2      2026-12-20  a662be2   sign-off     +0.982    0         +0.100      0         0      744,779
-release-3      2026-12-20  64e7110   sign-off     +0.982    0         +0.100      0         0      744,779
-bounds-1       2026-12-20  a01a9cf   placement    +0.686    0         -0.336 (i)  0         n/a    694,860 (s)
-grid-1         2026-12-20  6c66750   GDS (t)      +0.578    0         +0.096      0         0      748,514
-eco-1          2026-12-20  e40ce06   ECO, GDS     +0.877    0         +0.112      0         0      769,131
-release-4      2026-12-21  8810c5e   sign-off     +1.309    0         +0.072      0         0      802,845
-eco-2          2026-12-21  8810c5e   ECO, sign-   +1.190    0         +0.109      0         0      829,105
-                                        off
-spread-1       2026-12-21  ce1953c   global       +0.827    0         n/a         0         n/a    n/a
-                                        route
-release-5      2026-12-21  dc94019   sign-off     +1.045    0         +0.074      0         0      920,826
-eco-3          2026-12-21  dc94019   ECO, sign-   +0.916    0         +0.115      0         0      957,096
-                                        off
-release-6      2026-12-21  c2d6041   sign-off     +1.045    0         +0.074      0         0      920,826
-area-2         2026-12-21  42bdbef   placement    +0.874    0         -0.468 (i)  n/a       n/a    777,075 (s)
-release-7      2026-12-21  824dcd0   sign-off     +0.989    0         +0.068      0         0      877,402
-eco-4          2026-12-21  824dcd0   ECO, sign-   +0.872    0         +0.109      0         0      912,574
-                                        off
-release-8      2026-12-21  7148a4f   sign-off     +0.989    0         +0.068      0         0      877,402
-correlation-1  2026-12-21  824dcd0   timing (c)   +0.989    0         +0.068      n/a       n/a    877,402
-grade-1        2026-12-21  70fb9d4   GDS          -0.802    -1.260    +0.073      0         0 (r)  932,974
-grade-2        2026-12-21  70fb9d4   GDS          -0.910    -66.711   +0.074      0         0 (r)  942,330
-grade-3        2026-12-21  d58ecfc   GDS          +0.281    0         +0.091      0         0 (r)  921,198
-correlation-2  2026-12-21  58fd3a5   timing (c)   +0.279    0         +0.091      n/a       n/a    921,198
-release-9      2026-12-21  06d9132   sign-off     +0.989    0         +0.068      0         0      877,402
-release-9 ECO  2026-12-21  06d9132   sign-off     +0.872    0         +0.109      0         0      912,574
-release-9 133  2026-12-21  06d9132   sign-off     +0.279    0         +0.091      0         0      921,198
-eco-timeout-1  2026-12-21  0a89739   ECO (p),     +0.351    0         +0.083      0         0      916,179
-                                        sign-off
-eco-timeout-1  2026-12-21  0a89739   133 ECO (p)  +0.280    0         +0.065      0         0      924,713
-                                        sign-off
-=============  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
+================  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
+run               date        commit    stage        WNS (ns)  TNS (ns)  hold (ns)   overflow  DRC    area (um2)
+================  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
+place-1           2026-12-20  eca43ee   placement    +0.880    0         -0.428 (i)  0         n/a    670,256 (s)
+route-1           2026-12-20  d2b302a   GDS          +1.370    0         +0.088      0         0 (r)  743,920
+release-1         2026-12-20  99ec8c7   sign-off     +0.711    0         +0.100      0         4      744,786
+release-2         2026-12-20  a662be2   sign-off     +0.982    0         +0.100      0         0      744,779
+release-3         2026-12-20  64e7110   sign-off     +0.982    0         +0.100      0         0      744,779
+bounds-1          2026-12-20  a01a9cf   placement    +0.686    0         -0.336 (i)  0         n/a    694,860 (s)
+grid-1            2026-12-20  6c66750   GDS (t)      +0.578    0         +0.096      0         0      748,514
+eco-1             2026-12-20  e40ce06   ECO, GDS     +0.877    0         +0.112      0         0      769,131
+release-4         2026-12-21  8810c5e   sign-off     +1.309    0         +0.072      0         0      802,845
+eco-2             2026-12-21  8810c5e   ECO, sign-   +1.190    0         +0.109      0         0      829,105
+                                           off
+spread-1          2026-12-21  ce1953c   global       +0.827    0         n/a         0         n/a    n/a
+                                           route
+release-5         2026-12-21  dc94019   sign-off     +1.045    0         +0.074      0         0      920,826
+eco-3             2026-12-21  dc94019   ECO, sign-   +0.916    0         +0.115      0         0      957,096
+                                           off
+release-6         2026-12-21  c2d6041   sign-off     +1.045    0         +0.074      0         0      920,826
+area-2            2026-12-21  42bdbef   placement    +0.874    0         -0.468 (i)  n/a       n/a    777,075 (s)
+release-7         2026-12-21  824dcd0   sign-off     +0.989    0         +0.068      0         0      877,402
+eco-4             2026-12-21  824dcd0   ECO, sign-   +0.872    0         +0.109      0         0      912,574
+                                           off
+release-8         2026-12-21  7148a4f   sign-off     +0.989    0         +0.068      0         0      877,402
+correlation-1     2026-12-21  824dcd0   timing (c)   +0.989    0         +0.068      n/a       n/a    877,402
+grade-1           2026-12-21  70fb9d4   GDS          -0.802    -1.260    +0.073      0         0 (r)  932,974
+grade-2           2026-12-21  70fb9d4   GDS          -0.910    -66.711   +0.074      0         0 (r)  942,330
+grade-3           2026-12-21  d58ecfc   GDS          +0.281    0         +0.091      0         0 (r)  921,198
+correlation-2     2026-12-21  58fd3a5   timing (c)   +0.279    0         +0.091      n/a       n/a    921,198
+release-9         2026-12-21  06d9132   sign-off     +0.989    0         +0.068      0         0      877,402
+release-9 ECO     2026-12-21  06d9132   sign-off     +0.872    0         +0.109      0         0      912,574
+release-9 133     2026-12-21  06d9132   sign-off     +0.279    0         +0.091      0         0      921,198
+eco-timeout-1     2026-12-21  0a89739   ECO (p),     +0.351    0         +0.083      0         0      916,179
+                                           sign-off
+eco-timeout-1     2026-12-21  0a89739   133 ECO (p)  +0.280    0         +0.065      0         0      924,713
+                                           sign-off
+release-10        2026-12-21  54d941f   sign-off     +0.989    0         +0.068      0         0      877,402
+release-10 ECO    2026-12-21  54d941f   sign-off     +0.872    0         +0.109      0         0      912,574
+release-10 133    2026-12-21  54d941f   sign-off     +0.279    0         +0.091      0         0      921,198
+release-10 T117   2026-12-21  54d941f   sign-off     +0.351    0         +0.083      0         0      916,179
+release-10 T133   2026-12-21  54d941f   sign-off     +0.280    0         +0.065      0         0      924,713
+================  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
 
 (i) ideal clocks. (s) after scan swap, before placement repair. (r) the
 router's own checker; the kit's deck was first run in ``release-1``. (t) the
@@ -53,6 +58,8 @@ with the sign-off's inputs, on the frozen layout of ``release-7`` (with the
 flow's own inputs +1.216 and +0.075) and on the 133.3 MHz grade's layout of
 ``grade-3`` (with the flow's own inputs +0.281 and +0.091). (p) the sign-off
 command's logic, timing, layout and decks groups, on a working patch.
+In the rows of ``release-10``, T117 and T133 are the line time-out ECOs at
+117.6 and 133.3 MHz.
 
 Records
 -------
@@ -138,3 +145,6 @@ Records
   133.3 MHz grade's routed databases, with a working patch of the RTL alone; the sign-off's
   logic, timing, layout and decks groups and the own checks pass on both.
 - handoff-3 (``handoff-3.rst``): hand-off views of both line time-out ECO layouts.
+- release-10 (``release-10.rst``): release 1.4, SIGNOFF PASS of the three configurations of release
+  1.3 and both line time-out ECOs from a clean checkout, two of them run again after the kernel killed
+  them for want of memory.
