@@ -1258,8 +1258,9 @@ a sequence's last row, and the pixel input's budget at 7.50 ns.
      - New registers are scan flops stitched into the nearest chain of
        their clock, and LINE_TIMEOUT takes the AXI reset synchronously with
        no clock gate.
-     - scan shift simulation of both ECO netlists; patched bench, resets
-     - open
+     - scan shift through all eight chains of both ECO netlists and the
+       ``line_resets`` case (run ``release-10``)
+     - closed
    * - L5
      - The plan of the ECO did not name the banned cells, the timing repair,
        the hold of the new crossing from LINE_TIMEOUT to the core's copy, or
@@ -1270,8 +1271,9 @@ a sequence's last row, and the pixel input's budget at 7.50 ns.
        the ECO repairs setup and hold at the updated capacitance, the
        compares against ``T`` are registered a cycle ahead, and each ECO has
        its own sign-off configuration.
-     - banned-cell count and the sign-off of both ECO layouts
-     - open
+     - no banned cell and SIGNOFF PASS on both ECO layouts, setup +0.351 and
+       +0.280 ns (run ``release-10``)
+     - closed
    * - L6
      - A clamp applied at the load can compare one value of a metastable
        bit and store the other, so a load in the AXI reset window could give

@@ -395,6 +395,7 @@ its sets in ``build/handoff/timeout-117m`` and ``timeout-133m``, with the
 same files as the other sets (run ``handoff-3``). The ECO moved no macro,
 pin or port and kept the outline, so the LEF abstracts place the pins as
 before and a chip floorplan made for release 1.3 holds. The netlist, GDS,
-SPEF and Liberty differ. The revision draws 51.0 mW at the workload at
-117.6 MHz and 58.8 mW at 133.3 MHz (run ``eco-timeout-1``), 0.2 mW more than
-the layouts that it patches.
+SPEF and Liberty differ. The revision draws 50.5 mW at the workload at
+117.6 MHz, and 55.3 mW at 133.3 MHz with the 210 kHz camera's lines of 634
+and 635 cycles (run ``release-10``). With lines of 560 cycles the 133.3 MHz
+ECO drew 58.8 mW (run ``eco-timeout-1``), 0.2 mW more than the grade.
