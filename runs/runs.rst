@@ -49,6 +49,11 @@ release-10 ECO    2026-12-21  54d941f   sign-off     +0.872    0         +0.109 
 release-10 133    2026-12-21  54d941f   sign-off     +0.279    0         +0.091      0         0      921,198
 release-10 T117   2026-12-21  54d941f   sign-off     +0.351    0         +0.083      0         0      916,179
 release-10 T133   2026-12-21  54d941f   sign-off     +0.280    0         +0.065      0         0      924,713
+release-11        2026-12-22  c79661f   sign-off     +0.989    0         +0.068      0         0      877,402
+release-11 ECO    2026-12-22  c79661f   sign-off     +0.872    0         +0.109      0         0      912,574
+release-11 133    2026-12-22  c79661f   sign-off     +0.279    0         +0.091      0         0      921,198
+release-11 T117   2026-12-22  c79661f   sign-off     +0.351    0         +0.083      0         0      916,179
+release-11 T133   2026-12-22  c79661f   sign-off     +0.280    0         +0.065      0         0      924,713
 ================  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
 
 (i) ideal clocks. (s) after scan swap, before placement repair. (r) the
@@ -58,7 +63,7 @@ with the sign-off's inputs, on the frozen layout of ``release-7`` (with the
 flow's own inputs +1.216 and +0.075) and on the 133.3 MHz grade's layout of
 ``grade-3`` (with the flow's own inputs +0.281 and +0.091). (p) the sign-off
 command's logic, timing, layout and decks groups, on a working patch.
-In the rows of ``release-10``, T117 and T133 are the line time-out ECOs at
+In the rows of ``release-10`` and ``release-11``, T117 and T133 are the line time-out ECOs at
 117.6 and 133.3 MHz.
 
 Records
@@ -148,3 +153,5 @@ Records
 - release-10 (``release-10.rst``): release 1.4, SIGNOFF PASS of the three configurations of release
   1.3 and both line time-out ECOs from a clean checkout, two of them run again after the kernel killed
   them for want of memory.
+- release-11 (``release-11.rst``): release 1.4 again at commit c79661f, at most three sign-off runs at
+  a time, SIGNOFF PASS on all five configurations in one run with release-10's figures.
