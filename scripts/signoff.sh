@@ -2,9 +2,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# Each sign-off run takes up to 11 GB at its peak, in its DRC and LVS, so at
-# most three go side by side on a 47 GB machine. Five threads each keep them
-# within the cores.
+# A sign-off run holds 6 to 7 GB itself, and with five threads its DRC runs
+# several rule decks of 2 to 3 GB each side by side. Five runs at once ran
+# out of a 47 GB machine's memory, so at most three go side by side.
 threads=${SIGNOFF_THREADS:-5}
 slots=${SIGNOFF_SLOTS:-3}
 record=()
