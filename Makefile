@@ -15,6 +15,7 @@ include tools/dft.mk
 include flow/handoff.mk
 include eco/eco.mk
 include eco/timeout.mk
+include eco/tapeout.mk
 
 # SIMULATION
 bench:

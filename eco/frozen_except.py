@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -7,17 +8,23 @@ import sys
 def main():
     parser = argparse.ArgumentParser(description="Write the cells that an ECO log removed and the registers "
                                      "that it added into the except list of a sign-off configuration's [frozen].")
-    parser.add_argument("--log", required=True)
+    parser.add_argument("--log", required=True, action="append")
+    parser.add_argument("--pattern", action="append", default=[],
+                        help="a name with a wildcard that goes into the list as it is")
     parser.add_argument("--config", required=True)
     arguments = parser.parse_args()
 
     names = []
-    for line in open(arguments.log):
-        match = re.match(r"(Removed|Register|Clock buffer): (\S+)", line)
-        if match:
-            names.append(match.group(2).replace("\\", ""))
-    if not names:
-        sys.exit(f"frozen_except: {arguments.log} names no removed cell, new register or clock buffer")
+    for log in arguments.log:
+        found = 0
+        for line in open(log):
+            match = re.match(r"(Removed|Register|Clock buffer): (\S+)", line)
+            if match and not any(fnmatch.fnmatchcase(match.group(2), pattern) for pattern in arguments.pattern):
+                names.append(match.group(2).replace("\\", ""))
+                found += 1
+        if not found:
+            sys.exit(f"frozen_except: {log} names no removed cell, new register or clock buffer")
+    names += arguments.pattern
 
     text = open(arguments.config).read()
     frozen = re.search(r"^\[frozen\]\n.*?\n\n", text, re.M | re.S)
