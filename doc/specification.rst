@@ -1364,6 +1364,11 @@ judges marks with the larger of the loaded value and 560, taken from the
 loaded register, so that a load that goes metastable in the AXI reset window
 of Clocks and resets still gives a time-out of at least 560.
 
+The loaded copy is held in the pixel input, beside the mark logic that is
+its only reader, and the register file passes LINE_TIMEOUT to it as written.
+The frame mark then drives no wire across the core. In release 1.4 the copy
+was held in the register file, with the same timing at the ports.
+
 * A write takes effect at the next frame mark. A write in mid-frame changes
   the register at once and leaves the running frame's ``T`` as loaded.
 * A write during a drain changes neither the drain nor the sequence that
