@@ -14,7 +14,7 @@ set dbu [$block getDbUnitsPerMicron]
 # SPARE SETTINGS
 set SPARE_PITCH 150               ;# um between group points
 set SPARE_DENSE_UNITS {u_register_file u_pixel_input}
-set SPARE_MACRO_CLEARANCE 30      ;# um from a macro's edge to a group point
+set SPARE_MACRO_CLEARANCE 15      ;# um from a macro's edge to a group point, the halo and a little
 set SPARE_TIE sg13g2_tielo
 set SPARE_FANOUT 8                ;# the Liberty fanout limit, for ties and clock leaves
 set SPARE_LEAF_REACH 60           ;# um from a leaf's buffer, as the line time-out ECO
@@ -52,7 +52,8 @@ global_route -start_incremental
 # Points of a square grid over the core, and of a grid twice as fine over the
 # register file and the pixel input, where functional changes to the block
 # land, as the line time-out revision did. None lies on a macro or close
-# beside it. A unit's box holds the middle 90% of its cells in each axis.
+# beside it. A unit's box holds the middle 90% of its cells in each axis,
+# and the fine grid reaches half a pitch beyond it.
 proc unit_box {unit} {
   set xs {}
   set ys {}
@@ -88,6 +89,50 @@ foreach inst [$block getInsts] {
     lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+# A point of the fine grid beside a macro moves out of its clearance by up to
+# half a step, so that channels narrower than the grid, such as the one
+# between the PT SRAM and the row buffer below it, still get groups.
+proc on_macro {x y} {
+  foreach box $::macros {
+    if {[inside $x $y $box $::clearance]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc free_point {x y} {
+  if {![on_macro $x $y]} {
+    return [list $x $y]
+  }
+  set best ""
+  foreach box $::macros {
+    if {![inside $x $y $box $::clearance]} {
+      continue
+    }
+    lassign $box x0 y0 x1 y1
+    foreach {nx ny} [list $x [expr {$y0 - $::clearance - 1}] $x [expr {$y1 + $::clearance + 1}] \
+        [expr {$x0 - $::clearance - 1}] $y [expr {$x1 + $::clearance + 1}] $y] {
+      set move [expr {abs($nx - $x) + abs($ny - $y)}]
+      if {$move <= $::step / 2 && ![on_macro $nx $ny] && ($best eq "" || $move < [lindex $best 2])} {
+        set best [list $nx $ny $move]
+      }
+    }
+  }
+  lrange $best 0 1
+}
+
+proc crowded {point points} {
+  lassign $point x y
+  foreach other $points {
+    lassign $other ox oy
+    if {abs($ox - $x) + abs($oy - $y) < $::step / 2} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set dense {}
 foreach unit $SPARE_DENSE_UNITS {
   lappend dense [unit_box $unit]
@@ -101,20 +146,18 @@ for {set i 0} {[$core xMin] + ($i + 1) * $step < [$core xMax]} {incr i} {
     set coarse [expr {$i % 2 == 0 && $j % 2 == 0}]
     set fine 0
     foreach box $dense {
-      set fine [expr {$fine || [inside $x $y $box]}]
+      set fine [expr {$fine || [inside $x $y $box $step]}]
     }
     if {!$coarse && !$fine} {
       continue
     }
-    set free 1
-    foreach box $macros {
-      if {[inside $x $y $box $clearance]} {
-        set free 0
-        break
-      }
+    if {$fine} {
+      set point [free_point $x $y]
+    } else {
+      set point [expr {[on_macro $x $y] ? "" : [list $x $y]}]
     }
-    if {$free} {
-      lappend points [list $x $y]
+    if {$point ne "" && ![crowded $point $points]} {
+      lappend points $point
       incr dense_count [expr {!$coarse}]
     }
   }

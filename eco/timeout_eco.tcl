@@ -306,6 +306,28 @@ foreach inst $new_insts {
   }
   dict set neighbours $inst $near
 }
+# A new cell of a unit is also drawn to the middle of that unit's cells,
+# with the weight of all its nets together. Without that pull the pixel
+# input's time-out copy settled halfway to the register file that feeds it,
+# and the frame mark's wire to the copy's enables cost the frame counter's
+# path as much as the copy held in the register file had.
+set unit_sums {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start [$inst getName]] && [regexp {^(u_[a-z_]+)\.} [$inst getName] -> unit]} {
+    lassign [center $inst] x y
+    if {![dict exists $unit_sums $unit]} {
+      dict set unit_sums $unit {0 0 0}
+    }
+    lassign [dict get $unit_sums $unit] sx sy count
+    dict set unit_sums $unit [list [expr {$sx + $x}] [expr {$sy + $y}] [incr count]]
+  }
+}
+set unit_centers {}
+dict for {unit sums} $unit_sums {
+  lassign $sums sx sy count
+  dict set unit_centers $unit [list [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+
 set places {}
 for {set round 0} {$round < $TIMEOUT_PLACE_ROUNDS} {incr round} {
   foreach inst $new_insts {
@@ -325,6 +347,12 @@ for {set round 0} {$round < $TIMEOUT_PLACE_ROUNDS} {incr round} {
         lappend xs $x
         lappend ys $y
       }
+    }
+    if {[llength $xs] > 0 && [regexp {^(u_[a-z_]+)\.} [$inst getName] -> unit] && [dict exists $unit_centers $unit]} {
+      lassign [dict get $unit_centers $unit] x y
+      set count [llength $xs]
+      lappend xs {*}[lrepeat $count $x]
+      lappend ys {*}[lrepeat $count $y]
     }
     if {[llength $xs] > 0} {
       dict set places $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
