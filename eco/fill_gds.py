@@ -112,7 +112,7 @@ for size in TILES:
     pitch = um(size + TILE_SPACE)
     remaining = pya.Region()
     top_cell.fill_region(room, tile_cell.cell_index(), tile_box, pya.Vector(pitch, 0), pya.Vector(0, pitch),
-                    None, remaining, pya.Vector(um(TILE_SPACE), um(TILE_SPACE)), None)
+                         None, remaining, pya.Vector(um(TILE_SPACE), um(TILE_SPACE)), None)
     room = remaining
     grid = um(GRID)
     tiles = top_cell.shapes(activ_fill)
@@ -139,9 +139,9 @@ activ.merge()
 drawn_area = activ.area() * dbu * dbu
 
 macros = pya.Region()
-for polygon in outlines.each():
-    if polygon.area() * dbu * dbu > MACRO_AREA:
-        macros.insert(polygon)
+for instance in top_cell.each_inst():
+    if instance.bbox().area() * dbu * dbu > MACRO_AREA:
+        macros.insert(instance.bbox())
 margin_zone = die - die.sized(-um(ZONE_MARGIN))
 halo_zone = macros.sized(um(ZONE_HALO)) - margin_zone
 zones = {
