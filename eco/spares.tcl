@@ -20,9 +20,10 @@ set SPARE_FANOUT 8                ;# the Liberty fanout limit, for ties and cloc
 set SPARE_LEAF_REACH 60           ;# um from a leaf's buffer, as the line time-out ECO
 set SPARE_CLOCKS {clk s_axi_aclk}     ;# ports of the clocks clk and axi_clk
 set SPARE_AXI_REACH 150           ;# um from a group point to an axi_clk leaf
-set SPARE_PARENT_REACH 250        ;# um from a new leaf to its parent
+set SPARE_PARENT_REACH 150        ;# um from a new leaf to its parent
 set SPARE_AXI_EXTRA 4             ;# more flops in a group near an axi_clk leaf
 set SPARE_HOLD_MARGIN 0.05        ;# ns, as the line time-out ECO
+set SPARE_LIMIT_MARGIN 15         ;# percent of the slew and capacitance limits kept for fill
 set SPARE_GROUP {
   sg13g2_nand2_1 3  sg13g2_a22oi_1 3  sg13g2_nor2_1 2  sg13g2_inv_2 2
   sg13g2_o21ai_1 2  sg13g2_nor2b_1 2  sg13g2_a21oi_1 2  sg13g2_and2_1 2
@@ -352,7 +353,9 @@ check_placement
 # CLOCK PINS OF THE SPARE FLOPS
 # A spare flop takes the nearest leaf of its clock within reach that has room
 # under the fanout limit, else a new leaf buffer like its siblings on the
-# nearest parent net with room. Both flops of a group then share that leaf.
+# nearest parent net with room within reach. Only the flops of its own group
+# share a new leaf: a new leaf that took flops of three groups 150 um apart
+# gave them 149 ps of clock slew at the typical corner, against 150.
 set touched {}
 set clock_buffers {}
 proc new_leaf {inst port} {
@@ -380,7 +383,6 @@ proc new_leaf {inst port} {
   $buffer setPlacementStatus PLACED
   lappend ::clock_buffers $buffer
   dict set ::touched [$parent getName] 1
-  dict set ::leaves $leaf $port
   puts [format "Clock buffer: %s on %s, %.0f um from its driver, for %s" [$buffer getName] [$parent getName] \
     [expr {[driver_distance $inst $parent] / double($::dbu)}] [$inst getName]]
   return $leaf
@@ -388,14 +390,19 @@ proc new_leaf {inst port} {
 
 set domains {}
 set unclocked 0
+set group_leaves {}
 foreach flop $flops {
   lassign $flop inst port
+  regexp {^(spare_\d+)_} [$inst getName] -> group
   set leaf [nearest_net $inst [port_leaves $port] [expr {$SPARE_LEAF_REACH * $dbu}]]
-  if {$leaf eq ""} {
-    set leaf [new_leaf $inst $port]
+  if {$leaf eq "" && [dict exists $group_leaves $group $port]} {
+    set leaf [dict get $group_leaves $group $port]
   }
   if {$leaf eq ""} {
-    set leaf [nearest_net $inst [port_leaves $port] [expr {$SPARE_PARENT_REACH * $dbu}]]
+    set leaf [new_leaf $inst $port]
+    if {$leaf ne ""} {
+      dict set group_leaves $group $port $leaf
+    }
   }
   if {$leaf eq ""} {
     puts "Spares: no leaf or parent of $port with room near [$inst getName], removed"
@@ -409,7 +416,7 @@ foreach flop $flops {
   }
   [$inst findITerm CLK] connect $leaf
   dict set touched [$leaf getName] 1
-  dict incr domains [dict get $leaves $leaf]
+  dict incr domains $port
 }
 # A tie left without loads goes too.
 foreach net $tie_nets {
@@ -436,6 +443,35 @@ if {[llength $clock_buffers] > 0} {
 # Repair must not size, move or remove a spare.
 foreach object [concat $spares $ties $tie_nets $clock_buffers] {
   $object setDoNotTouch 1
+}
+# ROOM FOR THE FILL
+# Fill comes later and adds capacitance that the sign-off's extraction leaves
+# out, so slew and capacitance are held a margin under their limits on the
+# extracted routes. With the fill taken as grounded, two long LINE_TIMEOUT
+# nets to the pixel input had reached 0.31 pF against 0.30.
+set present {}
+foreach inst [$block getInsts] {
+  dict set present [$inst getName] 1
+}
+repair_design -cap_margin $SPARE_LIMIT_MARGIN -slew_margin $SPARE_LIMIT_MARGIN
+set margin_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $present [$inst getName]]} {
+    lappend margin_buffers $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+puts "Limits margin: [llength $margin_buffers] cells added for $SPARE_LIMIT_MARGIN% of room under slew and capacitance limits"
+if {[llength $margin_buffers] > 0} {
+  set locked [lock_start]
+  detailed_placement
+  unlock $locked
+  check_placement
 }
 write_db $results/placed.odb
 

@@ -291,7 +291,17 @@ def check(args):
             problems.append(f"scan chain {index}: {len(strangers)} flops not on {wanted}, such as {strangers[0]}")
         if re.search(r"reset_sync\.first_stage", chain[-1]):
             problems.append(f"scan chain {index}: ends on {chain[-1]}")
-    missing = scan_flops - seen
+    # Spare flops hold a constant and stay out of the chains, with their scan
+    # pins tied low.
+    spares = {name for name in scan_flops if args.spares and name.startswith(args.spares)}
+    for flop in sorted(spares & seen):
+        problems.append(f"spare flop {flop} is on a scan chain")
+    for flop in sorted(spares):
+        for pin in ("SCE", "SCD"):
+            driver = drivers.get(pin_nets.get((flop, pin)), ("", ""))[0]
+            if not placed["components"].get(driver, ("",))[0].startswith("sg13g2_tielo"):
+                problems.append(f"spare flop {flop}: {pin} is not tied low")
+    missing = scan_flops - seen - spares
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
     plain = [name for name, c in placed["components"].items() if re.match(r"sg13g2_df", c[0])]
@@ -304,7 +314,8 @@ def check(args):
         problems.append(f"signal routing layers {layers[0]} to {layers[1]}, expected Metal1 to Metal5")
 
     print(f"core {core_width:.1f} x {core_height:.1f} um, aspect {aspect:.2f}, utilization {utilization:.1f}%, "
-          f"{len(boxes)} macros, {len(seen)} scan flops on {chains} chains")
+          f"{len(boxes)} macros, {len(seen)} scan flops on {chains} chains"
+          + (f", {len(spares)} spare flops off them" if args.spares else ""))
     return problems
 
 
@@ -313,6 +324,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--floorplan", help="DEF at the floorplan, for utilization")
+    parser.add_argument("--spares", help="name prefix of spare flops, which must stay off the chains")
     problems = check(parser.parse_args())
     listed = pending_keys()
     failures = 0

@@ -142,6 +142,7 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build/scan_shift"))
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spares", help="name prefix of spare flops, which must stay off the chains")
     args = parser.parse_args()
     os.makedirs(args.build, exist_ok=True)
     started = time.time()
@@ -157,6 +158,15 @@ def main():
         print(f"trace: chain {index} holds {len(order)} flops, {ends}{note}")
         trace_ok = trace_ok and not problem
     print(f"trace: {flops} scan flops in the netlist, {sum(traced)} on chains")
+    if args.spares:
+        # Spare flops hold a constant and stay off the chains.
+        spares = {name for cell, name, _ in cells if SCAN_FLOP.fullmatch(cell) and name.startswith(args.spares)}
+        chained = spares & {flop for order, _, _ in chains for flop in order}
+        if chained:
+            print(f"trace: {len(chained)} spare flops on a chain, such as {sorted(chained)[0]}")
+            trace_ok = False
+        flops -= len(spares)
+        print(f"trace: {len(spares)} spare flops left out of the count")
     trace_ok = trace_ok and sum(traced) == flops
 
     if args.log == "trace":
