@@ -51,7 +51,7 @@ area-report: $(FLOORPLAN_DIR)/floorplan.odb
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
-signoff: gds eco grade-133m-gds eco-timeout
+signoff: gds eco grade-133m-gds tapeout
 	bash scripts/signoff.sh
 
 signoff-early: place

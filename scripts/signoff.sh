@@ -42,7 +42,7 @@ report_step() {
   tail -n 12 "$log_dir/$name.log"
 }
 
-# SIGN-OFF COMMAND, FROZEN DESIGN, KIT-UPDATE ECO, 133.3 MHZ GRADE, LINE TIME-OUT ECOS
+# SIGN-OFF COMMAND, FROZEN DESIGN, KIT-UPDATE ECO, 133.3 MHZ GRADE, TAPE-OUT DATABASES
 eco=build/eco/final/rule_check_engine
 grade=build/flow-133m
 run_signoffs() {
@@ -53,6 +53,14 @@ run_signoffs() {
       wait -n
     done
     run_step "${entry%%:*}" signoff run "signoff/${entry#*:}.toml" -j "$threads" "${record[@]}" &
+  done
+  # The density rules on the tape-out databases, in runs of their own
+  for entry in 117m:rule_check_engine_timeout_density 133m:rule_check_engine_133m_timeout_density; do
+    while [ "$(jobs -rp | wc -l)" -ge "$slots" ]; do
+      wait -n
+    done
+    run_step "timeout_${entry%%:*}_density" signoff run "signoff/${entry#*:}.toml" --only drc -j "$threads" \
+      --out "build/signoff-density-${entry%%:*}" &
   done
   wait
 }
@@ -87,14 +95,15 @@ run_step grade_scan_shift python3 scripts/scan_shift.py $grade/final/rule_check_
   --build build/scan-shift-133m --log $grade/place/place.log
 run_step grade_reset_x bash tools/reset_x.sh $grade/final/rule_check_engine.v "$(realpath build)/reset-x-133m"
 
-# OWN CHECKS OF THE LINE TIME-OUT ECOS
+# OWN CHECKS OF THE TAPE-OUT DATABASES
+# The line time-out ECOs with spares and fill, and the fill's timing
 for grade_name in 117m 133m; do
-  for check in check_outline check_floorplan banned_cells clock_report scan_shift reset_x; do
-    run_step timeout_${grade_name}_$check make timeout-$grade_name-$check
+  for check in check_outline check_floorplan banned_cells clock_report scan_shift reset_x fill_timing; do
+    run_step timeout_${grade_name}_$check make tapeout-$grade_name-$check
   done
 done
 run_step timeout_133m_sram_window make grade-133m-sram_window \
-  SRAM_WINDOW_DB=build/line-timeout/eco-133m/final/rule_check_engine.odb
+  SRAM_WINDOW_DB=build/line-timeout/tapeout-133m/final/rule_check_engine.odb
 
 # REVISED BENCH ON THE FROZEN BENCH'S RUNS
 run_step timeout_locked_bench signoff run signoff/rule_check_engine_timeout.toml -D design=design_timeout_locked.json \
@@ -106,11 +115,11 @@ wait "$signoff_job"
 for step in signoff floorplan clock_report scan_shift reset_x tracker_budget \
   eco_signoff eco_banned_cells eco_floorplan eco_clock_report eco_scan_shift eco_reset_x \
   grade_signoff grade_banned_cells grade_floorplan grade_outline grade_clock_report grade_sram_window grade_scan_shift \
-  grade_reset_x timeout_117m_signoff timeout_133m_signoff \
+  grade_reset_x timeout_117m_signoff timeout_133m_signoff timeout_117m_density timeout_133m_density \
   timeout_117m_check_outline timeout_117m_check_floorplan timeout_117m_banned_cells timeout_117m_clock_report \
-  timeout_117m_scan_shift timeout_117m_reset_x timeout_133m_check_outline timeout_133m_check_floorplan \
-  timeout_133m_banned_cells timeout_133m_clock_report timeout_133m_sram_window timeout_133m_scan_shift \
-  timeout_133m_reset_x timeout_locked_bench tracker_budget_634; do
+  timeout_117m_scan_shift timeout_117m_reset_x timeout_117m_fill_timing timeout_133m_check_outline \
+  timeout_133m_check_floorplan timeout_133m_banned_cells timeout_133m_clock_report timeout_133m_sram_window \
+  timeout_133m_scan_shift timeout_133m_reset_x timeout_133m_fill_timing timeout_locked_bench tracker_budget_634; do
   report_step "$step"
 done
 

@@ -14,8 +14,8 @@ design = "design_timeout.json"
 
 [files]
 synth = "build/line-timeout/synth-117m/rule_check_engine.v"
-def = "build/line-timeout/eco-117m/final/rule_check_engine.def"
-gds = "build/line-timeout/eco-117m/final/rule_check_engine.gds"
+def = "build/line-timeout/tapeout-117m/final/rule_check_engine.def"
+gds = "build/line-timeout/tapeout-117m/final/rule_check_engine.gds"
 
 # CORNERS AT THE UPDATED CAPACITANCE
 # The kit update's extraction rules, written by make eco_kit: 12% more
@@ -40,45 +40,52 @@ rc = "min"
 rcx = "build/eco/kit/rcx_patterns_min.rules"
 
 # FROZEN DATABASE
+# The tape-out database: the line time-out patch, then spare cells and fill.
 # The patch adds the new cones and registers and removes the old cones. Ports,
 # pins, macros, outline and every other cell's place stay as routed, and the
 # clock tree keeps its cells and places. Logic and netlist change with the
 # function. The except list names the cells that the patch removed and the
-# registers that it added, and is written from the ECO's log by make
-# timeout-frozen-except.
+# registers that it added, from the ECO's log, and every cell of the spare
+# stage by its prefix: spare flops join the clock tree on new leaf buffers.
+# make tapeout-frozen-except writes it.
 [frozen]
 start = "build/eco/route/eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the patch removes the gates of the old cones with their repair buffers, and the new registers join the clock tree"
+reason = "the patch removes the gates of the old cones with their repair buffers, and the new registers and the spare flops join the clock tree"
 except = ["clkbuf_timeout_0", "clkbuf_timeout_1", "clkbuf_timeout_2", "clkbuf_timeout_3",
-  "clkbuf_timeout_4", "clkbuf_timeout_5", "clkbuf_timeout_6", "clkbuf_timeout_7", "hold15327",
-  "hold15331", "hold15335", "hold15338", "hold15340", "hold15355", "hold15375", "hold16524",
-  "hold16525", "hold16677", "hold16678", "hold16680", "hold16683", "hold16691", "hold16701",
-  "hold16704", "hold16725", "hold16733", "hold16735", "hold16810", "hold17312", "hold17340",
-  "hold17348", "hold17361", "hold17379", "hold17408", "hold17409", "hold17477", "hold17570",
-  "hold17623", "hold17651", "hold18043", "input10705", "rebuffer10324", "rebuffer10360",
-  "rebuffer3810", "rebuffer3820", "rebuffer6033", "rebuffer6634", "rebuffer6635", "rebuffer6805",
-  "rebuffer6962", "rebuffer6963", "rebuffer9422", "rebuffer9423", "rebuffer9424", "remap14868",
-  "u_pixel_input._127_", "u_pixel_input._130_", "u_pixel_input._133_", "u_pixel_input._134_",
-  "u_pixel_input._135_", "u_pixel_input._136_", "u_pixel_input._137_", "u_pixel_input._138_",
-  "u_pixel_input._140_", "u_pixel_input._141_", "u_pixel_input._142_", "u_pixel_input._143_",
-  "u_pixel_input._144_", "u_pixel_input._145_", "u_pixel_input._146_", "u_pixel_input._147_",
-  "u_pixel_input._148_", "u_pixel_input._150_", "u_pixel_input._151_", "u_pixel_input._152_",
-  "u_pixel_input._153_", "u_pixel_input._154_", "u_pixel_input._155_", "u_pixel_input._156_",
-  "u_pixel_input._157_", "u_pixel_input._158_", "u_pixel_input._159_", "u_pixel_input._160_",
-  "u_pixel_input._161_", "u_pixel_input._162_", "u_pixel_input._163_", "u_pixel_input._164_",
-  "u_pixel_input._165_", "u_pixel_input._166_", "u_pixel_input._167_", "u_pixel_input._168_",
-  "u_pixel_input._177_", "u_pixel_input._178_", "u_pixel_input._180_", "u_pixel_input._181_",
-  "u_pixel_input._183_", "u_pixel_input._184_", "u_pixel_input._185_", "u_pixel_input._187_",
-  "u_pixel_input._189_", "u_pixel_input._191_", "u_pixel_input._193_", "u_pixel_input._195_",
-  "u_pixel_input._196_", "u_pixel_input._197_", "u_pixel_input._199_", "u_pixel_input._201_",
-  "u_pixel_input._211_", "u_pixel_input._212_", "u_pixel_input._213_", "u_pixel_input._215_",
-  "u_pixel_input._216_", "u_pixel_input._218_", "u_pixel_input._219_", "u_pixel_input._221_",
-  "u_pixel_input._223_", "u_pixel_input._225_", "u_pixel_input._227_", "u_pixel_input._229_",
-  "u_pixel_input._230_", "u_pixel_input._231_", "u_pixel_input._232_", "u_pixel_input._233_",
-  "u_pixel_input._234_", "u_pixel_input._235_", "u_pixel_input._236_", "u_pixel_input._237_",
-  "u_pixel_input._238_", "u_pixel_input._239_", "u_pixel_input._240_", "u_pixel_input._241_",
-  "u_pixel_input._242_", "u_pixel_input.period_last$_DFF_PP0_",
+  "clkbuf_timeout_4", "hold15327", "hold15331", "hold15335", "hold15338", "hold15340", "hold15355",
+  "hold15375", "hold16524", "hold16525", "hold16677", "hold16678", "hold16680", "hold16683",
+  "hold16691", "hold16701", "hold16704", "hold16725", "hold16733", "hold16735", "hold16810",
+  "hold17312", "hold17340", "hold17348", "hold17361", "hold17379", "hold17408", "hold17409",
+  "hold17477", "hold17570", "hold17623", "hold17651", "hold18043", "input10705", "rebuffer10324",
+  "rebuffer10360", "rebuffer3810", "rebuffer3820", "rebuffer6033", "rebuffer6634", "rebuffer6635",
+  "rebuffer6805", "rebuffer6962", "rebuffer6963", "rebuffer9422", "rebuffer9423", "rebuffer9424",
+  "remap14868", "spare*", "u_pixel_input._127_", "u_pixel_input._130_", "u_pixel_input._133_",
+  "u_pixel_input._134_", "u_pixel_input._135_", "u_pixel_input._136_", "u_pixel_input._137_",
+  "u_pixel_input._138_", "u_pixel_input._140_", "u_pixel_input._141_", "u_pixel_input._142_",
+  "u_pixel_input._143_", "u_pixel_input._144_", "u_pixel_input._145_", "u_pixel_input._146_",
+  "u_pixel_input._147_", "u_pixel_input._148_", "u_pixel_input._150_", "u_pixel_input._151_",
+  "u_pixel_input._152_", "u_pixel_input._153_", "u_pixel_input._154_", "u_pixel_input._155_",
+  "u_pixel_input._156_", "u_pixel_input._157_", "u_pixel_input._158_", "u_pixel_input._159_",
+  "u_pixel_input._160_", "u_pixel_input._161_", "u_pixel_input._162_", "u_pixel_input._163_",
+  "u_pixel_input._164_", "u_pixel_input._165_", "u_pixel_input._166_", "u_pixel_input._167_",
+  "u_pixel_input._168_", "u_pixel_input._177_", "u_pixel_input._178_", "u_pixel_input._180_",
+  "u_pixel_input._181_", "u_pixel_input._183_", "u_pixel_input._184_", "u_pixel_input._185_",
+  "u_pixel_input._187_", "u_pixel_input._189_", "u_pixel_input._191_", "u_pixel_input._193_",
+  "u_pixel_input._195_", "u_pixel_input._196_", "u_pixel_input._197_", "u_pixel_input._199_",
+  "u_pixel_input._201_", "u_pixel_input._211_", "u_pixel_input._212_", "u_pixel_input._213_",
+  "u_pixel_input._215_", "u_pixel_input._216_", "u_pixel_input._218_", "u_pixel_input._219_",
+  "u_pixel_input._221_", "u_pixel_input._223_", "u_pixel_input._225_", "u_pixel_input._227_",
+  "u_pixel_input._229_", "u_pixel_input._230_", "u_pixel_input._231_", "u_pixel_input._232_",
+  "u_pixel_input._233_", "u_pixel_input._234_", "u_pixel_input._235_", "u_pixel_input._236_",
+  "u_pixel_input._237_", "u_pixel_input._238_", "u_pixel_input._239_", "u_pixel_input._240_",
+  "u_pixel_input._241_", "u_pixel_input._242_", "u_pixel_input.frame_timeout[0]$_DFFE_PP0P_",
+  "u_pixel_input.frame_timeout[10]$_DFFE_PP0P_", "u_pixel_input.frame_timeout[11]$_DFFE_PP0P_",
+  "u_pixel_input.frame_timeout[1]$_DFFE_PP0P_", "u_pixel_input.frame_timeout[2]$_DFFE_PP0P_",
+  "u_pixel_input.frame_timeout[3]$_DFFE_PP0P_", "u_pixel_input.frame_timeout[4]$_DFFE_PP1P_",
+  "u_pixel_input.frame_timeout[5]$_DFFE_PP1P_", "u_pixel_input.frame_timeout[6]$_DFFE_PP0P_",
+  "u_pixel_input.frame_timeout[7]$_DFFE_PP0P_", "u_pixel_input.frame_timeout[8]$_DFFE_PP0P_",
+  "u_pixel_input.frame_timeout[9]$_DFFE_PP1P_", "u_pixel_input.period_last$_DFF_PP0_",
   "u_pixel_input.period_open$_DFF_PP1_", "u_pixel_input.since_mark[10]$_DFFE_PP1P_",
   "u_pixel_input.since_mark[11]$_DFFE_PP1P_", "u_pixel_input.since_mark[12]$_DFFE_PP1P_",
   "u_register_file._1854_", "u_register_file._1855_", "u_register_file._1879_",
@@ -113,12 +120,6 @@ except = ["clkbuf_timeout_0", "clkbuf_timeout_1", "clkbuf_timeout_2", "clkbuf_ti
   "u_register_file._2058_", "u_register_file._2059_", "u_register_file._2061_",
   "u_register_file._2062_", "u_register_file._2063_", "u_register_file._2064_",
   "u_register_file._2067_", "u_register_file._2069_", "u_register_file._2070_",
-  "u_register_file.frame_timeout[0]$_DFFE_PP0P_", "u_register_file.frame_timeout[10]$_DFFE_PP0P_",
-  "u_register_file.frame_timeout[11]$_DFFE_PP0P_", "u_register_file.frame_timeout[1]$_DFFE_PP0P_",
-  "u_register_file.frame_timeout[2]$_DFFE_PP0P_", "u_register_file.frame_timeout[3]$_DFFE_PP0P_",
-  "u_register_file.frame_timeout[4]$_DFFE_PP1P_", "u_register_file.frame_timeout[5]$_DFFE_PP1P_",
-  "u_register_file.frame_timeout[6]$_DFFE_PP0P_", "u_register_file.frame_timeout[7]$_DFFE_PP0P_",
-  "u_register_file.frame_timeout[8]$_DFFE_PP0P_", "u_register_file.frame_timeout[9]$_DFFE_PP1P_",
   "u_register_file.line_timeout[0]$_DFFE_PP_", "u_register_file.line_timeout[10]$_DFFE_PP_",
   "u_register_file.line_timeout[11]$_DFFE_PP_", "u_register_file.line_timeout[1]$_DFFE_PP_",
   "u_register_file.line_timeout[2]$_DFFE_PP_", "u_register_file.line_timeout[3]$_DFFE_PP_",
@@ -189,9 +190,17 @@ what = "unread_input"
 names = ["s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wstrb[2]"]
 reason = "no register has a field in write-data bits 12 to 30; bit 31 is the counter clear of CLEAR"
 
+# DENSITY
+# The kit's density rules stay off here for one reason only: TopMetal2
+# belongs to the chip, and its global density rule (TM2.c) fails on any
+# block. Run density-2 has them on for this database, with its own
+# configuration (signoff/rule_check_engine_timeout_density.toml).
+
 # ECO TARGETS
-# Every mode meets the grade's timing at the updated capacitance, and the
-# patch costs at most 1% of the start's cell area (912,574 um2).
+# Every mode meets the grade's timing at the updated capacitance. The patch
+# costs at most 1% of the start's cell area (912,574 um2), and the spare
+# stage at most 100,000 um2 more, its budget in the plan of the tape-out
+# databases.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.0
@@ -202,4 +211,4 @@ min = 0.0
 
 [[goal]]
 figure = "cell_area_um2"
-max = 921699
+max = 1021699
