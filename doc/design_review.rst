@@ -1316,3 +1316,237 @@ a sequence's last row, and the pixel input's budget at 7.50 ns.
      - The specification states that these times move by up to ``T - 560``.
      - the specification
      - closed
+
+Review of the tape-out databases
+--------------------------------
+
+The plan of the tape-out databases (the note Tape-out databases) was
+reviewed before its stage scripts were written, by one reviewer who had no
+part in it and got only the requirements, the specification, the
+kit-update note and the plan. The reviewer worked through eight cases: a
+spare flop at a full clock leaf, the spares' tie cells, fill beside clock
+nets, SRAM pins and the worst paths, TopMetal1 fill and IR drop, fill
+against the routing trace and LVS, Activ fill where no device layer may lie
+over a cell, the window rules at the die's edges and over the SRAM strips,
+and a later metal-only ECO through the fill. The findings follow, with what
+was done and the run that shows it. Runs ``tapeout-1`` and ``density-2``
+hold the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 16 10
+
+   * -
+     - finding
+     - severity
+     - fix or reason for none
+     - covered by
+     - status
+   * - T1
+     - Activ cannot reach 35% of the die with fill drawn only outside cells;
+       decap cells in place of fillers were proposed.
+     - high
+     - The reviewer's estimate of the cells' Activ was low: without fill
+       the layouts hold 33.6% to 33.9% (run ``density-1``). Activ tiles of
+       5, 2 and 1 um outside every cell and macro, in the core margin, the
+       macro halos and the channels, add about 2.8 points. No decap cell
+       is used.
+     - run ``density-2`` (AFil.g and the window rules)
+     - see run
+   * - T2
+     - TopMetal1 tiles of 5 um with 4.9 um to the stripes do not fit
+       between the grid's stripes.
+     - high
+     - TopMetal1 fill keeps the kit's 3.0 um (TM1Fil.c) to the stripes, in
+       10 x 10 um tiles.
+     - run ``density-2`` (TM1.c)
+     - see run
+   * - T3
+     - Metal1 tiles of 2 um with 1.0 um to wires do not fit between the
+       rails over filler cells.
+     - high
+     - Metal1 to Metal5 take tiles down to 1 um wide and keep 0.6 um
+       (Metal1 to Metal3) or 1.0 um (Metal4, Metal5) to wires, against
+       MFil.c's 0.42 um. The densities were measured before the stage was
+       accepted.
+     - run ``density-2``
+     - see run
+   * - T4
+     - How the density rules are signed off was not said, and the kit's
+       TopMetal2 rule fails on any block.
+     - high
+     - The line time-out configurations keep the density deck off and say
+       why. A configuration of its own for each grade includes them and
+       switches it on (``make tapeout-density``); every rule but TM2.c must
+       pass there. The integration notes give TopMetal2 and the block's
+       edge to the chip.
+     - run ``density-2``
+     - see run
+   * - T5
+     - New leaf buffers for spare flops change the clock tree, may land on
+       full parents, and shift the 133.3 MHz SRAM windows.
+     - high
+     - Every cell of the spare stage is named ``spare_*`` and the frozen
+       table excepts that prefix. A new leaf takes a parent with room
+       within 150 um, or the flop is removed and counted. Only the flops
+       of one group share a new leaf. Hold is repaired to 0.05 ns where
+       the new leaves cost it.
+     - sign-off ``frozen`` and ``clocks``; ``make
+       grade-133m-sram_window`` on the tape-out database
+     - closed
+   * - T6
+     - No configuration or own checks were named for the tape-out
+       databases.
+     - high
+     - The two line time-out configurations now sign off the tape-out
+       databases; ``make tapeout-checks`` runs the own checks on them.
+     - release run
+     - closed
+   * - T7
+     - Filler cells were not placed again after the spares.
+     - high
+     - A filler stage (the ECO's finishing script) runs between spares and
+       fill.
+     - sign-off ``placement``, ``drc``, ``lvs``
+     - closed
+   * - T8
+     - The equivalence checks meet registers that neither the netlist nor
+       the RTL has.
+     - high
+     - Tried on the first spare database before any other stage: ``equiv``
+       and ``rtl`` passed with the spare flops in. A spare held in reset
+       with an open output drives nothing that is compared.
+     - sign-off ``equiv``, ``rtl``
+     - closed
+   * - T9
+     - A spare flop may land behind a clock gate.
+     - medium
+     - A leaf is taken only where buffers alone lead back to ``clk`` or
+       ``s_axi_aclk``.
+     - the stage's log, flops by port
+     - closed
+   * - T10
+     - Too few spare flops on ``axi_clk``.
+     - medium
+     - Groups within 150 um of an ``axi_clk`` leaf get four more flops,
+       all but the first on ``axi_clk``.
+     - the stage's log (28 and 30 flops on ``axi_clk``)
+     - closed
+   * - T11
+     - No room is reserved on the reset and scan-enable trees for a spare
+       flop that a later ECO uses.
+     - medium
+     - None. A spare flop's reset is tied low, and a metal-only ECO that
+       uses it must join RESET_B and SCE to trees whose nets may be full.
+       The kit-update note lists this among what such an ECO cannot always
+       do.
+     - the kit-update note
+     - open
+   * - T12
+     - An allow list for constant outputs by pattern could hide a misused
+       spare.
+     - low
+     - No allow list is needed: the structure check passed with the spares
+       in and names none of them.
+     - sign-off ``structure``
+     - closed
+   * - T13
+     - The clock keep-out had no mechanism.
+     - medium
+     - The fill stage gives the clock wires a temporary special net grown
+       to the keep-out, so that the fill tool stays off, and removes any
+       fill shape still nearer than 2 um on the same layer. Layers above
+       and below are not cleared.
+     - the fill stage's log
+     - closed
+   * - T14
+     - No keep-out at the SRAM pins or the worst paths.
+     - medium
+     - The fill's timing was measured first (T15). Where it bound, on two
+       long LINE_TIMEOUT nets that the grounded fill took 0.01 pF over
+       their limit, the cause was fixed: the spare stage holds slew and
+       capacitance 15% under their limits. No keep-out was needed for the
+       paths.
+     - ``make tapeout-117m-fill_timing``, ``tapeout-133m-fill_timing``
+     - closed
+   * - T15
+     - If the sign-off's extraction does not see fill, its pass does not
+       cover fill, and neither does the hand-off SPEF.
+     - medium
+     - The sign-off's extraction gives the same SPEF with and without the
+       fill. The project's fill timing extracts with the sign-off's
+       extractor, with the fill left out and as grounded metal, times every
+       mode at every corner and fails on any miss. The hand-off SPEF still
+       leaves the fill out, which the integration notes say.
+     - run ``tapeout-1``
+     - partly open
+   * - T16
+     - Windows over the SRAM strips and the tracker stack may be beyond
+       any block fill.
+     - medium
+     - The density run reports every window rule per layer.
+     - run ``density-2``
+     - see run
+   * - T17
+     - Activ fill at the block's edge can break spacing to a neighbour.
+     - low
+     - Activ tiles keep 1.1 um inside the die's edge, the largest AFil
+       distance. No abutment run with a neighbour was made.
+     - the GDS step
+     - closed
+   * - T18
+     - Fill might not stream on the filler data type, and Magic's LVS time
+       with the fill was unknown.
+     - low
+     - The GDS step moves the database's fill into the top cell and stops
+       unless it lies on data type 22. LVS ran with the fill in.
+     - sign-off ``lvs``
+     - closed
+   * - T19
+     - A later metal-only ECO through the fill was not tried.
+     - medium
+     - None in this release. The kit-update note gives the order: route,
+       trim the fill within spacing of the new wires, fill that area
+       again, time with the fill.
+     - the kit-update note
+     - open
+   * - T20
+     - Spare flops outside the chains lower test coverage.
+     - low
+     - They hold a constant and are not stitched; the chains keep the
+       ECO's lengths.
+     - ``make tapeout-117m-scan_shift``, ``tapeout-133m-scan_shift``
+     - closed
+   * - T21
+     - Spare flops in reset still load the clock.
+     - low
+     - The sign-off's power figure includes them.
+     - release run
+     - closed
+   * - T22
+     - The kinds per grade did not reconcile, and every logic spare has
+       drive 1.
+     - low
+     - The spare report gives both grades' kinds. Stronger drives were not
+       added.
+     - ``make tapeout-117m-spare_report``
+     - closed
+   * - T23
+     - Tile sizes did not say which side is which.
+     - low
+     - The plan gives width x height in x and y.
+     - the plan
+     - closed
+   * - T24
+     - Groups in congested bins add wires there.
+     - low
+     - Not done. The spare stage routed clean at its first try on both
+       grades.
+     - the stage's log
+     - open
+   * - T25
+     - Spares and fill are cells and shapes that do not serve the function.
+     - low
+     - The plan states why they are there and what they cost.
+     - the plan
+     - closed

@@ -152,8 +152,10 @@ both):
    registers' inputs move to the new cones, and gates left without a load
    are removed, together with the repair buffers and antenna diodes on their
    nets.
-4. New cells start at the mean place of their neighbours and are legalized
-   with every start cell locked.
+4. New cells start at the mean place of their neighbours and of their
+   unit's cells, with equal weight, and are legalized with every start cell
+   locked. Without the pull to the unit, the pixel input's time-out copy
+   settled halfway to the register file that feeds it.
 5. Each new register takes the nearest clock leaf of its domain that has
    room under the fanout limit of 8 within 60 um, or else a new leaf buffer
    on the nearest parent net of that domain. Reset and scan enable come from
@@ -196,21 +198,41 @@ The 133.3 MHz ECO's SRAM clock windows are checked with
 Spare cells
 ~~~~~~~~~~~
 
-The layouts carry no spare cells, so the ECO places new cells on the base
-layers and a metal-only ECO is not possible. A spare-cell plan would need:
+Release 1.5 places spare cells into both line time-out layouts, after the
+ECO and before fill (note Tape-out databases). A metal-only ECO on those
+tape-out databases can now:
 
-- spare gates of the kinds that such patches use, placed after global
-  placement with their inputs tied and set dont-touch (this patch took 24
-  and 27 kinds, mostly two-input NAND and NOR, AOI and OAI gates and
-  inverters, 339 to 364 gates in all),
-- spare scan flops that are left free for the tree builder, so that each
-  gets a clock leaf, and are stitched into the scan chains (this patch
-  added 29 flops, 17 on ``clk`` and 12 on ``axi_clk``),
-- spares spread over the core or gathered near the pixel input and the
-  register file, where this revision lands, with room left at each clock
-  leaf under the fanout limit,
-- a frozen table that keeps the base layers, so that the sign-off holds the
-  change to metal.
+- re-implement a patch of the line time-out patch's size in the register
+  file or the pixel input from spares within 100 um of where it lands, for
+  20 of that patch's kinds (``make tapeout-117m-spare_report`` gives, for
+  each kind, the patch's count and the spares of that kind within 100 um of
+  its cells),
+- add registers on ``clk`` or ``axi_clk`` without a base-layer change,
+  since the spare flops already sit on clock leaves, held in reset,
+- drive a longer net from a spare ``buf_2`` or ``buf_4``,
+- build a constant 1 from a spare inverter on its group's tie net.
+
+It still cannot:
+
+- use a spare flop as a scan flop without joining its ``SCE`` to the
+  scan-enable tree and its ``SCD`` into a chain, in metal; a used spare
+  left out of the chains is not tested,
+- use a spare flop's reset without joining ``RESET_B`` to the core or AXI
+  reset tree, whose nets may have no room under the fanout limit of 8,
+- change a clock: there is no spare clock gate or clock buffer,
+- find flops everywhere: groups lie 150 um apart outside the register file
+  and the pixel input, and 269 (117.6 MHz) and 203 (133.3 MHz) spare flops
+  were left out where no leaf or parent had room; within 100 um of the line
+  time-out patch's own flops there are 18 and 40 spare flops, against the
+  29 that it used,
+- use a kind outside the group (``nand3b``, ``nor4``, ``and4``,
+  ``and2_2``, stronger drives) except from two spares,
+- route through the fill without trimming it: the ECO routes its nets, trims
+  the fill within spacing of the new wires, fills that area again and runs
+  ``make tapeout-117m-fill_timing`` (or ``133m``).
+
+Such an ECO's configuration keeps ``base_layers`` in its frozen table, so
+that the sign-off holds the change to metal.
 
 Timing before and after the line time-out ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
