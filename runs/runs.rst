@@ -144,6 +144,9 @@ Records
   both grades, the 634 and 635 workload, and the new runs failing on six bad copies of the RTL.
 - mutants-timeout-1 (``mutants-timeout-1.rst``): coverage and mutants of the patched testbench on the
   revised RTL, and the survivors.
+- mutants-timeout-2 (``mutants-timeout-2.rst``): the draws at seeds 2 and 3 on the revised RTL, each
+  survivor with its answer, LINE_TIMEOUT written at a frame mark, a 634.9-cycle camera and a
+  536-row frame in the revised bench.
 - tracker-budget-timeout-634 (``tracker-budget-timeout-634.rst``): the own check's 47 cases on the
   revised RTL itself with lines alternating 634 and 635 cycles, which all pass.
 - eco-timeout-1 (``eco-timeout-1.rst``): the line time-out ECO on the kit-update ECO's and the
