@@ -90,6 +90,13 @@ tapeout-$(1)-spares_picture: $$(TAPEOUT_$(1))/spares/spares.odb
 	  || { tail -20 $$(TAPEOUT_$(1))/spares/picture.log; exit 1; }
 	@grep -h "^Picture" $$(TAPEOUT_$(1))/spares/picture.log
 
+# Density of drawn shapes and fill in 20 um tiles: Activ, Metal1 to Metal5
+# and TopMetal1, left to right and top to bottom
+.PHONY: tapeout-$(1)-density_picture
+tapeout-$(1)-density_picture: $$(TAPEOUT_$(1))/final/$$(DESIGN).gds
+	@mkdir -p $$(ROOT)/doc/images/tapeout-$(1)
+	$$(PYTHON_EXE) $$(ROOT)/eco/density_picture.py $$< --top $$(DESIGN) --png $$(ROOT)/doc/images/tapeout-$(1)/density.png
+
 # TIMING OF THE FILL
 # Every mode at every corner, extracted with the fill left out and with the
 # fill as grounded metal; fails on any negative slack or limit miss.
