@@ -116,10 +116,11 @@ $(eval $(call handoff_views,eco,$(ECO_DB),$(ECO_DEF),$(ECO_NETLIST),$(ECO_GDS),$
 GRADE_133M_FINAL ?= $(ROOT)/build/flow-133m/final/$(DESIGN)
 $(eval $(call handoff_views,grade-133m,$(GRADE_133M_FINAL).odb,$(GRADE_133M_FINAL).def,$(GRADE_133M_FINAL).v,$(GRADE_133M_FINAL).gds,$(ECO_RCX_RULES),133m))
 
-# The line time-out ECO of both kit-update layouts, with the update's rules.
-# Their databases come from the ECO stage under build/line-timeout.
-TIMEOUT_117M_FINAL ?= $(ROOT)/build/line-timeout/eco-117m/final/$(DESIGN)
-TIMEOUT_133M_FINAL ?= $(ROOT)/build/line-timeout/eco-133m/final/$(DESIGN)
+# The tape-out databases of the line time-out ECO of both kit-update
+# layouts, with spares and fill, and the update's rules. Their databases come
+# from the tape-out stages under build/line-timeout.
+TIMEOUT_117M_FINAL ?= $(ROOT)/build/line-timeout/tapeout-117m/final/$(DESIGN)
+TIMEOUT_133M_FINAL ?= $(ROOT)/build/line-timeout/tapeout-133m/final/$(DESIGN)
 TIMEOUT_SDC ?=
 $(eval $(call handoff_views,timeout-117m,$(TIMEOUT_117M_FINAL).odb,$(TIMEOUT_117M_FINAL).def,$(TIMEOUT_117M_FINAL).v,$(TIMEOUT_117M_FINAL).gds,$(ECO_RCX_RULES),117m,$(TIMEOUT_SDC)))
 $(eval $(call handoff_views,timeout-133m,$(TIMEOUT_133M_FINAL).odb,$(TIMEOUT_133M_FINAL).def,$(TIMEOUT_133M_FINAL).v,$(TIMEOUT_133M_FINAL).gds,$(ECO_RCX_RULES),133m,$(TIMEOUT_SDC)))
