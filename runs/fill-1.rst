@@ -1,5 +1,5 @@
 fill-1: metal and Activ fill on the line time-out layouts
-========================================================
+=========================================================
 
 The fill stage of the tape-out plan (section "Fill") on the two line
 time-out layouts with their filler cells, before spare cells. Metal fill is
@@ -54,20 +54,21 @@ TopMetal1  10 x 10           3.0         4.9         3.0, 3.0
 
 The plan's single tile of 2 x 5 um at 1.2 um to fill and 1.0 um to wires
 reached only 1.1% of the die on Metal1 (no tile fits between the rails of
-a filler row) and 6.0 to 8.5% on Metal2 to Metal4, against the 7.8 to 16.5%
-that these layers lacked. The distances were therefore lowered on the layers that
-need it, and kept at 1.0 um on Metal4 and Metal5. On TopMetal1 the 4.9 um to
-the straps leaves 11.04 um of the 20.84 um gap between strap pairs, so one
+a filler row) and 6.0 to 8.5% on Metal2 to Metal4, against the 7.8 to
+16.5% that these layers lacked. The distances were therefore lowered on the
+layers that need it, and kept at 1.0 um to wires on Metal4 and Metal5. On
+TopMetal1 the 4.9 um to the straps leaves 11.04 um of the 20.84 um gap between strap pairs, so one
 column of 10 um tiles fits. With the plan's 5 x 10 um tile TopMetal1 came
 to about 26.7%, close to its 25%, so the tile is 10 x 10 um.
 
 The clock keep-out (2 um round every wire and via of a clock net, on its
-own layer, for 1,846 clock nets at 117.6 MHz and 2,369 at 133.3 MHz) is made by a temporary special net whose
-shapes reach 2 um less the rule's distance to wires, since ``density_fill``
-passes over block obstructions but keeps off special wires. A first try
+own layer, for 1,846 clock nets at 117.6 MHz and 2,369 at 133.3 MHz) is
+made by a temporary special net whose shapes reach 2 um less the rule's
+distance to wires, since ``density_fill`` passes over block obstructions
+but keeps off special wires. A first try
 that only removed the fill shapes near the clock nets after the fill lost
-19,961 Metal2 tiles, and Metal2 ended at about 33.4%. The removal still runs
-after the fill and found no shape to remove on either layout.
+19,961 Metal2 tiles, and Metal2 ended at about 33.4%. The removal still
+runs after the fill and found no shape to remove on either layout.
 
 ``density_fill`` kept every fill shape out of the SRAM outlines on Metal1 to
 Metal4, where the macros' LEF has obstructions, and filled over them on
@@ -123,9 +124,8 @@ Activ with fill   36.36%        36.42%
 ================  ============  ============
 
 The Activ figures are the script's own, over the die area. The density
-deck read 36.39% on the 117.6 MHz layout. Filler cells in long empty row
-stretches were not removed, since the halos and the margin already reach
-35%.
+deck read 36.39% and 36.44%. Filler cells in long empty row stretches
+were not removed, since the halos and the margin already reach 35%.
 
 The GDS step takes about 80 s, 12 s of it in the merge.
 
@@ -137,16 +137,16 @@ The project's merge reads the DEF with the kit's layer map, which streams
 30/22, 50/22, 67/22 and 126/22). It puts them into a cell of their own,
 ``rule_check_engine_DEF_FILL``, placed once in the top cell. The sign-off
 takes fill in the design's top cell with no cell around it, so
-``eco/fill_gds.py`` flattens that cell
-and stops if any of its shapes is on another data type. ``flow/merge_gds.py``
-is not changed, so the frozen layouts' GDS stays as it was.
+``eco/fill_gds.py`` flattens that cell and stops if any of its shapes is on
+another data type. ``flow/merge_gds.py`` is not changed, so the frozen
+layouts' GDS stays as it was.
 
-Sign-off on the 117.6 MHz layout
---------------------------------
+Sign-off on both layouts
+------------------------
 
-The run took 2,668 s in all, with routing, LVS and DRC reported at 586 s,
-866 s and 2,666 s. Out folder ``build/trial-117m/signoff`` of the fill
-build.
+Both runs fail on one item, TM2.c, and pass everything else that they ran.
+The 117.6 MHz run, out folder ``build/trial-117m/signoff`` of the fill
+build:
 
 ::
 
@@ -156,14 +156,30 @@ build.
             fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2
             density [%]: 25.00.' at (1285.20, 808.92) in rule_check_engine
 
-* Routing: no marker of the router's checker, no open on 47,002 signal
-  nets, no short, with the 414,436 fill shapes in the trace.
-* LVS: 184,274 instances, 47,004 nets and 273 ports compared, no open,
-  short or port fault, and no device layer outside the netlist's cells.
+================================  ==================  ==================
+                                  117.6 MHz           133.3 MHz
+================================  ==================  ==================
+routing                           PASS, 586 s         PASS, 569 s
+signal nets open                  0 of 47,002         0 of 46,676
+LVS                               PASS, 866 s         PASS, 837 s
+instances compared                184,274             178,772
+DRC main and extra rules          0 markers           0 markers
+DRC density rules                 TM2.c               TM2.c
+whole run (-j 4)                  2,668 s             2,591 s
+================================  ==================  ==================
+
+* Routing: no marker of the router's checker, no open and no short, with
+  every fill shape in the trace.
+* LVS: no open, short or port fault, and no device layer outside the
+  netlist's cells, so the Activ fill is not taken for a device.
 * DRC: the GDS holds every shape and cell of the database. The main rules
   (front, back and wells) and the extra rules (six parts) gave no marker.
   The density deck gave one, TM2.c, since the block draws nothing on
   TopMetal2.
+
+The 133.3 MHz run started while the 117.6 MHz one was in its last deck,
+and both shared the machine with other sign-off runs, so their times are
+not those of a quiet machine.
 
 Global density from the density deck's logs, against the 117.6 MHz layout
 without fill (the start's GDS, by a KLayout area count of the same layers
@@ -185,10 +201,11 @@ TopMetal2    25%       0.00%           0.00%           0.00%
 ===========  ========  ==============  ==============  ==============
 
 No maximum is passed (55% on Activ, 60% on Metal1 to Metal5, 70% on the
-top metals). On both layouts every window rule passed in all 24 windows of 800 um stepped
-by 400 um: ``AFil.g2`` and ``AFil.g3`` (25 to 65% of Activ), and
-``MnFil.h`` and ``MnFil.k`` (25 to 75% of metal and fill) on each of
-Metal1 to Metal5. The deck prints no figure for a window that passes.
+top metals). On both layouts every window rule passed in all 24 windows of
+800 um stepped by 400 um: ``AFil.g2`` and ``AFil.g3`` (25 to 65% of
+Activ), and ``MnFil.h`` and ``MnFil.k`` (25 to 75% of metal and fill) on
+each of Metal1 to Metal5. The deck prints no figure for a window that
+passes.
 
 Extraction and the fill
 -----------------------
@@ -213,15 +230,15 @@ worst hold path of ``clk`` (18 nets)           1,245.97 fF   1,245.97 fF
 nets whose capacitance differs                 0 of 46,952
 =============================================  ============  ============
 
-The paths are the first of each group in the slow corner reports of that
-earlier run. The sign-off's extraction does not see the fill, so its timing
+The paths are the worst of each group in the slow corner reports of that
+earlier run (setup +0.351 ns on ``clk``). The sign-off's extraction does not see the fill, so its timing
 of a filled layout is the timing without fill. The plan's grounded-fill
 extraction is the next step and was not run here.
 
 What failed or was not checked
 ------------------------------
 
-* TM2.c fails on both layouts and will fail on every layout of the block,
+* TM2.c fails on both layouts, and will fail on every layout of the block,
   since TopMetal2 belongs to the chip and the block draws nothing on it. The
   density rules therefore cannot pass in the ECO configurations as they
   are. Turning them on needs a decision on this rule (a row in the pending
@@ -252,7 +269,7 @@ What failed or was not checked
   that is not in the GDS.
 * ``flow/merge_gds.py`` stops through ``sys.exit`` with a message, which
   KLayout's ``-zz`` mode ends with exit code 0 and without printing the
-  message (tried here on a three-line script). Its checks for a missing top
+  message (seen with a three-line test script). Its checks for a missing top
   cell and for cells without layout therefore cannot stop make. The fill
   stage's make rule looks for the merged GDS itself. The merge was not
   changed, since it also serves the frozen layouts.
