@@ -57,9 +57,10 @@ reached only 1.1% of the die on Metal1 (no tile fits between the rails of
 a filler row) and 6.0 to 8.5% on Metal2 to Metal4, against the 7.8 to
 16.5% that these layers lacked. The distances were therefore lowered on the
 layers that need it, and kept at 1.0 um to wires on Metal4 and Metal5. On
-TopMetal1 the 4.9 um to the straps leaves 11.04 um of the 20.84 um gap between strap pairs, so one
-column of 10 um tiles fits. With the plan's 5 x 10 um tile TopMetal1 came
-to about 26.7%, close to its 25%, so the tile is 10 x 10 um.
+TopMetal1 the 4.9 um to the straps leaves 11.04 um of the 20.84 um gap
+between strap pairs, so one column of 10 um tiles fits. With the plan's
+5 x 10 um tile TopMetal1 came to about 26.7%, close to its 25%, so the tile
+is 10 x 10 um.
 
 The clock keep-out (2 um round every wire and via of a clock net, on its
 own layer, for 1,846 clock nets at 117.6 MHz and 2,369 at 133.3 MHz) is
@@ -231,9 +232,10 @@ nets whose capacitance differs                 0 of 46,952
 =============================================  ============  ============
 
 The paths are the worst of each group in the slow corner reports of that
-earlier run (setup +0.351 ns on ``clk``). The sign-off's extraction does not see the fill, so its timing
-of a filled layout is the timing without fill. The plan's grounded-fill
-extraction is the next step and was not run here.
+earlier run (setup +0.351 ns on ``clk``). The sign-off's extraction does
+not see the fill, so its timing of a filled layout is the timing without
+fill. The plan's grounded-fill extraction is the next step and was not run
+here.
 
 What failed or was not checked
 ------------------------------
