@@ -1357,10 +1357,12 @@ hold the figures.
      - TopMetal1 tiles of 5 um with 4.9 um to the stripes do not fit
        between the grid's stripes.
      - high
-     - TopMetal1 fill keeps the kit's 3.0 um (TM1Fil.c) to the stripes, in
-       10 x 10 um tiles.
-     - run ``density-2`` (TM1.c)
-     - see run
+     - The stripes come in VDD and VSS pairs, so the gap between pairs is
+       20.84 um and leaves 11.04 um at 4.9 um from each stripe: one column
+       of 10 x 10 um tiles fits (run ``fill-1``). TopMetal1 reaches about
+       39%.
+     - runs ``fill-1`` and ``density-2`` (TM1.c)
+     - closed
    * - T3
      - Metal1 tiles of 2 um with 1.0 um to wires do not fit between the
        rails over filler cells.

@@ -71,9 +71,12 @@ $$(TAPEOUT_$(1))/cells/$$(DESIGN).odb: $$(TAPEOUT_$(1))/cells/cells.inputs
 	@grep -h "^Limits\|^Banned" $$(TAPEOUT_$(1))/cells/final.log
 
 # METAL AND ACTIV FILL
-# Fill changes no connection, so the netlist is the filler stage's.
+# Fill changes no connection, so the netlist is the filler stage's, and so
+# are the flow's parasitics, whose extraction leaves fill out as the
+# sign-off's does (the fill's timing is measured on its own below).
 $$(TAPEOUT_$(1))/final/$$(DESIGN).v: $$(TAPEOUT_$(1))/final/$$(DESIGN).odb
 	cp $$(TAPEOUT_$(1))/cells/$$(DESIGN).v $$@
+	cp $$(TAPEOUT_$(1))/cells/$$(DESIGN)_slow.spef $$(TAPEOUT_$(1))/cells/$$(DESIGN)_fast.spef $$(TAPEOUT_$(1))/final/
 
 # Spares added by kind, their area and leakage, and the spares of each kind
 # that the line time-out patch used within 100 um of its cells of that kind
