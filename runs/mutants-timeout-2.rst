@@ -302,3 +302,29 @@ Not checked
 - The locked bench on the revised RTL was not run again, since neither its
   bench nor the RTL changed. The model's self-test (23 of 23, with a new
   test of timed writes) and the revised bench at both grades were run.
+
+On the release's RTL
+--------------------
+
+After these runs the patch's RTL changed: the loaded line time-out moved
+from the register file into the pixel input (specification, section Line
+time-out revision, Loading ``T``). Both draws were run again on the merged
+patch of commit 0ec1126, in a clean clone with a build folder of its own:
+
+::
+
+   signoff run signoff/rule_check_engine_timeout.toml --only mutants --seed 2 -j 3 --out build/mutants-seed2   # 521 s
+   signoff run signoff/rule_check_engine_timeout.toml --only mutants --seed 3 -j 3 --out build/mutants-seed3   # 586 s
+
+=================  ====================  ========  =========
+draw               result                bar       verdict
+=================  ====================  ========  =========
+seed 2, all        23 of 30, 76.7%       85%       FAIL
+seed 3, all        25 of 30, 83.3%       85%       FAIL
+=================  ====================  ========  =========
+
+The control-logic bars passed in both. The survivors are the same mutants
+as above, at the same places (seed 2: 5, 6, 9, 10, 13, 23, 28, 91, 94 and
+103; seed 3: 2, 7, 13, 21, 29, 96, 101, 107 and 110), so the answers above
+hold. No mutant of either draw lies in the lines that the move changed.
+Both draws still miss the 85% bar, and that stays listed in the README.
