@@ -166,57 +166,38 @@ budget.
 Fill
 ----
 
-The block draws no fill. Its rows hold filler cells, which add nothing
-above the Metal1 rails, and no step of the flow adds metal or active fill
-shapes. The kit's density rules are therefore met only once the chip's fill
-step has drawn fill over the block, and the block's sign-off runs with those
-rules off. On the layouts without fill, the global density of every layer
-but GatPoly is under the kit's minimum (run ``density-1``):
+The tape-out databases of release 1.5, the line time-out layouts at both
+grades, carry fill (note Tape-out databases). Metal fill lies on Metal1 to
+Metal5 and TopMetal1 inside the core, floating, on the kit's filler data
+type, and Activ fill lies in the GDS outside every cell and macro, in the
+core margin and the macro halos, 1.1 um or more inside the die's edge. The
+frozen design, the kit-update ECO and the 133.3 MHz grade carry none.
 
-===========  =======  =======  ==============  ===============
-layer        rule     minimum  117.6 MHz,      133.3 MHz grade
-                               frozen
-===========  =======  =======  ==============  ===============
-Activ        AFil.g   35%      33.33%          33.62%
-GatPoly      GFil.g   15%      23.72% (met)    23.59% (met)
-Metal1       M1.j     35%      26.91%          27.23%
-Metal2       M2.j     35%      18.50%          18.62%
-Metal3       M3.j     35%      21.34%          21.68%
-Metal4       M4.j     35%      20.47%          20.60%
-Metal5       M5.j     35%      14.45%          14.64%
-TopMetal1    TM1.c    25%      14.18%          14.18%
-TopMetal2    TM2.c    25%      0%              0%
-===========  =======  =======  ==============  ===============
+On the tape-out databases every density rule of the kit passes but
+TopMetal2's, globally and in every 800 um window (run ``density-2``):
 
-The window rule MFil.h asks for 25% of metal and metal fill in every
-800 x 800 um window, stepped by 400 um. The frozen layout misses it in 6,
-20, 15, 15 and 24 windows on Metal1 to Metal5, and the grade in 3, 20, 15,
-15 and 24, over most of the die. The kit-update ECO and the ECOs of release
-1.4 were not measured, and carry no fill either.
+DENSITY_TABLE
 
-The chip's fill step must draw fill on Activ (with GatPoly), Metal1 to
-Metal5 and TopMetal1 over the whole block, as the kit's fill scripts do. It
-must work on the merged GDS with the block's layout in it. The LEF abstract
-blocks Metal1 to TopMetal1 over the whole block, so fill drawn against the
-abstract would leave the block empty or overlap its wires. The fill must also
-keep the maxima of the same rules (Activ 55%, Metal1 to Metal5 60%,
-TopMetal1 70% globally, and 75% of metal and fill in a window). TopMetal2
-belongs to the chip, whose own straps and fill decide TM2.c.
+The chip must still:
 
-The kit's fill scripts leave out areas marked on a layer's ``nofill``
-datatype or on ``NoMetFiller``. The kit's SRAM layouts carry no such marker
-and its fill rules name no keep-out over them, so we ask for none over the
-ten SRAMs. Fill may then land over them between the block's Metal5 and
-TopMetal1 straps and in the gaps of their own wiring. Note that the kit
-limits a GatPoly ``nofill`` area to 400 x 400 um (GFil.i), less than one
-SRAM's 685 um length.
+- draw TopMetal2 over the block, with its own straps and fill, to meet
+  TM2.c (25% globally) and TM2.d; the block has no TopMetal2 and no
+  TopVia2, and its LEF leaves TopMetal2 free,
+- fill across the block's edge: the block's metal fill stops at the core,
+  about 10 um inside the die, and its Activ fill 1.1 um inside, so the
+  chip's fill decides the windows that straddle the edge,
+- keep its own fill off the block: the LEF abstract blocks Metal1 to
+  TopMetal1 over the whole block, and the block's GDS already meets the
+  density rules inside it.
 
-The timing effect of fill has not been measured. The flow and the sign-off
-extract the block from its DEF without fill, so every slack of the block,
-and the SPEF and Liberty views of the hand-off, leave out the capacitance
-that fill adds to the block's nets and to the SRAMs. The signed-off setup
-slack that fill may spend is +0.279 ns on the 133.3 MHz grade, +0.872 ns on
-the kit-update ECO and +0.989 ns on the frozen design (run ``release-9``).
+The fill's effect on timing is not in the sign-off's figures nor in the
+hand-off views: the sign-off extracts the DEF's wires only, and the SPEF and
+Liberty views are extracted the same way. ``make tapeout-117m-fill_timing``
+and ``tapeout-133m-fill_timing`` bound it from above with the fill taken as
+grounded metal (run ``tapeout-1``): the worst setup slack falls from +0.524
+to +0.338 ns at 117.6 MHz and stays at +0.28 ns at 133.3 MHz, and hold,
+slew and capacitance still meet their limits. A chip that times the block
+with the hand-off SPEF should keep that margin in mind.
 
 Scan
 ----

@@ -43,7 +43,8 @@ timeout-133m  slow_1p08V_125C  3.574, 3.660, 4.345, 4.872      3.506, 3.593, 4.2
 timeout-133m  fast_1p32V_m40C  1.454, 1.493, 1.776, 1.993      1.430, 1.469, 1.753, 1.969
 ============  ===============  ==============================  ==============================
 
-The output path is 0.02 to 0.08 ns longer, since the spare flops' new
-leaves delay the leaves beside them. The SPEF and Liberty views leave the
+The output path is 0.02 to 0.08 ns longer. The spare flops' new leaves
+load the clock tree's parent nets, which would delay the output registers'
+leaves, but the cause was not traced. The SPEF and Liberty views leave the
 fill out, as the sign-off's extraction does; run ``tapeout-1`` bounds its
 effect. The views were not read back into a top level here.
