@@ -54,6 +54,13 @@ release-11 ECO    2026-12-22  c79661f   sign-off     +0.872    0         +0.109 
 release-11 133    2026-12-22  c79661f   sign-off     +0.279    0         +0.091      0         0      921,198
 release-11 T117   2026-12-22  c79661f   sign-off     +0.351    0         +0.083      0         0      916,179
 release-11 T133   2026-12-22  c79661f   sign-off     +0.280    0         +0.065      0         0      924,713
+tapeout-1         2026-12-22  0ec1126   tape-out     +0.524    0         +0.098      0         0      998,384
+tapeout-1 133     2026-12-22  0ec1126   tape-out     +0.280    0         +0.068      0         0      1,009,100
+release-12        2026-12-22  3022351   sign-off     +0.989    0         +0.068      0         0      877,402
+release-12 ECO    2026-12-22  3022351   sign-off     +0.872    0         +0.109      0         0      912,574
+release-12 133    2026-12-22  3022351   sign-off     +0.279    0         +0.091      0         0      921,198
+release-12 T117   2026-12-22  3022351   sign-off     +0.526    0         +0.098      0         0      998,384
+release-12 T133   2026-12-22  3022351   sign-off     +0.282    0         +0.068      0         0      1,009,100
 ================  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
 
 (i) ideal clocks. (s) after scan swap, before placement repair. (r) the
@@ -158,3 +165,12 @@ Records
   them for want of memory.
 - release-11 (``release-11.rst``): release 1.4 again at commit c79661f, at most three sign-off runs at
   a time, SIGNOFF PASS on all five configurations in one run with release-10's figures.
+- fill-1 (``fill-1.rst``): metal and Activ fill on both line time-out layouts before spares, with
+  DRC, LVS and routing clean and TM2.c the one density miss, and the sign-off's extraction blind to fill.
+- tapeout-1 (``tapeout-1.rst``): the line time-out ECO with the copy moved, spare cells, reroute, fill
+  and the fill's timing on both grades, with the earlier tries.
+- handoff-4 (``handoff-4.rst``): hand-off views of both tape-out databases, fill in the GDS.
+- density-2 (``density-2.rst``): the kit's density rules on both tape-out databases, TM2.c alone
+  failing.
+- release-12 (``release-12.rst``): release 1.5, SIGNOFF PASS on all five configurations with the
+  tape-out databases from a clean checkout.

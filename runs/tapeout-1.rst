@@ -1,5 +1,5 @@
 tapeout-1: spare cells, fill and the fill's timing on both line time-out layouts
-===============================================================================
+================================================================================
 
 ``FLOW_THREADS=4 make -j2 eco-timeout tapeout`` in the working checkout,
 from commit 670b559 to commit 0ec1126, with the own checks and the fill's
