@@ -1342,7 +1342,7 @@ hold the figures.
      - fix or reason for none
      - covered by
      - status
-   * - T1
+   * - D1
      - Activ cannot reach 35% of the die with fill drawn only outside cells;
        decap cells in place of fillers were proposed.
      - high
@@ -1351,9 +1351,10 @@ hold the figures.
        5, 2 and 1 um outside every cell and macro, in the core margin, the
        macro halos and the channels, add about 2.8 points. No decap cell
        is used.
-     - run ``density-2`` (AFil.g and the window rules)
-     - see run
-   * - T2
+     - run ``density-2``: Activ 36.69% and 36.76%, every Activ window
+       passing
+     - closed
+   * - D2
      - TopMetal1 tiles of 5 um with 4.9 um to the stripes do not fit
        between the grid's stripes.
      - high
@@ -1363,7 +1364,7 @@ hold the figures.
        39%.
      - runs ``fill-1`` and ``density-2`` (TM1.c)
      - closed
-   * - T3
+   * - D3
      - Metal1 tiles of 2 um with 1.0 um to wires do not fit between the
        rails over filler cells.
      - high
@@ -1371,9 +1372,9 @@ hold the figures.
        (Metal1 to Metal3) or 1.0 um (Metal4, Metal5) to wires, against
        MFil.c's 0.42 um. The densities were measured before the stage was
        accepted.
-     - run ``density-2``
-     - see run
-   * - T4
+     - run ``density-2``: Metal1 to Metal5 35.66% to 40.93%
+     - closed
+   * - D4
      - How the density rules are signed off was not said, and the kit's
        TopMetal2 rule fails on any block.
      - high
@@ -1382,9 +1383,9 @@ hold the figures.
        switches it on (``make tapeout-density``); every rule but TM2.c must
        pass there. The integration notes give TopMetal2 and the block's
        edge to the chip.
-     - run ``density-2``
-     - see run
-   * - T5
+     - run ``density-2``: TM2.c the one failing item on both grades
+     - closed
+   * - D5
      - New leaf buffers for spare flops change the clock tree, may land on
        full parents, and shift the 133.3 MHz SRAM windows.
      - high
@@ -1396,7 +1397,7 @@ hold the figures.
      - sign-off ``frozen`` and ``clocks``; ``make
        grade-133m-sram_window`` on the tape-out database
      - closed
-   * - T6
+   * - D6
      - No configuration or own checks were named for the tape-out
        databases.
      - high
@@ -1404,14 +1405,14 @@ hold the figures.
        databases; ``make tapeout-checks`` runs the own checks on them.
      - release run
      - closed
-   * - T7
+   * - D7
      - Filler cells were not placed again after the spares.
      - high
      - A filler stage (the ECO's finishing script) runs between spares and
        fill.
      - sign-off ``placement``, ``drc``, ``lvs``
      - closed
-   * - T8
+   * - D8
      - The equivalence checks meet registers that neither the netlist nor
        the RTL has.
      - high
@@ -1420,21 +1421,21 @@ hold the figures.
        with an open output drives nothing that is compared.
      - sign-off ``equiv``, ``rtl``
      - closed
-   * - T9
+   * - D9
      - A spare flop may land behind a clock gate.
      - medium
      - A leaf is taken only where buffers alone lead back to ``clk`` or
        ``s_axi_aclk``.
      - the stage's log, flops by port
      - closed
-   * - T10
+   * - D10
      - Too few spare flops on ``axi_clk``.
      - medium
      - Groups within 150 um of an ``axi_clk`` leaf get four more flops,
        all but the first on ``axi_clk``.
      - the stage's log (28 and 30 flops on ``axi_clk``)
      - closed
-   * - T11
+   * - D11
      - No room is reserved on the reset and scan-enable trees for a spare
        flop that a later ECO uses.
      - medium
@@ -1444,7 +1445,7 @@ hold the figures.
        do.
      - the kit-update note
      - open
-   * - T12
+   * - D12
      - An allow list for constant outputs by pattern could hide a misused
        spare.
      - low
@@ -1452,7 +1453,7 @@ hold the figures.
        in and names none of them.
      - sign-off ``structure``
      - closed
-   * - T13
+   * - D13
      - The clock keep-out had no mechanism.
      - medium
      - The fill stage gives the clock wires a temporary special net grown
@@ -1461,17 +1462,17 @@ hold the figures.
        and below are not cleared.
      - the fill stage's log
      - closed
-   * - T14
+   * - D14
      - No keep-out at the SRAM pins or the worst paths.
      - medium
-     - The fill's timing was measured first (T15). Where it bound, on two
+     - The fill's timing was measured first (D15). Where it bound, on two
        long LINE_TIMEOUT nets that the grounded fill took 0.01 pF over
        their limit, the cause was fixed: the spare stage holds slew and
        capacitance 15% under their limits. No keep-out was needed for the
        paths.
      - ``make tapeout-117m-fill_timing``, ``tapeout-133m-fill_timing``
      - closed
-   * - T15
+   * - D15
      - If the sign-off's extraction does not see fill, its pass does not
        cover fill, and neither does the hand-off SPEF.
      - medium
@@ -1482,21 +1483,23 @@ hold the figures.
        leaves the fill out, which the integration notes say.
      - run ``tapeout-1``
      - partly open
-   * - T16
+   * - D16
      - Windows over the SRAM strips and the tracker stack may be beyond
        any block fill.
      - medium
-     - The density run reports every window rule per layer.
+     - The density run checks every window rule per layer. None gives a
+       marker on either grade; the deck prints no figure for a passing
+       window.
      - run ``density-2``
-     - see run
-   * - T17
+     - closed
+   * - D17
      - Activ fill at the block's edge can break spacing to a neighbour.
      - low
      - Activ tiles keep 1.1 um inside the die's edge, the largest AFil
        distance. No abutment run with a neighbour was made.
      - the GDS step
      - closed
-   * - T18
+   * - D18
      - Fill might not stream on the filler data type, and Magic's LVS time
        with the fill was unknown.
      - low
@@ -1504,7 +1507,7 @@ hold the figures.
        unless it lies on data type 22. LVS ran with the fill in.
      - sign-off ``lvs``
      - closed
-   * - T19
+   * - D19
      - A later metal-only ECO through the fill was not tried.
      - medium
      - None in this release. The kit-update note gives the order: route,
@@ -1512,20 +1515,20 @@ hold the figures.
        again, time with the fill.
      - the kit-update note
      - open
-   * - T20
+   * - D20
      - Spare flops outside the chains lower test coverage.
      - low
      - They hold a constant and are not stitched; the chains keep the
        ECO's lengths.
      - ``make tapeout-117m-scan_shift``, ``tapeout-133m-scan_shift``
      - closed
-   * - T21
+   * - D21
      - Spare flops in reset still load the clock.
      - low
      - The sign-off's power figure includes them.
      - release run
      - closed
-   * - T22
+   * - D22
      - The kinds per grade did not reconcile, and every logic spare has
        drive 1.
      - low
@@ -1533,20 +1536,20 @@ hold the figures.
        added.
      - ``make tapeout-117m-spare_report``
      - closed
-   * - T23
+   * - D23
      - Tile sizes did not say which side is which.
      - low
      - The plan gives width x height in x and y.
      - the plan
      - closed
-   * - T24
+   * - D24
      - Groups in congested bins add wires there.
      - low
      - Not done. The spare stage routed clean at its first try on both
        grades.
      - the stage's log
      - open
-   * - T25
+   * - D25
      - Spares and fill are cells and shapes that do not serve the function.
      - low
      - The plan states why they are there and what they cost.

@@ -176,7 +176,19 @@ frozen design, the kit-update ECO and the 133.3 MHz grade carry none.
 On the tape-out databases every density rule of the kit passes but
 TopMetal2's, globally and in every 800 um window (run ``density-2``):
 
-DENSITY_TABLE
+===========  =======  =======  ===============  ===============
+layer        rule     minimum  117.6 MHz        133.3 MHz
+===========  =======  =======  ===============  ===============
+Activ        AFil.g   35%      36.69%           36.76%
+GatPoly      GFil.g   15%      23.13%           23.15%
+Metal1       M1.j     35%      40.93%           40.80%
+Metal2       M2.j     35%      36.53%           35.66%
+Metal3       M3.j     35%      37.21%           36.87%
+Metal4       M4.j     35%      37.01%           37.50%
+Metal5       M5.j     35%      37.82%           38.13%
+TopMetal1    TM1.c    25%      38.83%           38.83%
+TopMetal2    TM2.c    25%      0%               0%
+===========  =======  =======  ===============  ===============
 
 The chip must still:
 
@@ -371,9 +383,11 @@ periods plus 8 cycles after it enters, whatever the periods, and the review
 block aligns them by the line count as before.
 
 Release 1.4 is built as a functional ECO on the two layouts on the kit
-update, and ``make handoff-timeout-117m`` and ``handoff-timeout-133m`` build
-its sets in ``build/handoff/timeout-117m`` and ``timeout-133m``, with the
-same files as the other sets (run ``handoff-3``). The ECO moved no macro,
+update. Release 1.5 makes those layouts tape-out databases, with spare cells
+and fill (section Fill), and ``make handoff-timeout-117m`` and
+``handoff-timeout-133m`` build their sets in ``build/handoff/timeout-117m``
+and ``timeout-133m``, with the same files as the other sets and the fill in
+the GDS (run ``handoff-4``). The ECO moved no macro,
 pin or port and kept the outline, so the LEF abstracts place the pins as
 before and a chip floorplan made for release 1.3 holds. The netlist, GDS,
 SPEF and Liberty differ. The revision draws 50.5 mW at the workload at

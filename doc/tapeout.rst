@@ -179,7 +179,7 @@ TopMetal1   10 x 10                     3.0       4.9       TM1Fil.c 3.0,
 ==========  ==========================  ========  ========  ===============
 
 The plan first asked for 1.0 um to wires on every metal layer and 2 x 5 um
-tiles. Between the rails over filler cells that left no room (finding T3),
+tiles. Between the rails over filler cells that left no room (finding D3),
 so the lower layers take smaller tiles and less spacing. Fill also keeps
 away from:
 
