@@ -113,10 +113,11 @@ assertion of each two-port SRAM wrapper is armed in every simulation.
        and change only on their own clock's edge. The synchronized reset
        still asserts asynchronously, so such a flop can see its reset change
        near its clock edge at assertion.
-     - ``+test=resets``, register-file unit bench, the sign-off crossings
-       check
-     - open, the crossings check has not run, and the hazard at assertion
-       remains
+     - ``+test=resets`` and the register-file unit bench cover the
+       synchronous reset of the crossing flops. No simulation covers the
+       hazard at assertion, which the specification bounds in section
+       Clocks and resets.
+     - open, the hazard at assertion remains
    * - S1
      - In vertical stripes every run is its component's first run in the
        row, so the event rule of R3 still gives 560 ST accesses in a

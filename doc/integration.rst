@@ -53,18 +53,20 @@ reach the flops directly, so both must be held high during shift.
 Pixel stream
 ------------
 
-The lines of a sequence must start exactly 560 cycles apart. A line mark
-that comes earlier is ignored with its beats and sets LINE_EARLY, and a
-sequence that misses its next mark ends, so the following line must carry a
-frame mark. Every pixel's flags leave exactly 3,368 cycles (six line periods
-plus 8) after the pixel enters, so the block downstream can align them by
-count. A frame's defect records are queued, and FRAME_DONE is set, no later
-than 2,240 cycles after the frame ends while the tracker has no backlog.
-Frames of any height keep their own settings. A run of one-row frames full
-of runs lets the tracker fall behind, and rows are then cut with TRACK_LAG
-set and the records of components that reach from the row below the cut to
-the row above it dropped (specification, section Throughput). FRAME_DONE
-then comes by about 4,100 cycles after the mark of the frame's last row.
+A line of a sequence must start 560 to ``T`` cycles after the last one,
+where ``T`` is the line time-out in LINE_TIMEOUT (section Line time-out
+(release 1.4)). A line mark that comes earlier is ignored with its beats and
+sets LINE_EARLY, and a sequence that misses its next mark ends, so the
+following line must carry a frame mark. A pixel's flags leave six line
+periods plus 8 cycles after the pixel enters, 3,368 cycles at periods of
+560, so the block downstream can align them by count. A frame's defect
+records are queued, and FRAME_DONE is set, no later than 2,240 cycles after
+the frame ends while the tracker has no backlog. Frames of any height keep
+their own settings. A run of one-row frames full of runs lets the tracker
+fall behind, and rows are then cut with TRACK_LAG set and the records of
+components that reach from the row below the cut to the row above it
+dropped (specification, section Throughput). FRAME_DONE then comes by about
+4,100 cycles after the mark of the frame's last row.
 
 Port budgets
 ------------

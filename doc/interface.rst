@@ -185,6 +185,8 @@ edges of ``s_axi_aclk``.
   released in an even ``clk`` cycle ``t`` (the first half of an ``s_axi_aclk``
   cycle), the domain leaves reset at cycle ``t + 4``, requests can be
   presented from then, and the ready outputs rise at cycle ``t + 6``.
+  Released in an odd cycle ``t``, it leaves reset at cycle ``t + 3``, and the
+  ready outputs rise at cycle ``t + 5``.
 
 Registers
 ---------
@@ -293,7 +295,9 @@ STATUS bit    name                set when
 
 Status bits, counters, MAX_RUNS, LAG_FRAME, LAG_ROWS and interrupt causes
 live in the ``clk`` domain and are read as levels. Each 32-bit value read is sampled at one edge, so it is
-consistent. ``irq`` is the OR of IRQ_STATUS, registered on ``s_axi_aclk``.
+consistent. A line error or a frame mark sampled in cycle ``t`` is an event
+of cycle ``t + 1``: its STATUS bit or FRAME_COUNT changes at the edge that
+ends cycle ``t + 1``. ``irq`` is the OR of IRQ_STATUS, registered on ``s_axi_aclk``.
 
 Where requests meet
 -------------------

@@ -230,7 +230,8 @@ beats.
 
 An ignored mark (early or orphan) takes with it the valid beats of the next
 511 cycles. Those beats set no LINE_LONG, and those that fall in an accepted
-line's cycles ``L0 + 1`` to ``L0 + 511`` stay that line's beats. A mark inside
+line's cycles ``L0 + 1`` to ``L0 + 511`` stay that line's beats. An ignored
+mark in those cycles is itself that line's beat, with its data. A mark inside
 the ignored stretch is judged by the same rules.
 
 Every accepted line gets a row index ``n`` that counts all accepted lines of
@@ -400,10 +401,10 @@ frame.
 * A pinhole is a bare component off the border with an area of at most
   PINHOLE_AREA, while ``pinhole_en`` is set.
 
-A component gives at most one record, queued no later than the end of
-processing of the row after its last row, or of its frame's end. The order of
-records within a frame is free, and every record of a frame leaves before any
-record of a later frame. A frame ends at its sequence end or at the next
+A component gives at most one record. Within its frame's bound below, the
+time at which each record is queued is free, and so is the order of records
+within a frame. Every record of a frame leaves before any record of a later
+frame. A frame ends at its sequence end or at the next
 frame's mark. Its records are queued or dropped, FRAME_DONE is set and the
 counters are final no later than four line periods (2,240 cycles) after
 that, provided the tracker has no backlog. The longest we measured in the
