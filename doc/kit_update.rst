@@ -131,10 +131,12 @@ Release 1.4 adds the line time-out of the specification's line time-out
 revision to both layouts on the kit update by a functional ECO: the
 117.6 MHz kit-update ECO's routed database (``build/eco/route/eco.odb``)
 and the 133.3 MHz grade's (``build/flow-133m/route/route.odb``). The
-frozen RTL, bench, model and scripts stay as they are. The revision is one
-patch, ``eco/line_timeout.patch``, which ``make timeout-src`` applies to
-copies of ``rtl/``, ``model/``, ``tb/`` and ``tests/`` under
-``build/line-timeout/src``. One script then serves both databases
+frozen RTL, bench, model and scripts stay as they are. The revision is two
+patches, ``eco/line_timeout.patch`` for the line rule and
+``eco/row_limit.patch`` for the ymax of components that end past row 4095
+(specification, section Line time-out revision), which ``make timeout-src``
+applies in that order to copies of ``rtl/``, ``model/``, ``tb/`` and
+``tests/`` under ``build/line-timeout/src``. One script then serves both databases
 (``make eco-timeout-117m``, ``eco-timeout-133m``, or ``eco-timeout`` for
 both):
 

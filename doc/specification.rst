@@ -376,7 +376,8 @@ statistic      bits    rule
 =============  ======  ====================================================
 area           16      pixels, saturating at 65535
 xmin, xmax     13      lowest and highest column
-ymin, ymax     12      lowest and highest row of the frame
+ymin, ymax     12      lowest and highest row of the frame, saturating at
+                       4095
 border         1       touches column 0, column 8191, row 0 or the frame's
                        last row
 terminals      4       starts plus ends, saturating at 15
@@ -1279,8 +1280,9 @@ camera's 4.762 us, so such a camera gives periods of 560 and 561 cycles
 
 Out of reset ``T`` is 560, and the revised block then behaves exactly as
 release 1.2. The rest of the specification holds with the changes below.
-The RTL, model and bench changes are one patch (``eco/line_timeout.patch``)
-that make applies to copies of the frozen sources.
+The RTL, model and bench changes are two patches that make applies in
+order to copies of the frozen sources: ``eco/line_timeout.patch`` for the
+line rule and ``eco/row_limit.patch`` for the rows past 4095 below.
 
 Line rule
 ~~~~~~~~~
@@ -1395,6 +1397,15 @@ The revised block reads 1 in the word REVISION, where release 1.2 and 1.3
 read 0, and ID is unchanged. Out of reset it differs from release 1.2 only at
 the two new addresses, which read 560 and 1 instead of 0, and a write to
 LINE_TIMEOUT, which release 1.2 ignored, now sets ``T``.
+
+Rows past 4095
+~~~~~~~~~~~~~~
+
+A component whose last row is row 4095 or a later row of its frame gets
+ymax 4095 (section Connectivity rules). The frozen design and the
+133.3 MHz grade give such a component ymax 4094 when it closes in the row
+after its last row, while one closed by its frame's end gets 4095. The lag
+drop rule compares the same ymax.
 
 Choosing ``T``
 ~~~~~~~~~~~~~~

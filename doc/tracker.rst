@@ -251,7 +251,10 @@ A flush of a word that is not active is a read, an add and a write of the
 same address two cycles later. That write cycle belongs to the flush, and
 no other access to its address may be issued before it, so ST needs no
 forwarding register. The closure record takes ymax from the row before the
-one being processed, or the frame's last row in the closing pass. Border is
+one being processed, or the frame's last row in the closing pass. Once the
+row number has saturated at 4095, a flag that the row follows a row
+numbered 4095 keeps ymax at 4095. The frozen design lacks the flag and
+gives 4094 there. Border is
 set when xmin is 0, xmax is 8191, ymin is 0, or the component is closed by
 the closing pass.
 

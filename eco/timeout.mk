@@ -1,8 +1,8 @@
 # LINE TIME-OUT ECO
-# The release's one patch, applied to copies of the sources, synthesized for
-# each grade on the kit update and placed and routed into the grade's routed
-# database. The frozen sources and build folders are only read.
-TIMEOUT_PATCH ?= $(ROOT)/eco/line_timeout.patch
+# The revision's patches, applied in order to copies of the sources,
+# synthesized for each grade on the kit update and placed and routed into the
+# grade's routed database. The frozen sources and build folders are only read.
+TIMEOUT_PATCHES ?= $(ROOT)/eco/line_timeout.patch $(ROOT)/eco/row_limit.patch
 TIMEOUT_BUILD ?= $(ROOT)/build/line-timeout
 TIMEOUT_SRC = $(TIMEOUT_BUILD)/src
 TIMEOUT_TREES = rtl model tb tests
@@ -10,7 +10,7 @@ TIMEOUT_SOURCES = $(shell cd $(ROOT) && find $(TIMEOUT_TREES) -type f ! -name '*
 TIMEOUT_KIT = $(ECO_KIT_DIR)/kit.tcl
 TIMEOUT_KIT_VIEWS = $(addprefix $(ECO_KIT_DIR)/,kit.tcl dont_use.txt setRC_max.tcl setRC_min.tcl rcx_patterns_max.rules rcx_patterns_min.rules)
 TIMEOUT_SCRIPTS = $(ROOT)/eco/timeout_eco.tcl $(ROOT)/flow/port_buffers.tcl $(ECO_SCRIPTS) $(TIMEOUT_KIT_VIEWS)
-TIMEOUT_FIGURES = "^Compared\|^Patch\|^Changed\|^Rerouted\|^Antennas\|^Limits\|^Banned\|^Slack"
+TIMEOUT_FIGURES = "^Setup margin\|^Compared\|^Patch\|^Changed\|^Rerouted\|^Antennas\|^Limits\|^Banned\|^Slack"
 
 .PHONY: eco-timeout eco-timeout-117m eco-timeout-133m timeout-src timeout-synth
 
@@ -20,13 +20,14 @@ timeout-synth: $(TIMEOUT_BUILD)/synth-117m/$(DESIGN).v $(TIMEOUT_BUILD)/synth-13
 
 # PATCHED SOURCES
 $(TIMEOUT_SRC)/src.inputs: flow_force
-	$(call flow_hash,$@,$(TIMEOUT_PATCH) $(addprefix $(ROOT)/,$(TIMEOUT_SOURCES)),$(DESIGN))
+	$(call flow_hash,$@,$(TIMEOUT_PATCHES) $(addprefix $(ROOT)/,$(TIMEOUT_SOURCES)),$(DESIGN))
 
 $(TIMEOUT_SRC)/patch.log: $(TIMEOUT_SRC)/src.inputs
 	cd $(TIMEOUT_SRC) && rm -rf $(TIMEOUT_TREES) && \
 	  tar -C $(ROOT) -cf - --exclude='*.pyc' --exclude=__pycache__ $(TIMEOUT_TREES) | tar -xf - && \
-	  patch -p1 --no-backup-if-mismatch --batch < $(TIMEOUT_PATCH) > $@.new 2>&1 \
-	  || { cat $@.new; exit 1; }
+	  for patch in $(TIMEOUT_PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch --batch < $$patch || exit 1; \
+	  done > $@.new 2>&1 || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
 

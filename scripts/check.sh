@@ -56,7 +56,7 @@ run_step grade_floorplan make grade-133m-check_floorplan
 run_step timeout_src make timeout-src
 run_step timeout_model python3 build/line-timeout/src/tests/test_model.py
 run_step timeout_unit python3 scripts/run_unit_benches.py --root build/line-timeout/src --build build/unit-timeout \
-  register_file image_path stream pixel_input
+  register_file image_path stream pixel_input tracker
 run_step timeout_function signoff run signoff/rule_check_engine_timeout.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff-function-timeout
 run_step timeout_locked_bench signoff run signoff/rule_check_engine_timeout.toml -D design=design_timeout_locked.json \
