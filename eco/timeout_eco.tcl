@@ -15,6 +15,7 @@ set block [ord::get_db_block]
 # Hold repair aims below the worst hold slack of either start (0.091 ns on
 # the 133.3 MHz grade), so that it pads no path outside the patch.
 set TIMEOUT_HOLD_MARGIN 0.05      ;# ns
+set TIMEOUT_SETUP_KEEP 0.5        ;# ns, most of the start's setup slack that repair keeps
 set TIMEOUT_FANOUT 8              ;# the Liberty fanout limit, for taps of clock, reset and scan enable
 set TIMEOUT_PLACE_ROUNDS 40       ;# rounds of the mean-position estimate of new cells
 set TIMEOUT_LOCAL_NET 24          ;# pins; larger nets do not pull new cells
@@ -27,6 +28,13 @@ set TIMEOUT_LEAF_REACH 60         ;# um from the leaf's buffer
 extract_flow_parasitics $results/start
 report_stage_slacks start
 report_limit_misses start
+
+# A patched cone may load a net of the start far from its old loads and
+# leave a path slower but still met. Repair therefore keeps the start's
+# worst setup slack, up to TIMEOUT_SETUP_KEEP, which leaves room for the
+# fill that the sign-off does not time.
+set timeout_setup_margin [expr {min($TIMEOUT_SETUP_KEEP, max($SETUP_SLACK_MARGIN, [sta::worst_slack -max]))}]
+puts [format "Setup margin: %.3f ns" $timeout_setup_margin]
 report_banned_cells start
 report_cell_figures start
 
@@ -735,7 +743,7 @@ proc limit_misses {} {
   return $count
 }
 
-set misses [expr {[sta::worst_slack -max] < $SETUP_SLACK_MARGIN || [sta::worst_slack -min] < 0.0 || [limit_misses] > 0}]
+set misses [expr {[sta::worst_slack -max] < $timeout_setup_margin || [sta::worst_slack -min] < 0.0 || [limit_misses] > 0}]
 if {$misses} {
   if {![llength [info procs repair_routed]]} {
     error "timeout: the patch misses timing or limits, and no repair on routes is available"
@@ -757,7 +765,7 @@ if {$misses} {
     $object setDoNotTouch 1
   }
   set locked [lock_start]
-  repair_routed [flow_rc_file extract slow] $SETUP_SLACK_MARGIN $TIMEOUT_HOLD_MARGIN
+  repair_routed [flow_rc_file extract slow] $timeout_setup_margin $TIMEOUT_HOLD_MARGIN
   unlock $locked
   foreach object $ties {
     $object setDoNotTouch 0
