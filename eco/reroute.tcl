@@ -38,5 +38,6 @@ if {[llength $names] > 0} {
   puts "Antennas: [check_antennas -report_file $results/antenna.rpt] violations"
 }
 
+report_cell_figures wires
 write_db $results/wires.odb
 write_def $results/wires.def
