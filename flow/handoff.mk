@@ -23,7 +23,10 @@ HANDOFF_CAP_fast_1p32V_m40C = 0.88
 
 .PHONY: handoff handoff-frozen handoff-eco
 
-handoff: handoff-frozen handoff-eco grade-133m-gds handoff-grade-133m handoff-timeout-117m handoff-timeout-133m
+# The two tape-out databases. The frozen design, the kit-update ECO and the
+# 133.3 MHz grade give ymax 4094 to components that end past row 4095, so
+# their sets are left out.
+handoff: handoff-timeout-117m handoff-timeout-133m
 
 # A failed run removes its view, which would otherwise look newer than its inputs.
 define run_handoff
