@@ -422,6 +422,15 @@ def main():
         raise SystemExit("cone_patch: the database is not the old netlist")
 
     # CHANGED ENDPOINTS
+    # An endpoint that reads a register which the old netlist lacks has
+    # changed, however seldom the random values reach it through that
+    # register. The row-limit patch's flag changes the statistics queue only
+    # when a closure request meets the flag, which 65,536 vectors missed in
+    # seven of the queue's eight entries.
+    new_states = 0
+    for name in new.cells:
+        if new.kind(name) == "register" and name not in old.cells:
+            new_states |= 1 << indices[("state", name)]
     changed = []
     added = []
     for point, net in sorted(new_points.items()):
@@ -430,7 +439,7 @@ def main():
             continue
         old_value, old_support = old_sim.value(old_points[point])
         new_value, new_support = new_sim.value(net)
-        if old_value != new_value:
+        if old_value != new_value or new_support & new_states:
             changed.append(point)
         elif old_support != new_support:
             # A leaf that only one side reads must leave that side's value
