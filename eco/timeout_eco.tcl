@@ -318,10 +318,13 @@ foreach inst $new_insts {
 # with the weight of all its nets together. Without that pull the pixel
 # input's time-out copy settled halfway to the register file that feeds it,
 # and the frame mark's wire to the copy's enables cost the frame counter's
-# path as much as the copy held in the register file had.
+# path as much as the copy held in the register file had. The unit is the
+# innermost instance, since the tracker's middle lay 300 um from the
+# statistics queue that the row-limit patch changes.
+set unit_pattern {^((?:u_[a-z0-9_]+\.)*u_[a-z0-9_]+)\.}
 set unit_sums {}
 foreach inst [$block getInsts] {
-  if {[dict exists $start [$inst getName]] && [regexp {^(u_[a-z_]+)\.} [$inst getName] -> unit]} {
+  if {[dict exists $start [$inst getName]] && [regexp $unit_pattern [$inst getName] -> unit]} {
     lassign [center $inst] x y
     if {![dict exists $unit_sums $unit]} {
       dict set unit_sums $unit {0 0 0}
@@ -356,7 +359,7 @@ for {set round 0} {$round < $TIMEOUT_PLACE_ROUNDS} {incr round} {
         lappend ys $y
       }
     }
-    if {[llength $xs] > 0 && [regexp {^(u_[a-z_]+)\.} [$inst getName] -> unit] && [dict exists $unit_centers $unit]} {
+    if {[llength $xs] > 0 && [regexp $unit_pattern [$inst getName] -> unit] && [dict exists $unit_centers $unit]} {
       lassign [dict get $unit_centers $unit] x y
       set count [llength $xs]
       lappend xs {*}[lrepeat $count $x]
