@@ -319,7 +319,7 @@ foreach inst $new_insts {
 # input's time-out copy settled halfway to the register file that feeds it,
 # and the frame mark's wire to the copy's enables cost the frame counter's
 # path as much as the copy held in the register file had. The unit is the
-# innermost instance, since the tracker's middle lay 300 um from the
+# innermost instance, since the tracker's middle lies far from the
 # statistics queue that the row-limit patch changes.
 set unit_pattern {^((?:u_[a-z0-9_]+\.)*u_[a-z0-9_]+)\.}
 set unit_sums {}
