@@ -244,14 +244,16 @@ The block is constrained and signed off in these two modes only. Capture
 Hand-off views
 --------------
 
-``make handoff`` builds two view sets, each from one routed database.
-``make handoff-frozen`` builds the frozen design's set in
-``build/handoff/frozen`` from the final stage of the flow.
-``make handoff-eco`` builds the kit-update ECO's set in ``build/handoff/eco``
-from the ECO's database, netlist, DEF, GDS and scaled extraction rules, which
-the make variables ``ECO_DB``, ``ECO_NETLIST``, ``ECO_DEF``, ``ECO_GDS`` and
-``ECO_RCX_RULES`` name (by default the ECO stage's results under
-``build/eco``). Both sets hold the same files.
+``make handoff`` builds the view sets of the two tape-out databases, each
+from one routed database, in ``build/handoff/timeout-117m`` and
+``build/handoff/timeout-133m`` (``make handoff-timeout-117m``,
+``handoff-timeout-133m``). Only these carry the revision's ymax of
+components that end past row 4095 (specification, section Line time-out
+revision). The frozen design, the kit-update ECO and the 133.3 MHz grade
+give such components ymax 4094, so their sets are not handed off, and
+``make handoff`` leaves them out. Their targets (``handoff-frozen``,
+``handoff-eco``, ``handoff-grade-133m``) stay in the tree, outside the build
+and CI. Every set holds the same files.
 
 ====================================  ================================================
 file                                  contents
@@ -299,18 +301,14 @@ timer, whose figures are the ones given here.
 Which set to use
 ----------------
 
-The foundry's kit update bans the delay gates and the drive-1 buffers and
-inverters and raises the capacitance per unit length by 12% on Metal1 to
-Metal5. A chip built with the updated kit uses the ECO set, whose SPEF comes
-from the ECO's scaled extraction rules, so its Liberty carries the higher
-capacitance too. The frozen set is for a chip built with the old kit only.
-The ECO may not move a macro or a pin or change the outline, so a chip
-floorplan made with one LEF holds for the other, while the GDS, netlist, SPEF
-and Liberty differ.
-
-For release 1.2 both sets were built by ``make handoff`` from the
-databases that run ``release-7`` signed off, the frozen design's and the
-ECO's.
+Both sets are for a chip built with the foundry's kit update, which bans
+the delay gates and the drive-1 buffers and inverters and raises the
+capacitance per unit length by 12% on Metal1 to Metal5. Their SPEF comes
+from the update's scaled extraction rules, so their Liberty carries the
+higher capacitance too. The ``timeout-117m`` set is for a ``clk`` of
+8.50 ns and the ``timeout-133m`` set for 7.50 ns. Neither layout moved a
+macro or a pin or changed the outline, so a chip floorplan made with one
+LEF holds for the other, while the GDS, netlist, SPEF and Liberty differ.
 
 133.3 MHz grade
 ---------------
@@ -325,11 +323,10 @@ are the same absolute times (section Port budgets), so the chip's
 neighbours need no change.
 
 The grade is built on the kit update from synthesis on, holds no banned
-cell, and must be used with the updated kit. ``make handoff-grade-133m``
-builds its view set in ``build/handoff/grade-133m``, with the same files as
-the other two sets. Its SPEF files come from the update's rules with the
-corners' factors, as in the ECO set, and its SDC files carry the grade's
-periods. It draws 58.6 mW at the workload (run ``release-9``), against 50.8 mW for the
+cell, and must be used with the updated kit. Its tape-out database's set
+(``timeout-133m``) takes its SPEF files from the update's rules with the
+corners' factors, and its SDC files carry the grade's periods. The grade
+draws 58.6 mW at the workload (run ``release-9``), against 50.8 mW for the
 ECO, so the
 chip's supply budget for the block grows accordingly. Its static drop is 0.73 mV
 (0.061%), far below the block's share of the limit.
@@ -386,10 +383,9 @@ block aligns them by the line count as before.
 
 Release 1.4 is built as a functional ECO on the two layouts on the kit
 update. Release 1.5 makes those layouts tape-out databases, with spare cells
-and fill (section Fill), and ``make handoff-timeout-117m`` and
-``handoff-timeout-133m`` build their sets in ``build/handoff/timeout-117m``
-and ``timeout-133m``, with the same files as the other sets and the fill in
-the GDS (run ``handoff-4``). The ECO moved no macro,
+and fill (section Fill), and their sets are the ones handed off (section
+Hand-off views), with the fill in the GDS (run ``handoff-5``). The ECO moved
+no macro,
 pin or port and kept the outline, so the LEF abstracts place the pins as
 before and a chip floorplan made for release 1.3 holds. The netlist, GDS,
 SPEF and Liberty differ. The revision draws 50.5 mW at the workload at

@@ -149,15 +149,19 @@ both):
    of the old netlist has the same function there. The fan-in cones of new
    and changed registers are copied from the new netlist. A net of the new
    cones is taken from the database only where the database's own
-   simulation gives it the same function.
+   simulation gives it the same function. An endpoint that reads a
+   register which the old netlist lacks counts as changed, since random
+   values can miss a change that the new register makes only in rare
+   states.
 3. In the routed database the new registers become scan flops, the changed
    registers' inputs move to the new cones, and gates left without a load
    are removed, together with the repair buffers and antenna diodes on their
    nets.
-4. New cells start at the mean place of their neighbours and of their
-   unit's cells, with equal weight, and are legalized with every start cell
-   locked. Without the pull to the unit, the pixel input's time-out copy
-   settled halfway to the register file that feeds it.
+4. New cells start at the mean place of their neighbours and of the cells
+   of their innermost unit (the statistics queue rather than the whole
+   tracker, for example), with equal weight, and are legalized with every
+   start cell locked. Without the pull to the unit, the pixel input's
+   time-out copy settled halfway to the register file that feeds it.
 5. Each new register takes the nearest clock leaf of its domain that has
    room under the fanout limit of 8 within 60 um, or else a new leaf buffer
    on the nearest parent net of that domain. Reset and scan enable come from
@@ -167,9 +171,11 @@ both):
 6. The changed nets are routed again, globally and then in detail, and
    antennas are repaired while violations remain.
 7. The layout is extracted at the update's capacitance for each corner and,
-   where setup, hold or a slew, capacitance or fanout limit misses, repaired
-   on the extracted routes with the start cells locked, the banned cells
-   dont-use and the database's tie cells held.
+   where setup falls below the start's worst setup slack (at most 0.5 ns),
+   hold misses or a slew, capacitance or fanout limit misses, repaired on
+   the extracted routes with the start cells locked, the banned cells
+   dont-use and the database's tie cells held. Keeping the start's setup
+   slack leaves room for the fill, which the sign-off does not time.
 8. ``eco/timeout_finish.tcl`` fills the rows and writes the final views, and
    the GDS is merged as for the other layouts.
 
@@ -204,11 +210,10 @@ Release 1.5 places spare cells into both line time-out layouts, after the
 ECO and before fill (note Tape-out databases). A metal-only ECO on those
 tape-out databases can now:
 
-- re-implement a patch of the line time-out patch's size in the register
-  file or the pixel input from spares within 100 um of where it lands, for
-  20 of that patch's kinds (``make tapeout-117m-spare_report`` gives, for
-  each kind, the patch's count and the spares of that kind within 100 um of
-  its cells),
+- re-implement a patch of the revision's size from spares within 100 um of
+  where it lands, for 9 of that patch's 31 kinds at 117.6 MHz and 13 of 30
+  at 133.3 MHz (``make tapeout-117m-spare_report`` gives, for each kind, the
+  patch's count and the spares of that kind within 100 um of its cells),
 - add registers on ``clk`` or ``axi_clk`` without a base-layer change,
   since the spare flops already sit on clock leaves, held in reset,
 - drive a longer net from a spare ``buf_2`` or ``buf_4``,
@@ -223,10 +228,10 @@ It still cannot:
   reset tree, whose nets may have no room under the fanout limit of 8,
 - change a clock: there is no spare clock gate or clock buffer,
 - find flops everywhere: groups lie 150 um apart outside the register file
-  and the pixel input, and 269 (117.6 MHz) and 203 (133.3 MHz) spare flops
-  were left out where no leaf or parent had room; within 100 um of the line
-  time-out patch's own flops there are 18 and 40 spare flops, against the
-  29 that it used,
+  and the pixel input, and 270 (117.6 MHz) and 200 (133.3 MHz) spare flops
+  were left out where no leaf or parent had room; within 100 um of the
+  revision's own flops there are 20 and 38 spare flops, against the 31 that
+  it used,
 - use a kind outside the group (``nand3b``, ``nor4``, ``and4``,
   ``and2_2``, stronger drives) except from two spares,
 - route through the fill without trimming it: the ECO routes its nets, trims

@@ -11,7 +11,9 @@ the kit-update ECO and the 133.3 MHz grade are not touched.
 This note is the plan. It was written before the stage scripts, and the
 findings of its review (design review, section Review of the tape-out
 databases) changed it where the text below says so. The figures are those
-of run ``tapeout-1``.
+of run ``tapeout-1``, but for the tables of cost and of the fill's timing,
+which run ``row-limit-1`` made again on the databases with the revision's
+row-limit patch.
 
 Spare cells
 -----------
@@ -125,8 +127,8 @@ Placement and routing
 
 The stage reads the ECO's routed database, before filler cells. Every cell
 of the ECO is locked. The spares of a group start at its point and are
-legalized into free row space near it; 86 and 21 cells moved more than 12
-rows, the farthest 121 um. The tie nets, the new leaves and their parents
+legalized into free row space near it; 83 and 18 cells moved more than 12
+rows, the farthest 94 um (run ``row-limit-1``). The tie nets, the new leaves and their parents
 are then routed incrementally, and antennas are checked. Every cell that
 the stage adds is named ``spare_*``, is set dont-touch, and is excepted
 from the sign-off's frozen table by that prefix.
@@ -139,8 +141,8 @@ Cost
 ====================================  ==============  ==============
 figure                                117.6 MHz       133.3 MHz
 ====================================  ==============  ==============
-cells added                           7,559           7,442
-cell area added                       82,251 um2      84,355 um2
+cells added                           7,552           7,441
+cell area added                       82,135 um2      84,304 um2
 utilization                           58.0% to 60.0%  58.2% to 60.3%
 leakage added, typical corner         1.02 uW         1.03 uW
 ====================================  ==============  ==============
@@ -238,16 +240,17 @@ under their limits on the extracted routes.
 figure (ns)                117.6 MHz    117.6 MHz    133.3 MHz    133.3 MHz
                            without      grounded     without      grounded
 =========================  ===========  ===========  ===========  ===========
-setup, slow                +0.524       +0.338       +0.280       +0.283
-hold, fast                 +0.098       +0.094       +0.068       +0.059
-hold, slow                 +0.293       +0.281       +0.175       +0.143
-clock slew, typical        0.083        0.091        0.091        0.092
+setup, slow                +0.658       +0.505       +0.282       +0.212
+hold, fast                 +0.094       +0.091       +0.066       +0.058
+hold, slow                 +0.287       +0.277       +0.170       +0.141
+clock slew, typical        0.083        0.091        0.095        0.098
 =========================  ===========  ===========  ===========  ===========
 
 At 117.6 MHz the worst setup path with the fill is the frame counter's,
 from the pixel input's frame mark into the register file, which the fill
-costs 0.19 ns. At 133.3 MHz it is the PT SRAM's read, which runs in the
-SRAM and a short wire, and which the fill leaves as it is.
+costs 0.15 ns. At 133.3 MHz it is a cone of the statistics queue that the
+row-limit patch added, from the resolver's closure address into a queue
+entry's row bits, which the fill costs 0.07 ns.
 
 Later metal-only ECOs
 ---------------------
