@@ -61,6 +61,13 @@ release-12 ECO    2026-12-22  3022351   sign-off     +0.872    0         +0.109 
 release-12 133    2026-12-22  3022351   sign-off     +0.279    0         +0.091      0         0      921,198
 release-12 T117   2026-12-22  3022351   sign-off     +0.526    0         +0.098      0         0      998,384
 release-12 T133   2026-12-22  3022351   sign-off     +0.282    0         +0.068      0         0      1,009,100
+row-limit-1       2026-12-22  470688d   tape-out     +0.658    0         +0.094      0         0      998,326
+row-limit-1 133   2026-12-22  470688d   tape-out     +0.282    0         +0.066      0         0      1,009,601
+release-13        2026-12-22  470688d   sign-off     +0.989    0         +0.068      0         0      877,402
+release-13 ECO    2026-12-22  470688d   sign-off     +0.872    0         +0.109      0         0      912,574
+release-13 133    2026-12-22  470688d   sign-off     +0.279    0         +0.091      0         0      921,198
+release-13 T117   2026-12-22  470688d   sign-off     +0.658    0         +0.094      0         0      998,326
+release-13 T133   2026-12-22  470688d   sign-off     +0.283    0         +0.066      0         0      1,009,601
 ================  ==========  ========  ===========  ========  ========  ==========  ========  =====  ============
 
 (i) ideal clocks. (s) after scan swap, before placement repair. (r) the
@@ -174,3 +181,8 @@ Records
   failing.
 - release-12 (``release-12.rst``): release 1.5, SIGNOFF PASS on all five configurations with the
   tape-out databases from a clean checkout.
+- row-limit-1 (``row-limit-1.rst``): the revision's row-limit patch, its unit bench frame and port
+  probe, five layout tries of the ECO, and the sign-off and fill timing of both new tape-out databases.
+- handoff-5 (``handoff-5.rst``): hand-off views of both tape-out databases with the row-limit patch.
+- release-13 (``release-13.rst``): release 1.6, SIGNOFF PASS on all five configurations from a clean
+  checkout, the size limit of 31,000 cells judged.

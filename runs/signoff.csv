@@ -35,19 +35,19 @@ rule_check_engine_133m_timeout,bench_flag_latency_extra_cycles,8
 rule_check_engine_133m_timeout,bench_pixel_latency_cycles,3815
 rule_check_engine_133m_timeout,bench_pixels_per_cycle,16
 rule_check_engine_133m_timeout,bench_runs_per_line,280
-rule_check_engine_133m_timeout,cell_area_um2,1.0091e+06
+rule_check_engine_133m_timeout,cell_area_um2,1.0096e+06
 rule_check_engine_133m_timeout,core_area_um2,4.06804e+06
 rule_check_engine_133m_timeout,die_area_um2,4.1585e+06
-rule_check_engine_133m_timeout,excepted_endpoints,4128
+rule_check_engine_133m_timeout,excepted_endpoints,4132
 rule_check_engine_133m_timeout,exceptions,8
-rule_check_engine_133m_timeout,hold_slack_ns,0.068018
+rule_check_engine_133m_timeout,hold_slack_ns,0.066172
 rule_check_engine_133m_timeout,max_delays_ns,62.5
 rule_check_engine_133m_timeout,period_ns,7.5
-rule_check_engine_133m_timeout,power_mw,57.1342
-rule_check_engine_133m_timeout,setup_slack_ns,0.28152
-rule_check_engine_133m_timeout,synth_cells,33722
-rule_check_engine_133m_timeout,timed_endpoints,39884
-rule_check_engine_133m_timeout,wire_length_um,3.92968e+06
+rule_check_engine_133m_timeout,power_mw,57.1529
+rule_check_engine_133m_timeout,setup_slack_ns,0.283396
+rule_check_engine_133m_timeout,synth_cells,33960
+rule_check_engine_133m_timeout,timed_endpoints,39896
+rule_check_engine_133m_timeout,wire_length_um,3.97785e+06
 rule_check_engine_eco,bench_flag_latency_extra_cycles,8
 rule_check_engine_eco,bench_pixels_per_cycle,16
 rule_check_engine_eco,bench_runs_per_line,280
@@ -67,16 +67,16 @@ rule_check_engine_eco,wire_length_um,3.63295e+06
 rule_check_engine_timeout,bench_flag_latency_extra_cycles,8
 rule_check_engine_timeout,bench_pixels_per_cycle,16
 rule_check_engine_timeout,bench_runs_per_line,280
-rule_check_engine_timeout,cell_area_um2,998384
+rule_check_engine_timeout,cell_area_um2,998326
 rule_check_engine_timeout,core_area_um2,4.06804e+06
 rule_check_engine_timeout,die_area_um2,4.1585e+06
-rule_check_engine_timeout,excepted_endpoints,4128
+rule_check_engine_timeout,excepted_endpoints,4132
 rule_check_engine_timeout,exceptions,8
-rule_check_engine_timeout,hold_slack_ns,0.097836
+rule_check_engine_timeout,hold_slack_ns,0.093952
 rule_check_engine_timeout,max_delays_ns,65.5
 rule_check_engine_timeout,period_ns,8.5
-rule_check_engine_timeout,power_mw,52.1538
-rule_check_engine_timeout,setup_slack_ns,0.525898
-rule_check_engine_timeout,synth_cells,34067
-rule_check_engine_timeout,timed_endpoints,39884
-rule_check_engine_timeout,wire_length_um,3.80386e+06
+rule_check_engine_timeout,power_mw,52.1577
+rule_check_engine_timeout,setup_slack_ns,0.658108
+rule_check_engine_timeout,synth_cells,34083
+rule_check_engine_timeout,timed_endpoints,39896
+rule_check_engine_timeout,wire_length_um,3.82468e+06
