@@ -2,8 +2,9 @@ Integration notes
 =================
 
 The rule-check engine is handed over as one flat hard block for IHP SG13G2,
-with ten kit SRAMs and 46,080 standard cells after the kit-update ECO
-(44,511 in the frozen design, run ``release-7``). Its die is 2,570.40 um by 1,617.84 um, with the
+a tape-out database for each speed grade, with ten kit SRAMs and 53,807
+standard cells at 117.6 MHz and 53,417 at 133.3 MHz, spare cells included
+(run ``release-13``). Its die is 2,570.40 um by 1,617.84 um, with the
 long side west to east, and the LEF gives the pin positions. The ports and
 registers are specified in the *Rule-check engine interface*, and the design
 in the *Rule-check engine specification*.
@@ -168,26 +169,26 @@ budget.
 Fill
 ----
 
-The tape-out databases of release 1.5, the line time-out layouts at both
-grades, carry fill (note Tape-out databases). Metal fill lies on Metal1 to
+The tape-out databases, the line time-out layouts at both grades, carry
+fill (note Tape-out databases). Metal fill lies on Metal1 to
 Metal5 and TopMetal1 inside the core, floating, on the kit's filler data
 type, and Activ fill lies in the GDS outside every cell and macro, in the
 core margin and the macro halos, 1.1 um or more inside the die's edge. The
 frozen design, the kit-update ECO and the 133.3 MHz grade carry none.
 
 On the tape-out databases every density rule of the kit passes but
-TopMetal2's, globally and in every 800 um window (run ``density-2``):
+TopMetal2's, globally and in every 800 um window (run ``release-13``):
 
 ===========  =======  =======  ===============  ===============
 layer        rule     minimum  117.6 MHz        133.3 MHz
 ===========  =======  =======  ===============  ===============
 Activ        AFil.g   35%      36.69%           36.76%
-GatPoly      GFil.g   15%      23.13%           23.15%
-Metal1       M1.j     35%      40.93%           40.80%
-Metal2       M2.j     35%      36.53%           35.66%
-Metal3       M3.j     35%      37.21%           36.87%
-Metal4       M4.j     35%      37.01%           37.50%
-Metal5       M5.j     35%      37.82%           38.13%
+GatPoly      GFil.g   15%      23.13%           23.14%
+Metal1       M1.j     35%      40.97%           40.79%
+Metal2       M2.j     35%      36.54%           35.65%
+Metal3       M3.j     35%      37.22%           36.87%
+Metal4       M4.j     35%      37.00%           37.40%
+Metal5       M5.j     35%      37.70%           37.95%
 TopMetal1    TM1.c    25%      38.83%           38.83%
 TopMetal2    TM2.c    25%      0%               0%
 ===========  =======  =======  ===============  ===============
@@ -208,9 +209,9 @@ The fill's effect on timing is not in the sign-off's figures nor in the
 hand-off views: the sign-off extracts the DEF's wires only, and the SPEF and
 Liberty views are extracted the same way. ``make tapeout-117m-fill_timing``
 and ``tapeout-133m-fill_timing`` bound it from above with the fill taken as
-grounded metal (run ``tapeout-1``): the worst setup slack falls from +0.524
-to +0.338 ns at 117.6 MHz and stays at +0.28 ns at 133.3 MHz, and hold,
-slew and capacitance still meet their limits. A chip that times the block
+grounded metal (run ``row-limit-1``): the worst setup slack falls from
++0.658 to +0.505 ns at 117.6 MHz and from +0.282 to +0.212 ns at
+133.3 MHz, and hold, slew and capacitance still meet their limits. A chip that times the block
 with the hand-off SPEF should keep that margin in mind.
 
 Scan

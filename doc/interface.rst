@@ -135,8 +135,8 @@ A record transfers at a rising edge of ``clk`` at which ``defect_valid`` and
 bits     field   meaning
 =======  ======  ==========================================================
 63:62    type    1 island, 2 pinhole, 3 spur (0 is never sent)
-61:50    ymin    first row of the component in its frame
-49:38    ymax    last row of the component in its frame
+61:50    ymin    first row of the component in its frame, saturated at 4095
+49:38    ymax    last row of the component in its frame, saturated at 4095
 37:25    xmin    lowest column
 24:12    xmax    highest column
 11:0     area    pixels, saturated at 4095
