@@ -272,32 +272,33 @@ it into the top bits of counter 0 in the register file. Both worst hold paths
 are new: the patched pixel input reads each ``pix_in_data`` bit from its port
 buffer, one buffer nearer the port than before.
 
-Release 1.5: the moved copy and the tape-out databases
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Timing of the tape-out databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In release 1.4 the ECO gave up 0.52 ns of setup at 117.6 MHz. The loaded
-time-out sat in the register file, and the frame mark's register drove its
+With the loaded time-out in the register file, release 1.4's ECO gave up
+0.52 ns of setup at 117.6 MHz: the frame mark's register drove the copy's
 enables across the core, which cost the frame counter's path 1.15 ns in the
-flow's timer (+1.439 to +0.288 ns). Moving the copy into the pixel input,
-its only reader, and drawing new cells toward their unit gave that path
-back all but about 0.35 ns: the sign-off's worst setup slack of the
-117.6 MHz tape-out database is +0.526 ns against the kit-update ECO's
-+0.872 ns (run ``release-12``). The remaining loss is the mark's register
-still driving the copy's enables, now 100 to 200 um away, beside its long
-wire to the register file's counters. The 133.3 MHz ECO, whose worst path
-is the PT SRAM's read, is unchanged by the move (+0.282 ns).
+flow's timer (+1.439 to +0.288 ns). The copy now sits in the pixel input,
+its only reader, and new cells are drawn toward their innermost unit. The
+mark's register still drives the copy's enables, 100 to 200 um away,
+beside its long wire to the register file's counters, and the frame
+counter's path is still the worst at 117.6 MHz. Repair down to the start's
+worst slack keeps the row-limit patch's cones from slowing it further.
 
-The fill costs the frame counter's path at most 0.19 ns more at 117.6 MHz,
-measured with the fill grounded, and leaves +0.338 ns (run ``tapeout-1``).
+The fill, measured grounded, costs the frame counter's path 0.15 ns at
+117.6 MHz and the statistics queue's new cones 0.07 ns at 133.3 MHz (run
+``row-limit-1``).
 
 ===============  ===========  ===========  ===========  ===========
 figure (ns)      117.6 MHz    117.6 MHz    133.3 MHz    133.3 MHz
-                 release 1.4  release 1.5  release 1.4  release 1.5
+                 release 1.4  release 1.6  release 1.4  release 1.6
 ===============  ===========  ===========  ===========  ===========
-setup            +0.351       +0.526       +0.280       +0.282
-hold             +0.083       +0.098       +0.065       +0.068
+setup            +0.351       +0.658       +0.280       +0.283
+setup, fill      none         +0.505       none         +0.212
+hold             +0.083       +0.094       +0.065       +0.066
 ===============  ===========  ===========  ===========  ===========
 
-Release 1.4's figures are those of its ECOs (run ``release-11``), release
-1.5's those of the tape-out databases with spares, without the fill, as the
-sign-off extracts them (run ``release-12``).
+Release 1.4 had no fill. Its figures are those of its ECOs (run
+``release-11``), and release 1.6's those of the tape-out databases with
+spares, as the sign-off extracts them without the fill (run
+``release-13``), and with the fill grounded (run ``row-limit-1``).
